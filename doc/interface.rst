@@ -1,0 +1,411 @@
+Credit pacer interface
+======================
+
+This note gives what is seen at the ports and registers of ``credit_pacer``,
+enough to verify the block from outside. Internal structure is in the
+specification (``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - north
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``desc_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - descriptor valid
+   * - ``desc_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - descriptor ready
+   * - ``desc_data``
+     - in
+     - 64
+     - clk
+     - west
+     - descriptor
+   * - ``queue_depth``
+     - in
+     - 20
+     - clk
+     - west
+     - receive-buffer depth in quanta, sampled every cycle
+   * - ``grant_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - grant valid
+   * - ``grant_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - grant ready
+   * - ``grant_data``
+     - out
+     - 64
+     - clk
+     - east
+     - grant
+   * - ``apb_clk``
+     - in
+     - 1
+     - 
+     - south
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1
+     - apb_clk
+     - south
+     - APB3 control
+   * - ``apb_addr``
+     - in
+     - 12
+     - apb_clk
+     - south
+     - byte address
+   * - ``apb_wdata``
+     - in
+     - 32
+     - apb_clk
+     - south
+     - write data
+   * - ``apb_rdata``
+     - out
+     - 32
+     - apb_clk
+     - south
+     - read data
+   * - ``apb_ready``, ``apb_slverr``
+     - out
+     - 1
+     - apb_clk
+     - south
+     - APB3 completion and error
+   * - ``scan_enable``, ``test_mode``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift enable, test mode; 0 in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - 
+     - south
+     - scan chains; chain 7 is on ``apb_clk``
+
+Every data input is registered at the boundary and every data output comes
+from a flop. Only ``grant_ready`` reaches the output handshake flop through
+logic.
+
+Descriptors
+-----------
+
+A descriptor transfers on a rising edge of ``clk`` with ``desc_valid`` and
+``desc_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [9:0]
+     - sender ID
+   * - [31:10]
+     - bytes received since the sender's last descriptor
+   * - [63:32]
+     - pending demand in bytes
+
+``desc_ready`` is low in reset and during the initialization sweep (256 cycles
+after ``rst_n`` rises and is synchronized). After that it is low for exactly
+one cycle after every transfer and high otherwise, so the port takes one
+descriptor every two cycles at most, 450 per microsecond.
+
+The sender's demand becomes ``min(ceil(pending / 256), 4095)`` quanta. The
+sender is active while that is above zero. The received bytes are added to a
+16-bit wrapping byte count whose upper 8 bits are the received quanta.
+
+Grants
+------
+
+A grant transfers on a rising edge of ``clk`` with ``grant_valid`` and
+``grant_ready`` high. Each grant is credit for one quantum (256 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [9:0]
+     - sender ID
+   * - [15:10]
+     - grants of the same pick that follow this one
+   * - [47:16]
+     - sequence number: grants sent since reset, wrapping
+   * - [63:48]
+     - epoch number of the pick, wrapping
+
+``grant_valid`` is low in reset and during the sweep, and low for exactly one
+cycle after every transfer. Once high it stays high until the grant is taken.
+
+Rates and bounds
+----------------
+
+- Each active sender with allocation ``a`` quanta per epoch is granted at the
+  rate of its interval, one quantum per ``interval`` slots, or ``per_slot``
+  quanta per slot in burst mode.
+- The grants of one epoch (by their epoch field) never exceed the capacity of
+  that epoch.
+- An active sender with an allocation is granted within 2 slots of becoming
+  active (insertion at ``c+2``) and, from then on, within its interval plus one
+  slot, as long as the grant port keeps up and the budget is not spent.
+- Every active sender is on the wheel exactly once: it is never granted at
+  twice its rate, and never left without grants while it has an allocation.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Unlisted bits read 0 and ignore
+writes. An access to an unlisted address, or a write to a read-only register,
+ends with ``apb_slverr`` high and changes nothing. Every APB transfer waits
+(``apb_ready`` low) until the core has answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4350_0001
+     - block identifier and version
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x3
+     - [0] ``SCHED_EN``, [1] ``SHARE_EN``, [2] ``SLOT64`` (0: ``S`` = 32, 1: 64)
+   * - 0x008
+     - ``EPOCH``
+     - RW
+     - 8192
+     - [17:0] epoch length ``E`` in cycles; values below 256 act as 256
+   * - 0x00C
+     - ``CAP_BASE``
+     - RW
+     - 4096
+     - [17:0] capacity without cuts, quanta per epoch
+   * - 0x010
+     - ``DEPTH_TARGET``
+     - RW
+     - 0xFFFFF
+     - [19:0] depth above which capacity is cut, quanta
+   * - 0x014
+     - ``DEPTH_GAIN``
+     - RW
+     - 0
+     - [7:0] cut per quantum of excess depth, 4.4
+   * - 0x018
+     - ``INCAST_FREE``
+     - RW
+     - 1024
+     - [10:0] active senders without cut
+   * - 0x01C
+     - ``INCAST_GAIN``
+     - RW
+     - 0
+     - [7:0] cut per active sender above ``INCAST_FREE``, quanta
+   * - 0x020
+     - ``DEFAULT_WEIGHT``
+     - RW
+     - 1
+     - [3:0] weight written by the sweep; 0 acts as 1
+   * - 0x024
+     - ``DEFAULT_INTERVAL``
+     - RW
+     - 0x40
+     - [19:0] interval given at insertion to a sender with no allocation, 14.6 slots
+   * - 0x040
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``INIT_DONE``, [1] ``RECOMPUTE_BUSY``, [2] ``PICK_BUSY``
+   * - 0x044
+     - ``INCAST``
+     - RO
+     - 0
+     - [10:0] active senders
+   * - 0x048
+     - ``CAPACITY``
+     - RO
+     - 0
+     - [17:0] capacity of the current epoch
+   * - 0x04C
+     - ``LEVEL``
+     - RO
+     - 0
+     - [17:0] level of the last recompute, 12.6
+   * - 0x050
+     - ``RECOMPUTE``
+     - RO
+     - 0
+     - [15:0] cycles of the last recompute, [18:16] its passes
+   * - 0x054
+     - ``SKIPPED``
+     - RO
+     - 0
+     - [15:0] epoch starts skipped by a running recompute, wrapping
+   * - 0x058
+     - ``EPOCH_COUNT``
+     - RO
+     - 0
+     - [15:0] epochs since reset, wrapping
+   * - 0x05C
+     - ``BUDGET``
+     - RO
+     - 0
+     - [17:0] grants left in the current epoch
+   * - 0x060
+     - ``GRANTS``
+     - RO
+     - 0
+     - [31:0] grants sent, wrapping
+   * - 0x064
+     - ``DESCRIPTORS``
+     - RO
+     - 0
+     - [31:0] descriptors accepted, wrapping
+   * - 0x068
+     - ``SLOT``
+     - RO
+     - 0
+     - [7:0] current slot
+   * - 0x06C
+     - ``HEAD``
+     - RO
+     - 0
+     - [9:0] head register, [16] valid
+   * - 0x070
+     - ``IN_WHEEL``
+     - RO
+     - 0
+     - [10:0] senders on the wheel
+   * - 0x080
+     - ``WIN_ADDR``
+     - RW
+     - 0
+     - [9:0] sender, or wheel word in [6:0]; [18:16] target
+   * - 0x084
+     - ``WIN_CMD``
+     - WO
+     - 
+     - write 1: read the word into ``WIN_DATA``; write 2: write ``WIN_DATA`` to the word
+   * - 0x088
+     - ``WIN_DATA0``
+     - RW
+     - 0
+     - word bits [31:0]
+   * - 0x08C
+     - ``WIN_DATA1``
+     - RW
+     - 0
+     - word bits [63:32]
+
+Window targets (``WIN_ADDR[18:16]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - word
+     - write
+   * - 0
+     - arrival word of the sender
+     - whole word (``WIN_DATA0``)
+   * - 1
+     - arrival word of the sender
+     - weight field only, from ``WIN_DATA0[31:28]``
+   * - 2
+     - grant word of the sender
+     - whole word
+   * - 3
+     - grant word of the sender
+     - ``interval`` and ``per_slot`` only
+   * - 4
+     - wheel word ``WIN_ADDR[6:0]``
+     - whole word
+
+The transfer that writes ``WIN_CMD`` completes when the memory access is done.
+Other targets end with ``apb_slverr``. Whole-word writes of grant and wheel
+words are meant for a stopped scheduler (``SCHED_EN`` = 0 and ``PICK_BUSY`` =
+0); while it runs they can break its lists. The word formats are those of the
+specification's Memories section.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - descriptor and APB weight write on one sender's arrival word
+     - both take effect: demand and counts follow the descriptors, the weight
+       is the written one, whichever reaches the bank first
+   * - descriptor and APB whole-word write on one arrival word
+     - the order is free; fields that the descriptor writes follow the last of
+       the two, the weight is the APB's
+   * - interval update and pick of one sender
+     - neither is lost; the pick uses the old or the new interval, the new
+       interval stays
+   * - reinsertion or insertion into a slot that becomes current first
+     - the sender is picked in that slot; it is never lost or listed twice
+   * - splice and pop of the old tail
+     - the pick that pops the tail continues with the next slot's list
+   * - two pending writes of one wheel slot
+     - both senders are listed
+   * - APB access and core reset
+     - an access whose answer was given before the reset completes normally;
+       one that was not answered ends with ``apb_slverr`` and is not performed
+   * - APB access and APB reset
+     - the transfer is ended by the reset; an access already performed by the
+       core is not repeated, and the first transfer after the reset is served
+       normally
+   * - sustained descriptors of distinct senders in one bank
+     - every descriptor is taken at 450 per microsecond; the recompute and window
+       accesses wait while the stream lasts, and grants stay within capacity

@@ -1,0 +1,531 @@
+Credit pacer specification
+==========================
+
+``credit_pacer`` is the receive-side credit pacing engine of an 800 Gb/s
+Ethernet NIC. Senders hold their data until this receiver grants credit. The
+engine watches arrival descriptors, divides the receive capacity of each epoch
+among the active senders by weighted max-min water-filling, and paces 256-byte
+credit grants to each sender on a 256-slot timing wheel. The NIC places one
+engine per port. The block is closed flat on ASAP7 at 900 MHz, with the
+long-life set-up of a ten-year, 100 C product.
+
+The interface, seen from the ports and registers, is specified in the
+interface notes (``doc/interface.rst``). This document covers the inside: units,
+memories, pipelines, resets, clocks, floorplan and the derivation of the main
+sizes.
+
+Terms
+-----
+
+We use these names throughout.
+
+- A *quantum* is 256 bytes of credit. Every grant carries one quantum.
+- A *slot* is ``S`` core cycles. ``S`` is 32 or 64 (register ``CTRL.SLOT64``).
+- An *epoch* is ``E`` core cycles (register ``EPOCH``). Capacity, the share
+  recompute and the grant budget are per epoch.
+- Sender ``s`` (0 to 1,023) lives in bank ``b = s[1:0]`` at word ``s[9:2]`` of
+  every per-sender memory.
+- Fixed-point fields are written ``i.f`` for ``i`` integer and ``f`` fraction
+  bits. All are unsigned.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   desc_* --> arrival monitor --> arrival banks (4 x 256x32)
+                 |  active bitmap, incast count     |
+                 v                                  v
+   queue_depth --> rate controller --> share engine (lanes, reciprocal, multiplier)
+                        | capacity             | interval updates
+                        v                      v
+                 grant scheduler <--> grant banks (4 x 256x64), wheel (128x64)
+                        |
+                        v
+                 grant generator --> grant_*
+
+   apb_* --> APB slave (apb_clk) ==req/ack==> register block (clk) --> every unit
+
+Units and files
+---------------
+
+Every unit is one module in one file under ``rtl/``. Memories, clock gates and
+synchronizers sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``credit_pacer``
+     - top: port registers, reset synchronizers, initialization sweep, wiring
+   * - ``cp_pkg``
+     - widths, field positions and shared functions
+   * - ``cp_arrival_monitor``
+     - descriptor intake, active bitmap, incast count
+   * - ``cp_arrival_bank``
+     - one per arrival bank: arbitration, write-back entry, forwarding
+   * - ``cp_rate_ctrl``
+     - epoch timer, capacity of the next epoch
+   * - ``cp_share_engine``
+     - water-filling passes, level update, final sweep
+   * - ``cp_share_lane``
+     - one lane of a pass: demand and weight sums
+   * - ``cp_recip``
+     - pipelined reciprocal, shared by the level update and the sweep
+   * - ``cp_grant_sched``
+     - pick pipeline, head register, slot timer, splice, insertion, budget
+   * - ``cp_find_first``
+     - pipelined find-first over the insertion candidates
+   * - ``cp_grant_bank``
+     - one per grant bank: in-order access pipeline, windows, forwarding
+   * - ``cp_wheel_ctrl``
+     - wheel memory access with write forwarding
+   * - ``cp_grant_gen``
+     - pick FIFO, expansion into grants, output handshake
+   * - ``cp_regs``
+     - core-side register block and indirect window
+   * - ``cp_apb_slave``
+     - APB3 slave and the APB half of the crossing
+   * - ``cp_sync``
+     - two-flop synchronizer wrapper
+   * - ``cp_reset_sync``
+     - reset synchronizer wrapper with the test-mode bypass
+   * - ``cp_clock_gate``
+     - ICG wrapper, mapped by synthesis
+   * - ``cp_ram_grant``, ``cp_ram_arrival``, ``cp_ram_wheel``
+     - macro wrappers
+
+The macro behavioural models (``rtl/macros/``) carry the LEF's pin names. The
+kit's own models are not used: the 256x64 and 256x32 models OR their writes,
+and the register-file model has other ports than the LEF.
+
+Memories
+--------
+
+The 1RW macros have no write mask, so every partial update is a
+read-modify-write. Reads are synchronous: the address is taken at an edge and
+the word is valid after that edge, so it is registered at the next one. One
+access controller drives each macro's pins.
+
+Arrival word (``fakeram7_256x32``, four banks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [11:0]
+     - ``demand``
+     - pending demand in quanta, rounded up, saturating at 4,095
+   * - [19:12]
+     - ``received``
+     - received quanta, wrapping
+   * - [27:20]
+     - ``remainder``
+     - received bytes below one quantum
+   * - [31:28]
+     - ``weight``
+     - share weight, 1 to 15 (0 is read as 1)
+
+A descriptor replaces ``demand`` with ``min(ceil(pending / 256), 4095)``, so a
+sender with 1 to 256 bytes left asks for one quantum. It adds its bytes to
+``{received, remainder}`` as one 16-bit wrapping count of bytes.
+
+Grant word (``fakeram_256x64``, four banks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [19:0]
+     - ``interval``
+     - slots per quantum, 14.6
+   * - [31:20]
+     - ``per_slot``
+     - quanta per slot, 6.6
+   * - [52:32]
+     - ``debt``
+     - carried wait or fraction, 15.6
+   * - [62:53]
+     - ``link``
+     - next sender in the same wheel list
+   * - [63]
+     - ``link_valid``
+     - the link is valid
+
+The share engine writes ``interval`` and ``per_slot`` together. Exactly one of
+them is in use: a sender with at least one quantum per slot
+(``per_slot >= 1.0``) is in *burst mode* and ``interval`` is 0, any other
+sender with an allocation is in *interval mode* and ``per_slot`` is below 1.0.
+A word with ``interval = 0`` and ``per_slot < 1.0`` has *no allocation*.
+
+Wheel word (``fakeregfile_128x64``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot ``n`` is word ``n[7:1]``, bits [31:0] for even ``n`` and [63:32] for odd
+``n``. Writes use the bit mask, so one slot is written without a read of its
+neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the slot
+     - field
+   * - [9:0]
+     - ``head``
+   * - [19:10]
+     - ``tail``
+   * - [20]
+     - ``listed`` (the slot's list is not empty)
+   * - [31:21]
+     - ``count``, senders in the list
+
+Initialization sweep
+~~~~~~~~~~~~~~~~~~~~
+
+The macros are not cleared by reset. For 256 cycles after the core reset ends,
+every controller writes each of its words: arrival words get demand 0, counts 0
+and the weight in ``DEFAULT_WEIGHT`` (1 after reset), grant and wheel words get
+0. ``desc_ready`` and ``grant_valid`` stay low and window accesses wait until
+the sweep has ended (``STATUS.INIT_DONE``).
+
+Arrival monitor
+---------------
+
+The descriptor port registers ``desc_data`` when ``desc_valid`` and
+``desc_ready`` are both high. ``desc_ready`` comes from a flop. It is low during
+reset and the sweep, and low for one cycle after every accepted descriptor, so
+at most one descriptor is taken every two cycles (450 per microsecond).
+
+Each descriptor becomes one update of its sender's arrival word in bank
+``s[1:0]``. The bank controller keeps a one-entry write-back register with the
+last updated word. A descriptor for the sender that the entry holds is merged
+into the entry without a read. Any other descriptor writes the entry back and
+reads its own word, so a stream of distinct senders in one bank takes two edges
+per descriptor, which is every edge of that bank. Descriptors always win their
+bank, so ``desc_ready`` never waits for a bank.
+
+The monitor keeps the active bitmap (1,024 flops, bit ``s`` set while
+``demand > 0``) and the incast count (the number of set bits). The bit is
+written from the demand that the descriptor leaves, and the count moves by one
+only when the bit changes. An APB write of an arrival word does not change the
+bitmap.
+
+Arrival bank controller
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clients in priority order: the initialization sweep, the monitor, the share
+engine's lane (passes) or funnel (final sweep) reads, and APB window accesses.
+A client below the monitor only takes an edge that the monitor leaves free.
+Every read returns the write-back entry's data when the entry holds that word,
+and every write of that word also updates the entry. An APB weight write is a
+read-modify-write of the weight field, so a descriptor stream of the same
+sender keeps the new weight.
+
+Rate controller
+---------------
+
+The epoch timer counts ``E`` cycles and pulses ``epoch_start`` at each wrap. It
+runs from the end of the sweep. The capacity of the next epoch is computed
+every cycle from the registered ``queue_depth`` and the incast count, and
+latched at ``epoch_start``:
+
+.. code-block:: text
+
+   excess   = max(0, queue_depth - DEPTH_TARGET)
+   over     = max(0, incast - INCAST_FREE)
+   cut      = (excess * DEPTH_GAIN) >> 4  +  over * INCAST_GAIN
+   capacity = max(0, CAP_BASE - cut), in quanta per epoch (18 bits)
+
+The computation is pipelined over three cycles. ``queue_depth`` is in quanta.
+
+Share engine
+------------
+
+At ``epoch_start`` the share engine starts a recompute with the new capacity
+``C``. If the previous recompute is still running, the start is skipped and
+``SKIPPED`` counts it. A recompute never changes a sender's wheel state.
+
+Water-filling
+~~~~~~~~~~~~~
+
+The level ``lambda`` is in quanta per unit of weight, 12.6, saturating at its
+all-ones value, which stands for no limit. Pass 1 starts at level 0, in which no
+sender is satisfied, so it only sums the weights of the active senders. Pass
+``p`` reads every active sender's demand ``d`` and weight ``w``. A sender is
+satisfied when ``d <= floor(lambda * w)``. The lanes add up ``D``, the demand
+of the satisfied senders, ``W``, the weight of the others, and the number of
+satisfied senders. After the pass:
+
+- ``W = 0``: every sender is satisfied. The level becomes all-ones and the
+  passes stop.
+- otherwise ``lambda = min(((max(0, C - D) * recip(W)) >> 14), all-ones)``.
+- the passes stop after pass 4, or after a pass from pass 2 on that satisfied no
+  more senders than the pass before it.
+
+``recip(x) = floor(2^20 / x)`` for ``1 <= x < 2^16``. One reciprocal unit and
+one multiplier are shared by the level updates and the final sweep.
+
+Final sweep
+~~~~~~~~~~~
+
+The sweep reads the senders in order, one per cycle at every ``LANES``, and
+keeps ``left``, the capacity not yet allocated (starting at ``C``).
+
+- ``d = 0``: no update; the stored interval stays.
+- otherwise ``a = min(d, floor(lambda * w), left)`` and ``left -= a``.
+- ``a = 0``: the update writes ``interval = 0, per_slot = 0`` (no allocation).
+- ``a >= Es``, with ``Es = E >> log2(S)``: burst mode,
+  ``per_slot = min((a * recip(Es)) >> 14, 63.98)``, ``interval = 0``.
+- otherwise interval mode,
+  ``interval = min((Es * recip(a)) >> 14, 2^14 - 2^-6)``, ``per_slot = 0``.
+
+``recip(Es)`` is computed once before the sweep. Each update goes to the grant
+bank of its sender, where it is a read-modify-write of ``interval`` and
+``per_slot`` only.
+
+Lanes and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` (``L``) is 2, 3 or 4. In pass cycle ``j`` lane ``k`` reads bank
+``(k + j) mod 4`` at L = 2 and 3, and bank ``k`` at L = 4, so that every lane
+reads a different bank and a pass reads each of the 1,024 words once in
+``ceil(1024 / L)`` cycles without contention. Each lane advances on its own when
+its bank is free, and a pass ends when every lane has drained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles at L = 4
+     - bound
+   * - four passes
+     - 4 x 256
+     - ``4 x ceil(1024 / L)``
+   * - four level updates
+     - 4 x 12 at most
+     - 48
+   * - final sweep
+     - 1,024
+     - 1,024
+   * - sweep fill and drain
+     - 16 at most
+     - 16
+   * - total
+     - 2,112 at most
+     - ``8 x 1024 / L + 64`` at L = 4
+
+The bound is 2,112 at L = 4, 2,456 at L = 3 and 3,136 at L = 2, within the
+specification's ``8 x 1024 / L + 64``.
+
+Grant scheduler
+---------------
+
+Wheel and slots
+~~~~~~~~~~~~~~~
+
+The current slot ``c`` advances every ``S`` cycles while the scheduler runs
+(``CTRL.SCHED_EN`` and the sweep done). At each advance the scheduler loads the
+list of slot ``c+1`` into the head register and clears that wheel entry. If the
+old slot's list is not drained, its rest is kept in the head register and the
+list of ``c+1`` is spliced behind its tail: the tail's grant word gets
+``link = head(c+1)`` by a read-modify-write of the link only.
+
+Pick pipeline
+~~~~~~~~~~~~~
+
+One pick starts every two cycles at most. A pick costs one read and one write
+edge of the sender's grant bank and one read and one write of the wheel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - the head register gives sender ``p``; read of ``p``'s grant word
+   * - 1
+     - grant word arrives; ``link`` becomes the head register (pop)
+   * - 2
+     - debt and next-slot arithmetic with the forwarding mux, target slot ``n``
+   * - 3
+     - wheel read of slot ``n``
+   * - 4
+     - wheel word arrives, forwarded from in-flight wheel writes
+   * - 5
+     - grant word of ``p`` written (debt, ``link`` = old head of ``n``);
+       wheel slot ``n`` written (head ``p``, masked)
+
+Debt arithmetic in cycle 2, with ``c`` the current slot:
+
+- the active bit of ``p`` is clear: no grant, no reinsertion, the in-wheel bit
+  is cleared.
+- no allocation: ``k = 0``, ``n = c + 255``, debt unchanged.
+- budget empty: ``k = 0``, ``n = c + 1``, debt unchanged.
+- burst mode: ``t = debt + per_slot``, ``k = min(floor(t), S/2, budget)``,
+  ``debt = frac(t)``, ``n = c + 1``.
+- interval mode, ``debt < 1.0`` (due): ``k = 1``, ``t = debt + interval``,
+  ``adv = min(max(floor(t), 1), 255)``, ``debt = max(t - adv, 0)``,
+  ``n = c + adv``.
+- interval mode, ``debt >= 1.0``: ``k = 0``, ``adv = min(floor(debt), 255)``,
+  ``debt = debt - adv``, ``n = c + adv``.
+
+The budget is loaded with the capacity at every ``epoch_start`` and charged
+``k`` at each pick. Quanta cut by the budget or by ``S/2`` are dropped, not
+carried.
+
+Reinsertion is at the head of slot ``n``, so the order within a slot is free.
+A pick issues ``k`` grants to the grant generator, which expands them.
+
+Slot boundary races
+~~~~~~~~~~~~~~~~~~~
+
+- A reinsertion or insertion whose target slot has become current before its
+  wheel write lands is pushed onto the head register instead, with ``link`` set
+  to the register's value. The load of a new slot's head, and the splice, take
+  the wheel entry forwarded from every in-flight wheel write.
+- A splice that is pending or in flight is forwarded to the read of the old
+  tail's word, so the pick that pops the tail sees the new link. A pick that
+  takes a pending splice's link retires that splice, since its own write carries
+  the link.
+
+Insertion
+~~~~~~~~~
+
+The in-wheel bitmap (1,024 flops) is set and cleared by the scheduler alone. A
+pipelined find-first over ``active & ~in_wheel`` gives one candidate at a time.
+The candidate is inserted at slot ``c+2``: a read-modify-write of its grant word
+sets ``debt = 0`` and ``link`` to the old head of ``c+2``. A word with no
+allocation gets ``interval = DEFAULT_INTERVAL`` as well, so that a sender that
+was idle during the last sweep is paced at once.
+
+Grant bank controller
+~~~~~~~~~~~~~~~~~~~~~
+
+All reads and writes of a grant word go through one in-order pipeline per
+bank. Every access is a read at its cycle 0 and, if it writes, a write at its
+cycle 5, so an access can start in any cycle whose edge no earlier write takes.
+No access starts on a word while another access to that word is between its
+read and its write, so every read sees every earlier write. A pending splice is
+forwarded as stated above.
+
+Clients in priority order: picks, insertions, splices, interval updates, APB.
+Picks could take every edge when all listed senders share one bank. So in each
+16-cycle period one pick start goes to a waiting lower client: the first such
+window of each slot to a pending splice (else round robin), the second in round
+robin among insertions, interval updates and APB. With ``S >= 32`` every slot
+has two windows per bank. Picks keep 7/8 of the bank's starts, which is
+7/8 x 450 M/s x 2,048 bits = 806 Gb/s.
+
+Grant generator
+~~~~~~~~~~~~~~~
+
+The generator holds a four-entry FIFO of ``(sender, k)`` and sends each entry as
+``k`` grants. The scheduler does not start a pick while the FIFO is full.
+``grant_valid`` comes from a flop and drops for one cycle after every accepted
+grant, so a grant is sent every two cycles at most.
+
+Register block and crossing
+---------------------------
+
+The APB slave runs on ``apb_clk``. It holds the address, direction and write
+data of a transfer stable in flops and raises ``req``. The core synchronizes
+``req`` with two flops, performs the access, puts the read data and error in
+held flops and raises ``ack``. The APB side synchronizes ``ack``, completes the
+transfer with ``apb_ready`` and lowers ``req``, and the core lowers ``ack``
+when it sees ``req`` low. This is a qualified crossing: the held flops change
+only while the synchronized handshake says they are stable.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - 16 cycles of ``clk``
+     - every core flop; restarts the sweep
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 4 cycles of ``apb_clk``
+     - the APB slave and its half of the crossing
+
+Both pins are asynchronous to their clocks. Each goes through a reset
+synchronizer, and every flop resets synchronously from it, because the kit's
+scan flops have no asynchronous reset. In test mode the synchronizer is bypassed
+so that the reset is controlled from its pin.
+
+A reset of one side alone ends an APB access in flight with ``apb_slverr``
+high, never hangs and never serves an access twice.
+
+- The core clears ``ack`` and the read data only when no response is
+  outstanding; otherwise they clear when ``req`` falls.
+- After its reset the core answers a request that was already up with an error
+  and does not serve it. The request synchronizer is not reset, so it shows the
+  pin's state as soon as the reset ends.
+- After its reset the APB side waits for ``ack`` to be low before it raises a
+  new request.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.111 ns
+     - everything but the APB slave
+   * - ``apb_clk``
+     - 10 ns
+     - APB slave and its half of the crossing
+
+The clocks are asynchronous. In mode ``func`` both run at their rate. In mode
+``shift`` (``scan_enable`` and ``test_mode`` high) both shift at 100 MHz.
+
+Scan
+----
+
+Eight chains: seven balanced core chains on ``clk`` and one chain of the APB
+flops on ``apb_clk`` (``scan_in[7]``, ``scan_out[7]``). Chains never mix
+clocks. The kit's scan flop has only an inverted output, so a chain inverts at
+every odd stage. The first stages of the synchronizers are kept off the chains.
+Clock gates are ICG cells with their test pin on ``scan_enable``.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized for 56% starting utilization, with cells
+counted as scan flops, plus macros, over the core.
+
+- Arrival cluster, west third: the four 256x32 in two columns of two, facing
+  each other across the channel of the monitor and the arrival controllers.
+- Grant cluster, east third: the four 256x64 in two columns of two across the
+  scheduler channel, with the wheel at the end of that channel.
+- Both clusters sit against the north edge, leaving a south band for the
+  register block, the crossing and east-west routing.
+- The share engine is in the middle, the reciprocal and multiplier at its
+  centre.
+- Descriptor and queue-depth pins in the middle of the west edge, grant pins in
+  the middle of the east edge, APB and scan pins on the south edge, and the
+  clocks and core reset on the north edge. Each cluster is set in from its side
+  edge by a band of at least 14 um for the boundary registers.
+
+Macro pins face the logic (R0 for pins on the west side, MY on the east side).
+The clock root is at the north centre. Trunks from the root to the last buffer
+level are on M6 and M7 only, leaves on M2 to M5. Signals route on M1 to M7, and
+M8 and M9 carry the power mesh, joined to the macros' M4 pins by M5 straps over
+them.
