@@ -240,7 +240,7 @@ latched at ``epoch_start``:
 
    excess   = max(0, queue_depth - DEPTH_TARGET)
    over     = max(0, incast - INCAST_FREE)
-   cut      = (excess * DEPTH_GAIN) >> 4  +  over * INCAST_GAIN
+   cut      = ((excess * DEPTH_GAIN) >> 4) + over * INCAST_GAIN
    capacity = max(0, CAP_BASE - cut), in quanta per epoch (18 bits)
 
 The computation is pipelined over three cycles. ``queue_depth`` is in quanta.
@@ -282,7 +282,10 @@ keeps ``left``, the capacity not yet allocated (starting at ``C``).
 - otherwise ``a = min(d, floor(lambda * w), left)`` and ``left -= a``.
 - ``a = 0``: the update writes ``interval = 0, per_slot = 0`` (no allocation).
 - ``a >= Es``, with ``Es = E >> log2(S)``: burst mode,
-  ``per_slot = min((a * recip(Es)) >> 14, 63.98)``, ``interval = 0``.
+  ``per_slot = min(max((a * recip(Es)) >> 14, 1.0), 63.98)``, ``interval = 0``.
+  The lower clamp is needed because ``recip`` truncates: at ``Es = 300`` an
+  allocation of 300 would otherwise give ``per_slot = 63/64`` and read as no
+  allocation.
 - otherwise interval mode,
   ``interval = min((Es * recip(a)) >> 14, 2^14 - 2^-6)``, ``per_slot = 0``.
 
@@ -529,3 +532,34 @@ The clock root is at the north centre. Trunks from the root to the last buffer
 level are on M6 and M7 only, leaves on M2 to M5. Signals route on M1 to M7, and
 M8 and M9 carry the power mesh, joined to the macros' M4 pins by M5 straps over
 them.
+
+Sizes and margins
+-----------------
+
+Grant rate
+~~~~~~~~~~
+
+One grant every two cycles at 1.111 ns is 450 M grants/s, or 921.6 Gb/s of
+256-byte credit. The 800 Gb/s target needs 86.8% of that. With every listed
+sender in one grant bank, picks keep 7 of every 8 starts and reach 806 Gb/s.
+
+Field widths
+~~~~~~~~~~~~
+
+- The longest interval is one quantum per epoch at the longest epoch,
+  ``(2^18 - 1) / 32`` = 8,191 slots, within the 14 integer bits of
+  ``interval``. A longer wait is carried in ``debt`` 255 slots at a time.
+- ``per_slot`` reaches ``S/2`` = 32 quanta, within its 6 integer bits.
+- Six fraction bits give a rate error of at most 1/64 of a slot per quantum,
+  below 1.6% at the shortest interval of interval mode (one slot), and always
+  towards more credit, which the epoch budget bounds.
+- The demand saturates at 4,095 quanta (1 MiB), above the largest capacity of
+  an epoch at the default length (4,096 quanta in 8,192 cycles).
+
+Recompute and epoch
+~~~~~~~~~~~~~~~~~~~
+
+The default epoch of 8,192 cycles (9.1 us) is 3.9 times the recompute bound
+of 2,112 cycles at L = 4, so a recompute is skipped only under long one-bank
+descriptor streams. The default capacity of 4,096 quanta per epoch is the full
+grant rate.

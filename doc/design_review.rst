@@ -1,0 +1,148 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and had only the requirements and the plan. They worked concrete
+cases through it and reported the faults below, each with its failing case. A
+second pass over the plan and the requirements added S1 to S5. Every fix is in
+the specification. The last column names the testbench run (``+test=NAME``) or
+the flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A sender picked late in a slot is reinserted at ``c+1``, but its wheel
+       write lands after ``c+1`` became current and its head was loaded. Nothing
+       links to it and its in-wheel bit stays set, so it is never granted again.
+     - high
+     - A reinsertion into a slot that is already current is pushed onto the
+       head register. Head loads and splices take the entry forwarded from
+       in-flight wheel writes.
+     - ``slot_races``
+   * - R2
+     - One sender is left in slot ``c`` when it ends. The splice of its link
+       waits behind a pick, and the pick that pops it reads no link, so the
+       list of ``c+1`` is dropped.
+     - high
+     - A pending or in-flight splice is forwarded to the read of the old
+       tail's word.
+     - ``slot_races``
+   * - R3
+     - A listed sender goes idle and active again. If the share engine cleared
+       its in-wheel bit, it is inserted a second time and the senders behind
+       its first entry become unreachable.
+     - high
+     - Only the scheduler sets and clears in-wheel bits.
+     - ``list_integrity``
+   * - R4
+     - A streaming sender is served from the write-back register. An APB
+       weight write lands in the bank and the monitor's next write puts the
+       old weight back.
+     - high
+     - The write-back entry is in the bank controller. Every read checks it
+       and every write of that word updates it.
+     - ``apb_merge``
+   * - R5
+     - Demand arrives between the passes and the sweep, so ten late senders
+       each get ``min(d, C)`` and the epoch grants eleven times its capacity.
+       In another case a satisfied sender's demand rises and the residual goes
+       negative.
+     - high
+     - The residual saturates at zero, the sweep clips each allocation to the
+       capacity left, and the scheduler charges an epoch grant budget.
+     - ``incast``
+   * - R6
+     - After reset every weight is 0 and the first level divides by zero.
+       Extreme weight ratios give intervals past the horizon, and one forced
+       grant per pick exceeds a zero capacity.
+     - high
+     - The sweep writes weight 1, a zero divisor gives zero, a pick may issue
+       no grant, and a long wait is carried in the debt 255 slots at a time.
+     - ``share_cases``
+   * - R7
+     - With lanes fixed to bank pairs at ``LANES = 3`` a pass takes 512
+       cycles and the recompute misses its bound.
+     - high
+     - Lanes rotate over the banks and the sweep runs one sender per cycle at
+       every ``LANES``.
+     - ``workload`` (``recompute_cycles``), elaboration at 2, 3 and 4
+   * - R8
+     - A core reset after the core answered an APB read but before the APB
+       side saw it ends the access with stale data. A reset before the answer
+       serves the old request during the sweep.
+     - high
+     - The acknowledge is cleared only when no response is outstanding, a
+       request up across the reset is answered with an error, and window
+       accesses wait for the sweep.
+     - ``resets``
+   * - R9
+     - The debt update needs a divide by the interval, about 1.5 ns at the
+       slow corner against 0.88 ns.
+     - high
+     - The word holds both the interval in slots and the quanta per slot, so
+       the update is an add, a split and a mux.
+     - placed timing at SS, run record of the first placement
+   * - R10
+     - All 256 listed senders in one grant bank. Picks take every edge and
+       interval updates never land.
+     - high
+     - One pick start in eight goes to a waiting lower client. Picks keep
+       806 Gb/s.
+     - ``one_bank``
+   * - R11
+     - An ICGx1 driving a 32-bit enable group has a 260 ps clock slew at SS.
+     - high
+     - Gates are sized to their group, wide groups are split, and gates sit at
+       the last buffer level.
+     - clock slew script on the routed design
+   * - R12
+     - A 32-cycle guard on ``desc_ready`` during a one-bank stream gives 423
+       descriptors per microsecond.
+     - high
+     - Descriptors always win their bank and ``desc_ready`` only drops for the
+       cycle after a transfer.
+     - ``one_bank`` (``descriptor_mhz``)
+   * - S1
+     - Demands 10, 40 and 50 with capacity 100. If pass 1 starts at level 0
+       and counts as a stop, or if the last pass satisfies everybody and the
+       zero open weight sets the level to zero, every sender gets 0 or 33.
+     - high
+     - Pass 1 only sums weights and is exempt from the stop rule. Zero open
+       weight sets the level to its maximum, so each sender gets its demand.
+     - ``share_cases``
+   * - S2
+     - With ``S`` = 16 and one reserved window per 16 cycles, a splice every
+       slot takes the only window of its bank and interval updates never
+       land.
+     - high
+     - ``S`` is 32 or 64, which gives two windows per slot: the first goes to
+       a pending splice, the second in turn to insertions, updates and APB.
+     - ``one_bank``
+   * - S3
+     - A sender with 100 bytes left reports 100 bytes of demand, which shifts
+       to zero quanta, so it is never granted.
+     - high
+     - Demand is rounded up to whole quanta and the remainder of received
+       bytes is kept.
+     - ``share_cases``
+   * - S4
+     - ``desc_ready`` and ``grant_valid`` that never drop let a transfer
+       happen on every edge, twice the rate the units handle, so descriptors
+       are lost and grants duplicated.
+     - high
+     - Both drop for one cycle after every transfer.
+     - ``workload``, ``one_bank``
+   * - S5
+     - A sender idle during a recompute gets a zero allocation from the
+       sweep, and when it turns active it waits a whole lap with no grant.
+     - medium
+     - The sweep leaves the interval of a sender with zero demand unchanged,
+       and insertion gives a sender with no allocation the default interval.
+     - ``list_integrity``

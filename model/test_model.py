@@ -1,0 +1,321 @@
+import random
+import sys
+import unittest
+from fractions import Fraction
+
+import credit_pacer_model as model
+import make_vectors
+
+ALL_ONES = model.LEVEL_ONES
+
+
+def quanta(count):
+    return count * model.QUANTUM_BYTES
+
+
+class DescriptorTest(unittest.TestCase):
+
+    def test_demand_rounds_up_and_saturates(self):
+        cases = {0: 0, 1: 1, 255: 1, 256: 1, 257: 2, quanta(4095): 4095,
+                 quanta(4095) + 1: 4095, 0xFFFF_FFFF: 4095}
+        for pending, demand in cases.items():
+            self.assertEqual(model.demand_quanta(pending), demand, pending)
+
+    def test_byte_count_wraps_at_16_bits(self):
+        monitor = model.ArrivalMonitor()
+        monitor.descriptor(model.pack_descriptor(5, 0xFFF0, 100))
+        monitor.descriptor(model.pack_descriptor(5, 0x3F0020, 100))
+        self.assertEqual(monitor.received_quanta(5), 0x00)
+        self.assertEqual(monitor.remainder(5), 0x10)
+        self.assertEqual(monitor.weight(5), 1)
+
+    def test_active_bitmap_and_incast(self):
+        monitor = model.ArrivalMonitor()
+        monitor.descriptor(model.pack_descriptor(1, 0, 10))
+        monitor.descriptor(model.pack_descriptor(2, 0, 300))
+        monitor.descriptor(model.pack_descriptor(2, 0, 600))
+        self.assertEqual(monitor.incast, 2)
+        monitor.descriptor(model.pack_descriptor(1, 0, 0))
+        self.assertEqual(monitor.incast, 1)
+        self.assertFalse(monitor.active[1])
+
+        monitor.write_word(2, model.pack_arrival(0, 0, 3))
+        self.assertTrue(monitor.active[2])
+        self.assertEqual(monitor.incast, 1)
+
+    def test_weight_write_survives_descriptors(self):
+        monitor = model.ArrivalMonitor()
+        monitor.descriptor(model.pack_descriptor(9, 512, 1000))
+        monitor.write_weight(9, 12)
+        monitor.descriptor(model.pack_descriptor(9, 256, 2000))
+        self.assertEqual(monitor.weight(9), 12)
+        self.assertEqual(monitor.demand(9), 8)
+        self.assertEqual(monitor.received_quanta(9), 3)
+
+
+class RateTest(unittest.TestCase):
+
+    def test_defaults_give_base(self):
+        self.assertEqual(model.capacity(0, 0), 4096)
+        self.assertEqual(model.capacity(0xFFFFF, 1024), 4096)
+
+    def test_cuts(self):
+        # 160 quanta over target at gain 1.5 cuts 240, 6 senders over at 3 cuts 18
+        self.assertEqual(model.capacity(1160, 0, depth_target=1000, depth_gain=24), 4096 - 240)
+        self.assertEqual(model.capacity(0, 1030, incast_gain=3), 4096 - 18)
+        self.assertEqual(model.capacity(1160, 1030, depth_target=1000, depth_gain=24,
+                                        incast_gain=3), 4096 - 258)
+        self.assertEqual(model.capacity(1001, 0, depth_target=1000, depth_gain=15), 4096)
+        self.assertEqual(model.capacity(1000, 0, depth_target=1001, depth_gain=255), 4096)
+
+    def test_cut_floors_at_zero(self):
+        self.assertEqual(model.capacity(0, 1024 + 200, incast_free=1024, incast_gain=255), 0)
+        self.assertEqual(model.capacity(0xFFFFF, 0, depth_target=0, depth_gain=255), 0)
+
+
+class ReciprocalTest(unittest.TestCase):
+
+    def test_values(self):
+        self.assertEqual(model.recip(1), 1 << 20)
+        self.assertEqual(model.recip(3), 349525)
+        self.assertEqual(model.recip(15 * 1024), 68)
+        self.assertEqual(model.recip(0), 0)
+        with self.assertRaises(ValueError):
+            model.recip(1 << 16)
+
+    def test_width_covers_one_weight(self):
+        # W = 1 gives 2^20, one bit more than 20
+        self.assertEqual(model.recip(1).bit_length(), 21)
+
+
+class ShareTest(unittest.TestCase):
+
+    def test_three_senders_fit(self):
+        result = model.share([(0, 10, 1), (1, 40, 1), (2, 50, 1)], 100)
+        self.assertEqual(result.pass_levels, [2133, 2880, 3200, ALL_ONES])
+        self.assertEqual(result.pass_satisfied, [0, 1, 2, 3])
+        self.assertEqual(result.passes, 4)
+        self.assertEqual(result.level, ALL_ONES)
+        self.assertEqual(result.allocations, {0: 10, 1: 40, 2: 50})
+        # 256 slots per epoch: 25.6, 6.4 and 5.12 slots per quantum, truncated
+        self.assertEqual(result.updates, {0: (1638, 0), 1: (409, 0), 2: (327, 0)})
+        self.assertEqual(result.left, 0)
+
+    def test_four_passes_end_at_limit(self):
+        senders = [(3, 100, 1), (100, 220, 1), (517, 226, 1), (770, 227, 1), (1022, 500, 1)]
+        result = model.share(senders, 1000)
+        self.assertEqual(result.pass_levels, [12799, 14400, 14506, 14528])
+        self.assertEqual(result.pass_satisfied, [0, 1, 2, 3])
+        self.assertEqual(result.passes, 4)
+        self.assertEqual(result.allocations, {3: 100, 100: 220, 517: 226, 770: 227, 1022: 227})
+        self.assertEqual(model.share(senders, 1000, max_passes=5).passes, 5)
+
+    def test_stop_when_pass_2_satisfies_none(self):
+        senders = [(s, 200, 3) for s in range(0, 64, 4)]
+        result = model.share(senders, 1600)
+        self.assertEqual(result.passes, 2)
+        self.assertEqual(result.pass_levels, [2133, 2133])
+        self.assertEqual(set(result.allocations.values()), {99})
+        self.assertEqual(result.left, 16)
+
+    def test_stop_when_pass_3_adds_none(self):
+        demands = [0, 1, 1, 1, 2, 2, 2, 3]
+        senders = [(40 + i, d, 1) for i, d in enumerate(demands)]
+        result = model.share(senders, 10)
+        self.assertEqual(result.pass_satisfied, [0, 3, 3])
+        self.assertEqual(result.pass_levels, [91, 112, 112])
+        self.assertNotIn(40, result.updates)
+        self.assertEqual(set(result.allocations.values()), {1})
+        self.assertEqual(set(result.updates.values()), {(16384, 0)})
+
+    def test_zero_weight_reads_as_one(self):
+        self.assertEqual(model.share([(0, 500, 0), (1, 500, 1)], 100).allocations, {0: 50, 1: 50})
+
+    def test_zero_capacity(self):
+        result = model.share([(0, 5, 1), (1, 900, 4), (2, 1, 15)], 0)
+        self.assertEqual((result.level, result.passes), (0, 2))
+        self.assertEqual(set(result.updates.values()), {(0, 0)})
+
+    def test_no_active_sender(self):
+        result = model.share([(0, 0, 1)], 4096)
+        self.assertEqual((result.level, result.passes, result.updates), (ALL_ONES, 1, {}))
+
+    def test_weights_15_and_1(self):
+        senders = [(s, 4095, 15 if s % 2 else 1) for s in range(8)]
+        result = model.share(senders, 4096)
+        self.assertEqual(result.level, 4096)
+        self.assertEqual(result.updates[1], (0, 240))
+        self.assertEqual(result.updates[0], (256, 0))
+
+    def test_mode_threshold(self):
+        self.assertEqual(model.grant_fields(255, 256), (64, 0))
+        self.assertEqual(model.grant_fields(256, 256), (0, 64))
+        self.assertEqual(model.grant_fields(4095, 8), (0, model.PER_SLOT_MAX))
+        self.assertEqual(model.grant_fields(1, 8191), (8191 * 64, 0))
+
+    def test_burst_threshold_off_power_of_two(self):
+        # Es = 300 (E = 9600): the truncated product is 63/64 per slot, which
+        # would read as no allocation, so burst mode clamps it to one quantum.
+        self.assertEqual(model.epoch_slots(9600, False), 300)
+        self.assertEqual((300 * model.recip(300)) >> 14, 63)
+        self.assertEqual(model.grant_fields(300, 300), (0, 64))
+
+    def test_epoch_below_minimum(self):
+        self.assertEqual(model.epoch_slots(100, False), 8)
+        self.assertEqual(model.epoch_slots(8192, True), 128)
+
+
+class IdealTest(unittest.TestCase):
+
+    def test_ideal_hand_case(self):
+        ideal = model.ideal_share([(0, 10, 1), (1, 100, 1), (2, 100, 2)], 100)
+        self.assertEqual(ideal, {0: 10, 1: 30, 2: 60})
+
+    def test_fixed_point_against_ideal(self):
+        rng = random.Random(2024)
+        figures = {}
+        for passes in (model.MAX_PASSES, 64):
+            worst_quanta = Fraction(0)
+            worst_relative = Fraction(0)
+            worst_lost = 0
+            for _ in range(3000):
+                count = rng.randint(1, 64)
+                senders = [(s, model.demand_quanta(make_vectors.random_demand(rng)), rng.randint(0, 15))
+                           for s in rng.sample(range(model.SENDERS), count)]
+                capacity = rng.randint(0, 4096)
+                result = model.share(senders, capacity, max_passes=passes)
+                ideal = model.ideal_share(senders, capacity)
+                self.assertLessEqual(sum(result.allocations.values()), capacity)
+                self.assertFalse(result.left_bound)
+                for s, allocation in result.allocations.items():
+                    self.assertLessEqual(allocation, ideal[s])
+                    worst_quanta = max(worst_quanta, ideal[s] - allocation)
+                    if ideal[s] >= 10:
+                        worst_relative = max(worst_relative, (ideal[s] - allocation) / ideal[s])
+                target = min(capacity, sum(d for _, d, _ in senders))
+                worst_lost = max(worst_lost, target - sum(result.allocations.values()))
+            figures[passes] = (float(worst_quanta), float(worst_relative), worst_lost)
+
+        # Rounding alone loses below 1 + 15 * 1.25 / 64 quanta per sender at C <= 4096
+        self.assertLess(figures[64][0], 1 + 15 * 1.25 / 64)
+        print(file=sys.stderr)
+        for passes, (quanta_error, relative, lost) in figures.items():
+            print(f"  {passes:2d} passes: worst shortfall {quanta_error:.2f} quanta, "
+                  f"{relative:.1%} of ideal shares of 10 quanta or more, "
+                  f"up to {lost} quanta of capacity unallocated", file=sys.stderr)
+
+
+class SchedulerTest(unittest.TestCase):
+
+    def trace(self, interval, per_slot, slots, default_interval=model.DEFAULT_INTERVAL):
+        scheduler = model.GrantScheduler(default_interval=default_interval)
+        scheduler.set_active(9)
+        scheduler.set_allocation(9, interval, per_slot)
+        scheduler.load_budget(1000)
+        return [(sum(k for _, k in scheduler.run_slot()), scheduler.words[9][2]) for _ in range(slots)]
+
+    def test_interval_one_and_a_half_slots(self):
+        self.assertEqual(self.trace(96, 0, 7),
+                         [(0, 0), (0, 0), (1, 32), (1, 0), (0, 0), (1, 32), (1, 0)])
+
+    def test_burst_carries_fraction(self):
+        self.assertEqual(self.trace(0, 75, 5), [(0, 0), (0, 0), (1, 11), (1, 22), (1, 33)])
+
+    def test_burst_cut_at_half_slot(self):
+        self.assertEqual(self.trace(0, 40 * 64 + 5, 4)[2:], [(16, 5), (16, 10)])
+
+    def test_interval_beyond_wheel(self):
+        grants = [slot for slot, (k, _) in enumerate(self.trace(16384, 0, 800)) if k]
+        self.assertEqual(grants, [2, 258, 514, 770])
+
+    def test_no_allocation_waits_255_slots(self):
+        picks = []
+        scheduler = model.GrantScheduler(default_interval=0)
+        scheduler.set_active(6)
+        scheduler.load_budget(1000)
+        for slot in range(600):
+            picks += [(slot, k) for _, k in scheduler.run_slot()]
+        self.assertEqual(picks, [(2, 0), (257, 0), (512, 0)])
+
+    def test_empty_budget_relists_next_slot(self):
+        scheduler = model.GrantScheduler()
+        scheduler.set_active(6)
+        scheduler.set_allocation(6, 16384, 0)
+        picks = [scheduler.run_slot() for _ in range(5)]
+        self.assertEqual(picks, [[], [], [(6, 0)], [(6, 0)], [(6, 0)]])
+        self.assertEqual(scheduler.words[6][2], 0)
+        scheduler.load_budget(1)
+        self.assertEqual(scheduler.run_slot(), [(6, 1)])
+        self.assertEqual(scheduler.words[6][2], 64)
+
+    def test_inactive_sender_dropped(self):
+        scheduler = model.GrantScheduler()
+        scheduler.set_active(3)
+        scheduler.set_allocation(3, 64, 0)
+        scheduler.load_budget(100)
+        for _ in range(3):
+            scheduler.run_slot()
+        scheduler.set_active(3, False)
+        self.assertEqual(scheduler.run_slot(), [(3, 0)])
+        self.assertEqual(scheduler.in_wheel, set())
+        self.assertEqual(sum(len(entry) for entry in scheduler.wheel), 0)
+
+    def test_expected_grants_three_senders(self):
+        counts = model.expected_grants({0: (1638, 0), 1: (409, 0), 2: (327, 0)}, [100] * 4)
+        for epoch in counts:
+            self.assertEqual(epoch, {0: 10, 1: 40, 2: 50})
+
+    def test_budget_bounds_epoch(self):
+        capacities = [1000, 300, 0, 4096]
+        counts = model.expected_grants({s: (64, 0) for s in range(20)}, capacities)
+        self.assertEqual([sum(epoch.values()) for epoch in counts], capacities)
+
+    def test_insertion_paces_unallocated_sender(self):
+        counts = model.expected_grants({4: (0, 0)}, [1000, 1000])
+        self.assertEqual(counts, [{4: 254}, {4: 256}])
+        counts = model.expected_grants({4: (0, 0)}, [1000, 1000], default_interval=0)
+        self.assertEqual(counts, [{4: 0}, {4: 0}])
+
+
+class VectorTest(unittest.TestCase):
+
+    def test_committed_vectors_match_model(self):
+        committed = make_vectors.SHARE_CASES.read_text()
+        self.assertEqual(committed, make_vectors.memh_text(make_vectors.all_cases()),
+                         f"run {make_vectors.COMMAND}")
+
+    def test_vectors_read_back(self):
+        cases = make_vectors.all_cases()
+        parsed = make_vectors.parse_memh(make_vectors.memh_text(cases))
+        self.assertEqual(len(parsed), len(cases))
+        for number, (case, entry) in enumerate(zip(cases, parsed)):
+            self.assertEqual(entry["number"], number)
+            self.assertEqual((entry["capacity"], entry["epoch_cycles"], entry["slot64"]),
+                             (case.capacity, case.epoch_cycles, case.slot64))
+            self.assertEqual(entry["senders"], case.senders)
+            result = model.share([(s, model.demand_quanta(p), w) for s, p, w in entry["senders"]],
+                                 entry["capacity"], entry["epoch_cycles"], entry["slot64"])
+            self.assertEqual((entry["passes"], entry["level"]), (result.passes, result.level))
+            for sender, written, interval, per_slot in entry["results"]:
+                update = result.updates.get(sender)
+                self.assertEqual(bool(written), update is not None)
+                self.assertEqual((interval, per_slot), update or (0, 0))
+
+    def test_required_cases_present(self):
+        results = [case.result() for case in make_vectors.all_cases()]
+        self.assertEqual(make_vectors.all_cases()[0].result().allocations, {1: 10, 258: 40, 515: 50})
+        self.assertIn(4, [r.passes for r in results])
+        self.assertTrue(any(r.passes == 2 and r.pass_satisfied[1] == 0 for r in results))
+        self.assertTrue(any(per_slot >= model.ONE for r in results for _, per_slot in r.updates.values()))
+        self.assertTrue(all(len(case.senders) <= 64 for case in make_vectors.all_cases()))
+
+    def test_corrupt_word_is_caught(self):
+        text = make_vectors.memh_text(make_vectors.all_cases())
+        lines = text.splitlines()
+        lines[2] = "cb" + lines[2][2:]
+        with self.assertRaises(ValueError):
+            make_vectors.parse_memh("\n".join(lines))
+
+
+if __name__ == "__main__":
+    unittest.main()
