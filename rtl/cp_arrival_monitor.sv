@@ -1,0 +1,120 @@
+// Descriptor intake, active bitmap and incast count of the arrival path.
+module cp_arrival_monitor
+  import cp_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                init_done,
+  input  logic                desc_valid,
+  output logic                desc_ready,
+  input  logic [63:0]         desc_data,
+  output logic [3:0]          update_valid,   // one bit per bank
+  output logic [3:0]          update_next,    // update_valid of the next cycle
+  output logic [WORD_W-1:0]   update_word,
+  output logic [DEMAND_W-1:0] update_demand,
+  output logic [15:0]         update_bytes,
+  output logic [SENDERS-1:0]  active,
+  output logic [INCAST_W-1:0] incast,
+  output logic [31:0]         desc_count
+);
+
+  logic                 desc_accept;
+  logic                 desc_held;
+  logic [SENDER_W-1:0]  desc_sender;
+  logic [15:0]          desc_bytes;
+  logic [PENDING_W-1:0] desc_pending;
+  logic                 active_new;
+  logic                 active_old;
+  logic                 active_rise;
+  logic                 active_fall;
+  logic [31:0]          active_column;
+
+  // PORT
+  assign desc_accept = desc_valid && desc_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_ready <= 1'b0;
+      desc_held  <= 1'b0;
+    end else begin
+      desc_ready <= init_done && !desc_accept;
+      desc_held  <= desc_accept;
+    end
+  end
+
+  // The byte count wraps at 16 bits, so bytes [31:26] of the descriptor are dropped.
+  always_ff @(posedge clk) begin
+    if (desc_accept) begin
+      desc_sender  <= desc_data[9:0];
+      desc_bytes   <= desc_data[25:10];
+      desc_pending <= desc_data[63:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      desc_count <= '0;
+    else if (desc_held)
+      desc_count <= desc_count + 32'd1;
+  end
+
+  // BANK UPDATE
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_select
+    assign update_next[bank] = desc_held && desc_sender[1:0] == bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      update_valid <= '0;
+    else
+      update_valid <= update_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_held) begin
+      update_word   <= desc_sender[9:2];
+      update_demand <= demand_quanta(desc_pending);
+      update_bytes  <= desc_bytes;
+    end
+  end
+
+  // ACTIVE BITMAP
+  // A nonzero pending count always rounds up to a nonzero demand.
+  assign active_new = |desc_pending;
+  assign active_old = active[desc_sender];
+
+  assign active_column = 32'd1 << desc_sender[4:0];
+
+  for (genvar row = 0; row < SENDERS / 32; row++) begin : g_active_row
+    // The reset shares the row enable, so one clock gate serves both.
+    always_ff @(posedge clk) begin
+      if (rst || (desc_held && desc_sender[9:5] == row))
+        active[row*32 +: 32] <= rst ? 32'd0 : (active[row*32 +: 32] & ~active_column) | (active_column & {32{active_new}});
+    end
+  end
+
+  // INCAST COUNT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_rise <= 1'b0;
+      active_fall <= 1'b0;
+    end else begin
+      active_rise <= desc_held && active_new && !active_old;
+      active_fall <= desc_held && !active_new && active_old;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      incast <= '0;
+    else if (active_rise)
+      incast <= incast + INCAST_W'(1);
+    else if (active_fall)
+      incast <= incast - INCAST_W'(1);
+  end
+
+  // CHECKS
+  a_desc_spacing: assert property (@(posedge clk) disable iff (rst) !(desc_held && |update_valid));
+  a_incast_range: assert property (@(posedge clk) disable iff (rst) incast <= INCAST_W'(SENDERS));
+
+endmodule

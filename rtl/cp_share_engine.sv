@@ -1,0 +1,590 @@
+// Share engine with the water-filling passes, the level updates and the final sweep of interval updates.
+module cp_share_engine
+  import cp_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              enable,
+  input  logic              epoch_start,
+  input  logic [17:0]       capacity,
+  input  logic [17:0]       epoch_len,
+  input  logic              slot64,
+  output logic [3:0]        share_req,
+  output logic [3:0][7:0]   share_word,
+  input  logic [3:0]        share_grant,
+  input  logic [3:0]        share_rvalid,
+  input  logic [3:0][31:0]  share_rdata,
+  output logic [3:0]        upd_valid,
+  input  logic [3:0]        upd_ready,
+  output logic [3:0][7:0]   upd_word,
+  output logic [3:0][19:0]  upd_interval,
+  output logic [3:0][11:0]  upd_per_slot,
+  output logic              busy,
+  output logic [17:0]       level,
+  output logic [15:0]       recompute_cycles,
+  output logic [2:0]        passes,
+  output logic [15:0]       skipped
+);
+
+  localparam logic [10:0] RECIP_CUT = 11'b101_0101_0000;
+
+  function automatic int count_cuts(input logic [10:0] cut);
+    int count;
+    count = 0;
+    for (int s = 0; s < 11; s++)
+      count += int'(cut[s]);
+    return count;
+  endfunction
+
+  // The next pass starts early enough that its first reads meet the new level
+  // at the test stage and no later.
+  localparam int LAUNCH_STEP = count_cuts(RECIP_CUT) + 3;
+
+  // Each job carries the other factor of its product, so the multiplier takes
+  // both operands straight from flops.
+  typedef struct packed {
+    logic        sweep;       // sweep sender, else level update
+    logic        unlimited;   // level update with W = 0
+    logic        active;      // sweep sender with demand
+    logic        burst;       // sweep allocation of at least Es
+    logic [17:0] factor;      // C - D, the allocation, or Es
+  } job_tag_t;
+
+  // START AND SKIP
+  logic        start;
+  logic        capture_capacity;
+  logic [17:0] capacity_held;
+  logic [12:0] epoch_slots_in;
+  logic [12:0] epoch_slots;
+  logic [15:0] cycle_count;
+  logic        finish;
+
+  assign start          = epoch_start && enable && !busy;
+  assign epoch_slots_in = slot64 ? 13'(epoch_len[17:6]) : epoch_len[17:5];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy             <= 1'b0;
+      skipped          <= '0;
+      capture_capacity <= 1'b0;
+      cycle_count      <= '0;
+    end else begin
+      capture_capacity <= start;
+      if (start)
+        busy <= 1'b1;
+      else if (finish)
+        busy <= 1'b0;
+      if (epoch_start && enable && busy)
+        skipped <= skipped + 16'd1;
+      if (start)
+        cycle_count <= 16'd1;
+      else if (busy && cycle_count != '1)
+        cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_capacity)
+      capacity_held <= capacity;
+    if (start)
+      epoch_slots <= epoch_slots_in;
+  end
+
+  // PASS SEQUENCE
+  logic             passing;
+  logic             updating;
+  logic [3:0]       update_step;
+  logic [2:0]       pass_number;
+  logic             last_pass;
+  logic             sweeping;
+  logic             sweep_launch;
+  logic             lanes_start;
+  logic             total_step;
+  logic [10:0]      satisfied_before;
+  logic [10:0]      satisfied_total;
+  logic             no_weight;
+  logic [LANES-1:0] lane_done;
+
+  assign total_step   = updating && update_step == 4'd4;
+  assign sweep_launch = updating && update_step == 4'(LAUNCH_STEP) && last_pass;
+  assign lanes_start  = start || (updating && update_step == 4'(LAUNCH_STEP) && !last_pass);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      passing     <= 1'b0;
+      updating    <= 1'b0;
+      update_step <= '0;
+      sweeping    <= 1'b0;
+    end else begin
+      if (start)
+        passing <= 1'b1;
+      else if (sweep_launch)
+        passing <= 1'b0;
+
+      if (passing && !updating && &lane_done) begin
+        updating    <= 1'b1;
+        update_step <= 4'd1;
+      end else if (updating && update_step == 4'(LAUNCH_STEP)) begin
+        updating <= 1'b0;
+      end else if (updating) begin
+        update_step <= update_step + 4'd1;
+      end
+
+      if (sweep_launch)
+        sweeping <= 1'b1;
+      else if (finish)
+        sweeping <= 1'b0;
+    end
+  end
+
+  // The stop test reads the totals that the total step registered.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pass_number      <= 3'd1;
+      satisfied_before <= '0;
+    end else if (lanes_start) begin
+      pass_number <= pass_number + 3'd1;
+    end
+    if (updating && update_step == 4'd5) begin
+      last_pass        <= no_weight || pass_number == 3'd4 ||
+                          (pass_number != 3'd1 && satisfied_total <= satisfied_before);
+      satisfied_before <= satisfied_total;
+    end
+  end
+
+  // LANES
+  logic [17:0]               lambda;
+  logic [LANES-1:0]          lane_request;
+  logic [LANES-1:0][1:0]     lane_bank;
+  logic [LANES-1:0][7:0]     lane_word;
+  logic [LANES-1:0]          lane_grant;
+  logic [LANES-1:0]          lane_read_valid;
+  arrival_word_t [LANES-1:0] lane_read_data;
+  logic [LANES-1:0][21:0]    lane_demand_sum;
+  logic [LANES-1:0][13:0]    lane_weight_sum;
+  logic [LANES-1:0][10:0]    lane_satisfied;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    cp_share_lane #(
+      .LANES (LANES),
+      .INDEX (k)
+    ) u_lane (
+      .clk        (clk),
+      .rst        (rst),
+      .start      (lanes_start),
+      .level      (lambda),
+      .request    (lane_request[k]),
+      .bank       (lane_bank[k]),
+      .word       (lane_word[k]),
+      .grant      (lane_grant[k]),
+      .done       (lane_done[k]),
+      .read_valid (lane_read_valid[k]),
+      .read_data  (lane_read_data[k]),
+      .demand_sum (lane_demand_sum[k]),
+      .weight_sum (lane_weight_sum[k]),
+      .satisfied  (lane_satisfied[k])
+    );
+  end
+
+  // LANE TO BANK ROUTING
+  logic [3:0]      pass_req;
+  logic [3:0][7:0] pass_word;
+
+  if (LANES == 4) begin : g_fixed_banks
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        pass_req[k]        = lane_request[k];
+        pass_word[k]       = lane_word[k];
+        lane_grant[k]      = share_grant[k] && lane_request[k];
+        lane_read_valid[k] = share_rvalid[k] && !sweeping;
+        lane_read_data[k]  = share_rdata[k];
+      end
+    end
+  end else begin : g_rotating_banks
+    // Lanes that meet on one bank after a stall are served lowest index first.
+    // The owner of each grant is kept for the two cycles of the read.
+    logic [3:0][1:0] owner;
+    logic [3:0][1:0] owner_1;
+    logic [3:0][1:0] owner_2;
+
+    always_comb begin
+      pass_req   = '0;
+      pass_word  = '0;
+      owner      = '0;
+      lane_grant = '0;
+      for (int b = 0; b < 4; b++) begin
+        for (int k = LANES - 1; k >= 0; k--) begin
+          if (lane_request[k] && lane_bank[k] == 2'(b)) begin
+            pass_req[b]  = 1'b1;
+            pass_word[b] = lane_word[k];
+            owner[b]     = 2'(k);
+          end
+        end
+      end
+      for (int k = 0; k < LANES; k++)
+        lane_grant[k] = lane_request[k] && share_grant[lane_bank[k]] && owner[lane_bank[k]] == 2'(k);
+    end
+
+    always_ff @(posedge clk) begin
+      owner_1 <= owner;
+      owner_2 <= owner_1;
+    end
+
+    always_comb begin
+      lane_read_valid = '0;
+      lane_read_data  = '0;
+      for (int k = 0; k < LANES; k++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (share_rvalid[b] && owner_2[b] == 2'(k) && !sweeping) begin
+            lane_read_valid[k] = 1'b1;
+            lane_read_data[k]  = lane_read_data[k] | arrival_word_t'(share_rdata[b]);
+          end
+        end
+      end
+    end
+  end
+
+  // TOTALS
+  logic [21:0] demand_total;
+  logic [13:0] weight_total;
+  logic [10:0] satisfied_sum;
+  logic [17:0] headroom;
+  logic [15:0] level_divisor;
+  job_tag_t    level_tag;
+
+  always_comb begin
+    demand_total  = '0;
+    weight_total  = '0;
+    satisfied_sum = '0;
+    for (int k = 0; k < LANES; k++) begin
+      demand_total  = demand_total + lane_demand_sum[k];
+      weight_total  = weight_total + lane_weight_sum[k];
+      satisfied_sum = satisfied_sum + lane_satisfied[k];
+    end
+  end
+
+  assign headroom = (demand_total < 22'(capacity_held)) ? capacity_held - demand_total[17:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (total_step) begin
+      satisfied_total <= satisfied_sum;
+      no_weight       <= (weight_total == '0);
+    end
+  end
+
+  always_comb begin
+    level_divisor       = 16'(weight_total);
+    level_tag           = '0;
+    level_tag.unlimited = (weight_total == '0);
+    level_tag.factor    = headroom;
+  end
+
+  // SWEEP READS
+  // The sweep pipeline can freeze on a full update port, but reads in flight
+  // cannot. At most three reads are owed to the capture stage, and a returned
+  // read that finds the pipeline frozen waits in a three-entry queue.
+  logic          advance;
+  logic [10:0]   sweep_next;
+  logic [1:0]    owed;
+  logic          sweep_request;
+  logic          sweep_granted;
+  logic          returned;
+  arrival_word_t returned_data;
+  arrival_word_t [2:0] queue;
+  logic [1:0]    queue_count;
+  logic          take;
+  logic          pop;
+  logic          push;
+  logic [1:0]    push_slot;
+  arrival_word_t taken;
+
+  assign sweep_request = sweeping && !sweep_next[10] && owed != 2'd3;
+  assign sweep_granted = sweep_request && share_grant[sweep_next[1:0]];
+  assign returned      = sweeping && |share_rvalid;
+
+  always_comb begin
+    returned_data = '0;
+    for (int b = 0; b < 4; b++)
+      if (share_rvalid[b])
+        returned_data = returned_data | arrival_word_t'(share_rdata[b]);
+  end
+
+  assign pop       = advance && queue_count != 2'd0;
+  assign take      = advance && (queue_count != 2'd0 || returned);
+  assign push      = returned && !(advance && queue_count == 2'd0);
+  assign push_slot = queue_count - 2'(pop);
+  assign taken     = (queue_count != 2'd0) ? queue[0] : returned_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_next  <= '0;
+      owed        <= '0;
+      queue_count <= '0;
+    end else begin
+      if (sweep_launch)
+        sweep_next <= '0;
+      else if (sweep_granted)
+        sweep_next <= sweep_next + 11'd1;
+      owed        <= owed + 2'(sweep_granted) - 2'(take);
+      queue_count <= queue_count + 2'(push) - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      queue[0] <= queue[1];
+      queue[1] <= queue[2];
+    end
+    if (push)
+      queue[push_slot] <= returned_data;
+  end
+
+  // BANK REQUESTS
+  always_comb begin
+    share_req  = pass_req;
+    share_word = pass_word;
+    if (sweeping) begin
+      share_req  = '0;
+      share_word = '0;
+      share_req[sweep_next[1:0]]  = sweep_request;
+      share_word[sweep_next[1:0]] = sweep_next[9:2];
+    end
+  end
+
+  // SWEEP ALLOCATION
+  logic        valid_a;
+  logic [11:0] demand_a;
+  logic [3:0]  weight_a;
+  logic [21:0] limit_a;
+  logic        valid_b;
+  logic        active_b;
+  logic        fits_b;
+  logic [11:0] demand_b;
+  logic [11:0] limit_b;
+  logic [11:0] amount_b;
+  logic [17:0] left;
+  logic [17:0] left_after;
+  logic        left_short;
+  logic [11:0] amount_c;
+  logic        burst_c;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
+    end else if (advance) begin
+      valid_a <= take;
+      valid_b <= valid_a;
+    end
+  end
+
+  assign limit_a = lambda * weight_a;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      demand_a <= taken.demand;
+      weight_a <= effective_weight(taken.weight);
+      active_b <= (demand_a != '0);
+      fits_b   <= ({4'd0, demand_a, 6'd0} <= limit_a);
+      demand_b <= demand_a;
+      limit_b  <= limit_a[17:6];
+    end
+  end
+
+  // The allocation is min(amount, left), so the burst test splits into two compares
+  // that run beside the subtraction.
+  assign amount_b   = fits_b ? demand_b : limit_b;
+  assign left_after = left - 18'(amount_b);
+  assign left_short = (18'(amount_b) > left);
+  assign amount_c   = left_short ? left[11:0] : amount_b;
+  assign burst_c    = (13'(amount_b) >= epoch_slots) && (left >= 18'(epoch_slots));
+
+  always_ff @(posedge clk) begin
+    if (sweep_launch)
+      left <= capacity_held;
+    else if (advance && valid_b)
+      left <= left_short ? '0 : left_after;
+  end
+
+  // RECIPROCAL
+  // A burst sender needs recip(Es) rather than recip(a), so Es goes in and a rides
+  // along as the factor.
+  logic        recip_valid;
+  logic [15:0] recip_divisor;
+  job_tag_t    recip_tag;
+  logic        recip_out_valid;
+  logic [20:0] recip_quotient;
+  job_tag_t    recip_out_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      recip_valid <= 1'b0;
+    else if (advance)
+      recip_valid <= total_step || valid_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (total_step) begin
+        recip_divisor <= level_divisor;
+        recip_tag     <= level_tag;
+      end else begin
+        recip_divisor    <= burst_c ? 16'(epoch_slots) : 16'(amount_c);
+        recip_tag        <= '0;
+        recip_tag.sweep  <= 1'b1;
+        recip_tag.active <= active_b;
+        recip_tag.burst  <= burst_c;
+        recip_tag.factor <= burst_c ? 18'(amount_c) : 18'(epoch_slots);
+      end
+    end
+  end
+
+  cp_recip #(
+    .TAG_W ($bits(job_tag_t)),
+    .CUT   (RECIP_CUT)
+  ) u_recip (
+    .clk       (clk),
+    .rst       (rst),
+    .advance   (advance),
+    .in_valid  (recip_valid),
+    .divisor   (recip_divisor),
+    .in_tag    (recip_tag),
+    .out_valid (recip_out_valid),
+    .quotient  (recip_quotient),
+    .out_tag   (recip_out_tag)
+  );
+
+  // MULTIPLIER
+  logic [38:0] product;
+  logic        mult_valid;
+  job_tag_t    mult_tag;
+
+  cp_multiplier u_multiplier (
+    .clk          (clk),
+    .advance      (advance),
+    .multiplicand (recip_out_tag.factor),
+    .multiplier   (recip_quotient),
+    .product      (product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      mult_valid <= 1'b0;
+    else if (advance)
+      mult_valid <= recip_out_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance)
+      mult_tag <= recip_out_tag;
+  end
+
+  // LEVEL
+  always_ff @(posedge clk) begin
+    if (start)
+      lambda <= '0;
+    else if (mult_valid && !mult_tag.sweep)
+      lambda <= (mult_tag.unlimited || product[38:32] != '0) ? '1 : product[31:14];
+  end
+
+  // UPDATE OUTPUT
+  // An update that finds its port full goes to the spill register, and the
+  // pipeline holds until the spill has moved on. The spill is a flop, so the
+  // hold never depends on upd_ready in the same cycle.
+  logic [10:0] exit_count;
+  logic        exit_update;
+  logic [1:0]  exit_bank;
+  logic [19:0] exit_interval;
+  logic [11:0] exit_per_slot;
+  logic [3:0]  bank_free;
+  logic [3:0]  from_spill;
+  logic [3:0]  from_exit;
+  logic        to_spill;
+  logic        spill_valid;
+  logic [1:0]  spill_bank;
+  logic [7:0]  spill_word;
+  logic [19:0] spill_interval;
+  logic [11:0] spill_per_slot;
+
+  assign advance     = !spill_valid;
+  assign exit_update = advance && mult_valid && mult_tag.sweep && mult_tag.active;
+  assign exit_bank   = exit_count[1:0];
+
+  always_comb begin
+    exit_interval = '0;
+    exit_per_slot = '0;
+    // The truncated reciprocal can leave a = Es at 63/64 per slot, which
+    // would read as no allocation, so burst mode never goes below one quantum.
+    if (mult_tag.burst && product[38:26] != '0)
+      exit_per_slot = '1;
+    else if (mult_tag.burst && product[25:20] == '0)
+      exit_per_slot = 12'd64;
+    else if (mult_tag.burst)
+      exit_per_slot = product[25:14];
+    else
+      exit_interval = (product[38:34] != '0) ? '1 : product[33:14];
+  end
+
+  assign bank_free = ~upd_valid | upd_ready;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      from_spill[b] = spill_valid && spill_bank == 2'(b) && bank_free[b];
+      from_exit[b]  = exit_update && exit_bank == 2'(b) && bank_free[b];
+    end
+    to_spill = exit_update && !bank_free[exit_bank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upd_valid   <= '0;
+      spill_valid <= 1'b0;
+      exit_count  <= '0;
+    end else begin
+      upd_valid   <= from_spill | from_exit | (upd_valid & ~upd_ready);
+      spill_valid <= to_spill || (spill_valid && !bank_free[spill_bank]);
+      if (sweep_launch)
+        exit_count <= '0;
+      else if (advance && mult_valid && mult_tag.sweep)
+        exit_count <= exit_count + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (from_spill[b]) begin
+        upd_word[b]     <= spill_word;
+        upd_interval[b] <= spill_interval;
+        upd_per_slot[b] <= spill_per_slot;
+      end else if (from_exit[b]) begin
+        upd_word[b]     <= exit_count[9:2];
+        upd_interval[b] <= exit_interval;
+        upd_per_slot[b] <= exit_per_slot;
+      end
+    end
+    if (to_spill) begin
+      spill_bank     <= exit_bank;
+      spill_word     <= exit_count[9:2];
+      spill_interval <= exit_interval;
+      spill_per_slot <= exit_per_slot;
+    end
+  end
+
+  // COMPLETION
+  assign finish = sweeping && exit_count[10] && !spill_valid && (upd_valid & ~upd_ready) == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level            <= '0;
+      recompute_cycles <= '0;
+      passes           <= '0;
+    end else if (finish) begin
+      level            <= lambda;
+      recompute_cycles <= cycle_count;
+      passes           <= pass_number;
+    end
+  end
+
+endmodule
