@@ -1,0 +1,473 @@
+Grant path
+----------
+
+The grant path is the cluster ``cp_grant_path``. It holds the scheduler
+(``u_sched``), the insertion find-first (``u_find_first``), four grant bank
+controllers (``u_grant_bank[0..3].u_ctrl``, each driving one 256x64 macro
+through ``cp_ram_grant`` as ``u_ram``), the wheel controller (``u_wheel``,
+with ``cp_ram_wheel`` as ``u_ram``) and the grant generator
+(``u_grant_gen``). The scheduler owns the head register, the slot timer, the
+in-wheel bitmap, the budget and the splice queue. It runs one access pipeline
+that carries picks and insertions, and every grant word and wheel access of
+that pipeline has a fixed cycle. The bank controllers add the lower clients
+(splices, interval updates and window accesses) around it.
+
+Sender ``s`` is word ``s[9:2]`` of bank ``s[1:0]``. Slot ``n`` is half
+``n[0]`` of wheel word ``n[7:1]``. Cycle numbers below count from the cycle in
+which an access presents its address, so the macro takes the address at the
+edge that ends cycle 0 and the data is registered at the edge that ends
+cycle 1.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - function
+   * - ``pick_request``, ``pick_word``
+     - scheduler, banks
+     - one-hot by the bank of the head, word of the head. From flops
+   * - ``insert_request``, ``insert_word``
+     - scheduler, banks
+     - one-hot by the bank of the held candidate, its word. From flops
+   * - ``pick_ok``, ``insert_ok``
+     - banks, scheduler
+     - the bank would start that request in this cycle
+   * - ``pick_start``, ``insert_start``
+     - scheduler, banks
+     - the request started. At most one of the eight is high
+   * - ``pick_phase``
+     - scheduler, banks
+     - a pick started in the previous cycle
+   * - ``bank_write``, ``bank_write_data``
+     - scheduler, banks
+     - cycle 5 write of a pick or insertion. The bank takes the word address
+       from its own stage record
+   * - ``bank_read_data``
+     - banks, scheduler
+     - macro read data, valid in cycle 1 of an access
+   * - ``splice_valid``, ``splice_word``, ``splice_link``, ``splice_taken``
+     - scheduler, banks
+     - the older splice queue entry, offered to the bank of its tail
+   * - ``period_start``, ``first_period``
+     - scheduler, banks
+     - start of each 16-cycle window period, and the first period of a slot
+   * - ``wheel_read``, ``wheel_read_word``, ``wheel_read_data``
+     - scheduler, wheel
+     - one read per cycle, forwarded data in the next cycle
+   * - ``wheel_write``, ``wheel_write_word``, ``wheel_write_half``, ``wheel_write_data``
+     - scheduler, wheel
+     - masked write of one slot, always two cycles after the read of that slot
+   * - ``wheel_window_wait``
+     - cluster, scheduler
+     - a wheel window access waits. Insertions hold off so that it finds a
+       free read cycle
+   * - ``candidates``, ``found``, ``index``
+     - scheduler, find-first
+     - ``active & ~in_wheel``, and its lowest set bit three edges later
+   * - ``gen_push``, ``gen_sender``, ``gen_count``, ``gen_epoch``
+     - scheduler, generator
+     - one FIFO entry ``(sender, k, epoch)`` for a pick with ``k > 0``
+   * - ``gen_used``
+     - generator, scheduler
+     - FIFO entries held, for the pick credit
+
+Pick pipeline
+~~~~~~~~~~~~~
+
+A pick starts when the head register is valid, ``run`` is high, no pick is in
+cycle 1, the pick credit is free, no push happens in this cycle and the head's
+bank accepts. The link chase sets the rate. The head register is loaded from
+the macro at the end of cycle 1, so the next pick starts in cycle 2 at the
+earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - scheduler
+     - grant bank
+     - wheel
+   * - 0
+     - head register gives ``p``, start decision
+     - read of word ``p``
+     -
+   * - 1
+     - link of ``p``, or the link of a queued splice on ``p``, into the head
+       register (pop). ``active[p]`` sampled
+     - word valid after the edge
+     -
+   * - 2
+     - debt, ``k`` and target ``n = c + adv``. In-wheel bit of an inactive ``p``
+       cleared
+     -
+     -
+   * - 3
+     - ``(p, k)`` into the FIFO, budget charged. Race check ``n == c``
+     -
+     - read of word ``n[7:1]``
+   * - 4
+     - new slot entry and link of ``p`` formed. Push onto the head register if
+       the race check hit
+     -
+     - word valid, forwarded
+   * - 5
+     -
+     - write of word ``p`` (debt, link)
+     - masked write of slot ``n``
+
+The arithmetic of cycle 2 follows the specification's list in its order. The
+cases are tested in this priority: inactive sender, no allocation, empty
+budget, burst mode (``per_slot >= 1.0``), interval mode due, interval mode not
+due. The burst count is ``min(floor(debt + per_slot), S/2, budget)``, and
+``S/2`` is 16 or 32. A sender with ``per_slot >= 1.0`` is taken as burst mode
+whatever its interval holds.
+
+An inactive pick does not write its grant word and does not touch the wheel.
+Its write edge in the bank stays reserved and idle.
+
+The new slot entry of cycle 4 is ``head = p``, ``listed = 1``, the old tail
+(or ``p`` when the slot was empty) and the count plus one. The link of ``p``
+is the old head with ``link_valid`` equal to the old ``listed``, so the first
+sender put into an empty slot is its tail and has no link.
+
+Pick credit
+~~~~~~~~~~~
+
+The generator FIFO has four entries. A pick reserves an entry when it starts
+and fills it at the end of cycle 3, or frees it then when ``k = 0``. A pick
+starts only while ``gen_used`` plus the picks in cycles 1 to 3 is below four.
+
+An entry that is pushed at the end of cycle 3 is loaded into the port
+register at the end of cycle 4 when the port is empty, and grant_valid is
+high in cycle 5. At one pick every two cycles, at most three entries are
+reserved at a time, so four entries keep the port busy without a stall.
+
+Insertion
+~~~~~~~~~
+
+The find-first reduces ``active & ~in_wheel`` in three register stages. The
+first stage finds the lowest set bit of each 16-bit group, the second that of
+each 256-bit block and the third that of the whole vector. Each stage is a
+16-input or 4-input priority pick.
+
+The answer is three edges old, so the scheduler checks it before it takes it
+into the candidate register. It takes the answer only when its in-wheel bit is
+clear and it is neither the candidate that starts in this cycle nor the
+insertion in cycle 1. The candidate register holds one sender until its
+insertion starts.
+
+An insertion uses the pick pipeline with the same cycles. It starts only in a
+cycle in which no pick starts, because both read the wheel in cycle 3. It
+differs from a pick in these points:
+
+- the in-wheel bit is set at the end of cycle 1, one cycle after the start,
+  which keeps the 1,024 bits off the start decision.
+- there is no pop and no FIFO entry.
+- cycle 2 sets ``debt = 0`` and ``n = c + 2``, and gives ``interval =
+  DEFAULT_INTERVAL`` to a word with no allocation.
+- the active bit is not checked. A sender that went idle meanwhile is removed
+  at its first pick.
+
+Insertions hold off in the last three cycles of a slot and while an advance
+waits, so that the advance finds a free wheel read cycle.
+
+Slot advance and splice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot timer counts ``S`` cycles while ``run`` is high and marks an advance
+as pending at each wrap. The advance is a wheel access. It takes the first
+cycle ``a`` of the new slot in which no pick or insertion is in cycle 3, so it
+is one cycle late at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - ``a``
+     - wheel read of slot ``c+1``. ``c`` becomes ``c+1`` at the end of the cycle
+   * - ``a+1``
+     - entry valid, forwarded. Head register loaded or splice queued. Tail
+       register set to the entry's tail when the slot is listed
+   * - ``a+2``
+     - masked write of zero to the slot
+
+At ``a+1`` the advance decides between a load and a splice without the macro
+data of a pop in the same cycle.
+
+- Slot ``c+1`` not listed: nothing changes.
+- No pop in this cycle and the head register empty: the head register takes
+  the entry's head.
+- No pop and the head register valid: splice ``(tail, entry head)`` queued.
+- A pop of a sender other than the tail: splice queued, since the list goes on
+  behind the popped sender.
+- A pop of the tail: the head register takes the entry's head directly, and no
+  splice is queued because the pop's own write replaces the tail's link.
+
+The splice queue has two entries. Only the older one is offered to the bank of
+its tail, where it becomes a read-modify-write that sets ``link`` and
+``link_valid``. A pick that pops a queued tail takes the queued link in
+cycle 1 and retires the entry. A pick does not start on a tail whose splice
+is already in the bank, because of the bank's word rule, so it reads the
+written link. One splice at most is queued per advance. The first window of
+each slot in the tail's bank goes to a waiting splice, so the older entry
+leaves within the first 16 cycles of a slot and the queue never holds more
+than two. An assertion checks this.
+
+Boundary race
+~~~~~~~~~~~~~
+
+A pick or insertion whose target slot ``n`` has become current between
+cycle 2 and cycle 3 is found by ``n == c`` in cycle 3. The advance of ``n``
+read the wheel before this access did, so the access must not write the
+slot. It pushes ``p`` onto the head register at the end of cycle 4 instead,
+with ``link`` set to the value the head register would have taken in that
+cycle and the grant word written as usual in cycle 5. When the head register
+would have been empty, ``p`` also becomes the tail. No pick starts in cycle 4
+of a pushing access, because the push changes the head that such a pick would
+read.
+
+An access that reads slot ``n`` before the advance of ``n`` does not race.
+Its write lands at most two cycles after its read, and the advance's read is
+forwarded from the writes of its own cycle and the next, so the advance
+always sees the sender.
+
+Only advances with ``adv = 1`` can race, which are burst picks, picks with an
+empty budget and interval picks with an interval below 2.0. Insertions go to
+``c+2`` and never race.
+
+Head register
+~~~~~~~~~~~~~
+
+Three events can change the head register at one edge. They are applied in a
+fixed order, each on the result of the one before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - event
+     - head register after it
+   * - 1
+     - pop, pick in cycle 1
+     - queued splice link of ``p`` if any, else the entry's head when the
+       advance of this cycle splices behind ``p``, else the link from the macro
+   * - 2
+     - advance in cycle ``a+1``
+     - the entry's head if there was no pop and the register was empty
+   * - 3
+     - push, access in cycle 4 with the race
+     - ``p``, whose link becomes the value after step 2
+
+An advance and a push never fall on the same edge, because both follow a wheel
+read one cycle earlier and the wheel has one read port.
+
+Grant bank controller
+~~~~~~~~~~~~~~~~~~~~~
+
+Each controller keeps a five-stage record of its accesses (valid, writes,
+lower client, word). Every access reads at the end of its cycle 0 and, if it
+writes, writes at the end of its cycle 5. The rules are:
+
+- an access starts only in a cycle whose edge no access in cycle 5 writes, and
+  not during the sweep.
+- an access does not start on a word that an access in cycles 1 to 4 will
+  write. Every read therefore sees every earlier write, and no data is
+  forwarded except queued splice links.
+- only one lower access (splice, update or window) is in flight per bank. It
+  keeps one context with the payload and, from cycle 1, the modified word.
+
+Clients in priority order are picks, insertions, splices, interval updates
+and window accesses. A lower client takes a free edge only when no pick or
+insertion asks for the bank in this cycle and no pick started in the previous
+cycle. Picks then read on one parity of edges and write on the other, and a
+lower access started in the same phase writes on a pick write edge of the
+other banks instead of on the next pick read edge of its own.
+
+The macro pins follow the bank's own view of the choice. When a pick in
+another bank wins, the address of the refused insertion is read anyway. No
+access owns the read data of that edge, so the spurious read is harmless, and
+the pins do not wait for the scheduler's global decision.
+
+The update queue holds two updates per bank, and ``upd_ready`` is high while
+it has room. An update writes ``interval`` and ``per_slot`` and keeps the
+rest of the word. The order between a queued update and a window write of the
+same word is free.
+
+Windows
+~~~~~~~
+
+Every bank owes one window per 16-cycle period, set at ``timer[3:0] = 0``.
+While it is owed and a lower client or the insertion is ready, the bank
+refuses a pick in this cycle and gives the edge to that client. The window is
+spent only when it displaced a request in this way. The client is chosen as
+follows.
+
+- In the first period of a slot a ready splice takes it.
+- Otherwise the insertion, the update queue and the window access take turns
+  in round robin.
+- A ready splice takes a window that none of those three wants.
+
+A window given to a splice, an update or a window access also displaces an
+insertion in its bank, so that splices keep their window during an insertion
+burst. A displaced pick costs one start and the next pick keeps its phase.
+
+With all listed senders in one bank, picks can take at most eight starts in
+16 cycles and a window takes one of them. Picks keep 7/8 of the starts, or
+7/8 x 450 M/s x 2,048 bits = 806 Gb/s.
+
+Window accesses
+~~~~~~~~~~~~~~~
+
+The cluster holds the request from ``win_start`` until a controller takes it,
+and the fields until the next ``win_start``. It waits until one cycle after
+``init_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - access
+     - ``win_rdata``
+   * - 2
+     - grant bank, read or whole-word write
+     - word as read, or as written
+   * - 3
+     - grant bank, read or write of ``interval`` and ``per_slot`` from
+       ``win_wdata[31:0]``
+     - word as read, or as written
+   * - 4
+     - wheel, read or whole-word write
+     - word as read, forwarded
+
+``win_done`` is a one-cycle pulse in the cycle after the access's write edge,
+which is cycle 5 of a grant bank access and cycle 2 of a wheel access. A read
+has the same timing. ``win_rdata`` must be taken in the ``win_done`` cycle,
+because a later lower access of the same bank reuses the context.
+
+Wheel controller
+~~~~~~~~~~~~~~~~
+
+The register file has separate read and write ports. Every wheel write is the
+write of a read two cycles earlier (scheduler accesses, advance clears and
+window accesses) or a sweep write. One read per cycle therefore gives at most
+one write per cycle without a separate check.
+
+A read at the end of cycle ``r`` misses the write of that edge, since the
+macro returns the old word, and the write of the next edge. The controller
+keeps the last write in a register and merges it and the write of the current
+cycle, in that order, into the read data of cycle ``r+1``. Each merge is per
+half word, so two writes of one slot in flight both list their senders.
+
+A window access takes a cycle in which the scheduler does not read and writes
+two cycles later, in the write slot that read would have used.
+
+Grant generator
+~~~~~~~~~~~~~~~
+
+The generator sends the oldest FIFO entry as ``k`` grants. A grant is loaded
+into the port register only while ``grant_valid`` is low, so ``grant_ready``
+reaches only the valid flop. After a transfer ``grant_valid`` is low for the
+next cycle, in which the next grant loads, and it rises again in the cycle
+after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [9:0]
+     - sender
+   * - [15:10]
+     - grants of the same pick still to follow, ``k - 1`` down to 0
+   * - [47:16]
+     - grants accepted before this one
+   * - [63:48]
+     - epoch of the budget the pick was charged to
+
+``grant_count`` counts a transfer one cycle after it. The grant loaded in that
+cycle takes its sequence number from the incremented value.
+
+Budget
+~~~~~~
+
+The budget is loaded with ``capacity`` in the cycle after ``epoch_start``,
+and the epoch number is taken from ``epoch_count`` in the same cycle. We
+assume ``epoch_count`` holds the new number from that cycle on. A pick reads
+the budget in cycle 2 and is charged one cycle later. Its grants carry the
+epoch of the budget it read. A charge whose pick read the budget before a load
+is dropped, because the pick belongs to the older epoch, whose rest of budget
+is discarded.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - meaning
+   * - ``slot``
+     - current slot ``c``, which changes at the advance's wheel read
+   * - ``head``, ``head_valid``
+     - head register
+   * - ``in_wheel_count``
+     - set bits of the in-wheel bitmap
+   * - ``budget``
+     - grants left in the current epoch
+   * - ``grant_count``
+     - grants accepted, wrapping
+   * - ``pick_busy``
+     - a pick in cycles 1 to 5, a FIFO entry, a grant in the port register or
+       a transfer not yet counted
+
+Timing
+~~~~~~
+
+The scheduler works from local flop copies of ``run`` and ``slot64``, and the
+cluster from a copy of ``init_done``. Each costs one cycle of delay on a
+static setting.
+
+The deepest paths end at the grant macro pins in cycle 0. They run from the
+head or candidate register through the word compare against stages 1 to 4,
+the window choice and the bank's own start choice. The in-wheel bits, the
+stage records and the splice queue take the scheduler's global decision, and
+those paths end at flops.
+
+The macro read data passes only the bank multiplexer and three levels of
+selection (pop, advance, push) before the head register, and is registered
+before the debt arithmetic. The wheel read data passes the two forwarding merges, the half
+select and an 11-bit increment.
+
+``active`` reaches the first find-first stage and the 1,024-to-1 multiplexer
+of cycle 1. Both take it straight from the port, so the arrival cluster's
+flops must reach the grant cluster within one cycle.
+
+Decisions
+~~~~~~~~~
+
+These points were open in the specification.
+
+- Insertions share the pick pipeline and its wheel cycles, and at most one
+  pick or insertion starts per cycle.
+- The advance is a wheel access that takes the first free read cycle. ``c``
+  changes at its read, and the race check compares with ``c`` in cycle 3.
+- The push happens at the end of cycle 4, and no pick starts in that cycle.
+- A pick does not start on a tail whose splice is in flight in the bank. Only
+  queued splices are forwarded.
+- When a pop and an advance meet, the advance queues a splice whenever the
+  next slot is listed, and a pop of the tail takes the link at once.
+- Only the older splice is offered to a bank.
+- A window is spent only when it displaces a request, and it displaces
+  insertions as well as picks.
+- Lower clients have one access in flight per bank, and take free edges only
+  in the pick phase.
+- An insertion does not check the active bit.
+- An inactive pick leaves its grant word unwritten.
+- ``per_slot >= 1.0`` selects burst mode whatever the interval holds.
+- The empty-budget case comes before the modes, so an interval-mode sender
+  that is not due also goes to ``c+1`` with its debt unchanged.

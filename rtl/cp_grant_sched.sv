@@ -1,0 +1,662 @@
+// Grant scheduler: slot timer, head register, pick and insertion pipeline, splices, in-wheel bitmap, budget.
+module cp_grant_sched
+  import cp_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                sched_run,
+  input  logic                slot_long,
+  input  logic [1023:0]       active,
+  input  logic                epoch_start,
+  input  logic [17:0]         capacity,
+  input  logic [15:0]         epoch_count,
+  input  logic [19:0]         default_interval,
+  output logic [1023:0]       candidates,
+  input  logic                candidate_found,
+  input  logic [9:0]          candidate,
+  output logic [3:0]          pick_request,
+  output logic [7:0]          pick_word,
+  output logic [3:0]          insert_request,
+  output logic [7:0]          insert_word,
+  input  logic [3:0]          pick_ok,
+  input  logic [3:0]          insert_ok,
+  output logic [3:0]          pick_start,
+  output logic [3:0]          insert_start,
+  output logic                pick_phase,
+  output logic [3:0]          bank_write,
+  output logic [63:0]         bank_write_data,
+  input  logic [3:0][63:0]    bank_read_data,
+  output logic [3:0]          splice_valid,
+  output logic [7:0]          splice_word,
+  output logic [9:0]          splice_link,
+  input  logic [3:0]          splice_taken,
+  output logic                period_start,
+  output logic                first_period,
+  output logic                wheel_read,
+  output logic [6:0]          wheel_read_word,
+  input  logic [63:0]         wheel_read_data,
+  output logic                wheel_write,
+  output logic [6:0]          wheel_write_word,
+  output logic [1:0]          wheel_write_half,
+  output logic [63:0]         wheel_write_data,
+  input  logic                wheel_window_wait,
+  output logic                gen_push,
+  output logic [9:0]          gen_sender,
+  output logic [5:0]          gen_count,
+  output logic [15:0]         gen_epoch,
+  input  logic [2:0]          gen_used,
+  output logic [7:0]          slot,
+  output logic [9:0]          head,
+  output logic                head_valid,
+  output logic [10:0]         in_wheel_count,
+  output logic [17:0]         budget,
+  output logic                picking
+);
+
+  // SETTINGS
+  // Both are static settings, so the scheduler works from local copies and keeps the register block off its paths.
+  logic run;
+  logic slot64;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run    <= 1'b0;
+      slot64 <= 1'b0;
+    end else begin
+      run    <= sched_run;
+      slot64 <= slot_long;
+    end
+  end
+
+  // SLOT TIMER
+  logic [5:0] timer;
+  logic       slot_end;
+  logic       near_end;
+  logic       advance_pending;
+  logic       advance_issue;
+  logic       stage3_read;
+
+  assign slot_end = run && timer[4:0] == 5'd31 && (timer[5] || !slot64);
+  assign near_end = timer[4:0] >= 5'd29 && (timer[5] || !slot64);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timer <= '0;
+    end else if (run) begin
+      timer <= slot_end ? 6'd0 : timer + 6'd1;
+    end
+  end
+
+  assign period_start = run && timer[3:0] == 4'd0;
+  assign first_period = slot64 ? timer[5:4] == 2'd0 : !timer[4];
+
+  // The advance takes the first cycle in which no pick or insertion reads the wheel.
+  assign advance_issue = advance_pending && !stage3_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance_pending <= 1'b0;
+      slot            <= '0;
+    end else begin
+      if (slot_end)
+        advance_pending <= 1'b1;
+      else if (advance_issue)
+        advance_pending <= 1'b0;
+      if (advance_issue)
+        slot <= slot + 8'd1;
+    end
+  end
+
+  // IN-WHEEL BITMAP
+  logic [1023:0] in_wheel;
+  logic          wheel_set;
+  logic [9:0]    wheel_set_sender;
+  logic          wheel_clear;
+  logic [9:0]    wheel_clear_sender;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_wheel       <= '0;
+      in_wheel_count <= '0;
+    end else begin
+      if (wheel_set)
+        in_wheel[wheel_set_sender] <= 1'b1;
+      if (wheel_clear)
+        in_wheel[wheel_clear_sender] <= 1'b0;
+      in_wheel_count <= in_wheel_count + 11'(wheel_set) - 11'(wheel_clear);
+    end
+  end
+
+  assign candidates = active & ~in_wheel;
+
+  // PIPELINE STAGE REGISTERS
+  logic             stage1_valid;
+  logic             stage1_pick;
+  logic [9:0]       stage1_sender;
+  logic             stage2_valid;
+  logic             stage2_pick;
+  logic [9:0]       stage2_sender;
+  logic             stage2_active;
+  logic [20:0]      stage2_debt;
+  logic [11:0]      stage2_per_slot;
+  logic [19:0]      stage2_interval;
+  logic             stage3_valid;
+  logic             stage3_pick;
+  logic             stage3_reinsert;
+  logic [9:0]       stage3_sender;
+  logic [5:0]       stage3_count;
+  logic             stage3_charge;
+  logic [15:0]      stage3_epoch;
+  logic [7:0]       stage3_slot;
+  logic [20:0]      stage3_debt;
+  logic [31:0]      stage3_fields;
+  logic             stage4_valid;
+  logic             stage4_pick;
+  logic             stage4_race;
+  logic [9:0]       stage4_sender;
+  logic [7:0]       stage4_slot;
+  logic [20:0]      stage4_debt;
+  logic [31:0]      stage4_fields;
+  logic             stage5_pick;
+  logic             stage5_write;
+  logic [1:0]       stage5_bank;
+  logic             stage5_wheel;
+  logic [7:0]       stage5_slot;
+  logic [63:0]      stage5_data;
+  slot_entry_t      stage5_entry;
+
+  // INSERTION CANDIDATE
+  // The find-first works on a vector three cycles old, so its answer is checked against the bitmap and against
+  // the insertion that starts in this cycle.
+  logic       candidate_valid;
+  logic [9:0] candidate_sender;
+  logic       any_insert_start;
+  logic       candidate_take;
+
+  assign candidate_take = candidate_found && !in_wheel[candidate]
+                       && !(any_insert_start && candidate == candidate_sender)
+                       && !(stage1_valid && !stage1_pick && candidate == stage1_sender)
+                       && (!candidate_valid || any_insert_start);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      candidate_valid <= 1'b0;
+    else if (candidate_take)
+      candidate_valid <= 1'b1;
+    else if (any_insert_start)
+      candidate_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_take)
+      candidate_sender <= candidate;
+  end
+
+  // OPERATION START
+  logic [2:0] in_flight;
+  logic       credit;
+  logic       push_now;
+  logic       pick_go;
+  logic       insert_go;
+  logic       any_pick_start;
+
+  assign in_flight = 3'(stage1_valid && stage1_pick) + 3'(stage2_valid && stage2_pick) + 3'(stage3_valid && stage3_pick);
+  assign credit    = (gen_used + in_flight) < 3'd4;
+  assign push_now  = stage4_valid && stage4_race;
+
+  // A pick never starts in the cycle of a push, because the push changes the head it would read.
+  assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now;
+  assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait;
+
+  assign pick_word   = head[9:2];
+  assign insert_word = candidate_sender[9:2];
+
+  always_comb begin
+    pick_request   = '0;
+    insert_request = '0;
+    pick_request[head[1:0]]               = pick_go;
+    insert_request[candidate_sender[1:0]] = insert_go;
+  end
+
+  assign any_pick_start   = pick_go && pick_ok[head[1:0]];
+  assign any_insert_start = insert_go && !any_pick_start && insert_ok[candidate_sender[1:0]];
+
+  always_comb begin
+    pick_start   = '0;
+    insert_start = '0;
+    pick_start[head[1:0]]               = any_pick_start;
+    insert_start[candidate_sender[1:0]] = any_insert_start;
+  end
+
+  // The in-wheel bit of an insertion is set one cycle after its start, which keeps the 1,024 flops off the start
+  // decision. The candidate check covers that cycle by comparing with stage 1.
+  assign wheel_set        = stage1_valid && !stage1_pick;
+  assign wheel_set_sender = stage1_sender;
+  assign pick_phase       = stage1_valid && stage1_pick;
+
+  // STAGE 1: GRANT WORD ARRIVES, POP
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= any_pick_start || any_insert_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_pick   <= any_pick_start;
+    stage1_sender <= any_pick_start ? head : candidate_sender;
+  end
+
+  grant_word_t read_word;
+
+  assign read_word = bank_read_data[stage1_sender[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_pick   <= stage1_pick;
+    stage2_sender <= stage1_sender;
+    stage2_debt     <= read_word.debt;
+    stage2_per_slot <= read_word.per_slot;
+    stage2_interval <= read_word.interval;
+    stage2_active <= active[stage1_sender];
+  end
+
+  // STAGE 2: DEBT AND NEXT SLOT
+  logic        epoch_load;
+  logic [15:0] budget_epoch;
+  logic [5:0]  half_slot;
+  logic        whole_per_slot;
+  logic        no_allocation;
+  logic        due;
+  logic [21:0] burst_sum;
+  logic [15:0] burst_whole;
+  logic [5:0]  burst_count;
+  logic [20:0] interval_sum;
+  logic [14:0] interval_whole;
+  logic [7:0]  due_advance;
+  logic [20:0] due_debt;
+  logic [14:0] debt_whole;
+  logic [7:0]  wait_advance;
+  logic [5:0]  next_count;
+  logic [7:0]  next_advance;
+  logic [20:0] next_debt;
+  logic [19:0] next_interval;
+
+  assign half_slot      = slot64 ? 6'd32 : 6'd16;
+  assign whole_per_slot = stage2_per_slot[11:6] != '0;
+  assign no_allocation  = stage2_interval == '0 && !whole_per_slot;
+  assign due            = stage2_debt[20:6] == '0;
+
+  assign burst_sum   = {1'b0, stage2_debt} + {10'd0, stage2_per_slot};
+  assign burst_whole = burst_sum[21:6];
+
+  always_comb begin
+    burst_count = half_slot;
+    if (burst_whole < 16'(half_slot))
+      burst_count = burst_whole[5:0];
+    if (budget < 18'(burst_count))
+      burst_count = budget[5:0];
+  end
+
+  assign interval_sum   = {1'b0, stage2_interval} + {15'd0, stage2_debt[5:0]};
+  assign interval_whole = interval_sum[20:6];
+
+  always_comb begin
+    if (interval_whole == '0) begin
+      due_advance = 8'd1;
+      due_debt    = '0;
+    end else if (interval_whole > 15'd255) begin
+      due_advance = 8'd255;
+      due_debt    = {interval_whole - 15'd255, interval_sum[5:0]};
+    end else begin
+      due_advance = interval_whole[7:0];
+      due_debt    = {15'd0, interval_sum[5:0]};
+    end
+  end
+
+  assign debt_whole   = stage2_debt[20:6];
+  assign wait_advance = (debt_whole > 15'd255) ? 8'd255 : debt_whole[7:0];
+
+  always_comb begin
+    next_count    = '0;
+    next_advance  = 8'd1;
+    next_debt     = stage2_debt;
+    next_interval = stage2_interval;
+    if (!stage2_pick) begin
+      next_advance = 8'd2;
+      next_debt    = '0;
+      if (no_allocation)
+        next_interval = default_interval;
+    end else if (no_allocation) begin
+      next_advance = 8'd255;
+    end else if (budget == '0) begin
+      next_advance = 8'd1;
+    end else if (whole_per_slot) begin
+      next_count = burst_count;
+      next_debt  = {15'd0, burst_sum[5:0]};
+    end else if (due) begin
+      next_count   = 6'd1;
+      next_advance = due_advance;
+      next_debt    = due_debt;
+    end else begin
+      next_advance = wait_advance;
+      next_debt    = {debt_whole - 15'(wait_advance), stage2_debt[5:0]};
+    end
+  end
+
+  assign wheel_clear        = stage2_valid && stage2_pick && !stage2_active;
+  assign wheel_clear_sender = stage2_sender;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_pick     <= stage2_pick;
+    stage3_reinsert <= !stage2_pick || stage2_active;
+    stage3_sender   <= stage2_sender;
+    stage3_count    <= stage2_pick && stage2_active ? next_count : 6'd0;
+    stage3_charge   <= stage2_pick && stage2_active && next_count != '0 && !epoch_load;
+    stage3_epoch    <= budget_epoch;
+    stage3_slot     <= slot + next_advance;
+    stage3_debt     <= next_debt;
+    stage3_fields   <= {stage2_per_slot, next_interval};
+  end
+
+  // BUDGET
+  // A pick is charged one cycle after its arithmetic. A charge that would cross a budget load is dropped,
+  // because the pick belongs to the epoch whose budget it saw.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_load   <= 1'b0;
+      budget       <= '0;
+      budget_epoch <= '0;
+    end else begin
+      epoch_load <= epoch_start;
+      if (epoch_load) begin
+        budget       <= capacity;
+        budget_epoch <= epoch_count;
+      end else if (stage3_valid && stage3_charge) begin
+        budget <= budget - 18'(stage3_count);
+      end
+    end
+  end
+
+  // STAGE 3: GRANTS OUT, WHEEL READ
+  logic race;
+
+  assign stage3_read = stage3_valid && stage3_reinsert;
+  assign race        = stage3_slot == slot;
+
+  assign gen_push   = stage3_valid && stage3_count != '0;
+  assign gen_sender = stage3_sender;
+  assign gen_count  = stage3_count;
+  assign gen_epoch  = stage3_epoch;
+
+  logic [7:0] advance_slot;
+
+  assign advance_slot    = slot + 8'd1;
+  assign wheel_read      = stage3_read || advance_issue;
+  assign wheel_read_word = stage3_read ? stage3_slot[7:1] : advance_slot[7:1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_pick   <= stage3_pick;
+    stage4_race   <= race;
+    stage4_sender <= stage3_sender;
+    stage4_slot   <= stage3_slot;
+    stage4_debt   <= stage3_debt;
+    stage4_fields <= stage3_fields;
+  end
+
+  // ADVANCE
+  logic advance_load;
+  logic advance_half;
+  logic advance_clear;
+  logic [6:0] clear_word;
+  logic clear_half;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance_load  <= 1'b0;
+      advance_clear <= 1'b0;
+    end else begin
+      advance_load  <= advance_issue;
+      advance_clear <= advance_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_issue)
+      advance_half <= advance_slot[0];
+    if (advance_load)
+      clear_word <= slot[7:1];
+    if (advance_load)
+      clear_half <= slot[0];
+  end
+
+  // STAGE 4 AND ADVANCE: WHEEL ENTRY ARRIVES
+  slot_entry_t wheel_entry;
+
+  always_comb begin
+    if (advance_load ? advance_half : stage4_slot[0])
+      wheel_entry = wheel_read_data[63:32];
+    else
+      wheel_entry = wheel_read_data[31:0];
+  end
+
+  // HEAD REGISTER
+  // The pop, the advance and the push are applied in that order. The advance and the push never meet, because
+  // both need the wheel read of the same cycle.
+  logic [9:0]  tail;
+  logic        pop;
+  logic        tail_hit;
+  logic [1:0]  queue_hit;
+  logic [1:0]  queue_valid;
+  logic [1:0][9:0] queue_tail;
+  logic [1:0][9:0] queue_link;
+  logic        popped_valid;
+  logic [9:0]  popped;
+  logic        advanced_valid;
+  logic [9:0]  advanced;
+  logic        splice_new;
+  logic        splice_direct;
+
+  assign pop      = stage1_valid && stage1_pick;
+  assign tail_hit = stage1_sender == tail;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      queue_hit[i] = pop && queue_valid[i] && queue_tail[i] == stage1_sender;
+  end
+
+  assign splice_direct = pop && advance_load && wheel_entry.listed && tail_hit;
+
+  always_comb begin
+    popped_valid = head_valid;
+    popped       = head;
+    if (pop) begin
+      popped_valid = read_word.link_valid;
+      popped       = read_word.link;
+      if (queue_hit[0]) begin
+        popped_valid = 1'b1;
+        popped       = queue_link[0];
+      end else if (queue_hit[1]) begin
+        popped_valid = 1'b1;
+        popped       = queue_link[1];
+      end else if (splice_direct) begin
+        popped_valid = 1'b1;
+        popped       = wheel_entry.head;
+      end
+    end
+  end
+
+  always_comb begin
+    advanced_valid = popped_valid;
+    advanced       = popped;
+    if (advance_load && wheel_entry.listed && !pop && !head_valid) begin
+      advanced_valid = 1'b1;
+      advanced       = wheel_entry.head;
+    end
+  end
+
+  assign splice_new = advance_load && wheel_entry.listed && (pop ? !tail_hit : head_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head       <= '0;
+    end else if (push_now) begin
+      head_valid <= 1'b1;
+      head       <= stage4_sender;
+    end else begin
+      head_valid <= advanced_valid;
+      head       <= advanced;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_load && wheel_entry.listed)
+      tail <= wheel_entry.tail;
+    else if (push_now && !advanced_valid)
+      tail <= stage4_sender;
+  end
+
+  // SPLICE QUEUE
+  // Only the older entry is offered to its bank. A pick that pops a queued tail takes the link itself and retires
+  // the entry, since its own write of that word carries a new link.
+  logic [1:0] queue_keep;
+  logic       queue_issue;
+
+  assign queue_issue   = |splice_taken;
+  assign queue_keep[0] = queue_valid[0] && !queue_hit[0] && !queue_issue;
+  assign queue_keep[1] = queue_valid[1] && !queue_hit[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= '0;
+    end else begin
+      case ({splice_new, queue_keep})
+        3'b001, 3'b010, 3'b100: queue_valid <= 2'b01;
+        3'b000:                 queue_valid <= 2'b00;
+        default:                queue_valid <= 2'b11;
+      endcase
+    end
+  end
+
+  // Kept entries move to the front and a new splice goes behind them.
+  always_ff @(posedge clk) begin
+    if (!queue_keep[0]) begin
+      queue_tail[0] <= queue_keep[1] ? queue_tail[1] : tail;
+      queue_link[0] <= queue_keep[1] ? queue_link[1] : wheel_entry.head;
+    end
+    if (!(queue_keep[0] && queue_keep[1])) begin
+      queue_tail[1] <= tail;
+      queue_link[1] <= wheel_entry.head;
+    end
+  end
+
+  always_comb begin
+    splice_valid                     = '0;
+    splice_valid[queue_tail[0][1:0]] = queue_valid[0];
+  end
+
+  assign splice_word = queue_tail[0][9:2];
+  assign splice_link = queue_link[0];
+
+  // STAGE 4: LINK AND NEW WHEEL ENTRY
+  slot_entry_t inserted_entry;
+
+  always_comb begin
+    inserted_entry.head   = stage4_sender;
+    inserted_entry.listed = 1'b1;
+    inserted_entry.tail   = wheel_entry.listed ? wheel_entry.tail : stage4_sender;
+    inserted_entry.count  = wheel_entry.listed ? wheel_entry.count + 11'd1 : 11'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage5_write <= 1'b0;
+      stage5_wheel <= 1'b0;
+      stage5_pick  <= 1'b0;
+    end else begin
+      stage5_write <= stage4_valid;
+      stage5_wheel <= stage4_valid && !stage4_race;
+      stage5_pick  <= stage4_valid && stage4_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage5_bank  <= stage4_sender[1:0];
+    stage5_slot  <= stage4_slot;
+    stage5_entry <= inserted_entry;
+    stage5_data[52:0] <= {stage4_debt, stage4_fields};
+    if (stage4_race)
+      stage5_data[63:53] <= {advanced_valid, advanced};
+    else
+      stage5_data[63:53] <= {wheel_entry.listed, wheel_entry.head};
+  end
+
+  // STAGE 5: WRITES
+  always_comb begin
+    bank_write              = '0;
+    bank_write[stage5_bank] = stage5_write;
+  end
+
+  assign bank_write_data = stage5_data;
+
+  always_comb begin
+    wheel_write      = stage5_wheel || advance_clear;
+    wheel_write_word = stage5_wheel ? stage5_slot[7:1] : clear_word;
+    wheel_write_half = 2'b01;
+    wheel_write_data = {stage5_entry, stage5_entry};
+    if (stage5_wheel) begin
+      if (stage5_slot[0])
+        wheel_write_half = 2'b10;
+    end else begin
+      wheel_write_data = '0;
+      if (clear_half)
+        wheel_write_half = 2'b10;
+    end
+  end
+
+  // STATUS
+  logic stage4_pick_valid;
+
+  assign stage4_pick_valid = stage4_valid && stage4_pick;
+  assign picking = (stage1_valid && stage1_pick) || (stage2_valid && stage2_pick) || (stage3_valid && stage3_pick)
+                || stage4_pick_valid || stage5_pick;
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(splice_new && queue_keep == 2'b11));
+      assert (!(queue_issue && queue_hit[0]));
+      assert (!(advance_load && push_now));
+      assert (!(stage5_wheel && advance_clear));
+      assert (!(slot_end && advance_pending));
+      assert (!(wheel_set && in_wheel[wheel_set_sender]));
+      assert (!(wheel_clear && !in_wheel[wheel_clear_sender]));
+    end
+  end
+
+endmodule
