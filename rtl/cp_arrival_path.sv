@@ -86,6 +86,8 @@ module cp_arrival_path
   assign win_rdata = share_rdata[win_sender_held[1:0]];
 
   // BANKS
+  logic [BANKS-1:0] win_bank_req;
+  assign win_bank_req = (win_pending && init_done) ? BANKS'(1 << win_sender_held[1:0]) : '0;
   assign init_weight = effective_weight(default_weight);
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : u_arrival_bank
@@ -105,7 +107,7 @@ module cp_arrival_path
       .share_word      (share_word[bank]),
       .share_grant     (share_grant[bank]),
       .share_rvalid    (share_rvalid[bank]),
-      .win_req         (win_pending && init_done && win_sender_held[1:0] == bank),
+      .win_req         (win_bank_req[bank]),
       .win_write       (win_write_held),
       .win_weight_only (win_weight_held),
       .win_word        (win_sender_held[9:2]),

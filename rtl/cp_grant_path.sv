@@ -188,6 +188,8 @@ module cp_grant_path (
   );
 
   // GRANT BANKS
+  logic [3:0] win_bank_valid;
+  assign win_bank_valid = win_grant_target ? 4'(1 << win_held_index[1:0]) : '0;
   for (genvar b = 0; b < 4; b++) begin : u_grant_bank
     cp_grant_bank u_ctrl (
       .clk              (clk),
@@ -218,7 +220,7 @@ module cp_grant_path (
       .upd_word         (upd_word[b]),
       .upd_interval     (upd_interval[b]),
       .upd_per_slot     (upd_per_slot[b]),
-      .win_valid        (win_grant_target && win_held_index[1:0] == 2'(b)),
+      .win_valid        (win_bank_valid[b]),
       .win_write        (win_held_write),
       .win_fields       (win_held_target == WIN_GRANT_INTERVAL),
       .win_word         (win_held_index[9:2]),
