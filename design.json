@@ -31,26 +31,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "credit_pacer_tb",
-    "files": ["tb/credit_pacer_tb.sv"],
+    "files": [
+      "tb/cp_tb_share_pkg.sv",
+      "tb/credit_pacer_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +apb_phase_ps=7777",
+      "+test=wheel",
+      "+test=share",
+      "+test=vectors",
+      "+test=onebank",
+      "+test=ports +seed=3",
+      "+test=regs",
+      "+test=incast",
+      "+test=weights",
+      "+test=rates +seed=4"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/credit_pacer_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -406,6 +406,11 @@ Requests that meet
      - the transfer is ended by the reset; an access already performed by the
        core is not repeated, and the first transfer after the reset is served
        normally
+   * - APB transfer in the first cycles after ``apb_rst_n`` rises
+     - the APB side leaves reset at the second rising edge of ``apb_clk``
+       after the pin rises; a transfer whose setup phase is sampled at or
+       before that edge ends with ``apb_slverr`` and is not performed, and one
+       whose setup is sampled at the third edge or later is served
    * - sustained descriptors of distinct senders in one bank
      - every descriptor is taken at 450 per microsecond; the recompute and window
        accesses wait while the stream lasts, and grants stay within capacity

@@ -1,0 +1,228 @@
+Credit pacer verification
+=========================
+
+The top-level testbench ``credit_pacer_tb`` (``tb/credit_pacer_tb.sv``) drives
+``credit_pacer`` only through its ports and registers. It is written from the
+interface notes (``doc/interface.rst``) and the specification
+(``doc/plan.rst``). The package ``cp_tb_share_pkg``
+(``tb/cp_tb_share_pkg.sv``) holds our own copy of the share arithmetic of the
+specification, section Share engine. It must be compiled before the bench.
+
+Bench structure
+---------------
+
+One module holds the drivers, the monitors and the tests. Every run selects one
+test with ``+test=NAME``. The design stands once as ``dut``, with no parameter
+override and no hierarchical reference.
+
+- ``clk`` runs at ``+period_ns`` and ``apb_clk`` at 10 ns. The phase of
+  ``apb_clk`` is set by ``+apb_phase_ps``, and the reset trials stretch one
+  low phase of ``apb_clk`` between trials to move it against ``clk``.
+- The APB3 master is a single process that runs the setup and access phases,
+  waits for ``apb_ready`` and returns the data, ``apb_slverr`` and whether the
+  transfer completed, was ended by ``apb_rst_n`` or hung. Every transfer has
+  its own watchdog (600 ``apb_clk`` cycles, 2,000 during the one-bank stream).
+- The descriptor driver holds ``desc_valid`` and ``desc_data`` until the
+  transfer. In stream mode it offers a descriptor on every cycle.
+- The grant receiver keeps ``grant_ready`` high, drops it at random with a set
+  percentage, or holds it low.
+- A whole-run watchdog ends the run with ``BENCH FAIL`` after 2 ms of
+  simulated time.
+
+The bench keeps a model of every sender: the demand and byte count that its
+descriptors leave in the arrival word, its weight, whether it is active, and
+its grants. On a core reset the model is cleared, because the sweep clears the
+memories.
+
+No output is judged before a reset has acted. The core checks start at the
+fourth ``clk`` edge of ``rst_n`` low, the APB check at the third ``apb_clk``
+edge of ``apb_rst_n`` low.
+
+Checks in every run
+-------------------
+
+These monitors run in every test.
+
+- ``desc_ready`` and ``grant_valid`` are low from the fourth edge of a core
+  reset until the sweep ends, and ``desc_ready`` first rises 256 to 272 cycles
+  after ``rst_n`` rises.
+- ``apb_ready`` is low during an APB reset.
+- After the sweep, ``desc_ready`` is low in exactly the cycle after each
+  descriptor transfer and high in every other cycle.
+- ``grant_valid`` is low in the cycle after each grant transfer. Once high it
+  stays high, with ``grant_data`` unchanged, until the grant is taken.
+- The sequence number of each grant is the previous one plus 1. The first
+  grant after reset carries 0 or 1.
+- The epoch field never moves back. The grants of one epoch never exceed that
+  epoch's capacity, taken from ``CAPACITY`` when it was read within the epoch
+  and otherwise from the highest ``CAP_BASE`` written.
+- The grants of one pick carry one sender and epoch, and their follow count
+  steps down by one to 0. A pick holds at most ``S/2`` grants.
+- A sender that has been idle for more than 256 cycles, plus three times the
+  cycles that ``grant_ready`` was low since, is never granted.
+- ``GRANTS`` and ``DESCRIPTORS`` lie between the bench counts taken before and
+  after each read.
+
+Derived bounds
+--------------
+
+The share reference gives each sender's ``interval`` (14.6) or ``per_slot``
+(6.6). We use them, in slots of ``S`` cycles, as follows.
+
+- Spacing. An interval-mode sender is picked again within
+  ``(ceil(interval) + 1) * S`` cycles and a burst-mode sender within ``2 * S``.
+  A newly active sender gets one more slot, since insertion is at ``c+2``.
+- Early grants. An interval-mode sender is never picked again within
+  ``(floor(interval) - 1) * S`` cycles. This check is skipped when
+  ``grant_ready`` was low in the 256 cycles before the previous grant, because
+  a stall lets two picks of one sender wait in the pick FIFO together.
+- Slack. Both spacing checks allow a slack of 24 to 48 cycles, plus
+  ``8 * k`` cycles for a burst of ``k`` grants, because the four-entry pick
+  FIFO can hold a grant back by that much. Stalls of ``grant_ready`` add three
+  times the stalled cycles to the upper bound.
+- Counts. Over a window of ``W`` slots a sender at rate ``r`` quanta per slot
+  gets at most ``(W + 2) * r + 1`` grants. When the grant port keeps up, an
+  interval-mode sender gets at least ``W / (ceil(interval) + 1) - 1`` and a
+  burst-mode sender at least ``W * floor(per_slot) / 2 - 1``.
+
+The lower bounds hold only when the grant port keeps up and the budget is not
+spent, so the tests that use them keep the allocated load well below the port
+rate of 16 grants per 32-cycle slot.
+
+A sender whose last pick found no allocation is parked 255 slots ahead, and a
+later recompute does not move it. A sender that becomes active while a
+recompute runs can be given no allocation by that recompute. The tests
+therefore activate new senders just after a recompute ends and never follow a
+zero-capacity epoch with spacing checks on the same senders.
+
+Figures
+-------
+
+The workload run prints the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measurement
+     - bar
+   * - ``grant_gbps``
+     - ``(n - 1) * 2048`` bits over the time from the first to the last of
+       ``n`` grants in four epochs of 8,192 cycles
+     - 800
+   * - ``descriptor_mhz``
+     - ``n - 1`` descriptors per microsecond from the first to the last of
+       ``n`` under an offer on every cycle
+     - 450
+   * - ``lanes``
+     - ``LANES_EXPECTED``, a constant of the bench (4)
+     -
+   * - ``recompute_cycles``
+     - ``RECOMPUTE[15:0]`` after a four-pass recompute with ``SCHED_EN`` = 0 and
+       no descriptors
+     - ``4 * ceil(1024 / L) + 1024`` to ``8 * 1024 / L + 64``
+
+The bench cannot read ``LANES``. The recompute cycle count is checked against
+the range of ``LANES_EXPECTED``, which at 4 is 2,048 to 2,112 cycles and
+overlaps no other lane count.
+
+Runs
+----
+
+Each entry is one run. The bench adds ``+period_ns`` last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it does and checks
+     - rule covered
+   * - ``+test=workload``
+     - 64 senders over all banks with mixed weights and demands above the
+       capacity, descriptors offered on every cycle, ``grant_ready`` always
+       high. Share results against the reference before and after the window,
+       upper count bounds, figures, arrival words and counters. Then a quiet
+       four-pass recompute (demands 10, 20, 30 and 200 of 100 quanta) for
+       ``recompute_cycles``, its pass count and its results
+     - Rates and bounds, Lanes and cycle budget, Water-filling
+   * - ``+test=resets +seed=1``
+     - 96 trials, each an APB transfer (register write, ``ID`` read, or the
+       ``WIN_CMD`` write of an arrival word) with a core reset, an APB reset
+       or both at their minimum lengths, dropped at offsets swept over the
+       transfer, while descriptors and stalled grants flow. The transfer must
+       end, an access refused across a core reset is not performed, the first
+       transfer in the first ``apb_clk`` cycle after an APB reset is served
+       normally, and no access is served twice
+     - Resets, Requests that meet (APB access and either reset)
+   * - ``+test=resets +seed=2 +apb_phase_ps=7777``
+     - the same trials at other offsets and another clock phase
+     - Resets
+   * - ``+test=wheel``
+     - 1 to 12 senders due every slot with and without stalls, at ``S`` = 32
+       and 64. Single-entry and two-entry slots under long stalls across the
+       slot boundary. Sixteen listed senders whose demand toggles. Spacing
+       and count bounds, then a walk of the stopped wheel through ``HEAD``,
+       the wheel words and the links
+     - Slot boundary races, Insertion, Requests that meet (reinsertion,
+       splice, two pending writes)
+   * - ``+test=share``
+     - the first recompute after reset, demands 10, 40 and 50 of 100 quanta
+       (exactly 10, 40 and 50), pending below 256 bytes (one quantum and a
+       grant), weights 15 and 1 with count bounds, weight 0, four random cases
+       at ``S`` = 64 and an odd epoch, zero capacity (no grants, zero
+       ``BUDGET``) and the four-pass cycle bound
+     - Water-filling, Final sweep, Arrival word
+   * - ``+test=vectors``
+     - the cases of ``tests/cases/share_cases.memh`` with ``SCHED_EN`` = 0.
+       ``LEVEL``, passes and the grant words against the file, and the bench
+       reference against the file
+     - Share engine
+   * - ``+test=onebank``
+     - 64 distinct senders of one bank offered on every cycle while a window
+       read waits. Then 64 interval-mode senders of one bank saturating its
+       picks, at least 800 Gb/s before and after new weights, with the new
+       intervals read back and bounding the counts
+     - Grant bank controller, Requests that meet (sustained descriptors of one
+       bank, interval update and pick)
+   * - ``+test=ports +seed=3``
+     - descriptors offered on every cycle against 35% and 70% grant stalls,
+       random ``queue_depth``, random gaps in the offer. A never-active sender
+       is granted within three slots at ``DEFAULT_INTERVAL``, a changed
+       ``DEFAULT_INTERVAL`` is used at insertion, and a sender left with no
+       allocation leaves the wheel and comes back with the default interval
+     - Descriptors, Grants, Insertion
+   * - ``+test=regs``
+     - access during the sweep, reset values, read-write fields, refused
+       writes to read-only and unlisted addresses, every window target and the
+       refused targets, the epoch timer at 16 and 1,000 cycles (256 and 1,000
+       in effect), skipped starts, the slot timer at both slot lengths and
+       stopped, ``INCAST`` and the counters
+     - Registers, Window targets, Rate controller
+   * - ``+test=incast``
+     - 100 senders arrive while a recompute runs, three times, with
+       ``INCAST_GAIN`` = 16. Per-epoch grants against the ``CAPACITY`` of that
+       epoch, the incast cut, a cut to 0, and the depth cut in 4.4
+     - Rate controller, Rates and bounds
+   * - ``+test=weights``
+     - weight writes to one streaming sender and to two senders of one bank,
+       whole-word writes racing a descriptor stream (the word must fit one
+       order of the two), and the written weight used by the next recompute
+     - Arrival bank controller, Requests that meet (descriptor and APB write)
+   * - ``+test=rates +seed=4``
+     - 40 senders with random weights sharing 2,400 quanta per epoch of
+       8,192 cycles, which the port could take 4,096 times. Spacing and both
+       count bounds, then upper bounds under 25% stalls and a wheel walk
+     - Rates and bounds
+
+Open items
+----------
+
+- ``LANES_EXPECTED`` is a constant of the bench. It must be changed by hand if
+  the default ``LANES`` of the top changes. Other lane counts are elaboration
+  runs outside this bench.
+- Timing of the crossing and of the boundary registers is checked by static
+  timing, not here.
+- A transfer that starts while the reset synchronizer of ``apb_clk`` still
+  holds the slave in reset counts as the first transfer after the reset,
+  because the interface notes define the end of a reset at the pin. For
+  diagnosis, ``+probe_delay=N`` starts that transfer ``N`` cycles later.
