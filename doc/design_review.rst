@@ -25,7 +25,7 @@ the flow run that covers the case.
      - A reinsertion into a slot that is already current is pushed onto the
        head register. Head loads and splices take the entry forwarded from
        in-flight wheel writes.
-     - ``slot_races``
+     - ``wheel``
    * - R2
      - One sender is left in slot ``c`` when it ends. The splice of its link
        waits behind a pick, and the pick that pops it reads no link, so the
@@ -33,14 +33,14 @@ the flow run that covers the case.
      - high
      - A pending or in-flight splice is forwarded to the read of the old
        tail's word.
-     - ``slot_races``
+     - ``wheel``
    * - R3
      - A listed sender goes idle and active again. If the share engine cleared
        its in-wheel bit, it is inserted a second time and the senders behind
        its first entry become unreachable.
      - high
      - Only the scheduler sets and clears in-wheel bits.
-     - ``list_integrity``
+     - ``wheel`` (toggled demand of listed senders, wheel walk)
    * - R4
      - A streaming sender is served from the write-back register. An APB
        weight write lands in the bank and the monitor's next write puts the
@@ -48,7 +48,7 @@ the flow run that covers the case.
      - high
      - The write-back entry is in the bank controller. Every read checks it
        and every write of that word updates it.
-     - ``apb_merge``
+     - ``weights``
    * - R5
      - Demand arrives between the passes and the sweep, so ten late senders
        each get ``min(d, C)`` and the epoch grants eleven times its capacity.
@@ -65,14 +65,14 @@ the flow run that covers the case.
      - high
      - The sweep writes weight 1, a zero divisor gives zero, a pick may issue
        no grant, and a long wait is carried in the debt 255 slots at a time.
-     - ``share_cases``
+     - ``share`` (first recompute, zero capacity, weights 15 and 1)
    * - R7
      - With lanes fixed to bank pairs at ``LANES = 3`` a pass takes 512
        cycles and the recompute misses its bound.
      - high
      - Lanes rotate over the banks and the sweep runs one sender per cycle at
        every ``LANES``.
-     - ``workload`` (``recompute_cycles``), elaboration at 2, 3 and 4
+     - ``workload`` (``recompute_cycles``), ``tests/lanes`` at 2, 3 and 4
    * - R8
      - A core reset after the core answered an APB read but before the APB
        side saw it ends the access with stale data. A reset before the answer
@@ -88,27 +88,27 @@ the flow run that covers the case.
      - high
      - The word holds both the interval in slots and the quanta per slot, so
        the update is an add, a split and a mux.
-     - placed timing at SS, run record of the first placement
+     - placed timing at SS, run record ``runs/r01_first_placement.rst``
    * - R10
      - All 256 listed senders in one grant bank. Picks take every edge and
        interval updates never land.
      - high
      - One pick start in eight goes to a waiting lower client. Picks keep
        806 Gb/s.
-     - ``one_bank``
+     - ``onebank``
    * - R11
      - An ICGx1 driving a 32-bit enable group has a 260 ps clock slew at SS.
      - high
      - Gates are sized to their group, wide groups are split, and gates sit at
        the last buffer level.
-     - clock slew script on the routed design
+     - not yet covered: the clock slew script comes with the clock tree
    * - R12
      - A 32-cycle guard on ``desc_ready`` during a one-bank stream gives 423
        descriptors per microsecond.
      - high
      - Descriptors always win their bank and ``desc_ready`` only drops for the
        cycle after a transfer.
-     - ``one_bank`` (``descriptor_mhz``)
+     - ``onebank`` (descriptor rate of a one-bank stream)
    * - S1
      - Demands 10, 40 and 50 with capacity 100. If pass 1 starts at level 0
        and counts as a stop, or if the last pass satisfies everybody and the
@@ -116,7 +116,7 @@ the flow run that covers the case.
      - high
      - Pass 1 only sums weights and is exempt from the stop rule. Zero open
        weight sets the level to its maximum, so each sender gets its demand.
-     - ``share_cases``
+     - ``share``, ``vectors`` (case 0)
    * - S2
      - With ``S`` = 16 and one reserved window per 16 cycles, a splice every
        slot takes the only window of its bank and interval updates never
@@ -124,25 +124,25 @@ the flow run that covers the case.
      - high
      - ``S`` is 32 or 64, which gives two windows per slot: the first goes to
        a pending splice, the second in turn to insertions, updates and APB.
-     - ``one_bank``
+     - ``onebank``
    * - S3
      - A sender with 100 bytes left reports 100 bytes of demand, which shifts
        to zero quanta, so it is never granted.
      - high
      - Demand is rounded up to whole quanta and the remainder of received
        bytes is kept.
-     - ``share_cases``
+     - ``share``, ``vectors`` (case 5)
    * - S4
      - ``desc_ready`` and ``grant_valid`` that never drop let a transfer
        happen on every edge, twice the rate the units handle, so descriptors
        are lost and grants duplicated.
      - high
      - Both drop for one cycle after every transfer.
-     - ``workload``, ``one_bank``
+     - ``ports``, ``workload``
    * - S5
      - A sender idle during a recompute gets a zero allocation from the
        sweep, and when it turns active it waits a whole lap with no grant.
      - medium
      - The sweep leaves the interval of a sender with zero demand unchanged,
        and insertion gives a sender with no allocation the default interval.
-     - ``list_integrity``
+     - ``ports`` (a sender left with no allocation returns at the default interval)

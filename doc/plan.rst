@@ -563,3 +563,11 @@ The default epoch of 8,192 cycles (9.1 us) is 3.9 times the recompute bound
 of 2,112 cycles at L = 4, so a recompute is skipped only under long one-bank
 descriptor streams. The default capacity of 4,096 quanta per epoch is the full
 grant rate.
+
+.. include:: units/arrival_path.rst
+
+.. include:: units/share_engine.rst
+
+.. include:: units/grant_path.rst
+
+.. include:: units/registers.rst
