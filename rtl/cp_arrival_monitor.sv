@@ -4,6 +4,7 @@ module cp_arrival_monitor
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                port_rst,
   input  logic                init_done,
   input  logic                desc_valid,
   output logic                desc_ready,
@@ -23,23 +24,33 @@ module cp_arrival_monitor
   logic [SENDER_W-1:0]  desc_sender;
   logic [15:0]          desc_bytes;
   logic [PENDING_W-1:0] desc_pending;
+  logic [31:0]          desc_row;       // one-hot row of the sender in the bitmap
+  logic [31:0]          desc_column;    // one-hot bit of the sender in its row
   logic                 active_new;
   logic                 active_old;
   logic                 active_rise;
   logic                 active_fall;
-  logic [31:0]          active_column;
+  logic                 incast_step;
+  logic [31:0]          row_read;
+  logic [31:0]          old_row;
 
   // PORT
   assign desc_accept = desc_valid && desc_ready;
 
+  // desc_ready resets from the synchronizer itself, ahead of the rest of the monitor, so that the port is low
+  // by the third edge of a reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst)
       desc_ready <= 1'b0;
-      desc_held  <= 1'b0;
-    end else begin
+    else
       desc_ready <= init_done && !desc_accept;
-      desc_held  <= desc_accept;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      desc_held <= 1'b0;
+    else
+      desc_held <= desc_accept;
   end
 
   // The byte count wraps at 16 bits, so bytes [31:26] of the descriptor are dropped.
@@ -48,6 +59,8 @@ module cp_arrival_monitor
       desc_sender  <= desc_data[9:0];
       desc_bytes   <= desc_data[25:10];
       desc_pending <= desc_data[63:32];
+      desc_row     <= 32'd1 << desc_data[9:5];
+      desc_column  <= 32'd1 << desc_data[4:0];
     end
   end
 
@@ -81,28 +94,39 @@ module cp_arrival_monitor
   // ACTIVE BITMAP
   // A nonzero pending count always rounds up to a nonzero demand.
   assign active_new = |desc_pending;
-  assign active_old = active[desc_sender];
-
-  assign active_column = 32'd1 << desc_sender[4:0];
 
   for (genvar row = 0; row < SENDERS / 32; row++) begin : g_active_row
     // The reset shares the row enable, so one clock gate serves both.
     always_ff @(posedge clk) begin
-      if (rst || (desc_held && desc_sender[9:5] == row))
-        active[row*32 +: 32] <= rst ? 32'd0 : (active[row*32 +: 32] & ~active_column) | (active_column & {32{active_new}});
+      if (rst || (desc_held && desc_row[row]))
+        active[row*32 +: 32] <= rst ? 32'd0 : (active[row*32 +: 32] & ~desc_column) | (desc_column & {32{active_new}});
     end
   end
 
   // INCAST COUNT
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active_rise <= 1'b0;
-      active_fall <= 1'b0;
-    end else begin
-      active_rise <= desc_held && active_new && !active_old;
-      active_fall <= desc_held && !active_new && active_old;
-    end
+  // The old bit is read in two steps: the sender's row is registered at the bitmap write, and the bit is taken
+  // from it in the next cycle, in time for the count.
+  always_comb begin
+    row_read = '0;
+    for (int row = 0; row < SENDERS / 32; row++)
+      row_read = row_read | (active[row*32 +: 32] & {32{desc_row[row]}});
   end
+
+  always_ff @(posedge clk) begin
+    if (desc_held)
+      old_row <= row_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      incast_step <= 1'b0;
+    else
+      incast_step <= desc_held;
+  end
+
+  assign active_old  = |(old_row & desc_column);
+  assign active_rise = incast_step && active_new && !active_old;
+  assign active_fall = incast_step && !active_new && active_old;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -4,6 +4,7 @@ module cp_arrival_path
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_rst,       // synchronizer output, for desc_ready
   input  logic              init_active,
   input  logic [7:0]        init_word,
   input  logic              init_done,
@@ -43,10 +44,21 @@ module cp_arrival_path
   logic [BANKS-1:0]    win_take;
   logic [BANKS-1:0]    bank_win_done;
 
+  // RESET COPIES
+  // Kept, so that synthesis does not merge them back into one net.
+  logic             monitor_rst;
+  logic [BANKS-1:0] bank_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    monitor_rst <= rst;
+    bank_rst    <= {BANKS{rst}};
+  end
+
   // MONITOR
   cp_arrival_monitor u_arrival_monitor (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (monitor_rst),
+    .port_rst      (port_rst),
     .init_done     (init_done),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
@@ -93,7 +105,7 @@ module cp_arrival_path
   for (genvar bank = 0; bank < BANKS; bank++) begin : u_arrival_bank
     cp_arrival_bank u_ctrl (
       .clk             (clk),
-      .rst             (rst),
+      .rst             (bank_rst[bank]),
       .init_active     (init_active),
       .init_word       (init_word),
       .init_weight     (init_weight),

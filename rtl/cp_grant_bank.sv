@@ -260,30 +260,32 @@ module cp_grant_bank
   end
 
   // LOWER CONTEXT, one lower access in flight
+  // The splice link and the update fields are sampled in every cycle, so the copy taken in cycle 0 of a lower
+  // access is there in its cycle 1 without an enable from the start decision. The window data is held anyway.
   lower_t      context_op;
-  logic [31:0] context_payload;
+  logic [9:0]  context_link;
+  logic [31:0] context_fields;
   logic [63:0] context_data;
 
   always_ff @(posedge clk) begin
-    if (lower_go) begin
+    if (lower_go)
       context_op <= lower_op;
-      case (lower_op)
-        LOWER_SPLICE: context_payload <= {22'd0, splice_link};
-        LOWER_UPDATE: context_payload <= upd_q_fields[upd_read_pointer];
-        default:      context_payload <= win_wdata[31:0];
-      endcase
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    context_link   <= splice_link;
+    context_fields <= upd_q_fields[upd_read_pointer];
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid[1] && stage_lower[1]) begin
       context_data <= read_data;
       case (context_op)
-        LOWER_SPLICE: context_data[63:53] <= {1'b1, context_payload[9:0]};
-        LOWER_UPDATE: context_data[31:0] <= context_payload;
+        LOWER_SPLICE: context_data[63:53] <= {1'b1, context_link};
+        LOWER_UPDATE: context_data[31:0] <= context_fields;
         default: begin
           if (win_write && win_fields)
-            context_data[31:0] <= context_payload;
+            context_data[31:0] <= win_wdata[31:0];
           else if (win_write)
             context_data <= win_wdata;
         end

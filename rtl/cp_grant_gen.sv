@@ -2,11 +2,13 @@
 module cp_grant_gen (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        push,
   input  logic [9:0]  push_sender,
   input  logic [5:0]  push_count,
   input  logic [15:0] push_epoch,
   output logic [2:0]  used,
+  output logic [2:0]  used_next,
   output logic        holding,
   output logic        grant_valid,
   input  logic        grant_ready,
@@ -29,6 +31,8 @@ module cp_grant_gen (
   assign follow = fifo_count[read_pointer] - sent - 6'd1;
   assign last   = (follow == 6'd0);
 
+  assign used_next = used + 3'(push) - 3'(load && last);
+
   always_ff @(posedge clk) begin
     if (push) begin
       fifo_sender[write_pointer] <= push_sender;
@@ -48,7 +52,7 @@ module cp_grant_gen (
         write_pointer <= write_pointer + 2'd1;
       if (load && last)
         read_pointer <= read_pointer + 2'd1;
-      used <= used + 3'(push) - 3'(load && last);
+      used <= used_next;
       if (load)
         sent <= last ? 6'd0 : sent + 6'd1;
     end
@@ -64,16 +68,22 @@ module cp_grant_gen (
   assign next_count      = grant_count + 32'd1;
   assign sequence_number = taken ? next_count : grant_count;
 
+  // grant_valid resets from the synchronizer itself, ahead of the FIFO, so that the port is low by the third
+  // edge of a reset. The FIFO is still empty when the flop leaves reset.
+  always_ff @(posedge clk) begin
+    if (port_rst)
+      grant_valid <= 1'b0;
+    else if (grant_valid && grant_ready)
+      grant_valid <= 1'b0;
+    else if (load)
+      grant_valid <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant_valid <= 1'b0;
       taken       <= 1'b0;
       grant_count <= '0;
     end else begin
-      if (grant_valid && grant_ready)
-        grant_valid <= 1'b0;
-      else if (load)
-        grant_valid <= 1'b1;
       taken <= grant_valid && grant_ready;
       if (taken)
         grant_count <= next_count;

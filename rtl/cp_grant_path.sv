@@ -2,6 +2,7 @@
 module cp_grant_path (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_rst,       // synchronizer output, for grant_valid
   input  logic              init_active,
   input  logic [7:0]        init_word,
   input  logic              init_done,
@@ -38,6 +39,22 @@ module cp_grant_path (
 
   import cp_pkg::*;
 
+  // RESET COPIES
+  // Kept, so that synthesis does not merge them back into one net.
+  logic       sched_rst;
+  logic       find_rst;
+  logic [3:0] bank_rst;
+  logic       wheel_rst;
+  logic       gen_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    sched_rst <= rst;
+    find_rst  <= rst;
+    bank_rst  <= {4{rst}};
+    wheel_rst <= rst;
+    gen_rst   <= rst;
+  end
+
   // SWEEP DONE
   // A local copy keeps the register block off the bank arbitration paths. One cycle of delay costs nothing.
   logic swept;
@@ -51,8 +68,11 @@ module cp_grant_path (
 
   // WINDOW REQUEST
   // The request fields are held until the next win_start, which the register block sends only after win_done.
+  // The target is decoded as it is held, so the bank arbitration sees flops.
   logic        win_pending;
-  logic [2:0]  win_held_target;
+  logic [3:0]  win_held_banks;     // one-hot bank of a grant target
+  logic        win_held_fields;
+  logic        win_held_wheel;
   logic        win_held_write;
   logic [9:0]  win_held_index;
   logic [63:0] win_held_wdata;
@@ -62,7 +82,7 @@ module cp_grant_path (
   logic        wheel_win_taken;
   logic        wheel_win_done;
   logic [63:0] wheel_win_rdata;
-  logic        win_grant_target;
+  logic        win_open;
   logic        win_wheel_target;
 
   always_ff @(posedge clk) begin
@@ -76,19 +96,20 @@ module cp_grant_path (
 
   always_ff @(posedge clk) begin
     if (win_start) begin
-      win_held_target <= win_target;
+      win_held_banks  <= (win_target == WIN_GRANT || win_target == WIN_GRANT_INTERVAL) ? 4'(1 << win_index[1:0]) : 4'd0;
+      win_held_fields <= win_target == WIN_GRANT_INTERVAL;
+      win_held_wheel  <= win_target == WIN_WHEEL;
       win_held_write  <= win_write;
       win_held_index  <= win_index;
       win_held_wdata  <= win_wdata;
     end
   end
 
-  assign win_grant_target = win_pending && swept
-                         && (win_held_target == WIN_GRANT || win_held_target == WIN_GRANT_INTERVAL);
-  assign win_wheel_target = win_pending && swept && win_held_target == WIN_WHEEL;
+  assign win_open = win_pending && swept;
+  assign win_wheel_target = win_pending && swept && win_held_wheel;
 
   assign win_done  = |bank_win_done || wheel_win_done;
-  assign win_rdata = (win_held_target == WIN_WHEEL) ? wheel_win_rdata : bank_win_rdata[win_held_index[1:0]];
+  assign win_rdata = win_held_wheel ? wheel_win_rdata : bank_win_rdata[win_held_index[1:0]];
 
   // SCHEDULER
   logic [1023:0]    candidates;
@@ -124,12 +145,13 @@ module cp_grant_path (
   logic [5:0]       gen_count;
   logic [15:0]      gen_epoch;
   logic [2:0]       gen_used;
+  logic [2:0]       gen_used_next;
   logic             gen_holding;
   logic             picking;
 
   cp_grant_sched u_sched (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (sched_rst),
     .sched_run         (run),
     .slot_long         (slot64),
     .active            (active),
@@ -171,6 +193,7 @@ module cp_grant_path (
     .gen_count         (gen_count),
     .gen_epoch         (gen_epoch),
     .gen_used          (gen_used),
+    .gen_used_next     (gen_used_next),
     .slot              (slot),
     .head              (head),
     .head_valid        (head_valid),
@@ -181,7 +204,7 @@ module cp_grant_path (
 
   cp_find_first u_find_first (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (find_rst),
     .candidates (candidates),
     .found      (candidate_found),
     .index      (candidate)
@@ -189,11 +212,11 @@ module cp_grant_path (
 
   // GRANT BANKS
   logic [3:0] win_bank_valid;
-  assign win_bank_valid = win_grant_target ? 4'(1 << win_held_index[1:0]) : '0;
+  assign win_bank_valid = win_open ? win_held_banks : 4'd0;
   for (genvar b = 0; b < 4; b++) begin : u_grant_bank
     cp_grant_bank u_ctrl (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (bank_rst[b]),
       .init_active      (init_active),
       .init_word        (init_word),
       .init_done        (swept),
@@ -222,7 +245,7 @@ module cp_grant_path (
       .upd_per_slot     (upd_per_slot[b]),
       .win_valid        (win_bank_valid[b]),
       .win_write        (win_held_write),
-      .win_fields       (win_held_target == WIN_GRANT_INTERVAL),
+      .win_fields       (win_held_fields),
       .win_word         (win_held_index[9:2]),
       .win_wdata        (win_held_wdata),
       .win_taken        (bank_win_taken[b]),
@@ -234,7 +257,7 @@ module cp_grant_path (
   // WHEEL
   cp_wheel_ctrl u_wheel (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (wheel_rst),
     .init_active (init_active),
     .init_word   (init_word[6:0]),
     .read        (wheel_read),
@@ -256,12 +279,14 @@ module cp_grant_path (
   // GRANT GENERATOR
   cp_grant_gen u_grant_gen (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (gen_rst),
+    .port_rst    (port_rst),
     .push        (gen_push),
     .push_sender (gen_sender),
     .push_count  (gen_count),
     .push_epoch  (gen_epoch),
     .used        (gen_used),
+    .used_next   (gen_used_next),
     .holding     (gen_holding),
     .grant_valid (grant_valid),
     .grant_ready (grant_ready),

@@ -45,6 +45,7 @@ module cp_grant_sched
   output logic [5:0]          gen_count,
   output logic [15:0]         gen_epoch,
   input  logic [2:0]          gen_used,
+  input  logic [2:0]          gen_used_next,
   output logic [7:0]          slot,
   output logic [9:0]          head,
   output logic                head_valid,
@@ -107,28 +108,6 @@ module cp_grant_sched
     end
   end
 
-  // IN-WHEEL BITMAP
-  logic [1023:0] in_wheel;
-  logic          wheel_set;
-  logic [9:0]    wheel_set_sender;
-  logic          wheel_clear;
-  logic [9:0]    wheel_clear_sender;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_wheel       <= '0;
-      in_wheel_count <= '0;
-    end else begin
-      if (wheel_set)
-        in_wheel[wheel_set_sender] <= 1'b1;
-      if (wheel_clear)
-        in_wheel[wheel_clear_sender] <= 1'b0;
-      in_wheel_count <= in_wheel_count + 11'(wheel_set) - 11'(wheel_clear);
-    end
-  end
-
-  assign candidates = active & ~in_wheel;
-
   // PIPELINE STAGE REGISTERS
   logic             stage1_valid;
   logic             stage1_pick;
@@ -137,6 +116,7 @@ module cp_grant_sched
   logic             stage2_pick;
   logic [9:0]       stage2_sender;
   logic             stage2_active;
+  logic [31:0]      stage2_active_row;
   logic [20:0]      stage2_debt;
   logic [11:0]      stage2_per_slot;
   logic [19:0]      stage2_interval;
@@ -160,23 +140,25 @@ module cp_grant_sched
   logic             stage5_pick;
   logic             stage5_write;
   logic [1:0]       stage5_bank;
-  logic             stage5_wheel;
-  logic [7:0]       stage5_slot;
   logic [63:0]      stage5_data;
-  slot_entry_t      stage5_entry;
 
   // INSERTION CANDIDATE
-  // The find-first works on a vector three cycles old, so its answer is checked against the bitmap and against
-  // the insertion that starts in this cycle.
+  // The find-first works on a vector three cycles old. Its answer had a clear in-wheel bit then, and only the
+  // insertions of the last three cycles can have set it since, so the answer is compared with stages 1 to 4 and
+  // with the insertion that starts in this cycle instead of reading the bitmap.
   logic       candidate_valid;
   logic [9:0] candidate_sender;
   logic       any_insert_start;
   logic       candidate_take;
+  logic       candidate_inserting;
 
-  assign candidate_take = candidate_found && !in_wheel[candidate]
-                       && !(any_insert_start && candidate == candidate_sender)
-                       && !(stage1_valid && !stage1_pick && candidate == stage1_sender)
-                       && (!candidate_valid || any_insert_start);
+  assign candidate_inserting = (any_insert_start && candidate == candidate_sender)
+                            || (stage1_valid && !stage1_pick && candidate == stage1_sender)
+                            || (stage2_valid && !stage2_pick && candidate == stage2_sender)
+                            || (stage3_valid && !stage3_pick && candidate == stage3_sender)
+                            || (stage4_valid && !stage4_pick && candidate == stage4_sender);
+
+  assign candidate_take = candidate_found && !candidate_inserting && (!candidate_valid || any_insert_start);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -192,6 +174,58 @@ module cp_grant_sched
       candidate_sender <= candidate;
   end
 
+  // IN-WHEEL BITMAP
+  // The set and clear addresses are decoded into row and column selects one cycle ahead, from the insertion
+  // candidate and from the stage 1 sender, so the 1,024 flops see only an AND of two registered selects.
+  logic [1023:0] in_wheel;
+  logic          wheel_set;
+  logic [9:0]    wheel_set_sender;
+  logic          wheel_clear;
+  logic [9:0]    wheel_clear_sender;
+  logic [31:0]   set_row;
+  logic [31:0]   set_column;
+  logic [31:0]   clear_row;
+  logic [31:0]   clear_column;
+  logic [31:0]   row_write;
+
+  always_ff @(posedge clk) begin
+    set_row      <= 32'd1 << candidate_sender[9:5];
+    set_column   <= 32'd1 << candidate_sender[4:0];
+    clear_row    <= 32'd1 << stage1_sender[9:5];
+    clear_column <= 32'd1 << stage1_sender[4:0];
+  end
+
+  assign row_write = ({32{wheel_set}} & set_row) | ({32{wheel_clear}} & clear_row);
+
+  for (genvar row = 0; row < 32; row++) begin : g_in_wheel_row
+    logic [31:0] row_set;
+    logic [31:0] row_clear;
+
+    assign row_set   = (wheel_set && set_row[row]) ? set_column : 32'd0;
+    assign row_clear = (wheel_clear && clear_row[row]) ? clear_column : 32'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst || row_write[row])
+        in_wheel[row*32 +: 32] <= rst ? 32'd0 : (in_wheel[row*32 +: 32] | row_set) & ~row_clear;
+    end
+  end
+
+  // The clear comes late in cycle 2, so both counts are formed ahead of it and the clear only selects.
+  logic [10:0] count_after_set;
+
+  assign count_after_set = in_wheel_count + 11'(wheel_set);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_wheel_count <= '0;
+    else if (wheel_clear)
+      in_wheel_count <= count_after_set - 11'd1;
+    else
+      in_wheel_count <= count_after_set;
+  end
+
+  assign candidates = active & ~in_wheel;
+
   // OPERATION START
   logic [2:0] in_flight;
   logic       credit;
@@ -200,8 +234,16 @@ module cp_grant_sched
   logic       insert_go;
   logic       any_pick_start;
 
-  assign in_flight = 3'(stage1_valid && stage1_pick) + 3'(stage2_valid && stage2_pick) + 3'(stage3_valid && stage3_pick);
-  assign credit    = (gen_used + in_flight) < 3'd4;
+  // The credit is formed a cycle ahead from the FIFO count of the next cycle. It leaves out a pick in cycle 1,
+  // which blocks a start anyway.
+  assign in_flight = 3'(stage1_valid && stage1_pick) + 3'(stage2_valid && stage2_pick);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      credit <= 1'b0;
+    else
+      credit <= (gen_used_next + in_flight) < 3'd4;
+  end
   assign push_now  = stage4_valid && stage4_race;
 
   // A pick never starts in the cycle of a push, because the push changes the head it would read.
@@ -266,8 +308,11 @@ module cp_grant_sched
     stage2_debt     <= read_word.debt;
     stage2_per_slot <= read_word.per_slot;
     stage2_interval <= read_word.interval;
-    stage2_active <= active[stage1_sender];
+    stage2_active_row <= active[{stage1_sender[9:5], 5'd0} +: 32];
   end
+
+  // The active bit is sampled in cycle 1 as a row of 32 and picked from the row in cycle 2.
+  assign stage2_active = stage2_active_row[stage2_sender[4:0]];
 
   // STAGE 2: DEBT AND NEXT SLOT
   logic        epoch_load;
@@ -431,27 +476,17 @@ module cp_grant_sched
   // ADVANCE
   logic advance_load;
   logic advance_half;
-  logic advance_clear;
-  logic [6:0] clear_word;
-  logic clear_half;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      advance_load  <= 1'b0;
-      advance_clear <= 1'b0;
-    end else begin
-      advance_load  <= advance_issue;
-      advance_clear <= advance_load;
-    end
+    if (rst)
+      advance_load <= 1'b0;
+    else
+      advance_load <= advance_issue;
   end
 
   always_ff @(posedge clk) begin
     if (advance_issue)
       advance_half <= advance_slot[0];
-    if (advance_load)
-      clear_word <= slot[7:1];
-    if (advance_load)
-      clear_half <= slot[0];
   end
 
   // STAGE 4 AND ADVANCE: WHEEL ENTRY ARRIVES
@@ -585,6 +620,7 @@ module cp_grant_sched
 
   // STAGE 4: LINK AND NEW WHEEL ENTRY
   slot_entry_t inserted_entry;
+  logic        stage4_wheel;
 
   always_comb begin
     inserted_entry.head   = stage4_sender;
@@ -593,22 +629,38 @@ module cp_grant_sched
     inserted_entry.count  = wheel_entry.listed ? wheel_entry.count + 11'd1 : 11'd1;
   end
 
+  // WHEEL WRITE REQUEST
+  // The wheel controller registers the request and writes at the next edge, which is cycle 5 of an access and
+  // a+2 of an advance clear.
+  assign stage4_wheel = stage4_valid && !stage4_race;
+
+  always_comb begin
+    wheel_write      = stage4_wheel || advance_load;
+    wheel_write_word = stage4_wheel ? stage4_slot[7:1] : slot[7:1];
+    wheel_write_half = 2'b01;
+    wheel_write_data = {inserted_entry, inserted_entry};
+    if (stage4_wheel) begin
+      if (stage4_slot[0])
+        wheel_write_half = 2'b10;
+    end else begin
+      wheel_write_data = '0;
+      if (slot[0])
+        wheel_write_half = 2'b10;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stage5_write <= 1'b0;
-      stage5_wheel <= 1'b0;
       stage5_pick  <= 1'b0;
     end else begin
       stage5_write <= stage4_valid;
-      stage5_wheel <= stage4_valid && !stage4_race;
       stage5_pick  <= stage4_valid && stage4_pick;
     end
   end
 
   always_ff @(posedge clk) begin
     stage5_bank  <= stage4_sender[1:0];
-    stage5_slot  <= stage4_slot;
-    stage5_entry <= inserted_entry;
     stage5_data[52:0] <= {stage4_debt, stage4_fields};
     if (stage4_race)
       stage5_data[63:53] <= {advanced_valid, advanced};
@@ -624,20 +676,6 @@ module cp_grant_sched
 
   assign bank_write_data = stage5_data;
 
-  always_comb begin
-    wheel_write      = stage5_wheel || advance_clear;
-    wheel_write_word = stage5_wheel ? stage5_slot[7:1] : clear_word;
-    wheel_write_half = 2'b01;
-    wheel_write_data = {stage5_entry, stage5_entry};
-    if (stage5_wheel) begin
-      if (stage5_slot[0])
-        wheel_write_half = 2'b10;
-    end else begin
-      wheel_write_data = '0;
-      if (clear_half)
-        wheel_write_half = 2'b10;
-    end
-  end
 
   // STATUS
   logic stage4_pick_valid;
@@ -652,10 +690,12 @@ module cp_grant_sched
       assert (!(splice_new && queue_keep == 2'b11));
       assert (!(queue_issue && queue_hit[0]));
       assert (!(advance_load && push_now));
-      assert (!(stage5_wheel && advance_clear));
+      assert (!(stage4_wheel && advance_load));
       assert (!(slot_end && advance_pending));
       assert (!(wheel_set && in_wheel[wheel_set_sender]));
       assert (!(wheel_clear && !in_wheel[wheel_clear_sender]));
+      assert (!(candidate_take && in_wheel[candidate]));
+      assert (!(pick_go && gen_used + 3'(stage2_valid && stage2_pick) + 3'(stage3_valid && stage3_pick) >= 3'd4));
     end
   end
 

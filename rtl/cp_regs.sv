@@ -136,17 +136,21 @@ module cp_regs
   logic        window_done;
 
   // INITIALIZATION SWEEP
+  // init_active is a flop so that the reset stays off the macro pins. The sweep therefore starts one cycle
+  // after the reset ends.
   always_ff @(posedge clk) begin
     if (rst) begin
-      init_word <= '0;
-      init_done <= 1'b0;
-    end else if (!init_done) begin
-      init_word <= init_word + 8'd1;
-      init_done <= init_word == 8'hFF;
+      init_active <= 1'b0;
+      init_word   <= '0;
+      init_done   <= 1'b0;
+    end else begin
+      init_active <= !init_done && !(init_active && init_word == 8'hFF);
+      if (init_active) begin
+        init_word <= init_word + 8'd1;
+        init_done <= init_word == 8'hFF;
+      end
     end
   end
-
-  assign init_active = !init_done && !rst;
 
   // CONFIGURATION OUTPUTS
   assign sched_run        = ctrl[0] && init_done;

@@ -47,6 +47,43 @@ module cp_wheel_ctrl (
   end
 
   // WRITE PORT
+  // Writes are requested one cycle ahead of their edge and registered here, so the forwarding selects of the
+  // read data come from flops.
+  logic        request_write;
+  logic [6:0]  request_word;
+  logic [1:0]  request_half;
+  logic [63:0] request_data;
+  logic        queued_write;
+  logic [6:0]  queued_word;
+  logic [1:0]  queued_half;
+  logic [63:0] queued_data;
+
+  assign request_write = write || (win_read_q && win_write);
+
+  always_comb begin
+    request_word = write_word;
+    request_half = write_half;
+    request_data = write_data;
+    if (!write) begin
+      request_word = win_word;
+      request_half = 2'b11;
+      request_data = win_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      queued_write <= 1'b0;
+    else
+      queued_write <= request_write;
+  end
+
+  always_ff @(posedge clk) begin
+    queued_word <= request_word;
+    queued_half <= request_half;
+    queued_data <= request_data;
+  end
+
   logic        port_write;
   logic [6:0]  port_word;
   logic [1:0]  port_half;
@@ -54,20 +91,15 @@ module cp_wheel_ctrl (
   logic [63:0] port_mask;
 
   always_comb begin
-    port_write = write;
-    port_word  = write_word;
-    port_half  = write_half;
-    port_data  = write_data;
+    port_write = queued_write;
+    port_word  = queued_word;
+    port_half  = queued_half;
+    port_data  = queued_data;
     if (init_active) begin
       port_write = 1'b1;
       port_word  = init_word;
       port_half  = 2'b11;
       port_data  = '0;
-    end else if (win_write_q && win_write) begin
-      port_write = 1'b1;
-      port_word  = win_word;
-      port_half  = 2'b11;
-      port_data  = win_wdata;
     end
   end
 
@@ -93,40 +125,42 @@ module cp_wheel_ctrl (
   );
 
   // FORWARDING
-  // The read of edge r misses the write of the same edge and the write of the edge after it.
-  logic [6:0]  read_word_q;
-  logic        last_write;
-  logic [6:0]  last_word;
+  // The read of edge r misses the write of the same edge and the write of the edge after it. Both word
+  // compares are made in the read cycle. Sweep writes are left out of the second one, because no read is issued
+  // before the sweep has ended.
+  logic        last_hit;
   logic [1:0]  last_half;
   logic [63:0] last_data;
+  logic        current_hit;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      last_write <= 1'b0;
-    else
-      last_write <= port_write;
+    if (rst) begin
+      last_hit    <= 1'b0;
+      current_hit <= 1'b0;
+    end else begin
+      last_hit    <= port_write && port_word == ram_read_word;
+      current_hit <= request_write && request_word == ram_read_word;
+    end
   end
 
   always_ff @(posedge clk) begin
-    read_word_q <= ram_read_word;
-    last_word   <= port_word;
-    last_half   <= port_half;
-    last_data   <= port_data;
+    last_half <= port_half;
+    last_data <= port_data;
   end
 
   always_comb begin
     read_data = ram_read_data;
-    if (last_write && last_word == read_word_q) begin
+    if (last_hit) begin
       if (last_half[0])
         read_data[31:0] = last_data[31:0];
       if (last_half[1])
         read_data[63:32] = last_data[63:32];
     end
-    if (port_write && port_word == read_word_q) begin
-      if (port_half[0])
-        read_data[31:0] = port_data[31:0];
-      if (port_half[1])
-        read_data[63:32] = port_data[63:32];
+    if (current_hit) begin
+      if (queued_half[0])
+        read_data[31:0] = queued_data[31:0];
+      if (queued_half[1])
+        read_data[63:32] = queued_data[63:32];
     end
   end
 
@@ -137,7 +171,7 @@ module cp_wheel_ctrl (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(win_write_q && win_write && write));
+      assert (!(win_read_q && win_write && write));
     end
   end
 

@@ -34,6 +34,11 @@ module credit_pacer #(
   // RESETS
   logic rst;
   logic apb_rst;
+  logic arrival_rst;
+  logic rate_rst;
+  logic share_rst;
+  logic grant_rst;
+  logic regs_rst;
 
   // INITIALIZATION AND CONFIGURATION
   logic        init_active;
@@ -120,6 +125,18 @@ module credit_pacer #(
     .reset     (rst)
   );
 
+  // Every unit takes the core reset from its own flop, so the synchronizer drives few loads and each unit
+  // buffers its copy locally. Synthesis would merge the identical copies, so the block is kept. Only the
+  // desc_ready and grant_valid flops take the synchronizer output itself, which keeps both ports low from the
+  // first edge of the reset.
+  (* keep *) always_ff @(posedge clk) begin
+    arrival_rst <= rst;
+    rate_rst    <= rst;
+    share_rst   <= rst;
+    grant_rst   <= rst;
+    regs_rst    <= rst;
+  end
+
   cp_reset_sync u_apb_reset (
     .clk       (apb_clk),
     .reset_n   (apb_rst_n),
@@ -130,7 +147,8 @@ module credit_pacer #(
   // UNITS
   cp_arrival_path u_arrival (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (arrival_rst),
+    .port_rst        (rst),
     .init_active     (init_active),
     .init_word       (init_word),
     .init_done       (init_done),
@@ -157,7 +175,7 @@ module credit_pacer #(
 
   cp_rate_ctrl u_rate (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rate_rst),
     .run          (init_done),
     .queue_depth  (queue_depth),
     .incast       (incast),
@@ -176,7 +194,7 @@ module credit_pacer #(
     .LANES (LANES)
   ) u_share (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (share_rst),
     .enable           (share_enable),
     .epoch_start      (epoch_start),
     .capacity         (capacity),
@@ -201,7 +219,8 @@ module credit_pacer #(
 
   cp_grant_path u_grant (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (grant_rst),
+    .port_rst         (rst),
     .init_active      (init_active),
     .init_word        (init_word),
     .init_done        (init_done),
@@ -239,7 +258,7 @@ module credit_pacer #(
   // REGISTERS AND CROSSING
   cp_regs u_regs (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (regs_rst),
     .init_active       (init_active),
     .init_word         (init_word),
     .init_done         (init_done),

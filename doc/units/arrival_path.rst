@@ -50,7 +50,9 @@ memory.
 Descriptor intake
 ~~~~~~~~~~~~~~~~~
 
-``desc_ready`` is low in reset and while ``init_done`` is low. After that it is
+``desc_ready`` is low in reset and while ``init_done`` is low. Its flop is
+reset by the synchronizer output itself, ahead of the rest of the cluster, so
+the port is low from the third edge of a core reset. After that it is
 low for exactly the one cycle that follows an accepted descriptor and high
 otherwise. It never looks at a bank, because every bank can take one update
 every two cycles, which is the port rate.
@@ -66,11 +68,14 @@ field and the pending count. The update for the bank carries:
 The weight is never changed by a descriptor.
 
 The active bit of the sender is written from ``pending != 0``, which is the
-same as ``demand != 0`` because the demand rounds up. The old bit is read from
-the bitmap in the same cycle, and a rise or fall flag is registered. The
-incast count moves by one on the next edge, and only on a flag. A window write
-never touches the bitmap. The bitmap is reset through the same row enables as
-the writes, so each row of 32 flops needs a single clock gate.
+same as ``demand != 0`` because the demand rounds up. The old bit is read in
+two steps, so that no path crosses all 1,024 flops in one cycle. The port
+register keeps the sender's row and its bit in the row as two one-hot selects
+of 32, and the edge that writes the bit also registers the row of 32 old bits.
+In the next cycle the old bit is taken from that row, and the incast count
+moves by one at the edge that ends the cycle, only when the bit changed. A
+window write never touches the bitmap. The bitmap is reset through the same
+row enables as the writes, so each row of 32 flops needs a single clock gate.
 
 Descriptor timing
 ~~~~~~~~~~~~~~~~~
@@ -90,8 +95,8 @@ the bank's tag names its word, and a *miss* otherwise.
      -
      -
    * - 1
-     - update register loaded with demand and bytes, active bit written,
-       ``desc_count`` incremented, ``desc_ready`` rises
+     - update register loaded with demand and bytes, active bit written, row
+       of old bits registered, ``desc_count`` incremented, ``desc_ready`` rises
      -
      -
    * - 2

@@ -60,7 +60,8 @@ Internal interfaces
      - one read per cycle, forwarded data in the next cycle
    * - ``wheel_write``, ``wheel_write_word``, ``wheel_write_half``, ``wheel_write_data``
      - scheduler, wheel
-     - masked write of one slot, always two cycles after the read of that slot
+     - masked write of one slot, requested in the cycle after the read of that
+       slot. The wheel controller registers it and writes at the next edge
    * - ``wheel_window_wait``
      - cluster, scheduler
      - a wheel window access waits. Insertions hold off so that it finds a
@@ -71,9 +72,9 @@ Internal interfaces
    * - ``gen_push``, ``gen_sender``, ``gen_count``, ``gen_epoch``
      - scheduler, generator
      - one FIFO entry ``(sender, k, epoch)`` for a pick with ``k > 0``
-   * - ``gen_used``
+   * - ``gen_used``, ``gen_used_next``
      - generator, scheduler
-     - FIFO entries held, for the pick credit
+     - FIFO entries held, and held after this edge, for the pick credit
 
 Pick pipeline
 ~~~~~~~~~~~~~
@@ -97,12 +98,12 @@ earliest.
      -
    * - 1
      - link of ``p``, or the link of a queued splice on ``p``, into the head
-       register (pop). ``active[p]`` sampled
+       register (pop). The row of 32 active bits that holds ``p`` sampled
      - word valid after the edge
      -
    * - 2
-     - debt, ``k`` and target ``n = c + adv``. In-wheel bit of an inactive ``p``
-       cleared
+     - ``active[p]`` taken from the row. Debt, ``k`` and target
+       ``n = c + adv``. In-wheel bit of an inactive ``p`` cleared
      -
      -
    * - 3
@@ -113,7 +114,7 @@ earliest.
      - new slot entry and link of ``p`` formed. Push onto the head register if
        the race check hit
      -
-     - word valid, forwarded
+     - word valid, forwarded. Write of slot ``n`` requested
    * - 5
      -
      - write of word ``p`` (debt, link)
@@ -140,6 +141,10 @@ Pick credit
 The generator FIFO has four entries. A pick reserves an entry when it starts
 and fills it at the end of cycle 3, or frees it then when ``k = 0``. A pick
 starts only while ``gen_used`` plus the picks in cycles 1 to 3 is below four.
+The check is registered. It is formed one cycle ahead from the FIFO count of
+the next cycle (``gen_used_next`` from the generator) and the picks that will
+be in cycles 2 and 3. A pick in cycle 1 is left out, because it blocks a start
+by itself.
 
 An entry that is pushed at the end of cycle 3 is loaded into the port
 register at the end of cycle 4 when the port is empty, and grant_valid is
@@ -155,17 +160,23 @@ each 256-bit block and the third that of the whole vector. Each stage is a
 16-input or 4-input priority pick.
 
 The answer is three edges old, so the scheduler checks it before it takes it
-into the candidate register. It takes the answer only when its in-wheel bit is
-clear and it is neither the candidate that starts in this cycle nor the
-insertion in cycle 1. The candidate register holds one sender until its
-insertion starts.
+into the candidate register. The answer's in-wheel bit was clear in the vector
+it came from, and only the insertions started since then can have set it. The
+scheduler therefore takes the answer only when it is neither the candidate
+that starts in this cycle nor an insertion in cycles 1 to 4, and it never
+reads the bitmap for it. A bit set by an insertion is not cleared before that
+sender's first pick, which comes after cycle 4. The candidate register holds
+one sender until its insertion starts.
 
 An insertion uses the pick pipeline with the same cycles. It starts only in a
 cycle in which no pick starts, because both read the wheel in cycle 3. It
 differs from a pick in these points:
 
 - the in-wheel bit is set at the end of cycle 1, one cycle after the start,
-  which keeps the 1,024 bits off the start decision.
+  which keeps the 1,024 bits off the start decision. The candidate is decoded
+  in cycle 0 into a registered row select and column select of 32 bits each,
+  and each bit of the bitmap sees only their AND. The clear of an inactive
+  pick's bit in cycle 2 is decoded in cycle 1 in the same way.
 - there is no pop and no FIFO entry.
 - cycle 2 sets ``debt = 0`` and ``n = c + 2``, and gives ``interval =
   DEFAULT_INTERVAL`` to a word with no allocation.
@@ -279,7 +290,10 @@ writes, writes at the end of its cycle 5. The rules are:
   write. Every read therefore sees every earlier write, and no data is
   forwarded except queued splice links.
 - only one lower access (splice, update or window) is in flight per bank. It
-  keeps one context with the payload and, from cycle 1, the modified word.
+  keeps one context with the payload and, from cycle 1, the modified word. The
+  payload registers sample the splice link and the oldest update in every
+  cycle, so the copy taken in cycle 0 is used in cycle 1 without an enable
+  from the start decision. The window data is held by the cluster.
 
 Clients in priority order are picks, insertions, splices, interval updates
 and window accesses. A lower client takes a free edge only when no pick or
@@ -363,13 +377,22 @@ keeps the last write in a register and merges it and the write of the current
 cycle, in that order, into the read data of cycle ``r+1``. Each merge is per
 half word, so two writes of one slot in flight both list their senders.
 
+Every write except the sweep's is requested one cycle ahead of its edge, and
+the controller registers the request. Both word compares of the merges are
+therefore made in cycle ``r`` and registered, and the merges of cycle ``r+1``
+are selected by flops. Sweep writes are left out of the merge of the current
+write, because no read is issued before the sweep has ended.
+
 A window access takes a cycle in which the scheduler does not read and writes
 two cycles later, in the write slot that read would have used.
 
 Grant generator
 ~~~~~~~~~~~~~~~
 
-The generator sends the oldest FIFO entry as ``k`` grants. A grant is loaded
+The generator sends the oldest FIFO entry as ``k`` grants. The ``grant_valid``
+flop is reset by the synchronizer output itself and the rest of the generator
+by the cluster's copy of the reset, so the port is low from the third edge of
+a reset and the FIFO is empty when the flop leaves reset. A grant is loaded
 into the port register only while ``grant_valid`` is low, so ``grant_ready``
 reaches only the valid flop. After a transfer ``grant_valid`` is low for the
 next cycle, in which the next grant loads, and it rises again in the cycle
@@ -430,7 +453,14 @@ Timing
 
 The scheduler works from local flop copies of ``run`` and ``slot64``, and the
 cluster from a copy of ``init_done``. Each costs one cycle of delay on a
-static setting.
+static setting. The cluster decodes the window target into a one-hot bank, a
+fields flag and a wheel flag when it holds the request, so the banks see
+flops.
+
+The 1,024-bit vectors are reached only through registered selects. The active
+bit of a pick is read as a registered row of 32 and then as one bit of it, the
+in-wheel bitmap is written through registered row and column selects, and the
+find-first answer is checked by compares instead of a read of the bitmap.
 
 The deepest paths end at the grant macro pins in cycle 0. They run from the
 head or candidate register through the word compare against stages 1 to 4,
@@ -443,9 +473,9 @@ selection (pop, advance, push) before the head register, and is registered
 before the debt arithmetic. The wheel read data passes the two forwarding merges, the half
 select and an 11-bit increment.
 
-``active`` reaches the first find-first stage and the 1,024-to-1 multiplexer
-of cycle 1. Both take it straight from the port, so the arrival cluster's
-flops must reach the grant cluster within one cycle.
+``active`` reaches the first find-first stage and the row multiplexer of
+cycle 1. Both take it straight from the port, so the arrival cluster's flops
+must reach the grant cluster within one cycle.
 
 Decisions
 ~~~~~~~~~

@@ -132,6 +132,34 @@ synchronizer is bypassed and the pin drives the reset directly. The request
 and acknowledge synchronizers are not reset, so each shows the other side's
 level as soon as its own reset ends.
 
+The core reset is pipelined on its way to the flops, because one net from the
+synchronizer to every core flop spans the die. The top registers one copy per
+unit, and the two clusters register a second copy for each of their parts.
+Synthesis would merge the identical copies, so their always blocks carry a
+``keep`` attribute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - reset from
+     - edges after the synchronizer
+   * - ``desc_ready``, ``grant_valid``
+     - synchronizer output
+     - 0
+   * - ``cp_regs``, rate controller, share engine, the clusters' own flops
+     - copy at the top
+     - 1
+   * - arrival monitor and banks, scheduler, find-first, grant banks, wheel
+       controller, grant generator
+     - second copy in the cluster
+     - 2
+
+The two port flops keep the timing of the synchronizer, so both ports are low
+from the third edge of a reset. The grant generator's FIFO leaves reset after
+``grant_valid``, and it is empty until then. Every copy keeps the length of the
+reset, and every unit has left reset when the sweep starts.
+
 Core reset (``rst_n``):
 
 - Every core flop clears, and the sweep starts again when the reset ends.
@@ -200,11 +228,13 @@ also leave room for any unit that flushes a pipeline through its reset.
 Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~
 
-The sweep counter is in ``cp_regs``. In the first cycle after the core reset
-ends, ``init_active`` is high and ``init_word`` is 0. ``init_word`` counts up
-by one each cycle to 255, so ``init_active`` lasts exactly 256 cycles.
-``init_done`` then rises and stays high until the next core reset.
-``init_active`` is low during the reset itself.
+The sweep counter is in ``cp_regs``. ``init_active`` is a flop, so that no
+path runs from the reset to the macro pins. It rises one cycle after
+``cp_regs`` leaves reset, two cycles after the synchronizer output falls, with
+``init_word`` at 0. ``init_word`` counts up by one in each sweep cycle to 255,
+so ``init_active`` lasts exactly 256 cycles. ``init_done`` rises as it falls
+and stays high until the next core reset. ``init_active`` is low during the
+reset itself.
 
 - Every controller writes word ``init_word`` of its memory while
   ``init_active`` is high.
