@@ -170,8 +170,9 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        (exactly 10, 40 and 50), pending below 256 bytes (one quantum and a
        grant), weights 15 and 1 with count bounds, weight 0, four random cases
        at ``S`` = 64 and an odd epoch, zero capacity (no grants, zero
-       ``BUDGET``) and the four-pass cycle bound
-     - Water-filling, Final sweep, Arrival word
+       ``BUDGET``) and the four-pass cycle bound. Then every sender at once
+       (see Every sender below)
+     - Water-filling, Final sweep, Arrival word, Arrival monitor
    * - ``+test=vectors``
      - the cases of ``tests/cases/share_cases.memh`` with ``SCHED_EN`` = 0.
        ``LEVEL``, passes and the grant words against the file, and the bench
@@ -196,8 +197,10 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        writes to read-only and unlisted addresses, every window target and the
        refused targets, the epoch timer at 16 and 1,000 cycles (256 and 1,000
        in effect), skipped starts, the slot timer at both slot lengths and
-       stopped, ``INCAST`` and the counters
-     - Registers, Window targets, Rate controller
+       stopped, ``INCAST`` and the counters. Last, a core reset and a window
+       write of sender 1,023's arrival word issued during the sweep, which
+       must complete after the sweep and read back as written
+     - Registers, Window targets, Rate controller, Initialization sweep
    * - ``+test=incast``
      - 100 senders arrive while a recompute runs, three times, with
        ``INCAST_GAIN`` = 16. Per-epoch grants against the ``CAPACITY`` of that
@@ -214,6 +217,33 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        count bounds, then upper bounds under 25% stalls and a wheel walk
      - Rates and bounds
 
+Every sender
+------------
+
+The last case of the share run makes all 1,024 senders active with
+``SCHED_EN`` = 0, ``EPOCH`` = 65,536 and ``CAP_BASE`` = 262,143, so that every
+sender is satisfied.
+
+- Most senders ask for one quantum, which at ``Es`` = 2,048 is an interval of
+  2,048 slots (``0x20000`` in 14.6). Some ask for 2 or 3.
+- Senders with ``s mod 16 = 5`` (bank 1) and ``s mod 32 = 30`` (bank 2) ask
+  for 2,048 to 2,144 quanta and are in burst mode.
+- The sweep sends an update to each bank every four cycles, which is more than
+  a bank takes, so updates queue in front of the banks.
+
+We read back the grant words of 141 senders: those with ``s mod 32`` in 1, 5,
+8 and 24, and senders 504 to 519, where the bank 3 word index crosses 128. The
+check covers the payload of the queued updates. ``INCAST`` must
+read 1,024 after the descriptors and 0 after every sender has been sent demand
+0, which shows a stuck or lost bit anywhere in the active bitmap.
+
+The cycles of this recompute are held to the same bound as the quiet
+recompute, ``8 x 1024 / L + 64`` (2,112 at L = 4), because no pick, descriptor
+or window access competes with the sweep. The design takes 2,591 cycles in
+four passes here, against 2,091 for the quiet four-pass case, so the share run
+fails on this check. The extra cycles are spent in the final sweep, which
+waits for the grant banks to take its updates.
+
 Open items
 ----------
 
@@ -222,6 +252,10 @@ Open items
   runs outside this bench.
 - Timing of the crossing and of the boundary registers is checked by static
   timing, not here.
+- No run reaches a splice that becomes ready while the pick of its own tail is
+  between its read and its write and an insertion of the same bank is waiting.
+  This needs the tail's pick to start in the cycle in which the slot advance
+  loads the next list, which the ports do not let the bench aim at.
 - A transfer that starts while the reset synchronizer of ``apb_clk`` still
   holds the slave in reset counts as the first transfer after the reset,
   because the interface notes define the end of a reset at the pin. For

@@ -1498,6 +1498,19 @@ module credit_pacer_tb;
     check_share(ids, expected, what);
   endtask
 
+  // Mostly single quanta, with burst senders in banks 1 and 2.
+  function automatic int unsigned every_sender_demand(int s);
+    if (s % 16 == 5)
+      return 2048 + s % 97;
+    if (s % 32 == 30)
+      return 2048 + s % 53;
+    if (s % 7 == 3)
+      return 3;
+    if (s % 5 == 2)
+      return 2;
+    return 1;
+  endfunction
+
   task automatic clear_senders(input int ids[$]);
     foreach (ids[i])
       send(ids[i], 0);
@@ -1636,6 +1649,34 @@ module credit_pacer_tb;
     if (value[18:16] != 4 || value[15:0] > 8 * 1024 / LANES_EXPECTED + 64 ||
         value[15:0] < 4 * 1024 / LANES_EXPECTED + 1024)
       fail($sformatf("four-pass recompute: %0d passes in %0d cycles", value[18:16], value[15:0]));
+
+    // Every sender at once, long intervals
+    // Each bank gets an update every four cycles, more than it takes, so the sweep queues and spills
+    // its updates. One quantum in an epoch of 65,536 cycles is an interval of 2,048 slots.
+    wait_quiet();
+    reg_write(REG_EPOCH, 65536);
+    reg_write(REG_CAP_BASE, 262143);
+    ids.delete();
+    for (int s = 0; s < SENDERS; s++) begin
+      ids.push_back(s);
+      send(s, every_sender_demand(s), $urandom_range(300));
+    end
+    drain_descriptors();
+    check_incast();
+    wait_recompute();
+    expected = expected_share(262143);
+    pair.delete();
+    foreach (ids[i])
+      if (ids[i] % 32 inside {1, 5, 8, 24} || (ids[i] >= 504 && ids[i] < 520))
+        pair.push_back(ids[i]);
+    check_share(pair, expected, "every sender");
+    read_field(REG_RECOMPUTE, value);
+    $display("every sender: recompute took %0d cycles in %0d passes", value[15:0], value[18:16]);
+    if (value[15:0] > 8 * 1024 / LANES_EXPECTED + 64)
+      fail($sformatf("every sender: recompute took %0d cycles, bound %0d", value[15:0],
+                     8 * 1024 / LANES_EXPECTED + 64));
+    clear_senders(ids);
+    check_incast();
     check_counters();
   endtask
 
@@ -1851,6 +1892,7 @@ module credit_pacer_tb;
     rw_reg_t rw [11];
     logic [11:0] ro [16];
     logic [11:0] unlisted [8];
+    longint sweep_command;
 
     rw[0]  = rw_reg(REG_CTRL, 32'h3, 32'h7);
     rw[1]  = rw_reg(REG_EPOCH, 8192, 32'h3FFFF);
@@ -2032,6 +2074,28 @@ module credit_pacer_tb;
     for (int s = 0; s < 5; s++)
       check_arrival(20 + s);
     reg_expect(REG_HEAD, 32'h0, "HEAD with no sender listed");
+
+    // WINDOW WRITE DURING THE SWEEP
+    // The last arrival word is swept last, so a write performed early would be overwritten.
+    rst_n = 1'b0;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    reg_write(REG_WIN_ADDR, (TARGET_ARRIVAL << 16) | 1023);
+    reg_write(REG_WIN_DATA0, 32'h7AB5_C000);
+    sweep_command = cycle - rise_cycle;
+    reg_write(REG_WIN_CMD, 2);
+    $display("window write issued %0d cycles after rst_n rose, completed after %0d", sweep_command,
+             apb_done_cycle - rise_cycle);
+    if (sweep_command >= 240)
+      fail($sformatf("window write issued %0d cycles after rst_n rose, too late for the sweep", sweep_command));
+    if (apb_done_cycle - rise_cycle < 256)
+      fail($sformatf("window write issued during the sweep completed %0d cycles after rst_n rose",
+                     apb_done_cycle - rise_cycle));
+    wait_run();
+    win_read(TARGET_ARRIVAL, 1023, word);
+    if (word[31:0] != 32'h7AB5_C000)
+      fail($sformatf("arrival word written during the sweep reads 0x%08h", word[31:0]));
   endtask
 
   // INCAST AND RATE CONTROLLER
