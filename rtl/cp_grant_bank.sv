@@ -51,6 +51,8 @@ module cp_grant_bank
   logic [5:1]      stage_write;
   logic [5:1]      stage_lower;
   logic [5:1][7:0] stage_word;
+  logic [5:1][1:0] stage_op;        // lower_t of a lower access
+  logic [5:1]      stage_slot;      // context slot of a splice or update
   logic            edge_free;
 
   assign edge_free = !init_active && !(stage_valid[5] && stage_write[5]);
@@ -65,100 +67,143 @@ module cp_grant_bank
     return busy;
   endfunction
 
-  // UPDATE QUEUE
-  logic [1:0][7:0]  upd_q_word;
-  logic [1:0][31:0] upd_q_fields;
-  logic [1:0]       upd_used;
-  logic             upd_write_pointer;
-  logic             upd_read_pointer;
-  logic             upd_push;
-  logic             upd_pop;
+  // The word rule of the next cycle for a lower client. A scheduler request stands in for its start, so a
+  // refused request blocks the word for one cycle. A lower start of this cycle needs no term, because no lower
+  // access starts in the cycle after another.
+  function automatic logic word_busy_next(input logic [7:0] word);
+    logic busy;
+    busy = (pick_request && pick_word == word) || (insert_request && insert_word == word);
+    for (int i = 1; i <= 3; i++) begin
+      if (stage_valid[i] && stage_write[i] && stage_word[i] == word)
+        busy = 1'b1;
+    end
+    return busy;
+  endfunction
 
-  assign upd_ready = (upd_used != 2'd2);
+  // UPDATE QUEUE
+  // A shift queue, so the start decision sees the oldest update in its own registers.
+  logic        upd_head_valid;
+  logic [7:0]  upd_head_word;
+  logic [31:0] upd_head_fields;
+  logic        upd_head_busy;
+  logic        upd_back_valid;
+  logic [7:0]  upd_back_word;
+  logic [31:0] upd_back_fields;
+  logic        upd_push;
+  logic        upd_pop;
+
+  assign upd_ready = !upd_back_valid;
   assign upd_push  = upd_valid && upd_ready;
 
   always_ff @(posedge clk) begin
-    if (upd_push) begin
-      upd_q_word[upd_write_pointer]   <= upd_word;
-      upd_q_fields[upd_write_pointer] <= {upd_per_slot, upd_interval};
+    if (rst) begin
+      upd_head_valid <= 1'b0;
+      upd_back_valid <= 1'b0;
+    end else begin
+      upd_head_valid <= (upd_head_valid && !upd_pop) || upd_back_valid || upd_push;
+      upd_back_valid <= upd_back_valid ? !upd_pop : (upd_push && upd_head_valid && !upd_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      upd_used          <= '0;
-      upd_write_pointer <= 1'b0;
-      upd_read_pointer  <= 1'b0;
-    end else begin
-      if (upd_push)
-        upd_write_pointer <= !upd_write_pointer;
-      if (upd_pop)
-        upd_read_pointer <= !upd_read_pointer;
-      upd_used <= upd_used + 2'(upd_push) - 2'(upd_pop);
+    if (upd_pop && upd_back_valid) begin
+      upd_head_word   <= upd_back_word;
+      upd_head_fields <= upd_back_fields;
+    end else if (upd_push && (upd_pop || !upd_head_valid)) begin
+      upd_head_word   <= upd_word;
+      upd_head_fields <= {upd_per_slot, upd_interval};
+    end
+    if (upd_push && upd_head_valid && !upd_pop) begin
+      upd_back_word   <= upd_word;
+      upd_back_fields <= {upd_per_slot, upd_interval};
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (upd_pop && upd_back_valid)
+      upd_head_busy <= word_busy_next(upd_back_word);
+    else if (upd_head_valid && !upd_pop)
+      upd_head_busy <= word_busy_next(upd_head_word);
+    else
+      upd_head_busy <= word_busy_next(upd_word);
+  end
+
+  // LOWER WORD RULE, formed a cycle ahead
+  // The splice queue can move its front entry at any edge, so the registered check holds only while the offered
+  // word stays the same. The window request is held from win_start, so its word is known from the second cycle.
+  logic [7:0] splice_word_seen;
+  logic       splice_busy;
+  logic       win_seen;
+  logic       win_busy;
+
+  always_ff @(posedge clk) begin
+    splice_word_seen <= splice_word;
+    splice_busy      <= word_busy_next(splice_word);
+    win_busy         <= word_busy_next(win_word);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      win_seen <= 1'b0;
+    else
+      win_seen <= win_valid;
+  end
+
   // CLIENT READINESS
-  logic lower_busy;
+  logic lower_recent;
   logic splice_ready;
   logic update_ready;
   logic window_ready;
   logic insert_ready;
   logic sched_here;
 
-  assign lower_busy   = |(stage_valid[4:1] & stage_lower[4:1]);
-  assign splice_ready = splice_valid && !lower_busy && !word_busy(splice_word);
-  assign update_ready = (upd_used != 2'd0) && !lower_busy && !word_busy(upd_q_word[upd_read_pointer]);
-  assign window_ready = win_valid && !lower_busy && !word_busy(win_word);
+  assign lower_recent = stage_valid[1] && stage_lower[1];
+  assign splice_ready = splice_valid && splice_word == splice_word_seen && !splice_busy && !lower_recent;
+  assign update_ready = upd_head_valid && !upd_head_busy && !lower_recent;
+  assign window_ready = win_valid && win_seen && !win_busy && !lower_recent;
   assign insert_ready = insert_request && !word_busy(insert_word);
   assign sched_here   = pick_request || insert_request;
 
   // WINDOWS
-  typedef enum logic [2:0] {
-    WINDOW_NONE,
-    WINDOW_SPLICE,
-    WINDOW_INSERT,
-    WINDOW_UPDATE,
-    WINDOW_APB
-  } window_t;
-
+  // Once the insertion is out of the choice, the lower client of a window follows from registered readiness
+  // alone, so only the insertion's word compare is left on the start decision.
   logic       window_owed;
   logic [1:0] round_robin;      // 0 insertion, 1 update, 2 APB
-  window_t    window_client;
+  logic       lower_ready;
+  lower_t     window_op;
+  logic       window_insert;
   logic       window_lower;
   logic       window_take;
 
+  assign lower_ready = splice_ready || update_ready || window_ready;
+
   always_comb begin
-    window_client = WINDOW_NONE;
-    if (first_period && splice_ready)
-      window_client = WINDOW_SPLICE;
-    else begin
-      case (round_robin)
-        2'd0: begin
-          if (insert_ready)      window_client = WINDOW_INSERT;
-          else if (update_ready) window_client = WINDOW_UPDATE;
-          else if (window_ready) window_client = WINDOW_APB;
-        end
-        2'd1: begin
-          if (update_ready)      window_client = WINDOW_UPDATE;
-          else if (window_ready) window_client = WINDOW_APB;
-          else if (insert_ready) window_client = WINDOW_INSERT;
-        end
-        default: begin
-          if (window_ready)      window_client = WINDOW_APB;
-          else if (insert_ready) window_client = WINDOW_INSERT;
-          else if (update_ready) window_client = WINDOW_UPDATE;
-        end
-      endcase
-      if (window_client == WINDOW_NONE && splice_ready)
-        window_client = WINDOW_SPLICE;
+    window_op = LOWER_SPLICE;
+    if (!(first_period && splice_ready)) begin
+      if (round_robin[1]) begin
+        if (window_ready)      window_op = LOWER_WINDOW;
+        else if (update_ready) window_op = LOWER_UPDATE;
+      end else begin
+        if (update_ready)      window_op = LOWER_UPDATE;
+        else if (window_ready) window_op = LOWER_WINDOW;
+      end
     end
   end
 
-  assign window_lower = (window_client == WINDOW_SPLICE) || (window_client == WINDOW_UPDATE)
-                     || (window_client == WINDOW_APB);
+  always_comb begin
+    window_insert = 1'b0;
+    if (insert_ready && !(first_period && splice_ready)) begin
+      case (round_robin)
+        2'd0:    window_insert = 1'b1;
+        2'd1:    window_insert = !update_ready && !window_ready;
+        default: window_insert = !window_ready;
+      endcase
+    end
+  end
+
+  assign window_lower = lower_ready && !window_insert;
   assign window_take  = window_owed && edge_free
-                     && ((window_lower && sched_here) || (window_client == WINDOW_INSERT && pick_request));
+                     && ((window_lower && sched_here) || (window_insert && pick_request));
 
   // SCHEDULER ACCESSES
   assign pick_ok   = edge_free && !word_busy(pick_word) && !window_take;
@@ -169,30 +214,27 @@ module cp_grant_bank
   // land on the read edge of a later pick in this bank.
   logic   lower_go;
   lower_t lower_op;
+  lower_t free_op;
+  logic   lower_slot;     // context slot of the next splice or update
   logic   free_start;
 
   assign free_start = edge_free && init_done && !sched_here && !pick_phase;
 
   always_comb begin
-    lower_go = 1'b0;
-    lower_op = LOWER_SPLICE;
-    if (window_take && window_lower) begin
-      lower_go = 1'b1;
-      if (window_client == WINDOW_UPDATE)
-        lower_op = LOWER_UPDATE;
-      else if (window_client == WINDOW_APB)
-        lower_op = LOWER_WINDOW;
-    end else if (free_start) begin
-      if (splice_ready)
-        lower_go = 1'b1;
-      else if (update_ready) begin
-        lower_go = 1'b1;
-        lower_op = LOWER_UPDATE;
-      end else if (window_ready) begin
-        lower_go = 1'b1;
-        lower_op = LOWER_WINDOW;
-      end
-    end
+    free_op = LOWER_WINDOW;
+    if (splice_ready)
+      free_op = LOWER_SPLICE;
+    else if (update_ready)
+      free_op = LOWER_UPDATE;
+  end
+
+  assign lower_go = (window_take && window_lower) || (free_start && lower_ready);
+
+  always_comb begin
+    if (sched_here)
+      lower_op = window_op;
+    else
+      lower_op = free_op;
   end
 
   logic [7:0] lower_word;
@@ -200,7 +242,7 @@ module cp_grant_bank
   always_comb begin
     case (lower_op)
       LOWER_SPLICE: lower_word = splice_word;
-      LOWER_UPDATE: lower_word = upd_q_word[upd_read_pointer];
+      LOWER_UPDATE: lower_word = upd_head_word;
       default:      lower_word = win_word;
     endcase
   end
@@ -218,15 +260,32 @@ module cp_grant_bank
         window_owed <= 1'b1;
       else if (window_take && (window_lower || insert_start))
         window_owed <= 1'b0;
-      if (window_take && (window_lower || insert_start)) begin
-        case (window_client)
-          WINDOW_INSERT: round_robin <= 2'd1;
-          WINDOW_UPDATE: round_robin <= 2'd2;
-          WINDOW_APB:    round_robin <= 2'd0;
-          default: ;
-        endcase
-      end
+      if (window_take && window_lower && lower_op == LOWER_UPDATE)
+        round_robin <= 2'd2;
+      else if (window_take && window_lower && lower_op == LOWER_WINDOW)
+        round_robin <= 2'd0;
+      else if (window_take && !window_lower && insert_start)
+        round_robin <= 2'd1;
     end
+  end
+
+  // READ ADDRESS
+  // The bank's own view of the choice, which needs neither the scheduler's decision nor the insertion's word
+  // compare except through the window. The stage record takes its word from here for the same reason.
+  logic       pick_here;
+  logic [7:0] read_address;
+
+  assign pick_here = pick_request && !word_busy(pick_word);
+
+  always_comb begin
+    if (window_take && window_lower)
+      read_address = lower_word;
+    else if (window_take || (!pick_here && insert_request))
+      read_address = insert_word;
+    else if (pick_here)
+      read_address = pick_word;
+    else
+      read_address = lower_word;
   end
 
   // ACCESS PIPELINE
@@ -235,7 +294,7 @@ module cp_grant_bank
   logic [7:0] start_word;
 
   assign start       = pick_start || insert_start || lower_go;
-  assign start_write = pick_start || insert_start || lower_op != LOWER_WINDOW || win_write;
+  assign start_write = !lower_go || lower_op != LOWER_WINDOW || win_write;
 
   always_comb begin
     start_word = lower_word;
@@ -256,50 +315,63 @@ module cp_grant_bank
   always_ff @(posedge clk) begin
     stage_write <= {stage_write[4:1], start_write};
     stage_lower <= {stage_lower[4:1], lower_go};
-    stage_word  <= {stage_word[4:1], start_word};
+    stage_word  <= {stage_word[4:1], read_address};
+    stage_op    <= {stage_op[4:1], lower_op};
+    stage_slot  <= {stage_slot[4:1], lower_slot};
   end
 
-  // LOWER CONTEXT, one lower access in flight
-  // The splice link and the update fields are sampled in every cycle, so the copy taken in cycle 0 of a lower
-  // access is there in its cycle 1 without an enable from the start decision. The window data is held anyway.
-  lower_t      context_op;
-  logic [9:0]  context_link;
-  logic [31:0] context_fields;
-  logic [63:0] context_data;
+  // LOWER CONTEXTS
+  // Lower accesses start at least two cycles apart, so two slots hold the modified words of splices and updates
+  // from cycle 1 to the write. A slot is reloaded at the write edge of the access two starts earlier, which reads
+  // it before the edge. The window access has its own register, which also gives win_rdata after win_done.
+  // The payload registers sample the splice link and the oldest update in every cycle, so the copy taken in
+  // cycle 0 is there in cycle 1 without an enable from the start decision.
+  logic [9:0]       context_link;
+  logic [31:0]      context_fields;
+  logic [63:0]      merged_word;
+  logic [1:0][63:0] context_data;
+  logic [63:0]      window_data;
 
   always_ff @(posedge clk) begin
-    if (lower_go)
-      context_op <= lower_op;
+    if (rst)
+      lower_slot <= 1'b0;
+    else if (lower_go && lower_op != LOWER_WINDOW)
+      lower_slot <= !lower_slot;
   end
 
   always_ff @(posedge clk) begin
     context_link   <= splice_link;
-    context_fields <= upd_q_fields[upd_read_pointer];
+    context_fields <= upd_head_fields;
+  end
+
+  always_comb begin
+    merged_word = read_data;
+    if (stage_op[1] == LOWER_SPLICE)
+      merged_word[63:53] = {1'b1, context_link};
+    else if (stage_op[1] == LOWER_UPDATE)
+      merged_word[31:0] = context_fields;
+    else if (win_write && win_fields)
+      merged_word[31:0] = win_wdata[31:0];
+    else if (win_write)
+      merged_word = win_wdata;
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid[1] && stage_lower[1]) begin
-      context_data <= read_data;
-      case (context_op)
-        LOWER_SPLICE: context_data[63:53] <= {1'b1, context_link};
-        LOWER_UPDATE: context_data[31:0] <= context_fields;
-        default: begin
-          if (win_write && win_fields)
-            context_data[31:0] <= win_wdata[31:0];
-          else if (win_write)
-            context_data <= win_wdata;
-        end
-      endcase
+      if (stage_op[1] == LOWER_WINDOW)
+        window_data <= merged_word;
+      else
+        context_data[stage_slot[1]] <= merged_word;
     end
   end
 
-  assign win_rdata = context_data;
+  assign win_rdata = window_data;
 
   always_ff @(posedge clk) begin
     if (rst)
       win_done <= 1'b0;
     else
-      win_done <= stage_valid[5] && stage_lower[5] && context_op == LOWER_WINDOW;
+      win_done <= stage_valid[5] && stage_lower[5] && stage_op[5] == LOWER_WINDOW;
   end
 
   // MACRO PINS
@@ -308,18 +380,12 @@ module cp_grant_bank
   logic [7:0]  ram_address;
   logic [63:0] ram_write_data;
 
-  // The pins follow the bank's own view of the scheduler's choice. When a pick in another bank wins, the read
-  // of the insertion word is spurious, which is harmless because no access owns the read data of that edge.
-  logic local_pick;
-  logic local_insert;
-
-  assign local_pick   = pick_request && pick_ok;
-  assign local_insert = insert_request && insert_ok && !local_pick;
-
+  // The pins follow the bank's own view of the scheduler's choice, and a read is enabled for every request. A
+  // refused request, or an insertion that loses to a pick in another bank, reads a word that no access owns.
   always_comb begin
-    ram_enable     = local_pick || local_insert || lower_go;
+    ram_enable     = sched_here || (free_start && lower_ready);
     ram_write      = 1'b0;
-    ram_address    = local_pick ? pick_word : (local_insert ? insert_word : lower_word);
+    ram_address    = read_address;
     ram_write_data = sched_write_data;
     if (init_active) begin
       ram_enable     = 1'b1;
@@ -330,8 +396,10 @@ module cp_grant_bank
       ram_enable  = stage_lower[5] || sched_write;
       ram_write   = 1'b1;
       ram_address = stage_word[5];
-      if (stage_lower[5])
-        ram_write_data = context_data;
+      if (stage_lower[5] && stage_op[5] == LOWER_WINDOW)
+        ram_write_data = window_data;
+      else if (stage_lower[5])
+        ram_write_data = context_data[stage_slot[5]];
     end
   end
 

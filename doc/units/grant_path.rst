@@ -281,17 +281,22 @@ Grant bank controller
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each controller keeps a five-stage record of its accesses (valid, writes,
-lower client, word). Every access reads at the end of its cycle 0 and, if it
-writes, writes at the end of its cycle 5. The rules are:
+lower client, word, and for a lower access its operation and context slot).
+Every access reads at the end of its cycle 0 and, if it writes, writes at the
+end of its cycle 5. The rules are:
 
 - an access starts only in a cycle whose edge no access in cycle 5 writes, and
   not during the sweep.
 - an access does not start on a word that an access in cycles 1 to 4 will
   write. Every read therefore sees every earlier write, and no data is
   forwarded except queued splice links.
-- only one lower access (splice, update or window) is in flight per bank. It
-  keeps one context with the payload and, from cycle 1, the modified word. The
-  payload registers sample the splice link and the oldest update in every
+- lower accesses (splices, updates and window accesses) start at least two
+  cycles apart, and up to three are in flight per bank. Splices and updates
+  take turns in two context slots, which hold the modified word from cycle 1
+  to the write. A slot is reloaded at the write edge of the access two lower
+  starts earlier, which reads it before that edge. The window access has a
+  register of its own.
+- the payload registers sample the splice link and the oldest update in every
   cycle, so the copy taken in cycle 0 is used in cycle 1 without an enable
   from the start decision. The window data is held by the cluster.
 
@@ -302,15 +307,36 @@ cycle. Picks then read on one parity of edges and write on the other, and a
 lower access started in the same phase writes on a pick write edge of the
 other banks instead of on the next pick read edge of its own.
 
-The macro pins follow the bank's own view of the choice. When a pick in
-another bank wins, the address of the refused insertion is read anyway. No
-access owns the read data of that edge, so the spurious read is harmless, and
-the pins do not wait for the scheduler's global decision.
+The macro pins follow the bank's own view of the choice, and a read is
+enabled in every cycle with a request. A refused request, or an insertion that
+loses to a pick in another bank, reads its word anyway. No access owns the
+read data of that edge, so the spurious read is harmless, and the pins wait
+neither for the scheduler's global decision nor for the word compares. The
+stage record takes its word from the same address.
 
-The update queue holds two updates per bank, and ``upd_ready`` is high while
-it has room. An update writes ``interval`` and ``per_slot`` and keeps the
-rest of the word. The order between a queued update and a window write of the
-same word is free.
+The update queue holds two updates per bank in a head register and one
+behind it, and ``upd_ready`` is high while the second is empty. An update
+writes ``interval`` and ``per_slot`` and keeps the rest of the word. Updates
+leave the queue in order, so two updates of one word land in the order they
+came. The order between a queued update and a window write of the same word
+is free.
+
+The word rule of the lower clients is registered. In each cycle the bank
+compares the words the clients will offer in the next cycle with stages 1 to
+3 and with the words of the pick and insertion requests of this cycle, which
+become stages 2 to 4 and stage 1. A request stands in for its start, so a
+refused request blocks its word for one cycle. A lower start needs no term,
+because the next cycle cannot start another lower access. The update head is
+known a cycle ahead from the queue's own push and pop. The window word is
+held from ``win_start``, so a window access is ready from its second cycle.
+The splice queue can change its front entry at any edge, so the registered
+check is used only while ``splice_word`` equals its copy of the previous
+cycle.
+
+With no picks a bank starts a lower access every second cycle. The final
+sweep of a recompute sends one update per cycle over the four banks, which
+needs one every four cycles per bank, so the sweep does not stall on the
+banks.
 
 Windows
 ~~~~~~~
@@ -360,8 +386,7 @@ and the fields until the next ``win_start``. It waits until one cycle after
 
 ``win_done`` is a one-cycle pulse in the cycle after the access's write edge,
 which is cycle 5 of a grant bank access and cycle 2 of a wheel access. A read
-has the same timing. ``win_rdata`` must be taken in the ``win_done`` cycle,
-because a later lower access of the same bank reuses the context.
+has the same timing. ``win_rdata`` must be taken in the ``win_done`` cycle.
 
 Wheel controller
 ~~~~~~~~~~~~~~~~
@@ -464,7 +489,9 @@ find-first answer is checked by compares instead of a read of the bitmap.
 
 The deepest paths end at the grant macro pins in cycle 0. They run from the
 head or candidate register through the word compare against stages 1 to 4,
-the window choice and the bank's own start choice. The in-wheel bits, the
+the window choice and the address select. The lower clients enter the window
+choice from registered readiness, and the lower client of a window is chosen
+without the insertion, so only the insertion's compare decides between them. The in-wheel bits, the
 stage records and the splice queue take the scheduler's global decision, and
 those paths end at flops.
 
@@ -494,8 +521,10 @@ These points were open in the specification.
 - Only the older splice is offered to a bank.
 - A window is spent only when it displaces a request, and it displaces
   insertions as well as picks.
-- Lower clients have one access in flight per bank, and take free edges only
-  in the pick phase.
+- Lower accesses start at least two cycles apart, and take free edges only in
+  the pick phase.
+- The word rule of a lower client is formed a cycle ahead, with the
+  scheduler's requests in place of its starts.
 - An insertion does not check the active bit.
 - An inactive pick leaves its grant word unwritten.
 - ``per_slot >= 1.0`` selects burst mode whatever the interval holds.
