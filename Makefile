@@ -5,7 +5,7 @@ JOBS    ?= 8
 
 include flow/flow.mk
 
-.PHONY: test bench mutants coverage model-test xcheck early check-floorplan lanes signoff clean
+.PHONY: test bench mutants coverage model-test xcheck early lanes clean
 
 # CONTINUOUS INTEGRATION
 test: bench mutants model-test xcheck lanes place early check-floorplan
@@ -31,11 +31,8 @@ lanes:
 	bash tests/lanes/run.sh $(BUILD)/lanes
 
 # LAYOUT BEFORE ROUTING
-early: $(FLOW_BUILD)/3_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out $(BUILD)/signoff/early -j $(JOBS)
-
-check-floorplan: $(FLOW_BUILD)/3_place.odb
-	python3 scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb
+early: $(FLOW_DIR)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.odb --out $(BUILD)/signoff/early -j $(JOBS)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/lanes

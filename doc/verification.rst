@@ -151,8 +151,8 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        or both at their minimum lengths, dropped at offsets swept over the
        transfer, while descriptors and stalled grants flow. The transfer must
        end, an access refused across a core reset is not performed, the first
-       transfer in the first ``apb_clk`` cycle after an APB reset is served
-       normally, and no access is served twice
+       transfer in the first ``apb_clk`` cycle after the APB side leaves reset
+       is served normally, and no access is served twice
      - Resets, Requests that meet (APB access and either reset)
    * - ``+test=resets +seed=2 +apb_phase_ps=7777``
      - the same trials at other offsets and another clock phase
@@ -256,7 +256,9 @@ Open items
   between its read and its write and an insertion of the same bank is waiting.
   This needs the tail's pick to start in the cycle in which the slot advance
   loads the next list, which the ports do not let the bench aim at.
-- A transfer that starts while the reset synchronizer of ``apb_clk`` still
-  holds the slave in reset counts as the first transfer after the reset,
-  because the interface notes define the end of a reset at the pin. For
-  diagnosis, ``+probe_delay=N`` starts that transfer ``N`` cycles later.
+- The APB side leaves reset at the second ``apb_clk`` edge after
+  ``apb_rst_n`` rises (interface notes, Requests that meet), so the probe
+  transfer after an APB reset has its setup phase sampled at the third edge.
+  A transfer whose setup falls inside the synchronizer's two edges is not
+  aimed at by any run. For diagnosis, ``+probe_delay=N`` starts the probe
+  ``N`` cycles later still.

@@ -1,0 +1,149 @@
+FLOW_DIR ?= build/flow
+FLOW_LOGS := $(FLOW_DIR)/logs
+export FLOW_DIR
+export TOP := credit_pacer
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON_EXE ?= python3
+FLOW_THREADS ?= 4
+export FLOW_THREADS
+
+# DESIGN SOURCES
+DESIGN_JSON ?= design.json
+export RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+# KIT
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+export MACRO_NAMES := fakeram7_256x32 fakeram_256x64 fakeregfile_128x64
+
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
+export MACRO_LIBS := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+
+# Low Vt first: synthesis maps the flops onto it.
+VT_NAMES := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT_NAMES), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+export LIBS_SS := $(call corner_libs,SS)
+export LIBS_TT := $(call corner_libs,TT)
+export LIBS_FF := $(call corner_libs,FF)
+
+# SYNTHESIS
+export SYNTH_LIBS := $(LIBS_SS)
+export DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+export ICG_CELL := ICGx1_ASAP7_75t_R
+export ICG_MIN_GROUP := 8
+# ABC aims 10% under the period to leave room for the ageing derate.
+export ABC_DELAY_PS := 1000
+export TIEHI_CELL := TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL := TIELOx1_ASAP7_75t_L L
+
+# FLOORPLAN
+export TARGET_UTILIZATION := 0.56
+export ASPECT_RATIO := 1.5
+export SYNC_FIRST_STAGE := (^|[./])stage1(\W|$$)
+export SCAN_CHAINS := 8
+
+# ROUTING
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# TIMING
+export SDC_FUNC := constraints/func.sdc
+export SDC_SHIFT := constraints/shift.sdc
+export SIGNOFF_CORNER := SS
+export SIGNOFF_ROLE := slow
+export CAP_MARGIN := 20
+export SLEW_MARGIN := 10
+export SETUP_MARGIN := 20
+export MAX_FANOUT := 24
+export PLACE_DENSITY := 0.64
+
+FLOW_PYTHON = $(OPENROAD) -python -exit
+FLOW_TCL = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+
+# STAGES
+# Each stage depends on its stamp, which changes only with the content of the
+# stage's scripts, sources and settings.
+STAMPS := $(FLOW_DIR)/stamps
+STAMP = @$(PYTHON_EXE) flow/stamp.py $@
+LIBRARY_SETTINGS := env:LIBS_SS env:MACRO_LIBS env:MIN_ROUTING_LAYER env:MAX_ROUTING_LAYER env:SDC_FUNC \
+    env:SIGNOFF_CORNER env:SIGNOFF_ROLE env:MAX_FANOUT flow/libraries.tcl $(SDC_FUNC) constraints/longlife.tcl
+
+$(FLOW_LOGS):
+	mkdir -p $@ $(FLOW_DIR)/reports
+
+$(STAMPS)/synth: FORCE
+	$(STAMP) flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON) env:SYNTH_LIBS env:DFF_LIB env:DONT_USE_CELLS \
+	    env:ICG_CELL env:ICG_MIN_GROUP env:ABC_DELAY_PS env:TIEHI_CELL env:TIELO_CELL env:MACRO_LIBS
+
+$(STAMPS)/netlist: FORCE
+	$(STAMP) flow/netlist.py env:TECH_LEF env:CELL_LEFS env:MACRO_LEFS
+
+$(STAMPS)/floorplan: FORCE
+	$(STAMP) flow/floorplan.py env:TARGET_UTILIZATION env:ASPECT_RATIO
+
+$(STAMPS)/pdn: FORCE
+	$(STAMP) flow/pdn.tcl
+
+$(STAMPS)/global_place: FORCE
+	$(STAMP) flow/global_place.tcl env:PLACE_DENSITY $(LIBRARY_SETTINGS)
+
+$(STAMPS)/scan: FORCE
+	$(STAMP) flow/scan_stitch.py env:SYNC_FIRST_STAGE env:SCAN_CHAINS
+
+$(STAMPS)/detail_place: FORCE
+	$(STAMP) flow/detail_place.tcl env:CAP_MARGIN env:SLEW_MARGIN env:SETUP_MARGIN $(LIBRARY_SETTINGS)
+
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth | $(FLOW_LOGS)
+	SYNTH_UNITS=0 $(YOSYS) -c flow/synth.tcl -l $(FLOW_LOGS)/1_synth.log > /dev/null
+
+$(FLOW_DIR)/reports/synth_units.txt: $(STAMPS)/synth | $(FLOW_LOGS)
+	SYNTH_UNITS=1 $(YOSYS) -c flow/synth.tcl -l $(FLOW_LOGS)/1_synth_units.log > /dev/null
+
+$(FLOW_DIR)/2_1_netlist.odb: $(STAMPS)/netlist $(FLOW_DIR)/1_synth.v | $(FLOW_LOGS)
+	$(FLOW_PYTHON) flow/netlist.py $(FLOW_DIR)/1_synth.v $@ > $(FLOW_LOGS)/2_1_netlist.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_1_netlist.log; exit 1)
+
+$(FLOW_DIR)/2_2_floorplan.odb: $(STAMPS)/floorplan $(FLOW_DIR)/2_1_netlist.odb | $(FLOW_LOGS)
+	$(FLOW_PYTHON) flow/floorplan.py $(FLOW_DIR)/2_1_netlist.odb $@ > $(FLOW_LOGS)/2_2_floorplan.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_2_floorplan.log; exit 1)
+
+$(FLOW_DIR)/2_3_pdn.odb: $(STAMPS)/pdn $(FLOW_DIR)/2_2_floorplan.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/2_2_floorplan.odb OUT=$@ $(FLOW_TCL) flow/pdn.tcl > $(FLOW_LOGS)/2_3_pdn.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_3_pdn.log; exit 1)
+
+$(FLOW_DIR)/3_1_global_place.odb: $(STAMPS)/global_place $(FLOW_DIR)/2_3_pdn.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/2_3_pdn.odb OUT=$@ $(FLOW_TCL) flow/global_place.tcl > $(FLOW_LOGS)/3_1_global_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_1_global_place.log; exit 1)
+
+$(FLOW_DIR)/3_2_scan.odb: $(STAMPS)/scan $(FLOW_DIR)/3_1_global_place.odb | $(FLOW_LOGS)
+	$(FLOW_PYTHON) flow/scan_stitch.py $(FLOW_DIR)/3_1_global_place.odb $@ > $(FLOW_LOGS)/3_2_scan.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_2_scan.log; exit 1)
+
+$(FLOW_DIR)/3_place.odb: $(STAMPS)/detail_place $(FLOW_DIR)/3_2_scan.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/3_2_scan.odb OUT=$@ $(FLOW_TCL) flow/detail_place.tcl > $(FLOW_LOGS)/3_3_detail_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_3_detail_place.log; exit 1)
+
+# TARGETS
+.PHONY: synth synth-units floorplan pdn place check-floorplan flow-tcl clean-flow FORCE
+synth: $(FLOW_DIR)/1_synth.v
+synth-units: $(FLOW_DIR)/reports/synth_units.txt
+floorplan: $(FLOW_DIR)/2_2_floorplan.odb
+pdn: $(FLOW_DIR)/2_3_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/2_2_floorplan.odb
+
+# SCRIPT on a stage database DB, with the stage's libraries and SDC
+flow-tcl:
+	IN=$(DB) $(FLOW_TCL) $(SCRIPT)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
