@@ -556,6 +556,57 @@ Field widths
 - The demand saturates at 4,095 quanta (1 MiB), above the largest capacity of
   an epoch at the default length (4,096 quanta in 8,192 cycles).
 
+Cell count and lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis counted the cells by unit, with the hierarchy kept for
+the count. ``LANES`` is 4, the largest legal value, because every value lies
+below the planned 50,000 instances and 4 comes nearest. The count below is of
+the RTL at commit 5733819 (run r03 of the run records), before scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - plan
+   * - scheduler, find-first and generator (``u_sched``, ``u_find_first``, ``u_grant_gen``)
+     - 13,858
+     - 8,000 plus the find-first's share of 8,000
+   * - grant and arrival bank controllers, wheel controller
+     - 11,909
+     - 8,000
+   * - share engine with its lanes, reciprocal and multiplier
+     - 11,952
+     - 15,000
+   * - arrival monitor with the active bitmap
+     - 4,712
+     - 5,000 with the rate controller
+   * - rate controller
+     - 2,361
+     -
+   * - register block, APB slave, crossing and reset synchronizers
+     - 1,991
+     - 5,000
+   * - cluster glue
+     - 914
+     -
+   * - total, kept hierarchy
+     - 47,697
+     - about 50,000
+   * - total, flat netlist
+     - 41,344
+     -
+
+Outline
+~~~~~~~
+
+The floorplan step sizes the core from the synthesized cell area, with every
+flop counted at its scan-flop area, plus the 4,494 um2 of macros, for 56%
+starting utilization on a 3:2 die. At commit 5733819 that gives 6,324 um2 of
+cells, a die of 172.962 x 115.290 um and a core of 170.802 x 113.130 um
+(55.99%). The outline is not frozen yet; it will be fixed at RTL freeze.
+
 Recompute and epoch
 ~~~~~~~~~~~~~~~~~~~
 

@@ -262,3 +262,38 @@ Open items
   A transfer whose setup falls inside the synchronizer's two edges is not
   aimed at by any run. For diagnosis, ``+probe_delay=N`` starts the probe
   ``N`` cycles later still.
+
+Mutants
+-------
+
+``signoff run --only mutants`` on commit 5733819 passed both bars: the bench
+caught 26 or more of the 30 mutants drawn over all modules and 14 or more of
+the 20 drawn in control logic. These survived, and each is a test still owed
+or a place the ports cannot reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - ``cp_share_engine.sv:567``, bit 17 of ``spill_interval`` stuck at 0,
+       and ``cp_share_engine.sv:561``, ``from_exit[1]`` stuck at 1
+     - the sweep's spill register is used only when a grant bank refuses an
+       update. Since the banks pipeline their lower accesses, the every-sender
+       case no longer backs up, so no run writes long intervals while picks
+       saturate a bank. A run that does both is owed.
+   * - ``cp_grant_bank.sv:109`` and ``:116``, update queue head and back
+       entry conditions
+     - the second queue entry fills only when the bank refuses updates, the
+       same condition as above
+   * - ``cp_grant_path.sv:50``, ``bank_rst[0]`` stuck at 0
+     - shows only as stale queued updates written after a core reset in the
+       middle of a sweep, which no run aims at
+   * - ``cp_arrival_bank.sv:82``, ``init_active`` stuck at 0 in the monitor
+       edge
+     - not visible at the ports: during the sweep ``init_done`` is low, which
+       already keeps every lower client off the bank
+   * - ``cp_regs.sv:337``, ``init_done`` stuck at 1 in the arrival window
+       start
+     - not visible at the ports: the arrival path and its banks gate window
+       accesses on ``init_done`` again

@@ -1,0 +1,53 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with
+the long-life derates, 5% OCV and 30 ps of setup uncertainty, from OpenROAD's
+placement-based parasitic estimate unless the stage says otherwise. Hold is
+with ideal clocks before the clock tree. Area is standard cells without
+macros, from the placed database. Overflow and DRC counts come with routing,
+which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - cd622a4 and the top of 0d6148a
+     - detailed placement, no timing repair
+     - -402
+     - -57.4
+     - -9
+     - not routed
+     - not routed
+     - 7,869
+     - ``r01_first_placement.rst``
+   * - r02
+     - c8efa02
+     - detailed placement, no timing repair
+     - -138
+     - -7.1
+     - -9
+     - not routed
+     - not routed
+     - 7,460
+     - ``r02_rtl_pipelining.rst``
+   * - r03
+     - c8801d8
+     - detailed placement with port buffers and setup repair
+     - +20 (met)
+     - 0
+     - +17
+     - not routed
+     - not routed
+     - 7,630
+     - ``r03_placement_repair.rst``

@@ -1,0 +1,55 @@
+# credit_pacer
+
+`credit_pacer` is the receive-side credit pacing engine of an 800 Gb/s
+Ethernet NIC. Senders hold their data until this receiver grants credit. The
+engine watches arrival descriptors, divides the receive capacity of each epoch
+among the active senders by weighted max-min water-filling, and paces one
+256-byte credit grant every two cycles at most to 1,024 senders from a 256-slot
+timing wheel. It is one flat ASAP7 block at 900 MHz with nine SRAM macros,
+built for a ten-year, 100 C grade. The NIC top places two copies, one per port.
+
+![placed layout](doc/layout.png)
+
+The specification is `doc/plan.rst`, the port and register interface
+`doc/interface.rst`, the design review `doc/design_review.rst` and the test
+plan `doc/verification.rst`. Run records are in `runs/`.
+
+## Status
+
+The design is **not signed off**. It has been taken to detailed placement
+only; the clock tree, routing, GDS and the full sign-off run are not done
+yet. The figures below come from the runs named in the table.
+
+| target | required | measured | source |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C, derated | 900 MHz (1.111 ns) | met at placement: WNS +20 ps, TNS 0 (estimated wires) | run r03, commit c8801d8 |
+| grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | bench workload run on the RTL, commit 5733819 |
+| descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | bench workload run on the RTL, commit 5733819 |
+| recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | bench workload run; 2,091 also with all 1,024 senders active |
+| size before scan | about 50,000 instances | 47,697 (kept hierarchy), 41,344 (flat) | synthesis, commit 5733819 |
+| starting utilization | 56% | 55.99% | floorplan, run r03 |
+| outline | 3:2 rectangle | 172.962 x 115.290 um (not frozen) | floorplan, run r03 |
+| SLVT share | at most 25% of cells | 8.4% of synthesized cells | synthesis, run r03 |
+| clock skew 80 ps, clock slew 45 ps, hold buffers under 8%, IR drop 2%, trunks on M6 and M7 | see the specification | not measured: no clock tree or routing yet | |
+
+Sign-off (`signoff run --only lock,design,bench,mutants` and `--early` on the
+placed database) passes as far as it has been run. Gate-level simulation,
+equivalence, crossings, timing with extracted parasitics, layout, DRC and LVS
+have not been run.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off),
+Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and
+Python 3.11, all used where they are installed, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+## Use
+
+    make test          # what CI runs: bench, mutants, model, four-state check,
+                       # lane counts, flow to placement, early sign-off, floorplan check
+    make bench         # signoff lock, design and bench checks
+    make place         # synthesis, floorplan, scan, pins, power grid, placement
+
+The test command is `make test`. Results go to `build/`, which should be a
+link to a folder outside the checkout.
