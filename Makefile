@@ -8,7 +8,7 @@ include flow/flow.mk
 .PHONY: test bench mutants coverage model-test xcheck early lanes clean
 
 # CONTINUOUS INTEGRATION
-test: bench mutants model-test xcheck lanes place early check-floorplan
+test: bench coverage mutants model-test xcheck lanes place early check-floorplan
 
 # FUNCTION
 bench:

@@ -46,7 +46,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Use
 
-    make test          # what CI runs: bench, mutants, model, four-state check,
+    make test          # what CI runs: bench, coverage, mutants, model, four-state check,
                        # lane counts, flow to placement, early sign-off, floorplan check
     make bench         # signoff lock, design and bench checks
     make place         # synthesis, floorplan, scan, pins, power grid, placement
