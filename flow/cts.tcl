@@ -23,7 +23,9 @@ proc tree_buffers {net} {
         if {[$iterm isInputSignal] && [is_buffer $inst]} {
             lappend found $inst
             set output [[$inst findITerm Y] getNet]
-            lappend found {*}[tree_buffers $output]
+            if {$output ne "NULL"} {
+                lappend found {*}[tree_buffers $output]
+            }
         }
     }
     return $found
@@ -53,45 +55,98 @@ proc leaf_buffers {root} {
     return $leaves
 }
 
-# SINKS OFF THE TREE
-# The tree is built for the flops alone. Clock gates join it afterwards at
-# the last buffer level, beside the leaf buffers, so that a gated flop sees
-# one cell after the trunk as every other flop does. The SRAM clock pins
-# would otherwise get a macro tree of their own, clocked well before the
-# flops, so they join the leaf nets afterwards.
-set detached {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match ICG* [$master getName]]} {
-        set iterm [$inst findITerm CLK]
-        lappend detached [list $iterm [[$iterm getNet] getName] gate]
-        $iterm disconnect
-    } elseif {[$master isBlock]} {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *clk [[$iterm getMTerm] getName]]} {
-                lappend detached [list $iterm [[$iterm getNet] getName] macro]
-                $iterm disconnect
+# Nets of the tree below a root net, through buffers and clock gates
+proc tree_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output ""
+        if {[is_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm GCLK] getNet]
+        }
+        if {$output ne "" && $output ne "NULL"} {
+            lappend found {*}[tree_nets $output]
+        }
+    }
+    return $found
+}
+
+# Worst slew at SS on any pin of the trees
+proc clock_slew_report {roots} {
+    set worst 0
+    set where ""
+    set over 0
+    foreach root $roots {
+        foreach net [tree_nets [[ord::get_db_block] findNet $root]] {
+            foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+                set slew [get_property $pin slew_max]
+                if {$slew > 45} {
+                    incr over
+                }
+                if {$slew > $worst} {
+                    set worst $slew
+                    set where [get_full_name $pin]
+                }
             }
         }
     }
+    puts [format "worst clock slew %.1f ps at %s, %d pins over 45 ps" $worst $where $over]
 }
-puts "detached [llength $detached] clock pins"
+
+# CLOCK GATES
+# ICGx1 and ICGx2 reach 45 ps at SS with under 3 fF, and the tree builder
+# puts the root buffer of a gate's own tree tens of um away. Every gate
+# becomes an ICGx8DC, which drives 23 fF within 45 ps.
+set gate_cell [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_cell
+    }
+}
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before the flops, so they are taken off and join the leaf nets of
+# the register tree afterwards.
+set detached {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend detached [list $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "detached [llength $detached] SRAM clock pins"
 
 # TREE
 # The builder sizes its wires as trunk wires on M6 and M7. Leaf wires on M2
 # to M5 are short, since a cluster spans at most 30 um.
 set_wire_rc -clock -layers {M6 M7}
 configure_cts_characterization -max_slew 40
-clock_tree_synthesis -clk_nets $clock_roots \
+clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -balance_levels -apply_ndr none
+    -apply_ndr none -repair_clock_nets
 detailed_placement
 
-# SINKS BACK ON THE TREE
+# SRAM CLOCK PINS BACK ON THE TREE
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed
+# from the net that feeds the nearest leaf buffer, so it is clocked with
+# the flops around it.
+set leaf_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach entry $detached {
-    lassign $entry iterm root kind
+    lassign $entry iterm root
     set place [center [$iterm getBBox]]
     set nearest ""
     foreach buffer [leaf_buffers [$block findNet $root]] {
@@ -101,9 +156,36 @@ foreach entry $detached {
             set best $gap
         }
     }
-    set pin [expr {$kind eq "gate" ? "A" : "Y"}]
-    $iterm connect [[$nearest findITerm $pin] getNet]
+    set buffer [odb::dbInst_create $block $leaf_cell clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign $place x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr index
 }
+
+# PORT BUFFERS
+# The port's driving cell is a BUFx2, which reaches the tree's root buffer
+# only over a long wire. A large buffer beside the pin takes that wire.
+estimate_parasitics -placement
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach root $clock_roots {
+    lassign [center [[lindex [[$block findBTerm $root] getBPins] 0] getBBox]] x y
+    set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+    insert_buffer -net $root -buffer_cell BUFx16f_ASAP7_75t_L \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_port_$root -net_name clknet_port_$root
+}
+
+detailed_placement
+estimate_parasitics -placement
+clock_slew_report $clock_roots
 
 # TIMING WITH THE TREE
 # The port budgets take their reference pins from the built tree.
@@ -114,6 +196,9 @@ report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 report_clock_min_period
 
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10
 # Hold buffers stay under 8% of the cell area, counted in BUFx2.
 set cell_area 0
@@ -134,6 +219,7 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 report_cts
+clock_slew_report $clock_roots
 report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.txt

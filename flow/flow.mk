@@ -147,3 +147,56 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# CLOCK TREE AND ROUTING
+# These stages run on a fixed eight threads, so that their results repeat.
+PNR_THREADS := 8
+PNR_TCL = $(OPENROAD) -exit -no_init -threads $(PNR_THREADS)
+CORNER_SETTINGS := env:LIBS_SS env:LIBS_FF env:MACRO_LIBS env:SDC_FUNC env:SIGNOFF_CORNER env:SIGNOFF_ROLE \
+    env:MAX_FANOUT flow/corners.tcl $(SDC_FUNC) constraints/longlife.tcl
+
+$(STAMPS)/cts: FORCE
+	$(STAMP) flow/cts.tcl env:SLEW_MARGIN env:CAP_MARGIN $(CORNER_SETTINGS)
+
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts $(FLOW_DIR)/3_place.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/3_place.odb OUT=$@ $(PNR_TCL) flow/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_cts.log; exit 1)
+
+.PHONY: cts
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(STAMPS)/trunks: FORCE
+	$(STAMP) flow/trunks.tcl flow/clock_nets.tcl $(LIBRARY_SETTINGS)
+
+$(STAMPS)/route: FORCE
+	$(STAMP) flow/route.tcl flow/clock_nets.tcl $(CORNER_SETTINGS)
+
+$(FLOW_DIR)/5_1_trunks.odb: $(STAMPS)/trunks $(FLOW_DIR)/4_cts.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/4_cts.odb OUT=$@ $(PNR_TCL) flow/trunks.tcl > $(FLOW_LOGS)/5_1_trunks.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_trunks.log; exit 1)
+
+$(FLOW_DIR)/5_route.odb: $(STAMPS)/route $(FLOW_DIR)/5_1_trunks.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/5_1_trunks.odb OUT=$@ $(PNR_TCL) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1)
+
+.PHONY: route
+route: $(FLOW_DIR)/5_route.odb
+
+# FINAL DATABASE AND GDS
+export CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+$(STAMPS)/final: FORCE
+	$(STAMP) flow/final.tcl flow/clock_nets.tcl $(CORNER_SETTINGS)
+
+$(STAMPS)/gds: FORCE
+	$(STAMP) flow/gds.py env:TECH_LEF env:CELL_LEFS env:MACRO_LEFS env:CELL_GDS
+
+$(FLOW_DIR)/final.odb: $(STAMPS)/final $(FLOW_DIR)/5_route.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/5_route.odb OUT=$@ $(PNR_TCL) flow/final.tcl > $(FLOW_LOGS)/6_1_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_1_final.log; exit 1)
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
+	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) -rd platform=$(PLATFORM_DIR) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	    -r flow/gds.py > $(FLOW_LOGS)/6_2_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_2_gds.log; exit 1)
+
+.PHONY: final gds
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds

@@ -1,0 +1,51 @@
+# TREE NETS
+# A trunk net drives buffers or clock gates, a leaf net drives flops and
+# SRAM clock pins alone.
+proc clock_net_kinds {roots} {
+    set kinds [dict create]
+    set pending {}
+    foreach root $roots {
+        lappend pending [[ord::get_db_block] findNet $root]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set kind leaf
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            set output NULL
+            if {[string match BUF* $master]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                set output [[[$iterm getInst] findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            set kind trunk
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+        dict set kinds [$net getName] $kind
+    }
+    return $kinds
+}
+
+proc clock_nets {roots kind} {
+    set names {}
+    dict for {name found} [clock_net_kinds $roots] {
+        if {$found eq $kind} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Routed length of a group of nets by layer
+proc report_layer_lengths {title names} {
+    puts "$title: [llength $names] nets"
+    report_wire_length -net [lmap name $names {get_nets $name}] -detailed_route -verbose -summary
+}

@@ -1,0 +1,30 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
+set reports $::env(FLOW_DIR)/reports
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $::env(OUT)
+write_def [file rootname $::env(OUT)].def
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(OUT)].spef
+write_spef $spef
+read_spef -corner SS $spef
+read_spef -corner FF $spef
+
+# REPORTS
+report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_final_setup.txt
+report_checks -path_delay min -corner FF -format full_clock_expanded -digits 1 > $reports/6_final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew -setup -corner SS
+report_clock_skew -hold -corner FF
+report_design_area
+report_layer_lengths "trunk nets" [clock_nets {clk apb_clk} trunk]
+report_layer_lengths "leaf nets" [clock_nets {clk apb_clk} leaf]
