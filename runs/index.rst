@@ -5,8 +5,8 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with
 the long-life derates, 5% OCV and 30 ps of setup uncertainty, from OpenROAD's
 placement-based parasitic estimate unless the stage says otherwise. Hold is
 with ideal clocks before the clock tree. Area is standard cells without
-macros, from the placed database. Overflow and DRC counts come with routing,
-which no run has reached yet.
+macros, from the placed database. Overflow is from the global router and DRC is the detailed router's marker
+count.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +51,13 @@ which no run has reached yet.
      - not routed
      - 7,630
      - ``r03_placement_repair.rst``
+   * - r04
+     - 7df430c
+     - routed, extracted, GDS; signoff timing and layout
+     - -122 (signoff)
+     - -1.28
+     - -42 at FF (signoff)
+     - 0
+     - 4
+     - 8,467
+     - ``r04_first_routing.rst``

@@ -16,9 +16,10 @@ plan `doc/verification.rst`. Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. It has been taken to detailed placement
-only; the clock tree, routing, GDS and the full sign-off run are not done
-yet. The figures below come from the runs named in the table.
+The design is **not signed off**. Placement meets timing. A first pass through
+the clock tree, routing and GDS exists (run r04) but misses timing, clock slew,
+skew and routing rules; the next work is listed in that run's record. The
+figures below come from the runs named in the table.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -30,12 +31,18 @@ yet. The figures below come from the runs named in the table.
 | starting utilization | 56% | 55.99% | floorplan, run r03 |
 | outline | 3:2 rectangle | 172.962 x 115.290 um (not frozen) | floorplan, run r03 |
 | SLVT share | at most 25% of cells | 8.4% of synthesized cells | synthesis, run r03 |
-| clock skew 80 ps, clock slew 45 ps, hold buffers under 8%, IR drop 2%, trunks on M6 and M7 | see the specification | not measured: no clock tree or routing yet | |
+| routed timing at SS and FF, extracted | setup and hold met | setup -122 ps, hold -42 ps at FF | run r04, commit 7df430c |
+| clock skew | 80 ps | 96 ps (sign-off's figure) | run r04 |
+| clock slew | 45 ps at every tree pin | 158 ps at TT | run r04 |
+| hold buffers | under 8% of cell area | 5.2% | run r04 |
+| static IR drop | 2% per rail at SS | 1.90% (estimate: typical-only SRAM views) | run r04 |
+| trunks on M6 and M7 only | all trunk wire | 88% of trunk length | run r04, own walk of the wires |
 
-Sign-off (`signoff run --only lock,design,bench,mutants` and `--early` on the
-placed database) passes as far as it has been run. Gate-level simulation,
-equivalence, crossings, timing with extracted parasitics, layout, DRC and LVS
-have not been run.
+Sign-off's lock, design, bench, coverage and mutants checks pass, and so does
+`--early` on the placed database. On the routed layout of r04, placement,
+grid, macros, parasitics, corners, sdc, constrained, exceptions, power and ir
+pass, and electrical, slack, clocks and routing fail. Gate-level simulation,
+equivalence, crossings, DRC and LVS have not been run.
 
 ## Tools
 
