@@ -182,9 +182,16 @@ Each entry is one run. The bench adds ``+period_ns`` last.
      - 64 distinct senders of one bank offered on every cycle while a window
        read waits. Then 64 interval-mode senders of one bank saturating its
        picks, at least 800 Gb/s before and after new weights, with the new
-       intervals read back and bounding the counts
+       intervals read back and bounding the counts. Then, at ``EPOCH`` =
+       65,536, one recompute for each bank in turn (1, 2, 3, 0), whose 64
+       senders both saturate the bank's picks and receive the sweep's
+       updates, so the update queue fills and the share engine spills. The
+       senders sit in four runs of 16 words and alternate between intervals
+       of 2 and 2,048 slots and burst mode. Their grant words are read back
+       with the scheduler stopped. Last, a core reset about 1,500 cycles into
+       the next sweep of bank 0, after which those grant words must read 0
      - Grant bank controller, Requests that meet (sustained descriptors of one
-       bank, interval update and pick)
+       bank, interval update and pick), Final sweep, Initialization sweep
    * - ``+test=ports +seed=3``
      - descriptors offered on every cycle against 35% and 70% grant stalls,
        random ``queue_depth``, random gaps in the offer. A never-active sender
@@ -228,21 +235,21 @@ sender is satisfied.
   2,048 slots (``0x20000`` in 14.6). Some ask for 2 or 3.
 - Senders with ``s mod 16 = 5`` (bank 1) and ``s mod 32 = 30`` (bank 2) ask
   for 2,048 to 2,144 quanta and are in burst mode.
-- The sweep sends an update to each bank every four cycles, which is more than
-  a bank takes, so updates queue in front of the banks.
+- The sweep sends an update to each bank every four cycles.
 
 We read back the grant words of 141 senders: those with ``s mod 32`` in 1, 5,
 8 and 24, and senders 504 to 519, where the bank 3 word index crosses 128. The
-check covers the payload of the queued updates. ``INCAST`` must
-read 1,024 after the descriptors and 0 after every sender has been sent demand
-0, which shows a stuck or lost bit anywhere in the active bitmap.
+check covers the payload of the updates. ``INCAST`` must read 1,024 after the
+descriptors and 0 after every sender has been sent demand 0, which shows a
+stuck or lost bit anywhere in the active bitmap.
 
 The cycles of this recompute are held to the same bound as the quiet
 recompute, ``8 x 1024 / L + 64`` (2,112 at L = 4), because no pick, descriptor
-or window access competes with the sweep. The design takes 2,591 cycles in
-four passes here, against 2,091 for the quiet four-pass case, so the share run
-fails on this check. The extra cycles are spent in the final sweep, which
-waits for the grant banks to take its updates.
+or window access competes with the sweep. When the check was added, each
+grant bank ran one interval update at a time and the recompute took 2,591
+cycles, so the share run failed. Since the banks pipeline their lower
+accesses (commit 5733819), it takes 2,091 cycles in four passes, as the quiet
+case does.
 
 Open items
 ----------
@@ -252,6 +259,11 @@ Open items
   runs outside this bench.
 - Timing of the crossing and of the boundary registers is checked by static
   timing, not here.
+- The RTL's own assertions are evaluated from time zero. A run started with
+  every flop at a random value (``+verilator+rand+reset+2``) can stop on one
+  of them before the reset synchronizers have acted. Sign-off's bench and
+  mutant runs start from one fixed value (``+verilator+rand+reset+1``) and
+  pass. Gate-level simulation, which starts at random, has not been run.
 - No run reaches a splice that becomes ready while the pick of its own tail is
   between its read and its write and an insertion of the same bank is waiting.
   This needs the tail's pick to start in the cycle in which the slot advance
@@ -266,34 +278,46 @@ Open items
 Mutants
 -------
 
-``signoff run --only mutants`` on commit 5733819 passed both bars: the bench
-caught 26 or more of the 30 mutants drawn over all modules and 14 or more of
-the 20 drawn in control logic. These survived, and each is a test still owed
-or a place the ports cannot reach:
+``signoff run --only mutants`` on the RTL of commit 5733819 passed both bars.
+The bench caught all 30 mutants drawn over all modules (one more was proved
+equivalent and replaced) and 18 of the 20 drawn in control logic.
+
+The one-bank run drives sweeps into banks whose picks are saturated (see
+Runs). It catches these five mutants, which survived the previous run on the
+same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what the one-bank run sees
+   * - ``cp_share_engine.sv:567``, bit 17 of ``spill_interval`` stuck at 0
+     - words of one quantum read an interval of 0 instead of ``0x20000``
+   * - ``cp_share_engine.sv:561``, ``from_exit[1]`` stuck at 1
+     - burst words of bank 1 read ``per_slot`` 0
+   * - ``cp_grant_bank.sv:109``, ``upd_pop`` stuck at 1 in the head load
+       (bank 3)
+     - one update near the start of each run of words is lost, so its word
+       keeps the interval given at insertion (``0x00040``)
+   * - ``cp_grant_bank.sv:116``, back entry load stuck at 1 (bank 2)
+     - words of bank 2 read the fields of the update before them, or keep
+       an older value
+   * - ``cp_grant_path.sv:50``, ``bank_rst[0]`` stuck at 0
+     - grant words of bank 0 that were queued at the reset read nonzero
+       after the initialization sweep
+
+Two survivors remain. Neither is visible at the ports.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why it survives
-   * - ``cp_share_engine.sv:567``, bit 17 of ``spill_interval`` stuck at 0,
-       and ``cp_share_engine.sv:561``, ``from_exit[1]`` stuck at 1
-     - the sweep's spill register is used only when a grant bank refuses an
-       update. Since the banks pipeline their lower accesses, the every-sender
-       case no longer backs up, so no run writes long intervals while picks
-       saturate a bank. A run that does both is owed.
-   * - ``cp_grant_bank.sv:109`` and ``:116``, update queue head and back
-       entry conditions
-     - the second queue entry fills only when the bank refuses updates, the
-       same condition as above
-   * - ``cp_grant_path.sv:50``, ``bank_rst[0]`` stuck at 0
-     - shows only as stale queued updates written after a core reset in the
-       middle of a sweep, which no run aims at
    * - ``cp_arrival_bank.sv:82``, ``init_active`` stuck at 0 in the monitor
        edge
-     - not visible at the ports: during the sweep ``init_done`` is low, which
-       already keeps every lower client off the bank
+     - during the sweep ``init_done`` is low, which already keeps every lower
+       client off the bank
    * - ``cp_regs.sv:337``, ``init_done`` stuck at 1 in the arrival window
        start
-     - not visible at the ports: the arrival path and its banks gate window
-       accesses on ``init_done`` again
+     - the arrival path and its banks gate window accesses on ``init_done``
+       again

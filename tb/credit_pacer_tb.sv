@@ -1681,9 +1681,20 @@ module credit_pacer_tb;
   endtask
 
   // ONE BANK
+  // At 2,048 slots per epoch, words 4k+1 ask for one quantum, words 4k+3 for more than Es and the rest for
+  // half of Es.
+  function automatic int unsigned saturating_demand(int word);
+    case (word % 4)
+      1: return 1;
+      3: return 2048 + word;
+      default: return 1024;
+    endcase
+  endfunction
+
   task automatic test_onebank();
     int ids[$], bank2[$];
-    int unsigned quanta[$], counts[$];
+    int banks[$] = '{1, 2, 3, 0};
+    int unsigned quanta[$], counts[$], status;
     share_result_t expected;
     real gbps, mhz;
     longint start;
@@ -1771,6 +1782,57 @@ module credit_pacer_tb;
       fail($sformatf("one-bank grant throughput %0.1f Gb/s below 800 after the update", gbps));
     check_rates(ids, expected, counts, cycle - start, 0, "one bank, new weights");
     check_counters();
+
+    // Sweep updates into a bank whose picks saturate it
+    // The bank takes one update per window while the sweep brings one every four cycles, so its update queue
+    // fills and the share engine spills. The senders come in four runs of 16 words with gaps of 16, so the
+    // queue also drains and fills again. The words alternate between intervals of 2 and 2,048 slots and
+    // burst mode, so a field taken from the wrong queue entry, or a lost bit 17, shows in the word read back.
+    clear_senders(ids);
+    wait_quiet();
+    reg_write(REG_EPOCH, 65536);
+    reg_write(REG_CAP_BASE, 262143);
+    foreach (banks[b]) begin
+      ids.delete();
+      for (int i = 0; i < 64; i++)
+        ids.push_back(4 * ((i / 16) * 32 + i % 16) + banks[b]);
+      foreach (ids[i])
+        send(ids[i], saturating_demand(ids[i] / 4));
+      drain_descriptors();
+      wait_recompute();
+      expected = expected_share(262143);
+
+      // Stop the picks so that the two updates still queued in the bank land before the readback.
+      reg_write(REG_CTRL, sh_ctrl & ~32'h1);
+      wait_cycles(64);
+      check_share(ids, expected, $sformatf("bank %0d under saturated picks", banks[b]));
+      reg_write(REG_CTRL, sh_ctrl | 32'h1);
+      if (b < banks.size() - 1)
+        clear_senders(ids);
+    end
+
+    // Core reset in the middle of such a sweep
+    // Bank 0 still holds the last senders. About 1,500 cycles after the start the sweep is in their second
+    // run of words and the bank's update queue is full. A queued update that survives the reset would land
+    // after the initialization sweep and leave a nonzero grant word.
+    start = cycle;
+    do begin
+      wait_cycles(16);
+      read_field(REG_STATUS, status);
+    end while (!status[1] && cycle - start < 80000);
+    if (!status[1])
+      fail("no recompute started for the reset in the sweep");
+    wait_cycles(1500);
+    rst_n = 1'b0;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    wait_run();
+    wait_cycles(64);
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word != '0)
+        fail($sformatf("grant word of sender %0d reads 0x%016h after a core reset", ids[i], word));
+    end
   endtask
 
   // PORTS
