@@ -136,14 +136,19 @@ grant_channel = snap(grant_channel, macro_grid_x, up=True)
 print(f"arrival channel {arrival_channel:.3f} um for {arrival_pins} pins, "
       f"grant channel {grant_channel:.3f} um for {grant_pins} pins")
 
+# Stacked macros keep a halo apart: abutted, the upper macro's lowest
+# read-data pin sits within M4 spacing of the lower macro's obstruction.
 top = snap(core_y1 - macro_height, macro_grid_y)
-bottom = top - macro_height
+bottom = snap(top - macro_height - halo, macro_grid_y)
 if bottom - core_y0 < gap_min:
     sys.exit("floorplan: no south band below the clusters")
 
-arrival_west = snap(core_x0 + row_min + halo, macro_grid_x, up=True)
+# The side bands get one halo more than the rows need, since tapcell
+# drops a row that its end caps leave just under row_min.
+side_band = row_min + 2 * halo
+arrival_west = snap(core_x0 + side_band, macro_grid_x, up=True)
 arrival_east = snap(arrival_west + arrival_width + arrival_channel, macro_grid_x, up=True)
-grant_east = snap(core_x1 - row_min - halo - grant_width, macro_grid_x)
+grant_east = snap(core_x1 - side_band - grant_width, macro_grid_x)
 grant_west = snap(grant_east - grant_channel - grant_width, macro_grid_x)
 if grant_west - (arrival_east + arrival_width) < gap_min:
     sys.exit("floorplan: the clusters leave no middle for the share engine")
