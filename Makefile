@@ -36,3 +36,23 @@ early: $(FLOW_DIR)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/lanes
+
+# LAYOUT TARGETS THAT SIGN-OFF DOES NOT MEASURE
+CHECK_DB        ?= $(FLOW_DIR)/final.odb
+CHECK_SPEF      ?= $(FLOW_DIR)/final.spef
+CHECK_FLOORPLAN ?= $(FLOW_DIR)/2_2_floorplan.odb
+
+.PHONY: check-clock-slew check-trunks check-targets scan-test layout-checks
+check-clock-slew:
+	IN=$(CHECK_DB) SPEF=$(CHECK_SPEF) $(FLOW_TCL) scripts/check_clock_slew.tcl
+
+check-trunks:
+	$(FLOW_PYTHON) scripts/check_clock_trunks.py $(CHECK_DB)
+
+check-targets:
+	IN=$(CHECK_DB) SPEF=$(CHECK_SPEF) FLOORPLAN=$(CHECK_FLOORPLAN) $(FLOW_TCL) scripts/check_targets.tcl
+
+scan-test:
+	bash tests/scan/run.sh $(CHECK_DB)
+
+layout-checks: check-clock-slew check-trunks check-targets scan-test

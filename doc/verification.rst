@@ -251,6 +251,63 @@ cycles, so the share run failed. Since the banks pipeline their lower
 accesses (commit 5733819), it takes 2,091 cycles in four passes, as the quiet
 case does.
 
+Layout checks
+-------------
+
+Sign-off does not measure some targets of the specification, so four checks
+of our own hold the layout to them (``make layout-checks``). Each takes a
+database, prints one line per item and ends with ``PASS`` or ``FAIL``. It
+exits nonzero on ``FAIL`` and also when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+   * - ``scripts/check_clock_slew.tcl``
+     - slew at most 45 ps at every clock-tree pin, at SS, TT and FF, in modes
+       func and shift
+   * - ``scripts/check_clock_trunks.py``
+     - trunk wires on M6 and M7 only
+   * - ``scripts/check_targets.tcl``
+     - skew at most 80 ps at SS and FF, hold buffers under 8% of the
+       standard-cell area, SLVT at most 25% of the standard cells, starting
+       utilization 56% within one point, every output pin loaded to at most
+       80% of its Liberty max_capacitance
+   * - ``tests/scan/run.sh``
+     - every chain shifts a pattern out after exactly its length
+
+We use these rules.
+
+- The clock tree is every pin on a net in OpenSTA's clock network. A register
+  or clock gate pin missing from it fails the check.
+- A trunk net is a clock net whose loads include a buffer, inverter, clock
+  gate or other cell that passes the clock on. A trunk segment off M6 and M7
+  is allowed at a pin only, at most 1 um long and within 1 um of the pin.
+- Skew is the figure of report_clock_skew, setup and hold, less the clock
+  uncertainty of the SDC.
+- Hold buffers are the instances named hold and a number. Standard cells
+  exclude macros, fill, taps, end caps and decaps.
+- OpenSTA drops set_max_capacitance on inner pins, so the limits are read from
+  the Liberty files.
+
+Every corner is timed in its own session. Parasitics come from the SPEF when
+one is given. A routed database without one is extracted with the kit's
+OpenRCX rules, and an earlier database is estimated from the placement, which
+the output notes. The scan test simulates the written netlist with Icarus,
+with cell models from Liberty and the clock gates from ``tests/scan/icg.v``.
+It is zero-delay, so it shows connectivity and polarity, not shift timing.
+
+Each check was seen to fail on a bad input: a tightened limit, a missing or
+truncated database, an unrouted database for the trunk check, and a netlist
+with one scan buffer changed to an inverter. On the routed layout of run r04,
+clock slew, trunks and skew fail, hold buffers (5.26%), SLVT (4.15%),
+utilization (55.99%) and capacitance (worst 41.5% of the limit) pass, and the
+scan test failed chain 0 only. That failure was a netlist defect: the scan
+stitch moved ``scan_out[0]`` to its chain but left the port's old tie net,
+which also fed a constant register, under the port's name, so the written
+netlist joined the two. The stitch now renames such a net.
+
 Open items
 ----------
 

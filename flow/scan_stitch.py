@@ -100,6 +100,11 @@ for index, chain in enumerate(ordered):
         for iterm in list(old.getITerms()):
             odb.dbInst_destroy(iterm.getInst())
         odb.dbNet_destroy(old)
+    elif old is not None and not old.getBTerms():
+        # Synthesis may share the port's tie with other constant loads. The
+        # net stays, but under the port's name a written netlist would join
+        # it to the port again.
+        old.rename(f"scan_out_{index}_tie")
 
 report = os.path.join(os.environ["FLOW_DIR"], "reports", "scan_chains.txt")
 os.makedirs(os.path.dirname(report), exist_ok=True)

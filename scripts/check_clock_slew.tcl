@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] check_common.tcl]
 
-set limit [expr {[info exists ::env(CHECK_SLEW_LIMIT)] ? $::env(CHECK_SLEW_LIMIT) : 45.0}]
+set limit [check_setting CHECK_SLEW_LIMIT 45.0]
 set shown_max 100
 
 proc pin_slew {pin} {
@@ -34,7 +34,7 @@ proc pin_class {pin} {
 if {![info exists ::env(CHECK_CORNER)]} {
     check_guarded check_clock_slew {
         check_database
-        set corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : "SS TT FF"}]
+        set corners [check_setting CHECK_CORNERS "SS TT FF"]
         set sessions {}
         foreach corner $corners {
             lappend sessions $corner func $corner shift
@@ -48,7 +48,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
 check_guarded check_clock_slew {
     set corner $::env(CHECK_CORNER)
     set mode $::env(CHECK_MODE)
-    set block [check_load_corner $corner $mode]
+    check_load_corner $corner $mode
 
     set db_nets [sta::find_all_clk_nets]
     if {![llength $db_nets]} {
@@ -97,8 +97,11 @@ check_guarded check_clock_slew {
             lappend missing [get_full_name $pin]
         }
     }
-    check_line [expr {![llength $missing]}] \
-        "$corner $mode: [llength $db_nets] clock nets, [dict size $seen] pins, [llength $missing] register or gate clock pins off the tree [lrange $missing 0 4]"
+    set text "$corner $mode: [llength $db_nets] clock nets, [dict size $seen] pins, [llength $missing] register or gate clock pins off the tree"
+    if {[llength $missing]} {
+        append text ": [lrange $missing 0 4]"
+    }
+    check_line [expr {![llength $missing]}] $text
 
     # SLEW BY CLASS
     foreach class {port buffer inverter "clock gate" register macro other} {

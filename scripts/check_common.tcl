@@ -1,4 +1,8 @@
-# Session set-up and result lines shared by the checks after placement.
+set check_root [file normalize [file join [file dirname [info script]] ..]]
+
+proc check_setting {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
 
 # RESULT LINES
 set check_failures 0
@@ -39,8 +43,11 @@ proc check_guarded {name body} {
 
 # INPUTS
 proc check_database {} {
-    if {![info exists ::env(IN)] || ![file isfile $::env(IN)]} {
-        error "no database (set IN)"
+    if {![info exists ::env(IN)]} {
+        error "no database, set IN"
+    }
+    if {![file isfile $::env(IN)]} {
+        error "no database $::env(IN)"
     }
     return $::env(IN)
 }
@@ -58,11 +65,14 @@ proc check_routed {block} {
 set check_roles {SS slow TT typical FF fast}
 
 proc check_load_corner {corner mode} {
-    global check_roles
+    global check_roles check_root
     if {![dict exists $check_roles $corner]} {
         error "unknown corner $corner"
     }
-    set sdc [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
+    if {$mode ni {func shift}} {
+        error "unknown mode $mode"
+    }
+    set sdc [file join $check_root constraints $mode.sdc]
 
     # longlife.tcl takes the corner from the environment, one corner a session.
     set ::env(SIGNOFF_CORNER) $corner
@@ -90,7 +100,6 @@ proc check_load_corner {corner mode} {
         estimate_parasitics -placement
         check_note "$corner $mode: parasitics estimated from the placement, no SPEF"
     }
-    return $block
 }
 
 # SESSIONS
@@ -98,13 +107,15 @@ proc check_load_corner {corner mode} {
 # session mix their clock latencies. The parent only gathers the results.
 proc check_sessions {script sessions} {
     set openroad [info nameofexecutable]
-    set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
-    set work [file join [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks"}] logs]
+    set threads [check_setting CHECK_THREADS 4]
+    set work [file join [check_setting CHECK_WORK build/checks] logs]
     file mkdir $work
 
     # A routed database without SPEF is extracted once, here.
     if {![info exists ::env(SPEF)] || $::env(SPEF) eq ""} {
-        read_db [check_database]
+        if {[ord::get_db_block] eq "NULL"} {
+            read_db [check_database]
+        }
         if {[check_routed [ord::get_db_block]]} {
             set ::env(SPEF) [file join $work [file rootname [file tail $::env(IN)]].spef]
             define_process_corner -ext_model_index 0 X
