@@ -101,7 +101,8 @@ the flow run that covers the case.
      - high
      - Gates are sized to their group, wide groups are split, and gates sit at
        the last buffer level.
-     - not yet covered: the clock slew script comes with the clock tree
+     - ``scripts/check_clock_slew.tcl`` on the routed design, which still
+       fails (162 ps at SS in run r04)
    * - R12
      - A 32-cycle guard on ``desc_ready`` during a one-bank stream gives 423
        descriptors per microsecond.

@@ -33,7 +33,7 @@ figures below come from the runs named in the table.
 | SLVT share | at most 25% of cells | 8.4% of synthesized cells | synthesis, run r03 |
 | routed timing at SS and FF, extracted | setup and hold met | setup -122 ps, hold -42 ps at FF | run r04, commit 7df430c |
 | clock skew | 80 ps | 96 ps (sign-off's figure) | run r04 |
-| clock slew | 45 ps at every tree pin | 158 ps at TT | run r04 |
+| clock slew | 45 ps at every tree pin | 162 ps at SS (`check_clock_slew.tcl`), 158 ps at TT (sign-off) | run r04 |
 | hold buffers | under 8% of cell area | 5.2% | run r04 |
 | static IR drop | 2% per rail at SS | 1.90% (estimate: typical-only SRAM views) | run r04 |
 | trunks on M6 and M7 only | all trunk wire | 88% of trunk length | run r04, own walk of the wires |
@@ -57,6 +57,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
                        # lane counts, flow to placement, early sign-off, floorplan check
     make bench         # signoff lock, design and bench checks
     make place         # synthesis, floorplan, scan, pins, power grid, placement
+    make gds           # clock tree, routing, extraction and GDS after placement
+    make layout-checks # the targets sign-off does not measure, on the final database
 
 The test command is `make test`. Results go to `build/`, which should be a
 link to a folder outside the checkout.
