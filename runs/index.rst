@@ -61,3 +61,13 @@ count.
      - 4
      - 8,467
      - ``r04_first_routing.rst``
+   * - r05
+     - 838ac53
+     - detailed placement after the floorplan fix
+     - +21 (met)
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 7,828
+     - ``r05_floorplan_bands.rst``
