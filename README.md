@@ -10,6 +10,10 @@ built for a ten-year, 100 C grade. The NIC top places two copies, one per port.
 
 ![placed layout](doc/layout.png)
 
+The picture is the placed block of run r05: SRAM macros grey, flops coloured
+by unit (grant path red, share engine green, arrival path blue, rate
+controller purple, register block yellow), other cells light grey.
+
 The specification is `doc/plan.rst`, the port and register interface
 `doc/interface.rst`, the design review `doc/design_review.rst` and the test
 plan `doc/verification.rst`. Run records are in `runs/`.
@@ -23,7 +27,7 @@ figures below come from the runs named in the table.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, derated | 900 MHz (1.111 ns) | met at placement: WNS +20 ps, TNS 0 (estimated wires) | run r03, commit c8801d8 |
+| core clock at SS 0.63 V 100 C, derated | 900 MHz (1.111 ns) | met at placement: WNS +21 ps, TNS 0 (estimated wires) | run r05, commit 838ac53 |
 | grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | bench workload run on the RTL, commit 5733819 |
 | descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | bench workload run on the RTL, commit 5733819 |
 | recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | bench workload run; 2,091 also with all 1,024 senders active |
@@ -36,19 +40,21 @@ figures below come from the runs named in the table.
 | clock slew | 45 ps at every tree pin | 162 ps at SS (`check_clock_slew.tcl`), 158 ps at TT (sign-off) | run r04 |
 | hold buffers | under 8% of cell area | 5.2% | run r04 |
 | static IR drop | 2% per rail at SS | 1.90% (estimate: typical-only SRAM views) | run r04 |
-| trunks on M6 and M7 only | all trunk wire | 88% of trunk length | run r04, own walk of the wires |
+| trunks on M6 and M7 only | all trunk wire | 106 of 421 trunk nets have wire off M6 and M7 (`check_clock_trunks.py`) | run r04 |
 
 Sign-off's lock, design, bench, coverage and mutants checks pass, and so does
 `--early` on the placed database. On the routed layout of r04, placement,
 grid, macros, parasitics, corners, sdc, constrained, exceptions, power and ir
 pass, and electrical, slack, clocks and routing fail. Gate-level simulation,
-equivalence, crossings, DRC and LVS have not been run.
+equivalence, structure, crossings, DRC and LVS have not been run, and there is
+no `make signoff` yet. The hand-off views (LEF, derated Liberty, pin order,
+netlist, SPEF and SDC) are not built yet, and the RTL is not frozen.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
-Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and
-Python 3.11, all used where they are installed, and the ASAP7 platform of
+Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout
+and Python 3.11, all used where they are installed, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Use
