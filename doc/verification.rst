@@ -308,6 +308,23 @@ stitch moved ``scan_out[0]`` to its chain but left the port's old tie net,
 which also fed a constant register, under the port's name, so the written
 netlist joined the two. The stitch now renames such a net.
 
+Project checks outside the bench
+--------------------------------
+
+- ``tests/lanes/run.sh`` elaborates the top at ``LANES`` = 2, 3 and 4 and runs
+  the workload and share runs at each. It was seen to fail when the design
+  copy kept ``LANES`` = 4 while the bench expected 2 and 3.
+- ``tests/xcheck/run.sh`` simulates the top in Icarus with four-state values
+  and fails when ``desc_ready``, ``grant_valid``, ``apb_ready`` or
+  ``apb_slverr`` is unknown after reset. It was seen to fail with an APB slave
+  that never drives ``apb_slverr``.
+- ``python3 -m unittest discover -s model`` checks the reference model on
+  hand-worked cases, and ``model/make_vectors.py --check`` fails when the
+  committed vectors differ from the model's. Both were seen to fail on a
+  model with one rule changed and on a vector file with one word changed.
+- ``scripts/check_floorplan.py`` was seen to fail on a placed database with
+  one descriptor pin moved to the east edge.
+
 Open items
 ----------
 
