@@ -71,3 +71,13 @@ count.
      - not routed
      - 7,828
      - ``r05_floorplan_bands.rst``
+   * - r06
+     - a25df94
+     - global route with repair; stopped in hold repair
+     - -34.8 (global route)
+     - -0.52
+     - -73.5 at FF
+     - 0
+     - not routed
+     - not read
+     - ``r06_route_repair.rst``
