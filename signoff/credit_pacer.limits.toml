@@ -97,3 +97,10 @@ min = 450
 figure = "recompute_margin_cycles"
 value = "8 * 1024 / bench_lanes + 64 - bench_recompute_cycles"
 min = 0
+
+# OUTLINE
+# Frozen with the RTL: a 3:2 die of 173.556 x 115.830 um, sized for 56%
+# starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 20103.0
