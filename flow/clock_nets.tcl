@@ -87,3 +87,47 @@ proc fill_cells {} {
     }
     return $cells
 }
+
+# Parasitics of the named nets in target taken from source, in place of
+# their own or added where target has none
+proc splice_spef_nets {target source names} {
+    set wanted [dict create]
+    foreach name $names {
+        dict set wanted [string map {\\ {}} $name] 1
+    }
+    set found [dict create]
+    foreach path [list $source $target] {
+        set channel [open $path]
+        set text [read $channel]
+        close $channel
+        set start [string first "\n*D_NET " $text]
+        set header [string range $text 0 $start]
+        set blocks [lrange [split [string map [list "\n*D_NET " "\x01"] [string range $text $start end]] "\x01"] 1 end]
+        if {$path eq $source} {
+            foreach block $blocks {
+                set name [string map {\\ {}} [lindex [split $block " "] 0]]
+                if {[dict exists $wanted $name]} {
+                    dict set found $name [string trimright $block]
+                }
+            }
+            if {[dict size $found] != [dict size $wanted]} {
+                error "$source: [dict size $wanted] nets asked for, [dict size $found] found"
+            }
+            continue
+        }
+        set text [string trimright $header]
+        foreach block $blocks {
+            set name [string map {\\ {}} [lindex [split $block " "] 0]]
+            if {![dict exists $found $name]} {
+                append text "\n\n*D_NET [string trimright $block]"
+            }
+        }
+        dict for {name block} $found {
+            append text "\n\n*D_NET $block"
+        }
+        set channel [open $target w]
+        puts $channel $text
+        close $channel
+    }
+    return [dict size $found]
+}

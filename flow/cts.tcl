@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set reports $::env(FLOW_DIR)/reports
 set block [ord::get_db_block]
 set clock_roots {clk apb_clk}
@@ -45,24 +46,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10
-# Hold buffers stay under 8% of the cell area, counted in BUFx2.
-set cell_area 0
-set cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
-        incr cells
-    }
-}
-set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set hold_limit [expr {0.08 * $cell_area / ([$hold_buffer getWidth] * [$hold_buffer getHeight])}]
-# The resizer stops the session with RSZ-0060 once the budget is spent.
-# The stage goes on with the buffers placed so far, and the route stage
-# repairs what is left.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent [expr {100.0 * $hold_limit / $cells}]} message]} {
-    puts "hold repair stopped: $message"
-}
+repair_hold
 detailed_placement
 check_placement -verbose
 

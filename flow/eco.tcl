@@ -1,30 +1,12 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set reports $::env(FLOW_DIR)/reports
 set stage [file rootname [file tail $::env(OUT)]]
 set block [ord::get_db_block]
 set clock_roots {clk apb_clk}
 set trunks [clock_nets $clock_roots trunk]
-
-# Cell area without macros and fill, with the hold buffers among the cells
-proc cell_area {} {
-    set area 0
-    set cells 0
-    set hold_cells 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller]} {
-            continue
-        }
-        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-        incr cells
-        if {[string match hold* [$inst getName]]} {
-            incr hold_cells
-        }
-    }
-    list $area $cells $hold_cells
-}
 
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set buffer_area [expr {[$hold_buffer getWidth] * [$hold_buffer getHeight]}]
@@ -139,17 +121,8 @@ est::set_parasitics_src placement
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
-
-# Hold buffers from every stage share 8% of the cell area, in BUFx2 units.
-lassign [cell_area] area cells hold_cells
-set hold_limit [expr {0.08 * $area / $buffer_area - $hold_cells}]
-puts "hold buffers before repair: $hold_cells, room for [expr {int($hold_limit)}]"
-# RSZ-0060 at the buffer limit is an error that would end the session. The
-# buffers placed until then stay, and the stage goes on to routing.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent [expr {max(0.0, 100.0 * $hold_limit / $cells)}]} message]} {
-    puts "hold repair stopped: $message"
-}
+repair_setup $::env(ECO_SETUP_MARGIN)
+repair_hold
 report_figures "repaired, estimated"
 
 # LEGALIZATION

@@ -16,7 +16,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CELLS
-# SLVT stays out of repair, which keeps its share at what synthesis chose.
+# SLVT stays out of repair, so its share stays near what synthesis chose.
+# The global route and ECO stages free it for the setup paths left over.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 read_sdc $::env(SDC_FUNC)
