@@ -43,30 +43,205 @@ nothing over the block.
 Timing models
 -------------
 
-Each model is written in an OpenSTA session that loads only its own corner,
-since with several corners loaded the fast model takes the slow
-clock-to-output and hides hold misses at the top. The clock ports' driving
-cell is left out while the models are written, because ``write_timing_model``
-would add it to every arc.
+Each corner has a late and an early model of the block, written by ``make
+views`` from the final database and its SPEF. Both carry the block's own
+timing at that corner as sign-off sets it up in func mode: the long-life
+derates, 5% OCV, the 10% on the SRAM macros and, at FF, the 4% late derate on
+clock-path cells. They differ only in their clock-to-output arcs.
 
-``write_timing_model`` ignores ``set_timing_derate``, so ``flow/derate_model.py``
-applies the long-life derates to the written arcs, with the factors of
-``constraints/longlife.tcl``:
+.. list-table::
+   :header-rows: 1
 
-- clock-to-output arcs and the longest clock insertion take the late factor
-  (1.113 at SS, 1.05 at TT and FF),
-- the shortest clock insertion takes the early factor (0.95),
-- a setup arc is split into the data path (the arc plus the clock insertion)
-  and the clock insertion, and takes the late factor on the first and the
-  early one on the second,
-- a hold arc takes the late clock factor (1.092 at FF for the clock ageing)
-  on the insertion and the early factor on the data path.
+   * - file
+     - clock-to-output arcs
+     - serves at the top
+   * - ``credit_pacer_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - latest arrival
+     - setup and every maximum delay
+   * - ``credit_pacer_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - earliest arrival
+     - hold and every minimum delay
 
-The split uses the model's own longest insertion of the related clock, so it
-is an approximation of the block's timing, and pessimistic where a port's
-register sits on a shorter branch. The model holds a single clock-to-output
-value, the latest, so hold at the top against this block's outputs is
-optimistic and must keep a margin.
+Both files of a corner hold the same setup and hold constraints and the same
+clock insertion. OpenSTA reads a second clock-to-output arc between the same
+two pins but times only the first, so one file can't hold both figures. An
+OpenSTA top therefore reads the pair in each corner's session, and takes the
+derates off the block, since its arcs already carry them:
+
+.. code-block:: tcl
+
+   read_liberty -max credit_pacer_SS.lib
+   read_liberty -min credit_pacer_SS_early.lib
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */credit_pacer]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */credit_pacer]
+
+At the top's sign-off the block derate of 1.0 needs a ``depth_derates``
+reason.
+
+How the arcs are set
+~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` sets every ``set_timing_derate`` aside and writes one
+clock-to-output for each output, so its model is only the starting point. In
+the same session we measure the block with ``func.sdc`` and ``longlife.tcl``
+at that corner alone:
+
+- setup of an input is the latest arrival at a register, clock gate or macro
+  check, counted from the port, less the earliest capture clock, plus the
+  library setup time, taken as the worst over the port's paths,
+- hold of an input is the latest capture clock less the earliest data
+  arrival, plus the hold time, again the worst,
+- clock-to-output is the latest and the earliest arrival at the output after
+  the clock's source edge, with the SDC's 5 fF load,
+- insertion is the earliest and the latest clock arrival at any register or
+  macro clock pin.
+
+OpenSTA then reads the plain model in a reference top, a wrapper with the
+block's ports, where every input (the clocks too) is driven by the SDC's
+``BUFx2_ASAP7_75t_R`` and every output has 5 fF. It gives the driver delay
+into each model pin as a top computes it, and ``flow/derate_model.py``
+subtracts that from each figure. The arcs therefore count from the block's
+pins, the clock port's driving cell is not in them, and with the reference
+driver and load a top sees exactly the block's own figure. Away from 5 fF a
+clock-to-output table keeps the load slope of the plain model, scaled by the
+cell derate (1.113 late at SS, 1.05 late at TT and FF, 0.95 early).
+Constraints are scalar, so a top whose port drivers give much slower pin
+slews than the reference is outside what the models were checked at. The
+plain model and the figures of both sessions stay beside the views
+(``.plain.lib``, ``.block``, ``.reference``) and are not handed over.
+
+``rst_n``, ``apb_rst_n`` and ``scan_in`` are bounded in ``func.sdc`` by
+``set_max_delay -ignore_clock_latency``. Their setup arc is that bound as
+sign-off makes it, the data delay from the pin plus the setup time without
+the clock insertion. A top that times them against their clock at the block
+pin gets the block's own check (1111 ps, or 10000 ps for ``apb_rst_n``).
+``scan_in[7]`` relates to ``apb_clk`` but is bounded to 1111 ps, so a top
+must give it that bound itself. ``rst_n`` and ``apb_rst_n`` also end at one
+gate input each with no clocked check in function mode, which no arc can
+carry.
+
+The check
+~~~~~~~~~
+
+``make check-model`` holds the models to the block. For each corner it times
+the block on the final database and SPEF with the sign-off set-up, then reads
+the models in OpenSTA three ways: as the pair, the late file alone and the
+early file alone. Each reading measures every setup and hold arc for each
+clock edge and data transition, the latest and earliest clock-to-output for
+rise and fall, and the insertion as ``report_clock_latency
+-include_internal_latency`` gives it, all at the reference driver and load.
+An arc fails when it is off by more than 1 ps or 1% of the block's figure,
+whichever is larger. A missing file, corner, arc or figure, an arc the block
+does not have, and a line the check can't read are failures too. Every
+comparison is printed.
+
+``tests/model_check/run.sh FLOW_DIR`` plants three faults in a copy of the
+models (the FF early hold of ``desc_valid`` 5 ps late, the FF late setup of
+``grant_ready`` removed, the TT early view removed) and checks TT and FF
+alone. It expects the check to report each fault and the missing SS and
+nothing else, and then expects it to pass the models as built.
+
+On the final database of run r08 the check passed at all three corners: 984
+arcs and insertions compared in the pair, 768 in each file alone, with a
+worst difference under 0.001 ps. The models written before this change were
+optimistic for hold at the top by up to 148 ps (the earliest clock-to-output
+at SS). The check has not yet run inside a full ``make signoff``.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The models give this insertion from the clock pin, in picoseconds. Every
+figure is from the final database of run r08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - min rise
+     - max rise
+     - min fall
+     - max fall
+   * - SS
+     - ``clk``
+     - 241.9
+     - 351.8
+     - 273.4
+     - 381.4
+   * - SS
+     - ``apb_clk``
+     - 49.0
+     - 78.2
+     - 52.4
+     - 80.1
+   * - TT
+     - ``clk``
+     - 186.4
+     - 259.8
+     - 199.1
+     - 271.5
+   * - TT
+     - ``apb_clk``
+     - 36.8
+     - 54.8
+     - 38.2
+     - 55.3
+   * - FF
+     - ``clk``
+     - 154.5
+     - 224.0
+     - 160.1
+     - 229.9
+   * - FF
+     - ``apb_clk``
+     - 30.0
+     - 45.5
+     - 30.5
+     - 45.7
+
+The spread between the shortest and the longest insertion is inside every
+setup, hold and clock-to-output arc, since each arc uses the clock of the
+register on its own path. A top that reads the pair at each corner needs no
+margin for the models at the reference driver and load, beyond its own
+uncertainty.
+
+None of these figures depends on an SRAM timing arc. At every corner no
+input's worst path ends at a macro, no output's worst path starts at one,
+and the earliest and latest clock sinks are flops. The typical-only SRAM
+views enter only through their pin capacitance, each on a leaf net of its
+own, so no figure here is an estimate on their account.
+
+Tools with one Liberty for each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tool that takes a single Liberty for each corner, as sign-off's
+``[[macro]]`` does by role, gets ``credit_pacer_SS.lib`` as slow,
+``credit_pacer_TT.lib`` as typical and ``credit_pacer_FF_early.lib`` as
+fast. It then times one clock-to-output for both checks, and must keep these
+margins on paths from the block's outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - view
+     - margin
+     - shortest early clock-to-output
+   * - SS
+     - late
+     - 137.8 ps on hold
+     - 188.9 ps
+   * - TT
+     - late
+     - 67.8 ps on hold
+     - 132.0 ps
+   * - FF
+     - early
+     - 58.3 ps on setup
+     - 99.6 ps
+
+Each margin is the largest difference between the late and the early
+clock-to-output, at ``scan_out[6]`` falling at every corner.
 
 Clocks
 ------

@@ -161,7 +161,7 @@ $(STAMPS)/clock_tree: FORCE
 	$(STAMP) flow/clock_tree.py env:CLOCK_TREE_LEVELS
 
 $(STAMPS)/cts: FORCE
-	$(STAMP) flow/cts.tcl flow/clock_nets.tcl env:SLEW_MARGIN env:CAP_MARGIN $(CORNER_SETTINGS)
+	$(STAMP) flow/cts.tcl flow/clock_nets.tcl flow/repair.tcl env:SLEW_MARGIN env:CAP_MARGIN $(CORNER_SETTINGS)
 
 $(FLOW_DIR)/4_1_tree.odb: $(STAMPS)/clock_tree $(FLOW_DIR)/3_place.odb | $(FLOW_LOGS)
 	$(FLOW_PYTHON) flow/clock_tree.py $(FLOW_DIR)/3_place.odb $@ > $(FLOW_LOGS)/4_1_tree.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_1_tree.log; exit 1)
@@ -173,10 +173,10 @@ $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts $(FLOW_DIR)/4_1_tree.odb | $(FLOW_LOGS)
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(STAMPS)/global_route: FORCE
-	$(STAMP) flow/global_route.tcl flow/clock_nets.tcl $(CORNER_SETTINGS)
+	$(STAMP) flow/global_route.tcl flow/clock_nets.tcl flow/repair.tcl env:SLEW_MARGIN env:SETUP_MARGIN env:CAP_MARGIN $(CORNER_SETTINGS)
 
 $(STAMPS)/route: FORCE
-	$(STAMP) flow/route.tcl $(LIBRARY_SETTINGS)
+	$(STAMP) flow/route.tcl flow/clock_nets.tcl $(LIBRARY_SETTINGS)
 
 $(STAMPS)/trunks: FORCE
 	$(STAMP) flow/trunks.tcl flow/clock_nets.tcl $(LIBRARY_SETTINGS)
@@ -185,7 +185,7 @@ export ECO_SLEW_MARGIN := 30
 export ECO_SETUP_MARGIN := 30
 
 $(STAMPS)/eco: FORCE
-	$(STAMP) flow/eco.tcl flow/clock_nets.tcl env:ECO_SLEW_MARGIN env:ECO_SETUP_MARGIN env:CAP_MARGIN $(CORNER_SETTINGS)
+	$(STAMP) flow/eco.tcl flow/clock_nets.tcl flow/repair.tcl env:ECO_SLEW_MARGIN env:ECO_SETUP_MARGIN env:CAP_MARGIN $(CORNER_SETTINGS)
 
 $(FLOW_DIR)/5_1_trunks.odb: $(STAMPS)/trunks $(FLOW_DIR)/4_cts.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/4_cts.odb OUT=$@ $(PNR_TCL) flow/trunks.tcl > $(FLOW_LOGS)/5_1_trunks.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_trunks.log; exit 1)
@@ -251,11 +251,24 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc &: $(STAMPS)/views $(F
 	mkdir -p $(VIEWS)
 	VIEW=layout $(VIEW_DB) $(FLOW_TCL) flow/views.tcl > $(FLOW_LOGS)/7_views.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_views.log; exit 1)
 
-$(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
+# A model is made in three steps: the block's derated figures and the plain
+# model in OpenROAD, the plain model in a reference top in OpenSTA, then
+# flow/derate_model.py writes the late and early views. The early pattern
+# comes first, so that make takes SS, not SS_early, as the corner.
+MODEL_CORNERS := SS TT FF
+MODELS := $(foreach corner,$(MODEL_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner)_early.lib)
+STA ?= sta
+MODEL_LOG = $(FLOW_LOGS)/7_model_$*.log
+
+$(VIEWS)/$(TOP)_%_early.lib $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
 	mkdir -p $(VIEWS)
 	VIEW=model SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(ROLE_$*) $(VIEW_DB) $(FLOW_TCL) flow/views.tcl \
-	    > $(FLOW_LOGS)/7_model_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_model_$*.log; exit 1)
-	$(PYTHON_EXE) flow/derate_model.py $(VIEWS)/$(TOP)_$*.plain.lib $* constraints/longlife.tcl $@ >> $(FLOW_LOGS)/7_model_$*.log
+	    > $(MODEL_LOG) 2>&1 || (tail -20 $(MODEL_LOG); exit 1)
+	VIEW=reference SIGNOFF_CORNER=$* VIEWS_DIR=$(VIEWS) $(STA) -no_splash -exit flow/views.tcl \
+	    >> $(MODEL_LOG) 2>&1 || (tail -20 $(MODEL_LOG); exit 1)
+	$(PYTHON_EXE) flow/derate_model.py $(VIEWS)/$(TOP)_$*.plain.lib $(VIEWS)/$(TOP)_$*.block $(VIEWS)/$(TOP)_$*.reference \
+	    constraints/longlife.tcl $* $(VIEWS)/$(TOP)_$*.lib $(VIEWS)/$(TOP)_$*_early.lib \
+	    >> $(MODEL_LOG) 2>&1 || (tail -5 $(MODEL_LOG); exit 1)
 
 $(VIEWS)/$(TOP).spef: $(FLOW_DIR)/final.odb
 	mkdir -p $(VIEWS)
@@ -269,5 +282,13 @@ $(VIEWS)/$(TOP).pins: $(STAMPS)/pin_order $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
 	mkdir -p $(VIEWS)
 	$(FLOW_PYTHON) flow/pin_order.py $(FLOW_DIR)/final.odb $@ > $(FLOW_LOGS)/7_pins.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_pins.log; exit 1)
 
-.PHONY: views
-views: $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .sdc .spef _SS.lib _TT.lib _FF.lib .pins)
+.PHONY: views models check-model
+views: $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .sdc .spef .pins) $(MODELS)
+models: $(MODELS)
+
+# Every arc of the models against the block's own timing on the final
+# database, one corner at a time. It builds nothing, so a missing model fails.
+MODEL_CHECK_WORK ?= $(FLOW_DIR)/checks
+check-model:
+	IN=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef VIEWS_DIR=$(VIEWS) CHECK_WORK=$(MODEL_CHECK_WORK) STA=$(STA) \
+	    $(FLOW_TCL) scripts/check_model.tcl

@@ -85,3 +85,7 @@ reason = "the received byte count wraps at 16 bits, so the top six bits of the 2
 [[rebuilt]]
 committed = "views/credit_pacer.pins"
 built = "$flow/views/credit_pacer.pins"
+
+[[rebuilt]]
+committed = "views/credit_pacer.lef"
+built = "$flow/views/credit_pacer.lef"
