@@ -5,10 +5,21 @@ JOBS    ?= 8
 
 include flow/flow.mk
 
-.PHONY: test bench mutants coverage model-test xcheck early lanes clean
+.PHONY: test bench mutants coverage pick-checks model-test xcheck early lanes clean
 
 # CONTINUOUS INTEGRATION
-test: bench coverage mutants model-test xcheck lanes place early check-floorplan
+# The flow to placement runs beside the simulations, which keeps CI near
+# 20 minutes. Each half stops at its first failure, and test fails if
+# either does.
+test:
+	$(MAKE) -j2 test-function test-layout
+
+.PHONY: test-function test-layout
+test-function:
+	$(MAKE) bench coverage mutants pick-checks model-test xcheck lanes
+
+test-layout:
+	$(MAKE) place early check-floorplan
 
 # FUNCTION
 bench:
@@ -19,6 +30,11 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage -j $(JOBS)
+
+# The pick checks are bound into the grant path, which sign-off's bench
+# may not reach, so they run in a build of their own.
+pick-checks:
+	bash tb/pick_checks.sh $(BUILD)/pick_checks
 
 model-test:
 	python3 -m unittest discover -s model
@@ -42,7 +58,7 @@ CHECK_DB        ?= $(FLOW_DIR)/final.odb
 CHECK_SPEF      ?= $(FLOW_DIR)/final.spef
 CHECK_FLOORPLAN ?= $(FLOW_DIR)/2_2_floorplan.odb
 
-.PHONY: check-clock-slew check-trunks check-targets scan-test layout-checks
+.PHONY: check-clock-slew check-trunks check-targets scan-test layout-checks check-top
 check-clock-slew:
 	IN=$(CHECK_DB) SPEF=$(CHECK_SPEF) $(FLOW_TCL) scripts/check_clock_slew.tcl
 
@@ -57,6 +73,13 @@ scan-test:
 
 layout-checks: check-clock-slew check-trunks check-targets scan-test
 
+# HAND-OFF VIEWS AT THE TOP
+# Two copies of the abstract, one mirrored, on the top's tracks, and the
+# boundary timing of their models.
+CHECK_VIEWS ?= $(VIEWS)
+check-top:
+	bash tests/top/run.sh $(CHECK_VIEWS) $(BUILD)/checks/top
+
 # SIGN-OFF
 # Every stage is rebuilt from an empty flow folder to GDS and the hand-off
 # views. The sign-off command and the project's own checks all run, even
@@ -70,6 +93,6 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(RECORD) --out $(BUILD)/signoff/full -j $(JOBS) | tee $(BUILD)/signoff_full.log; \
 	tail -1 $(BUILD)/signoff_full.log | grep -qx "SIGNOFF PASS" || status=1; \
-	$(MAKE) -k layout-checks xcheck || status=1; \
+	$(MAKE) -k layout-checks xcheck check-model check-top || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status

@@ -13,7 +13,8 @@ Bench structure
 
 One module holds the drivers, the monitors and the tests. Every run selects one
 test with ``+test=NAME``. The design stands once as ``dut``, with no parameter
-override and no hierarchical reference.
+override and no hierarchical reference. The pick latency checks are bound in
+from a file of their own.
 
 - ``clk`` runs at ``+period_ns`` and ``apb_clk`` at 10 ns. The phase of
   ``apb_clk`` is set by ``+apb_phase_ps``, and the reset trials stretch one
@@ -62,6 +63,46 @@ These monitors run in every test.
   cycles that ``grant_ready`` was low since, is never granted.
 - ``GRANTS`` and ``DESCRIPTORS`` lie between the bench counts taken before and
   after each read.
+
+Pick latency checks
+~~~~~~~~~~~~~~~~~~~
+
+The specification fixes two latencies of the pick pipeline: a pick reaches
+the sender's reinsertion within 6 cycles, and the debt update with its
+forwarding mux takes one cycle. Neither can be seen at the ports. The module
+``cp_pick_checks`` (``tb/cp_pick_checks.sv``) therefore watches the
+scheduler's ``pick_start``, the head register, ``active``, ``budget`` and the
+pins of the grant and wheel macros, and is bound into ``cp_grant_path``.
+Sign-off's bench may not reach inside the design, and the netlists of the
+gate-level runs lack these names, so the module is not listed in
+``design.json``. ``tb/pick_checks.sh`` builds the bench with it and runs
+every run of ``design.json`` (see Project checks outside the bench).
+
+Cycle 0 is the cycle in which ``pick_start`` is high and the head register
+gives sender ``p``. A write is counted in the cycle that ends with its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - ``pick_latency``
+     - the grant word of ``p`` is written by cycle 5, and by cycle 5 ``p`` is
+       either written as the head of a listed wheel slot or pushed onto the
+       head register (the slot boundary race). A pick whose active bit was
+       low in cycle 1 or 2 may write nothing
+   * - ``pick_debt``
+     - the debt of that grant word write equals the debt arithmetic of the
+       specification applied to the word read in cycle 1 and to ``budget`` in
+       cycle 2. A write of the same word that lands at the end of cycle 1 is
+       forwarded in place of the read
+
+A failure goes to the bench's error list, so the run ends with
+``BENCH FAIL``. At the end of the run each check prints a ``CHECK`` line with
+its evaluations and failures. Over the twelve runs ``pick_latency``
+evaluated 375,283 picks (360,261 wheel writes, 14,090 head pushes and 932
+picks of idle senders) and ``pick_debt`` 374,410 writes, with no failure. The
+vectors run makes no pick.
 
 Derived bounds
 --------------
@@ -328,6 +369,12 @@ Project checks outside the bench
   model with one rule changed and on a vector file with one word changed.
 - ``scripts/check_floorplan.py`` was seen to fail on a placed database with
   one descriptor pin moved to the east edge.
+- ``tb/pick_checks.sh`` runs the bench with the pick latency checks and fails
+  a run that does not pass or whose ``CHECK`` lines report a failure. Each
+  check was seen to fail on a copy of the RTL: ``pick_latency`` with the
+  wheel write and, in another copy, the grant word write of every pick
+  delayed by one cycle, and ``pick_debt`` with the debt arithmetic fed from
+  the grant read data of the cycle before.
 
 Open items
 ----------
@@ -337,6 +384,8 @@ Open items
   runs outside this bench.
 - Timing of the crossing and of the boundary registers is checked by static
   timing, not here.
+- The pick latency checks are not part of sign-off's bench, mutant or
+  gate-level runs. They run only in ``tb/pick_checks.sh`` on the RTL.
 - The RTL's own assertions are evaluated from time zero. A run started with
   every flop at a random value (``+verilator+rand+reset+2``) can stop on one
   of them before the reset synchronizers have acted. Sign-off's bench and
