@@ -4,8 +4,9 @@ Design review
 The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
-second pass over the plan and the requirements added S1 to S5. Every fix is in
-the specification. The last column names the testbench run (``+test=NAME``) or
+second pass over the plan and the requirements added S1 to S5, and the work
+towards sign-off found C1 to C5 in the flow, the layout and the views. Every
+fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
 .. list-table::
@@ -149,3 +150,48 @@ the flow run that covers the case.
      - The sweep leaves the interval of a sender with zero demand unchanged,
        and insertion gives a sender with no allocation the default interval.
      - ``ports`` (a sender left with no allocation returns at the default interval)
+   * - C1
+     - The flow repaired on the placement estimate, which read setup met and
+       3 slew misses, while the routed extraction of the same cells read
+       -126.5 ps and 2,435 misses (run r08). Nets between the channels detour
+       round the macro columns, where M6 is the only crossing layer.
+     - high
+     - The global-route stage repairs slew, setup and hold on the global
+       routes, with the clock nets on Steiner-tree parasitics.
+     - run r10 (extracted WNS within 13 ps of the figure before detailed
+       routing) and run r11
+   * - C2
+     - The leaf nets of small clock gates were routed with the signals and
+       took three to six times their span, up to 109.3 ps of clock slew at
+       SS, and the hold skew at SS with them.
+     - high
+     - Leaf nets are routed alone on M2 to M5 after the trunks, keep those
+       guides, and are detail-routed before the signals.
+     - ``scripts/check_clock_slew.tcl`` in run r11
+   * - C3
+     - The grant-path registers in the west band and between the clusters
+       looked like a placement against the data flow.
+     - medium
+     - They are the in-wheel bitmap and the find-first groups, which sit
+       between the arrival side that writes the active bits and the
+       scheduler. The specification's floorplan section now says where each
+       unit lies and why, and names the column barrier.
+     - layout picture and register count of run r08
+   * - C4
+     - The timing models held one clock-to-output for each output, the
+       latest, and split setup and hold with the longest insertion, so hold at
+       the top against the block was optimistic by up to 148 ps at SS.
+     - high
+     - Each corner has a late and an early model set to the block's own
+       derated figures, and ``make check-model`` compares every arc.
+     - ``scripts/check_model.tcl`` in run r11
+   * - C5
+     - ``report_clock_skew`` adds a pair's reconvergence credit to the hold
+       skew, where the hold check subtracts it: 130.2 ps at SS in run r08 for
+       a pair whose hold path shows 27.1 ps.
+     - medium
+     - The skew check keeps the figure as the test plan defines it, and also
+       gives the credited figure of the same pair. The miss stays listed with
+       that cause.
+     - ``scripts/check_targets.tcl`` in run r11
+

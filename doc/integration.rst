@@ -10,35 +10,107 @@ Views
 -----
 
 ``make views`` writes every view into ``build/flow/views/`` from the final
-database of the block.
+database of the block. The abstract, the pin order and the six timing models
+are also committed under ``views/``, and sign-off's rebuilt check holds every
+new build to them (Liberty figures within 1%). Each says in a comment that
+``make views`` wrote it.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - committed
    * - ``credit_pacer.gds``
      - layout, a copy of ``build/flow/final.gds``
+     - no
    * - ``credit_pacer.lef``
      - abstract, with M1 to M9 closed over the whole block
+     - yes
    * - ``credit_pacer_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models with the long-life derates of each corner
+     - late timing models, one per corner
+     - yes
+   * - ``credit_pacer_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - early timing models, one per corner
+     - yes
    * - ``credit_pacer.pins``
      - pin order: edge, offset from the die's lower-left corner, layer, port
+     - yes
    * - ``credit_pacer.v``
      - final netlist, without fill, decap and tap cells
+     - no
    * - ``credit_pacer.spef``
      - extracted parasitics of the final layout
+     - no
    * - ``credit_pacer.sdc``
      - functional constraints as the tool resolves them at SS
+     - no
 
-The pin order of the frozen outline is also committed as
-``views/credit_pacer.pins``, and sign-off's rebuilt check holds every new
-build to it.
+Pins and placement at the top
+-----------------------------
 
-The block routes on M1 to M7 and carries its own power mesh on M8 and M9,
-fed through M9 pins. The top joins ``VDD`` and ``VSS`` on those pins and routes
-nothing over the block.
+The block is 173.556 x 115.830 um. Every signal pin is 0.024 um wide, the
+minimum width, and 0.084 um deep, and touches the block edge. ``clk`` is
+0.24 um deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - ``desc_*`` and ``queue_depth`` (86)
+   * - east
+     - M4
+     - ``grant_*`` (66)
+   * - south
+     - M5
+     - ``apb_*`` with ``apb_clk`` and ``apb_rst_n``, ``scan_*``, ``test_mode`` (101)
+   * - north
+     - M5
+     - ``clk``, ``rst_n``
+
+Every pin centre lies at 0.012 um plus a multiple of 0.048 um from the block
+origin, on the platform's M4 and M5 tracks. The block is not a whole number
+of pitches wide or high, so a mirrored copy needs its own offset. With the
+top's core origin on the platform grid, the lower-left corner of a copy goes
+at these places, which meet the 0.054 um sites, the 0.27 um rows and the M4
+and M5 pitches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - x
+     - y
+   * - R0
+     - core x + n x 0.432 um
+     - core y + m x 2.16 um
+   * - MY
+     - core x + 0.324 um + n x 0.432 um
+     - core y + m x 2.16 um
+   * - MX
+     - core x + n x 0.432 um
+     - core y + 1.89 um + m x 2.16 um
+
+``make check-top`` (``tests/top/run.sh`` with ``scripts/check_top.tcl``)
+reads the technology LEF, the abstract and the models into OpenROAD as a top
+would, places two copies, one in R0 and one in MY (and MX), and checks that
+every pin of both copies lies on a top track of its layer, inside the die and
+reachable by the router's pin access. It then times the boundary of both
+copies from the models, one corner per session. The check was seen to fail on
+an abstract with one pin moved half a pitch and on a missing abstract.
+
+Power and routing over the block
+--------------------------------
+
+The block routes signals on M1 to M7 and carries its own mesh on M8 and M9.
+``VDD`` and ``VSS`` are pins on M9 only, 16 full-height straps each, 0.48 um
+wide at a 10.8 um pitch (``VSS`` from x = 2.84 um, ``VDD`` from x = 3.72 um).
+The top joins them there. The abstract closes M1 to M9 over the whole block,
+so the top routes nothing over it.
 
 Timing models
 -------------

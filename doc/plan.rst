@@ -514,24 +514,49 @@ Floorplan
 The outline is a 3:2 rectangle sized for 56% starting utilization, with cells
 counted as scan flops, plus macros, over the core.
 
-- Arrival cluster, west third: the four 256x32 in two columns of two, facing
-  each other across the channel of the monitor and the arrival controllers.
-- Grant cluster, east third: the four 256x64 in two columns of two across the
-  scheduler channel, with the wheel at the end of that channel.
-- Both clusters sit against the north edge, leaving a south band for the
-  register block, the crossing and east-west routing.
-- The share engine is in the middle, the reciprocal and multiplier at its
-  centre.
+- Arrival cluster, west third: the four 256x32 in two columns of two
+  (x = 17.3 to 25.6 um and 42.3 to 50.7 um), facing each other across the
+  16.7 um channel of the monitor and the arrival controllers.
+- Grant cluster, east third: the four 256x64 in two columns of two (x = 81.6
+  to 98.4 um and 139.5 to 156.3 um) across the 41.1 um scheduler channel,
+  with the wheel at the south end of that channel.
+- Both clusters sit against the north edge and reach down to y = 29.6 um,
+  leaving a south band 28.5 um tall for the register block, the crossing and
+  east-west routing.
 - Descriptor and queue-depth pins in the middle of the west edge, grant pins in
   the middle of the east edge, APB and scan pins on the south edge, and the
   clocks and core reset on the north edge. Each cluster is set in from its side
-  edge by a band of at least 14 um for the boundary registers.
+  edge by a band of 16.2 um, the 14 um of rows for the boundary registers and
+  a halo.
 
 Macro pins face the logic (R0 for pins on the west side, MY on the east side).
 The clock root is at the north centre. Trunks from the root to the last buffer
 level are on M6 and M7 only. Signals route on M1 to M7, and M8 and M9 carry
 the power mesh, joined to the macros' M4 pins by M5 straps over them. Nothing
 of the grid runs on M6 or M7 but the via stacks from M5 to M8.
+
+The placer, not a fence, puts the logic between the columns, and the layout
+follows the data flow as follows.
+
+- The active and in-wheel bitmaps (2,048 flops) and the find-first tree are
+  the meeting point of the arrival side, which sets active bits, and the
+  scheduler, which sets and clears in-wheel bits and takes the find-first
+  result. They fill the 30.9 um middle channel and spill into the arrival
+  channel and the west band, where the west band's rows are not needed by
+  the boundary registers. Of the 762 flops in the west band in run r08, 336 were
+  in-wheel bits, 124 active bits and 95 find-first group registers, and most
+  of the rest belong to the arrival path.
+- The share engine lies in the south band rather than at the centre, because
+  its lanes read all four arrival banks and its sweep writes all four grant
+  banks, and the south band is the only place that reaches both clusters
+  without crossing a column.
+
+The columns are an east-west barrier between y = 29.6 and 114.7 um. Their M1
+to M4 obstructions and the M5 straps over them leave M6 as the only layer that
+crosses a column, so a net between the channels that finds M6 full goes round
+through the south band (up to six times its span in run r08). The flow
+therefore repairs on the global routes, where those detours are seen (runs
+r10 and r11 of the run records).
 
 Clock tree
 ----------
@@ -561,8 +586,24 @@ builder, so that the clock gates sit at the last buffer level.
   leaf drivers directly.
 
 Trunks are the nets from each clock pin to the leaf drivers, and leaf nets
-are the nets below them. The trunks are routed first on their own, on M6 and
-M7, and the main route keeps their guides.
+are the nets below them. Both are routed before the signals and keep their
+own guides:
+
+- the global router takes the trunks alone on M6 and M7, then the leaf nets
+  alone on M2 to M5, so that no leaf net is pushed round a detour by the
+  signals,
+- the main global route puts these guides back, and the clock nets take
+  Steiner-tree parasitics while the signals are repaired on their global
+  routes,
+- the detailed router takes the clock nets first, on an empty field, and the
+  signals after.
+
+Skew is measured as the test plan gives it: ``report_clock_skew`` for setup
+and for hold at SS and at FF, less the clock uncertainty of the SDC, at most
+80 ps. For hold, ``report_clock_skew`` adds the pair's reconvergence credit
+(CRPR) to the skew where the hold check of the same pair subtracts it, so
+the layout check also gives the hold skew of the reported pair with the
+credit taken as the hold check takes it.
 
 Sizes and margins
 -----------------

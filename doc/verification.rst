@@ -296,7 +296,9 @@ Layout checks
 -------------
 
 Sign-off does not measure some targets of the specification, so four checks
-of our own hold the layout to them (``make layout-checks``). Each takes a
+of our own hold the layout to them (``make layout-checks``), and two more hold
+the hand-off views to the block and to the top (``make check-model
+check-top``, described in the integration notes). Each takes a
 database, prints one line per item and ends with ``PASS`` or ``FAIL``. It
 exits nonzero on ``FAIL`` and also when it cannot run.
 
@@ -317,6 +319,12 @@ exits nonzero on ``FAIL`` and also when it cannot run.
        80% of its Liberty max_capacitance
    * - ``tests/scan/run.sh``
      - every chain shifts a pattern out after exactly its length
+   * - ``scripts/check_model.tcl``
+     - every arc of the late and early timing models within 1 ps or 1% of the
+       block's own timing at SS, TT and FF
+   * - ``tests/top/run.sh``
+     - both copies of the abstract, R0 and MY, with every pin on a top track,
+       and the boundary timed from the models
 
 We use these rules.
 
@@ -326,7 +334,13 @@ We use these rules.
   gate or other cell that passes the clock on. A trunk segment off M6 and M7
   is allowed at a pin only, at most 1 um long and within 1 um of the pin.
 - Skew is the figure of report_clock_skew, setup and hold, less the clock
-  uncertainty of the SDC.
+  uncertainty of the SDC. For hold, report_clock_skew adds the reconvergence
+  credit of its pair where the hold check subtracts it (in run r08 the pair
+  ``active[744]`` to ``active[745]`` read 130.2 ps, and the hold path between
+  them 27.1 ps after its 51.6 ps of credit). The check therefore also gives
+  that pair's hold skew with the credit as the hold check takes it, and holds
+  it to the same 80 ps. Both lines must pass. The second covers only the pair
+  that report_clock_skew names.
 - Hold buffers are the instances named hold and a number. Standard cells
   exclude macros, fill, taps, end caps and decaps.
 - OpenSTA drops set_max_capacitance on inner pins, so the limits are read from

@@ -96,7 +96,7 @@ count.
      - ``make signoff`` from an empty flow folder: GDS, views, sign-off, own checks
      - -38.5 (sign-off)
      - -0.047
-     - -42.1 shift at SS; +5.1 function at FF
+     - -42.1 at SS, shift (scan_in)
      - 0
      - 0 (route), 1,027 (ECO)
      - 8,296
@@ -106,8 +106,19 @@ count.
      - two ECO rounds on the routed database of r08, final extraction
      - +4.1 (sign-off: setup passes)
      - 0
-     - -42.1 on scan_in paths, +4.1 at FF otherwise
+     - -42.1 at SS, func and shift (scan_in)
      - not rerun
      - 0 (ECO rounds)
      - 8,892
      - ``r09_eco_rounds.rst``
+   * - r10
+     - 5733819 (flow at 29313fb)
+     - r08's clock tree through repair on global routes and routing; ECO stopped after its first repair
+     - -46.8 (routed, extracted)
+     - -0.198
+     - -2.5 at FF, func
+     - 0
+     - 0 (route)
+     - not read
+     - ``r10_global_route_repair.rst``
+

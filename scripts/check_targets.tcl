@@ -172,6 +172,23 @@ check_guarded check_targets {
                 check_line [expr {$skew <= $skew_limit}] [format \
                     "%s %s %s skew %.2f ps (report_clock_skew %.2f ps less %.2f ps uncertainty, limit %.0f ps)" \
                     $corner $clock $check $skew $reported $uncertainty $skew_limit]
+                if {![regexp {(-?[0-9.]+) source latency (\S+)} $body -> source_latency source]
+                    || ![regexp {(-?[0-9.]+) target latency (\S+)} $body -> target_latency target]} {
+                    check_line 0 "$corner $check skew of $clock: no source or target latency in report_clock_skew"
+                    continue
+                }
+                check_note "$corner $clock $check skew is between $source and $target"
+
+                # For hold, report_clock_skew takes the reconvergence credit off
+                # the skew's magnitude the wrong way: it adds the CRPR where the
+                # hold check of the same pair subtracts it. The pair is timed
+                # again with the credit as the hold check gives it.
+                if {$check eq "hold" && [regexp {(-?[0-9.]+) CRPR} $body -> crpr]} {
+                    set credited [expr {abs($source_latency + $target_latency + abs($crpr))}]
+                    check_line [expr {$credited <= $skew_limit}] [format \
+                        "%s %s hold skew of that pair %.2f ps, with its CRPR of %.2f ps credited as the hold check does (limit %.0f ps)" \
+                        $corner $clock $credited [expr {abs($crpr)}] $skew_limit]
+                }
             }
         }
     }
