@@ -115,9 +115,10 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # The nets that repair changes are estimated from Steiner trees until they
-# are routed, and their routed wires are longer. One round at the flow's
-# 10% margin left 612 slew misses after rerouting, so the ECO keeps wider
-# margins and runs twice.
+# are routed, and their routed wires are longer, so the ECO keeps a wider
+# slew margin than the flow and runs twice. At 30%, chosen before the flow
+# repaired on global routes, it rebuffered 3,767 nets in run r11 for 134
+# routed misses, so it is now 15%.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]

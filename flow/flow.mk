@@ -181,7 +181,7 @@ $(STAMPS)/route: FORCE
 $(STAMPS)/trunks: FORCE
 	$(STAMP) flow/trunks.tcl flow/clock_nets.tcl $(LIBRARY_SETTINGS)
 
-export ECO_SLEW_MARGIN := 30
+export ECO_SLEW_MARGIN := 15
 export ECO_SETUP_MARGIN := 30
 
 $(STAMPS)/eco: FORCE

@@ -70,13 +70,6 @@ report_stage "global route"
 # where M6 is full they detour through the south band, up to six times
 # their span. Placement sees none of this, so repair runs again here on
 # the routed lengths, and the ECO stage is left with the rest.
-global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
-repair_setup $::env(SETUP_MARGIN)
-repair_hold
-
 # The tree keeps its place while the repaired cells are legalized.
 proc legalize_and_reroute {} {
     foreach inst $::tree_cells {
@@ -91,17 +84,23 @@ proc legalize_and_reroute {} {
     restore_guides $::clock_guides
     estimate_routed
 }
-legalize_and_reroute
-report_stage "repaired"
 
-# The buffers of the first pass are routed now, some round new detours,
-# so the slew limits are repaired once more on their routes.
-global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
-legalize_and_reroute
-report_stage "repaired again"
+# The repaired nets are routed again after each round, and some take new
+# detours: in run r11 a round that ended at -19 ps read -118 ps once its
+# cells were legalized and routed. Rounds repeat on the new routes, hold
+# only in the first.
+foreach round {1 2 3} {
+    global_route -start_incremental
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    set_case_analysis 0 [get_ports test_mode]
+    repair_setup $::env(SETUP_MARGIN)
+    if {$round == 1} {
+        repair_hold
+    }
+    legalize_and_reroute
+    report_stage "repair round $round"
+}
 report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/5_global_route_setup.txt
 report_checks -path_delay min -corner FF -digits 1 > $reports/5_global_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_global_route_limits.txt
