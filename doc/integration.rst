@@ -112,6 +112,32 @@ wide at a 10.8 um pitch (``VSS`` from x = 2.84 um, ``VDD`` from x = 3.72 um).
 The top joins them there. The abstract closes M1 to M9 over the whole block,
 so the top routes nothing over it.
 
+Sign-off computes the block's static drop at SS with every M9 pin strap as
+an ideal source, the cells at the workload's activity and each SRAM at its
+stated power (3 mW for a 256x64, 2 mW for a 256x32 or the wheel). The drop
+of the block and the drop of the top's grid up to those straps add, and the
+sum must stay within 2% of the supply on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block drop (run r08, estimate)
+     - left for the top's grid
+   * - ``VDD``
+     - 1.95%
+     - 0.05%
+   * - ``VSS``
+     - 1.76%
+     - 0.24%
+
+The worst point is a supply pin of the wheel macro (0.6177 V of 0.63 V on
+``VDD`` in run r08), and the standard cells see at most 0.73% on ``VDD``. The
+figures are estimates, since the SRAM power rests on their typical-only
+views. The block leaves the top almost nothing on ``VDD``, so the top must
+feed every M9 strap of the block directly from its bumps, or the macro grid
+of the block must be made stronger (an open item of the block).
+
 Timing models
 -------------
 
@@ -327,9 +353,48 @@ other, and the APB crossing is inside the block.
 Resets and scan
 ---------------
 
-``rst_n`` and ``apb_rst_n`` are asynchronous and are synchronized inside the
-block. Their minimum lengths are given in the specification. In test mode
-(``test_mode`` high) both resets bypass their synchronizers and come straight
-from the pins. The eight scan chains run from ``scan_in[i]`` to
-``scan_out[i]``, with chain 7 on ``apb_clk``. The chain lengths are in
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - 16 cycles of ``clk``
+     - every core flop, and restarts the initialization sweep of 256 cycles
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 4 cycles of ``apb_clk``
+     - the APB slave and its half of the crossing
+
+Both resets are asynchronous to the pins and are synchronized inside the
+block, so the top may assert and release them at any time. In test mode
+(``test_mode`` high) both bypass their synchronizers and come straight from
+the pins.
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 6 are on ``clk`` and chain 7 on ``apb_clk``. Shift runs with
+``scan_enable`` and ``test_mode`` high, at 100 MHz on both clocks. ASAP7's
+scan flop has only an inverted output, so a chain inverts between flops, and
+the tester's patterns must allow for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 1,087
+   * - 2, 4, 6
+     - ``clk``
+     - 1,088
+   * - 7
+     - ``apb_clk``
+     - 83
+
+The lengths are those of run r08, written by the scan stitch into
 ``build/flow/reports/scan_chains.txt``.

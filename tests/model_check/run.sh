@@ -1,5 +1,4 @@
 #!/bin/bash
-# Plants faults in a copy of the timing models and leaves SS out, expects check_model to report each, then to pass the models as built.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
