@@ -105,7 +105,7 @@ the flow run that covers the case.
      - ``scripts/check_clock_slew.tcl`` on the routed design. In run r08 every
        buffer, port and macro pin is under 39 ps, and 16 flop and gate pins
        still fail (109.3 ps at SS), on leaf nets that routing made much longer
-       than the tree script estimated
+       than the tree script estimated. In run r12 24 pins fail at 55.8 ps (C2)
    * - R12
      - A 32-cycle guard on ``desc_ready`` during a one-bank stream gives 423
        descriptors per microsecond.
@@ -158,8 +158,8 @@ the flow run that covers the case.
      - high
      - The global-route stage repairs slew, setup and hold on the global
        routes, with the clock nets on Steiner-tree parasitics.
-     - run r10 (extracted WNS within 13 ps of the figure before detailed
-       routing) and run r11
+     - runs r10 and r12 (extracted WNS within 13 ps and 7 ps of the figure
+       before detailed routing)
    * - C2
      - The leaf nets of small clock gates were routed with the signals and
        took three to six times their span, up to 109.3 ps of clock slew at
@@ -167,7 +167,9 @@ the flow run that covers the case.
      - high
      - Leaf nets are routed alone on M2 to M5 after the trunks, keep those
        guides, and are detail-routed before the signals.
-     - ``scripts/check_clock_slew.tcl`` in run r11
+     - ``scripts/check_clock_slew.tcl`` in run r12: 55.8 ps at SS against
+       109.3 ps in r08, on leaves whose flops lie on both sides of a macro
+       column, which is still open
    * - C3
      - The grant-path registers in the west band and between the clusters
        looked like a placement against the data flow.
@@ -184,7 +186,7 @@ the flow run that covers the case.
      - high
      - Each corner has a late and an early model set to the block's own
        derated figures, and ``make check-model`` compares every arc.
-     - ``scripts/check_model.tcl`` in run r11
+     - ``scripts/check_model.tcl`` in run r12 (every arc within 0.001 ps)
    * - C5
      - ``report_clock_skew`` adds a pair's reconvergence credit to the hold
        skew, where the hold check subtracts it: 130.2 ps at SS in run r08 for
@@ -193,5 +195,6 @@ the flow run that covers the case.
      - The skew check keeps the figure as the test plan defines it, and also
        gives the credited figure of the same pair. The miss stays listed with
        that cause.
-     - ``scripts/check_targets.tcl`` in run r11
+     - ``scripts/check_targets.tcl`` in run r12 (135.9 ps reported, 10.6 ps
+       credited)
 

@@ -122,7 +122,7 @@ sum must stay within 2% of the supply on each rail.
    :header-rows: 1
 
    * - rail
-     - block drop (run r08, estimate)
+     - block drop (run r12, estimate)
      - left for the top's grid
    * - ``VDD``
      - 1.95%
@@ -131,8 +131,8 @@ sum must stay within 2% of the supply on each rail.
      - 1.76%
      - 0.24%
 
-The worst point is a supply pin of the wheel macro (0.6177 V of 0.63 V on
-``VDD`` in run r08), and the standard cells see at most 0.73% on ``VDD``. The
+The worst point is a supply pin of the wheel macro (12.3 mV below 0.63 V on
+``VDD`` in run r12), and in run r08 the standard cells saw at most 0.73% on ``VDD``. The
 figures are estimates, since the SRAM power rests on their typical-only
 views. The block leaves the top almost nothing on ``VDD``, so the top must
 feed every M9 strap of the block directly from its bumps, or the macro grid
@@ -239,17 +239,17 @@ models (the FF early hold of ``desc_valid`` 5 ps late, the FF late setup of
 alone. It expects the check to report each fault and the missing SS and
 nothing else, and then expects it to pass the models as built.
 
-On the final database of run r08 the check passed at all three corners: 984
-arcs and insertions compared in the pair, 768 in each file alone, with a
-worst difference under 0.001 ps. The models written before this change were
-optimistic for hold at the top by up to 148 ps (the earliest clock-to-output
-at SS). The check has not yet run inside a full ``make signoff``.
+In ``make signoff`` of the release run r12 the check passed at all three
+corners: 984 arcs and insertions compared in the pair, 768 in each file
+alone, with a worst difference under 0.001 ps. On run r08's database the
+models written before this change were optimistic for hold at the top by up
+to 148 ps (the earliest clock-to-output at SS).
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
 The models give this insertion from the clock pin, in picoseconds. Every
-figure is from the final database of run r08.
+figure is from the final database of run r12, the release run.
 
 .. list-table::
    :header-rows: 1
@@ -262,40 +262,40 @@ figure is from the final database of run r08.
      - max fall
    * - SS
      - ``clk``
-     - 241.9
-     - 351.8
-     - 273.4
-     - 381.4
+     - 242.1
+     - 343.9
+     - 273.6
+     - 374.7
    * - SS
      - ``apb_clk``
-     - 49.0
-     - 78.2
-     - 52.4
-     - 80.1
+     - 48.8
+     - 77.7
+     - 52.0
+     - 79.6
    * - TT
      - ``clk``
      - 186.4
-     - 259.8
+     - 251.6
      - 199.1
-     - 271.5
+     - 264.1
    * - TT
      - ``apb_clk``
-     - 36.8
-     - 54.8
-     - 38.2
-     - 55.3
+     - 36.6
+     - 54.4
+     - 37.7
+     - 54.9
    * - FF
      - ``clk``
      - 154.5
-     - 224.0
-     - 160.1
-     - 229.9
+     - 215.6
+     - 160.0
+     - 222.6
    * - FF
      - ``apb_clk``
-     - 30.0
-     - 45.5
-     - 30.5
-     - 45.7
+     - 29.8
+     - 45.2
+     - 30.1
+     - 45.3
 
 The spread between the shortest and the longest insertion is inside every
 setup, hold and clock-to-output arc, since each arc uses the clock of the
@@ -327,19 +327,19 @@ margins on paths from the block's outputs:
      - shortest early clock-to-output
    * - SS
      - late
-     - 137.8 ps on hold
-     - 188.9 ps
+     - 137.0 ps on hold
+     - 187.1 ps
    * - TT
      - late
-     - 67.8 ps on hold
-     - 132.0 ps
+     - 67.4 ps on hold
+     - 130.7 ps
    * - FF
      - early
-     - 58.3 ps on setup
-     - 99.6 ps
+     - 58.0 ps on setup
+     - 98.5 ps
 
 Each margin is the largest difference between the late and the early
-clock-to-output, at ``scan_out[6]`` falling at every corner.
+clock-to-output, at ``scan_out[6]`` falling at every corner (run r12).
 
 Clocks
 ------
@@ -396,5 +396,5 @@ the tester's patterns must allow for it.
      - ``apb_clk``
      - 83
 
-The lengths are those of run r08, written by the scan stitch into
+The lengths are those of run r12, written by the scan stitch into
 ``build/flow/reports/scan_chains.txt``.

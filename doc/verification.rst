@@ -361,11 +361,12 @@ stitch moved ``scan_out[0]`` to its chain but left the port's old tie net,
 which also fed a constant register, under the port's name, so the written
 netlist joined the two. The stitch now renames such a net.
 
-In ``make signoff`` (run r08) the scan test passed all eight chains, and hold
-buffers (1.91%), SLVT (5.20%), utilization (55.99%) and capacitance (worst
-22.0% of the limit) passed. Clock slew (109.3 ps at SS on 16 pins), trunks (87
-of 199 nets) and the hold skew of ``clk`` at SS (130.2 ps) failed. These misses
-are listed in ``signoff/pending``.
+In the release run r12 the scan test passed all eight chains, and hold
+buffers (2.25%), SLVT (5.24%), utilization (55.99%), capacitance (worst 21.7%
+of the limit), the model check and the two-copy check passed. Clock slew
+(55.8 ps at SS on 24 pins), trunks (87 of 199 nets) and the hold skew of
+``clk`` at SS as report_clock_skew gives it (135.9 ps, 10.6 ps with the CRPR
+credited) failed. These misses are listed in ``signoff/pending``.
 
 Project checks outside the bench
 --------------------------------

@@ -121,4 +121,24 @@ count.
      - 0 (route)
      - not read
      - ``r10_global_route_repair.rst``
+   * - r11
+     - 5733819 (flow at 9af8f59)
+     - ``make signoff``: repair on global routes in one round, ECO at a 30% slew margin
+     - -15.3 (sign-off)
+     - -0.064
+     - -15.0 at SS, shift (apb_rst_n)
+     - 0
+     - 0 (route), 1,959 then 0 (ECO rounds)
+     - 9,061
+     - ``r11_signoff_global_route_repair.rst``
+   * - r12
+     - 5733819 (flow at 3ec979f)
+     - ``make signoff``: three repair rounds on global routes, ECO at 15%; release 1.0
+     - -3.8 (sign-off)
+     - -0.014
+     - -15.4 at SS, shift (apb_rst_n)
+     - 0
+     - 0 (route), 0 (ECO rounds)
+     - 8,595
+     - ``r12_release.rst``
 

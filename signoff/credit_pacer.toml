@@ -81,7 +81,8 @@ names = ["desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "de
 reason = "the received byte count wraps at 16 bits, so the top six bits of the 22-bit byte field are not used"
 
 # HAND-OFF
-# The pin order goes to the NIC top and is frozen with the outline.
+# The pin order, the abstract and the timing models go to the NIC top.
+# The pin order and the abstract are frozen with the outline.
 [[rebuilt]]
 committed = "views/credit_pacer.pins"
 built = "$flow/views/credit_pacer.pins"
@@ -89,3 +90,27 @@ built = "$flow/views/credit_pacer.pins"
 [[rebuilt]]
 committed = "views/credit_pacer.lef"
 built = "$flow/views/credit_pacer.lef"
+
+[[rebuilt]]
+committed = "views/credit_pacer_SS.lib"
+built = "$flow/views/credit_pacer_SS.lib"
+
+[[rebuilt]]
+committed = "views/credit_pacer_SS_early.lib"
+built = "$flow/views/credit_pacer_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/credit_pacer_TT.lib"
+built = "$flow/views/credit_pacer_TT.lib"
+
+[[rebuilt]]
+committed = "views/credit_pacer_TT_early.lib"
+built = "$flow/views/credit_pacer_TT_early.lib"
+
+[[rebuilt]]
+committed = "views/credit_pacer_FF.lib"
+built = "$flow/views/credit_pacer_FF.lib"
+
+[[rebuilt]]
+committed = "views/credit_pacer_FF_early.lib"
+built = "$flow/views/credit_pacer_FF_early.lib"

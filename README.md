@@ -10,10 +10,10 @@ built for a ten-year, 100 C grade. The NIC top places two copies, one per port.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed block of run r08: SRAM macros grey, flops coloured
-by unit (grant path red, share engine green, arrival path blue, rate
-controller purple, register block yellow), other cells light grey, and the
-clock trunks on M6 and M7 black.
+The picture is the routed block of run r12, the release run: SRAM macros
+grey, flops coloured by unit (grant path red, share engine green, arrival
+path blue, rate controller purple, register block yellow), other cells light
+grey, and the clock trunks on M6 and M7 black.
 
 The specification is `doc/plan.rst`, the port and register interface
 `doc/interface.rst`, the integration notes `doc/integration.rst`, the design
@@ -30,22 +30,33 @@ a review or a failing test, given in its commit.
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran once from an empty
-flow folder at commit ad5e352 (run r08). Sign-off ended with SIGNOFF FAIL:
-25 checks passed, and slack, clocks and electrical failed. Of the project's
-own checks, the scan shift test, the four-state simulation, hold buffers,
-SLVT, utilization and capacitance passed, and clock slew, trunk layers and
-the hold skew at SS failed. Every miss stands in `signoff/pending` with its
-figure.
+Release 1.0 is run r12: `make signoff RECORD=--record` from an empty flow
+folder in a clean clone at commit 3ec979f. The design is **not signed off**.
+Sign-off ended with SIGNOFF FAIL: 26 checks passed, and slack, clocks and
+electrical failed. Clocks failed only on two pending rows whose misses are
+gone, and those rows are removed here. The release run of the sign-off
+command (`--release`) on the same build is recorded in run r12.
 
-Two changes came after r08 and have not been through a full run. The ECO
-stage now runs twice at wider margins and keeps a free site around new and
-resized cells. Repeated alone on the routed database of r08 (run r09), it
-routed with no marker and met setup at every corner (+4.1 ps at SS), left
-209 data slew misses, and left the scan_in hold paths. The second change is
-for those. The functional constraints now give scan_in its shift-mode input
-delay, so the flow repairs their hold. A second `make signoff` is the next
-work.
+What is signed off: function (bench, coverage, mutants, gate-level
+simulation of both netlists, equivalence), crossings, placement, the macros,
+the power grid, routing with 0 markers, DRC beyond the stock rules, LVS,
+power and IR drop, the constraints and their exceptions, hold in function
+mode at every corner, setup at TT and FF, the port skew, the clock slew at TT
+and the capacitance limits. The hand-off views pass their own checks: every
+arc of the six timing models matches the block, and two copies of the
+abstract, one mirrored, land on the top's tracks.
+
+Open items, each in `signoff/pending` with its figure:
+
+| item | figure (run r12) | cause |
+|---|---|---|
+| setup at SS | -3.8 ps, 9 of 16,814 endpoints, TNS -13.8 ps | the share engine's reciprocal (a lane's `demand_sum` to `recip_tag`), after two ECO rounds with SLVT free |
+| hold in shift mode | -15.4 ps SS, -13.1 TT, -14.9 FF, 1 endpoint | `apb_rst_n` into its synchronizer: checked in shift mode only, which the flow does not repair |
+| data slew | 1 pin at 70.21 ps at SS (limit 70) | the last of 2,093 slew misses on the global routes |
+| clock slew (own check) | 55.8 ps at SS, 24 pins over 45 ps | leaf nets of two-flop gate clones whose flops lie on both sides of a macro column |
+| trunks (own check) | 87 of 199 trunk nets | 1.1 to 2.3 um straps on M2 to M4 between neighbouring clock gate pins of one tap net |
+| hold skew at SS (own check) | 135.9 ps from report_clock_skew, 10.6 ps with the pair's CRPR credited | report_clock_skew adds the CRPR to hold skew where the hold check subtracts it |
+| IR drop left for the top | 1.95% of the 2% on VDD is the block's own | the wheel macro's supply pins (integration notes) |
 
 Timing figures are at SS 0.63 V 100 C with the long-life derates and 5% OCV
 unless a row says otherwise. Paths through the SRAMs, power and IR drop rest
@@ -53,27 +64,32 @@ on the typical-only SRAM views and are estimates.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup at 900 MHz (1.111 ns), SS, extracted | slack at least 0 | -38.5 ps, 3 of 16,814 endpoints, TNS -47 ps (TT +259 ps, FF +316 ps) | sign-off, run r08 |
-| hold, function | slack at least 0 | +22.5 ps SS, +12.0 ps TT, +5.1 ps FF | sign-off, run r08 |
-| hold, scan shift | slack at least 0 | -42.1 ps SS, -30.7 ps FF, on scan_in paths | sign-off, run r08 |
-| grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | sign-off bench, run r08 |
-| descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | sign-off bench, run r08 |
-| recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | sign-off bench, run r08 |
-| coverage | 90% of lines and branches | 99.37% lines, 98.66% branches | sign-off, run r08 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off, run r08 |
-| gate-level simulation, equivalence, RTL match, structure, crossings | pass | pass | sign-off, run r08 |
-| size before scan | about 50,000 instances | 47,697 (kept hierarchy, run r03), 41,335 (flat, run r08) | synthesis |
-| starting utilization | 56% | 55.99% | `check_targets.tcl`, run r08 |
-| clock skew | 80 ps | 52.1 ps (sign-off's `clock_skew_ns`); `check_targets.tcl`: 74.8 ps setup SS, 77.8 ps hold FF, 130.2 ps hold SS | run r08 |
-| clock slew | 45 ps at every tree pin | 109.3 ps at SS on 16 register and gate pins; every buffer, port and macro pin under 39 ps | `check_clock_slew.tcl`, run r08 |
-| data slew | 70 ps | 464 pins over at SS | sign-off, run r08 |
-| capacitance | 80% of Liberty | worst 22.0% | `check_targets.tcl`, run r08 |
-| hold buffers | under 8% of cell area | 1.91% | `check_targets.tcl`, run r08 |
-| SLVT | at most 25% of cells | 5.20% | `check_targets.tcl`, run r08 |
-| static IR drop | 2% per rail at SS | 1.95% VDD, 1.76% VSS (estimate) | sign-off, run r08 |
-| power | | 58.8 mW at SS, 47.5 mW of it the SRAMs (estimate) | sign-off, run r08 |
-| trunks on M6 and M7 only | all trunk wire | 87 of 199 trunk nets with pin-access segments over 1 um | `check_clock_trunks.py`, run r08 |
-| routing, DRC, LVS | clean | routing and LVS pass; DRC 0 markers beyond the stock rules | sign-off, run r08 |
+| setup at 900 MHz (1.111 ns), SS, extracted | slack at least 0 | -3.8 ps, 9 of 16,814 endpoints, TNS -13.8 ps (TT +215 ps, FF +288 ps) | sign-off, run r12 |
+| hold, function | slack at least 0 | +20.6 ps SS, +12.2 ps TT, +5.3 ps FF | sign-off, run r12 |
+| hold, scan shift | slack at least 0 | -15.4 ps SS, -13.1 ps TT, -14.9 ps FF on `apb_rst_n`, 1 endpoint | sign-off, run r12 |
+| grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | sign-off bench, run r12 |
+| descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | sign-off bench, run r12 |
+| recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | sign-off bench, run r12 |
+| coverage | 90% of lines and branches | 99.37% lines, 98.66% branches | sign-off, run r12 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off, run r12 |
+| gate-level simulation, equivalence, RTL match, structure, crossings | pass | pass | sign-off, run r12 |
+| size before scan | about 50,000 instances | 47,697 (kept hierarchy, run r03), 41,335 (flat, run r12) | synthesis |
+| outline | at most 20,103.0 um2 | 20,103.0 um2 | sign-off goal, run r12 |
+| starting utilization | 56% | 55.99% | `check_targets.tcl`, run r12 |
+| clock skew | 80 ps | sign-off's `clock_skew_ns` 43.7 ps; `check_targets.tcl`: 75.1 ps setup SS, 45.9 ps setup FF, 78.9 ps hold FF, 135.9 ps hold SS (10.6 ps with CRPR credited) | run r12 |
+| port skew | 5% of the period | 14.3 ps at SS | sign-off, run r12 |
+| clock slew | 45 ps at every tree pin | 55.8 ps at SS on 24 register and gate pins; sign-off's TT figure 44.2 ps; every buffer, port and macro pin within 45 ps | `check_clock_slew.tcl`, run r12 |
+| data slew | 70 ps | 1 pin over at SS (70.21 ps) | sign-off, run r12 |
+| capacitance | 80% of Liberty | worst 21.7% (FF) | `check_targets.tcl`, run r12 |
+| hold buffers | under 8% of cell area | 2.25% | `check_targets.tcl`, run r12 |
+| SLVT | at most 25% of cells | 5.24% | `check_targets.tcl`, run r12 |
+| static IR drop | 2% per rail at SS | 1.95% VDD, 1.76% VSS (estimate) | sign-off, run r12 |
+| power | | 58.9 mW at SS, 47.5 mW of it the SRAMs (estimate) | sign-off, run r12 |
+| trunks on M6 and M7 only | all trunk wire | 87 of 199 trunk nets with pin-access segments over 1 um | `check_clock_trunks.py`, run r12 |
+| routing, DRC, LVS | clean | 0 route markers, DRC 0 markers beyond the stock rules, LVS pass | sign-off, run r12 |
+| timing models | every arc within 1 ps or 1% | pass at SS, TT and FF | `check_model.tcl`, run r12 |
+| two copies at the top | every pin on a track, R0 and MY | pass | `tests/top/run.sh`, run r12 |
+| scan shift, four-state run | every chain, no unknown control output | pass | `tests/scan`, `tests/xcheck`, run r12 |
 
 The block is one level, with no hardened partition, so flat timing across a
 hierarchy does not apply.
@@ -81,19 +97,27 @@ hierarchy does not apply.
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
-Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout
-and Python 3.11, all used where they are installed, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+Yosys with `read_slang`, OpenROAD and its `sta`, Verilator 5, Icarus Verilog
+13, KLayout and Python 3.11, all used where they are installed, and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. OpenROAD's
+`report_clock_skew` adds a pair's reconvergence credit to its hold skew
+where the hold check subtracts it. The skew check reports that figure as the
+test plan defines it and, beside it, the credited figure of the same pair,
+and the miss stays in `signoff/pending` with a reason that starts with
+`tool:`.
 
 ## Use
 
-    make test          # what CI runs: bench, coverage, mutants, model, four-state check,
-                       # lane counts, flow to placement, early sign-off, floorplan check
+    make test          # what CI runs: bench, coverage, mutants, pick checks, model,
+                       # four-state check, lane counts, and beside them the flow to
+                       # placement, early sign-off and the floorplan check
     make bench         # signoff lock, design and bench checks
     make place         # synthesis, floorplan, scan, pins, power grid, placement
     make gds           # clock tree, routing, ECO, extraction and GDS after placement
     make views         # hand-off views in build/flow/views
     make layout-checks # the targets sign-off does not measure, on the final database
+    make check-model   # every arc of the timing models against the block
+    make check-top     # two copies of the abstract on the top's tracks
     make signoff       # everything from an empty flow folder, the sign-off command
                        # and the own checks (RECORD=--record renews runs/signoff.csv)
 
