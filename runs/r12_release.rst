@@ -74,8 +74,22 @@ Sign-off
 Setup at TT (+215 ps) and FF (+288 ps), hold in function mode at every corner
 (+20.6 ps SS, +12.2 TT, +5.3 FF), routing (0 markers), DRC, LVS, power
 (58.9 mW, an estimate) and IR drop (1.95% VDD, 1.76% VSS, estimates) pass.
-``signoff run --release`` on this build, with the pending rows updated and
-the six timing models committed, is recorded below.
+``signoff run signoff/credit_pacer.toml --release -D flow=...`` then ran on
+this build at commit 01f7d44, with the pending rows updated and the six
+timing models committed. Under ``--release`` a pending row opens nothing:
+
+.. code-block:: text
+
+   PASS  rebuilt      8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   PASS  clocks       16 of 16 items passed, 300 s
+   FAIL  electrical   11 of 13 items passed, 125 s
+   FAIL  slack        32 of 36 items passed, 127 s
+   SIGNOFF FAIL credit_pacer (not signed off): 28 passed; failed: slack, electrical
+
+The committed views equal the ones r12 built, and ``runs/signoff.csv`` is
+r12's record. ``make signoff`` at 01f7d44 was not run again: its flow files
+are those of 3ec979f, and the flow runs on fixed thread counts.
 
 Own checks
 ----------

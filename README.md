@@ -33,11 +33,14 @@ a review or a failing test, given in its commit.
 Release 1.0 is run r12: `make signoff RECORD=--record` from an empty flow
 folder in a clean clone at commit 3ec979f. The design is **not signed off**.
 Sign-off ended with SIGNOFF FAIL: 26 checks passed, and slack, clocks and
-electrical failed. Clocks failed only on two pending rows whose misses are
-gone, and those rows are removed here. The release run of the sign-off
-command (`--release`) on the same build is recorded in run r12.
+electrical failed. Clocks failed only on a pending row whose miss is gone, and
+that row and the one for function hold are removed here. `signoff run --release` on the same build
+at commit 01f7d44 ended SIGNOFF FAIL with 28 checks passed and slack and
+electrical failed; the committed views and `runs/signoff.csv` passed its
+rebuilt and record checks (run r12).
 
-What is signed off: function (bench, coverage, mutants, gate-level
+Nothing is signed off until one run gives SIGNOFF PASS. What passed in
+r12: function (bench, coverage, mutants, gate-level
 simulation of both netlists, equivalence), crossings, placement, the macros,
 the power grid, routing with 0 markers, DRC beyond the stock rules, LVS,
 power and IR drop, the constraints and their exceptions, hold in function
