@@ -621,12 +621,16 @@ own guides:
 - the detailed router takes the clock nets first, on an empty field, and the
   signals after.
 
-Skew is measured as the test plan gives it: ``report_clock_skew`` for setup
-and for hold at SS and at FF, less the clock uncertainty of the SDC, at most
-80 ps. For hold, ``report_clock_skew`` adds the pair's reconvergence credit
-(CRPR) to the skew where the hold check of the same pair subtracts it, so
-the layout check also gives the hold skew of the reported pair with the
-credit taken as the hold check takes it.
+Skew is measured as the test plan gives it, over the launch and capture clock
+pairs of the timing paths. For the worst setup path and the worst hold path
+to every endpoint at SS and at FF, in mode func, the skew is the capture
+clock latency less the launch clock latency, with the path's CRPR credited as
+its own check credits it and without the clock uncertainty, which is margin.
+The worst pair of each clock and check type must be within 80 ps. Paths
+between the two clocks, from or to ports and without a clock are left out.
+``report_clock_skew`` is shown beside the figure for comparison only, because
+it includes the uncertainty and adds the CRPR to hold skew where the hold
+check subtracts it.
 
 Sizes and margins
 -----------------

@@ -325,10 +325,10 @@ exits nonzero on ``FAIL`` and also when it cannot run.
    * - ``scripts/check_clock_trunks.py``
      - trunk wires on M6 and M7 only
    * - ``scripts/check_targets.tcl``
-     - skew at most 80 ps at SS and FF, hold buffers under 8% of the
-       standard-cell area, SLVT at most 25% of the standard cells, starting
-       utilization 56% within one point, every output pin loaded to at most
-       80% of its Liberty max_capacitance
+     - clock skew of the paths at most 80 ps at SS and FF, hold buffers
+       under 8% of the standard-cell area, SLVT at most 25% of the standard
+       cells, starting utilization 56% within one point, every output pin
+       loaded to at most 80% of its Liberty max_capacitance
    * - ``tests/scan/run.sh``
      - every chain shifts a pattern out after exactly its length
    * - ``scripts/check_model.tcl``
@@ -345,14 +345,31 @@ We use these rules.
 - A trunk net is a clock net whose loads include a buffer, inverter, clock
   gate or other cell that passes the clock on. A trunk segment off M6 and M7
   is allowed at a pin only, at most 1 um long and within 1 um of the pin.
-- Skew is the figure of report_clock_skew, setup and hold, less the clock
-  uncertainty of the SDC. For hold, report_clock_skew adds the reconvergence
-  credit of its pair where the hold check subtracts it (in run r08 the pair
-  ``active[744]`` to ``active[745]`` read 130.2 ps, and the hold path between
-  them 27.1 ps after its 51.6 ps of credit). The check therefore also gives
-  that pair's hold skew with the credit as the hold check takes it, and holds
-  it to the same 80 ps. Both lines must pass. The second covers only the pair
-  that report_clock_skew names.
+- Skew is taken over the launch and capture clock pairs of the timing paths.
+  At SS and FF, in mode func, the check finds the worst setup path and the
+  worst hold path to every endpoint. The skew of a path is its capture clock
+  latency less its launch clock latency, with the path's common-path
+  pessimism removal (CRPR) applied as its own check applies it to the capture
+  clock, so it is added for setup and taken off for hold. The clock
+  uncertainty is left out because it is margin. A negative skew means that
+  the capture clock arrives first. For each clock (``clk``, ``apb_clk``) and
+  check type the largest magnitude must be at most 80 ps, and the line names
+  that pair with both latencies and the CRPR.
+- Paths between ``clk`` and ``apb_clk``, paths without a clock or with a
+  constant one, and paths from or to ports or under set_max_delay are
+  skipped, and each count is printed. Every other path must be a register
+  timing check whose figures can be read, or the check fails.
+- OpenSTA gives the capture latency and ``clk_skew`` of each path end, and
+  the launch latency is the arrival at the clock pin of the start register.
+  The CRPR is the launch latency less the capture latency, the signed
+  uncertainty and ``clk_skew``. The check rebuilds each path's required time
+  from these parts and fails a path where it differs from OpenSTA's by more
+  than 0.01 ps, or where the CRPR comes out below zero. For setup the
+  required time only fixes the CRPR less the uncertainty, so the setup
+  uncertainty, read once per clock from report_checks, is not cross-checked.
+- report_clock_skew is printed on a note line for comparison only. It
+  includes the uncertainty, and for hold it adds the CRPR where the hold
+  check subtracts it.
 - Hold buffers are the instances named hold and a number. Standard cells
   exclude macros, fill, taps, end caps and decaps.
 - OpenSTA drops set_max_capacitance on inner pins, so the limits are read from
@@ -367,7 +384,13 @@ It is zero-delay, so it shows connectivity and polarity, not shift timing.
 
 Each check was seen to fail on a bad input: a tightened limit, a missing or
 truncated database, an unrouted database for the trunk check, and a netlist
-with one scan buffer changed to an inverter. On the routed layout of run r04
+with one scan buffer changed to an inverter. The skew check failed at SS
+and FF on a copy of the r12 database with a chain of four
+``HB4xp67_ASAP7_75t_R`` cells inserted ahead of the clock pin of
+``active[921]$_SDFFCE_PP0P_`` (423.1 ps hold skew at SS). With the
+uncertainty forced to zero in a copy of the script, it failed every hold
+path and the setup paths whose CRPR went below zero. On the routed layout of
+run r04
 the scan test failed chain 0 only. That failure was a netlist defect: the scan
 stitch moved ``scan_out[0]`` to its chain but left the port's old tie net,
 which also fed a constant register, under the port's name, so the written
@@ -376,9 +399,37 @@ netlist joined the two. The stitch now renames such a net.
 In the release run r12 the scan test passed all eight chains, and hold
 buffers (2.25%), SLVT (5.24%), utilization (55.99%), capacitance (worst 21.7%
 of the limit), the model check and the two-copy check passed. Clock slew
-(55.8 ps at SS on 24 pins), trunks (87 of 199 nets) and the hold skew of
-``clk`` at SS as report_clock_skew gives it (135.9 ps, 10.6 ps with the CRPR
-credited) failed. These misses are listed in ``signoff/pending``.
+(55.8 ps at SS on 24 pins) and trunks (87 of 199 nets) failed. The skew check
+of that run read report_clock_skew alone and failed on the hold skew of
+``clk`` at SS (135.9 ps). The path-based check, run later on r12's final
+database, passed, as given below in ps with the figure of report_clock_skew
+beside it. Every path end rebuilt its required time, and
+the worst ``clk`` pairs at SS and FF agreed with report_checks
+``-format full_clock_expanded``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and check
+     - ``clk``
+     - ``apb_clk``
+     - report_clock_skew, ``clk`` and ``apb_clk``
+   * - SS setup
+     - -74.6
+     - -17.5
+     - 105.1, 61.2
+   * - SS hold
+     - 67.8
+     - 17.0
+     - -145.9, -48.9
+   * - FF setup
+     - -43.7
+     - -9.1
+     - 75.8, 49.6
+   * - FF hold
+     - 43.1
+     - 9.0
+     - -88.9, -29.4
 
 Project checks outside the bench
 --------------------------------

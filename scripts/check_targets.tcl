@@ -153,41 +153,150 @@ check_guarded check_targets {
     check_load_corner $corner $mode
 
     # CLOCK SKEW
-    # report_clock_skew adds the clock uncertainty of the SDC, which is margin
-    # and not skew, so it is taken out again before the limit is applied.
     if {$corner in {SS FF}} {
         foreach check {setup hold} {
-            sta::redirect_string_begin
-            report_clock_skew -$check -digits 2
-            set report [sta::redirect_string_end]
-            foreach clock {clk apb_clk} {
-                if {![regexp "Clock $clock\\n(.*?)\\n\\s*(-?\[0-9.\]+) $check skew" $report -> body reported]} {
-                    check_line 0 "$corner $check skew of $clock not found in report_clock_skew"
-                    continue
-                }
-                if {![regexp {(-?[0-9.]+) clock uncertainty} $body -> uncertainty]} {
-                    set uncertainty 0.0
-                }
-                set skew [expr {abs($reported - $uncertainty)}]
-                check_line [expr {$skew <= $skew_limit}] [format \
-                    "%s %s %s skew %.2f ps (report_clock_skew %.2f ps less %.2f ps uncertainty, limit %.0f ps)" \
-                    $corner $clock $check $skew $reported $uncertainty $skew_limit]
-                if {![regexp {(-?[0-9.]+) source latency (\S+)} $body -> source_latency source]
-                    || ![regexp {(-?[0-9.]+) target latency (\S+)} $body -> target_latency target]} {
-                    check_line 0 "$corner $check skew of $clock: no source or target latency in report_clock_skew"
-                    continue
-                }
-                check_note "$corner $clock $check skew is between $source and $target"
+            set delay [dict get {setup max hold min} $check]
+            set started [clock milliseconds]
 
-                # For hold, report_clock_skew takes the reconvergence credit off
-                # the skew's magnitude the wrong way: it adds the CRPR where the
-                # hold check of the same pair subtracts it. The pair is timed
-                # again with the credit as the hold check gives it.
-                if {$check eq "hold" && [regexp {(-?[0-9.]+) CRPR} $body -> crpr]} {
-                    set credited [expr {abs($source_latency + $target_latency + abs($crpr))}]
-                    check_line [expr {$credited <= $skew_limit}] [format \
-                        "%s %s hold skew of that pair %.2f ps, with its CRPR of %.2f ps credited as the hold check does (limit %.0f ps)" \
-                        $corner $clock $credited [expr {abs($crpr)}] $skew_limit]
+            # Uncertainty and report_clock_skew, read before the path ends
+            # because a report frees the path ends found before it.
+            set uncertainty [dict create]
+            set reported [dict create]
+            sta::redirect_string_begin
+            report_clock_skew -$check -digits 3
+            set skew_report [sta::redirect_string_end]
+            foreach clock {clk apb_clk} {
+                sta::redirect_string_begin
+                report_checks -path_delay $delay -from [get_clocks $clock] -to [get_clocks $clock] -format full -digits 6
+                set report [sta::redirect_string_end]
+                set value 0.0
+                regexp {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty\n} $report -> value
+                dict set uncertainty $clock [sta::time_ui_sta $value]
+                if {[regexp "Clock $clock\\n.*?\\n\\s*(-?\[0-9.\]+) $check skew" $skew_report -> figure]} {
+                    dict set reported $clock $figure
+                }
+            }
+
+            # PATH ENDS
+            # One path per endpoint, so group_path_count only has to exceed
+            # the endpoints of the largest group.
+            set group_limit 1000000
+            set ends [find_timing_paths -path_delay $delay -group_path_count $group_limit -endpoint_path_count 1]
+            set crossings 0
+            set unclocked 0
+            set ports 0
+            set unread {}
+            set worst [dict create]
+            set pairs [dict create]
+            set clock_pins [dict create]
+            foreach end $ends {
+                if {[$end is_unconstrained]} {
+                    incr unclocked
+                    continue
+                }
+                set launch_clock [get_property $end startpoint_clock]
+                set capture_clock [get_property $end endpoint_clock]
+                if {$launch_clock in {"" NULL} || $capture_clock in {"" NULL}} {
+                    incr unclocked
+                    continue
+                }
+                set clock [get_name $capture_clock]
+                if {[get_name $launch_clock] ne $clock} {
+                    incr crossings
+                    continue
+                }
+                set start [get_property $end startpoint]
+                if {[$end is_output_delay] || [$end is_path_delay] || [$start is_top_level_port]} {
+                    incr ports
+                    continue
+                }
+                set capture_pin [get_property $end endpoint_clock_pin]
+                set name "[get_full_name $start] to [get_full_name [$end pin]]"
+                if {![$end is_check] || [$end is_latch_check] || [$end is_data_check] || [$end is_gated_clock]
+                    || $capture_pin in {"" NULL}} {
+                    lappend unread "$name: not a register timing check"
+                    continue
+                }
+
+                # Launch clock pin of the start register
+                set inst [$start instance]
+                if {![dict exists $clock_pins $inst]} {
+                    set found {}
+                    foreach pin [get_pins -of_objects $inst] {
+                        if {[get_property $pin is_register_clock]} {
+                            lappend found $pin
+                        }
+                    }
+                    dict set clock_pins $inst $found
+                }
+                set launch_pin [dict get $clock_pins $inst]
+                if {[llength $launch_pin] != 1} {
+                    lappend unread "$name: [llength $launch_pin] register clock pins on the start register"
+                    continue
+                }
+                set launch_path [sta::vertex_worst_arrival_path_rf [lindex [$launch_pin vertices] 0] rise $delay]
+                if {$launch_path in {"" NULL}} {
+                    lappend unread "$name: no $delay arrival at [get_full_name $launch_pin]"
+                    continue
+                }
+
+                # The check credits its CRPR to the capture clock, added for
+                # setup and taken off for hold. clk_skew is launch less capture
+                # less the raw CRPR less the signed uncertainty, so the CRPR is
+                # read from it and the required time of the check must then
+                # come out again from the parts.
+                set launch [$launch_path arrival]
+                set capture [$end target_clk_delay]
+                set margin [$end margin]
+                set signed_uncertainty [dict get $uncertainty $clock]
+                set crpr [expr {$launch - $capture - $signed_uncertainty - [$end clk_skew]}]
+                if {$check eq "setup"} {
+                    set credit $crpr
+                    set required [expr {[$capture_clock period] + $capture + $signed_uncertainty + $credit - $margin}]
+                } else {
+                    set credit [expr {-$crpr}]
+                    set required [expr {$capture + $signed_uncertainty + $credit + $margin}]
+                }
+                if {abs($required - [$end data_required_time]) > 1e-14} {
+                    lappend unread [format "%s: required time %.3f ps from the parts, %.3f ps from the check" \
+                        $name [expr {$required * 1e12}] [expr {[$end data_required_time] * 1e12}]]
+                    continue
+                }
+                if {$crpr < -1e-14} {
+                    lappend unread [format "%s: CRPR %.3f ps below zero" $name [expr {$crpr * 1e12}]]
+                    continue
+                }
+                set skew [expr {$capture + $credit - $launch}]
+                dict incr pairs $clock
+                if {![dict exists $worst $clock] || abs($skew) > abs([lindex [dict get $worst $clock] 0])} {
+                    dict set worst $clock [list $skew [get_full_name $launch_pin] [get_full_name $capture_pin] $launch $capture $crpr]
+                }
+            }
+            set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+            set found [llength $ends]
+
+            # RESULTS
+            check_note [format "%s %s skew: %d path ends in %.1f s, %d crossings, %d unclocked or constant, %d from or to ports or under set_max_delay skipped" \
+                $corner $check $found $seconds $crossings $unclocked $ports]
+            check_line [expr {$found < $group_limit}] "$corner $check skew: $found path ends under the group_path_count of $group_limit"
+            check_line [expr {![llength $unread]}] "$corner $check skew: [llength $unread] path ends whose clock figures cannot be read"
+            foreach line [lrange $unread 0 9] {
+                check_line 0 "$corner $check skew: $line"
+            }
+            foreach clock {clk apb_clk} {
+                if {![dict exists $worst $clock]} {
+                    check_line 0 "$corner $clock $check skew: no register pair timed on $clock"
+                    continue
+                }
+                lassign [dict get $worst $clock] skew launch_pin capture_pin launch capture crpr
+                check_line [expr {abs($skew) * 1e12 <= $skew_limit}] [format \
+                    "%s %s %s skew %.2f ps over %d pairs, worst %s to %s (launch %.2f ps, capture %.2f ps, CRPR %.2f ps, limit %.0f ps)" \
+                    $corner $clock $check [expr {$skew * 1e12}] [dict get $pairs $clock] $launch_pin $capture_pin \
+                    [expr {$launch * 1e12}] [expr {$capture * 1e12}] [expr {$crpr * 1e12}] $skew_limit]
+                if {[dict exists $reported $clock]} {
+                    check_note "$corner $clock $check skew of report_clock_skew [dict get $reported $clock] ps, with the uncertainty and its own CRPR sign"
+                } else {
+                    check_note "$corner $clock $check skew: no figure in report_clock_skew"
                 }
             }
         }
