@@ -540,8 +540,8 @@ counted as scan flops, plus macros, over the core.
 - Arrival cluster, west third: the four 256x32 in two columns of two
   (x = 17.3 to 25.6 um and 42.3 to 50.7 um), facing each other across the
   16.7 um channel of the monitor and the arrival controllers.
-- Grant cluster, east third: the four 256x64 in two columns of two (x = 81.6
-  to 98.4 um and 139.5 to 156.3 um) across the 41.1 um scheduler channel,
+- Grant cluster, east third: the four 256x64 in two columns of two (x = 79.1
+  to 95.8 um and 139.5 to 156.3 um) across the 43.8 um scheduler channel,
   with the wheel at the south end of that channel.
 - Both clusters sit against the north edge and reach down to y = 29.6 um,
   leaving a south band 28.5 um tall for the register block, the crossing and
@@ -558,13 +558,68 @@ level are on M6 and M7 only. Signals route on M1 to M7, and M8 and M9 carry
 the power mesh, joined to the macros' M4 pins by M5 straps over them. Nothing
 of the grid runs on M6 or M7 but the via stacks from M5 to M8.
 
+Wheel
+~~~~~
+
+The wheel is placed R0 at x = 113.2 to 121.5 um and y = 29.6 to 63.2 um, so
+its 210 signal pins face west. West was chosen from the netlist:
+
+- the read data goes to the scheduler's head, tail and link registers and to
+  the splice link of the grant banks, all on the west side of the channel,
+- the write port is driven by the sweep (``init_active``, ``init_word``) from
+  the middle, next to the bitmaps and the find-first tree,
+- the east side holds the scheduler's later stages and the grant generator,
+  which give the wheel only its slot address (15 flops).
+
+The wheel splits the south end of the channel into two gaps, and each gap
+must keep rows. A gap holds rows of ``row_min`` (14.0 um) once a halo of
+1.08 um is cut at each end, plus one halo more, because tapcell drops a row
+that its end caps leave just under ``row_min``. That is 17.24 um per gap, so
+the channel is at least 2 x 17.24 + 8.36 (wheel) + 0.432 (one macro grid
+step) = 43.27 um, which the grid rounds up to 43.63 um. The pin estimate of
+the channel (30.4 um for 766 pins) does not bind. The wheel is placed from its
+pin side, 17.24 um east of the west column, and snapped east, so the snap can
+only widen the gap in front of its pins, and the extra grid step covers what
+the snap takes from the east gap. The floorplan step stops if either gap is
+under 17.24 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - width (um)
+     - rows (um)
+   * - grant channel, above the wheel
+     - 43.76
+     - 41.58
+   * - west gap, in front of the wheel pins
+     - 17.41
+     - 15.23
+   * - east gap
+     - 17.99
+     - 15.82
+   * - middle channel
+     - 28.36
+     - 26.19
+
+Before this rule the wheel was centred in a 41.1 um channel, and the snap
+left 16.11 um on its pin side, where tapcell dropped every row (13.95 um of
+row against ``row_min``). The wheel's pins and those of grant bank 1 then
+faced no rows, and the grant loop started on the side where no logic could
+be placed. The floorplan check therefore requires that every macro has rows
+within 2.08 um (a halo and 1 um) of its pin edge over at least 90% of the
+span of its pins.
+
+Data flow in the layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
 The placer, not a fence, puts the logic between the columns, and the layout
 follows the data flow as follows.
 
 - The active and in-wheel bitmaps (2,048 flops) and the find-first tree are
   the meeting point of the arrival side, which sets active bits, and the
   scheduler, which sets and clears in-wheel bits and takes the find-first
-  result. They fill the 30.9 um middle channel and spill into the arrival
+  result. They fill the 28.4 um middle channel and spill into the arrival
   channel and the west band, where the west band's rows are not needed by
   the boundary registers. Of the 762 flops in the west band in run r08, 336 were
   in-wheel bits, 124 active bits and 95 find-first group registers, and most

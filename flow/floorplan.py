@@ -126,11 +126,16 @@ arrival_width, macro_height = size(arrival[0])
 grant_width, _ = size(grant[0])
 wheel_width, wheel_height = size(wheel)
 
+# Each gap beside the wheel gets one halo more than gap_min, as the side
+# bands below do. The channel gets one macro grid step more, because the
+# snap of the wheel can take that much from the gap on its far side.
+wheel_gap = gap_min + halo
 arrival_pins = sum(pins(m) for m in arrival)
 grant_pins = sum(pins(m) for m in grant) + pins(wheel)
 cluster_height = 2 * macro_height
 arrival_channel = max(gap_min, arrival_pins * area_per_pin / (cluster_height * channel_density))
-grant_channel = max(2 * gap_min + wheel_width, grant_pins * area_per_pin / (cluster_height * channel_density))
+grant_channel = max(2 * wheel_gap + wheel_width + macro_grid_x,
+                    grant_pins * area_per_pin / (cluster_height * channel_density))
 arrival_channel = snap(arrival_channel, macro_grid_x, up=True)
 grant_channel = snap(grant_channel, macro_grid_x, up=True)
 print(f"arrival channel {arrival_channel:.3f} um for {arrival_pins} pins, "
@@ -160,9 +165,19 @@ for index, inst in enumerate(grant):
     column_x, orientation = (grant_west, "MY") if index < 2 else (grant_east, "R0")
     place(inst, column_x, top if index % 2 == 0 else bottom, orientation)
 
-# Wheel at the south end of the grant channel, centred across it
-channel_left = grant_west + grant_width
-place(wheel, channel_left + (grant_east - channel_left - wheel_width) / 2, bottom, "R0")
+# WHEEL
+# The wheel sits at the south end of the grant channel with its pins west
+# (R0), towards the scheduler's head, tail and link registers and the sweep
+# in the middle. It is placed from its pin side and snapped away from it, so
+# the snap can only widen the gap in front of its pins.
+channel_west = grant_west + grant_width
+wheel_x = snap(channel_west + wheel_gap, macro_grid_x, up=True)
+west_gap = wheel_x - channel_west
+east_gap = grant_east - (wheel_x + wheel_width)
+print(f"wheel gaps {west_gap:.3f} um west (pins), {east_gap:.3f} um east, {wheel_gap:.3f} um wanted")
+if west_gap < wheel_gap or east_gap < wheel_gap:
+    sys.exit(f"floorplan: a gap beside the wheel is under {wheel_gap:.3f} um")
+place(wheel, wheel_x, bottom, "R0")
 
 # TAPS
 # Rows within a halo of a macro are cut, and rows left shorter than

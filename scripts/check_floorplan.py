@@ -20,6 +20,8 @@ aspect = 1.5
 aspect_tolerance = 0.01
 row_min = 14.0
 halo_min = 1.0
+pin_reach = 2.08           # the flow's halo of 1.08 um and 1 um more
+pin_rows_min = 0.9         # share of a macro's pin span with a row in front
 scan_chains = 8
 apb_chain = 7
 sync_first_stage = re.compile(r"(^|[./])stage1(\W|$)")
@@ -143,6 +145,26 @@ for inst in macros:
     check(gap is not None and um(gap) >= row_min,
           f"{name} {inst.getOrient()} pins face {side} across a channel of "
           f"{'no macro' if gap is None else f'{um(gap):.1f} um'}")
+
+    # rows in front of the pin edge
+    edge = box.xMin() if facing_west else box.xMax()
+    reach = int(pin_reach * dbu)
+    side_pins = [rect for rect in pins if ((rect.xMin() + rect.xMax()) / 2 < centre) == facing_west]
+    span_low = min((rect.yMin() for rect in side_pins), default=0)
+    span_high = max((rect.yMax() for rect in side_pins), default=0)
+    if facing_west:
+        front = [row.getBBox() for row in rows if edge - reach <= row.getBBox().xMax() <= edge]
+    else:
+        front = [row.getBBox() for row in rows if edge <= row.getBBox().xMin() <= edge + reach]
+    covered, reached = 0, span_low
+    for low, high in sorted((max(row.yMin(), span_low), min(row.yMax(), span_high)) for row in front):
+        if high > max(low, reached):
+            covered += high - max(low, reached)
+            reached = high
+    share = covered / (span_high - span_low) if span_high > span_low else 0.0
+    check(share >= pin_rows_min,
+          f"{name} rows within {pin_reach} um of the {side} pin edge cover {100 * share:.1f}% of the "
+          f"{um(span_high - span_low):.1f} um pin span ({len(side_pins)} pins, at least {100 * pin_rows_min:.0f}%)")
 
 # ROWS
 short = [row for row in rows if um(row.getBBox().dx()) < row_min]
