@@ -522,6 +522,15 @@ Clocks and modes
 The clocks are asynchronous. In mode ``func`` both run at their rate. In mode
 ``shift`` (``scan_enable`` and ``test_mode`` high) both shift at 100 MHz.
 
+The flow repairs hold in both modes. Most shift paths are timed in the
+function sessions too, because the flow leaves ``scan_enable`` free there.
+The reset pins into the first synchronizer stages are not, since the function
+constraints treat them as crossings and test mode makes them synchronous
+(``apb_rst_n`` missed shift hold by 15.4 ps at SS in run r12). A session holds
+the constraints of one mode, so a session on the shift constraints repairs
+hold after the global-route repair and again between the two ECO rounds, and
+the function round after each times the new buffers again.
+
 Scan
 ----
 
@@ -654,10 +663,16 @@ builder, so that the clock gates sit at the last buffer level.
 - The leaf drivers form one level: the clock gates, a BUFx12f for each group
   of ungated flops, and one BUFx12f beside each SRAM clock pin. The SRAMs
   therefore hang on the register tree, clocked with the flops around them.
-- A leaf net carries at most 24 fF and reaches at most 12 um from the centre
-  of its flops, because leaf wires route with the signals on M2 to M7, where
-  M2 and M3 have 36 to 46 ohm/um. Synthesis splits wide enables by name, and
-  the script clones each gate until every copy meets these bounds. A copy is
+- A leaf net carries at most 22 fF and reaches at most 12 um from the centre
+  of its flops, because leaf wires route on M2 to M5, where M2 and M3 have
+  36 to 46 ohm/um. At 24 fF one routed leaf of 34 flops read 45.6 ps at SS.
+  Synthesis splits wide enables by name, and the script clones each gate
+  until every copy meets these bounds.
+- No leaf net has flops on both sides of a macro column. A leaf on M2 to M5
+  cannot cross a column, so a gate clone with one flop on each side of a
+  column 8 um wide was routed 58 um round its end in run r12 and read
+  55.8 ps. A group of flops that lies across a column is first cut at the
+  column, before any cut by load or reach. A copy is
   placed among its flops and is an ICGx4 up to 10 fF, else an ICGx8DC, both
   LVT. At SS an ICGx8DC passes 45 ps at about 26 fF, and an ICGx4 at 14 fF.
 - ``apb_clk`` has 40 flops in one place, so its root buffer drives its four

@@ -131,3 +131,17 @@ proc splice_spef_nets {target source names} {
     }
     return [dict size $found]
 }
+
+# Standard cells on the given nets that legalization may move
+proc placed_cells {names} {
+    set cells {}
+    foreach name $names {
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+                lappend cells $inst
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}

@@ -16,7 +16,7 @@ core = block.getCoreArea()
 
 tree_cell = "BUFx24_ASAP7_75t_L"     # flat delay from 5 to 40 fF at SS
 leaf_cell = "BUFx12f_ASAP7_75t_L"    # about the delay of a loaded ICGx8DC
-leaf_load = 24.0                     # fF on one leaf driver, 40 ps of slew at SS
+leaf_load = 22.0                     # fF on one leaf driver; 24 fF read 45.6 ps at SS routed
 small_gate_load = 10.0               # fF that an ICGx4 drives within 40 ps
 leaf_radius = 12.0                   # um from a leaf driver to its farthest flop
 tap_load = 36.0                      # fF on one tap buffer, 35 ps of slew at SS
@@ -130,6 +130,28 @@ def flop_load(iterms):
     return flop_cap * len(iterms) + wire_cap * spanning_length(points)
 
 
+# MACRO COLUMNS
+# Stacked macros form columns that leaf wires, held to M2 to M5, cannot
+# cross. Two flops on either side of a column, 15 um apart, took a leaf
+# wire of 58 um round the column's end.
+columns = {}
+for box in macro_boxes:
+    key = (box.xMin(), box.xMax())
+    low, high = columns.get(key, (box.yMin(), box.yMax()))
+    columns[key] = (min(low, box.yMin()), max(high, box.yMax()))
+columns = [(x0, x1, y0, y1) for (x0, x1), (y0, y1) in sorted(columns.items())]
+
+
+# The first column with flops of the group beside it on both sides
+def straddled_column(points):
+    for column in columns:
+        x0, x1, y0, y1 = column
+        beside = [point for point in points if y0 <= point[1] <= y1]
+        if any(point[0] < x0 for point in beside) and any(point[0] > x1 for point in beside):
+            return column
+    return None
+
+
 # A leaf net is cut in two until its load and its reach are small enough.
 # The reach counts because leaf wires on M2 to M5 have 20 to 46 ohm/um.
 def too_large(iterms):
@@ -141,13 +163,23 @@ def too_large(iterms):
     return flop_load(iterms) > leaf_load or reach > leaf_radius
 
 
+# A group that lies across a column is first cut at the column.
 def split_by_load(iterms):
     groups = [iterms]
-    while any(too_large(group) for group in groups):
-        group = next(group for group in groups if too_large(group))
+    while True:
+        straddling = [group for group in groups if straddled_column([center(iterm.getInst()) for iterm in group])]
+        large = [group for group in groups if too_large(group)]
+        if not straddling and not large:
+            return groups
+        group = (straddling or large)[0]
         groups.remove(group)
-        groups.extend(split_in_two(group, lambda iterm: center(iterm.getInst())))
-    return groups
+        column = straddled_column([center(iterm.getInst()) for iterm in group])
+        if column is None:
+            groups.extend(split_in_two(group, lambda iterm: center(iterm.getInst())))
+        else:
+            middle = (column[0] + column[1]) // 2
+            groups.append([iterm for iterm in group if center(iterm.getInst())[0] < middle])
+            groups.append([iterm for iterm in group if center(iterm.getInst())[0] >= middle])
 
 
 def loads(net):

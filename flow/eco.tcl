@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set clock_roots {clk apb_clk}
 set trunks [clock_nets $clock_roots trunk]
 
+set data_slew_limit 70    ;# the specification's limit on data nets, as in longlife.tcl
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set buffer_area [expr {[$hold_buffer getWidth] * [$hold_buffer getHeight]}]
 
@@ -79,20 +80,22 @@ report_checks -path_delay max -corner SS -format full_clock_expanded -fields {sl
 report_checks -path_delay min -corner FF -format full_clock_expanded -digits 1 > $reports/${stage}_start_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_start_limits.txt
 
+# A shift round with no hold miss leaves the database as it is, since a
+# detailed route costs about ten minutes even when nothing changed.
+if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) eq "shift"
+    && [sta::worst_slack_scene [sta::find_scene SS] min] >= 0
+    && [sta::worst_slack_scene [sta::find_scene FF] min] >= 0} {
+    puts "no hold miss in shift mode, database unchanged"
+    write_db $::env(OUT)
+    write_def [file rootname $::env(OUT)].def
+    exit
+}
+
 # TRUNK GUIDES
 set trunk_guides [save_guides $trunks]
 puts "trunk nets with guides: [dict size $trunk_guides]"
 
-set tree_cells {}
-foreach name $trunks {
-    foreach iterm [[$block findNet $name] getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend tree_cells $inst
-        }
-    }
-}
-set tree_cells [lsort -unique $tree_cells]
+set tree_cells [placed_cells $trunks]
 
 # REPAIR
 # The extracted parasitics stay on the nets that repair leaves alone, and
@@ -107,10 +110,7 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 remove_fillers
 set pins_before [net_pins]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [cell_masters]
 global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -119,39 +119,29 @@ est::set_parasitics_src placement
 # slew margin than the flow and runs twice. At 30%, chosen before the flow
 # repaired on global routes, it rebuffered 3,767 nets in run r11 for 134
 # routed misses, so it is now 15%.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
-repair_setup $::env(ECO_SETUP_MARGIN)
-repair_hold
+# The shift round repairs hold alone. Its paths (the reset pins into the
+# synchronizers' first stages, which test mode makes synchronous) have no
+# hold check in the function constraints, and the function round after it
+# times its buffers again.
+if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) eq "shift"} {
+    repair_hold
+} else {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    upsize_slow_drivers $data_slew_limit $::env(ECO_SLEW_MARGIN)
+    set_case_analysis 0 [get_ports test_mode]
+    repair_setup $::env(ECO_SETUP_MARGIN)
+    repair_hold
+}
 report_figures "repaired, estimated"
 
 # LEGALIZATION
-# A new or resized cell set against an unchanged one can take the last
-# access point of that cell's edge pin, and the router then stops with
-# DRT-1231 (the SE and SI pins of two scan flops in r08). New and resized
-# cells keep one site free on each side while they are legalized.
-set padded 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        dpl::set_padding_inst $inst 1 1
-        incr padded
-    }
-}
-puts "new or resized cells kept one site apart: $padded"
-foreach inst $tree_cells {
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
+legalize_changed $masters_before $tree_cells
 
 set fill_cells [fill_cells]
 filler_placement $fill_cells
 global_connect
 global_route -end_incremental
-foreach inst $tree_cells {
-    $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 restore_guides $trunk_guides

@@ -193,16 +193,29 @@ $(FLOW_DIR)/5_1_trunks.odb: $(STAMPS)/trunks $(FLOW_DIR)/4_cts.odb | $(FLOW_LOGS
 $(FLOW_DIR)/5_2_global_route.odb: $(STAMPS)/global_route $(FLOW_DIR)/5_1_trunks.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/5_1_trunks.odb OUT=$@ $(PNR_TCL) flow/global_route.tcl > $(FLOW_LOGS)/5_2_global_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_global_route.log; exit 1)
 
-$(FLOW_DIR)/5_3_route.odb: $(STAMPS)/route $(FLOW_DIR)/5_2_global_route.odb | $(FLOW_LOGS)
-	IN=$(FLOW_DIR)/5_2_global_route.odb OUT=$@ $(PNR_TCL) flow/route.tcl > $(FLOW_LOGS)/5_3_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_route.log; exit 1)
+# Hold in shift mode, in a session of its own, since a session holds the
+# constraints of one mode.
+$(STAMPS)/shift_hold: FORCE
+	$(STAMP) flow/shift_hold.tcl flow/clock_nets.tcl flow/repair.tcl env:SDC_SHIFT $(SDC_SHIFT) $(CORNER_SETTINGS)
+
+$(FLOW_DIR)/5_2_shift_hold.odb: $(STAMPS)/shift_hold $(FLOW_DIR)/5_2_global_route.odb | $(FLOW_LOGS)
+	FLOW_MODE=shift IN=$(FLOW_DIR)/5_2_global_route.odb OUT=$@ $(PNR_TCL) flow/shift_hold.tcl > $(FLOW_LOGS)/5_2_shift_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_shift_hold.log; exit 1)
+
+$(FLOW_DIR)/5_3_route.odb: $(STAMPS)/route $(FLOW_DIR)/5_2_shift_hold.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/5_2_shift_hold.odb OUT=$@ $(PNR_TCL) flow/route.tcl > $(FLOW_LOGS)/5_3_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_route.log; exit 1)
 
 # The ECO stage repairs slew, setup and hold on the extracted routed design,
-# in two rounds.
+# in two function rounds with a shift round between them.
 $(FLOW_DIR)/5_4_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/5_3_route.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/5_3_route.odb OUT=$@ $(PNR_TCL) flow/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1)
 
-$(FLOW_DIR)/5_5_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/5_4_eco.odb | $(FLOW_LOGS)
-	IN=$(FLOW_DIR)/5_4_eco.odb OUT=$@ $(PNR_TCL) flow/eco.tcl > $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_5_eco.log; exit 1)
+# Between the two function rounds, a round on the shift constraints repairs
+# hold alone, and the second function round times its buffers again.
+$(FLOW_DIR)/5_4_shift_hold.odb: $(STAMPS)/eco $(STAMPS)/shift_hold $(FLOW_DIR)/5_4_eco.odb | $(FLOW_LOGS)
+	FLOW_MODE=shift IN=$(FLOW_DIR)/5_4_eco.odb OUT=$@ $(PNR_TCL) flow/eco.tcl > $(FLOW_LOGS)/5_4_shift_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_shift_hold.log; exit 1)
+
+$(FLOW_DIR)/5_5_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/5_4_shift_hold.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/5_4_shift_hold.odb OUT=$@ $(PNR_TCL) flow/eco.tcl > $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_5_eco.log; exit 1)
 
 .PHONY: global-route route eco
 global-route: $(FLOW_DIR)/5_2_global_route.odb

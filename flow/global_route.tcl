@@ -12,16 +12,7 @@ dict for {name kind} [clock_net_kinds $clock_roots] {
     [$block findNet $name] setSigType CLOCK
 }
 
-set tree_cells {}
-foreach name $clock_names {
-    foreach iterm [[$block findNet $name] getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-            lappend tree_cells $inst
-        }
-    }
-}
-set tree_cells [lsort -unique $tree_cells]
+set tree_cells [placed_cells $clock_names]
 
 # CLOCK PARASITICS
 # The global routes of the clock nets are not the ones they keep, so their

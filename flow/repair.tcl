@@ -39,3 +39,108 @@ proc repair_hold {} {
         puts "hold repair stopped: $message"
     }
 }
+
+# SLEW ON ROUTED WIRES
+# repair_design judges a net by its Steiner tree, so a routed net that goes
+# round a macro column can miss the slew limit while its estimate passes.
+# In run r12, net48985 read 25.9 ps at wire48994/A from its Steiner tree
+# and 70.2 ps extracted (15.3 fF of wire for a 27 um span), and no repair
+# round mended it. Drivers of nets still over the limit less the margin,
+# read on the extracted parasitics, are sized up within their family to at
+# least twice the drive.
+proc upsize_slow_drivers {limit margin} {
+    set_max_transition [expr {$limit * (1 - $margin / 100.0)}] [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set_max_transition $limit [current_design]
+
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            error "upsize_slow_drivers: unparsed line: $line"
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+
+    set block [ord::get_db_block]
+    set sized 0
+    foreach name [lsort -unique $drivers] {
+        set inst [$block findInst $name]
+        set cell [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || ![regexp {^(.+x)([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $cell -> family drive suffix vt]
+            || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} {
+            puts "slew driver $name ($cell) left as it is"
+            continue
+        }
+        set best ""
+        set best_drive 0
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                if {![regexp {^(.+x)([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} [$master getName] -> other_family other_drive other_suffix other_vt]
+                    || $other_family ne $family || $other_vt ne $vt || $other_drive <= $drive} {
+                    continue
+                }
+                set enough [expr {$other_drive >= 2 * $drive}]
+                set best_enough [expr {$best ne "" && $best_drive >= 2 * $drive}]
+                if {$best eq "" || ($enough && (!$best_enough || $other_drive < $best_drive))
+                    || (!$enough && !$best_enough && $other_drive > $best_drive)} {
+                    set best $master
+                    set best_drive $other_drive
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "slew driver $name ($cell) has no larger size"
+            continue
+        }
+        $inst swapMaster $best
+        puts "slew driver $name sized from $cell to [$best getName]"
+        incr sized
+    }
+    puts "drivers sized up for slew on routed wires: $sized"
+}
+
+# LEGALIZATION
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# A new or resized cell set against an unchanged one can take the last
+# access point of that cell's edge pin, and the router then stops with
+# DRT-1231 (the SE and SI pins of two scan flops in r08). New and resized
+# cells keep one site free on each side while they are legalized, and the
+# given cells (the clock tree) keep their place.
+proc legalize_changed {masters_before locked} {
+    set padded 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            dpl::set_padding_inst $inst 1 1
+            incr padded
+        }
+    }
+    puts "new or resized cells kept one site apart: $padded"
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return $padded
+}
