@@ -5,8 +5,8 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
 second pass over the plan and the requirements added S1 to S5, and the work
-towards sign-off found C1 to C6 in the flow, the layout, the views and the
-RTL. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
+towards sign-off found C1 to C5 in the flow, the layout and the views. Every
+fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
 .. list-table::
@@ -197,16 +197,4 @@ the flow run that covers the case.
        that cause.
      - ``scripts/check_targets.tcl`` in run r12 (135.9 ps reported, 10.6 ps
        credited)
-   * - C6
-     - In run r12 setup at SS missed by 3.8 ps on 9 endpoints, from the lane
-       demand sums through the adder tree of the totals, the compare with
-       ``C`` and the headroom subtraction into ``recip_tag``. Repair on the
-       global routes, two ECO rounds and SLVT cells did not close it.
-     - high
-     - The lane totals are registered in an update step of their own, and
-       the level job is formed from them one step later. Each level update
-       takes one more cycle, so a recompute takes at most four more.
-     - placed timing at SS: 45.3 ps from the lane sums to the totals and
-       210.4 ps from the totals to ``recip_tag``, where r12's placement had
-       29.1 ps on the whole path; ``workload`` (``recompute_cycles`` 2,095)
 

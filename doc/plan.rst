@@ -327,29 +327,6 @@ its bank is free, and a pass ends when every lane has drained.
 The bound is 2,112 at L = 4, 2,456 at L = 3 and 3,136 at L = 2, within the
 specification's ``8 x 1024 / L + 64``.
 
-We count a level update from the cycle after the last grant of a pass to the
-first grant of the next pass or of the sweep, so the lane pipeline's drain is
-included. The update has these steps, with ``t`` the last grant:
-
-- t+1 to t+4: the last read returns and the lanes add it to their sums.
-- t+5: the lane totals (``D``, ``W`` and the satisfied count) are registered.
-- t+6: ``max(0, C - D)`` and ``W`` are registered into the reciprocal's input.
-- t+7: the stop test.
-- t+9: the launch, timed so that the first read of the next pass meets the new
-  level at its satisfied test (t+13), after the four reciprocal stages and the
-  two multiplier stages.
-
-The first grant follows at t+10, so an update takes 9 cycles against the 12
-budgeted. The totals register of t+5 was added because the path from the lane
-sums through the adder tree, the compare with ``C`` and the subtraction missed
-setup at SS in run r12 (Design review, C6). It costs one cycle in
-each level update, and a recompute runs at most four passes, so at most four
-level updates. The final sweep is not delayed further: its jobs enter the
-reciprocal from the allocation stage and never pass the totals. At L = 4 the
-sign-off bench measured 2,091 cycles in four passes before the change, 21 under
-the bound of 2,112. We expect ``4 x (256 + 9) + 1,024 + 11`` = 2,095 cycles
-after it, which leaves 17 cycles. The bench now measures 2,095.
-
 Grant scheduler
 ---------------
 

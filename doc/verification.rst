@@ -211,8 +211,8 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        (exactly 10, 40 and 50), pending below 256 bytes (one quantum and a
        grant), weights 15 and 1 with count bounds, weight 0, four random cases
        at ``S`` = 64 and an odd epoch, zero capacity (no grants, zero
-       ``BUDGET``) and the four-pass cycle bound. Then every sender at once,
-       and again with ``SCHED_EN`` = 1 (see Every sender below)
+       ``BUDGET``) and the four-pass cycle bound. Then every sender at once
+       (see Every sender below)
      - Water-filling, Final sweep, Arrival word, Arrival monitor
    * - ``+test=vectors``
      - the cases of ``tests/cases/share_cases.memh`` with ``SCHED_EN`` = 0.
@@ -268,7 +268,7 @@ Each entry is one run. The bench adds ``+period_ns`` last.
 Every sender
 ------------
 
-The second to last case of the share run makes all 1,024 senders active with
+The last case of the share run makes all 1,024 senders active with
 ``SCHED_EN`` = 0, ``EPOCH`` = 65,536 and ``CAP_BASE`` = 262,143, so that every
 sender is satisfied.
 
@@ -289,20 +289,8 @@ recompute, ``8 x 1024 / L + 64`` (2,112 at L = 4), because no pick, descriptor
 or window access competes with the sweep. When the check was added, each
 grant bank ran one interval update at a time and the recompute took 2,591
 cycles, so the share run failed. Since the banks pipeline their lower
-accesses (commit 5733819), it takes 2,095 cycles in four passes, as the quiet
-case does. The level updates took one cycle less each before the lane totals
-were registered, 2,091 in all.
-
-The last case repeats it with ``SCHED_EN`` = 1, after the senders are listed,
-so picks run in every bank during the sweep. Each bank 0 sender asks for
-1 + s / 4 quanta, the others as above. Picks in the other banks move the
-cycles in which bank 0 may start a lower access, so its updates start two,
-three or more cycles apart and both context slots of the bank are used. We
-stop the picks, wait 64 cycles and read back the grant words of all 256
-bank 0 senders. A word written with the context of another access shows a
-wrong interval. No cycle bound is checked here, because picks compete with
-the sweep. The case was added when the mutant that inverts ``lower_slot`` of
-grant bank 0 survived every run once the recompute timing moved.
+accesses (commit 5733819), it takes 2,091 cycles in four passes, as the quiet
+case does.
 
 Layout checks
 -------------

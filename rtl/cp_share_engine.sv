@@ -40,7 +40,7 @@ module cp_share_engine
 
   // The next pass starts early enough that its first reads meet the new level
   // at the test stage and no later.
-  localparam int LAUNCH_STEP = count_cuts(RECIP_CUT) + 4;
+  localparam int LAUNCH_STEP = count_cuts(RECIP_CUT) + 3;
 
   // Each job carries the other factor of its product, so the multiplier takes
   // both operands straight from flops.
@@ -102,14 +102,12 @@ module cp_share_engine
   logic             sweep_launch;
   logic             lanes_start;
   logic             total_step;
-  logic             level_step;
   logic [10:0]      satisfied_before;
   logic [10:0]      satisfied_total;
   logic             no_weight;
   logic [LANES-1:0] lane_done;
 
   assign total_step   = updating && update_step == 4'd4;
-  assign level_step   = updating && update_step == 4'd5;
   assign sweep_launch = updating && update_step == 4'(LAUNCH_STEP) && last_pass;
   assign lanes_start  = start || (updating && update_step == 4'(LAUNCH_STEP) && !last_pass);
 
@@ -149,7 +147,7 @@ module cp_share_engine
     end else if (lanes_start) begin
       pass_number <= pass_number + 3'd1;
     end
-    if (updating && update_step == 4'd6) begin
+    if (updating && update_step == 4'd5) begin
       last_pass        <= no_weight || pass_number == 3'd4 ||
                           (pass_number != 3'd1 && satisfied_total <= satisfied_before);
       satisfied_before <= satisfied_total;
@@ -252,8 +250,6 @@ module cp_share_engine
   logic [21:0] demand_total;
   logic [13:0] weight_total;
   logic [10:0] satisfied_sum;
-  logic [21:0] demand_held;
-  logic [13:0] weight_held;
   logic [17:0] headroom;
   logic [15:0] level_divisor;
   job_tag_t    level_tag;
@@ -269,24 +265,19 @@ module cp_share_engine
     end
   end
 
-  // The adder tree and the headroom subtraction do not fit one cycle at SS, so
-  // the totals are registered a step ahead of the level job.
+  assign headroom = (demand_total < 22'(capacity_held)) ? capacity_held - demand_total[17:0] : '0;
+
   always_ff @(posedge clk) begin
     if (total_step) begin
-      demand_held     <= demand_total;
-      weight_held     <= weight_total;
       satisfied_total <= satisfied_sum;
       no_weight       <= (weight_total == '0);
     end
   end
 
-  // LEVEL JOB
-  assign headroom = (demand_held < 22'(capacity_held)) ? capacity_held - demand_held[17:0] : '0;
-
   always_comb begin
-    level_divisor       = 16'(weight_held);
+    level_divisor       = 16'(weight_total);
     level_tag           = '0;
-    level_tag.unlimited = no_weight;
+    level_tag.unlimited = (weight_total == '0);
     level_tag.factor    = headroom;
   end
 
@@ -431,12 +422,12 @@ module cp_share_engine
     if (rst)
       recip_valid <= 1'b0;
     else if (advance)
-      recip_valid <= level_step || valid_b;
+      recip_valid <= total_step || valid_b;
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (level_step) begin
+      if (total_step) begin
         recip_divisor <= level_divisor;
         recip_tag     <= level_tag;
       end else begin

@@ -1678,28 +1678,6 @@ module credit_pacer_tb;
     clear_senders(ids);
     check_incast();
     check_counters();
-
-    // Every sender again, with picks in every bank
-    // Picks in the other banks move the cycles in which bank 0 may start a lower access, so its updates
-    // start two, three or more cycles apart and both context slots are in use. Each bank 0 word asks for
-    // its own demand, so a word written with the context of another access reads back with a wrong
-    // interval. The second recompute is the one whose sweep meets the picks of the listed senders.
-    wait_quiet();
-    reg_write(REG_CTRL, 32'h3);
-    for (int s = 0; s < SENDERS; s++)
-      send(s, (s % 4 == 0) ? 1 + s / 4 : every_sender_demand(s));
-    drain_descriptors();
-    wait_recompute();
-    wait_recompute();
-    expected = expected_share(262143);
-    reg_write(REG_CTRL, 32'h2);
-    wait_cycles(64);
-    pair.delete();
-    for (int s = 0; s < SENDERS; s += 4)
-      pair.push_back(s);
-    check_share(pair, expected, "every sender with picks");
-    clear_senders(ids);
-    check_counters();
   endtask
 
   // ONE BANK

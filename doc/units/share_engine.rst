@@ -144,27 +144,24 @@ Read latency is fixed, so nothing in it waits.
    * - cycle
      - work
    * - t+5
-     - totals over the lanes (``D``, ``W`` and the satisfied count) registered
+     - totals over the lanes: ``W`` into the reciprocal input, ``max(0, C - D)``
+       into the job's factor, the satisfied count registered
    * - t+6
-     - ``W`` into the reciprocal input, ``max(0, C - D)`` into the job's factor
-   * - t+7
      - stop test; reciprocal stage 1
-   * - t+8 to t+10
+   * - t+7 to t+9
      - reciprocal stages 2 to 4
-   * - t+9
+   * - t+8
      - launch: the lanes restart for the next pass, or the sweep starts
-   * - t+10
+   * - t+9
      - first grant of the next pass or of the sweep
-   * - t+11
+   * - t+10
      - multiplier stage 1
-   * - t+12
+   * - t+11
      - product, shift and saturation into ``lambda``
-   * - t+13
+   * - t+12
      - stage B of the first read of the next pass uses the new ``lambda``
 
-The totals are registered a cycle ahead of the level job because the adder
-tree over the lanes, the compare with ``C`` and the subtraction missed setup
-at SS by 3.8 ps in one cycle (run r12). The launch step is tied to the reciprocal's latency, so that the first read of
+The launch step is tied to the reciprocal's latency, so that the first read of
 the next pass meets the new level in stage B and not a cycle later. The stop
 test reads the registered totals: ``W = 0`` gives the all-ones level and ends
 the passes, as do pass 4 and a pass from pass 2 on whose satisfied count is
@@ -314,10 +311,10 @@ With ``N`` the longest lane's steps (256, 342 and 512 at L = 4, 3 and 2) and
 
 .. code-block:: text
 
-   cycles = P * (N + 9) + 1024 + 11
+   cycles = P * (N + 8) + 1024 + 11
 
 The first grant is one cycle after ``epoch_start``. Each level update leaves
-nine idle cycles between the last grant of a pass and the first grant of the
+eight idle cycles between the last grant of a pass and the first grant of the
 next one. The last update is taken 11 cycles after the last sweep grant. In
 simulation with no contention and four passes we measured:
 
@@ -329,17 +326,17 @@ simulation with no contention and four passes we measured:
      - bound ``8 x 1024 / L + 64``
      - margin
    * - 4
-     - 2,095
+     - 2,091
      - 2,112
-     - 17
+     - 21
    * - 3
-     - 2,439
+     - 2,435
      - 2,794
-     - 355
+     - 359
    * - 2
-     - 3,119
+     - 3,115
      - 4,160
-     - 1,041
+     - 1,045
 
 Every stall of a lane's bank or of an update port adds to these counts.
 
