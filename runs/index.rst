@@ -142,3 +142,83 @@ count.
      - 8,595
      - ``r12_release.rst``
 
+   * - r13a
+     - 431d122
+     - synthesis and detailed placement with the share engine's totals register
+     - +21.8 (placed)
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 7,946
+     - ``r13_trials.rst``
+   * - r13b
+     - 5733819 (r12's netlist)
+     - floorplan with rows before the wheel's pins, to detailed placement
+     - +21.1 (placed)
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 7,965
+     - ``r13_trials.rst``
+   * - r13c
+     - 5733819 (r12's placement)
+     - tree cut at the macro columns; clock nets routed alone and extracted
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``r13_trials.rst``
+   * - r13d
+     - 5733819 (r12's databases)
+     - shift-mode hold on r12's global route and on its first ECO database
+     - not read
+     - not read
+     - -13.7 to +24.4 at SS, shift (global route); -16.5 to +5.1 at FF, shift (ECO)
+     - 0
+     - 0 (ECO round)
+     - not read
+     - ``r13_trials.rst``
+   * - r13e
+     - 5733819 (r12's databases)
+     - second ECO round with drivers sized on the extracted slew
+     - -4.0 (ECO extraction)
+     - -0.016
+     - +4.9 at FF, func
+     - 0
+     - 0 (ECO round)
+     - 8,712
+     - ``r13_trials.rst``
+   * - r13f
+     - 5733819 (r12's final database)
+     - skew check over the timing paths
+     - not read
+     - not read
+     - not read
+     - not routed again
+     - not routed again
+     - 8,595
+     - ``r13_trials.rst``
+   * - r13g
+     - 5733819 (r12's tree)
+     - trunks routed behind a blockage of M2 to M5; clock nets routed first
+     - not read
+     - not read
+     - not read
+     - not read
+     - 17 (trunk route), 21 (clock route)
+     - not read
+     - ``r13_trials.rst``
+   * - r13h
+     - 5733819 (r12's netlist)
+     - r13b's floorplan and r13c's tree through global-route repair and routing
+     - +11.7 (global route)
+     - 0
+     - -2.1 at FF, func (global route)
+     - 0
+     - 0 (route)
+     - 8,660
+     - ``r13_trials.rst``
