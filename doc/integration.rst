@@ -122,21 +122,22 @@ sum must stay within 2% of the supply on each rail.
    :header-rows: 1
 
    * - rail
-     - block drop (run r12, estimate)
+     - block drop (run r16, estimate)
      - left for the top's grid
    * - ``VDD``
-     - 1.95%
-     - 0.05%
+     - 2.02%
+     - none
    * - ``VSS``
-     - 1.76%
-     - 0.24%
+     - 2.01%
+     - none
 
-The worst point is a supply pin of the wheel macro (12.3 mV below 0.63 V on
-``VDD`` in run r12), and in run r08 the standard cells saw at most 0.73% on ``VDD``. The
-figures are estimates, since the SRAM power rests on their typical-only
-views. The block leaves the top almost nothing on ``VDD``, so the top must
-feed every M9 strap of the block directly from its bumps, or the macro grid
-of the block must be made stronger (an open item of the block).
+The worst point is a supply pin of the wheel macro (12.7 mV below 0.63 V on
+``VDD`` in run r16, 1.95% in run r12 before the wheel moved 1.3 um west),
+and in run r08 the standard cells saw at most 0.73% on ``VDD``. The figures
+are estimates, since the SRAM power rests on their typical-only views. The
+block alone is over the limit by 0.02% on both rails, so its macro grid
+over the wheel must be made stronger before the top can share the limit
+(an open item of the block, listed in ``signoff/pending``).
 
 Timing models
 -------------
@@ -239,7 +240,7 @@ models (the FF early hold of ``desc_valid`` 5 ps late, the FF late setup of
 alone. It expects the check to report each fault and the missing SS and
 nothing else, and then expects it to pass the models as built.
 
-In ``make signoff`` of the release run r12 the check passed at all three
+In ``make signoff`` of the release run r16 the check passed at all three
 corners: 984 arcs and insertions compared in the pair, 768 in each file
 alone, with a worst difference under 0.001 ps. On run r08's database the
 models written before this change were optimistic for hold at the top by up
@@ -249,7 +250,7 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The models give this insertion from the clock pin, in picoseconds. Every
-figure is from the final database of run r12, the release run.
+figure is from the final database of run r16, the release run.
 
 .. list-table::
    :header-rows: 1
@@ -262,40 +263,40 @@ figure is from the final database of run r12, the release run.
      - max fall
    * - SS
      - ``clk``
-     - 242.1
-     - 343.9
-     - 273.6
-     - 374.7
+     - 242.2
+     - 335.2
+     - 273.4
+     - 366.2
    * - SS
      - ``apb_clk``
-     - 48.8
-     - 77.7
-     - 52.0
-     - 79.6
+     - 53.6
+     - 84.9
+     - 58.2
+     - 88.0
    * - TT
      - ``clk``
-     - 186.4
-     - 251.6
-     - 199.1
-     - 264.1
+     - 186.1
+     - 243.3
+     - 198.6
+     - 256.8
    * - TT
      - ``apb_clk``
-     - 36.6
-     - 54.4
-     - 37.7
-     - 54.9
+     - 41.2
+     - 60.9
+     - 43.5
+     - 62.7
    * - FF
      - ``clk``
-     - 154.5
-     - 215.6
-     - 160.0
-     - 222.6
+     - 154.0
+     - 208.7
+     - 159.4
+     - 216.1
    * - FF
      - ``apb_clk``
-     - 29.8
-     - 45.2
-     - 30.1
-     - 45.3
+     - 34.2
+     - 51.6
+     - 34.9
+     - 53.0
 
 The spread between the shortest and the longest insertion is inside every
 setup, hold and clock-to-output arc, since each arc uses the clock of the
@@ -339,7 +340,9 @@ margins on paths from the block's outputs:
      - 98.5 ps
 
 Each margin is the largest difference between the late and the early
-clock-to-output, at ``scan_out[6]`` falling at every corner (run r12).
+clock-to-output, at ``scan_out[6]`` falling at every corner. These margins
+were read from the models of run r12 and not read again from those of run
+r16.
 
 Clocks
 ------
@@ -396,5 +399,5 @@ the tester's patterns must allow for it.
      - ``apb_clk``
      - 83
 
-The lengths are those of run r12, written by the scan stitch into
+The lengths are those of runs r12 and r16, written by the scan stitch into
 ``build/flow/reports/scan_chains.txt``.

@@ -770,9 +770,9 @@ The RTL is frozen at commit 5733819, and the outline with it:
      - 113.670
      - 19,482.6
 
-Cells and macros fill 55.99% of that core at the start (run r12). After
-repair, the tree and the ECO the placed cells take 8,595.0 um2, 67.8% with
-the macros (run r12). A change to the RTL after the freeze needs a reason from a report, a
+Cells and macros fill 55.99% of that core at the start (runs r12 and r16).
+After repair, the tree and the ECO the placed cells take 8,626.0 um2, 68.0%
+with the macros (run r16). A change to the RTL after the freeze needs a reason from a report, a
 review or a failing test.
 
 Recompute and epoch

@@ -384,14 +384,15 @@ stitch moved ``scan_out[0]`` to its chain but left the port's old tie net,
 which also fed a constant register, under the port's name, so the written
 netlist joined the two. The stitch now renames such a net.
 
-In the release run r12 the scan test passed all eight chains, and hold
-buffers (2.25%), SLVT (5.24%), utilization (55.99%), capacitance (worst 21.7%
-of the limit), the model check and the two-copy check passed. Clock slew
-(55.8 ps at SS on 24 pins) and trunks (87 of 199 nets) failed. The skew check
-of that run read report_clock_skew alone and failed on the hold skew of
-``clk`` at SS (135.9 ps). The path-based check, run later on r12's final
-database, passed, as given below in ps with the figure of report_clock_skew
-beside it. Every path end rebuilt its required time, and
+In the release run r16 the scan test passed all eight chains, and hold
+buffers (2.36%), SLVT (4.92%), utilization (55.99%), capacitance (worst 20.8%
+of the limit), clock slew (39.7 ps at SS), skew (72.6 ps, ``clk`` setup at
+SS), the model check and the two-copy check passed. Trunks failed on 9 of
+199 nets, which ``signoff/pending`` lists. In run r12 clock slew (55.8 ps at
+SS on 24 pins) and trunks (87 of 199 nets) failed, and the skew check of that
+run read report_clock_skew alone and failed on the hold skew of ``clk`` at
+SS (135.9 ps). The path-based check, run later on r12's final database,
+passed, as given below in ps with the figure of report_clock_skew beside it. Every path end rebuilt its required time, and
 the worst ``clk`` pairs at SS and FF agreed with report_checks
 ``-format full_clock_expanded``.
 

@@ -222,3 +222,33 @@ count.
      - 0 (route)
      - 8,660
      - ``r13_trials.rst``
+   * - r14
+     - 431d122 (flow at d29fb25)
+     - ``make signoff`` with the totals register; stopped in the first ECO round
+     - -87.9 (routed, extracted)
+     - -18.4
+     - +0.6 at FF, func (routed)
+     - 0
+     - 0 (route)
+     - not read
+     - ``r14_totals_netlist.rst``
+   * - r15
+     - 431d122 (flow at 266f390)
+     - ``make signoff`` with the new trunk stage; stopped in routing
+     - -88.3 (global route)
+     - -18.2
+     - -1.5 at FF, func (global route)
+     - 0
+     - not routed
+     - not read
+     - ``r15_trunk_stage_rebuild.rst``
+   * - r16
+     - 5733819 (flow at b1ee4d3)
+     - ``make signoff``: every r13 fix but the totals register; release 1.1
+     - +17.4 (sign-off)
+     - 0
+     - +5.4 at FF (sign-off, both modes)
+     - 0
+     - 0 (route), 0 (ECO rounds)
+     - 8,626
+     - ``r16_release.rst``
