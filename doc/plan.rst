@@ -662,6 +662,10 @@ own guides:
 - the global router takes the trunks alone on M6 and M7, then the leaf nets
   alone on M2 to M5, so that no leaf net is pushed round a detour by the
   signals,
+- the trunks are then routed in detail alone, with M2 to M5 blocked over the
+  core except a 0.2 um window at each trunk pin, because the detailed router
+  charges a wire outside its guides little and joined neighbouring gate pins
+  with M2 to M4 straps rather than two via stacks (run r13g),
 - the main global route puts these guides back, and the clock nets take
   Steiner-tree parasitics while the signals are repaired on their global
   routes,

@@ -4,7 +4,7 @@ r13: trials on copies of r12, second closure round
 Release 1.0 (run r12) left six misses and a floorplan fault. Each fix below
 was first tried on a copy of r12's databases, from the stage that it
 changes, and judged there. The trials are r13a to r13h in the run table.
-Everything that held went into one full rebuild (run r14).
+Everything that held went into the full rebuilds r14 to r16.
 
 r13a: share engine totals
 -------------------------
