@@ -76,6 +76,76 @@ proc restore_guides {saved} {
     }
 }
 
+# Shapes of a routed net: {via VIA X Y} or {wire LAYER X0 Y0 X1 Y1}
+proc wire_pieces {net} {
+    set pieces {}
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set piece [odb::new_dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend pieces [list via $via {*}[$shape getViaXY]]
+            } else {
+                lappend pieces [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $pieces
+}
+
+# Routed nets held as special nets, which the detailed router neither
+# reroutes nor moves, and given back their own wires and guides after.
+# Wire type FIXED and dont_touch do not stop it.
+proc hold_wires {names} {
+    set block [ord::get_db_block]
+    set held [dict create]
+    foreach name $names {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "$name has no wires to hold"
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        foreach piece [wire_pieces $net] {
+            odb::dbSBox_create $special {*}[lrange $piece 1 end] NONE
+        }
+        $wire detach
+        $net setSpecial
+        dict set held $name $wire
+
+        # The router's write-back of access points crashed on the pins of a
+        # special net that kept the points saved by the trunk stage.
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    set guides [save_guides $names]
+    foreach name $names {
+        [$block findNet $name] clearGuides
+    }
+    return [list $held $guides]
+}
+
+proc release_wires {saved} {
+    lassign $saved held guides
+    dict for {name wire} $held {
+        set net [[ord::get_db_block] findNet $name]
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+    restore_guides $guides
+}
+
 # Fill and decap of every flavour, since a filler follows the implant of
 # its neighbours
 proc fill_cells {} {

@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.4 -pitch 10.8 -offset 2.0 -extend_to_boundary
+# M9 runs at half the M8 pitch. The wheel's current meets the M8 rows
+# between two M9 pins 10.8 um apart, and that M8 carried 5 of its 12.7 mV.
+add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.4 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stock via arrays put V6 cuts 34 nm apart where the deck asks 45.

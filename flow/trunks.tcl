@@ -9,6 +9,131 @@ set leaves [clock_nets {clk apb_clk} leaf]
 # The trunk wires are routed in a second session, which takes this script
 # again on the database the first one leaves.
 if {![info exists ::env(TRUNK_FENCE_DB)]} {
+    # CLEAR OF THE M5 STRIPES
+    # A trunk pin under or beside an M5 supply stripe gets a via stack whose
+    # M5 pad breaks the stripe's 0.072 um spacing, and the routing stage then
+    # reroutes the trunk off its layers to mend it. Each cell with such a pin
+    # is moved along its row until every trunk pin keeps the clearance from
+    # the stripes, and is locked while its neighbours are legalized.
+    set dbu [$block getDbUnitsPerMicron]
+    set clearance [expr {round(0.15 * $dbu)}]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set stripes {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                    lappend stripes [list [expr {[$box xMin] - $clearance}] [$box yMin] \
+                        [expr {[$box xMax] + $clearance}] [$box yMax]]
+                }
+            }
+        }
+    }
+    proc stripe_overlap {stripes x0 y0 x1 y1} {
+        foreach stripe $stripes {
+            lassign $stripe sx0 sy0 sx1 sy1
+            if {$x0 < $sx1 && $sx0 < $x1 && $y0 < $sy1 && $sy0 < $y1} {
+                return $stripe
+            }
+        }
+        return {}
+    }
+    proc pin_overlap {stripes pins dx} {
+        foreach pin $pins {
+            lassign $pin x0 y0 x1 y1
+            set hit [stripe_overlap $stripes [expr {$x0 + $dx}] $y0 [expr {$x1 + $dx}] $y1]
+            if {[llength $hit]} {
+                return $hit
+            }
+        }
+        return {}
+    }
+
+    set trunk_pins [dict create]
+    foreach name $trunks {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            dict lappend trunk_pins [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Fixed cells and the trunk cells, which stay locked, are obstacles
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {([$inst isFixed] && ![[$inst getMaster] isBlock]) || [dict exists $trunk_pins [$inst getName]]} {
+            set box [$inst getBBox]
+            dict set taken [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set row_boxes [lmap row [$block getRows] {
+        set box [$row getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    proc free_at {taken row_boxes self x0 y0 x1 y1} {
+        set in_row 0
+        foreach row $row_boxes {
+            lassign $row rx0 ry0 rx1 ry1
+            if {$ry0 <= $y0 && $y1 <= $ry1 && $rx0 <= $x0 && $x1 <= $rx1} {
+                set in_row 1
+                break
+            }
+        }
+        if {!$in_row} {
+            return 0
+        }
+        dict for {name box} $taken {
+            lassign $box bx0 by0 bx1 by1
+            if {$name ne $self && $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+                return 0
+            }
+        }
+        return 1
+    }
+
+    set moved {}
+    set stuck {}
+    dict for {name pins} $trunk_pins {
+        if {![llength [pin_overlap $stripes $pins 0]]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set found {}
+        for {set step 1} {$step <= 100} {incr step} {
+            set dx [expr {($step % 2 ? ($step + 1) / 2 : -$step / 2) * $site_width}]
+            if {[llength [pin_overlap $stripes $pins $dx]]} {
+                continue
+            }
+            if {[free_at $taken $row_boxes $name [expr {[$box xMin] + $dx}] [$box yMin] [expr {[$box xMax] + $dx}] [$box yMax]]} {
+                set found $dx
+                break
+            }
+        }
+        if {$found eq {}} {
+            lappend stuck $name
+            continue
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $found}] $y
+        set box [$inst getBBox]
+        dict set taken $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend moved $inst
+    }
+    puts "trunk cells moved clear of the M5 stripes: [llength $moved], left in place: [llength $stuck] $stuck"
+    set locked [lmap name [dict keys $trunk_pins] {$block findInst $name}]
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
     # TRUNKS
     # The router takes one layer range for every clock net, so the trunks are
     # routed here on their own, on M6 and M7, and the routing stage keeps these
@@ -79,21 +204,62 @@ proc grid_index {lines value} {
     return $low
 }
 
+# Access point of a cell pin in block coordinates
+proc access_points {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set points {}
+    foreach access [$iterm getPrefAccessPoints] {
+        lassign [$access getPoint] px py
+        switch [$inst getOrient] {
+            R0 { lappend points [list [expr {$x + $px}] [expr {$y + $py}]] }
+            MX { lappend points [list [expr {$x + $px}] [expr {$y + $height - $py}]] }
+            MY { lappend points [list [expr {$x + $width - $px}] [expr {$y + $py}]] }
+            R180 { lappend points [list [expr {$x + $width - $px}] [expr {$y + $height - $py}]] }
+            default { error "[$inst getName]: orientation [$inst getOrient]" }
+        }
+    }
+    return $points
+}
+
 # Windows over the trunk pins, binned by gcell
+# A window sits on the pin's access point, not on the whole pin, because a
+# window over a long buffer output or over two pins in neighbouring rows let
+# the route run M2 to M4 straps of 1 to 1.2 um along the pin or between them.
 array set windows {}
+set pin_windows 0
 foreach name $trunks {
     set net [$block findNet $name]
-    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set points [access_points $iterm]
+        if {[llength $points]} {
+            foreach point $points {
+                lassign $point px py
+                lappend boxes [list $px $py $px $py]
+            }
+            incr pin_windows
+        } else {
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     foreach bterm [$net getBTerms] {
         foreach bpin [$bterm getBPins] {
-            lappend boxes {*}[$bpin getBoxes]
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
     }
     foreach box $boxes {
-        set x0 [expr {[$box xMin] - $window}]
-        set y0 [expr {[$box yMin] - $window}]
-        set x1 [expr {[$box xMax] + $window}]
-        set y1 [expr {[$box yMax] + $window}]
+        lassign $box bx0 by0 bx1 by1
+        set x0 [expr {$bx0 - $window}]
+        set y0 [expr {$by0 - $window}]
+        set x1 [expr {$bx1 + $window}]
+        set y1 [expr {$by1 + $window}]
         for {set i [grid_index $grid_x $x0]} {$i <= [grid_index $grid_x $x1]} {incr i} {
             for {set j [grid_index $grid_y $y0]} {$j <= [grid_index $grid_y $y1]} {incr j} {
                 lappend windows($i,$j) [list $x0 $y0 $x1 $y1]
@@ -185,7 +351,7 @@ foreach layer $fence_layers {
         lappend fence [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
     }
 }
-puts "fence: [llength $fence] obstructions on M2 to M5, [array size windows] gcells with trunk pin windows"
+puts "fence: [llength $fence] obstructions on M2 to M5, [array size windows] gcells with trunk pin windows, $pin_windows pins windowed at their access points"
 
 # TRUNK WIRES
 # The trunks are routed in detail here, alone, with the leaf guides held

@@ -85,6 +85,66 @@ Figures
      - 2.25%, 5.24%
      - 2.36%, 4.92%
 
+Worst paths
+-----------
+
+Each mode's worst setup and hold path, as sign-off's reports of this run
+give them (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check, corner
+     - slack (ps)
+     - start
+     - end
+   * - func, setup, SS
+     - +17.4
+     - ``u_share.u_multiplier.high_part[2]``
+     - ``u_grant.u_grant_bank[1].u_ctrl.upd_per_slot[0]``
+   * - func, setup, TT
+     - +237.0
+     - ``desc_data[9]`` (port)
+     - ``u_arrival.u_arrival_monitor.desc_row[7]``
+   * - func, setup, FF
+     - +321.2
+     - ``desc_data[6]`` (port)
+     - ``u_arrival.u_arrival_monitor.desc_row[17]``
+   * - shift, setup, SS
+     - +849.1
+     - ``resp_rdata[11]``
+     - ``apb_rdata[11]``
+   * - func, hold, SS
+     - +23.3
+     - ``u_share.u_recip.g_step[4].tag_out[13]``
+     - ``u_share.recip_tag[10]``
+   * - func, hold, TT
+     - +13.0
+     - ``u_grant.u_grant_bank[3].u_ctrl.context_data[77]``
+     - ``u_grant.bank_win_rdata[206]``
+   * - func, hold, FF
+     - +5.4
+     - ``u_grant.bank_win_rdata[118]``
+     - ``u_grant.u_grant_bank[1].u_ctrl.u_ram.u_macro/wd_in[54]``
+   * - shift, hold, SS
+     - +23.3
+     - ``u_share.u_recip.g_step[4].tag_out[13]``
+     - ``u_share.recip_tag[10]``
+   * - shift, hold, TT
+     - +13.0
+     - ``u_grant.u_grant_bank[3].u_ctrl.context_data[77]``
+     - ``u_grant.bank_win_rdata[206]``
+   * - shift, hold, FF
+     - +5.4
+     - ``u_grant.bank_win_rdata[118]``
+     - ``u_grant.u_grant_bank[1].u_ctrl.u_ram.u_macro/wd_in[54]``
+
+The shift-mode hold figures equal the function-mode ones because the worst
+hold paths of both modes are the same register-to-register and
+register-to-macro paths on the same tree, and hold does not depend on the
+period. The scan paths that only shift mode times are not the worst in any
+corner.
+
 The share engine's path of r12 reads +38.6 ps at SS (a lane's
 ``demand_sum`` to ``recip_tag[9]``). The own checks of ``make signoff``
 (scan shift through all eight chains, the four-state run, the model check,
