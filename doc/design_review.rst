@@ -255,3 +255,27 @@ the flow run that covers the case.
        placed from its pin side, and the floorplan check fails a macro whose
        pin edge faces no rows.
      - run r13b, and ``scripts/check_floorplan.py`` in CI
+   * - C12
+     - Static IR drop at SS read 2.02% on ``VDD`` and 2.01% on ``VSS`` at
+       the wheel in run r16. Sign-off counts the wheel at 6.99 mW (its
+       Liberty power plus the stated 2 mW) and draws it from the middle of
+       its M4 bars. Of the 12.7 mV, 5.0 mV fell on M8, carrying the current
+       4.5 um from the M9 pins on either side of the wheel, 10.8 um apart,
+       to the stacks over it.
+     - high
+     - M9 at a 5.4 um pitch, which puts a pin strap of each rail over the
+       wheel's centre line. On r16's routed database the drop read 1.52% and
+       1.51%, under the 1.8% design target of the block.
+     - trial r17a, and sign-off's ``ir`` in the release run
+   * - C13
+     - In run r16, 6 of the 9 failing trunk nets were rerouted off M6 and M7
+       by the routing stage while it mended the M5 spacing of their via
+       stacks beside the supply stripes, and the trunk stage's windows over
+       whole pins let 3 more run 1.0 to 1.2 um straps along a long buffer
+       output or between pins in neighbouring rows.
+     - medium
+     - Cells with trunk pins are kept 0.15 um clear of the M5 stripes, the
+       windows sit on the pins' access points, and the routing stage holds
+       the trunks as special nets.
+     - trials r17b, r17e and r17f, and ``scripts/check_clock_trunks.py`` in
+       the release run

@@ -662,15 +662,24 @@ own guides:
 - the global router takes the trunks alone on M6 and M7, then the leaf nets
   alone on M2 to M5, so that no leaf net is pushed round a detour by the
   signals,
+- before that route, every cell with a trunk pin is moved along its row
+  until the pin keeps 0.15 um from every M5 supply stripe, because a via
+  stack beside a stripe breaks its 0.072 um spacing and the routing stage
+  rerouted such trunks off M6 and M7 to mend it (run r16),
 - the trunks are then routed in detail alone, with M2 to M5 blocked over the
-  core except a 0.2 um window at each trunk pin, because the detailed router
-  charges a wire outside its guides little and joined neighbouring gate pins
-  with M2 to M4 straps rather than two via stacks (run r13g),
+  core except a window at each trunk pin's access point, because the detailed
+  router charges a wire outside its guides little and joined neighbouring
+  gate pins with M2 to M4 straps rather than two via stacks (run r13g). A
+  window over the whole pin let it run straps of 1.0 to 1.2 um along a long
+  buffer output or between pins in neighbouring rows (run r16),
 - the main global route puts these guides back, and the clock nets take
   Steiner-tree parasitics while the signals are repaired on their global
   routes,
-- the detailed router takes the clock nets first, on an empty field, and the
-  signals after.
+- the detailed router takes the leaf nets first, on an empty field, and the
+  signals after. The trunks are held as special nets during both routes, so
+  the router cannot reroute them while it mends a neighbour. A trunk that the
+  trunk route left with a marker other than against its blockage is routed
+  with the leaf nets instead.
 
 Skew is measured as the test plan gives it, over the launch and capture clock
 pairs of the timing paths. For the worst setup path and the worst hold path
@@ -682,6 +691,55 @@ between the two clocks, from or to ports and without a clock are left out.
 ``report_clock_skew`` is shown beside the figure for comparison only, because
 it includes the uncertainty and adds the CRPR to hold skew where the hold
 check subtracts it.
+
+Power grid and static drop
+--------------------------
+
+The mesh is fed over the M9 pins, so the drop of the block is counted from
+them down to the cells and the macros' M4 bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - joins
+   * - M1, M2
+     - rails on every row
+     - M2 to M5 at each M5 strap
+   * - M5
+     - 0.12 um a rail, 5.4 um pitch over the rows, 2.16 um over the macros
+     - macro M4 bars, M8 by stacks of six cuts a level
+   * - M8
+     - 0.48 um, 10.8 um pitch, horizontal
+     - M9 by 5 x 5 cuts
+   * - M9
+     - 0.48 um, 5.4 um pitch, vertical, all of them pins
+     -
+
+Sign-off counts each SRAM at its Liberty view's power at the workload plus
+the stated 3 or 2 mW, not at the stated figure alone. The nine macros so draw
+47.5 mW of the block's 58.4 mW (run r16), against 22 mW stated, and the
+wheel 6.99 mW, or 11.1 mA at 0.63 V. The block is held to the drop that
+sign-off computes from these figures, and these are estimates, since the
+macro views are typical only.
+
+The worst drop is at the wheel. The analysis joins a macro's supply
+terminal to the middle of each of its M4 bars, so the wheel's whole current
+enters its 44 bars of each rail on their centre line (x = 117.36 um). Run
+r16 read 12.7 mV there, 2.02%. Along the path of the largest current, 5.0 mV
+of it fell on M8, where the current ran 4.5 um from the M9 pins on either
+side of the wheel (10.8 um apart) to the stacks over it, 4.3 mV in the M5 to
+M8 stacks, 1.2 mV in the M4 to M5 vias and 1.7 mV in the bars. M9 therefore
+runs at 5.4 um, which puts a pin strap of each rail over the wheel's centre
+line and leaves M8 0.9 mV. On r16's routed database this read 9.6 mV, 1.52%
+on VDD and 1.51% on VSS (trial r17a). Wider M8, a finer M8 pitch over the
+wheel or more M5 straps over it would also cut the stack share, but each
+adds stack pads on M6 and M7, which the trunks and the signals over the
+macros need, so none is used.
+
+We design for 1.8% on each rail, so that the top's grid up to the M9 pins
+keeps 0.2% of the 2% (see the integration notes). Sign-off's bar stays 2%.
 
 Sizes and margins
 -----------------

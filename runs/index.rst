@@ -252,3 +252,73 @@ count.
      - 0 (route), 0 (ECO rounds)
      - 8,626
      - ``r16_release.rst``
+   * - r17a
+     - 5733819 (r16's routed database)
+     - M9 straps at 5.4 um added to r16's routed database; sign-off ``ir`` only
+     - as r16
+     - as r16
+     - as r16
+     - as r16
+     - as r16
+     - 8,626 (r16)
+     - ``r17_trials.rst``
+   * - r17b
+     - 5733819 (r16's clock tree database)
+     - trunk stage with the stripe clearance and windows on access points, global route and its repair
+     - +17.0 (global route)
+     - 0
+     - +4.4 at FF (global route)
+     - 0
+     - 0 (trunk route)
+     - not read
+     - ``r17_trials.rst``
+   * - r17c
+     - 5733819 (r16's clock tree database)
+     - trunk stage with 0.12 um windows, stopped in the trunk route
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 2,436 (trunk route, round 7)
+     - not read
+     - ``r17_trials.rst``
+   * - r17d
+     - 5733819 (r16's clock tree database)
+     - trunk stage with a second route of the stray trunks
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 0 (trunk route)
+     - not read
+     - ``r17_trials.rst``
+   * - r17e
+     - 5733819 (r17b's databases)
+     - routing stage with the trunks held
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (route)
+     - not read
+     - ``r17_trials.rst``
+   * - r17f
+     - 5733819 (r17b's databases)
+     - routing stage of r16, without the hold
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (route)
+     - not read
+     - ``r17_trials.rst``
+   * - r17g
+     - 5733819 (r17e's routed database)
+     - first ECO round with the trunks held
+     - +16.0 (ECO extraction)
+     - 0
+     - +4.1 at FF, func
+     - 0
+     - 0 (ECO round)
+     - not read
+     - ``r17_trials.rst``
