@@ -275,7 +275,8 @@ the flow run that covers the case.
        output or between pins in neighbouring rows.
      - medium
      - Cells with trunk pins are kept 0.15 um clear of the M5 stripes, the
-       windows sit on the pins' access points, and the routing stage holds
-       the trunks as special nets.
-     - trials r17b, r17e and r17f, and ``scripts/check_clock_trunks.py`` in
-       the release run
+       windows sit on the pins' access points, a trunk that steps through
+       another trunk's window is routed again alone, and the routing stage
+       and the ECO hold the trunks as special nets.
+     - trials r17b and r17e to r17h, and ``scripts/check_clock_trunks.py``
+       in the release run

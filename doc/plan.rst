@@ -671,7 +671,10 @@ own guides:
   router charges a wire outside its guides little and joined neighbouring
   gate pins with M2 to M4 straps rather than two via stacks (run r13g). A
   window over the whole pin let it run straps of 1.0 to 1.2 um along a long
-  buffer output or between pins in neighbouring rows (run r16),
+  buffer output or between pins in neighbouring rows (run r16). A trunk that
+  still steps between M6 tracks on M5 in another trunk's window is routed
+  again alone, in a session of its own, behind windows at its own pins
+  (trial r17h),
 - the main global route puts these guides back, and the clock nets take
   Steiner-tree parasitics while the signals are repaired on their global
   routes,

@@ -26,19 +26,25 @@ foreach net [$block getNets] {
 # trunk named in a marker of the trunk route other than against its fence is
 # left to this stage.
 set released [dict create]
-set report [open $reports/5_1_trunks_drc.rpt]
-foreach line [split [read $report] "\n"] {
-    if {![string match "*srcs:*" $line]} {
-        continue
-    }
-    set names [lmap source [regexp -all -inline {net:\S+} $line] {string range $source 4 end}]
-    if {[llength $names] > 1 || ![string match "*obstruction:*" $line]} {
-        foreach name $names {
-            dict set released $name 1
+set trunk_reports [list $reports/5_1_trunks_drc.rpt]
+if {[file exists $reports/5_1_trunks_stray_drc.rpt]} {
+    lappend trunk_reports $reports/5_1_trunks_stray_drc.rpt
+}
+foreach path $trunk_reports {
+    set report [open $path]
+    foreach line [split [read $report] "\n"] {
+        if {![string match "*srcs:*" $line]} {
+            continue
+        }
+        set names [lmap source [regexp -all -inline {net:\S+} $line] {string range $source 4 end}]
+        if {[llength $names] > 1 || ![string match "*obstruction:*" $line]} {
+            foreach name $names {
+                dict set released $name 1
+            }
         }
     }
+    close $report
 }
-close $report
 set held_names {}
 foreach name [clock_nets {clk apb_clk} trunk] {
     if {![dict exists $released $name]} {

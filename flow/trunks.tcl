@@ -7,8 +7,20 @@ set trunks [clock_nets {clk apb_clk} trunk]
 set leaves [clock_nets {clk apb_clk} leaf]
 
 # The trunk wires are routed in a second session, which takes this script
-# again on the database the first one leaves.
+# again on the database the first one leaves, and stray trunks in a third.
+proc next_session {database stage} {
+    set ::env(IN) $database
+    set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr} message]
+    file delete $database
+    if {$failed} {
+        error "$stage: $message"
+    }
+    exit
+}
+
 if {![info exists ::env(TRUNK_FENCE_DB)]} {
+    file delete -force $reports/5_1_trunks_stray_drc.rpt
+
     # CLEAR OF THE M5 STRIPES
     # A trunk pin under or beside an M5 supply stripe gets a via stack whose
     # M5 pad breaks the stripe's 0.072 um spacing, and the routing stage then
@@ -163,13 +175,7 @@ if {![info exists ::env(TRUNK_FENCE_DB)]} {
     set access_db [file rootname $::env(OUT)]_access.odb
     write_db $access_db
     set ::env(TRUNK_FENCE_DB) $access_db
-    set ::env(IN) $access_db
-    set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr} message]
-    file delete $access_db
-    if {$failed} {
-        error "trunk wires: $message"
-    }
-    exit
+    next_session $access_db "trunk wires"
 }
 
 # FENCE
@@ -180,6 +186,7 @@ if {![info exists ::env(TRUNK_FENCE_DB)]} {
 # over each trunk pin, which leaves the via stack as the only way up.
 set dbu [$block getDbUnitsPerMicron]
 set window [expr {round(0.2 * $dbu)}]
+set slack [expr {round(0.1 * $dbu)}]
 set tech [[ord::get_db] getTech]
 set fence_layers [lmap name {M2 M3 M4 M5} {$tech findLayer $name}]
 
@@ -225,14 +232,12 @@ proc access_points {iterm} {
     return $points
 }
 
-# Windows over the trunk pins, binned by gcell
-# A window sits on the pin's access point, not on the whole pin, because a
-# window over a long buffer output or over two pins in neighbouring rows let
-# the route run M2 to M4 straps of 1 to 1.2 um along the pin or between them.
-array set windows {}
-set pin_windows 0
-foreach name $trunks {
-    set net [$block findNet $name]
+# Windows of a trunk, on its pins' access points
+# A window sits on the access point, not on the whole pin, because a window
+# over a long buffer output or over two pins in neighbouring rows let the
+# route run M2 to M4 straps of 1 to 1.2 um along the pin or between them.
+proc trunk_windows {net} {
+    global window
     set boxes {}
     foreach iterm [$net getITerms] {
         set points [access_points $iterm]
@@ -241,7 +246,6 @@ foreach name $trunks {
                 lassign $point px py
                 lappend boxes [list $px $py $px $py]
             }
-            incr pin_windows
         } else {
             set box [$iterm getBBox]
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -254,18 +258,10 @@ foreach name $trunks {
             }
         }
     }
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        set x0 [expr {$bx0 - $window}]
-        set y0 [expr {$by0 - $window}]
-        set x1 [expr {$bx1 + $window}]
-        set y1 [expr {$by1 + $window}]
-        for {set i [grid_index $grid_x $x0]} {$i <= [grid_index $grid_x $x1]} {incr i} {
-            for {set j [grid_index $grid_y $y0]} {$j <= [grid_index $grid_y $y1]} {incr j} {
-                lappend windows($i,$j) [list $x0 $y0 $x1 $y1]
-            }
-        }
-    }
+    return [lmap box $boxes {
+        lassign $box x0 y0 x1 y1
+        list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]
+    }]
 }
 
 # Parts of one gcell left after its windows are cut out
@@ -321,53 +317,143 @@ proc fence_pieces {cell cuts} {
     return $pieces
 }
 
-# Gcells without a window are merged along each row
-set pieces {}
-for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
-    set y0 [lindex $grid_y $j]
-    set y1 [lindex $grid_y [expr {$j + 1}]]
-    set run {}
-    for {set i 0} {$i < [llength $grid_x]} {incr i} {
-        if {$i < [llength $grid_x] - 1 && ![info exists windows($i,$j)]} {
-            if {$run eq {}} {
-                set run [lindex $grid_x $i]
+# Fence with windows at the pins of the named trunks
+# Gcells without a window are merged along each row.
+proc build_fence {names} {
+    global grid_x grid_y fence_layers
+    set block [ord::get_db_block]
+    array set windows {}
+    foreach name $names {
+        foreach box [trunk_windows [$block findNet $name]] {
+            lassign $box x0 y0 x1 y1
+            for {set i [grid_index $grid_x $x0]} {$i <= [grid_index $grid_x $x1]} {incr i} {
+                for {set j [grid_index $grid_y $y0]} {$j <= [grid_index $grid_y $y1]} {incr j} {
+                    lappend windows($i,$j) $box
+                }
             }
-            continue
-        }
-        if {$run ne {}} {
-            lappend pieces [list $run $y0 [lindex $grid_x $i] $y1]
-            set run {}
-        }
-        if {$i < [llength $grid_x] - 1} {
-            set cell [list [lindex $grid_x $i] $y0 [lindex $grid_x [expr {$i + 1}]] $y1]
-            lappend pieces {*}[fence_pieces $cell $windows($i,$j)]
         }
     }
-}
-set fence {}
-foreach layer $fence_layers {
-    foreach piece $pieces {
-        lassign $piece x0 y0 x1 y1
-        lappend fence [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+
+    set pieces {}
+    for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+        set y0 [lindex $grid_y $j]
+        set y1 [lindex $grid_y [expr {$j + 1}]]
+        set run {}
+        for {set i 0} {$i < [llength $grid_x]} {incr i} {
+            if {$i < [llength $grid_x] - 1 && ![info exists windows($i,$j)]} {
+                if {$run eq {}} {
+                    set run [lindex $grid_x $i]
+                }
+                continue
+            }
+            if {$run ne {}} {
+                lappend pieces [list $run $y0 [lindex $grid_x $i] $y1]
+                set run {}
+            }
+            if {$i < [llength $grid_x] - 1} {
+                set cell [list [lindex $grid_x $i] $y0 [lindex $grid_x [expr {$i + 1}]] $y1]
+                lappend pieces {*}[fence_pieces $cell $windows($i,$j)]
+            }
+        }
     }
+    set fence {}
+    foreach layer $fence_layers {
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            lappend fence [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        }
+    }
+    puts "fence: [llength $fence] obstructions on M2 to M5, windows in [array size windows] gcells"
+    return $fence
 }
-puts "fence: [llength $fence] obstructions on M2 to M5, [array size windows] gcells with trunk pin windows, $pin_windows pins windowed at their access points"
+
+# Trunks with M2 to M5 wire outside their own windows
+# Such wire lies in the window of another trunk's pin, where a trunk stepped
+# between M6 tracks on M5.
+proc stray_trunks {names} {
+    global slack fence_layers
+    set block [ord::get_db_block]
+    set stray {}
+    foreach name $names {
+        set net [$block findNet $name]
+        set boxes [trunk_windows $net]
+        foreach piece [wire_pieces $net] {
+            lassign $piece kind layer x0 y0 x1 y1
+            if {$kind eq "via" || $layer ni $fence_layers} {
+                continue
+            }
+            set inside 0
+            foreach box $boxes {
+                lassign $box wx0 wy0 wx1 wy1
+                if {$x0 >= $wx0 - $slack && $y0 >= $wy0 - $slack && $x1 <= $wx1 + $slack && $y1 <= $wy1 + $slack} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                lappend stray $name
+                break
+            }
+        }
+    }
+    return $stray
+}
 
 # TRUNK WIRES
-# The trunks are routed in detail here, alone, with the leaf guides held
-# back, and the fence is taken down before the database is written. The
-# route stops after ten rounds, because later rounds took minutes each and
-# did not clear the last violations: M5 pads of the via stacks beside the
-# VDD and VSS stripes, which the routing stage must mend.
+# The trunks are routed in detail alone, with the leaf guides held back, and
+# the fence is taken down before the database is written. The route stops
+# after ten rounds, because later rounds took minutes each without clearing
+# their last markers.
 set leaf_guides [save_guides $leaves]
 foreach name $leaves {
     [$block findNet $name] clearGuides
 }
 set_routing_layers -signal M2-M7 -clock M2-M7
+
+# STRAY TRUNKS
+# A trunk that stepped between M6 tracks on M5 in another trunk's window is
+# routed again alone in a third session, behind a fence with windows at its
+# own pins only, while the other trunks are held. The router keeps the
+# design that it read first in a session, so a second route in the same
+# session put the step back.
+if {[info exists ::env(TRUNK_STRAY_NETS)]} {
+    set stray $::env(TRUNK_STRAY_NETS)
+    set others {}
+    foreach name $trunks {
+        if {$name ni $stray} {
+            lappend others $name
+        }
+    }
+    set held [hold_wires $others]
+    foreach name $stray {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    set fence [build_fence $stray]
+    detailed_route -no_pin_access -droute_end_iter 10 -output_drc $reports/5_1_trunks_stray_drc.rpt -verbose 1
+    foreach obstruction $fence {
+        odb::dbObstruction_destroy $obstruction
+    }
+    release_wires $held
+    set stray [stray_trunks $stray]
+    puts "stray trunks after their own route: [llength $stray] $stray"
+    restore_guides $leaf_guides
+    write_db $::env(OUT)
+    exit
+}
+
+set fence [build_fence $trunks]
 detailed_route -no_pin_access -droute_end_iter 10 -output_drc $reports/5_1_trunks_drc.rpt -verbose 1
 foreach obstruction $fence {
     odb::dbObstruction_destroy $obstruction
 }
 restore_guides $leaf_guides
 
+set stray [stray_trunks $trunks]
+puts "stray trunks: [llength $stray] $stray"
+if {[llength $stray]} {
+    set stray_db [file rootname $::env(OUT)]_stray.odb
+    write_db $stray_db
+    set ::env(TRUNK_STRAY_NETS) $stray
+    next_session $stray_db "stray trunks"
+}
 write_db $::env(OUT)

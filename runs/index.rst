@@ -322,3 +322,13 @@ count.
      - 0 (ECO round)
      - not read
      - ``r17_trials.rst``
+   * - r17h
+     - 5733819 (r17b's trunk database, then r16's clock tree database)
+     - stray trunks routed again in a third session of the trunk stage
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 0 (trunk route and stray route)
+     - not read
+     - ``r17_trials.rst``

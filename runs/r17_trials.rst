@@ -3,7 +3,7 @@ r17: trials on copies of r16, third closure round
 
 Release 1.1 (run r16) missed two items: static IR drop at the wheel and 9
 of 199 trunk nets. Both were taken to their cause on copies of r16's
-databases before the rebuild r18. The trials are r17a to r17g in the run
+databases before the rebuilds r18 and r19. The trials are r17a to r17h in the run
 table.
 
 r17a: where the wheel's drop goes
@@ -223,8 +223,40 @@ again alone, behind a fence
 with windows at its own pins only, while the other trunks were held. The
 route ended with 0 markers, but ``clknet_clk_tree_L2_12`` came back with the
 same M5 segment at the same place, although the new fence covered it on
-M5. The second route was taken out again, since it changed no figure of the
-trunk check.
+M5. The second route ran in the same session as the first, and r17h shows
+that this was the reason.
+
+r17h: the stray trunks routed again in a session of their own
+--------------------------------------------------------------
+
+The route of r17d was run again on r17b's trunk database in a new
+OpenROAD session, for ``clknet_clk_tree_L2_12`` alone, with the other
+trunks held and windows at its own pins only. It ended with 0 markers, and
+the net passes:
+
+.. code-block:: text
+
+   before  FAIL  clk trunk clknet_clk_tree_L2_12: M3 0.1 M4 0.2 M5 0.3 M6 21.1 M7 0.9 um, 9 pin access segments, 1 segments off M6/M7 on M5, longest 0.15 um
+   after   ok    clk trunk clknet_clk_tree_L2_12: M3 0.1 M4 0.2 M5 0.1 M6 21.1 M7 1.0 um, 9 pin access segments
+
+So the router keeps the design that it read first in a session, as pin
+access does, and a second route in the same session does not see the new
+fence. The trunk stage now writes its database after the main trunk route
+and, where a trunk has M2 to M5 wire outside its own windows, routes those
+trunks again in a third session. From r16's clock tree database the whole
+stage gave:
+
+.. code-block:: text
+
+   stray trunks: 25 apb_clk clknet_clk_tree_L4_3 ... clknet_clk_tap_6
+   fence: 5624 obstructions on M2 to M5, windows in 405 gcells
+   [INFO DRT-0199]   Number of violations = 0.
+   stray trunks after their own route: 2 clknet_clk_tap_112 clknet_clk_tap_66
+
+The test for stray wire is stricter than the trunk check (it allows no
+wire beyond a window by more than 0.1 um), so it takes 25 nets, of which
+the check failed one. Both reports of the stage have 0 markers, and the
+trunk check passes every net after the stage (0 of 199 failing).
 
 r17e: trunks held through the routing stage
 -------------------------------------------
@@ -298,7 +330,7 @@ Summary
      - 0 (r17b)
    * - trunk nets failing after the trunk stage
      - 3 of 199
-     - 1 of 199 (r17b)
+     - 1 of 199 (r17b), 0 of 199 (r17h)
    * - trunk nets changed by the routing stage
      - 6 failing more
      - 0 with the hold (r17e), 3 without it (r17f)
@@ -307,6 +339,7 @@ Summary
      - 0 (r17g)
 
 Not run: the second ECO round and the final stages on the trial databases,
-and sign-off on any of them but r17a's ``ir``. The rebuild r18 carries
-every change that held: the M9 pitch, the stripe clearance, the windows on
-access points and the hold in the routing stage and the ECO.
+and sign-off on any of them but r17a's ``ir``. The rebuild r18 carries the
+M9 pitch, the stripe clearance, the windows on access points and the hold
+in the routing stage and the ECO. It was started before r17h, and the
+rebuild r19 carries all of these and the third session of r17h.
