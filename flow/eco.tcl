@@ -171,11 +171,9 @@ dict for {name pins} $pins_after {
 puts "nets to reroute: $rerouted, changed trunk nets kept: $trunks_changed"
 
 # DETAILED ROUTE
-# The trunks are held through the route, as in the routing stage. The
-# router can stop with DRT-1231 on a pin of an untouched net whose access
-# changed next to a moved cell. That net loses its wire as well and the
-# router runs again.
-set held [hold_wires $trunks]
+# The router can stop with DRT-1231 on a pin of an untouched net whose
+# access changed next to a moved cell. That net loses its wire as well and
+# the router runs again.
 set attempts 0
 while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1]} message]} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
@@ -191,7 +189,6 @@ while {[catch {tee -variable route_log [list detailed_route -output_drc $reports
     }
 }
 unset route_log
-release_wires $held
 set drc_file [open $reports/${stage}_drc.rpt]
 puts "DRC markers after routing: [regexp -all {violation type} [read $drc_file]]"
 close $drc_file

@@ -19,41 +19,6 @@ foreach net [$block getNets] {
         lappend signal_names [$net getName]
     }
 }
-
-# HELD TRUNKS
-# The router reroutes whatever it needs to mend a neighbour, trunks too, so
-# each trunk that the trunk stage left clean is held through both routes. A
-# trunk named in a marker of the trunk route other than against its fence is
-# left to this stage.
-set released [dict create]
-set trunk_reports [list $reports/5_1_trunks_drc.rpt]
-if {[file exists $reports/5_1_trunks_stray_drc.rpt]} {
-    lappend trunk_reports $reports/5_1_trunks_stray_drc.rpt
-}
-foreach path $trunk_reports {
-    set report [open $path]
-    foreach line [split [read $report] "\n"] {
-        if {![string match "*srcs:*" $line]} {
-            continue
-        }
-        set names [lmap source [regexp -all -inline {net:\S+} $line] {string range $source 4 end}]
-        if {[llength $names] > 1 || ![string match "*obstruction:*" $line]} {
-            foreach name $names {
-                dict set released $name 1
-            }
-        }
-    }
-    close $report
-}
-set held_names {}
-foreach name [clock_nets {clk apb_clk} trunk] {
-    if {![dict exists $released $name]} {
-        lappend held_names $name
-    }
-}
-set held [hold_wires $held_names]
-puts "trunks held: [llength $held_names], left to this stage: [dict size $released]"
-
 set signal_guides [save_guides $signal_names]
 foreach name $signal_names {
     [$block findNet $name] clearGuides
@@ -64,8 +29,6 @@ detailed_route -output_drc $reports/5_route_clock_drc.rpt -verbose 1
 # DETAILED ROUTE
 restore_guides $signal_guides
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
-
-release_wires $held
 
 # ANTENNAS
 check_antennas
