@@ -275,8 +275,9 @@ the flow run that covers the case.
        output or between pins in neighbouring rows.
      - medium
      - Cells with trunk pins are kept 0.15 um clear of the M5 stripes, the
-       windows sit on the pins' access points, a trunk that steps through
-       another trunk's window is routed again alone, and the routing stage
-       and the ECO hold the trunks as special nets.
-     - trials r17b and r17e to r17h, and ``scripts/check_clock_trunks.py``
-       in the release run
+       windows sit on the pins' access points, and a trunk that steps
+       through another trunk's window is routed again alone. Holding the
+       trunks as special nets through the signal route kept them, but hid
+       347 spacing violations from the router (run r18), so it is not used.
+     - trials r17b, r17f and r17h, run r18, and
+       ``scripts/check_clock_trunks.py`` in the release run

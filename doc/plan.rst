@@ -678,11 +678,12 @@ own guides:
 - the main global route puts these guides back, and the clock nets take
   Steiner-tree parasitics while the signals are repaired on their global
   routes,
-- the detailed router takes the leaf nets first, on an empty field, and the
-  signals after. The trunks are held as special nets during both routes, so
-  the router cannot reroute them while it mends a neighbour. A trunk that the
-  trunk route left with a marker other than against its blockage is routed
-  with the leaf nets instead.
+- the detailed router takes the clock nets first, on an empty field, and the
+  signals after. The trunks are not held during these routes. Held as
+  special nets, they kept their wires, but the router then did not check
+  the end-of-line, corner and spacing rules of M2 to M5 against them, and
+  left 347 violations at the trunks' pin access that only sign-off's fresh
+  check found (run r18).
 
 Skew is measured as the test plan gives it, over the launch and capture clock
 pairs of the timing paths. For the worst setup path and the worst hold path

@@ -332,3 +332,23 @@ count.
      - 0 (trunk route and stray route)
      - not read
      - ``r17_trials.rst``
+   * - r18
+     - 5733819 (flow at e9f9e4b)
+     - ``make signoff`` with the trunks held through the signal route, stopped in sign-off
+     - +23.2 (sign-off)
+     - 0
+     - +4.9 at FF (sign-off, both modes)
+     - 0
+     - 0 (router), 347 (sign-off's routing check)
+     - not read
+     - ``r18_held_trunks.rst``
+   * - r19
+     - 5733819 (flow at 564fce8)
+     - ``make signoff`` with the third trunk session as well, stopped in its first ECO round
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - ``r18_held_trunks.rst``

@@ -3,7 +3,7 @@ r17: trials on copies of r16, third closure round
 
 Release 1.1 (run r16) missed two items: static IR drop at the wheel and 9
 of 199 trunk nets. Both were taken to their cause on copies of r16's
-databases before the rebuilds r18 and r19. The trials are r17a to r17h in the run
+databases before the rebuilds r18 to r20. The trials are r17a to r17h in the run
 table.
 
 r17a: where the wheel's drop goes
@@ -288,7 +288,11 @@ with all 187 ``clk`` and ``apb_clk`` trunks held:
 
 Every trunk line of the trunk check is the same after the routing stage as
 after the trunk stage, and the one failing net is ``clknet_clk_tree_L2_12``
-with its 0.15 um step.
+with its 0.15 um step. The router's own count of 0 markers was all that
+was read of the routes' rules here. Sign-off's fresh check of run r18,
+which routed in the same way, found 347 violations between signal wires and
+the held trunks' pin access and via stacks, so the hold was taken out again
+(``r18_held_trunks.rst``).
 
 r17f: the same routing stage without the hold
 ---------------------------------------------
@@ -302,7 +306,8 @@ one of them now fails:
    FAIL  clk trunk clknet_clk_tap_24: M3 0.7 M4 1.6 M5 3.2 M6 12.3 M7 6.9 um, 33 pin access segments, 1 segments off M6/M7 on M5, longest 1.94 um
 
 So the stripe clearance of r17b removes the cause that r16's routing stage
-mended, but the router still moves trunks, and the hold is needed.
+mended, but the router still moves trunks. Since the hold cannot be used
+(run r18), the release flow routes as in this trial.
 
 r17g: trunks held through the ECO route
 ---------------------------------------
@@ -310,8 +315,9 @@ r17g: trunks held through the ECO route
 The ECO's detailed route changed one trunk net in r16
 (``clknet_clk_tap_16``, M3 from 1.3 to 1.6 um, still passing). It now holds
 the trunks in the same way. The first ECO round on r17e's database ran
-without a crash and ended with 0 markers, setup +16.0 ps at SS and hold
-+4.1 ps at FF, with every trunk line of the check unchanged.
+without a crash and ended with 0 markers by the router's count, setup
++16.0 ps at SS and hold +4.1 ps at FF, with every trunk line of the check
+unchanged. It was taken out with the hold of the routing stage.
 
 Summary
 -------
@@ -339,7 +345,8 @@ Summary
      - 0 (r17g)
 
 Not run: the second ECO round and the final stages on the trial databases,
-and sign-off on any of them but r17a's ``ir``. The rebuild r18 carries the
+and sign-off on any of them but r17a's ``ir``. The rebuild r18 carried the
 M9 pitch, the stripe clearance, the windows on access points and the hold
-in the routing stage and the ECO. It was started before r17h, and the
-rebuild r19 carries all of these and the third session of r17h.
+in the routing stage and the ECO. r19 added the third session of r17h and
+was stopped when r18's sign-off showed the cost of the hold. r20 carries
+everything but the hold.
