@@ -2055,51 +2055,99 @@ MACRO credit_pacer
     USE GROUND ;
     PORT
       LAYER M9 ;
+        RECT  170.24 115.79 170.72 115.83 ;
+        RECT  170.24 0 170.72 0.04 ;
+        RECT  170.24 0 170.72 115.83 ;
         RECT  164.84 115.79 165.32 115.83 ;
         RECT  164.84 0 165.32 0.04 ;
         RECT  164.84 0 165.32 115.83 ;
+        RECT  159.44 115.79 159.92 115.83 ;
+        RECT  159.44 0 159.92 0.04 ;
+        RECT  159.44 0 159.92 115.83 ;
         RECT  154.04 115.79 154.52 115.83 ;
         RECT  154.04 0 154.52 0.04 ;
         RECT  154.04 0 154.52 115.83 ;
+        RECT  148.64 115.79 149.12 115.83 ;
+        RECT  148.64 0 149.12 0.04 ;
+        RECT  148.64 0 149.12 115.83 ;
         RECT  143.24 115.79 143.72 115.83 ;
         RECT  143.24 0 143.72 0.04 ;
         RECT  143.24 0 143.72 115.83 ;
+        RECT  137.84 115.79 138.32 115.83 ;
+        RECT  137.84 0 138.32 0.04 ;
+        RECT  137.84 0 138.32 115.83 ;
         RECT  132.44 115.79 132.92 115.83 ;
         RECT  132.44 0 132.92 0.04 ;
         RECT  132.44 0 132.92 115.83 ;
+        RECT  127.04 115.79 127.52 115.83 ;
+        RECT  127.04 0 127.52 0.04 ;
+        RECT  127.04 0 127.52 115.83 ;
         RECT  121.64 115.79 122.12 115.83 ;
         RECT  121.64 0 122.12 0.04 ;
         RECT  121.64 0 122.12 115.83 ;
+        RECT  116.24 115.79 116.72 115.83 ;
+        RECT  116.24 0 116.72 0.04 ;
+        RECT  116.24 0 116.72 115.83 ;
         RECT  110.84 115.79 111.32 115.83 ;
         RECT  110.84 0 111.32 0.04 ;
         RECT  110.84 0 111.32 115.83 ;
+        RECT  105.44 115.79 105.92 115.83 ;
+        RECT  105.44 0 105.92 0.04 ;
+        RECT  105.44 0 105.92 115.83 ;
         RECT  100.04 115.79 100.52 115.83 ;
         RECT  100.04 0 100.52 0.04 ;
         RECT  100.04 0 100.52 115.83 ;
+        RECT  94.64 115.79 95.12 115.83 ;
+        RECT  94.64 0 95.12 0.04 ;
+        RECT  94.64 0 95.12 115.83 ;
         RECT  89.24 115.79 89.72 115.83 ;
         RECT  89.24 0 89.72 0.04 ;
         RECT  89.24 0 89.72 115.83 ;
+        RECT  83.84 115.79 84.32 115.83 ;
+        RECT  83.84 0 84.32 0.04 ;
+        RECT  83.84 0 84.32 115.83 ;
         RECT  78.44 115.79 78.92 115.83 ;
         RECT  78.44 0 78.92 0.04 ;
         RECT  78.44 0 78.92 115.83 ;
+        RECT  73.04 115.79 73.52 115.83 ;
+        RECT  73.04 0 73.52 0.04 ;
+        RECT  73.04 0 73.52 115.83 ;
         RECT  67.64 115.79 68.12 115.83 ;
         RECT  67.64 0 68.12 0.04 ;
         RECT  67.64 0 68.12 115.83 ;
+        RECT  62.24 115.79 62.72 115.83 ;
+        RECT  62.24 0 62.72 0.04 ;
+        RECT  62.24 0 62.72 115.83 ;
         RECT  56.84 115.79 57.32 115.83 ;
         RECT  56.84 0 57.32 0.04 ;
         RECT  56.84 0 57.32 115.83 ;
+        RECT  51.44 115.79 51.92 115.83 ;
+        RECT  51.44 0 51.92 0.04 ;
+        RECT  51.44 0 51.92 115.83 ;
         RECT  46.04 115.79 46.52 115.83 ;
         RECT  46.04 0 46.52 0.04 ;
         RECT  46.04 0 46.52 115.83 ;
+        RECT  40.64 115.79 41.12 115.83 ;
+        RECT  40.64 0 41.12 0.04 ;
+        RECT  40.64 0 41.12 115.83 ;
         RECT  35.24 115.79 35.72 115.83 ;
         RECT  35.24 0 35.72 0.04 ;
         RECT  35.24 0 35.72 115.83 ;
+        RECT  29.84 115.79 30.32 115.83 ;
+        RECT  29.84 0 30.32 0.04 ;
+        RECT  29.84 0 30.32 115.83 ;
         RECT  24.44 115.79 24.92 115.83 ;
         RECT  24.44 0 24.92 0.04 ;
         RECT  24.44 0 24.92 115.83 ;
+        RECT  19.04 115.79 19.52 115.83 ;
+        RECT  19.04 0 19.52 0.04 ;
+        RECT  19.04 0 19.52 115.83 ;
         RECT  13.64 115.79 14.12 115.83 ;
         RECT  13.64 0 14.12 0.04 ;
         RECT  13.64 0 14.12 115.83 ;
+        RECT  8.24 115.79 8.72 115.83 ;
+        RECT  8.24 0 8.72 0.04 ;
+        RECT  8.24 0 8.72 115.83 ;
         RECT  2.84 115.79 3.32 115.83 ;
         RECT  2.84 0 3.32 0.04 ;
         RECT  2.84 0 3.32 115.83 ;
@@ -2110,51 +2158,99 @@ MACRO credit_pacer
     USE POWER ;
     PORT
       LAYER M9 ;
+        RECT  171.12 115.79 171.6 115.83 ;
+        RECT  171.12 0 171.6 0.04 ;
+        RECT  171.12 0 171.6 115.83 ;
         RECT  165.72 115.79 166.2 115.83 ;
         RECT  165.72 0 166.2 0.04 ;
         RECT  165.72 0 166.2 115.83 ;
+        RECT  160.32 115.79 160.8 115.83 ;
+        RECT  160.32 0 160.8 0.04 ;
+        RECT  160.32 0 160.8 115.83 ;
         RECT  154.92 115.79 155.4 115.83 ;
         RECT  154.92 0 155.4 0.04 ;
         RECT  154.92 0 155.4 115.83 ;
+        RECT  149.52 115.79 150 115.83 ;
+        RECT  149.52 0 150 0.04 ;
+        RECT  149.52 0 150 115.83 ;
         RECT  144.12 115.79 144.6 115.83 ;
         RECT  144.12 0 144.6 0.04 ;
         RECT  144.12 0 144.6 115.83 ;
+        RECT  138.72 115.79 139.2 115.83 ;
+        RECT  138.72 0 139.2 0.04 ;
+        RECT  138.72 0 139.2 115.83 ;
         RECT  133.32 115.79 133.8 115.83 ;
         RECT  133.32 0 133.8 0.04 ;
         RECT  133.32 0 133.8 115.83 ;
+        RECT  127.92 115.79 128.4 115.83 ;
+        RECT  127.92 0 128.4 0.04 ;
+        RECT  127.92 0 128.4 115.83 ;
         RECT  122.52 115.79 123 115.83 ;
         RECT  122.52 0 123 0.04 ;
         RECT  122.52 0 123 115.83 ;
+        RECT  117.12 115.79 117.6 115.83 ;
+        RECT  117.12 0 117.6 0.04 ;
+        RECT  117.12 0 117.6 115.83 ;
         RECT  111.72 115.79 112.2 115.83 ;
         RECT  111.72 0 112.2 0.04 ;
         RECT  111.72 0 112.2 115.83 ;
+        RECT  106.32 115.79 106.8 115.83 ;
+        RECT  106.32 0 106.8 0.04 ;
+        RECT  106.32 0 106.8 115.83 ;
         RECT  100.92 115.79 101.4 115.83 ;
         RECT  100.92 0 101.4 0.04 ;
         RECT  100.92 0 101.4 115.83 ;
+        RECT  95.52 115.79 96 115.83 ;
+        RECT  95.52 0 96 0.04 ;
+        RECT  95.52 0 96 115.83 ;
         RECT  90.12 115.79 90.6 115.83 ;
         RECT  90.12 0 90.6 0.04 ;
         RECT  90.12 0 90.6 115.83 ;
+        RECT  84.72 115.79 85.2 115.83 ;
+        RECT  84.72 0 85.2 0.04 ;
+        RECT  84.72 0 85.2 115.83 ;
         RECT  79.32 115.79 79.8 115.83 ;
         RECT  79.32 0 79.8 0.04 ;
         RECT  79.32 0 79.8 115.83 ;
+        RECT  73.92 115.79 74.4 115.83 ;
+        RECT  73.92 0 74.4 0.04 ;
+        RECT  73.92 0 74.4 115.83 ;
         RECT  68.52 115.79 69 115.83 ;
         RECT  68.52 0 69 0.04 ;
         RECT  68.52 0 69 115.83 ;
+        RECT  63.12 115.79 63.6 115.83 ;
+        RECT  63.12 0 63.6 0.04 ;
+        RECT  63.12 0 63.6 115.83 ;
         RECT  57.72 115.79 58.2 115.83 ;
         RECT  57.72 0 58.2 0.04 ;
         RECT  57.72 0 58.2 115.83 ;
+        RECT  52.32 115.79 52.8 115.83 ;
+        RECT  52.32 0 52.8 0.04 ;
+        RECT  52.32 0 52.8 115.83 ;
         RECT  46.92 115.79 47.4 115.83 ;
         RECT  46.92 0 47.4 0.04 ;
         RECT  46.92 0 47.4 115.83 ;
+        RECT  41.52 115.79 42 115.83 ;
+        RECT  41.52 0 42 0.04 ;
+        RECT  41.52 0 42 115.83 ;
         RECT  36.12 115.79 36.6 115.83 ;
         RECT  36.12 0 36.6 0.04 ;
         RECT  36.12 0 36.6 115.83 ;
+        RECT  30.72 115.79 31.2 115.83 ;
+        RECT  30.72 0 31.2 0.04 ;
+        RECT  30.72 0 31.2 115.83 ;
         RECT  25.32 115.79 25.8 115.83 ;
         RECT  25.32 0 25.8 0.04 ;
         RECT  25.32 0 25.8 115.83 ;
+        RECT  19.92 115.79 20.4 115.83 ;
+        RECT  19.92 0 20.4 0.04 ;
+        RECT  19.92 0 20.4 115.83 ;
         RECT  14.52 115.79 15 115.83 ;
         RECT  14.52 0 15 0.04 ;
         RECT  14.52 0 15 115.83 ;
+        RECT  9.12 115.79 9.6 115.83 ;
+        RECT  9.12 0 9.6 0.04 ;
+        RECT  9.12 0 9.6 115.83 ;
         RECT  3.72 115.79 4.2 115.83 ;
         RECT  3.72 0 4.2 0.04 ;
         RECT  3.72 0 4.2 115.83 ;
