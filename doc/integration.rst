@@ -107,37 +107,41 @@ Power and routing over the block
 --------------------------------
 
 The block routes signals on M1 to M7 and carries its own mesh on M8 and M9.
-``VDD`` and ``VSS`` are pins on M9 only, 16 full-height straps each, 0.48 um
-wide at a 10.8 um pitch (``VSS`` from x = 2.84 um, ``VDD`` from x = 3.72 um).
+``VDD`` and ``VSS`` are pins on M9 only, 32 full-height straps each, 0.48 um
+wide at a 5.4 um pitch (``VSS`` from x = 2.84 um, ``VDD`` from x = 3.72 um).
 The top joins them there. The abstract closes M1 to M9 over the whole block,
 so the top routes nothing over it.
 
 Sign-off computes the block's static drop at SS with every M9 pin strap as
-an ideal source, the cells at the workload's activity and each SRAM at its
-stated power (3 mW for a 256x64, 2 mW for a 256x32 or the wheel). The drop
-of the block and the drop of the top's grid up to those straps add, and the
-sum must stay within 2% of the supply on each rail.
+an ideal source and the cells at the workload's activity. Each SRAM counts
+at its Liberty view's power at the workload plus its stated power (3 mW for
+a 256x64, 2 mW for a 256x32 or the wheel), so the nine macros draw 47.5 mW
+in run r20 rather than the 22 mW stated, and the top should budget the
+block's supply current from the block's figure, not from the stated one. The
+drop of the block and the drop of the top's grid up to the M9 straps add,
+and the sum must stay within 2% of the supply on each rail. The block is
+designed for 1.8%, which leaves the top 0.2%.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block drop (run r16, estimate)
+     - block design target
+     - block drop (estimate)
      - left for the top's grid
    * - ``VDD``
-     - 2.02%
-     - none
+     - 1.8%
+     - 1.52% (run r20)
+     - 0.2% at least
    * - ``VSS``
-     - 2.01%
-     - none
+     - 1.8%
+     - 1.51% (run r20)
+     - 0.2% at least
 
-The worst point is a supply pin of the wheel macro (12.7 mV below 0.63 V on
-``VDD`` in run r16, 1.95% in run r12 before the wheel moved 1.3 um west),
-and in run r08 the standard cells saw at most 0.73% on ``VDD``. The figures
-are estimates, since the SRAM power rests on their typical-only views. The
-block alone is over the limit by 0.02% on both rails, so its macro grid
-over the wheel must be made stronger before the top can share the limit
-(an open item of the block, listed in ``signoff/pending``).
+The worst point is the wheel macro, whose whole current the analysis draws
+from the middle of its M4 bars. The figures are estimates, since the SRAM
+power rests on their typical-only views. The specification's section on the
+power grid gives the split of the drop by layer.
 
 Timing models
 -------------
@@ -250,7 +254,7 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The models give this insertion from the clock pin, in picoseconds. Every
-figure is from the final database of run r16, the release run.
+figure is from the final database of run r20, the release run.
 
 .. list-table::
    :header-rows: 1
@@ -263,40 +267,40 @@ figure is from the final database of run r16, the release run.
      - max fall
    * - SS
      - ``clk``
-     - 242.2
-     - 335.2
-     - 273.4
-     - 366.2
+     - 242.0
+     - 333.6
+     - 273.2
+     - 364.9
    * - SS
      - ``apb_clk``
-     - 53.6
-     - 84.9
-     - 58.2
-     - 88.0
+     - 53.7
+     - 83.8
+     - 58.3
+     - 86.7
    * - TT
      - ``clk``
-     - 186.1
-     - 243.3
-     - 198.6
-     - 256.8
+     - 185.7
+     - 241.9
+     - 198.3
+     - 254.5
    * - TT
      - ``apb_clk``
      - 41.2
-     - 60.9
-     - 43.5
-     - 62.7
+     - 59.7
+     - 43.6
+     - 61.2
    * - FF
      - ``clk``
-     - 154.0
-     - 208.7
-     - 159.4
-     - 216.1
+     - 153.6
+     - 206.6
+     - 159.0
+     - 213.5
    * - FF
      - ``apb_clk``
      - 34.2
-     - 51.6
-     - 34.9
-     - 53.0
+     - 50.3
+     - 35.1
+     - 51.4
 
 The spread between the shortest and the longest insertion is inside every
 setup, hold and clock-to-output arc, since each arc uses the clock of the
@@ -341,8 +345,8 @@ margins on paths from the block's outputs:
 
 Each margin is the largest difference between the late and the early
 clock-to-output, at ``scan_out[6]`` falling at every corner. These margins
-were read from the models of run r12 and not read again from those of run
-r16.
+were read from the models of run r12 and not read again from those of runs
+r16 and r20.
 
 Clocks
 ------
@@ -399,5 +403,5 @@ the tester's patterns must allow for it.
      - ``apb_clk``
      - 83
 
-The lengths are those of runs r12 and r16, written by the scan stitch into
+The lengths are those of runs r12, r16 and r20, written by the scan stitch into
 ``build/flow/reports/scan_chains.txt``.

@@ -737,7 +737,7 @@ side of the wheel (10.8 um apart) to the stacks over it, 4.3 mV in the M5 to
 M8 stacks, 1.2 mV in the M4 to M5 vias and 1.7 mV in the bars. M9 therefore
 runs at 5.4 um, which puts a pin strap of each rail over the wheel's centre
 line and leaves M8 0.9 mV. On r16's routed database this read 9.6 mV, 1.52%
-on VDD and 1.51% on VSS (trial r17a). Wider M8, a finer M8 pitch over the
+on VDD and 1.51% on VSS (trial r17a), and the release run r20 read the same. Wider M8, a finer M8 pitch over the
 wheel or more M5 straps over it would also cut the stack share, but each
 adds stack pads on M6 and M7, which the trunks and the signals over the
 macros need, so none is used.

@@ -384,11 +384,12 @@ stitch moved ``scan_out[0]`` to its chain but left the port's old tie net,
 which also fed a constant register, under the port's name, so the written
 netlist joined the two. The stitch now renames such a net.
 
-In the release run r16 the scan test passed all eight chains, and hold
-buffers (2.36%), SLVT (4.92%), utilization (55.99%), capacitance (worst 20.8%
-of the limit), clock slew (39.7 ps at SS), skew (72.6 ps, ``clk`` setup at
-SS), the model check and the two-copy check passed. Trunks failed on 9 of
-199 nets, which ``signoff/pending`` lists. In run r12 clock slew (55.8 ps at
+In the release run r20 the scan test passed all eight chains, and hold
+buffers (2.37%), SLVT (5.37%), utilization (55.99%), capacitance (worst 20.7%
+of the limit), clock slew (40.0 ps at SS), skew (74.6 ps, ``clk`` setup at
+SS), the model check and the two-copy check passed. Trunks failed on 2 of
+199 nets, which ``signoff/pending`` lists. In run r16 trunks failed on 9.
+In run r12 clock slew (55.8 ps at
 SS on 24 pins) and trunks (87 of 199 nets) failed, and the skew check of that
 run read report_clock_skew alone and failed on the hold skew of ``clk`` at
 SS (135.9 ps). The path-based check, run later on r12's final database,

@@ -352,3 +352,13 @@ count.
      - 0 (router)
      - not read
      - ``r18_held_trunks.rst``
+   * - r20
+     - 5733819 (flow at fe9d8bd)
+     - ``make signoff``: new grid and trunk stage; release 1.2
+     - +25.2 (sign-off)
+     - 0
+     - +3.3 at FF, shift (sign-off)
+     - 0
+     - 0 (route), 713 then 0 (ECO rounds)
+     - 8,601
+     - ``r20_release.rst``
