@@ -185,5 +185,22 @@ two-copy check.
    TOP PASS: the views pass, a pin half a pitch off and a missing abstract fail
    make signoff: FAILED
 
+Release run
+-----------
+
+``signoff run signoff/credit_pacer.toml --release`` on this build at commit
+760655f, with the six models, the LEF and the pin order copied from it, the
+renewed ``runs/signoff.csv`` and ``signoff/pending`` holding only the trunk
+row:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1127 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS credit_pacer: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The command signs the block off. The project's own trunk check does not
+pass, so the block is not signed off as a whole.
+
 Not run: the hold of r18 on this trunk stage, since it breaks the route's
 rules.

@@ -10,7 +10,7 @@ built for a ten-year, 100 C grade. The NIC top places two copies, one per port.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed block of run r16, the release run: SRAM macros
+The picture is the routed block of run r20, the release run: SRAM macros
 grey, flops coloured by unit (grant path red, share engine green, arrival
 path blue, rate controller purple, register block yellow), other cells light
 grey, and the clock trunks on M6 and M7 black.
@@ -32,35 +32,43 @@ r14, review row C6).
 
 ## Status
 
-Release 1.1 is run r16: `make signoff RECORD=--record` from an empty flow
-folder in a clean clone at commit b1ee4d3. The design is **not signed off**.
-Every timing, slew, clock and layout check of the sign-off command passes,
-but static IR drop misses its 2% by 0.02% at the wheel macro, and the own
-trunk check fails on 9 of 199 trunk nets. Sign-off ended with SIGNOFF FAIL,
-25 checks passed. Apart from `ir`, the checks `slack` and `electrical` failed
-only on pending rows whose misses were gone, and `rebuilt` on the views of
-release 1.0; both are renewed after the run. `signoff run --release` on the
-same build at commit 3294bcc ended SIGNOFF FAIL with 29 checks passed and
-only `ir` failed, on its pending row; the committed views passed `rebuilt`
-and `runs/signoff.csv` passed `record` (run r16).
+Release 1.2 is run r20: `make signoff RECORD=--record` from an empty flow
+folder in a clean clone at commit fe9d8bd. The design is **not signed
+off**: the own trunk check fails on 2 of 199 trunk nets. Every check of
+the sign-off command passes on the design. Sign-off ended with SIGNOFF
+FAIL, 27 checks passed, because `ir` still carried the pending row of
+release 1.1 (the drop itself passed, 1.52%) and `rebuilt` compared the
+views of release 1.1. Both are renewed after the run.
+`signoff run signoff/credit_pacer.toml --release` on the same build at
+commit 760655f, with the views and `runs/signoff.csv` from it and the IR row
+removed, gave SIGNOFF PASS with 30 checks passed (run r20). Only the trunk
+row of the own checks stays open.
 
-What passed in r16: function (bench, coverage, mutants, gate-level
+Release 1.2 closes static IR drop. The wheel drew its 11.1 mA through M8
+from two M9 pin straps 10.8 um apart. M9 now runs at a 5.4 um pitch, and
+the drop fell from 2.02% to 1.52% (specification, section on the power
+grid, and run record r17). The trunk stage now leaves every trunk on M6 and M7: trunk cells are
+moved clear of the M5 stripes, the blockage's windows sit on the pins'
+access points, and a trunk that steps through another trunk's window is
+routed again alone. The routing stage and the first ECO round still
+reroute two of them.
+
+What passed in r20: function (bench, coverage, mutants, gate-level
 simulation of both netlists, equivalence), crossings, placement, the macros,
-the power grid, routing with 0 markers, DRC beyond the stock rules, LVS,
-power, the constraints and their exceptions, setup and hold in both modes at
-every corner, the port skew, the clock slew and the slew and capacitance
-limits. The own checks pass but the trunk check: scan shift through every
-chain, the four-state run, clock slew at every pin, corner and mode, skew,
-hold buffers, SLVT, utilization, capacitance, the model check (every arc of
-the six models against the block) and the two-copy check (R0 and MY
-abstracts on the top's tracks).
+the power grid, static IR drop, routing with 0 markers, DRC beyond the stock
+rules, LVS, power, the constraints and their exceptions, setup and hold in
+both modes at every corner, the port skew, the clock slew and the slew and
+capacitance limits. The own checks pass but the trunk check: scan shift
+through every chain, the four-state run, clock slew at every pin, corner and
+mode, skew, hold buffers, SLVT, utilization, capacitance, the model check
+(every arc of the six models against the block) and the two-copy check (R0
+and MY abstracts on the top's tracks).
 
-Open items, each in `signoff/pending` with its figure:
+Open item, in `signoff/pending` with its figure:
 
-| item | figure (run r16) | cause |
+| item | figure (run r20) | cause |
 |---|---|---|
-| static IR drop | 2.020% VDD, 2.005% VSS (estimate), 12.7 mV at the wheel macro | 1.95% in r12; the wheel's macro grid is unchanged, and the cells now in the rows before its pins (review row C11) share its rails, the likely cause, not verified |
-| trunks (own check) | 9 of 199 trunk nets with 1.0 to 3.9 um off M6 and M7 | 3 left by the trunk stage's blockage route, 6 more rerouted where the routing stage mends M5 spacing at the via stacks |
+| trunks (own check) | 2 of 199 trunk nets: `clknet_clk_tap_52` with 2.54 um and `clknet_clk_tap_3` with 0.87 um of M5 | The trunk stage leaves 0 failing. The routing stage and the first ECO round reroute these two while they mend their neighbours, and holding the trunks through those routes hid 347 spacing violations from the router (run r18). |
 
 Timing figures are at SS 0.63 V 100 C with the long-life derates and 5% OCV
 unless a row says otherwise. Paths through the SRAMs, power and IR drop rest
@@ -68,32 +76,39 @@ on the typical-only SRAM views and are estimates.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup at 900 MHz (1.111 ns), SS, extracted | slack at least 0 | +17.4 ps (TT +237 ps, FF +321 ps) | sign-off, run r16 |
-| hold, function | slack at least 0 | +23.3 ps SS, +13.0 ps TT, +5.4 ps FF | sign-off, run r16 |
-| hold, scan shift | slack at least 0 | +23.3 ps SS, +13.0 ps TT, +5.4 ps FF | sign-off, run r16 |
-| grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | sign-off bench, run r16 |
-| descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | sign-off bench, run r16 |
-| recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | sign-off bench, run r16 |
-| coverage | 90% of lines and branches | 99.37% lines, 98.66% branches | sign-off, run r16 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off, run r16 |
-| gate-level simulation, equivalence, RTL match, structure, crossings | pass | pass | sign-off, run r16 |
-| size before scan | about 50,000 instances | 47,697 (kept hierarchy, run r03), 41,335 (flat, run r16) | synthesis |
-| outline | at most 20,103.0 um2 | 20,103.0 um2 | sign-off goal, run r16 |
-| starting utilization | 56% | 55.99% | `check_targets.tcl`, run r16 |
-| clock skew | 80 ps | sign-off's `clock_skew_ns` 34.1 ps; `check_targets.tcl` over the timing paths: 72.6 ps (`clk` setup at SS, `u_share.spill_valid` to gate `_72159__split16`), 59.0 ps hold at SS, 44.9 ps setup and 33.5 ps hold at FF | run r16 |
-| port skew | 5% of the period | 13.2 ps at SS | sign-off, run r16 |
-| clock slew | 45 ps at every tree pin | 39.7 ps at SS (`u_arrival.u_arrival_bank[3].u_ctrl.entry[11]`), 33.5 ps TT, 33.0 ps FF; sign-off's TT figure 28.6 ps | `check_clock_slew.tcl`, run r16 |
-| data slew | 70 ps | no pin over | sign-off, run r16 |
-| capacitance | 80% of Liberty | worst 20.8% (FF, `_72102_/GCLK`) | `check_targets.tcl`, run r16 |
-| hold buffers | under 8% of cell area | 2.36% | `check_targets.tcl`, run r16 |
-| SLVT | at most 25% of cells | 4.92% | `check_targets.tcl`, run r16 |
-| static IR drop | 2% per rail at SS | 2.02% VDD, 2.01% VSS at the wheel macro (estimate) | sign-off, run r16 |
-| power | | 58.4 mW at SS, 47.5 mW of it the SRAMs (estimate) | sign-off, run r16 |
-| trunks on M6 and M7 only | all trunk wire | 9 of 199 trunk nets with segments over 1 um off M6 and M7 | `check_clock_trunks.py`, run r16 |
-| routing, DRC, LVS | clean | 0 route markers, DRC 0 markers beyond the stock rules, LVS pass | sign-off, run r16 |
-| timing models | every arc within 1 ps or 1% | pass at SS, TT and FF, 984 arcs a corner, worst 0.000 ps | `check_model.tcl`, run r16 |
-| two copies at the top | every pin on a track, R0 and MY | pass | `tests/top/run.sh`, run r16 |
-| scan shift, four-state run | every chain, no unknown control output | pass, 8 of 8 chains | `tests/scan`, `tests/xcheck`, run r16 |
+| setup at 900 MHz (1.111 ns), SS, extracted | slack at least 0 | +25.2 ps (`init_done` to `u_arrival.u_arrival_bank[3].u_ctrl.entry[19]`), TT +241.4 ps, FF +326.3 ps | sign-off, run r20 |
+| setup, scan shift | slack at least 0 | +845.3 ps SS | sign-off, run r20 |
+| hold, function | slack at least 0 | +22.0 ps SS (`active[1007]` to `active[847]`), +12.9 ps TT, +5.4 ps FF (`share_rdata[0]` to `share_rdata[2]`) | sign-off, run r20 |
+| hold, scan shift | slack at least 0 | +19.7 ps SS, +12.9 ps TT, +3.3 ps FF (`rst_n` to `u_core_reset.stage1`) | sign-off, run r20 |
+| grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | sign-off bench, run r20 |
+| descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | sign-off bench, run r20 |
+| recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | sign-off bench, run r20 |
+| coverage | 90% of lines and branches | 99.37% lines, 98.66% branches | sign-off, run r20 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off, run r20 |
+| gate-level simulation, equivalence, RTL match, structure, crossings | pass | pass | sign-off, run r20 |
+| size before scan | about 50,000 instances | 47,697 (kept hierarchy, run r03), 41,335 (flat, run r20) | synthesis |
+| outline | at most 20,103.0 um2 | 20,103.0 um2 | sign-off goal, run r20 |
+| starting utilization | 56% | 55.99% | `check_targets.tcl`, run r20 |
+| clock skew | 80 ps | sign-off's `clock_skew_ns` 32.9 ps; `check_targets.tcl` over the timing paths: 74.6 ps (`clk` setup at SS, `u_share.spill_valid` to gate `_72159__split16`), 56.9 ps hold at SS, 45.8 ps setup and 34.0 ps hold at FF | run r20 |
+| port skew | 5% of the period | 12.9 ps at SS | sign-off, run r20 |
+| clock slew | 45 ps at every tree pin | 40.0 ps at SS (`u_arrival.u_arrival_bank[3].u_ctrl.entry[11]`), 32.6 ps TT, 31.2 ps FF; sign-off's TT figure 28.6 ps | `check_clock_slew.tcl`, run r20 |
+| data slew | 70 ps | no pin over | sign-off, run r20 |
+| capacitance | 80% of Liberty | worst 20.7% (FF, `_72102_/GCLK`) | `check_targets.tcl`, run r20 |
+| hold buffers | under 8% of cell area | 2.37% | `check_targets.tcl`, run r20 |
+| SLVT | at most 25% of cells | 5.37% | `check_targets.tcl`, run r20 |
+| static IR drop | 2% per rail at SS, 1.8% design target | 1.52% VDD, 1.51% VSS at the wheel macro, 9.6 mV (estimate) | sign-off, run r20 |
+| power | | 58.4 mW at SS, 47.5 mW of it the SRAMs (estimate) | sign-off, run r20 |
+| trunks on M6 and M7 only | all trunk wire | 2 of 199 trunk nets with segments off M6 and M7 | `check_clock_trunks.py`, run r20 |
+| routing, DRC, LVS | clean | 0 route markers, DRC 0 markers beyond the stock rules, LVS pass | sign-off, run r20 |
+| timing models | every arc within 1 ps or 1% | pass at SS, TT and FF, 984 arcs a corner, worst 0.000 ps | `check_model.tcl`, run r20 |
+| two copies at the top | every pin on a track, R0 and MY | pass | `tests/top/run.sh`, run r20 |
+| scan shift, four-state run | every chain, no unknown control output | pass, 8 of 8 chains | `tests/scan`, `tests/xcheck`, run r20 |
+
+The static drop splits between the block and the top's grid as the
+integration notes give it: the block is designed for 1.8% a rail and
+measures 1.52% and 1.51%, so the top's grid up to the block's M9 straps
+may take 0.2% of the 2% by the design split, and 0.48% by this release's
+figure.
 
 The block is one level, with no hardened partition, so flat timing across a
 hierarchy does not apply.
