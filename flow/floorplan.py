@@ -64,8 +64,14 @@ die_height = (2 * core_margin * (1 + aspect)
               + math.sqrt((2 * core_margin * (1 + aspect)) ** 2
                           - 4 * aspect * (4 * core_margin ** 2 - core_area))) / (2 * aspect)
 core_height = snap(die_height - 2 * core_margin, row_height, up=True)
-die_height = core_height + 2 * core_margin
 core_width = snap(core_area / core_height, site_width, up=True)
+print(f"core sized to the netlist {core_width:.3f} x {core_height:.3f} um")
+
+# The outline was frozen at RTL freeze and is handed to the top, so a later
+# netlist changes the utilization, not the outline.
+if os.environ.get("CORE_OUTLINE"):
+    core_width, core_height = (float(value) for value in os.environ["CORE_OUTLINE"].split())
+die_height = core_height + 2 * core_margin
 die_width = core_width + 2 * core_margin
 tcl(f"initialize_floorplan -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
     f"-core_area {{{core_margin:.3f} {core_margin:.3f} {die_width - core_margin:.3f} "

@@ -50,6 +50,7 @@ export TIELO_CELL := TIELOx1_ASAP7_75t_L L
 # FLOORPLAN
 export TARGET_UTILIZATION := 0.56
 export ASPECT_RATIO := 1.5
+export CORE_OUTLINE := 171.396 113.670
 export SYNC_FIRST_STAGE := (^|[./])stage1(\W|$$)
 export SCAN_CHAINS := 8
 
@@ -65,6 +66,7 @@ export SIGNOFF_ROLE := slow
 export CAP_MARGIN := 20
 export SLEW_MARGIN := 10
 export SETUP_MARGIN := 20
+export HOLD_MARGIN := 9
 export MAX_FANOUT := 24
 export PLACE_DENSITY := 0.64
 
@@ -90,13 +92,16 @@ $(STAMPS)/netlist: FORCE
 	$(STAMP) flow/netlist.py env:TECH_LEF env:CELL_LEFS env:MACRO_LEFS
 
 $(STAMPS)/floorplan: FORCE
-	$(STAMP) flow/floorplan.py env:TARGET_UTILIZATION env:ASPECT_RATIO
+	$(STAMP) flow/floorplan.py env:TARGET_UTILIZATION env:ASPECT_RATIO env:CORE_OUTLINE
 
 $(STAMPS)/pdn: FORCE
 	$(STAMP) flow/pdn.tcl
 
 $(STAMPS)/global_place: FORCE
 	$(STAMP) flow/global_place.tcl env:PLACE_DENSITY $(LIBRARY_SETTINGS)
+
+$(STAMPS)/spares: FORCE
+	$(STAMP) flow/spares.py
 
 $(STAMPS)/scan: FORCE
 	$(STAMP) flow/scan_stitch.py env:SYNC_FIRST_STAGE env:SCAN_CHAINS
@@ -122,11 +127,16 @@ $(FLOW_DIR)/2_3_pdn.odb: $(STAMPS)/pdn $(FLOW_DIR)/2_2_floorplan.odb | $(FLOW_LO
 $(FLOW_DIR)/3_1_global_place.odb: $(STAMPS)/global_place $(FLOW_DIR)/2_3_pdn.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/2_3_pdn.odb OUT=$@ $(FLOW_TCL) flow/global_place.tcl > $(FLOW_LOGS)/3_1_global_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_1_global_place.log; exit 1)
 
-$(FLOW_DIR)/3_2_scan.odb: $(STAMPS)/scan $(FLOW_DIR)/3_1_global_place.odb | $(FLOW_LOGS)
-	$(FLOW_PYTHON) flow/scan_stitch.py $(FLOW_DIR)/3_1_global_place.odb $@ > $(FLOW_LOGS)/3_2_scan.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_2_scan.log; exit 1)
+# Spare groups are fixed before legalization, so the placed cells make way
+# for them, and before the tree, which takes their flops as sinks.
+$(FLOW_DIR)/3_2_spares.odb: $(STAMPS)/spares $(FLOW_DIR)/3_1_global_place.odb | $(FLOW_LOGS)
+	$(FLOW_PYTHON) flow/spares.py $(FLOW_DIR)/3_1_global_place.odb $@ > $(FLOW_LOGS)/3_2_spares.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_2_spares.log; exit 1)
 
-$(FLOW_DIR)/3_place.odb: $(STAMPS)/detail_place $(FLOW_DIR)/3_2_scan.odb | $(FLOW_LOGS)
-	IN=$(FLOW_DIR)/3_2_scan.odb OUT=$@ $(FLOW_TCL) flow/detail_place.tcl > $(FLOW_LOGS)/3_3_detail_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_3_detail_place.log; exit 1)
+$(FLOW_DIR)/3_3_scan.odb: $(STAMPS)/scan $(FLOW_DIR)/3_2_spares.odb | $(FLOW_LOGS)
+	$(FLOW_PYTHON) flow/scan_stitch.py $(FLOW_DIR)/3_2_spares.odb $@ > $(FLOW_LOGS)/3_3_scan.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_3_scan.log; exit 1)
+
+$(FLOW_DIR)/3_place.odb: $(STAMPS)/detail_place $(FLOW_DIR)/3_3_scan.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/3_3_scan.odb OUT=$@ $(FLOW_TCL) flow/detail_place.tcl > $(FLOW_LOGS)/3_4_detail_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_4_detail_place.log; exit 1)
 
 # TARGETS
 .PHONY: synth synth-units floorplan pdn place check-floorplan flow-tcl clean-flow FORCE
@@ -161,7 +171,7 @@ $(STAMPS)/clock_tree: FORCE
 	$(STAMP) flow/clock_tree.py env:CLOCK_TREE_LEVELS
 
 $(STAMPS)/cts: FORCE
-	$(STAMP) flow/cts.tcl flow/clock_nets.tcl flow/repair.tcl env:SLEW_MARGIN env:CAP_MARGIN $(CORNER_SETTINGS)
+	$(STAMP) flow/cts.tcl flow/clock_nets.tcl flow/repair.tcl env:SLEW_MARGIN env:CAP_MARGIN env:HOLD_MARGIN $(CORNER_SETTINGS)
 
 $(FLOW_DIR)/4_1_tree.odb: $(STAMPS)/clock_tree $(FLOW_DIR)/3_place.odb | $(FLOW_LOGS)
 	$(FLOW_PYTHON) flow/clock_tree.py $(FLOW_DIR)/3_place.odb $@ > $(FLOW_LOGS)/4_1_tree.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_1_tree.log; exit 1)
@@ -173,7 +183,8 @@ $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts $(FLOW_DIR)/4_1_tree.odb | $(FLOW_LOGS)
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(STAMPS)/global_route: FORCE
-	$(STAMP) flow/global_route.tcl flow/clock_nets.tcl flow/repair.tcl env:SLEW_MARGIN env:SETUP_MARGIN env:CAP_MARGIN $(CORNER_SETTINGS)
+	$(STAMP) flow/global_route.tcl flow/clock_nets.tcl flow/repair.tcl env:SLEW_MARGIN env:SETUP_MARGIN env:CAP_MARGIN env:HOLD_MARGIN \
+	    $(CORNER_SETTINGS)
 
 $(STAMPS)/route: FORCE
 	$(STAMP) flow/route.tcl flow/clock_nets.tcl $(LIBRARY_SETTINGS)
@@ -185,7 +196,8 @@ export ECO_SLEW_MARGIN := 15
 export ECO_SETUP_MARGIN := 30
 
 $(STAMPS)/eco: FORCE
-	$(STAMP) flow/eco.tcl flow/clock_nets.tcl flow/repair.tcl env:ECO_SLEW_MARGIN env:ECO_SETUP_MARGIN env:CAP_MARGIN $(CORNER_SETTINGS)
+	$(STAMP) flow/eco.tcl flow/clock_nets.tcl flow/repair.tcl env:ECO_SLEW_MARGIN env:ECO_SETUP_MARGIN env:CAP_MARGIN \
+	    env:HOLD_MARGIN $(CORNER_SETTINGS)
 
 $(FLOW_DIR)/5_1_trunks.odb: $(STAMPS)/trunks $(FLOW_DIR)/4_cts.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/4_cts.odb OUT=$@ $(PNR_TCL) flow/trunks.tcl > $(FLOW_LOGS)/5_1_trunks.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_trunks.log; exit 1)
@@ -196,7 +208,7 @@ $(FLOW_DIR)/5_2_global_route.odb: $(STAMPS)/global_route $(FLOW_DIR)/5_1_trunks.
 # Hold in shift mode, in a session of its own, since a session holds the
 # constraints of one mode.
 $(STAMPS)/shift_hold: FORCE
-	$(STAMP) flow/shift_hold.tcl flow/clock_nets.tcl flow/repair.tcl env:SDC_SHIFT $(SDC_SHIFT) $(CORNER_SETTINGS)
+	$(STAMP) flow/shift_hold.tcl flow/clock_nets.tcl flow/repair.tcl env:SDC_SHIFT $(SDC_SHIFT) env:HOLD_MARGIN $(CORNER_SETTINGS)
 
 $(FLOW_DIR)/5_2_shift_hold.odb: $(STAMPS)/shift_hold $(FLOW_DIR)/5_2_global_route.odb | $(FLOW_LOGS)
 	FLOW_MODE=shift IN=$(FLOW_DIR)/5_2_global_route.odb OUT=$@ $(PNR_TCL) flow/shift_hold.tcl > $(FLOW_LOGS)/5_2_shift_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_shift_hold.log; exit 1)

@@ -37,7 +37,7 @@ def clock_port(iterm):
 
 flops = {"clk": [], "apb_clk": []}
 for inst in block.getInsts():
-    if not inst.getMaster().getName().startswith("SDFH"):
+    if not inst.getMaster().getName().startswith("SDFH") or inst.getName().startswith("spare_"):
         continue
     clock = clock_port(inst.findITerm("CLK"))
     if clock not in flops:

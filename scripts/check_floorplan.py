@@ -248,7 +248,9 @@ def clock_port(iterm):
     return None
 
 
-scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+# Spare flops have their inputs tied and stay off the chains.
+scan_flops = [inst for inst in block.getInsts()
+              if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")]
 plain = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
 check(all(sync_first_stage.search(inst.getName()) for inst in plain),
       f"{len(scan_flops)} scan flops; plain flops are synchronizer first stages only ({len(plain)})")
@@ -336,6 +338,15 @@ for index in range(scan_chains):
     lengths[index] = len(chain)
 
 check(len(chained) == len(scan_flops), f"{len(chained)} of {len(scan_flops)} scan flops on the chains")
+
+# SPARES
+spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+spare_flops = [inst for inst in spares if inst.getMaster().getName().startswith("SDFH")]
+check(spares and all(inst.getPlacementStatus() == "FIRM" for inst in spares), f"{len(spares)} spare cells, all fixed")
+check(spare_flops and all(clock_port(inst.findITerm("CLK")) == "clk" and inst.getName() not in chained
+                          for inst in spare_flops),
+      f"{len(spare_flops)} spare flops on clk, off the chains")
+
 core_lengths = [lengths[index] for index in lengths if index != apb_chain]
 check(core_lengths and max(core_lengths) - min(core_lengths) <= 1, f"core chains balanced ({' '.join(map(str, core_lengths))})")
 

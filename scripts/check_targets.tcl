@@ -65,6 +65,8 @@ if {![info exists ::env(CHECK_CORNER)]} {
         set hold_count 0
         set hold_masters [dict create]
         set clock_buffers 0
+        set spare_area 0.0
+        set spare_count 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master isBlock] || [physical_only $master]} {
@@ -83,6 +85,10 @@ if {![info exists ::env(CHECK_CORNER)]} {
             }
             if {[string match clkbuf_* [$inst getName]]} {
                 incr clock_buffers
+            }
+            if {[string match spare_* [$inst getName]]} {
+                set spare_area [expr {$spare_area + $area}]
+                incr spare_count
             }
         }
         if {!$cells} {
@@ -104,6 +110,12 @@ if {![info exists ::env(CHECK_CORNER)]} {
                 check_note "no clock tree and no hold buffers yet"
             }
         }
+
+        # SPARE CELLS
+        set share [expr {100.0 * $spare_area / $cell_area}]
+        check_line [expr {$share >= 1.0 && $share <= 2.0}] [format \
+            "spare cells: %d instances named spare_*, %.3f um2, %.2f%% of standard cells (design target 1 to 2%%)" \
+            $spare_count [expr {$spare_area / 1e6}] $share]
 
         # SLVT
         set share [expr {100.0 * $slvt / $cells}]

@@ -7,8 +7,8 @@ import odb
 
 # Draws the block as a PNG: macros grey, flops coloured by their top-level
 # unit (logic cells lose their names in the flat netlist, so they stay light
-# grey), clock trunks and signal ports black. Pure Python, so it needs no
-# display.
+# grey), spare cells cyan, clock trunks and signal ports black. Pure Python,
+# so it needs no display.
 database_path, image_path = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
 
@@ -32,6 +32,7 @@ other_colour = (120, 120, 120)
 logic_colour = (215, 215, 215)
 macro_colour = (170, 170, 170)
 edge_colour = (60, 60, 60)
+spare_colour = (0, 175, 205)
 
 
 def fill(box, colour):
@@ -55,6 +56,9 @@ for inst in block.getInsts():
     if master.isFiller() or master.getType() == "CORE_WELLTAP":
         continue
     name = inst.getName()
+    if name.startswith("spare_"):
+        fill(box, spare_colour)
+        continue
     if name.startswith("_") or not master.isSequential():
         fill(box, logic_colour)
         continue
