@@ -198,9 +198,12 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Unlisted bits read 0 and ignore
-writes. An access to an unlisted address, or a write to a read-only register,
-ends with ``apb_slverr`` high and changes nothing. Every APB transfer waits
-(``apb_ready`` low) until the core has answered.
+writes. An access to an unlisted address, or a write to a read-only (RO)
+register, ends with ``apb_slverr`` high and changes nothing. ``STATUS`` is
+read-only at release 1.3. At release 1.4 a write to ``STATUS`` ends without
+``apb_slverr``, clears ``SKIP_SEEN`` when its bit 3 is 1 and leaves the other
+bits alone. Every APB transfer waits (``apb_ready`` low) until the core has
+answered.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +216,9 @@ ends with ``apb_slverr`` high and changes nothing. Every APB transfer waits
    * - 0x000
      - ``ID``
      - RO
-     - 0x4350_0001
-     - block identifier and version
+     - 0x4350_0001 at release 1.3, 0x4350_0002 at release 1.4
+     - [31:16] block code 0x4350, [15:0] version, whose [3:0] is the metal
+       revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -262,9 +266,15 @@ ends with ``apb_slverr`` high and changes nothing. Every APB transfer waits
      - [19:0] interval given at insertion to a sender with no allocation, 14.6 slots
    * - 0x040
      - ``STATUS``
-     - RO
+     - RO at release 1.3, W1C bit 3 at release 1.4
      - 0
-     - [0] ``INIT_DONE``, [1] ``RECOMPUTE_BUSY``, [2] ``PICK_BUSY``
+     - [0] ``INIT_DONE``, [1] ``RECOMPUTE_BUSY``, [2] ``PICK_BUSY``, and at
+       release 1.4 [3] ``SKIP_SEEN`` (reads 0 at release 1.3). ``SKIP_SEEN``
+       is set at the clock edge at which ``SKIPPED`` counts a skipped start,
+       so a read that returns the new count also returns the flag. A write
+       of 1 to bit 3 clears it and a write of 0 leaves it. A skip in the
+       same cycle as a clearing write leaves it set and is not lost. A core
+       reset clears it, and a reset of the APB side alone does not
    * - 0x044
      - ``INCAST``
      - RO

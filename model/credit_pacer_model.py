@@ -206,6 +206,47 @@ def ideal_share(senders, capacity):
     return allocations
 
 
+# REGISTERS
+# Release 1.4 is a metal revision of 1.3 that adds STATUS.SKIP_SEEN.
+BLOCK_CODE = 0x4350
+BASE_VERSION = 0x000               # version bits [15:4]
+REVISIONS = {"1.3": 0x1, "1.4": 0x2}
+SKIP_SEEN = 1 << 3
+
+
+def register_id(release="1.3"):
+    return BLOCK_CODE << 16 | BASE_VERSION << 4 | REVISIONS[release]
+
+
+class StatusRegister:
+    """STATUS and SKIPPED, one call of cycle() per core clock. A STATUS write
+    is given to the cycle in which the core performs it."""
+
+    def __init__(self, release="1.3"):
+        if release not in REVISIONS:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.reset()
+
+    def reset(self):
+        self.skip_seen = False
+        self.skipped = 0
+
+    def cycle(self, skip=False, write=None):
+        """Returns True when the write ends with apb_slverr."""
+        refused = write is not None and self.release == "1.3"
+        if skip:
+            self.skipped = (self.skipped + 1) & 0xFFFF
+            if self.release != "1.3":
+                self.skip_seen = True
+        elif write is not None and not refused and write & SKIP_SEEN:
+            self.skip_seen = False
+        return refused
+
+    def read(self, init_done=True, recompute_busy=False, pick_busy=False):
+        return self.skip_seen << 3 | pick_busy << 2 | recompute_busy << 1 | int(init_done)
+
+
 # GRANT SCHEDULER
 
 class GrantScheduler:

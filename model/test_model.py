@@ -277,6 +277,69 @@ class SchedulerTest(unittest.TestCase):
         self.assertEqual(counts, [{4: 0}, {4: 0}])
 
 
+class RegisterTest(unittest.TestCase):
+
+    def test_id_per_release(self):
+        self.assertEqual(model.register_id(), 0x4350_0001)
+        self.assertEqual(model.register_id("1.3"), 0x4350_0001)
+        self.assertEqual(model.register_id("1.4"), 0x4350_0002)
+
+    def test_unknown_release_refused(self):
+        with self.assertRaises(ValueError):
+            model.StatusRegister("1.5")
+        with self.assertRaises(KeyError):
+            model.register_id("1.2")
+
+    def test_release_1_3_is_default_and_read_only(self):
+        status = model.StatusRegister()
+        self.assertEqual(status.release, "1.3")
+        self.assertFalse(status.cycle(skip=True))
+        self.assertEqual(status.skipped, 1)
+        self.assertEqual(status.read(), 0x1)
+        self.assertTrue(status.cycle(write=0xFFFF_FFFF))
+        self.assertEqual(status.read(True, True, True), 0x7)
+
+    def test_skip_seen_after_reset(self):
+        status = model.StatusRegister("1.4")
+        self.assertEqual(status.read(), 0x1)
+        status.cycle(skip=True)
+        status.reset()
+        self.assertEqual((status.read(), status.skipped), (0x1, 0))
+
+    def test_skip_seen_rises_with_count(self):
+        status = model.StatusRegister("1.4")
+        for _ in range(3):
+            status.cycle()
+            self.assertEqual((status.read() & model.SKIP_SEEN, status.skipped), (0, 0))
+        status.cycle(skip=True)
+        self.assertEqual((status.read(), status.skipped), (0x9, 1))
+
+    def test_write_one_clears_write_zero_leaves(self):
+        status = model.StatusRegister("1.4")
+        status.cycle(skip=True)
+        self.assertFalse(status.cycle(write=0x0))
+        self.assertFalse(status.cycle(write=0xFFFF_FFF7))
+        self.assertEqual(status.read(), 0x9)
+        self.assertFalse(status.cycle(write=model.SKIP_SEEN))
+        self.assertEqual(status.read(), 0x1)
+        self.assertFalse(status.cycle(write=0xFFFF_FFFF))
+        self.assertEqual((status.read(False, True, False), status.skipped), (0x2, 1))
+
+    def test_skip_wins_over_clear(self):
+        status = model.StatusRegister("1.4")
+        status.cycle(skip=True)
+        self.assertFalse(status.cycle(skip=True, write=model.SKIP_SEEN))
+        self.assertEqual((status.read(), status.skipped), (0x9, 2))
+        status.cycle(write=model.SKIP_SEEN)
+        self.assertEqual(status.read(), 0x1)
+
+    def test_skipped_wraps(self):
+        status = model.StatusRegister("1.4")
+        status.skipped = 0xFFFF
+        status.cycle(skip=True)
+        self.assertEqual((status.skipped, status.read()), (0, 0x9))
+
+
 class VectorTest(unittest.TestCase):
 
     def test_committed_vectors_match_model(self):
