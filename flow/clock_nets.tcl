@@ -215,3 +215,75 @@ proc placed_cells {names} {
     }
     return [lsort -unique $cells]
 }
+
+# NEXT SESSION
+# The detailed router keeps the design it read first in a session, so a
+# second route runs the calling script again in a new openroad on the
+# database just written, which is deleted afterwards.
+proc run_session {database stage} {
+    set ::env(IN) $database
+    set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr} message]
+    file delete $database
+    if {$failed} {
+        error "$stage: $message"
+    }
+}
+
+proc next_session {database stage} {
+    run_session $database $stage
+    exit
+}
+
+# TRUNK WINDOWS
+# Access point of a cell pin in block coordinates
+proc access_points {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set points {}
+    foreach access [$iterm getPrefAccessPoints] {
+        lassign [$access getPoint] px py
+        switch [$inst getOrient] {
+            R0 { lappend points [list [expr {$x + $px}] [expr {$y + $py}]] }
+            MX { lappend points [list [expr {$x + $px}] [expr {$y + $height - $py}]] }
+            MY { lappend points [list [expr {$x + $width - $px}] [expr {$y + $py}]] }
+            R180 { lappend points [list [expr {$x + $width - $px}] [expr {$y + $height - $py}]] }
+            default { error "[$inst getName]: orientation [$inst getOrient]" }
+        }
+    }
+    return $points
+}
+
+# Windows of a trunk, 0.2 um around its pins' access points
+# A window sits on the access point, not on the whole pin, because a window
+# over a long buffer output or over two pins in neighbouring rows let the
+# route run M2 to M4 straps of 1 to 1.2 um along the pin or between them.
+proc trunk_windows {net} {
+    set window [expr {round(0.2 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set points [access_points $iterm]
+        if {[llength $points]} {
+            foreach point $points {
+                lassign $point px py
+                lappend boxes [list $px $py $px $py]
+            }
+        } else {
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lmap box $boxes {
+        lassign $box x0 y0 x1 y1
+        list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]
+    }]
+}

@@ -46,7 +46,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10
-repair_hold
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -119,19 +119,24 @@ est::set_parasitics_src placement
 # slew margin than the flow and runs twice. At 30%, chosen before the flow
 # repaired on global routes, it rebuffered 3,767 nets in run r11 for 134
 # routed misses, so it is now 15%.
+# The ECO repairs hold on the extracted wires with a wider margin than the
+# stages before it, which leaves the 4 to 6 ps by which flat timing at the
+# top reads a block's internal hold worse than the block alone. At 9 ps from
+# the tree on, estimated wires took 3,455 hold buffers at the tree stage
+# against 2,108 and overflowed the global route (run r21).
 # The shift round repairs hold alone. Its paths (the reset pins into the
 # synchronizers' first stages, which test mode makes synchronous) have no
 # hold check in the function constraints, and the function round after it
 # times its buffers again.
 if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) eq "shift"} {
-    repair_hold
+    repair_hold $::env(ECO_HOLD_MARGIN)
 } else {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     upsize_slow_drivers $data_slew_limit $::env(ECO_SLEW_MARGIN)
     set_case_analysis 0 [get_ports test_mode]
     repair_setup $::env(ECO_SETUP_MARGIN)
-    repair_hold
+    repair_hold $::env(ECO_HOLD_MARGIN)
 }
 report_figures "repaired, estimated"
 

@@ -66,7 +66,7 @@ export SIGNOFF_ROLE := slow
 export CAP_MARGIN := 20
 export SLEW_MARGIN := 10
 export SETUP_MARGIN := 20
-export HOLD_MARGIN := 9
+export HOLD_MARGIN := 5
 export MAX_FANOUT := 24
 export PLACE_DENSITY := 0.64
 
@@ -194,10 +194,11 @@ $(STAMPS)/trunks: FORCE
 
 export ECO_SLEW_MARGIN := 15
 export ECO_SETUP_MARGIN := 30
+export ECO_HOLD_MARGIN := 9
 
 $(STAMPS)/eco: FORCE
 	$(STAMP) flow/eco.tcl flow/clock_nets.tcl flow/repair.tcl env:ECO_SLEW_MARGIN env:ECO_SETUP_MARGIN env:CAP_MARGIN \
-	    env:HOLD_MARGIN $(CORNER_SETTINGS)
+	    env:ECO_HOLD_MARGIN $(CORNER_SETTINGS)
 
 $(FLOW_DIR)/5_1_trunks.odb: $(STAMPS)/trunks $(FLOW_DIR)/4_cts.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/4_cts.odb OUT=$@ $(PNR_TCL) flow/trunks.tcl > $(FLOW_LOGS)/5_1_trunks.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_trunks.log; exit 1)
@@ -229,7 +230,16 @@ $(FLOW_DIR)/5_4_shift_hold.odb: $(STAMPS)/eco $(STAMPS)/shift_hold $(FLOW_DIR)/5
 $(FLOW_DIR)/5_5_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/5_4_shift_hold.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/5_4_shift_hold.odb OUT=$@ $(PNR_TCL) flow/eco.tcl > $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_5_eco.log; exit 1)
 
-.PHONY: global-route route eco
+# Trunks that the routing stage or the ECO took off M6 and M7 are routed
+# again, one in each session, behind a fence of M2 to M5 over their own span.
+$(STAMPS)/trunk_repair: FORCE
+	$(STAMP) flow/trunk_repair.tcl flow/clock_nets.tcl scripts/check_clock_trunks.py $(LIBRARY_SETTINGS)
+
+$(FLOW_DIR)/5_6_trunk_repair.odb: $(STAMPS)/trunk_repair $(FLOW_DIR)/5_5_eco.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/5_5_eco.odb OUT=$@ $(PNR_TCL) flow/trunk_repair.tcl > $(FLOW_LOGS)/5_6_trunk_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_6_trunk_repair.log; exit 1)
+
+.PHONY: global-route route eco trunk-repair
+trunk-repair: $(FLOW_DIR)/5_6_trunk_repair.odb
 global-route: $(FLOW_DIR)/5_2_global_route.odb
 route: $(FLOW_DIR)/5_3_route.odb
 eco: $(FLOW_DIR)/5_5_eco.odb
@@ -244,8 +254,8 @@ $(STAMPS)/final: FORCE
 $(STAMPS)/gds: FORCE
 	$(STAMP) flow/gds.py env:TECH_LEF env:CELL_LEFS env:MACRO_LEFS env:CELL_GDS
 
-$(FLOW_DIR)/final.odb: $(STAMPS)/final $(FLOW_DIR)/5_5_eco.odb | $(FLOW_LOGS)
-	IN=$(FLOW_DIR)/5_5_eco.odb OUT=$@ $(PNR_TCL) flow/final.tcl > $(FLOW_LOGS)/6_1_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_1_final.log; exit 1)
+$(FLOW_DIR)/final.odb: $(STAMPS)/final $(FLOW_DIR)/5_6_trunk_repair.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/5_6_trunk_repair.odb OUT=$@ $(PNR_TCL) flow/final.tcl > $(FLOW_LOGS)/6_1_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_1_final.log; exit 1)
 
 $(FLOW_DIR)/final.gds: $(STAMPS)/gds $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
 	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) -rd platform=$(PLATFORM_DIR) \
@@ -271,6 +281,9 @@ $(STAMPS)/views: FORCE
 
 $(STAMPS)/pin_order: FORCE
 	$(STAMP) flow/pin_order.py
+
+$(STAMPS)/spare_map: FORCE
+	$(STAMP) flow/spare_map.py
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc &: $(STAMPS)/views $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
 	mkdir -p $(VIEWS)
@@ -307,8 +320,12 @@ $(VIEWS)/$(TOP).pins: $(STAMPS)/pin_order $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
 	mkdir -p $(VIEWS)
 	$(FLOW_PYTHON) flow/pin_order.py $(FLOW_DIR)/final.odb $@ > $(FLOW_LOGS)/7_pins.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_pins.log; exit 1)
 
+$(VIEWS)/$(TOP).spares: $(STAMPS)/spare_map $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
+	mkdir -p $(VIEWS)
+	$(FLOW_PYTHON) flow/spare_map.py $(FLOW_DIR)/final.odb $@ > $(FLOW_LOGS)/7_spares.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_spares.log; exit 1)
+
 .PHONY: views models check-model
-views: $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .sdc .spef .pins) $(MODELS)
+views: $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .sdc .spef .pins .spares) $(MODELS)
 models: $(MODELS)
 
 # Every arc of the models against the block's own timing on the final

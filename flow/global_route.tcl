@@ -87,7 +87,7 @@ foreach round {1 2 3} {
     set_case_analysis 0 [get_ports test_mode]
     repair_setup $::env(SETUP_MARGIN)
     if {$round == 1} {
-        repair_hold
+        repair_hold $::env(HOLD_MARGIN)
     }
     legalize_and_reroute
     report_stage "repair round $round"

@@ -28,16 +28,14 @@ proc repair_setup {margin} {
 }
 
 # Hold buffers of every stage share 8% of the cell area, in BUFx2 units.
-# The margin leaves the 4 to 6 ps by which flat timing at the top reads a
-# block's internal hold worse than the block alone.
 # RSZ-0060 at the buffer limit is an error that would end the session, so
 # the buffers placed until then stay and the stage goes on.
-proc repair_hold {} {
+proc repair_hold {margin} {
     lassign [cell_area] area cells hold_cells
     set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set room [expr {0.08 * $area / ([$buffer getWidth] * [$buffer getHeight]) - $hold_cells}]
     puts "hold buffers before repair: $hold_cells, room for [expr {int($room)}]"
-    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent [expr {max(0.0, 100.0 * $room / $cells)}]} message]} {
+    if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent [expr {max(0.0, 100.0 * $room / $cells)}]} message]} {
         puts "hold repair stopped: $message"
     }
 }

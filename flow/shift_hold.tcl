@@ -35,7 +35,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 report_hold "global route"
 report_checks -path_delay min -corner FF -digits 1 > $reports/${stage}_start_hold.txt
-repair_hold
+repair_hold $::env(HOLD_MARGIN)
 report_hold "repaired"
 
 # LEGALIZATION

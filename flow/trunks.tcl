@@ -8,16 +8,6 @@ set leaves [clock_nets {clk apb_clk} leaf]
 
 # The trunk wires are routed in a second session, which takes this script
 # again on the database the first one leaves, and stray trunks in a third.
-proc next_session {database stage} {
-    set ::env(IN) $database
-    set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr} message]
-    file delete $database
-    if {$failed} {
-        error "$stage: $message"
-    }
-    exit
-}
-
 if {![info exists ::env(TRUNK_FENCE_DB)]} {
     file delete -force $reports/5_1_trunks_stray_drc.rpt
 
@@ -185,7 +175,6 @@ if {![info exists ::env(TRUNK_FENCE_DB)]} {
 # For the trunk route, M2 to M5 are blocked over the core except a window
 # over each trunk pin, which leaves the via stack as the only way up.
 set dbu [$block getDbUnitsPerMicron]
-set window [expr {round(0.2 * $dbu)}]
 set slack [expr {round(0.1 * $dbu)}]
 set tech [[ord::get_db] getTech]
 set fence_layers [lmap name {M2 M3 M4 M5} {$tech findLayer $name}]
@@ -209,59 +198,6 @@ proc grid_index {lines value} {
         }
     }
     return $low
-}
-
-# Access point of a cell pin in block coordinates
-proc access_points {iterm} {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set points {}
-    foreach access [$iterm getPrefAccessPoints] {
-        lassign [$access getPoint] px py
-        switch [$inst getOrient] {
-            R0 { lappend points [list [expr {$x + $px}] [expr {$y + $py}]] }
-            MX { lappend points [list [expr {$x + $px}] [expr {$y + $height - $py}]] }
-            MY { lappend points [list [expr {$x + $width - $px}] [expr {$y + $py}]] }
-            R180 { lappend points [list [expr {$x + $width - $px}] [expr {$y + $height - $py}]] }
-            default { error "[$inst getName]: orientation [$inst getOrient]" }
-        }
-    }
-    return $points
-}
-
-# Windows of a trunk, on its pins' access points
-# A window sits on the access point, not on the whole pin, because a window
-# over a long buffer output or over two pins in neighbouring rows let the
-# route run M2 to M4 straps of 1 to 1.2 um along the pin or between them.
-proc trunk_windows {net} {
-    global window
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        set points [access_points $iterm]
-        if {[llength $points]} {
-            foreach point $points {
-                lassign $point px py
-                lappend boxes [list $px $py $px $py]
-            }
-        } else {
-            set box [$iterm getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return [lmap box $boxes {
-        lassign $box x0 y0 x1 y1
-        list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]
-    }]
 }
 
 # Parts of one gcell left after its windows are cut out

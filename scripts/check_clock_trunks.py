@@ -12,10 +12,13 @@ parser.add_argument("--layers", default="M6 M7", help="layers allowed for trunk 
 parser.add_argument("--access", type=float, default=1.0,
                     help="longest off-layer segment allowed at a pin, and its distance from the pin, in um")
 parser.add_argument("--leaves", action="store_true", help="print every leaf net, not only the summary")
+parser.add_argument("--failing", metavar="FILE",
+                    help="also write the failing trunk nets to FILE, tab separated, with a header line")
 args = parser.parse_args()
 
 trunk_layers = set(args.layers.split())
 failures = []
+failing_nets = []
 
 
 def check(condition, message):
@@ -25,6 +28,11 @@ def check(condition, message):
 
 
 def finish():
+    if args.failing:
+        with open(args.failing, "w") as table:
+            print("net\tclock\toff_segments\toff_um\tlongest_um\tlayers", file=table)
+            for row in failing_nets:
+                print("\t".join(str(value) for value in row), file=table)
     print(f"{len(failures)} failed")
     print("FAIL" if failures else "PASS")
     sys.exit(1 if failures else 0)
@@ -149,6 +157,7 @@ for clock, nets in trees.items():
         shapes = wire_shapes(net)
         if not shapes:
             check(False, f"{clock} trunk {net.getName()}: not routed")
+            failing_nets.append((net.getName(), clock, "unrouted", "-", "-", "-"))
             continue
         boxes = pin_boxes(net)
         off = [(layer, box) for layer, box in shapes if layer not in trunk_layers]
@@ -162,6 +171,10 @@ for clock, nets in trees.items():
             message += f", {len(stray)} segments off {'/'.join(sorted(trunk_layers))} on {stray_layers}, " \
                        f"longest {worst:.2f} um"
         check(not stray, message)
+        if stray:
+            length = sum(span(box) for _, box in stray) / dbu
+            failing_nets.append((net.getName(), clock, len(stray), f"{length:.3f}", f"{worst:.3f}",
+                                 stray_layers.replace(" ", ",")))
 
     # LEAVES
     totals = {}

@@ -82,7 +82,8 @@ reason = "the received byte count wraps at 16 bits, so the top six bits of the 2
 
 # HAND-OFF
 # The pin order, the abstract and the timing models go to the NIC top.
-# The pin order and the abstract are frozen with the outline.
+# The pin order and the abstract are frozen with the outline. The spare map
+# serves the block's own metal-only changes.
 [[rebuilt]]
 committed = "views/credit_pacer.pins"
 built = "$flow/views/credit_pacer.pins"
@@ -90,6 +91,10 @@ built = "$flow/views/credit_pacer.pins"
 [[rebuilt]]
 committed = "views/credit_pacer.lef"
 built = "$flow/views/credit_pacer.lef"
+
+[[rebuilt]]
+committed = "views/credit_pacer.spares"
+built = "$flow/views/credit_pacer.spares"
 
 [[rebuilt]]
 committed = "views/credit_pacer_SS.lib"
