@@ -5,7 +5,6 @@ module cp_revision #(
   output logic [3:0] revision
 );
 
-`ifdef SYNTHESIS
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_bit
     if (VALUE[bit_index]) begin : gen_high
       TIEHIx1_ASAP7_75t_L u_tie (
@@ -17,9 +16,5 @@ module cp_revision #(
       );
     end
   end
-`else
-  // Simulation needs no kit model for the constant.
-  assign revision = VALUE;
-`endif
 
 endmodule
