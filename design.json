@@ -8,7 +8,6 @@
     "rtl/cp_sync.sv",
     "rtl/cp_reset_sync.sv",
     "rtl/cp_clock_gate.sv",
-    "rtl/cp_revision.sv",
     "rtl/cp_ram_arrival.sv",
     "rtl/cp_ram_grant.sv",
     "rtl/cp_ram_wheel.sv",

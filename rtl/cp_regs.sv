@@ -64,16 +64,7 @@ module cp_regs
   output logic        resp_error
 );
 
-  localparam logic [27:0] BLOCK_ID = 28'h4350_000;   // block code and base version
-  localparam logic [3:0]  REVISION = 4'h1;           // metal revision, low four bits of the version
-
-  logic [3:0] revision;
-
-  cp_revision #(
-    .VALUE (REVISION)
-  ) u_revision (
-    .revision (revision)
-  );
+  localparam logic [31:0] BLOCK_ID = 32'h4350_0001;
 
   // WORD INDICES
   localparam logic [5:0] REG_ID               = 6'h00;
@@ -215,7 +206,7 @@ module cp_regs
     case (index)
       REG_ID: begin
         read_only  = 1'b1;
-        read_value = {BLOCK_ID, revision};
+        read_value = BLOCK_ID;
       end
       REG_CTRL:             read_value[2:0]  = ctrl;
       REG_EPOCH:            read_value[17:0] = epoch;
