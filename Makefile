@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: test bench mutants coverage pick-checks model-test xcheck early lanes clean
 
@@ -51,7 +52,7 @@ early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.odb --out $(BUILD)/signoff/early -j $(JOBS)
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/lanes
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/lanes $(BUILD)/eco
 
 # LAYOUT TARGETS THAT SIGN-OFF DOES NOT MEASURE
 CHECK_DB        ?= $(FLOW_DIR)/final.odb

@@ -1,22 +1,76 @@
 # METAL REVISION 1.4
-# The release 1.3 sources stay as committed. The patch holds the RTL, bench
-# and design.json changes of release 1.4 and is applied to a copy.
-BUILD     ?= build
-CONFIG    ?= signoff/credit_pacer.toml
-SIGNOFF   ?= signoff
-ECO_JOBS  ?= 4
-ECO_DIR   := $(abspath $(BUILD))/eco
-ECO_SRC   := $(ECO_DIR)/src
-ECO_PATCH := $(abspath eco/skip_seen.patch)
-ECO_COPY  := rtl tb model tests constraints flow doc signoff design.json
+# Release 1.3's sources stay as committed. eco/skip_seen.patch holds the
+# RTL, bench and design.json changes of release 1.4 and is applied to a
+# copy, whose synthesis is the reference of sign-off's equivalence check.
+# The layout change is eco/skip_seen_gates.v, mapped onto the spare cells of
+# release 1.3's final database, which make builds first.
+ECO_DIR    := $(BUILD)/eco
+ECO_SRC    := $(ECO_DIR)/src
+ECO_FLOW   := $(ECO_DIR)/flow
+ECO_SYNTH  := $(ECO_DIR)/synth
+ECO_PATCH  := eco/skip_seen.patch
+ECO_GATES  := eco/skip_seen_gates.v
+ECO_COPY   := rtl tb model tests constraints flow scripts doc signoff design.json
+ECO_CONFIG := signoff/credit_pacer_eco.toml
+ECO_JOBS   ?= $(JOBS)
 
-.PHONY: eco-src eco-function
+.PHONY: eco-src eco-function eco-synth metal-eco eco-views eco-signoff
 
+# PATCHED SOURCES
+# Sign-off runs from the project's root, so the copy's design.json is
+# written again with paths into the copy.
 eco-src:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -a $(ECO_COPY) $(ECO_SRC)/
-	patch -p1 --fuzz=0 -d $(ECO_SRC) -i $(ECO_PATCH)
+	patch -p1 --fuzz=0 -d $(ECO_SRC) -i $(abspath $(ECO_PATCH))
+	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DIR)/design.json
 
 eco-function: eco-src
-	cd $(ECO_SRC) && $(SIGNOFF) run $(CONFIG) --only design,bench,coverage,mutants --out $(ECO_DIR)/signoff/function -j $(ECO_JOBS)
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench,coverage,mutants -D eco=$(ECO_DIR) \
+	    --out $(ECO_DIR)/signoff/function -j $(ECO_JOBS)
+
+# REFERENCE NETLIST
+eco-synth: eco-src
+	mkdir -p $(ECO_SYNTH)/logs
+	cd $(ECO_SRC) && FLOW_DIR=$(abspath $(ECO_SYNTH)) SYNTH_UNITS=0 $(YOSYS) -c flow/synth.tcl \
+	    -l $(abspath $(ECO_SYNTH))/logs/1_synth.log > /dev/null
+
+# METAL-ONLY CHANGE
+# The stage maps the patch onto the nearest free spares, reconnects them,
+# routes incrementally and extracts, then reports the new paths in each mode.
+$(ECO_FLOW)/final.odb: $(FLOW_DIR)/final.odb $(ECO_GATES) flow/metal_eco.py flow/metal_eco.tcl | $(FLOW_LOGS)
+	mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(PNR_THREADS) $(FLOW_PYTHON) flow/metal_eco.py $(FLOW_DIR)/final.odb $@ $(ECO_GATES) \
+	    > $(ECO_FLOW)/logs/8_1_metal_eco.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_1_metal_eco.log; exit 1)
+	FLOW_DIR=$(ECO_FLOW) FLOW_MODE=shift IN=$@ SPEF=$(ECO_FLOW)/final.spef $(FLOW_TCL) flow/metal_eco.tcl \
+	    > $(ECO_FLOW)/logs/8_2_metal_eco_shift.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_2_metal_eco_shift.log; exit 1)
+
+$(ECO_FLOW)/final.gds: $(STAMPS)/gds $(ECO_FLOW)/final.odb
+	klayout -zz -rd def_file=$(ECO_FLOW)/final.def -rd gds_file=$@ -rd top=$(TOP) -rd platform=$(PLATFORM_DIR) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	    -r flow/gds.py > $(ECO_FLOW)/logs/8_3_gds.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_3_gds.log; exit 1)
+
+metal-eco: $(ECO_FLOW)/final.gds
+
+# The views are made by the same rules as release 1.3's, on the ECO's
+# database, which make must not rebuild from a flow of its own.
+eco-views: metal-eco
+	$(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.gds views
+
+# SIGN-OFF OF RELEASE 1.4
+# The command with the frozen check against release 1.3's database, and the
+# project's own checks on the ECO's database and views.
+eco-signoff: eco-synth eco-views
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(RECORD) -D eco=$(ECO_DIR) -D base=$(FLOW_DIR) --out $(BUILD)/signoff/eco \
+	    -j $(JOBS) | tee $(BUILD)/signoff_eco.log; \
+	tail -1 $(BUILD)/signoff_eco.log | grep -qx "SIGNOFF PASS" || status=1; \
+	$(MAKE) -k layout-checks check-top CHECK_DB=$(ECO_FLOW)/final.odb CHECK_SPEF=$(ECO_FLOW)/final.spef \
+	    CHECK_FLOORPLAN=$(FLOW_DIR)/2_2_floorplan.odb CHECK_VIEWS=$(ECO_FLOW)/views SCAN_OUT=$(ECO_DIR)/checks/scan || status=1; \
+	$(MAKE) check-model FLOW_DIR=$(ECO_FLOW) || status=1; \
+	(cd $(ECO_SRC) && bash tests/xcheck/run.sh) || status=1; \
+	if [ $$status -eq 0 ]; then echo "make eco-signoff: every check passed"; else echo "make eco-signoff: FAILED"; fi; \
+	exit $$status

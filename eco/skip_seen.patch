@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -75,7 +75,7 @@
+--- a/design.json	2026-12-26 12:30:45.000000000 +0000
++++ b/design.json	2026-12-26 12:31:18.959256136 +0000
+@@ -74,7 +74,7 @@
        "+test=vectors",
        "+test=onebank",
        "+test=ports +seed=3",
@@ -11,8 +11,8 @@ diff -ruN a/design.json b/design.json
        "+test=weights",
        "+test=rates +seed=4"
 diff -ruN a/rtl/cp_regs.sv b/rtl/cp_regs.sv
---- a/rtl/cp_regs.sv
-+++ b/rtl/cp_regs.sv
+--- a/rtl/cp_regs.sv	2026-12-26 12:30:45.000000000 +0000
++++ b/rtl/cp_regs.sv	2026-12-26 12:31:21.654313359 +0000
 @@ -32,6 +32,7 @@
    input  logic [15:0] recompute_cycles,
    input  logic [2:0]  passes,
@@ -21,16 +21,16 @@ diff -ruN a/rtl/cp_regs.sv b/rtl/cp_regs.sv
    input  logic [15:0] epoch_count,
    input  logic [17:0] budget,
    input  logic [31:0] grant_count,
-@@ -65,7 +66,7 @@
+@@ -64,7 +65,7 @@
+   output logic        resp_error
  );
  
-   localparam logic [27:0] BLOCK_ID = 28'h4350_000;   // block code and base version
--  localparam logic [3:0]  REVISION = 4'h1;           // metal revision, low four bits of the version
-+  localparam logic [3:0]  REVISION = 4'h2;           // metal revision, low four bits of the version
+-  localparam logic [31:0] BLOCK_ID = 32'h4350_0001;
++  localparam logic [31:0] BLOCK_ID = 32'h4350_0002;
  
-   logic [3:0] revision;
- 
-@@ -112,6 +113,7 @@
+   // WORD INDICES
+   localparam logic [5:0] REG_ID               = 6'h00;
+@@ -103,6 +104,7 @@
    logic [17:0] epoch;
    logic [31:0] win_data0;
    logic [31:0] win_data1;
@@ -38,7 +38,7 @@ diff -ruN a/rtl/cp_regs.sv b/rtl/cp_regs.sv
  
    logic        req_sync;
    logic        req_low_seen;   // req seen low since the reset ended
-@@ -227,7 +229,7 @@
+@@ -218,7 +220,7 @@
        REG_DEFAULT_WEIGHT:   read_value[3:0]  = default_weight;
        REG_DEFAULT_INTERVAL: read_value[19:0] = default_interval;
        REG_STATUS: begin
@@ -47,7 +47,7 @@ diff -ruN a/rtl/cp_regs.sv b/rtl/cp_regs.sv
          read_value[2:0] = {pick_busy, recompute_busy, init_done};
        end
        REG_INCAST: begin
-@@ -337,6 +339,17 @@
+@@ -328,6 +330,17 @@
      end
    end
  
@@ -66,8 +66,8 @@ diff -ruN a/rtl/cp_regs.sv b/rtl/cp_regs.sv
    assign window_arrival  = win_target[2:1] == 2'b00;
    assign win_weight_only = win_target == WIN_ARRIVAL_WEIGHT;
 diff -ruN a/rtl/cp_share_engine.sv b/rtl/cp_share_engine.sv
---- a/rtl/cp_share_engine.sv
-+++ b/rtl/cp_share_engine.sv
+--- a/rtl/cp_share_engine.sv	2026-12-26 12:30:45.000000000 +0000
++++ b/rtl/cp_share_engine.sv	2026-12-26 12:31:18.959996553 +0000
 @@ -25,7 +25,8 @@
    output logic [17:0]       level,
    output logic [15:0]       recompute_cycles,
@@ -87,8 +87,8 @@ diff -ruN a/rtl/cp_share_engine.sv b/rtl/cp_share_engine.sv
  
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/credit_pacer.sv b/rtl/credit_pacer.sv
---- a/rtl/credit_pacer.sv
-+++ b/rtl/credit_pacer.sv
+--- a/rtl/credit_pacer.sv	2026-12-26 12:30:45.000000000 +0000
++++ b/rtl/credit_pacer.sv	2026-12-26 12:31:18.960314548 +0000
 @@ -82,6 +82,7 @@
    logic [15:0]       recompute_cycles;
    logic [2:0]        passes;
@@ -116,8 +116,8 @@ diff -ruN a/rtl/credit_pacer.sv b/rtl/credit_pacer.sv
      .budget            (budget),
      .grant_count       (grant_count),
 diff -ruN a/tb/credit_pacer_tb.sv b/tb/credit_pacer_tb.sv
---- a/tb/credit_pacer_tb.sv
-+++ b/tb/credit_pacer_tb.sv
+--- a/tb/credit_pacer_tb.sv	2026-12-26 12:30:45.000000000 +0000
++++ b/tb/credit_pacer_tb.sv	2026-12-26 12:31:18.960772976 +0000
 @@ -41,7 +41,7 @@
    localparam int TARGET_INTERVAL = 3;
    localparam int TARGET_WHEEL    = 4;

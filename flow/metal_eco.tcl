@@ -1,0 +1,128 @@
+# Sourced by metal_eco.py, with the spares connected inside an incremental
+# global route, this script routes, writes and extracts the database, and
+# then reports the new paths in the function mode. Run alone with IN and
+# SPEF, it reports them in the session's mode (FLOW_MODE=shift for shift).
+set reports $::env(FLOW_DIR)/reports
+set stage [file rootname [file tail $::env(IN)]]
+file mkdir $reports
+
+if {[info exists ::eco_nets]} {
+    set block [ord::get_db_block]
+    set stage [file rootname [file tail $::env(OUT)]]
+
+    # GLOBAL ROUTE
+    global_route -end_incremental
+    restore_guides $::eco_trunk_guides
+
+    # DETAILED ROUTE
+    # The router can stop with DRT-1231 on a pin of an untouched net whose
+    # access changed next to a reconnected spare. That net loses its wire
+    # as well and the router runs again.
+    set trunks [clock_nets {clk apb_clk} trunk]
+    set attempts 0
+    while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1]} message]} {
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+        if {![llength $pins] || [incr attempts] > 3} {
+            error $message
+        }
+        foreach {match pin} $pins {
+            set net [[$block findITerm $pin] getNet]
+            if {[$net getWire] ne "NULL" && [$net getName] ni $trunks} {
+                odb::dbWire_destroy [$net getWire]
+                lappend ::eco_nets [$net getName]
+                puts "wire removed for a new access at $pin: [$net getName]"
+            }
+        }
+    }
+    unset route_log
+
+    set drc_file [open $reports/${stage}_drc.rpt]
+    set markers [regexp -all {violation type} [read $drc_file]]
+    close $drc_file
+    puts "DRC markers after routing: $markers"
+
+    set unrouted {}
+    foreach name $::eco_nets {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted $name
+        }
+    }
+    puts "nets rerouted: [llength $::eco_nets], left without a wire: [llength $unrouted] $unrouted"
+    set rerouted_file [open $reports/${stage}_rerouted.txt w]
+    puts $rerouted_file [join [lsort $::eco_nets] \n]
+    close $rerouted_file
+
+    global_connect
+    if {$markers || [llength $unrouted]} {
+        write_db [file rootname $::env(OUT)]_failed.odb
+        error "metal_eco.tcl: $markers DRC markers, [llength $unrouted] nets without a wire"
+    }
+    write_db $::env(OUT)
+    write_def [file rootname $::env(OUT)].def
+
+    # PARASITICS
+    # Extraction rewrites the wires and drops the router's patches, so it
+    # comes after the database is written.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(OUT)].spef
+    write_spef $spef
+} else {
+    set ::clock_tree_built 1
+    source [file join [file dirname [info script]] corners.tcl]
+    set spef $::env(SPEF)
+}
+read_spef -corner SS $spef
+read_spef -corner FF $spef
+
+# NEW PATHS
+# Sign-off holds scan_enable at 0 in the function mode, and so do these reports.
+set mode func
+if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) eq "shift"} {
+    set mode shift
+} else {
+    set_case_analysis 0 [get_ports scan_enable]
+}
+
+set endpoints {}
+set launches {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![string match eco_* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend endpoints [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        } else {
+            lappend launches [get_pins "[$inst getName]/CLK"]
+        }
+    }
+}
+if {[llength $endpoints] != 5 || [llength $launches] != 1} {
+    error "metal_eco.tcl: [llength $endpoints] patched D pins and [llength $launches] new flops, expected 5 and 1"
+}
+
+report_checks -path_delay max -corner SS -to $endpoints -group_path_count 10 -format end
+report_checks -path_delay min -corner FF -to $endpoints -group_path_count 10 -format end
+report_checks -path_delay max -corner SS -from $launches -group_path_count 10 -format end
+report_checks -path_delay min -corner FF -from $launches -group_path_count 10 -format end
+
+set setup_file $reports/${stage}_${mode}_new_setup.txt
+set hold_file $reports/${stage}_${mode}_new_hold.txt
+report_checks -path_delay max -corner SS -to $endpoints -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $setup_file
+report_checks -path_delay max -corner SS -from $launches -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $setup_file
+report_checks -path_delay min -corner FF -to $endpoints -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $hold_file
+report_checks -path_delay min -corner FF -from $launches -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 >> $hold_file
+
+puts [format "%s mode: worst setup %s ps at SS, worst hold %s ps at FF over the whole block" $mode \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene SS] max] 1] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene FF] min] 1]]
