@@ -79,9 +79,9 @@ module skip_seen_gates (
   wire r1, r2, r3, r3b, u1, ts;
   wire rst;
   wire xn, t;
-  wire v1, v2, w1, w2, y1, dn;
+  wire v1, v2, w1, w2, y1, status_read;
   wire e1, e2, en, c, clr_n, qt, hold_n, sk_d, sk_n;
-  wire g1, r3z, k1, k2, k3, k4, w2n, id_read, id_read_n, d0n, d1n;
+  wire g1, r3z, k1, k2, k3, k4, w2n, id_read;
 
   // STATUS ACCESS (taken and command_addr == 0x040)
   NAND2x1_ASAP7_75t_R u_p1 (.A(a0_n), .B(a1_n), .Y(p1));
@@ -107,13 +107,16 @@ module skip_seen_gates (
   INVx1_ASAP7_75t_R   u_error_d (.A(t), .Y(error_d));
 
   // RESP_RDATA[3]
+  // Whenever the new term is 1, the old read data bit is known (0 for this
+  // bit and bit 1 of ID, 1 for bit 0 of ID), so an XOR2 beside the register
+  // flips it, and the existing read path gains one gate.
   NAND2x1_ASAP7_75t_R u_v1 (.A(write_n), .B(ack_n), .Y(v1));
   NAND2x1_ASAP7_75t_R u_v2 (.A(withdrawn_n), .B(ts), .Y(v2));
   NOR2x1_ASAP7_75t_R  u_w1 (.A(v1), .B(v2), .Y(w1));
   NOR2x1_ASAP7_75t_R  u_w2 (.A(req_sync_n), .B(rst), .Y(w2));
   NAND2x1_ASAP7_75t_R u_y1 (.A(w1), .B(w2), .Y(y1));
-  INVx1_ASAP7_75t_R   u_dn (.A(rdata3_d_old), .Y(dn));
-  OAI21x1_ASAP7_75t_R u_rdata3_d (.A1(y1), .A2(sk_n), .B(dn), .Y(rdata3_d));
+  NOR2x1_ASAP7_75t_R  u_status_read (.A(y1), .B(sk_n), .Y(status_read));
+  XOR2x2_ASAP7_75t_R  u_rdata3_d (.A(rdata3_d_old), .B(status_read), .Y(rdata3_d));
 
   // SKIP_SEEN
   NOR2x1_ASAP7_75t_R  u_e1 (.A(epoch_start_n), .B(ctrl1_n), .Y(e1));
@@ -136,12 +139,9 @@ module skip_seen_gates (
   NAND2x1_ASAP7_75t_R u_k4  (.A(k1), .B(k3), .Y(k4));
   INVx1_ASAP7_75t_R   u_w2n (.A(w2), .Y(w2n));
   NOR2x1_ASAP7_75t_R  u_id_read (.A(k4), .B(w2n), .Y(id_read));
-  INVx1_ASAP7_75t_R   u_id_read_n (.A(id_read), .Y(id_read_n));
 
   // ID 0x4350_0002
-  INVx1_ASAP7_75t_R   u_d0n (.A(rdata0_d_old), .Y(d0n));
-  NOR2x1_ASAP7_75t_R  u_rdata0_d (.A(d0n), .B(id_read), .Y(rdata0_d));
-  INVx1_ASAP7_75t_R   u_d1n (.A(rdata1_d_old), .Y(d1n));
-  NAND2x1_ASAP7_75t_R u_rdata1_d (.A(d1n), .B(id_read_n), .Y(rdata1_d));
+  XOR2x2_ASAP7_75t_R  u_rdata0_d (.A(rdata0_d_old), .B(id_read), .Y(rdata0_d));
+  XOR2x2_ASAP7_75t_R  u_rdata1_d (.A(rdata1_d_old), .B(id_read), .Y(rdata1_d));
 
 endmodule

@@ -283,6 +283,16 @@ for name, cell, pins in gates:
             fail(f"{name}: no anchor register in its fan-in or fan-out")
         take_spare(name, centroid([centre(block.findInst(register)) for register in registers]))
 
+# A gate that drives a register's D pin sits on that register's existing
+# path, so it goes next, onto the free spare nearest the register.
+for name, cell, pins in gates:
+    if name in placed:
+        continue
+    loads = [net for pin, net in pins.items() if masters[name].findMTerm(pin).getIoType() == "OUTPUT"
+             and net in anchors and anchors[net][0] == "load"]
+    if loads:
+        take_spare(name, centroid([point for net in loads for point in anchor_places[net]]))
+
 known = {net for net, (owner, pin) in drivers.items() if owner is None or owner in placed}
 while len(placed) < len(gates):
     ready = [name for name, cell, pins in gates if name not in placed
