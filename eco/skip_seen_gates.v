@@ -1,7 +1,8 @@
 // Release 1.4 metal patch on release 1.3: STATUS[3] reads skip_seen, STATUS takes writes, ID reads 0x4350_0002.
 //
 // ANCHORS
-// A read port takes the net now on the pin. A load port moves the pin onto
+// A read port takes the net now on the pin, and a tap port the net ahead of
+// the buffer that drives the pin alone. A load port moves the pin onto
 // the port's new net. A drive port is the existing net. Its old driver is
 // disconnected, and the free spare nearest that driver takes its place.
 // Release 1.3 has no revision tie cells, so the ID bits are changed in the
@@ -33,9 +34,9 @@
 // init_done_n      read   init_done$_SDFFE_PP0P_                   QN
 // recompute_busy_n read   recompute_busy$_SDFFE_PP0P_              QN
 // error_d_old      read   resp_error$_DFFE_PN_                     D
-// rdata3_d_old     read   resp_rdata[3]$_SDFFCE_PN0N_              D
-// rdata0_d_old     read   resp_rdata[0]$_SDFFCE_PN0N_              D
-// rdata1_d_old     read   resp_rdata[1]$_SDFFCE_PN0N_              D
+// rdata3_d_old     tap    resp_rdata[3]$_SDFFCE_PN0N_              D
+// rdata0_d_old     tap    resp_rdata[0]$_SDFFCE_PN0N_              D
+// rdata1_d_old     tap    resp_rdata[1]$_SDFFCE_PN0N_              D
 // error_d          load   resp_error$_DFFE_PN_                     D
 // rdata3_d         load   resp_rdata[3]$_SDFFCE_PN0N_              D
 // rdata0_d         load   resp_rdata[0]$_SDFFCE_PN0N_              D

@@ -49,7 +49,7 @@ with open(patch_file) as handle:
     text = handle.read()
 
 anchors = {}
-anchor_row = re.compile(r"^//\s+(\w+)\s+(read|load|drive)\s+(\S+)(?:\s+(\w+))?\s*$")
+anchor_row = re.compile(r"^//\s+(\w+)\s+(read|tap|load|drive)\s+(\S+)(?:\s+(\w+))?\s*$")
 for line in text.splitlines():
     found = anchor_row.match(line.strip())
     if found:
@@ -104,7 +104,7 @@ if set(anchors) != set(ports):
     fail(f"ports without anchor: {sorted(set(ports) - set(anchors))}, "
          f"anchors without port: {sorted(set(anchors) - set(ports))}")
 for port, (kind, where, pin) in anchors.items():
-    if (kind == "read") != (ports[port] == "input"):
+    if (kind in ("read", "tap")) != (ports[port] == "input"):
         fail(f"anchor {port}: a {kind} anchor on an {ports[port]} port")
 
 masters = {}
@@ -153,6 +153,7 @@ def centre(inst):
 
 
 anchor_nets = {}        # port: existing net
+tapped = {}             # port: buffer whose input a tap reads
 anchor_places = {}      # port: [(x, y)]
 anchor_cells = {}       # port: [instance name]
 for port, (kind, where, pin) in anchors.items():
@@ -176,12 +177,23 @@ for port, (kind, where, pin) in anchors.items():
         fail(f"anchor {port}: {where} ({inst.getMaster().getName()}) has no pin {pin}")
     anchor_cells[port] = [inst.getName()]
     anchor_places[port] = [centre(inst)]
-    if kind == "read":
+    if kind in ("read", "tap"):
         net = iterm.getNet()
         if net is None:
             fail(f"anchor {port}: pin {where}/{pin} has no net")
-        anchor_nets[port] = net
         driver = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+        # A tap reads ahead of a buffer that drives the pin alone, so the
+        # patch gate replaces the buffer's delay with its own. Without such a
+        # buffer it reads the pin's net.
+        loads = [term for term in net.getITerms() if term.isInputSignal()]
+        if kind == "tap" and (not driver or not driver[0].getMaster().getName().startswith("BUF")
+                              or len(loads) != 1):
+            print(f"anchor {port}: no buffer of its own drives {where}/{pin}, the tap reads its net")
+        elif kind == "tap":
+            tapped[port] = driver[0]
+            net = driver[0].findITerm("A").getNet()
+            driver = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+        anchor_nets[port] = net
         if driver:
             anchor_places[port] = [centre(driver[0])]
     elif not iterm.isInputSignal():
@@ -381,6 +393,18 @@ for gate, inst in placed.items():
             disconnect(iterm)
             connect(iterm, patch_nets[net])
     unprotected(inst, rewire)
+
+# A tapped buffer is left with no load, so its output is opened as a
+# spare's is, and its net goes.
+for port, buffer in tapped.items():
+    buffer_output = buffer.findITerm("Y")
+    net = buffer_output.getNet()
+    if any(term.isInputSignal() for term in net.getITerms()) or net.getBTerms():
+        fail(f"anchor {port}: {buffer.getName()} still has loads")
+    print(f"{port}: {buffer.getName()} ({buffer.getMaster().getName()}) left without a load, {net.getName()} removed")
+    touched.pop(net.getName(), None)
+    buffer_output.disconnect()
+    odb.dbNet_destroy(net)
 
 for net in list(touched.values()):
     if not net.getITerms() and not net.getBTerms():
