@@ -3,11 +3,56 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
 set reports $::env(FLOW_DIR)/reports
 
+# ROUTER MARKERS
+# The last ECO round can end with a marker left (one metal spacing between
+# an SRAM and a signal wire on M2 in run r22). The signal nets named in its
+# report lose their wires and are routed again, incrementally, before the
+# database is written. The trunks keep theirs.
+set block [ord::get_db_block]
+set trunks [clock_nets {clk apb_clk} trunk]
+set marked {}
+set report $reports/5_5_eco_drc.rpt
+if {![file exists $report]} {
+    error "final.tcl: no router report $report"
+}
+set channel [open $report]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && $name ni $trunks && $name ni $marked} {
+        lappend marked $name
+    }
+}
+close $channel
+puts "signal nets in the last route's markers: [llength $marked] $marked"
+if {[llength $marked]} {
+    set_routing_layers -signal M2-M7 -clock M2-M5
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.3
+    set_global_routing_layer_adjustment M4-M7 0.15
+    set trunk_guides [save_guides $trunks]
+    global_route -start_incremental
+    foreach name $marked {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    restore_guides $trunk_guides
+    detailed_route -output_drc $reports/6_final_drc.rpt -verbose 1
+    set channel [open $reports/6_final_drc.rpt]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+    puts "router markers after the final reroute: $markers"
+    if {$markers} {
+        error "final.tcl: $markers router markers after the final reroute"
+    }
+}
+
 # SPARE SUPPLIES
 # global_connect skips dont_touch cells, so the supply pins of the spare
 # gates and tie cells were left open by every stage since they were placed.
 # They are joined here, with dont_touch lifted for the connection.
-set block [ord::get_db_block]
 set spares {}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
