@@ -281,3 +281,44 @@ the flow run that covers the case.
        347 spacing violations from the router (run r18), so it is not used.
      - trials r17b, r17f and r17h, run r18, and
        ``scripts/check_clock_trunks.py`` in the release run
+   * - C14
+     - The block carried no spare cells, so any late fix, even one gate,
+       needed new base layers and a full rebuild, and the top's masks with
+       it.
+     - medium
+     - 92 spare groups in the base (one scan flop on ``clk`` and eleven
+       gates each, inputs tied, fixed), on a grid that is twice as dense
+       east of the grant cluster's west edge, where the register block,
+       the rate controller's epoch logic and the grant path sit. Sign-off
+       passes with them and needs no allow entry.
+     - trial r21c, run r22, and the metal-only change of release 1.4
+       (run r23)
+   * - C15
+     - The version in ``ID`` is a constant of the RTL, so a metal-only
+       revision could not change it, and software could not tell one metal
+       revision from another.
+     - medium
+     - A metal revision changes the version in the read data, with spare
+       gates on the D inputs of the read data registers (release 1.4, two
+       bits, 10 gates). Tie cells for the bits in the RTL were tried and
+       withdrawn (C17).
+     - ``regs +skipseen`` on the release 1.4 RTL, run r23
+   * - C16
+     - Flat timing at the top reads hold inside a block 4 to 6 ps worse than
+       the block alone. Run r20 closed internal hold at +5.4 ps at FF, which
+       leaves the top nothing.
+     - medium
+     - The flow repairs hold with a margin of 9 ps. The port paths keep
+       their own budget, given in the integration notes.
+     - run r22
+   * - C17
+     - Four tie cells in the RTL changed ABC's mapping across the whole
+       netlist (276 fewer cells). Global placement then put 577 grant-bank
+       flops into the south band, the global route read -305 ps and
+       -115.6 ns of TNS at SS against r20's -90 ps and -2.0 ns, and it
+       stopped on congestion after repair.
+     - high
+     - None yet. Release 1.3 keeps release 1.2's RTL. The next change of
+       the base layers needs a placement that holds the units to their
+       regions whatever the netlist.
+     - trials r21b and r21c

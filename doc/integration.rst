@@ -36,6 +36,9 @@ new build to them (Liberty figures within 1%). Each says in a comment that
    * - ``credit_pacer.pins``
      - pin order: edge, offset from the die's lower-left corner, layer, port
      - yes
+   * - ``credit_pacer.spares``
+     - spare map: each spare cell, its place and the net on its output
+     - yes (``views/release_1.4/`` for release 1.4)
    * - ``credit_pacer.v``
      - final netlist, without fill, decap and tap cells
      - no
@@ -102,6 +105,82 @@ every pin of both copies lies on a top track of its layer, inside the die and
 reachable by the router's pin access. It then times the boundary of both
 copies from the models, one corner per session. The check was seen to fail on
 an abstract with one pin moved half a pitch and on a missing abstract.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers of release 1.3 carry 92 spare groups, 1,380 cells in all,
+fixed on a grid that is twice as dense east of x = 79.1 um (the
+specification gives the rule). ``credit_pacer.spares`` lists every spare
+cell with its place and, for one that a change has taken, the net on its
+output. At release 1.3 all are free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - taken by release 1.4
+   * - ``SDFHx1_ASAP7_75t_L`` (on ``clk``, off the chains)
+     - 92
+     - 1
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 184
+     - 17
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 184
+     - 15
+   * - ``INVx1_ASAP7_75t_R``
+     - 184
+     - 5
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 92
+     - 1
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 92
+     - 1
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 92
+     - 3
+   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 92 each
+     - 0
+   * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 92 each, tying the group's inputs
+     - 0
+
+A metal-only change keeps the top's views: the outline, the pins, the pin
+order and the clock tree are those of the base, and the abstract does not
+change. The block's owners make one as follows.
+
+#. Specify the change in the interface notes, change the model and write a
+   test that fails on the base RTL and passes on the changed RTL. The RTL,
+   bench and ``design.json`` changes go into a patch under ``eco/``, which
+   make applies to a copy (``make eco-src``). The base sources stay as they
+   are, so that make rebuilds the base.
+#. Run the function checks on the copy (``make eco-function``).
+#. Write the change in spare cell types as a gate-level patch
+   (``eco/skip_seen_gates.v``), whose ports are register outputs and the D
+   inputs that it replaces, since register names survive synthesis and
+   gate names do not.
+#. Before any routing, map the patch onto a placed copy of the base
+   (``flow/metal_eco.py --no-route``) and run sign-off's ``equiv`` against
+   the synthesized patched RTL (``make eco-synth``). This proves the patch.
+#. Run ``make eco-signoff``. It builds the base if needed, maps every gate
+   onto the nearest free spare of its type, reconnects inside an
+   incremental global route, routes in detail, extracts, reports the new
+   paths in both modes, writes the GDS and the views, and runs sign-off
+   with ``signoff/credit_pacer_eco.toml``, whose ``frozen`` check holds the
+   result to the base's cells, places, base layers, pins, pin order,
+   outline and clock tree. Timing is mended only by rewiring or a spare
+   buffer.
+#. If a type runs out or lies too far (the stage stops past 50 um and
+   names the type and the place), correct the spare plan in the
+   specification for the next base, never by adding cells in the change.
+#. Count the metal revision up in the version of ``ID`` as part of the
+   change. Release 1.3 keeps the version as a constant of the RTL, so the
+   change sets the read data bits (release 1.4 sets bit 1 and clears bit 0
+   with 10 gates).
 
 Power and routing over the block
 --------------------------------
@@ -314,6 +393,43 @@ and the earliest and latest clock sinks are flops. The typical-only SRAM
 views enter only through their pin capacitance, each on a leaf net of its
 own, so no figure here is an estimate on their account.
 
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+The block repairs its internal hold with a 9 ps margin in its ECO rounds,
+because flat timing at a top reads hold inside a block 4 to 6 ps worse than
+the block alone. Every register-to-register hold path reads at least +9.0 ps
+at FF in both modes (run r22). The port paths end at the block's pins, so
+their margin is the top's to keep. At FF in the shift mode, with the data at
+the pin at the clock edge at the clock pin (input delay 0), they read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first register
+     - hold slack at FF, shift
+   * - ``rst_n``
+     - ``u_core_reset.stage1``
+     - +10.6 ps
+   * - ``apb_rst_n``
+     - ``u_apb_reset.stage1``
+     - +12.6 ps
+   * - ``scan_in[0]`` to ``scan_in[6]``
+     - first flop of each core chain
+     - +11.9 ps (worst)
+   * - ``scan_in[7]``
+     - ``u_apb_reset.stage2`` (APB chain)
+     - +22.2 ps
+
+The top's earliest arrival at each of these pins, measured against its own
+clock at the block's clock pin, may lead the edge by no more than that
+slack, and the top should keep the same 4 to 6 ps in hand. The figures were
+read in an OpenROAD session on run r22's final database and SPEF with the
+shift constraints and the long-life set-up at FF, one corner in the
+session. The timing models are written in the function mode and do not
+carry them. In run r20 ``rst_n`` read +3.3 ps here.
+
 Tools with one Liberty for each corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -332,21 +448,22 @@ margins on paths from the block's outputs:
      - shortest early clock-to-output
    * - SS
      - late
-     - 137.0 ps on hold
-     - 187.1 ps
+     - 128.5 ps on hold
+     - 204.4 ps
    * - TT
      - late
-     - 67.4 ps on hold
-     - 130.7 ps
+     - 62.5 ps on hold
+     - 144.0 ps
    * - FF
      - early
-     - 58.0 ps on setup
-     - 98.5 ps
+     - 54.1 ps on setup
+     - 109.2 ps
 
 Each margin is the largest difference between the late and the early
-clock-to-output, at ``scan_out[6]`` falling at every corner. These margins
-were read from the models of run r12 and not read again from those of runs
-r16 and r20.
+clock-to-output at the reference load of 5 fF, over the 216 output arcs of
+each corner, at ``scan_out[6]`` falling at every corner. The shortest early
+clock-to-output is at ``apb_rdata[15]``. Both were read from the models of
+run r22 (release 1.3).
 
 Clocks
 ------

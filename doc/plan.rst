@@ -683,7 +683,14 @@ own guides:
   special nets, they kept their wires, but the router then did not check
   the end-of-line, corner and spacing rules of M2 to M5 against them, and
   left 347 violations at the trunks' pin access that only sign-off's fresh
-  check found (run r18).
+  check found (run r18),
+- the routing stage and the ECO rounds still reroute a few trunks while they
+  mend neighbours, so after the last ECO round each trunk that fails the
+  trunk check is routed again alone, in a session of its own, behind a fence
+  of M2 to M5 over its own pins' span with windows at its access points.
+  Every shape of the other nets is cut out of the fence, so that the router
+  sees no violation on a neighbour and leaves it as it is. The stage fails
+  on any router marker that was not on its input (trial r21a).
 
 Skew is measured as the test plan gives it, over the launch and capture clock
 pairs of the timing paths. For the worst setup path and the worst hold path
@@ -744,6 +751,94 @@ macros need, so none is used.
 
 We design for 1.8% on each rail, so that the top's grid up to the M9 pins
 keeps 0.2% of the 2% (see the integration notes). Sign-off's bar stays 2%.
+
+Spare cells and metal revision
+------------------------------
+
+The base layers carry spare cells, so that a late fix can be made in metal
+only. They are placed in groups after global placement (``flow/spares.py``),
+before scan stitching and legalization, and fixed, so that legalization moves
+the logic around them. A group holds the cells below in two abutting rows,
+3.18 um wide and 1.68 um2 in area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a new register, the design's own scan flop
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input logic, and wider ANDs and ORs as trees
+   * - ``INVx1``
+     - 2
+     - polarity, since every flop gives only QN
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or terms, a set-clear next state, a mux
+   * - ``XOR2x2``
+     - 1
+     - a compare or parity bit
+   * - ``BUFx4``
+     - 1
+     - timing repair by metal
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's tie-offs, and constants for a change
+
+The gates are RVT and the tie cells and the flop LVT, as in the rest of the
+design. The group's TIELO drives the flop's D, SE and SI and the inputs of
+the NOR2, INV, AOI, XOR2 and BUF cells (22 loads), its TIEHI the inputs of the
+NAND2 and OAI cells (11 loads), both under the fanout limit of 24. Outputs
+are left open. Gates, tie cells and tie nets are marked dont_touch, so that
+repair leaves them alone. The flops are not, since the tree builder stops on
+a dont_touch sink, but they are fixed and have no timing path.
+
+The spare flops hang on ``clk`` from the start. The tree script takes them as
+sinks like any ungated flop, so the tree is built and balanced with them, and
+a metal change uses a flop whose clock is already in place. They stay off the
+scan chains, since their inputs are tied, so a spare flop that a change takes
+into use is not scanned.
+
+Groups are placed on a grid, one group at each point:
+
+- a pitch of 21.6 um over the core, from half a pitch inside its corner;
+- a pitch of 10.8 um east of the west edge of the grant cluster
+  (x = 79.1 um), where the register block, the crossing, the rate
+  controller's epoch logic, the scheduler channel and the grant generator
+  sit, since late changes are most likely in configuration, status and the
+  grant path;
+- each group goes to the nearest pair of free abutting rows within 4 um of
+  its point, 2 um clear of macros and clear of taps and other groups, and a
+  point with no such site (on a macro) is dropped.
+
+This gives 92 groups (27 points dropped), 1,380 cells and 154.3 um2, 1.75%
+of the placed cell area (run r22). The integration notes give the map.
+
+The change of release 1.4 took 42 gates and one flop from 11 groups round
+the register block (NAND2 17, NOR2 15, INV 5, XOR2 3, OAI21 1, AOI21 1), and
+no type ran short. Its three read data registers sit between two groups'
+XOR2 cells, so the third XOR2 lies 17 um from its register. A group with
+one XOR2 therefore serves one changed read data bit nearby. A change of
+more bits of the read data would want more of them there.
+
+The low four bits of the version in ``ID`` count metal revisions. They were
+meant to come from four kit tie cells, one per bit, which a metal change
+moves to a tie cell of the other kind. With the tie cells in the RTL, ABC
+mapped the whole netlist differently (276 fewer cells). Global placement
+then put 577 grant-bank flops into the south band and the share engine
+west of it, and the global route read -305 ps and -115.6 ns of TNS at SS
+against -90 ps and -2.0 ns, and stopped on congestion after repair (trials
+r21b and r21c). Release 1.3 therefore keeps release 1.2's RTL, whose
+netlist and global placement are those of run r20, and the version is a
+constant of the RTL. A metal revision changes the version in the read data
+instead, with spare gates on the D inputs of the read data registers, as
+release 1.4 does (two bits, 10 gates). The tie cells wait for the next
+change of the base layers, together with a placement that holds the units
+to their regions whatever the netlist.
 
 Sizes and margins
 -----------------
@@ -836,7 +931,10 @@ The RTL is frozen at commit 5733819, and the outline with it:
      - 113.670
      - 19,482.6
 
-Cells and macros fill 55.99% of that core at the start (runs r12 and r16).
+Cells and macros fill 55.99% of that core at the start (runs r12, r16, r20
+and r22). The flow now takes the frozen core from ``CORE_OUTLINE`` rather
+than sizing it from the netlist, because a changed netlist would otherwise
+change the outline that the top has taken (by 0.49 um in trial r21b).
 After repair, the tree and the ECO the placed cells take 8,626.0 um2, 68.0%
 with the macros (run r16). A change to the RTL after the freeze needs a reason from a report, a
 review or a failing test.

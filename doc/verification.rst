@@ -249,6 +249,16 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        write of sender 1,023's arrival word issued during the sweep, which
        must complete after the sweep and read back as written
      - Registers, Window targets, Rate controller, Initialization sweep
+   * - ``+test=regs +skipseen`` (release 1.4, in ``eco/skip_seen.patch``)
+     - after the regs run, ``SKIP_SEEN`` is 0 after reset, rises with the
+       ``SKIPPED`` count when an epoch starts during a recompute, survives a
+       write of 0 and writes of bit 3 to other registers, clears on a write
+       of 1 to ``STATUS`` with no ``apb_slverr``, is not cleared by a reset of
+       the APB side alone, and ``ID`` reads 0x4350_0002. On release 1.3's RTL
+       it fails with 24 errors (``SKIPPED moved from 5 to 6 without
+       SKIP_SEEN``, ``ID ... reads 0x43500001, expected 0x43500002``), and the
+       resets and onebank runs fail on the ID value too
+     - Registers (release 1.4)
    * - ``+test=incast``
      - 100 senders arrive while a recompute runs, three times, with
        ``INCAST_GAIN`` = 16. Per-epoch grants against the ``CAPACITY`` of that
@@ -316,7 +326,9 @@ exits nonzero on ``FAIL`` and also when it cannot run.
      - clock skew of the paths at most 80 ps at SS and FF, hold buffers
        under 8% of the standard-cell area, SLVT at most 25% of the standard
        cells, starting utilization 56% within one point, every output pin
-       loaded to at most 80% of its Liberty max_capacitance
+       loaded to at most 80% of its Liberty max_capacitance, and the spare
+       cells at 1 to 2% of the standard-cell area (a design target; seen to
+       fail on run r20's database, which has none)
    * - ``tests/scan/run.sh``
      - every chain shifts a pattern out after exactly its length
    * - ``scripts/check_model.tcl``
@@ -436,7 +448,12 @@ Project checks outside the bench
   committed vectors differ from the model's. Both were seen to fail on a
   model with one rule changed and on a vector file with one word changed.
 - ``scripts/check_floorplan.py`` was seen to fail on a placed database with
-  one descriptor pin moved to the east edge.
+  one descriptor pin moved to the east edge. It also fails unless the spare
+  cells are fixed and the spare flops are on ``clk`` and off the chains.
+- ``flow/metal_eco.py`` stops, and writes nothing, on a missing anchor or
+  pin, a spare type with no free cell, a line of the patch it cannot parse,
+  a gate that has no free spare within reach, and wrong arguments. Each was
+  seen once on a bad input.
 - ``tb/pick_checks.sh`` runs the bench with the pick latency checks and fails
   a run that does not pass or whose ``CHECK`` lines report a failure. Each
   check was seen to fail on a copy of the RTL: ``pick_latency`` with the
@@ -452,6 +469,13 @@ Open items
   runs outside this bench.
 - Timing of the crossing and of the boundary registers is checked by static
   timing, not here.
+- A skip in the same cycle as a write that clears ``SKIP_SEEN`` cannot be
+  aimed at from the ports, since nothing there tells the core cycle of
+  either, so the set-over-clear rule of release 1.4 is tested in the model's
+  unit tests only. A mutant in which the clear wins survived the bench for
+  that reason.
+- The spare flop that release 1.4 takes is off the scan chains, so the new
+  register is not scanned.
 - The pick latency checks are not part of sign-off's bench, mutant or
   gate-level runs. They run only in ``tb/pick_checks.sh`` on the RTL.
 - The RTL's own assertions are evaluated from time zero. A run started with

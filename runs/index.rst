@@ -362,3 +362,63 @@ count.
      - 0 (route), 713 then 0 (ECO rounds)
      - 8,601
      - ``r20_release.rst``
+   * - r21a
+     - 5733819 (r20's 5_5_eco.odb)
+     - trunk repair stage alone
+     - not read
+     - not read
+     - not read
+     - not routed again
+     - 0 new (router check), 0 (sign-off's routing)
+     - not read
+     - ``r21_trials.rst``
+   * - r21b
+     - b38ac76 (revision tie cells)
+     - global route, stopped with GRT-0232 after repair; 9 ps hold margin from the tree on
+     - -274.9 (global route)
+     - -103.9
+     - -3.2 at FF
+     - 0 before repair
+     - not routed
+     - not read
+     - ``r21_trials.rst``
+   * - r21c
+     - 5775b61 (revision tie cells)
+     - global route, stopped: 5 ps hold margin in the stages
+     - -304.8 (global route)
+     - -115.6
+     - -6.4 at FF
+     - 0 before repair
+     - not routed
+     - not read
+     - ``r21_trials.rst``
+   * - r21d
+     - 2714e0f (revision tie cells)
+     - global route with routability-driven global placement, stopped
+     - -271.1 (global route)
+     - -85.4
+     - -6.7 at FF
+     - 0 before repair
+     - not routed
+     - not read
+     - ``r21_trials.rst``
+   * - r22
+     - 5733819 (flow at 5985318, final stage at e170594)
+     - ``make signoff``: spares, 9 ps hold margin in the ECO, trunk repair; release 1.3
+     - +11.0 (sign-off)
+     - 0
+     - +9.0 at FF, both modes (sign-off)
+     - 0
+     - 1 after the second ECO round, 0 after the final reroute
+     - 8,833
+     - ``r22_release.rst``
+   * - r23
+     - e170594 with eco/skip_seen.patch, on r22's build
+     - ``make eco-signoff``: metal-only change of release 1.4
+     - -47.0 (ECO stage, new path)
+     - not read
+     - +8.6 at FF (ECO stage)
+     - 0
+     - 0 (ECO route)
+     - 8,833 (no cell added)
+     - ``r23_metal_eco.rst``
