@@ -322,3 +322,14 @@ the flow run that covers the case.
        the base layers needs a placement that holds the units to their
        regions whatever the netlist.
      - trials r21b and r21c
+   * - C18
+     - Release 1.4 changes ``STATUS`` and ``ID`` after release 1.3's base
+       layers are final, and a new base would cost the top its masks.
+     - medium
+     - A metal-only change on the spares: 42 gates and one flop from 11
+       groups, rerouted incrementally, held by sign-off's ``frozen`` to
+       release 1.3's cells, base layers, pins, outline and clock tree, and
+       proved by ``equiv``. Two new paths miss setup by up to 47.0 ps, and
+       117 pins miss slew, so the change is not signed off yet (run record
+       r23).
+     - ``regs +skipseen`` on the release 1.4 RTL, run r23

@@ -72,4 +72,32 @@ next step is to put the ID term earlier into the read data mux, on the
 select of address 0x000, and the spare plan needs XOR2 or AOI22 cells by
 the read data registers.
 
-The sign-off of release 1.4 follows in its own section below.
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 116 s
+           fail slew/func/SS: 117 pins over; worst spare_36_NOR2x1_1/B 0.1223 ns (at most 0.07), default_weight[1]$_SDFFE_PP0P_/SI 0.1219 ns (at most 0.07)
+           fail slew/func/TT: 24 pins over; worst spare_36_NOR2x1_1/B 0.08242 ns (at most 0.07), default_weight[1]$_SDFFE_PP0P_/SI 0.08185 ns (at most 0.07)
+   FAIL  slack        35 of 36 items passed, 120 s
+           fail setup/func/SS: -0.046954 ns (at least 0), u_regs.command_addr[6]$_DFFE_PP_/QN to resp_rdata[1]$_SDFFCE_PN0N_/D; 3 of 16698 endpoints miss, by 0.07624 ns in all
+   PASS  crossings    8 of 8 items passed, 142 s
+   PASS  frozen       7 of 7 items passed, 147 s
+   PASS  equiv        6 of 6 items passed, 176 s
+   PASS  lvs          7 of 7 items passed, 202 s
+   PASS  routing      5 of 5 items passed, 251 s
+   PASS  bench        16 of 16 items passed, 291 s
+   PASS  power        4 of 4 items passed, 407 s
+
+``frozen`` holds the change to release 1.3's cells, places, base layers,
+pins, pin order, outline and clock tree, and ``equiv`` proves it against
+the synthesized patched RTL. The slew misses are new: the patch reads
+register outputs over wires of up to 17 um with x1 spare gates, and those
+outputs also drive scan inputs (``default_weight[1]``'s SI), so every load
+of such a net slows. A spare BUFx4 at each register output that the patch
+reads from afar is the repair that metal allows, and it is not made yet.
+Both misses stand in ``signoff/pending`` under the configuration's name.
+The checks that had not ended when this record was written (``rtl``,
+``ir``, ``drc``, ``gatesim``, ``mutants``, ``rebuilt`` and ``record``) and
+the own checks of ``make eco-signoff`` are not reported here.

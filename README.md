@@ -66,13 +66,20 @@ XOR2 3, OAI21 1, AOI21 1), 89 nets rerouted, 0 router markers. Release
 `resp_rdata[1]` by 47.0 ps and `resp_rdata[0]` by 27.8 ps, because the
 XOR2 that changes each ID bit adds about 50 ps to a read data path that
 release 1.3 closes with a few picoseconds (run record r23). The other new
-paths meet setup at SS and hold at FF in both modes.
+paths meet setup at SS and hold at FF in both modes. Its sign-off passed
+`frozen` (no cell added, moved or resized; base layers, pins, pin order,
+outline and clock tree kept), `equiv` against the synthesized patched RTL,
+`routing`, `lvs`, `crossings`, `bench` and `power`, and failed `slack` on
+those two paths and `electrical` on 117 pins at SS, since the patch reads
+register outputs over long wires with x1 spares and no spare buffer yet.
 
 Open items, in `signoff/pending` with their figures:
 
 | item | figure (run r22) | cause |
 |---|---|---|
 | electrical, slew at SS, func and shift | 2 pins over 70 ps: `wire39921/A` 72.7 ps, `_52973_/Y` 71.8 ps | The last ECO round repairs slew on Steiner estimates of the nets it changes, and nothing repairs these two on their extracted wires after it (as in run r18). |
+| release 1.4: setup at SS, func | -47.0 ps at `resp_rdata[1]`, 3 endpoints | The XOR2 on each changed ID bit lengthens a read data path that had a few picoseconds to spare. |
+| release 1.4: slew at SS and TT | 117 pins over 70 ps at SS (122.3 ps worst), 24 at TT | The patch loads register outputs, which also drive scan inputs, over up to 17 um with x1 spares and no spare buffer. |
 | trunks (own check) | 2 of 199 trunk nets: `clknet_clk_tap_45` 1.27 um on M3, `clknet_clk_tap_53` 1.18 um on M5 | The routing stage and the ECO rounds reroute trunks while they mend neighbours (4 in r22). The trunk repair stage cleared 2, and the other 2 leave their fence through a gap not yet found. |
 
 Timing figures are at SS 0.63 V 100 C with the long-life derates and 5% OCV
