@@ -98,6 +98,13 @@ outputs also drive scan inputs (``default_weight[1]``'s SI), so every load
 of such a net slows. A spare BUFx4 at each register output that the patch
 reads from afar is the repair that metal allows, and it is not made yet.
 Both misses stand in ``signoff/pending`` under the configuration's name.
-The checks that had not ended when this record was written (``rtl``,
-``ir``, ``drc``, ``gatesim``, ``mutants``, ``rebuilt`` and ``record``) and
-the own checks of ``make eco-signoff`` are not reported here.
+The run ended with ``SIGNOFF FAIL credit_pacer-eco (not signed off): 27
+passed; failed: slack, electrical, rebuilt``. ``rtl``, ``ir``, ``drc``,
+``gatesim`` and ``mutants`` passed as well. ``rebuilt`` failed only because
+the clone at e170594 did not yet hold ``views/release_1.4/credit_pacer.spares``,
+which is committed from this run; the abstract, the pin order and the six
+models of release 1.3 matched the ECO's views. The frozen figures read
+cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and
+nets_rerouted 94. Of the own checks of ``make eco-signoff``, the trunk check
+fails on the same 2 nets as release 1.3; the others were not read before
+this record was written.

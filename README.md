@@ -66,9 +66,9 @@ XOR2 3, OAI21 1, AOI21 1), 89 nets rerouted, 0 router markers. Release
 `resp_rdata[1]` by 47.0 ps and `resp_rdata[0]` by 27.8 ps, because the
 XOR2 that changes each ID bit adds about 50 ps to a read data path that
 release 1.3 closes with a few picoseconds (run record r23). The other new
-paths meet setup at SS and hold at FF in both modes. Its sign-off passed
-`frozen` (no cell added, moved or resized; base layers, pins, pin order,
-outline and clock tree kept), `equiv` against the synthesized patched RTL,
+paths meet setup at SS and hold at FF in both modes. Its sign-off (SIGNOFF FAIL, 27 passed) passed
+`frozen` (cells added, removed, resized and moved all 0, 94 nets rerouted;
+base layers, pins, pin order, outline and clock tree kept), `equiv` against the synthesized patched RTL,
 `routing`, `lvs`, `crossings`, `bench` and `power`, and failed `slack` on
 those two paths and `electrical` on 117 pins at SS, since the patch reads
 register outputs over long wires with x1 spares and no spare buffer yet.
