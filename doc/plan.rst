@@ -752,6 +752,33 @@ macros need, so none is used.
 We design for 1.8% on each rail, so that the top's grid up to the M9 pins
 keeps 0.2% of the 2% (see the integration notes). Sign-off's bar stays 2%.
 
+Repair on routed wires
+----------------------
+
+After detailed routing the flow repairs the design on its extracted wires in
+ECO rounds: a function round (slew, setup and hold), a shift round (hold
+alone) and a second function round. Each round routes the nets it changed
+incrementally and extracts again. The repair itself judges a net that it
+changes by its Steiner tree, so the route of the last round can leave a data
+net over the slew limit that no later step sees. In run r22 an AO21x2 drove
+7.9 fF of routed wire to one buffer 13 um away and read 71.8 ps at its
+output and 72.7 ps at the buffer, and a scan flop's output read 67.5 ps.
+
+A slew round therefore follows the last function round. It reads the
+extracted wires of that round and takes every data net over 63 ps, the
+limit less 10%. Its driver is sized up within its family to at least twice
+the drive, or, where the family has no larger size (a scan flop, AO21x2),
+a BUFx4 is placed beside it and drives the net. Only those nets are routed
+again, and a round that finds none leaves the database as it is.
+
+The router can stop with DRT-1231 on a pin whose access changed next to a
+new, resized or reconnected cell, on a net the round did not touch. That
+net then loses its wire and the route runs again in a new session, on the
+database written at the failed attempt. A retry in the same session kept
+the first route's state and reported 713 markers that a check in a new
+session did not find (run r20). The ECO rounds, the slew round and the
+metal-only change share this procedure.
+
 Spare cells and metal revision
 ------------------------------
 

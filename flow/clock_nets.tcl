@@ -234,6 +234,41 @@ proc next_session {database stage} {
     exit
 }
 
+# DETAILED ROUTE OF A CHANGE
+# The router can stop with DRT-1231 on a pin of an untouched net whose
+# access changed next to a new, resized or reconnected cell. That net loses
+# its wire as well and the route runs again, in a new session of the calling
+# script with ROUTE_ATTEMPT set, which must go straight to this procedure.
+# A retry in the same session kept the first route's markers (713 in run
+# r20, none of them found by a check in a new session). The nets whose wires
+# were removed pile up in ROUTE_REMOVED.
+proc route_change {report protected} {
+    set attempt [expr {[info exists ::env(ROUTE_ATTEMPT)] ? $::env(ROUTE_ATTEMPT) : 0}]
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $report -verbose 1]} message]} {
+        return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || $attempt >= 3} {
+        error $message
+    }
+
+    set block [ord::get_db_block]
+    set removed [expr {[info exists ::env(ROUTE_REMOVED)] ? $::env(ROUTE_REMOVED) : ""}]
+    foreach {match pin} $pins {
+        set net [[$block findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL" && [$net getName] ni $protected} {
+            odb::dbWire_destroy [$net getWire]
+            lappend removed [$net getName]
+            puts "wire removed for a new access at $pin: [$net getName]"
+        }
+    }
+    set ::env(ROUTE_REMOVED) $removed
+    set ::env(ROUTE_ATTEMPT) [incr attempt]
+    set database [file rootname $::env(OUT)]_retry$attempt.odb
+    write_db $database
+    next_session $database "detailed route, attempt [expr {$attempt + 1}]"
+}
+
 # TRUNK WINDOWS
 # Access point of a cell pin in block coordinates
 proc access_points {iterm} {

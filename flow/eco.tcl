@@ -44,6 +44,45 @@ proc net_pins {} {
     return $pins
 }
 
+# DETAILED ROUTE AND FINAL FIGURES
+# A retry of the route after DRT-1231 runs this script again in a new
+# session, which comes straight here.
+proc route_and_report {} {
+    global block reports stage trunks
+    route_change $reports/${stage}_drc.rpt $trunks
+    set drc_file [open $reports/${stage}_drc.rpt]
+    puts "DRC markers after routing: [regexp -all {violation type} [read $drc_file]]"
+    close $drc_file
+
+    global_connect
+    write_db $::env(OUT)
+    write_def [file rootname $::env(OUT)].def
+
+    # FINAL FIGURES
+    # Extraction comes after the database is written, because it drops the
+    # router's patches.
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(OUT)].spef
+    write_spef $spef
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
+
+    report_figures "after ECO"
+    report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.txt
+    report_checks -path_delay min -corner FF -format full_clock_expanded -digits 1 > $reports/${stage}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
+    report_clock_skew -setup -corner SS
+    report_clock_skew -hold -corner FF
+    report_design_area
+    report_layer_lengths "trunk nets" $trunks
+    exit
+}
+
+if {[info exists ::env(ROUTE_ATTEMPT)]} {
+    define_process_corner -ext_model_index 0 X
+    route_and_report
+}
+
 # PARASITICS OF THE ROUTED WIRES
 # Extraction rewrites every wire in path order and drops the router's
 # patches. The wires are copied onto the nets' global wires first and put
@@ -91,6 +130,21 @@ if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) eq "shift"
     exit
 }
 
+# The slew round after the last ECO round changes only the drivers of data
+# nets that read over the limit less its margin on the extracted wires. With
+# none, the database and the last route's markers stand as they are.
+set slew_round [expr {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) eq "slew"}]
+if {$slew_round} {
+    unset_case_analysis [get_ports test_mode]
+    if {![dict size [slow_drivers $data_slew_limit $::env(ROUTED_SLEW_MARGIN)]]} {
+        puts "no data net over the slew limit less [set ::env(ROUTED_SLEW_MARGIN)]%, database unchanged"
+        file copy -force $reports/[file rootname [file tail $::env(IN)]]_drc.rpt $reports/${stage}_drc.rpt
+        write_db $::env(OUT)
+        write_def [file rootname $::env(OUT)].def
+        exit
+    }
+}
+
 # TRUNK GUIDES
 set trunk_guides [save_guides $trunks]
 puts "trunk nets with guides: [dict size $trunk_guides]"
@@ -128,8 +182,12 @@ est::set_parasitics_src placement
 # synchronizers' first stages, which test mode makes synchronous) have no
 # hold check in the function constraints, and the function round after it
 # times its buffers again.
+# The slew round repairs slew alone, on the extracted wires, with test
+# mode free so that the scan paths count too.
 if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) eq "shift"} {
     repair_hold $::env(ECO_HOLD_MARGIN)
+} elseif {$slew_round} {
+    repair_routed_slew $data_slew_limit $::env(ROUTED_SLEW_MARGIN)
 } else {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -175,47 +233,4 @@ dict for {name pins} $pins_after {
 }
 puts "nets to reroute: $rerouted, changed trunk nets kept: $trunks_changed"
 
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin of an untouched net whose
-# access changed next to a moved cell. That net loses its wire as well and
-# the router runs again.
-set attempts 0
-while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1]} message]} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || [incr attempts] > 3} {
-        error $message
-    }
-    foreach {match pin} $pins {
-        set net [[$block findITerm $pin] getNet]
-        if {[$net getWire] ne "NULL" && [$net getName] ni $trunks} {
-            odb::dbWire_destroy [$net getWire]
-            puts "wire removed for a new access at $pin: [$net getName]"
-        }
-    }
-}
-unset route_log
-set drc_file [open $reports/${stage}_drc.rpt]
-puts "DRC markers after routing: [regexp -all {violation type} [read $drc_file]]"
-close $drc_file
-
-global_connect
-write_db $::env(OUT)
-write_def [file rootname $::env(OUT)].def
-
-# FINAL FIGURES
-# Extraction comes after the database is written, because it drops the
-# router's patches.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(OUT)].spef
-write_spef $spef
-read_spef -corner SS $spef
-read_spef -corner FF $spef
-
-report_figures "after ECO"
-report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.txt
-report_checks -path_delay min -corner FF -format full_clock_expanded -digits 1 > $reports/${stage}_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
-report_clock_skew -setup -corner SS
-report_clock_skew -hold -corner FF
-report_design_area
-report_layer_lengths "trunk nets" $trunks
+route_and_report

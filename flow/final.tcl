@@ -4,14 +4,15 @@ source [file join [file dirname [info script]] clock_nets.tcl]
 set reports $::env(FLOW_DIR)/reports
 
 # ROUTER MARKERS
-# The last ECO round can end with a marker left (one metal spacing between
-# an SRAM and a signal wire on M2 in run r22). The signal nets named in its
-# report lose their wires and are routed again, incrementally, before the
-# database is written. The trunks keep theirs.
+# The last routed round can end with a marker left (one metal spacing
+# between an SRAM and a signal wire on M2 in run r22). The signal nets named
+# in its report lose their wires and are routed again, incrementally, before
+# the database is written. The trunks keep theirs. The slew round passes the
+# ECO round's report on when it changes nothing.
 set block [ord::get_db_block]
 set trunks [clock_nets {clk apb_clk} trunk]
 set marked {}
-set report $reports/5_5_eco_drc.rpt
+set report $reports/5_6_slew_drc.rpt
 if {![file exists $report]} {
     error "final.tcl: no router report $report"
 }

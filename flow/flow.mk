@@ -230,19 +230,31 @@ $(FLOW_DIR)/5_4_shift_hold.odb: $(STAMPS)/eco $(STAMPS)/shift_hold $(FLOW_DIR)/5
 $(FLOW_DIR)/5_5_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/5_4_shift_hold.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/5_4_shift_hold.odb OUT=$@ $(PNR_TCL) flow/eco.tcl > $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_5_eco.log; exit 1)
 
+# The last function round repairs slew on estimates, and its own route can
+# leave a data net over the limit. The slew round reads the extracted wires
+# of that route and mends only such nets, with a margin.
+export ROUTED_SLEW_MARGIN := 10
+
+$(STAMPS)/slew: FORCE
+	$(STAMP) flow/eco.tcl flow/clock_nets.tcl flow/repair.tcl env:ROUTED_SLEW_MARGIN $(CORNER_SETTINGS)
+
+$(FLOW_DIR)/5_6_slew.odb: $(STAMPS)/slew $(FLOW_DIR)/5_5_eco.odb | $(FLOW_LOGS)
+	FLOW_MODE=slew IN=$(FLOW_DIR)/5_5_eco.odb OUT=$@ $(PNR_TCL) flow/eco.tcl > $(FLOW_LOGS)/5_6_slew.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_6_slew.log; exit 1)
+
 # Trunks that the routing stage or the ECO took off M6 and M7 are routed
 # again, one in each session, behind a fence of M2 to M5 over their own span.
 $(STAMPS)/trunk_repair: FORCE
 	$(STAMP) flow/trunk_repair.tcl flow/clock_nets.tcl scripts/check_clock_trunks.py $(LIBRARY_SETTINGS)
 
-$(FLOW_DIR)/5_6_trunk_repair.odb: $(STAMPS)/trunk_repair $(FLOW_DIR)/5_5_eco.odb | $(FLOW_LOGS)
-	IN=$(FLOW_DIR)/5_5_eco.odb OUT=$@ $(PNR_TCL) flow/trunk_repair.tcl > $(FLOW_LOGS)/5_6_trunk_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_6_trunk_repair.log; exit 1)
+$(FLOW_DIR)/5_7_trunk_repair.odb: $(STAMPS)/trunk_repair $(FLOW_DIR)/5_6_slew.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/5_6_slew.odb OUT=$@ $(PNR_TCL) flow/trunk_repair.tcl > $(FLOW_LOGS)/5_7_trunk_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_7_trunk_repair.log; exit 1)
 
-.PHONY: global-route route eco trunk-repair
-trunk-repair: $(FLOW_DIR)/5_6_trunk_repair.odb
+.PHONY: global-route route eco slew trunk-repair
+trunk-repair: $(FLOW_DIR)/5_7_trunk_repair.odb
 global-route: $(FLOW_DIR)/5_2_global_route.odb
 route: $(FLOW_DIR)/5_3_route.odb
 eco: $(FLOW_DIR)/5_5_eco.odb
+slew: $(FLOW_DIR)/5_6_slew.odb
 
 # FINAL DATABASE AND GDS
 export CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -254,8 +266,8 @@ $(STAMPS)/final: FORCE
 $(STAMPS)/gds: FORCE
 	$(STAMP) flow/gds.py env:TECH_LEF env:CELL_LEFS env:MACRO_LEFS env:CELL_GDS
 
-$(FLOW_DIR)/final.odb: $(STAMPS)/final $(FLOW_DIR)/5_6_trunk_repair.odb | $(FLOW_LOGS)
-	IN=$(FLOW_DIR)/5_6_trunk_repair.odb OUT=$@ $(PNR_TCL) flow/final.tcl > $(FLOW_LOGS)/6_1_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_1_final.log; exit 1)
+$(FLOW_DIR)/final.odb: $(STAMPS)/final $(FLOW_DIR)/5_7_trunk_repair.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/5_7_trunk_repair.odb OUT=$@ $(PNR_TCL) flow/final.tcl > $(FLOW_LOGS)/6_1_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_1_final.log; exit 1)
 
 $(FLOW_DIR)/final.gds: $(STAMPS)/gds $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
 	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) -rd platform=$(PLATFORM_DIR) \

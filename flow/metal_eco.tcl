@@ -6,35 +6,32 @@ set reports $::env(FLOW_DIR)/reports
 set stage [file rootname [file tail $::env(IN)]]
 file mkdir $reports
 
+# A retry of the detailed route runs this script alone in a new session,
+# on the database written at the failed attempt, with the changed nets in
+# ECO_NETS.
+if {[info exists ::env(ROUTE_ATTEMPT)]} {
+    set ::clock_tree_built 1
+    source [file join [file dirname [info script]] corners.tcl]
+    source [file join [file dirname [info script]] clock_nets.tcl]
+    set ::eco_nets $::env(ECO_NETS)
+}
+
 if {[info exists ::eco_nets]} {
     set block [ord::get_db_block]
     set stage [file rootname [file tail $::env(OUT)]]
 
     # GLOBAL ROUTE
-    global_route -end_incremental
-    restore_guides $::eco_trunk_guides
+    if {![info exists ::env(ROUTE_ATTEMPT)]} {
+        global_route -end_incremental
+        restore_guides $::eco_trunk_guides
+    }
 
     # DETAILED ROUTE
-    # The router can stop with DRT-1231 on a pin of an untouched net whose
-    # access changed next to a reconnected spare. That net loses its wire
-    # as well and the router runs again.
-    set trunks [clock_nets {clk apb_clk} trunk]
-    set attempts 0
-    while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1]} message]} {
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        if {![llength $pins] || [incr attempts] > 3} {
-            error $message
-        }
-        foreach {match pin} $pins {
-            set net [[$block findITerm $pin] getNet]
-            if {[$net getWire] ne "NULL" && [$net getName] ni $trunks} {
-                odb::dbWire_destroy [$net getWire]
-                lappend ::eco_nets [$net getName]
-                puts "wire removed for a new access at $pin: [$net getName]"
-            }
-        }
+    set ::env(ECO_NETS) $::eco_nets
+    route_change $reports/${stage}_drc.rpt [clock_nets {clk apb_clk} trunk]
+    if {[info exists ::env(ROUTE_REMOVED)]} {
+        lappend ::eco_nets {*}$::env(ROUTE_REMOVED)
     }
-    unset route_log
 
     set drc_file [open $reports/${stage}_drc.rpt]
     set markers [regexp -all {violation type} [read $drc_file]]

@@ -45,10 +45,11 @@ proc repair_hold {margin} {
 # round a macro column can miss the slew limit while its estimate passes.
 # In run r12, net48985 read 25.9 ps at wire48994/A from its Steiner tree
 # and 70.2 ps extracted (15.3 fF of wire for a 27 um span), and no repair
-# round mended it. Drivers of nets still over the limit less the margin,
-# read on the extracted parasitics, are sized up within their family to at
-# least twice the drive.
-proc upsize_slow_drivers {limit margin} {
+# round mended it.
+
+# Driver cells of the nets over the limit less the margin, with their
+# output pins on those nets
+proc slow_drivers {limit margin} {
     set_max_transition [expr {$limit * (1 - $margin / 100.0)}] [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -61,45 +62,56 @@ proc upsize_slow_drivers {limit margin} {
             continue
         }
         if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-            error "upsize_slow_drivers: unparsed line: $line"
+            error "slow_drivers: unparsed line: $line"
         }
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "slow_drivers: no pin $name"
         }
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {[llength $driver] == 1} {
-            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+            dict lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] $driver
         }
     }
+    return $drivers
+}
 
-    set block [ord::get_db_block]
-    set sized 0
-    foreach name [lsort -unique $drivers] {
-        set inst [$block findInst $name]
-        set cell [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch] || ![regexp {^(.+x)([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $cell -> family drive suffix vt]
-            || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} {
-            puts "slew driver $name ($cell) left as it is"
-            continue
-        }
-        set best ""
-        set best_drive 0
-        foreach lib [[ord::get_db] getLibs] {
-            foreach master [$lib getMasters] {
-                if {![regexp {^(.+x)([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} [$master getName] -> other_family other_drive other_suffix other_vt]
-                    || $other_family ne $family || $other_vt ne $vt || $other_drive <= $drive} {
-                    continue
-                }
-                set enough [expr {$other_drive >= 2 * $drive}]
-                set best_enough [expr {$best ne "" && $best_drive >= 2 * $drive}]
-                if {$best eq "" || ($enough && (!$best_enough || $other_drive < $best_drive))
-                    || (!$enough && !$best_enough && $other_drive > $best_drive)} {
-                    set best $master
-                    set best_drive $other_drive
-                }
+# Next size of a cell's family with at least twice its drive, else the
+# largest, or none for sequential and dont_touch cells
+proc larger_size {inst} {
+    set cell [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(.+x)([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $cell -> family drive suffix vt]
+        || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp {^(.+x)([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} [$master getName] -> other_family other_drive other_suffix other_vt]
+                || $other_family ne $family || $other_vt ne $vt || $other_drive <= $drive} {
+                continue
+            }
+            set enough [expr {$other_drive >= 2 * $drive}]
+            set best_enough [expr {$best ne "" && $best_drive >= 2 * $drive}]
+            if {$best eq "" || ($enough && (!$best_enough || $other_drive < $best_drive))
+                || (!$enough && !$best_enough && $other_drive > $best_drive)} {
+                set best $master
+                set best_drive $other_drive
             }
         }
+    }
+    return $best
+}
+
+# The ECO rounds size drivers up, read on the extracted parasitics.
+proc upsize_slow_drivers {limit margin} {
+    set block [ord::get_db_block]
+    set sized 0
+    foreach inst [dict keys [slow_drivers $limit $margin]] {
+        set name [$inst getName]
+        set cell [[$inst getMaster] getName]
+        set best [larger_size $inst]
         if {$best eq ""} {
             puts "slew driver $name ($cell) has no larger size"
             continue
@@ -109,6 +121,42 @@ proc upsize_slow_drivers {limit margin} {
         incr sized
     }
     puts "drivers sized up for slew on routed wires: $sized"
+}
+
+# The slew stage after the last ECO round sizes a driver up where it can,
+# and otherwise puts a BUFx4 next to it to drive the routed wire (in run r22
+# an AO21x2 with 7.9 fF of wire read 71.8 ps, and a scan flop's QN 67.5 ps).
+# Returns the number of changed drivers.
+proc repair_routed_slew {limit margin} {
+    set block [ord::get_db_block]
+    set buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set changed 0
+    dict for {inst outputs} [slow_drivers $limit $margin] {
+        set name [$inst getName]
+        set cell [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+            puts "slew driver $name ($cell) left as it is"
+            continue
+        }
+        set best [larger_size $inst]
+        if {$best ne ""} {
+            $inst swapMaster $best
+            puts "slew driver $name sized from $cell to [$best getName]"
+            incr changed
+            continue
+        }
+        foreach output [lsort -unique $outputs] {
+            set net [get_nets -of_objects $output]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $buffer -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name slew_buffer_$changed -net_name slew_net_$changed
+            puts "slew driver $name ($cell): BUFx4 on [get_full_name $output]"
+        }
+        incr changed
+    }
+    puts "drivers changed for slew on routed wires: $changed"
+    return $changed
 }
 
 # LEGALIZATION
