@@ -692,6 +692,18 @@ own guides:
   sees no violation on a neighbour and leaves it as it is. The stage fails
   on any router marker that was not on its input (trial r21a).
 
+The two trunks that still fail after this stage in run r22 leave the fence
+through those holes. The room round another net's wire (0.04 um on M2 and
+M3, 0.08 um on M4 and M5) is wider than a wire and its spacing, so each
+hole also opens the next track. ``clknet_clk_tap_45`` runs 1.27 um on M3
+in the free track between the holes of ``net14098`` and ``net43389`` at
+x = 11.56 um, and ``clknet_clk_tap_53`` 1.18 um on M5 between those of
+``net48869`` and ``net47111`` at x = 59.24 um, although M6 and M7 were free
+above both. On M4 and M5 the room is set by the 0.072 um spacing to wide
+metal, so a narrower hole would put the fence against the neighbour. The
+next change closes the free tracks inside the holes with track-wide plugs.
+It is not in the flow yet, since it has not been routed once.
+
 Skew is measured as the test plan gives it, over the launch and capture clock
 pairs of the timing paths. For the worst setup path and the worst hold path
 to every endpoint at SS and at FF, in mode func, the skew is the capture

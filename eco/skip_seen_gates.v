@@ -5,144 +5,108 @@
 // the buffer that drives the pin alone. A load port moves the pin onto
 // the port's new net. A drive port is the existing net. Its old driver is
 // disconnected, and the free spare nearest that driver takes its place.
-// Release 1.3 has no revision tie cells, so the ID bits are changed in the
-// read data: bit 0 cleared and bit 1 set when the core answers a read of
-// address 0x000.
+//
+// Release 1.3 closes the read data registers through their read enable,
+// and the value side of the read mux has over 350 ps of slack at SS. The
+// patch changes the value side only and takes its selects from the mux's
+// own decode instead of decoding command_addr again. A new base must keep
+// these synthesized gates and the functions found on them:
+//   _60889_/Y    index != 0x00 (ID), also the ID term of bit 0 at _61223_/B
+//   _61183_/Y    index != 0x10 (STATUS)
+//   _56909_/Y    command_addr[1], [8], [9] and [10] all 0
+//   _56893_/Y    taken
+//   _39640_/Y    no response outstanding (the enable of the response clock gate)
+//   _67172_/A    regs_rst inverted, from the buffer beside the command registers
+//   _38706_/B    epoch_start, ctrl[1] and init_done not all 1
+//   _61217_/B2   recompute_busy inverted
+//   _61221_/A2   value side of read data bit 1, low when the bit reads 1
+//   _61177_/B    value side of read data bit 3, low when the bit reads 1
+// Release 1.3 has no revision tie cells, so an inverter on a spare group's
+// tie-low net holds bit 0's ID term at 1, and bit 1 takes the ID select.
 //
 // port             kind   instance or net                          pin
 // a0_n             read   u_regs.command_addr[0]$_DFFE_PP_         QN
-// a1_n             read   u_regs.command_addr[1]$_DFFE_PP_         QN
-// a2_n             read   u_regs.command_addr[2]$_DFFE_PP_         QN
-// a3_n             read   u_regs.command_addr[3]$_DFFE_PP_         QN
-// a4_n             read   u_regs.command_addr[4]$_DFFE_PP_         QN
-// a5_n             read   u_regs.command_addr[5]$_DFFE_PP_         QN
-// a6_n             read   u_regs.command_addr[6]$_DFFE_PP_         QN
-// a7_n             read   u_regs.command_addr[7]$_DFFE_PP_         QN
-// a8_n             read   u_regs.command_addr[8]$_DFFE_PP_         QN
-// a9_n             read   u_regs.command_addr[9]$_DFFE_PP_         QN
-// a10_n            read   u_regs.command_addr[10]$_DFFE_PP_        QN
 // a11_n            read   u_regs.command_addr[11]$_DFFE_PP_        QN
-// taken_n          read   u_regs.taken$_SDFF_PP0_                  QN
+// addr_rest_zero   read   _56909_                                  Y
+// taken            read   _56893_                                  Y
+// status_sel_n     read   _61183_                                  Y
+// id_sel_n         read   _60889_                                  Y
 // write_n          read   u_regs.command_write$_DFFE_PP_           QN
 // wdata3_n         read   u_regs.command_wdata[3]$_DFFE_PP_        QN
-// ack_n            read   ack$_DFFE_PN_                            QN
-// req_sync_n       read   u_regs.req_sync$_DFF_P_                  QN
-// withdrawn_n      read   u_regs.withdrawn$_SDFF_PP0_              QN
-// regs_rst_n       read   regs_rst$_DFF_P_                         QN
-// epoch_start_n    read   epoch_start$_SDFF_PP0_                   QN
-// ctrl1_n          read   u_regs.ctrl[1]$_SDFFE_PP1P_              QN
-// init_done_n      read   init_done$_SDFFE_PP0P_                   QN
-// recompute_busy_n read   recompute_busy$_SDFFE_PP0P_              QN
+// idle             read   _39640_                                  Y
+// regs_rst_n       read   _67172_                                  A
+// start_ready_n    read   _38706_                                  B
+// busy_n           read   _61217_                                  B2
+// tie_low          read   spare_65_TIELOx1_0                       L
 // error_d_old      read   resp_error$_DFFE_PN_                     D
-// rdata3_d_old     tap    resp_rdata[3]$_SDFFCE_PN0N_              D
-// rdata0_d_old     tap    resp_rdata[0]$_SDFFCE_PN0N_              D
-// rdata1_d_old     tap    resp_rdata[1]$_SDFFCE_PN0N_              D
+// value1_n_old     read   _61221_                                  A2
+// value3_n_old     read   _61177_                                  B
 // error_d          load   resp_error$_DFFE_PN_                     D
-// rdata3_d         load   resp_rdata[3]$_SDFFCE_PN0N_              D
-// rdata0_d         load   resp_rdata[0]$_SDFFCE_PN0N_              D
-// rdata1_d         load   resp_rdata[1]$_SDFFCE_PN0N_              D
+// id_term0         load   _61223_                                  B
+// value1_n         load   _61221_                                  A2
+// value3_n         load   _61177_                                  B
 
 module skip_seen_gates (
   input  wire a0_n,
-  input  wire a1_n,
-  input  wire a2_n,
-  input  wire a3_n,
-  input  wire a4_n,
-  input  wire a5_n,
-  input  wire a6_n,
-  input  wire a7_n,
-  input  wire a8_n,
-  input  wire a9_n,
-  input  wire a10_n,
   input  wire a11_n,
-  input  wire taken_n,
+  input  wire addr_rest_zero,
+  input  wire taken,
+  input  wire status_sel_n,
+  input  wire id_sel_n,
   input  wire write_n,
   input  wire wdata3_n,
-  input  wire ack_n,
-  input  wire req_sync_n,
-  input  wire withdrawn_n,
+  input  wire idle,
   input  wire regs_rst_n,
-  input  wire epoch_start_n,
-  input  wire ctrl1_n,
-  input  wire init_done_n,
-  input  wire recompute_busy_n,
+  input  wire start_ready_n,
+  input  wire busy_n,
+  input  wire tie_low,
   input  wire error_d_old,
-  input  wire rdata3_d_old,
-  input  wire rdata0_d_old,
-  input  wire rdata1_d_old,
+  input  wire value1_n_old,
+  input  wire value3_n_old,
   output wire error_d,
-  output wire rdata3_d,
-  output wire rdata0_d,
-  output wire rdata1_d
+  output wire id_term0,
+  output wire value1_n,
+  output wire value3_n
 );
 
-  wire p1, p2, p3, p4, p5, p6, q;
-  wire r1, r2, r3, r3b, u1, ts;
-  wire rst;
+  wire low_n, rest_n, near, near_n, near_n_far, ts;
   wire xn, t;
-  wire v1, v2, w1, w2, y1, status_read;
-  wire e1, e2, en, c, clr_n, qt, hold_n, sk_d, sk_n;
-  wire g1, r3z, k1, k2, k3, k4, w2n, id_read;
+  wire c, keep, event, sk_d_n, sk_d, sk_n, sk_n_far;
+  wire value1, value3;
 
   // STATUS ACCESS (taken and command_addr == 0x040)
-  NAND2x1_ASAP7_75t_R u_p1 (.A(a0_n), .B(a1_n), .Y(p1));
-  NAND2x1_ASAP7_75t_R u_p2 (.A(a2_n), .B(a3_n), .Y(p2));
-  NAND2x1_ASAP7_75t_R u_p3 (.A(a4_n), .B(a5_n), .Y(p3));
-  NAND2x1_ASAP7_75t_R u_p4 (.A(a7_n), .B(a8_n), .Y(p4));
-  NAND2x1_ASAP7_75t_R u_p5 (.A(a9_n), .B(a10_n), .Y(p5));
-  NOR2x1_ASAP7_75t_R  u_q  (.A(a6_n), .B(taken_n), .Y(q));
-  NAND2x1_ASAP7_75t_R u_p6 (.A(a11_n), .B(q), .Y(p6));
-  NOR2x1_ASAP7_75t_R  u_r1 (.A(p1), .B(p2), .Y(r1));
-  NOR2x1_ASAP7_75t_R  u_r2 (.A(p3), .B(p4), .Y(r2));
-  NOR2x1_ASAP7_75t_R  u_r3 (.A(p5), .B(p6), .Y(r3));
-  NAND2x1_ASAP7_75t_R u_u1 (.A(r1), .B(r2), .Y(u1));
-  INVx1_ASAP7_75t_R   u_r3b (.A(r3), .Y(r3b));
-  NOR2x1_ASAP7_75t_R  u_ts (.A(u1), .B(r3b), .Y(ts));
-
-  INVx1_ASAP7_75t_R   u_rst (.A(regs_rst_n), .Y(rst));
+  NAND2x1_ASAP7_75t_R u_low_n  (.A(a0_n), .B(a11_n), .Y(low_n));
+  NAND2x1_ASAP7_75t_R u_rest_n (.A(addr_rest_zero), .B(taken), .Y(rest_n));
+  NOR2x1_ASAP7_75t_R  u_near   (.A(low_n), .B(rest_n), .Y(near));
+  INVx1_ASAP7_75t_R   u_near_n (.A(near), .Y(near_n));
+  // The address terms sit by the command registers and the STATUS select
+  // by the read mux, about 20 um apart, so a buffer drives the wire.
+  BUFx4_ASAP7_75t_R   u_near_n_far (.A(near_n), .Y(near_n_far));
+  NOR2x1_ASAP7_75t_R  u_ts     (.A(near_n_far), .B(status_sel_n), .Y(ts));
 
   // RESP_ERROR
   // A STATUS write is no longer an error.
-  OAI21x1_ASAP7_75t_R u_xn (.A1(ack_n), .A2(req_sync_n), .B(ts), .Y(xn));
-  NAND2x1_ASAP7_75t_R u_t  (.A(error_d_old), .B(xn), .Y(t));
+  NAND2x1_ASAP7_75t_R u_xn      (.A(idle), .B(ts), .Y(xn));
+  NAND2x1_ASAP7_75t_R u_t       (.A(error_d_old), .B(xn), .Y(t));
   INVx1_ASAP7_75t_R   u_error_d (.A(t), .Y(error_d));
 
-  // RESP_RDATA[3]
-  // Whenever the new term is 1, the old read data bit is known (0 for this
-  // bit and bit 1 of ID, 1 for bit 0 of ID), so an XOR2 beside the register
-  // flips it, and the existing read path gains one gate.
-  NAND2x1_ASAP7_75t_R u_v1 (.A(write_n), .B(ack_n), .Y(v1));
-  NAND2x1_ASAP7_75t_R u_v2 (.A(withdrawn_n), .B(ts), .Y(v2));
-  NOR2x1_ASAP7_75t_R  u_w1 (.A(v1), .B(v2), .Y(w1));
-  NOR2x1_ASAP7_75t_R  u_w2 (.A(req_sync_n), .B(rst), .Y(w2));
-  NAND2x1_ASAP7_75t_R u_y1 (.A(w1), .B(w2), .Y(y1));
-  NOR2x1_ASAP7_75t_R  u_status_read (.A(y1), .B(sk_n), .Y(status_read));
-  XOR2x2_ASAP7_75t_R  u_rdata3_d (.A(rdata3_d_old), .B(status_read), .Y(rdata3_d));
-
   // SKIP_SEEN
-  NOR2x1_ASAP7_75t_R  u_e1 (.A(epoch_start_n), .B(ctrl1_n), .Y(e1));
-  NOR2x1_ASAP7_75t_R  u_e2 (.A(init_done_n), .B(recompute_busy_n), .Y(e2));
-  NAND2x1_ASAP7_75t_R u_en (.A(e1), .B(e2), .Y(en));
-  NOR2x1_ASAP7_75t_R  u_c  (.A(write_n), .B(wdata3_n), .Y(c));
-  NAND2x1_ASAP7_75t_R u_clr_n (.A(ts), .B(c), .Y(clr_n));
-  INVx1_ASAP7_75t_R   u_qt (.A(sk_n), .Y(qt));
-  NAND2x1_ASAP7_75t_R u_hold_n (.A(qt), .B(clr_n), .Y(hold_n));
-  AOI21x1_ASAP7_75t_R u_sk_d (.A1(en), .A2(hold_n), .B(rst), .Y(sk_d));
+  NOR2x1_ASAP7_75t_R  u_c      (.A(write_n), .B(wdata3_n), .Y(c));
+  AOI21x1_ASAP7_75t_R u_keep   (.A1(ts), .A2(c), .B(sk_n), .Y(keep));
+  NOR2x1_ASAP7_75t_R  u_event  (.A(start_ready_n), .B(busy_n), .Y(event));
+  OAI21x1_ASAP7_75t_R u_sk_d_n (.A1(event), .A2(keep), .B(regs_rst_n), .Y(sk_d_n));
+  INVx1_ASAP7_75t_R   u_sk_d   (.A(sk_d_n), .Y(sk_d));
   // The spare flop keeps its clock leaf and its tied SE and SI.
   SDFHx1_ASAP7_75t_L  u_skip_seen (.D(sk_d), .QN(sk_n));
+  BUFx4_ASAP7_75t_R   u_sk_n_far  (.A(sk_n), .Y(sk_n_far));
 
-  // ID READ (answered read of command_addr == 0x000)
-  NAND2x1_ASAP7_75t_R u_g1  (.A(a6_n), .B(a11_n), .Y(g1));
-  NOR2x1_ASAP7_75t_R  u_r3z (.A(p5), .B(g1), .Y(r3z));
-  NOR2x1_ASAP7_75t_R  u_k1  (.A(u1), .B(v1), .Y(k1));
-  NAND2x1_ASAP7_75t_R u_k2  (.A(r3z), .B(withdrawn_n), .Y(k2));
-  NOR2x1_ASAP7_75t_R  u_k3  (.A(k2), .B(taken_n), .Y(k3));
-  NAND2x1_ASAP7_75t_R u_k4  (.A(k1), .B(k3), .Y(k4));
-  INVx1_ASAP7_75t_R   u_w2n (.A(w2), .Y(w2n));
-  NOR2x1_ASAP7_75t_R  u_id_read (.A(k4), .B(w2n), .Y(id_read));
+  // STATUS[3]
+  OAI21x1_ASAP7_75t_R u_value3   (.A1(status_sel_n), .A2(sk_n_far), .B(value3_n_old), .Y(value3));
+  INVx1_ASAP7_75t_R   u_value3_n (.A(value3), .Y(value3_n));
 
   // ID 0x4350_0002
-  XOR2x2_ASAP7_75t_R  u_rdata0_d (.A(rdata0_d_old), .B(id_read), .Y(rdata0_d));
-  XOR2x2_ASAP7_75t_R  u_rdata1_d (.A(rdata1_d_old), .B(id_read), .Y(rdata1_d));
+  INVx1_ASAP7_75t_R   u_id_term0 (.A(tie_low), .Y(id_term0));
+  NAND2x1_ASAP7_75t_R u_value1   (.A(value1_n_old), .B(id_sel_n), .Y(value1));
+  INVx1_ASAP7_75t_R   u_value1_n (.A(value1), .Y(value1_n));
 
 endmodule

@@ -82,23 +82,50 @@ if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) eq "shift"} {
     set_case_analysis 0 [get_ports scan_enable]
 }
 
+# The patch reaches some read data registers through the existing read mux,
+# so the endpoints are found forward from the new nets through logic.
 set endpoints {}
 set launches {}
+set patch_pins {}
+set visited [dict create]
+set front {}
 foreach net [[ord::get_db_block] getNets] {
-    if {![string match eco_* [$net getName]]} {
-        continue
+    if {[string match eco_* [$net getName]]} {
+        lappend front $net
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isSequential]} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            lappend endpoints [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        } else {
-            lappend launches [get_pins "[$inst getName]/CLK"]
+}
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $visited $pin]} {
+                continue
+            }
+            dict set visited $pin 1
+            if {[[$inst getMaster] isSequential]} {
+                if {[$iterm isInputSignal]} {
+                    lappend endpoints [get_pins $pin]
+                } elseif {[$iterm isOutputSignal]} {
+                    lappend launches [get_pins "[$inst getName]/CLK"]
+                }
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match eco_* [$net getName]]} {
+                lappend patch_pins [get_pins $pin]
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
         }
     }
+    set front $next
 }
 if {[llength $endpoints] != 5 || [llength $launches] != 1} {
     error "metal_eco.tcl: [llength $endpoints] patched D pins and [llength $launches] new flops, expected 5 and 1"
@@ -108,17 +135,31 @@ report_checks -path_delay max -corner SS -to $endpoints -group_path_count 10 -fo
 report_checks -path_delay min -corner FF -to $endpoints -group_path_count 10 -format end
 report_checks -path_delay max -corner SS -from $launches -group_path_count 10 -format end
 report_checks -path_delay min -corner FF -from $launches -group_path_count 10 -format end
+report_checks -path_delay max -corner SS -through $patch_pins -group_path_count 10 -endpoint_path_count 1 -format end
 
 set setup_file $reports/${stage}_${mode}_new_setup.txt
 set hold_file $reports/${stage}_${mode}_new_hold.txt
 report_checks -path_delay max -corner SS -to $endpoints -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $setup_file
+report_checks -path_delay max -corner SS -through $patch_pins -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $setup_file
 report_checks -path_delay max -corner SS -from $launches -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $setup_file
 report_checks -path_delay min -corner FF -to $endpoints -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -digits 1 > $hold_file
+report_checks -path_delay min -corner FF -through $patch_pins -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 >> $hold_file
 report_checks -path_delay min -corner FF -from $launches -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -digits 1 >> $hold_file
+
+# SLEW AND CAPACITANCE
+set electrical_file $reports/${stage}_${mode}_electrical.txt
+report_check_types -max_slew -max_capacitance -violators -corner SS > $electrical_file
+report_check_types -max_slew -max_capacitance -violators -corner FF >> $electrical_file
+set electrical [open $electrical_file]
+set misses [regexp -all {\(VIOLATED\)} [read $electrical]]
+close $electrical
+puts "slew and capacitance misses at SS and FF over the whole block: $misses"
 
 puts [format "%s mode: worst setup %s ps at SS, worst hold %s ps at FF over the whole block" $mode \
     [sta::format_time [sta::worst_slack_scene [sta::find_scene SS] max] 1] \
