@@ -5,25 +5,45 @@ set reports $::env(FLOW_DIR)/reports
 
 # ROUTER MARKERS
 # The last routed round can end with a marker left (one metal spacing
-# between an SRAM and a signal wire on M2 in run r22). The signal nets named
-# in its report lose their wires and are routed again, incrementally, before
-# the database is written. The trunks keep theirs. The slew round passes the
+# between an SRAM and a signal wire on M2 in run r22), and the trunk repair
+# can add one between two nets that it did not move (run r24). The signal
+# nets named in the slew round's report and in the trunk repair's added
+# markers lose their wires and are routed again, incrementally, before the
+# database is written. The trunks keep theirs. The slew round passes the
 # ECO round's report on when it changes nothing.
 set block [ord::get_db_block]
 set trunks [clock_nets {clk apb_clk} trunk]
 set marked {}
-set report $reports/5_6_slew_drc.rpt
-if {![file exists $report]} {
-    error "final.tcl: no router report $report"
-}
-set channel [open $report]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && $name ni $trunks && $name ni $marked} {
-        lappend marked $name
+set unmended 0
+foreach report [list $reports/5_6_slew_drc.rpt $reports/5_7_trunk_repair_added_drc.rpt] {
+    if {![file exists $report]} {
+        error "final.tcl: no router report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+        set names {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && $name ni $trunks} {
+                lappend names $name
+            }
+        }
+        if {![llength $names]} {
+            incr unmended
+            puts "marker with no signal net to route again: [string map {\n { } \t {}} [string trim $marker]]"
+        }
+        foreach name $names {
+            if {$name ni $marked} {
+                lappend marked $name
+            }
+        }
     }
 }
-close $channel
+if {$unmended} {
+    error "final.tcl: $unmended router markers name no signal net"
+}
 puts "signal nets in the last route's markers: [llength $marked] $marked"
 if {[llength $marked]} {
     set_routing_layers -signal M2-M7 -clock M2-M5

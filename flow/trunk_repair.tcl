@@ -184,6 +184,7 @@ if {![info exists ::env(TRUNK_REPAIR_STEP)]} {
     set failing [failing_trunks $::env(IN)]
     puts "failing trunk nets: [dict size $failing] [dict keys $failing]"
     if {![dict size $failing]} {
+        close [open $reports/${stage}_added_drc.rpt w]
         write_db $::env(OUT)
         write_def [file rootname $::env(OUT)].def
         exit
@@ -246,8 +247,9 @@ if {[lindex $::env(TRUNK_REPAIR_STEP) 0] eq "route"} {
     # net's wire is a violation that the router mends by rerouting that net,
     # so every wire and via pad of the other nets is cut out of the fence
     # with room for its spacing to the fence (0.04 um on M2 and M3, and
-    # 0.08 um on M4 and M5 for the 0.072 um rule against wide metal). The
-    # holes are too narrow for a trunk wire beside the wire they hold.
+    # 0.08 um on M4 and M5 for the 0.072 um rule against wide metal). That
+    # room also opens the next track beside the wire, and in run r22 the
+    # two trunks that still failed ran on such tracks.
     set margin [expr {round(1.0 * $dbu)}]
     set span {}
     foreach iterm [$net getITerms] {
@@ -315,10 +317,18 @@ foreach marker $markers {
         lappend added $marker
     }
 }
+# A route can leave a marker between two nets that it did not move (run
+# r24: an end-of-line spacing on M4 between _30265_ and net43563 inside
+# clknet_clk_tap_13's fence, most likely from a patch). The markers that the
+# repair added go to a report of their own, and the final stage routes their
+# signal nets again.
 puts "DRC markers after trunk repair: [llength $markers], not on the input: [llength $added]"
+set channel [open $reports/${stage}_added_drc.rpt w]
 foreach marker $added {
     puts "new marker: [string map {\n { } \t {}} [string trim $marker]]"
+    puts -nonewline $channel "violation type:$marker"
 }
+close $channel
 
 set failing [failing_trunks $::env(IN)]
 puts "failing trunk nets after repair: [dict size $failing] [dict keys $failing]"
@@ -332,6 +342,3 @@ foreach {name length low} $::env(TRUNK_REPAIR_BEFORE) {
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
-if {[llength $added]} {
-    error "[llength $added] DRC markers added by the trunk repair, see $drc_report"
-}
