@@ -689,8 +689,13 @@ own guides:
   trunk check is routed again alone, in a session of its own, behind a fence
   of M2 to M5 over its own pins' span with windows at its access points.
   Every shape of the other nets is cut out of the fence, so that the router
-  sees no violation on a neighbour and leaves it as it is. The stage fails
-  on any router marker that was not on its input (trial r21a).
+  sees no violation on a neighbour and leaves it as it is. A router check
+  in a session of its own compares the result with the input (trial r21a).
+  A marker that the repair adds goes to a report, and the final stage
+  routes the signal nets that it names again. In run r24 the fenced route
+  of ``clknet_clk_tap_13`` left an end-of-line spacing on M4 between two
+  nets whose recorded wires it had not changed, and the stage then stopped
+  the run.
 
 The two trunks that still fail after this stage in run r22 leave the fence
 through those holes. The room round another net's wire (0.04 um on M2 and
@@ -857,12 +862,16 @@ Groups are placed on a grid, one group at each point:
 This gives 92 groups (27 points dropped), 1,380 cells and 154.3 um2, 1.75%
 of the placed cell area (run r22). The integration notes give the map.
 
-The change of release 1.4 took 42 gates and one flop from 11 groups round
-the register block (NAND2 17, NOR2 15, INV 5, XOR2 3, OAI21 1, AOI21 1), and
-no type ran short. Its three read data registers sit between two groups'
-XOR2 cells, so the third XOR2 lies 17 um from its register. A group with
-one XOR2 therefore serves one changed read data bit nearby. A change of
-more bits of the read data would want more of them there.
+The change of release 1.4 takes 20 gates, two BUFx4 and one flop from five
+groups round the register block and the read mux (NAND2 5, NOR2 4, INV 6,
+OAI21 2, AOI21 1), each within 10.7 um of its target, and no type runs
+short. OAI21 was the tightest, with one per group. A first form of the
+change decoded the address again with x1 spares and put an XOR2 at the D
+inputs of the read data registers, which took 42 gates from 11 groups and
+missed setup by 47.0 ps on a path that the base closes through its read
+enable (run r23). The change now enters the value side of the read mux,
+which has over 350 ps of slack, and takes the mux's own address selects,
+so it needs no XOR2.
 
 The low four bits of the version in ``ID`` count metal revisions. They were
 meant to come from four kit tie cells, one per bit, which a metal change
@@ -874,8 +883,8 @@ against -90 ps and -2.0 ns, and stopped on congestion after repair (trials
 r21b and r21c). Release 1.3 therefore keeps release 1.2's RTL, whose
 netlist and global placement are those of run r20, and the version is a
 constant of the RTL. A metal revision changes the version in the read data
-instead, with spare gates on the D inputs of the read data registers, as
-release 1.4 does (two bits, 10 gates). The tie cells wait for the next
+instead, with spare gates on the value side of the read mux, as release
+1.4 does (two bits, 3 gates). The tie cells wait for the next
 change of the base layers, together with a placement that holds the units
 to their regions whatever the netlist.
 

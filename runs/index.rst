@@ -422,3 +422,13 @@ count.
      - 0 (ECO route)
      - 8,833 (no cell added)
      - ``r23_metal_eco.rst``
+   * - r24
+     - 5733819 (flow at 0a9ebcd)
+     - ``make signoff``: slew round after the ECO rounds, route retry in a new session; stopped in the trunk repair on 5 added markers
+     - +9.6 (slew round, extracted)
+     - 0
+     - +8.9 at FF (slew round, func)
+     - 0
+     - 0 after the slew round, 5 added by the trunk repair
+     - 13,451 with the macros (flow report)
+     - ``r24_release.rst``
