@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
 second pass over the plan and the requirements added S1 to S5, and the work
-towards sign-off found C1 to C11 in the flow, the layout, the views and the
+towards sign-off found C1 to C24 in the flow, the layout, the views and the
 RTL. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
@@ -279,6 +279,10 @@ the flow run that covers the case.
        through another trunk's window is routed again alone. Holding the
        trunks as special nets through the signal route kept them, but hid
        347 spacing violations from the router (run r18), so it is not used.
+       The trunk repair stage reroutes each failing trunk behind a fence.
+       The two trunks it leaves in run r22 pass through holes of the fence
+       that open the next track. Plugs on those tracks are the next change
+       and are not made yet.
      - trials r17b, r17f and r17h, run r18, and
        ``scripts/check_clock_trunks.py`` in the release run
    * - C14
@@ -333,3 +337,62 @@ the flow run that covers the case.
        117 pins miss slew, so the change is not signed off yet (run record
        r23).
      - ``regs +skipseen`` on the release 1.4 RTL, run r23
+   * - C19
+     - The last ECO round repairs slew on Steiner estimates of the nets it
+       changes, and its own route left two data pins over 70 ps in run r22
+       (``wire39921/A`` 72.7 ps and ``_52973_/Y`` 71.8 ps, an AO21x2 with
+       7.9 fF of routed wire), as in run r18. Nothing after it read the
+       extracted wires.
+     - high
+     - A slew round after the last ECO round sizes up, or buffers with a
+       BUFx4, every data net over 63 ps on the extracted wires and routes
+       only those nets again.
+     - run r24
+   * - C20
+     - The first release 1.4 change decoded address 0x000 again from twelve
+       address bits with x1 spares and put an XOR2 at the D inputs of
+       ``resp_rdata[1:0]``, a true single-cycle path that the base closes
+       with tens of picoseconds. Setup missed by 47.0 ps at SS (run r23).
+     - high
+     - The change enters the value side of the read mux, which has over
+       350 ps of slack, and takes the mux's own selects of 0x000 and 0x040.
+       The read enable side is left as it is.
+     - run r25
+   * - C21
+     - The same change read register outputs over up to 17 um with x1
+       spares, and those outputs also drive scan inputs, so 117 pins missed
+       the slew limit at SS and 24 at TT (run r23).
+     - medium
+     - The gates are taken from the five groups round the register block
+       and the read mux, and a spare BUFx4 drives each of the two long
+       wires that remain.
+     - run r25
+   * - C22
+     - Run r22's record mixed two commits, and file dates were set by hand
+       to keep make from running the final stage again.
+     - medium
+     - A release run is made from an empty build folder in a clean clone at
+       one commit. A flow input that changes during the run means a new run
+       under a new name, and no file date is set by hand.
+     - runs r24 and r25
+   * - C23
+     - After DRT-1231 the ECO stage routed again in the same session. The
+       router kept its first state and reported 713 markers that a check in
+       a new session did not find (run r20). The same loop was copied into
+       the metal-only change.
+     - medium
+     - One procedure, shared by the ECO rounds, the slew round and the
+       metal-only change, removes the wires of the nets named by DRT-1231
+       and routes again in a new session on the database written at the
+       failed attempt.
+     - the retry path run with a router stub that raises DRT-1231 twice;
+       runs r24 and r25 met no DRT-1231
+   * - C24
+     - Release 1.4's sign-off failed ``rebuilt`` because its spare map was
+       committed after the release run's clone had been made (run r23).
+     - low
+     - Every view that the change writes is made and committed before the
+       release run's clone, the spare map from ``flow/metal_eco.py
+       --no-route`` on the base, which gives the same map as the routed
+       change.
+     - run r25

@@ -29,10 +29,10 @@ new build to them (Liberty figures within 1%). Each says in a comment that
      - yes
    * - ``credit_pacer_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - late timing models, one per corner
-     - yes
+     - yes (``views/release_1.4/`` for release 1.4)
    * - ``credit_pacer_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
      - early timing models, one per corner
-     - yes
+     - yes (``views/release_1.4/`` for release 1.4)
    * - ``credit_pacer.pins``
      - pin order: edge, offset from the die's lower-left corner, layer, port
      - yes
@@ -126,32 +126,37 @@ output. At release 1.3 all are free.
      - 1
    * - ``NAND2x1_ASAP7_75t_R``
      - 184
-     - 17
+     - 5
    * - ``NOR2x1_ASAP7_75t_R``
      - 184
-     - 15
+     - 4
    * - ``INVx1_ASAP7_75t_R``
      - 184
-     - 5
+     - 6
    * - ``AOI21x1_ASAP7_75t_R``
      - 92
      - 1
    * - ``OAI21x1_ASAP7_75t_R``
      - 92
-     - 1
-   * - ``XOR2x2_ASAP7_75t_R``
+     - 2
+   * - ``BUFx4_ASAP7_75t_R``
      - 92
-     - 3
-   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 2
+   * - ``XOR2x2_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
      - 92 each
      - 0
    * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
      - 92 each, tying the group's inputs
-     - 0
+     - 0 (one TIELO net also feeds a changed gate)
 
-A metal-only change keeps the top's views: the outline, the pins, the pin
-order and the clock tree are those of the base, and the abstract does not
-change. The block's owners make one as follows.
+A metal-only change keeps the top's layout views: the outline, the pins,
+the pin order and the clock tree are those of the base, and the abstract
+does not change. The timing models can change where the change loads a
+path to a port. Release 1.4 reads ``command_addr[11]``, the last flop of
+scan chain 4, so the clock-to-output arc of ``scan_out[4]`` is 32.5 ps
+longer at SS (594.4 against 561.9 ps, shift mode) and the top takes the
+release 1.4 models. Every other arc stays within 1% of release 1.3's
+(run r26). The block's owners make a change as follows.
 
 #. Specify the change in the interface notes, change the model and write a
    test that fails on the base RTL and passes on the changed RTL. The RTL,
@@ -179,8 +184,10 @@ change. The block's owners make one as follows.
    specification for the next base, never by adding cells in the change.
 #. Count the metal revision up in the version of ``ID`` as part of the
    change. Release 1.3 keeps the version as a constant of the RTL, so the
-   change sets the read data bits (release 1.4 sets bit 1 and clears bit 0
-   with 10 gates).
+   change sets the read data bits. Release 1.4 sets bit 1 and clears bit 0
+   with 3 gates on the value side of the read mux, taking the mux's own
+   select of address 0x000, since the read enable side of the same mux is
+   the register's critical path.
 
 Power and routing over the block
 --------------------------------

@@ -19,8 +19,9 @@ keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", 
 reason = "release 1.4 rewires spare cells of release 1.3 and routes in metal only; no cell is added, moved or resized"
 
 # HAND-OFF
-# The abstract, the pin order and the models stay those of release 1.3.
-# The spare map of release 1.4 names the spares it took.
+# The abstract and the pin order stay those of release 1.3. The spare map
+# names the spares that release 1.4 took, and its models differ from
+# release 1.3's at scan_out[4], whose last flop the patch also reads.
 [[rebuilt]]
 committed = "views/credit_pacer.pins"
 built = "$eco/flow/views/credit_pacer.pins"
@@ -34,25 +35,25 @@ committed = "views/release_1.4/credit_pacer.spares"
 built = "$eco/flow/views/credit_pacer.spares"
 
 [[rebuilt]]
-committed = "views/credit_pacer_SS.lib"
+committed = "views/release_1.4/credit_pacer_SS.lib"
 built = "$eco/flow/views/credit_pacer_SS.lib"
 
 [[rebuilt]]
-committed = "views/credit_pacer_SS_early.lib"
+committed = "views/release_1.4/credit_pacer_SS_early.lib"
 built = "$eco/flow/views/credit_pacer_SS_early.lib"
 
 [[rebuilt]]
-committed = "views/credit_pacer_TT.lib"
+committed = "views/release_1.4/credit_pacer_TT.lib"
 built = "$eco/flow/views/credit_pacer_TT.lib"
 
 [[rebuilt]]
-committed = "views/credit_pacer_TT_early.lib"
+committed = "views/release_1.4/credit_pacer_TT_early.lib"
 built = "$eco/flow/views/credit_pacer_TT_early.lib"
 
 [[rebuilt]]
-committed = "views/credit_pacer_FF.lib"
+committed = "views/release_1.4/credit_pacer_FF.lib"
 built = "$eco/flow/views/credit_pacer_FF.lib"
 
 [[rebuilt]]
-committed = "views/credit_pacer_FF_early.lib"
+committed = "views/release_1.4/credit_pacer_FF_early.lib"
 built = "$eco/flow/views/credit_pacer_FF_early.lib"
