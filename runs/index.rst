@@ -432,3 +432,23 @@ count.
      - 0 after the slew round, 5 added by the trunk repair
      - 13,451 with the macros (flow report)
      - ``r24_release.rst``
+   * - r25
+     - 5733819 (flow at 0a9ebcd, trunk repair and later at 83b4c4a)
+     - ``make gds views`` from the trunk repair on, on a copy of r24's build, then sign-off and the own checks: release 1.3, development
+     - +9.6 (sign-off)
+     - 0
+     - +9.3 at FF, both modes (sign-off)
+     - 0
+     - 5 added by the trunk repair, 0 after the final reroute
+     - 8,833
+     - ``r25_base_from_trunk_repair.rst``
+   * - r26
+     - 645adc0 with eco/skip_seen.patch, on a copy of r25's build
+     - ``make eco-signoff``: metal-only change of release 1.4 on the read mux's value side, development
+     - +51.2 (new path, ECO stage); +9.6 over the block (sign-off)
+     - 0
+     - +38.1 at FF, both modes (new path); +9.3 over the block (sign-off)
+     - 0
+     - 0 (ECO route)
+     - 8,833 (no cell added)
+     - ``r26_metal_eco.rst``

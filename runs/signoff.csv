@@ -21,17 +21,17 @@ credit_pacer-eco,bench_descriptor_mhz,450
 credit_pacer-eco,bench_grant_gbps,882
 credit_pacer-eco,bench_lanes,4
 credit_pacer-eco,bench_recompute_cycles,2091
-credit_pacer-eco,cell_area_um2,8832.64
+credit_pacer-eco,cell_area_um2,8832.77
 credit_pacer-eco,core_area_um2,19482.6
 credit_pacer-eco,die_area_um2,20103
 credit_pacer-eco,excepted_endpoints,352
 credit_pacer-eco,exceptions,19
-credit_pacer-eco,hold_slack_ns,0.009012
+credit_pacer-eco,hold_slack_ns,0.009315
 credit_pacer-eco,max_delays_ns,11.111
 credit_pacer-eco,period_ns,1.111
-credit_pacer-eco,power_mw,58.6914
+credit_pacer-eco,power_mw,58.69
 credit_pacer-eco,recompute_margin_cycles,21
-credit_pacer-eco,setup_slack_ns,-0.046954
+credit_pacer-eco,setup_slack_ns,0.009632
 credit_pacer-eco,synth_cells,41351
 credit_pacer-eco,timed_endpoints,33610
-credit_pacer-eco,wire_length_um,445713
+credit_pacer-eco,wire_length_um,444925

@@ -74,14 +74,18 @@ and the release runs from one commit each are the next step.
 
 The new paths of release 1.4 (run r26, extracted):
 
-| path | setup at SS | hold at FF, func and shift |
-|---|---|---|
-| `resp_rdata[1]` | R26_RD1 | R26_HOLD |
-| `resp_rdata[0]` | R26_RD0 | |
-| `resp_rdata[3]` | R26_RD3 | |
-| `resp_error` | R26_ERR | |
-| `SKIP_SEEN` flop | R26_FLOP | |
-| worst slew on a changed net | R26_SLEW | |
+| new path | setup at SS | hold at FF, func | hold at FF, shift |
+|---|---|---|---|
+| `resp_rdata[1]` | +55.9 ps | +66.1 ps | |
+| `resp_rdata[0]` | +51.2 ps | +68.2 ps | |
+| `resp_rdata[3]` | +89.5 ps | +70.4 ps | |
+| `resp_error` | +135.1 ps | +60.2 ps | |
+| `SKIP_SEEN` flop (`spare_53_SDFHx1_0`) | +577.9 ps | +38.1 ps | +38.1 ps (the worst new path) |
+
+The 44 rerouted nets read at most 67.4 ps of slew at SS (`_56892_/A`), and
+sign-off finds no slew or capacitance miss at any corner. Against run r23:
+setup at `resp_rdata[1]` went from -47.0 to +55.9 ps, and 117 slew misses
+at SS to none.
 
 The read data registers are still limited by the read enable side of the
 mux, which the change does not touch. The ID and STATUS terms enter the
