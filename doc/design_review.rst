@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
 second pass over the plan and the requirements added S1 to S5, and the work
-towards sign-off found C1 to C24 in the flow, the layout, the views and the
+towards sign-off found C1 to C25 in the flow, the layout, the views and the
 RTL. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
@@ -347,7 +347,7 @@ the flow run that covers the case.
      - A slew round after the last ECO round sizes up, or buffers with a
        BUFx4, every data net over 63 ps on the extracted wires and routes
        only those nets again.
-     - run r24
+     - runs r24 and r25 (0 pins over, 62.2 ps worst at SS)
    * - C20
      - The first release 1.4 change decoded address 0x000 again from twelve
        address bits with x1 spares and put an XOR2 at the D inputs of
@@ -357,7 +357,7 @@ the flow run that covers the case.
      - The change enters the value side of the read mux, which has over
        350 ps of slack, and takes the mux's own selects of 0x000 and 0x040.
        The read enable side is left as it is.
-     - run r25
+     - run r26 (+51.2 ps worst new path at SS)
    * - C21
      - The same change read register outputs over up to 17 um with x1
        spares, and those outputs also drive scan inputs, so 117 pins missed
@@ -366,7 +366,7 @@ the flow run that covers the case.
      - The gates are taken from the five groups round the register block
        and the read mux, and a spare BUFx4 drives each of the two long
        wires that remain.
-     - run r25
+     - run r26 (no slew miss, 67.4 ps worst on a rerouted net)
    * - C22
      - Run r22's record mixed two commits, and file dates were set by hand
        to keep make from running the final stage again.
@@ -374,7 +374,8 @@ the flow run that covers the case.
      - A release run is made from an empty build folder in a clean clone at
        one commit. A flow input that changes during the run means a new run
        under a new name, and no file date is set by hand.
-     - runs r24 and r25
+     - run r24, which stopped in the trunk repair. Its fix was run on a
+       copy of its build (r25), and the release runs are still to be made
    * - C23
      - After DRT-1231 the ECO stage routed again in the same session. The
        router kept its first state and reported 713 markers that a check in
@@ -386,7 +387,7 @@ the flow run that covers the case.
        and routes again in a new session on the database written at the
        failed attempt.
      - the retry path run with a router stub that raises DRT-1231 twice;
-       runs r24 and r25 met no DRT-1231
+       runs r24, r25 and r26 met no DRT-1231
    * - C24
      - Release 1.4's sign-off failed ``rebuilt`` because its spare map was
        committed after the release run's clone had been made (run r23).
@@ -395,4 +396,13 @@ the flow run that covers the case.
        release run's clone, the spare map from ``flow/metal_eco.py
        --no-route`` on the base, which gives the same map as the routed
        change.
-     - run r25
+     - run r26, whose spare map matched. Its models did not (C25)
+   * - C25
+     - Release 1.4 reads ``command_addr[11]``, whose flop is the last of
+       scan chain 4, so the added load makes the ``scan_out[4]``
+       clock-to-output arc 32.5 ps longer at SS, and ``rebuilt`` failed
+       against release 1.3's models (run r26).
+     - low
+     - Release 1.4 has its own six models, and its sign-off compares with
+       them. The integration notes tell the top to take them.
+     - run r26

@@ -70,7 +70,8 @@ and the release runs from one commit each are the next step.
   on two pending rows of run r23 that had nothing under them, and
   `rebuilt` on the scan_out[4] arcs, which the change lengthens by 32.5 ps
   at SS. Release 1.4 therefore has its own models (452eb91), and the rows
-  are removed.
+  are removed. The own checks of `make eco-signoff` pass except the trunk
+  check, on the same two nets as release 1.3.
 
 The new paths of release 1.4 (run r26, extracted):
 
