@@ -82,3 +82,8 @@ The own checks (``make -k layout-checks xcheck check-model check-top``)
 pass except the trunk check, on the same two nets as r22: floorplan,
 targets, clock slew at every corner and mode, scan 8 of 8 chains, the
 four-state run, 984 model arcs a corner at 0.000 ps and the top check.
+
+With r25's views committed and the two rows removed, ``signoff run
+--release`` on r25's build, in the clone moved to commit a0c402c, ended
+with ``SIGNOFF PASS credit_pacer: 30 passed``. Being a run on a
+development build, it does not sign release 1.3 off.

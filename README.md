@@ -42,9 +42,10 @@ r13a and r14, review row C6), and so were revision tie cells in release 1.3
 
 ## Status
 
-Neither release is signed off yet, because neither has had its release run.
-Both now pass every check of the sign-off command on development builds,
-and the release runs from one commit each are the next step.
+Neither release is signed off yet, because neither has had its release run
+from one commit and an empty build folder. Both pass the sign-off command
+with `--release` on development builds, and the release runs are the next
+step.
 
 - **r24**, `make signoff RECORD=--record` from an empty build folder in a
   clean clone at commit 0a9ebcd, was the release run of 1.3. The new slew
@@ -61,6 +62,9 @@ and the release runs from one commit each are the next step.
   on the two pending rows of r22's slew misses, which now had nothing under
   them and are removed. Every slew, capacitance and timing item passed.
   The own checks pass except the trunk check (2 of 199 nets, listed).
+  `signoff run --release` on r25's build at commit a0c402c, with r25's
+  views committed and the rows removed, ended with SIGNOFF PASS, 30
+  passed.
 - **r26** is `make eco-signoff RECORD=--record` at commit 645adc0 on a
   copy of r25's build. The change takes 20 spare gates, 2 spare BUFx4 and
   one spare flop (NAND2 5, NOR2 4, INV 6, OAI21 2, AOI21 1, BUFx4 2, SDFH
