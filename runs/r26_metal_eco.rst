@@ -112,5 +112,11 @@ other entry of the six models stayed within 1%. Release 1.4 therefore has
 its own models, committed in 452eb91, and the ECO configuration compares
 with them. The abstract, the pin order and the spare map matched.
 
-The own checks of ``make eco-signoff`` are listed in the README with their
-result.
+Of the own checks of ``make eco-signoff``, the clock slew, targets, scan,
+top, model and four-state checks pass, and the trunk check fails on the
+same two nets as release 1.3.
+
+With the release 1.4 models committed and r23's rows removed, ``signoff run
+signoff/credit_pacer_eco.toml --release`` on r26's build, in the clone moved
+to commit fc85bf3, ended with ``SIGNOFF PASS credit_pacer-eco: 31 passed``.
+Its base is r25's development build, so this does not sign release 1.4 off.

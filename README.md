@@ -75,18 +75,22 @@ step.
   `rebuilt` on the scan_out[4] arcs, which the change lengthens by 32.5 ps
   at SS. Release 1.4 therefore has its own models (452eb91), and the rows
   are removed. The own checks of `make eco-signoff` pass except the trunk
-  check, on the same two nets as release 1.3.
+  check, on the same two nets as release 1.3. `signoff run
+  signoff/credit_pacer_eco.toml --release` on r26's build at commit
+  fc85bf3 ended with SIGNOFF PASS, 31 passed.
 
 The new paths of release 1.4 (run r26, extracted):
 
-| new path | setup at SS | hold at FF, func | hold at FF, shift |
-|---|---|---|---|
-| `resp_rdata[1]` | +55.9 ps | +66.1 ps | |
-| `resp_rdata[0]` | +51.2 ps | +68.2 ps | |
-| `resp_rdata[3]` | +89.5 ps | +70.4 ps | |
-| `resp_error` | +135.1 ps | +60.2 ps | |
-| `SKIP_SEEN` flop (`spare_53_SDFHx1_0`) | +577.9 ps | +38.1 ps | +38.1 ps (the worst new path) |
+| new path | setup at SS | hold at FF, func |
+|---|---|---|
+| `resp_rdata[1]` | +55.9 ps | +66.1 ps |
+| `resp_rdata[0]` | +51.2 ps | +68.2 ps |
+| `resp_rdata[3]` | +89.5 ps | +70.4 ps |
+| `resp_error` | +135.1 ps | +60.2 ps |
+| `SKIP_SEEN` flop (`spare_53_SDFHx1_0`) | +577.9 ps | +38.1 ps |
 
+In the shift mode the worst new path reads +38.1 ps of hold at FF, at the
+same flop.
 The 44 rerouted nets read at most 67.4 ps of slew at SS (`_56892_/A`), and
 sign-off finds no slew or capacitance miss at any corner. Against run r23:
 setup at `resp_rdata[1]` went from -47.0 to +55.9 ps, and 117 slew misses
