@@ -374,8 +374,9 @@ the flow run that covers the case.
      - A release run is made from an empty build folder in a clean clone at
        one commit. A flow input that changes during the run means a new run
        under a new name, and no file date is set by hand.
-     - run r24, which stopped in the trunk repair. Its fix was run on a
-       copy of its build (r25), and the release runs are still to be made
+     - release run r27 (clean clone at 4c9d095, empty build folder,
+       SIGNOFF PASS and ``--release`` PASS), after run r24 had stopped in
+       the trunk repair
    * - C23
      - After DRT-1231 the ECO stage routed again in the same session. The
        router kept its first state and reported 713 markers that a check in

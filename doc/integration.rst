@@ -406,10 +406,11 @@ Hold at the ports
 The block repairs its internal hold with a 9 ps margin in its ECO rounds,
 because flat timing at a top reads hold inside a block 4 to 6 ps worse than
 the block alone. Every register-to-register hold path reads at least +9.3 ps
-at FF in both modes (run r25, +9.0 ps in run r22). The port paths end at
-the block's pins, so their margin is the top's to keep. At FF in the shift
+at FF in both modes (release run r27, as in run r25; +9.0 ps in run r22).
+The port paths end at the block's pins, so their margin is the top's to
+keep. At FF in the shift
 mode, with the data at the pin at the clock edge at the clock pin (input
-delay 0), they read (run r22, not read again on r25):
+delay 0), they read (run r22, not read again on r25 or r27):
 
 .. list-table::
    :header-rows: 1

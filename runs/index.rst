@@ -452,3 +452,13 @@ count.
      - 0 (ECO route)
      - 8,833 (no cell added)
      - ``r26_metal_eco.rst``
+   * - r27
+     - 5733819 (flow at 4c9d095)
+     - ``make signoff`` from an empty build folder in a clean clone: release run of 1.3, SIGNOFF PASS, ``--release`` PASS
+     - +9.6 (sign-off)
+     - 0
+     - +9.3 at FF, both modes (sign-off)
+     - 0
+     - 5 added by the trunk repair, 0 after the final reroute
+     - 8,833
+     - ``r27_release.rst``

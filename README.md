@@ -37,117 +37,64 @@ r13a and r14, review row C6), and so were revision tie cells in release 1.3
 | release | what it is | built by | runs |
 |---|---|---|---|
 | 1.2 | the block without spares | `make signoff` at commit fe9d8bd | r20 |
-| 1.3 | the base: release 1.2's RTL with 92 spare groups, hold margin for the top, slew round on routed wires, trunk repair | `make signoff` at commit 452eb91 or later (RTL of 5733819) | r24 (stopped), r25 |
+| 1.3 | the base: release 1.2's RTL with 92 spare groups, hold margin for the top, slew round on routed wires, trunk repair | `make signoff` at commit 4c9d095 (RTL of 5733819) | r27 (release run); r24 (stopped) and r25 before it |
 | 1.4 | a metal-only change of 1.3: `STATUS.SKIP_SEEN`, `ID` 0x4350_0002 | `make eco-signoff`, which builds 1.3 first, at the same commits | r26 |
 
 ## Status
 
-Neither release is signed off yet, because neither has had its release run
-from one commit and an empty build folder. Both pass the sign-off command
-with `--release` on development builds, and the release runs are the next
-step.
+Release 1.3 passes the sign-off command in its release run, r27: `make
+signoff RECORD=--record` in a clean clone at commit 4c9d095, from an empty
+build folder, ended with SIGNOFF PASS (29 passed), and `signoff run
+--release` on the same build at the same commit with SIGNOFF PASS (30
+passed). Every own check passed except the trunk check, 2 of 199 trunk
+nets, which stays open in `signoff/pending`. The block is therefore not
+signed off. The views at 4c9d095 are r27's, since every stage came out
+the same as in the development runs r24 and r25 (run record r27).
 
-- **r24**, `make signoff RECORD=--record` from an empty build folder in a
-  clean clone at commit 0a9ebcd, was the release run of 1.3. The new slew
-  round after the last ECO round cleared the two slew misses of r22. The
-  run then stopped in the trunk repair, which found 5 router markers that
-  it had not met on its input, on two signal nets inside one trunk's fence
-  (run record r24). Commit 83b4c4a makes the stage report such markers and
-  the final stage route their nets again.
-- **r25** is that change run from the trunk repair on, on a copy of r24's
-  build, so it is a development run and not a release run. The final stage
-  routed the two nets again with 0 markers. Sign-off ended with SIGNOFF
-  FAIL, 28 checks passed. It failed `rebuilt`, because the clone held
-  release 1.2's models (r25's are committed in 645adc0), and `electrical`,
-  on the two pending rows of r22's slew misses, which now had nothing under
-  them and are removed. Every slew, capacitance and timing item passed.
-  The own checks pass except the trunk check (2 of 199 nets, listed).
-  `signoff run --release` on r25's build at commit a0c402c, with r25's
-  views committed and the rows removed, ended with SIGNOFF PASS, 30
-  passed.
-- **r26** is `make eco-signoff RECORD=--record` at commit 645adc0 on a
-  copy of r25's build. The change takes 20 spare gates, 2 spare BUFx4 and
-  one spare flop (NAND2 5, NOR2 4, INV 6, OAI21 2, AOI21 1, BUFx4 2, SDFH
-  1), reroutes 44 nets and leaves 0 router markers. `frozen` passes with
-  cells added, removed, resized and moved all 0. `equiv`, `crossings`,
-  `lvs`, `routing` and `power` pass. It failed `electrical` and `slack` only
-  on two pending rows of run r23 that had nothing under them, and
-  `rebuilt` on the scan_out[4] arcs, which the change lengthens by 32.5 ps
-  at SS. Release 1.4 therefore has its own models (452eb91), and the rows
-  are removed. The own checks of `make eco-signoff` pass except the trunk
-  check, on the same two nets as release 1.3. `signoff run
-  signoff/credit_pacer_eco.toml --release` on r26's build at commit
-  fc85bf3 ended with SIGNOFF PASS, 31 passed.
-
-The new paths of release 1.4 (run r26, extracted):
-
-| new path | setup at SS | hold at FF, func |
-|---|---|---|
-| `resp_rdata[1]` | +55.9 ps | +66.1 ps |
-| `resp_rdata[0]` | +51.2 ps | +68.2 ps |
-| `resp_rdata[3]` | +89.5 ps | +70.4 ps |
-| `resp_error` | +135.1 ps | +60.2 ps |
-| `SKIP_SEEN` flop (`spare_53_SDFHx1_0`) | +577.9 ps | +38.1 ps |
-
-In the shift mode the worst new path reads +38.1 ps of hold at FF, at the
-same flop.
-The 44 rerouted nets read at most 67.4 ps of slew at SS (`_56892_/A`), and
-sign-off finds no slew or capacitance miss at any corner. Against run r23:
-setup at `resp_rdata[1]` went from -47.0 to +55.9 ps, and 117 slew misses
-at SS to none.
-
-The read data registers are still limited by the read enable side of the
-mux, which the change does not touch. The ID and STATUS terms enter the
-value side, which has over 350 ps of slack, through the mux's own selects of
-addresses 0x000 and 0x040 (specification section on spare cells).
+Release 1.4 awaits its release run, r28: `make eco-signoff RECORD=--record`
+in the same clone on r27's build.
 
 Open items, in `signoff/pending` with their figures:
 
-| item | figure (runs r22 and r25) | cause |
+| item | figure | cause |
 |---|---|---|
-| trunks (own check) | 2 of 199 trunk nets: `clknet_clk_tap_45` 1.27 um on M3, `clknet_clk_tap_53` 1.18 um on M5 | Inside the trunk repair's fence, the holes cut round neighbouring wires also open the next track, and both segments run on such tracks. Track-wide plugs are the next change, not made yet. |
-
-Next, in this order: `make signoff RECORD=--record` from an empty build
-folder in a clean clone at one commit, then the views committed and
-`signoff run --release` on that build, then `make eco-signoff
-RECORD=--record` in a clean clone on that build, its views committed
-before the clone is made, and `--release` for release 1.4.
+| trunks (own check) | 2 of 199 trunk nets in release run r27: `clknet_clk_tap_45` 1.27 um on M3, `clknet_clk_tap_53` 1.18 um on M5 | Inside the trunk repair's fence, the holes cut round neighbouring wires also open the next track, and both segments run on such tracks. Track-wide plugs are the next change. |
 
 Timing figures are at SS 0.63 V 100 C with the long-life derates and 5% OCV
-unless a row says otherwise. Run r25 is a development run of release 1.3
-(see Status). Paths through the SRAMs, power and IR drop rest
+unless a row says otherwise, and come from release run r27 of release 1.3.
+Paths through the SRAMs, power and IR drop rest
 on the typical-only SRAM views and are estimates.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup at 900 MHz (1.111 ns), SS, extracted | slack at least 0 | +9.6 ps (`u_arrival.u_arrival_bank[0].u_ctrl.win_word[0]` to `u_arrival.u_arrival_bank[3].u_ctrl.entry[19]`), TT +297.1 ps, FF +364.8 ps | sign-off, run r25 |
-| setup, scan shift | slack at least 0 | +844.5 ps SS | sign-off, run r25 |
-| hold, function | slack at least 0; +6 ps at FF design target | +27.8 ps SS, +17.2 ps TT, +9.3 ps FF (`u_rate.depth_q[2]` to `u_rate.depth_q[9]`) | sign-off, run r25 |
-| hold, scan shift | slack at least 0; +6 ps at FF design target | +27.8 ps SS, +17.2 ps TT, +9.3 ps FF (the same path) | sign-off, run r25 |
-| grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | sign-off bench, run r25 |
-| descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | sign-off bench, run r25 |
-| recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | sign-off bench, run r25 |
-| coverage | 90% of lines and branches | 99.37% lines, 98.66% branches | sign-off, run r25 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off, run r25 |
-| gate-level simulation, equivalence, RTL match, structure, crossings | pass | pass | sign-off, run r25 |
-| size before scan | about 50,000 instances | 47,697 (kept hierarchy, run r03), 41,335 (flat, run r25) | synthesis |
-| outline | at most 20,103.0 um2 | 20,103.0 um2 | sign-off goal, run r25 |
-| starting utilization | 56% | 55.99% | `check_targets.tcl`, run r25 |
-| clock skew | 80 ps | sign-off's `clock_skew_ns` 33.4 ps; `check_targets.tcl` over the timing paths: 72.1 ps (`clk` setup at SS, `u_share.spill_valid` to gate `_72159__split16`), 58.8 ps hold at SS | run r25 |
-| port skew | 5% of the period | 14.8 ps at SS | sign-off, run r25 |
-| clock slew | 45 ps at every tree pin | 39.6 ps at SS (`u_arrival.u_arrival_bank[3].u_ctrl.entry[11]`), 34.3 ps TT, 33.5 ps FF; sign-off's TT figure 28.6 ps | `check_clock_slew.tcl`, run r25 |
-| data slew | 70 ps | 0 pins over, 62.2 ps worst at SS (`_72061_/A`); r22 had 2 over, 72.7 ps | sign-off, run r25 |
-| capacitance | 80% of Liberty | worst 21.0% (FF, `_72102_/GCLK`) | `check_targets.tcl`, run r25 |
-| hold buffers | under 8% of cell area | 3.04% (2.37% in r20 with a 5 ps margin) | `check_targets.tcl`, run r25 |
-| spare cells | 1 to 2% of cell area (design target) | 1.75%, 1,380 cells in 92 groups | `check_targets.tcl`, run r25 |
-| SLVT | at most 25% of cells | 4.65% | `check_targets.tcl`, run r25 |
-| static IR drop | 2% per rail at SS, 1.8% design target | 1.52% at the wheel macro, 9.6 mV (estimate) | sign-off, run r25 |
-| power | | 58.7 mW at SS, 47.5 mW of it the SRAMs (estimate) | sign-off, run r25 |
-| trunks on M6 and M7 only | all trunk wire | 2 of 199 trunk nets with a segment off M6 and M7 (pending) | `check_clock_trunks.py`, run r25 |
-| routing, DRC, LVS | clean | 0 route markers, DRC 0 markers beyond the stock rules, LVS pass | sign-off, run r25 |
-| timing models | every arc within 1 ps or 1% | pass at SS, TT and FF, 984 arcs a corner, worst 0.000 ps | `check_model.tcl`, run r25 |
-| two copies at the top | every pin on a track, R0 and MY | pass | `tests/top/run.sh`, run r25 |
-| scan shift, four-state run | every chain, no unknown control output | pass, 8 of 8 chains | `tests/scan`, `tests/xcheck`, run r25 |
+| setup at 900 MHz (1.111 ns), SS, extracted | slack at least 0 | +9.6 ps (`u_arrival.u_arrival_bank[0].u_ctrl.win_word[0]` to `u_arrival.u_arrival_bank[3].u_ctrl.entry[19]`), TT +297.1 ps, FF +364.8 ps | sign-off, run r27 |
+| setup, scan shift | slack at least 0 | +844.5 ps SS | sign-off, run r27 |
+| hold, function | slack at least 0; +6 ps at FF design target | +27.8 ps SS, +17.2 ps TT, +9.3 ps FF (`u_rate.depth_q[2]` to `u_rate.depth_q[9]`) | sign-off, run r27 |
+| hold, scan shift | slack at least 0; +6 ps at FF design target | +27.8 ps SS, +17.2 ps TT, +9.3 ps FF (the same path) | sign-off, run r27 |
+| grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | sign-off bench, run r27 |
+| descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | sign-off bench, run r27 |
+| recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | sign-off bench, run r27 |
+| coverage | 90% of lines and branches | 99.37% lines, 98.66% branches | sign-off, run r27 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off, run r27 |
+| gate-level simulation, equivalence, RTL match, structure, crossings | pass | pass | sign-off, run r27 |
+| size before scan | about 50,000 instances | 47,697 (kept hierarchy, run r03), 41,335 (flat, run r27) | synthesis |
+| outline | at most 20,103.0 um2 | 20,103.0 um2 | sign-off goal, run r27 |
+| starting utilization | 56% | 55.99% | `check_targets.tcl`, run r27 |
+| clock skew | 80 ps | sign-off's `clock_skew_ns` 33.4 ps; `check_targets.tcl` over the timing paths: 72.1 ps (`clk` setup at SS, `u_share.spill_valid` to gate `_72159__split16`), 58.8 ps hold at SS | run r27 |
+| port skew | 5% of the period | 14.8 ps at SS | sign-off, run r27 |
+| clock slew | 45 ps at every tree pin | 39.6 ps at SS (`u_arrival.u_arrival_bank[3].u_ctrl.entry[11]`), 34.3 ps TT, 33.5 ps FF; sign-off's TT figure 28.6 ps | `check_clock_slew.tcl`, run r27 |
+| data slew | 70 ps | 0 pins over, 62.2 ps worst at SS (`_72061_/A`); r22 had 2 over, 72.7 ps | sign-off, run r27 |
+| capacitance | 80% of Liberty | worst 21.0% (FF, `_72102_/GCLK`) | `check_targets.tcl`, run r27 |
+| hold buffers | under 8% of cell area | 3.04% (2.37% in r20 with a 5 ps margin) | `check_targets.tcl`, run r27 |
+| spare cells | 1 to 2% of cell area (design target) | 1.75%, 1,380 cells in 92 groups | `check_targets.tcl`, run r27 |
+| SLVT | at most 25% of cells | 4.65% | `check_targets.tcl`, run r27 |
+| static IR drop | 2% per rail at SS, 1.8% design target | 1.52% at the wheel macro, 9.6 mV (estimate) | sign-off, run r27 |
+| power | | 58.7 mW at SS, 47.5 mW of it the SRAMs (estimate) | sign-off, run r27 |
+| trunks on M6 and M7 only | all trunk wire | 2 of 199 trunk nets with a segment off M6 and M7 (pending) | `check_clock_trunks.py`, run r27 |
+| routing, DRC, LVS | clean | 0 route markers, DRC 0 markers beyond the stock rules, LVS pass | sign-off, run r27 |
+| timing models | every arc within 1 ps or 1% | pass at SS, TT and FF, 984 arcs a corner, worst 0.000 ps | `check_model.tcl`, run r27 |
+| two copies at the top | every pin on a track, R0 and MY | pass | `tests/top/run.sh`, run r27 |
+| scan shift, four-state run | every chain, no unknown control output | pass, 8 of 8 chains | `tests/scan`, `tests/xcheck`, run r27 |
 
 The static drop splits between the block and the top's grid as the
 integration notes give it. The block is one level, with no hardened
