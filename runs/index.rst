@@ -462,3 +462,13 @@ count.
      - 5 added by the trunk repair, 0 after the final reroute
      - 8,833
      - ``r27_release.rst``
+   * - r28
+     - 4c9d095 with eco/skip_seen.patch, on r27's build
+     - ``make eco-signoff`` in r27's clone: release run of 1.4, SIGNOFF PASS
+     - +51.2 (new path, ECO stage); +9.6 over the block (sign-off)
+     - 0
+     - +38.1 at FF, both modes (new path); +9.3 over the block (sign-off)
+     - 0
+     - 0 (ECO route)
+     - 8,833 (no cell added)
+     - ``r28_eco_release.rst``

@@ -10,8 +10,9 @@ built for a ten-year, 100 C grade. The NIC top places two copies, one per port.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed block of run r26, release 1.4 on the release 1.3
-base of run r25: SRAM macros grey, flops coloured by unit (grant path red,
+The picture is the routed block of release run r28, release 1.4 on the
+release 1.3 base of run r27 (the same image as development run r26's,
+which `scripts/layout_image.py` made again on r28's database): SRAM macros grey, flops coloured by unit (grant path red,
 share engine green, arrival path blue, rate controller purple, register
 block yellow), spare cells cyan, other cells light grey, and the clock
 trunks on M6 and M7 black.
@@ -38,7 +39,25 @@ r13a and r14, review row C6), and so were revision tie cells in release 1.3
 |---|---|---|---|
 | 1.2 | the block without spares | `make signoff` at commit fe9d8bd | r20 |
 | 1.3 | the base: release 1.2's RTL with 92 spare groups, hold margin for the top, slew round on routed wires, trunk repair | `make signoff` at commit 4c9d095 (RTL of 5733819) | r27 (release run); r24 (stopped) and r25 before it |
-| 1.4 | a metal-only change of 1.3: `STATUS.SKIP_SEEN`, `ID` 0x4350_0002 | `make eco-signoff`, which builds 1.3 first, at the same commits | r26 |
+| 1.4 | a metal-only change of 1.3: `STATUS.SKIP_SEEN`, `ID` 0x4350_0002 | `make eco-signoff`, which builds 1.3 first, at commit 4c9d095 | r28 (release run, on r27's build); r26 before it |
+
+Figures of the release runs (sign-off, extracted; SS 0.63 V 100 C with
+the long-life derates and 5% OCV, TT, and FF for hold; IR drop and power
+are estimates on the typical-only SRAM views):
+
+| figure | 1.3, run r27 | 1.4, run r28 |
+|---|---|---|
+| setup, func, SS / TT / FF | +9.6 / +297.1 / +364.8 ps | +9.6 / +296.7 / +364.8 ps |
+| setup, shift, SS / TT / FF | +844.5 / +942.6 / +987.1 ps | +844.4 / +942.5 / +987.0 ps |
+| hold, func, SS / TT / FF | +27.8 / +17.2 / +9.3 ps | +27.8 / +17.2 / +9.3 ps |
+| hold, shift, SS / TT / FF | +27.8 / +17.2 / +9.3 ps | +27.8 / +17.2 / +9.3 ps |
+| data slew, worst at SS (limit 70 ps) | 62.2 ps, 0 pins over | 67.4 ps (`_56892_/A`, a rerouted net), 0 pins over |
+| clock slew, worst tree pin at SS (limit 45 ps) | 39.6 ps | 39.6 ps |
+| static IR drop, VDD (limit 2%) | 1.52%, 9.6 mV | 1.52%, 9.6 mV |
+| power at SS | 58.7 mW | 58.7 mW |
+| starting utilization (target 56%) | 55.99% | 55.99% (no cell added or moved) |
+| trunks on M6 and M7 only | 2 of 199 off (pending) | 2 of 199 off (pending) |
+| sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 
 ## Status
 
@@ -48,11 +67,38 @@ build folder, ended with SIGNOFF PASS (29 passed), and `signoff run
 --release` on the same build at the same commit with SIGNOFF PASS (30
 passed). Every own check passed except the trunk check, 2 of 199 trunk
 nets, which stays open in `signoff/pending`. The block is therefore not
-signed off. The views at 4c9d095 are r27's, since every stage came out
-the same as in the development runs r24 and r25 (run record r27).
+signed off. The views committed at 4c9d095 are those that r27 built,
+since every stage came out the same as in the development runs r24 and
+r25 (run record r27).
 
-Release 1.4 awaits its release run, r28: `make eco-signoff RECORD=--record`
-in the same clone on r27's build.
+Release 1.4 passes the sign-off command in its release run, r28: `make
+eco-signoff RECORD=--record` in the same clone at 4c9d095, on r27's build,
+ended with SIGNOFF PASS (30 passed), and `signoff run
+signoff/credit_pacer_eco.toml --release` on that build with SIGNOFF PASS
+(31 passed). `frozen` passed with cells added, removed, resized and moved
+all 0. The own
+checks of `make eco-signoff` passed except the same trunk check, so release
+1.4 is not signed off either. Its database, spare map and models came out
+byte for byte as in development run r26.
+
+The change takes 20 spare gates, 2 spare BUFx4 and one spare flop (NAND2 5,
+NOR2 4, INV 6, OAI21 2, AOI21 1, BUFx4 2, SDFH 1), reroutes 44 nets and
+leaves 0 router markers. Its new paths (run r28, extracted):
+
+| new path | setup at SS | hold at FF, func |
+|---|---|---|
+| `resp_rdata[1]` | +55.9 ps | +66.1 ps |
+| `resp_rdata[0]` | +51.2 ps | +68.2 ps |
+| `resp_rdata[3]` | +89.5 ps | +70.4 ps |
+| `resp_error` | +135.1 ps | +60.2 ps |
+| `SKIP_SEEN` flop (`spare_53_SDFHx1_0`) | +577.9 ps | +38.1 ps |
+
+In the shift mode the worst new path reads +38.1 ps of hold at FF, at the
+same flop. The read data registers are still limited by the read enable
+side of the mux, which the change does not touch. The ID and STATUS terms
+enter the value side, which has over 350 ps of slack, through the mux's
+own selects of addresses 0x000 and 0x040 (specification section on spare
+cells).
 
 Open items, in `signoff/pending` with their figures:
 
