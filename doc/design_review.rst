@@ -280,10 +280,11 @@ the flow run that covers the case.
        trunks as special nets through the signal route kept them, but hid
        347 spacing violations from the router (run r18), so it is not used.
        The trunk repair stage reroutes each failing trunk behind a fence.
-       The two trunks it leaves in run r22 pass through holes of the fence
-       that open the next track. Plugs on those tracks are the next change
-       and are not made yet.
-     - trials r17b, r17f and r17h, run r18, and
+       The two trunks it leaves in runs r22 and r25 pass through holes of
+       the fence that open the next track. Plugs on those tracks
+       (``TRUNK_PLUGS``) clear them in trial r29 and are off in releases
+       1.3 and 1.4.
+     - trials r17b, r17f, r17h and r29, run r18, and
        ``scripts/check_clock_trunks.py`` in the release run
    * - C14
      - The block carried no spare cells, so any late fix, even one gate,

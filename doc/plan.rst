@@ -705,9 +705,17 @@ in the free track between the holes of ``net14098`` and ``net43389`` at
 x = 11.56 um, and ``clknet_clk_tap_53`` 1.18 um on M5 between those of
 ``net48869`` and ``net47111`` at x = 59.24 um, although M6 and M7 were free
 above both. On M4 and M5 the room is set by the 0.072 um spacing to wide
-metal, so a narrower hole would put the fence against the neighbour. The
-next change closes the free tracks inside the holes with track-wide plugs.
-It is not in the flow yet, since it has not been routed once.
+metal, so a narrower hole would put the fence against the neighbour.
+
+With ``TRUNK_PLUGS=1`` the stage closes those tracks. Every track of M2 to
+M5 that a hole leaves open gets a plug of one wire width, which keeps the
+narrow spacing to the wire beside it and ends one spacing short of the
+fence, so it stays a narrow shape of its own. In trial r29 on run r25's
+database the plugs took all four failing trunks onto M6 and M7, and the
+final stage routed the 34 signal nets of the 69 markers that the repair
+added again, with 0 markers left and no timing or slew loss beyond
+0.3 ps of setup at FF. Releases 1.3 and 1.4 are built without the plugs,
+so the setting is off until the next base.
 
 Skew is measured as the test plan gives it, over the launch and capture clock
 pairs of the timing paths. For the worst setup path and the worst hold path

@@ -243,8 +243,12 @@ $(FLOW_DIR)/5_6_slew.odb: $(STAMPS)/slew $(FLOW_DIR)/5_5_eco.odb | $(FLOW_LOGS)
 
 # Trunks that the routing stage or the ECO took off M6 and M7 are routed
 # again, one in each session, behind a fence of M2 to M5 over their own span.
+# TRUNK_PLUGS=1 also closes the tracks that the fence leaves open beside
+# other nets' wires (run r29). Releases 1.3 and 1.4 are built without them.
+export TRUNK_PLUGS := 0
+
 $(STAMPS)/trunk_repair: FORCE
-	$(STAMP) flow/trunk_repair.tcl flow/clock_nets.tcl scripts/check_clock_trunks.py $(LIBRARY_SETTINGS)
+	$(STAMP) flow/trunk_repair.tcl flow/clock_nets.tcl scripts/check_clock_trunks.py env:TRUNK_PLUGS $(LIBRARY_SETTINGS)
 
 $(FLOW_DIR)/5_7_trunk_repair.odb: $(STAMPS)/trunk_repair $(FLOW_DIR)/5_6_slew.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/5_6_slew.odb OUT=$@ $(PNR_TCL) flow/trunk_repair.tcl > $(FLOW_LOGS)/5_7_trunk_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_7_trunk_repair.log; exit 1)

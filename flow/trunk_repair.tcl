@@ -176,6 +176,117 @@ proc cut_out {box holes horizontal} {
     return $pieces
 }
 
+# Ranges less other ranges, as disjoint sorted ranges
+proc subtract_ranges {ranges cuts} {
+    set merged {}
+    foreach range [lsort -integer -index 0 $ranges] {
+        lassign $range low high
+        if {[llength $merged] && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+        } else {
+            lappend merged $range
+        }
+    }
+    set result {}
+    foreach range $merged {
+        set pieces [list $range]
+        foreach cut $cuts {
+            lassign $cut cut_low cut_high
+            set next {}
+            foreach piece $pieces {
+                lassign $piece low high
+                if {$cut_high <= $low || $cut_low >= $high} {
+                    lappend next $piece
+                    continue
+                }
+                if {$cut_low > $low} {
+                    lappend next [list $low $cut_low]
+                }
+                if {$cut_high < $high} {
+                    lappend next [list $cut_high $high]
+                }
+            }
+            set pieces $next
+        }
+        lappend result {*}$pieces
+    }
+    return $result
+}
+
+# Plugs of one wire width on the tracks that a fence leaves open inside its
+# holes, one layer. A plug keeps the spacing of a narrow wire to the other
+# nets' shapes and its own spacing from the fence at each end, so that it
+# stays a narrow shape of its own.
+proc track_plugs {layer_name span shapes windows room wide_spacing} {
+    set block [ord::get_db_block]
+    set layer [$::tech findLayer $layer_name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set grid [$block findTrackGrid $layer]
+    set tracks [lsort -integer -unique [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
+    set half [expr {[$layer getWidth] / 2}]
+    set spacing [$layer getSpacing]
+
+    # Boxes as across and along ranges
+    set across [expr {$horizontal ? {1 3} : {0 2}}]
+    set along [expr {$horizontal ? {0 2} : {1 3}}]
+    lassign [lmap index [concat $across $along] {lindex $span $index}] span_a0 span_a1 span_b0 span_b1
+
+    set open [dict create]
+    set keepout [dict create]
+    foreach shape $shapes {
+        lassign [lmap index [concat $across $along] {lindex $shape $index}] a0 a1 b0 b1
+        if {$a1 + $room < $span_a0 || $a0 - $room > $span_a1 || $b1 + $room < $span_b0 || $b0 - $room > $span_b1} {
+            continue
+        }
+        set clear [expr {$a1 - $a0 > 2 * $half ? $wide_spacing : $spacing}]
+        set first [expr {max(0, [lsearch -integer -sorted -bisect $tracks [expr {$a0 - $room - $half}]])}]
+        for {set index $first} {$index < [llength $tracks]} {incr index} {
+            set track [lindex $tracks $index]
+            if {$track - $half >= $a1 + $room} {
+                break
+            }
+            if {$track - $half >= $a0 - $room && $track + $half <= $a1 + $room} {
+                dict lappend open $track [list [expr {$b0 - $room}] [expr {$b1 + $room}]]
+            }
+            if {$track + $half > $a0 - $clear && $track - $half < $a1 + $clear} {
+                dict lappend keepout $track [list [expr {$b0 - $room}] [expr {$b1 + $room}]]
+            }
+        }
+    }
+    foreach window $windows {
+        lassign [lmap index [concat $across $along] {lindex $window $index}] a0 a1 b0 b1
+        foreach track $tracks {
+            if {$track + $half > $a0 && $track - $half < $a1} {
+                dict lappend keepout $track [list $b0 $b1]
+            }
+        }
+    }
+
+    set plugs {}
+    dict for {track ranges} $open {
+        if {$track - $half < $span_a0 || $track + $half > $span_a1} {
+            continue
+        }
+        set ranges [lmap range $ranges {
+            lassign $range low high
+            list [expr {max($low, $span_b0)}] [expr {min($high, $span_b1)}]
+        }]
+        set cuts [expr {[dict exists $keepout $track] ? [dict get $keepout $track] : {}}]
+        foreach piece [subtract_ranges $ranges $cuts] {
+            lassign $piece low high
+            set low [expr {$low + $spacing}]
+            set high [expr {$high - $spacing}]
+            if {$high - $low < 2 * $half} {
+                continue
+            }
+            set box [expr {$horizontal ? [list $low [expr {$track - $half}] $high [expr {$track + $half}]] \
+                                       : [list [expr {$track - $half}] $low [expr {$track + $half}] $high]}]
+            lappend plugs [odb::dbObstruction_create $block $layer {*}$box]
+        }
+    }
+    return $plugs
+}
+
 # FAILING TRUNKS
 # This session finds the failing trunks and runs one session for each of
 # them, one after the other, and a last one to check the result. Each
@@ -248,8 +359,9 @@ if {[lindex $::env(TRUNK_REPAIR_STEP) 0] eq "route"} {
     # so every wire and via pad of the other nets is cut out of the fence
     # with room for its spacing to the fence (0.04 um on M2 and M3, and
     # 0.08 um on M4 and M5 for the 0.072 um rule against wide metal). That
-    # room also opens the next track beside the wire, and in run r22 the
-    # two trunks that still failed ran on such tracks.
+    # room also opens the next track beside the wire, and in runs r22 and
+    # r25 the two trunks that still failed ran on such tracks. With
+    # TRUNK_PLUGS set, plugs close them (run r29).
     set margin [expr {round(1.0 * $dbu)}]
     set span {}
     foreach iterm [$net getITerms] {
@@ -274,6 +386,17 @@ if {[lindex $::env(TRUNK_REPAIR_STEP) 0] eq "route"} {
         set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
         foreach piece [cut_out $span $holes $horizontal] {
             lappend fence [odb::dbObstruction_create $block $layer {*}$piece]
+        }
+
+        # TRACK PLUGS
+        # On M4 and M5 a fence piece is wide metal, so a wire beside a plug
+        # needs only the narrow spacing while the room round it keeps the
+        # 0.072 um rule against the fence.
+        if {$::env(TRUNK_PLUGS)} {
+            set wide_spacing [expr {$layer_name in {M4 M5} ? round(0.072 * $dbu) : [$layer getSpacing]}]
+            set plugs [track_plugs $layer_name $span [dict get $shapes $layer_name] $windows $room $wide_spacing]
+            puts "$name: [llength $plugs] plugs on $layer_name"
+            lappend fence {*}$plugs
         }
     }
     puts "$name: fence of [llength $fence] obstructions on M2 to M5 over ([join [lmap value $span {expr {double($value) / $dbu}}] {, }]) um, [llength $windows] windows"
@@ -317,11 +440,13 @@ foreach marker $markers {
         lappend added $marker
     }
 }
-# A route can leave a marker between two nets that it did not move (run
-# r24: an end-of-line spacing on M4 between _30265_ and net43563 inside
-# clknet_clk_tap_13's fence, most likely from a patch). The markers that the
-# repair added go to a report of their own, and the final stage routes their
-# signal nets again.
+# A route can leave a marker between two nets whose paths it did not move
+# (run r24: an end-of-line spacing on M4 between _30265_ and net43563 inside
+# clknet_clk_tap_13's fence). The router writes every net of its region
+# back and can add a patch to one, which the wire record does not hold (run
+# r29: _09319_ took a new M3 patch and met net38609's end of line). The
+# markers that the repair added go to a report of their own, and the final
+# stage routes their signal nets again.
 puts "DRC markers after trunk repair: [llength $markers], not on the input: [llength $added]"
 set channel [open $reports/${stage}_added_drc.rpt w]
 foreach marker $added {

@@ -472,3 +472,13 @@ count.
      - 0 (ECO route)
      - 8,833 (no cell added)
      - ``r28_eco_release.rst``
+   * - r29
+     - 5733819 (flow at 4c9d095 with the track plugs), on a copy of r25's ``5_6_slew.odb``
+     - trunk repair with ``TRUNK_PLUGS=1``, final stage, trunk and clock slew checks, sign-off timing group
+     - +9.6 (sign-off timing)
+     - 0
+     - +9.3 at FF, both modes (sign-off timing)
+     - 0
+     - 69 added by the trunk repair, 0 after the final reroute
+     - 8,833
+     - ``r29_trunk_plugs.rst``

@@ -100,11 +100,25 @@ enter the value side, which has over 350 ps of slack, through the mux's
 own selects of addresses 0x000 and 0x040 (specification section on spare
 cells).
 
+Trial r29 ran the trunk repair with plugs on the tracks that its fence left
+open (`TRUNK_PLUGS=1`) on a copy of run r25's database. Both remaining
+trunks then ran on M6 and M7 only, the final stage left 0 router markers,
+and setup, hold and slew read as in r25 within 0.3 ps. The setting is in
+the flow from the commit after r28's records and is off, so that `make
+signoff` and `make eco-signoff` still build releases 1.3 and 1.4 as
+released. With it off, the changed stage gave r27's trunk repair DEF byte
+for byte (record r29). The trunk row stays pending until a release run carries the
+plugs.
+
 Open items, in `signoff/pending` with their figures:
 
 | item | figure | cause |
 |---|---|---|
-| trunks (own check) | 2 of 199 trunk nets in release run r27: `clknet_clk_tap_45` 1.27 um on M3, `clknet_clk_tap_53` 1.18 um on M5 | Inside the trunk repair's fence, the holes cut round neighbouring wires also open the next track, and both segments run on such tracks. Track-wide plugs are the next change. |
+| trunks (own check) | 2 of 199 trunk nets in release run r27: `clknet_clk_tap_45` 1.27 um on M3, `clknet_clk_tap_53` 1.18 um on M5; 0 of 199 in trial r29 with the plugs | Inside the trunk repair's fence, the holes cut round neighbouring wires also open the next track, and both segments run on such tracks. The plugs close them and are off in releases 1.3 and 1.4. |
+
+Next: a release run of the next base with `TRUNK_PLUGS=1`, from an empty
+build folder in a clean clone, which carries the plugs and would close
+the trunk row.
 
 Timing figures are at SS 0.63 V 100 C with the long-life derates and 5% OCV
 unless a row says otherwise, and come from release run r27 of release 1.3.
@@ -171,7 +185,8 @@ figure beside its own for comparison.
     make check-model   # every arc of the timing models against the block
     make check-top     # two copies of the abstract on the top's tracks
     make signoff       # everything from an empty flow folder, the sign-off command
-                       # and the own checks (RECORD=--record renews runs/signoff.csv)
+                       # and the own checks (RECORD=--record renews runs/signoff.csv,
+                       # TRUNK_PLUGS=1 adds the trunk repair's track plugs)
     make eco-function  # release 1.4: the patched sources' bench, coverage and mutants
     make eco-signoff   # release 1.4: release 1.3 if needed, the metal-only ECO, its
                        # views, sign-off with signoff/credit_pacer_eco.toml, own checks
