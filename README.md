@@ -38,7 +38,7 @@ r13a and r14, review row C6), and so were revision tie cells in release 1.3
 | release | what it is | built by | runs |
 |---|---|---|---|
 | 1.2 | the block without spares | `make signoff` at commit fe9d8bd | r20 |
-| 1.3 | the base: release 1.2's RTL with 92 spare groups, hold margin for the top, slew round on routed wires, trunk repair | `make signoff` at commit 4c9d095 (RTL of 5733819) | r27 (release run); r24 (stopped) and r25 before it |
+| 1.3 | the base: release 1.2's RTL with 92 spare groups, hold margin for the top, slew round on routed wires, trunk repair | `make signoff` at commit 4c9d095 (RTL of 5733819), and at later commits with `TRUNK_PLUGS` off | r27 (release run); r24 (stopped) and r25 before it |
 | 1.4 | a metal-only change of 1.3: `STATUS.SKIP_SEEN`, `ID` 0x4350_0002 | `make eco-signoff`, which builds 1.3 first, at commit 4c9d095 | r28 (release run, on r27's build); r26 before it |
 
 Figures of the release runs (sign-off, extracted; SS 0.63 V 100 C with
@@ -76,10 +76,9 @@ eco-signoff RECORD=--record` in the same clone at 4c9d095, on r27's build,
 ended with SIGNOFF PASS (30 passed), and `signoff run
 signoff/credit_pacer_eco.toml --release` on that build with SIGNOFF PASS
 (31 passed). `frozen` passed with cells added, removed, resized and moved
-all 0. The own
-checks of `make eco-signoff` passed except the same trunk check, so release
-1.4 is not signed off either. Its database, spare map and models came out
-byte for byte as in development run r26.
+all 0. The own checks of `make eco-signoff` passed except the same trunk
+check, so release 1.4 is not signed off either. Its database, spare map
+and models came out byte for byte as in development run r26.
 
 The change takes 20 spare gates, 2 spare BUFx4 and one spare flop (NAND2 5,
 NOR2 4, INV 6, OAI21 2, AOI21 1, BUFx4 2, SDFH 1), reroutes 44 nets and
@@ -107,8 +106,8 @@ and setup, hold and slew read as in r25 within 0.3 ps. The setting is in
 the flow from the commit after r28's records and is off, so that `make
 signoff` and `make eco-signoff` still build releases 1.3 and 1.4 as
 released. With it off, the changed stage gave r27's trunk repair DEF byte
-for byte (record r29). The trunk row stays pending until a release run carries the
-plugs.
+for byte (record r29). The trunk row stays pending until a release run
+carries the plugs.
 
 Open items, in `signoff/pending` with their figures:
 
