@@ -8,6 +8,7 @@
     "rtl/cp_sync.sv",
     "rtl/cp_reset_sync.sv",
     "rtl/cp_clock_gate.sv",
+    "rtl/cp_revision.sv",
     "rtl/cp_ram_arrival.sv",
     "rtl/cp_ram_grant.sv",
     "rtl/cp_ram_wheel.sv",
@@ -74,7 +75,7 @@
       "+test=vectors",
       "+test=onebank",
       "+test=ports +seed=3",
-      "+test=regs",
+      "+test=regs +skipseen",
       "+test=incast",
       "+test=weights",
       "+test=rates +seed=4"

@@ -199,11 +199,11 @@ Registers
 
 Registers are 32 bits wide at word addresses. Unlisted bits read 0 and ignore
 writes. An access to an unlisted address, or a write to a read-only (RO)
-register, ends with ``apb_slverr`` high and changes nothing. ``STATUS`` is
-read-only at release 1.3. At release 1.4 a write to ``STATUS`` ends without
-``apb_slverr``, clears ``SKIP_SEEN`` when its bit 3 is 1 and leaves the other
-bits alone. Every APB transfer waits (``apb_ready`` low) until the core has
-answered.
+register, ends with ``apb_slverr`` high and changes nothing. A write to
+``STATUS`` ends without ``apb_slverr``, clears ``SKIP_SEEN`` when its bit 3 is
+1 and leaves the other bits alone. Releases 1.3 and 1.5 have no ``SKIP_SEEN``,
+and there ``STATUS`` is read-only. Every APB transfer waits (``apb_ready``
+low) until the core has answered.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +216,9 @@ answered.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4350_0001 at release 1.3, 0x4350_0002 at release 1.4
-     - [31:16] block code 0x4350, [15:0] version, whose [3:0] is the metal
-       revision
+     - 0x4350_0020
+     - [31:16] block code, [15:4] base version, [3:0] metal revision (see
+       ID below)
    * - 0x004
      - ``CTRL``
      - RW
@@ -266,10 +266,10 @@ answered.
      - [19:0] interval given at insertion to a sender with no allocation, 14.6 slots
    * - 0x040
      - ``STATUS``
-     - RO at release 1.3, W1C bit 3 at release 1.4
+     - RO, W1C bit 3 (RO at releases 1.3 and 1.5)
      - 0
-     - [0] ``INIT_DONE``, [1] ``RECOMPUTE_BUSY``, [2] ``PICK_BUSY``, and at
-       release 1.4 [3] ``SKIP_SEEN`` (reads 0 at release 1.3). ``SKIP_SEEN``
+     - [0] ``INIT_DONE``, [1] ``RECOMPUTE_BUSY``, [2] ``PICK_BUSY``, [3]
+       ``SKIP_SEEN`` (reads 0 at releases 1.3 and 1.5). ``SKIP_SEEN``
        is set at the clock edge at which ``SKIPPED`` counts a skipped start,
        so a read that returns the new count also returns the flag. A write
        of 1 to bit 3 clears it and a write of 0 leaves it. A skip in the
@@ -355,6 +355,58 @@ answered.
      - RW
      - 0
      - word bits [63:32]
+
+``ID`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - changed by
+   * - [31:16]
+     - block code, 0x4350
+     - never
+   * - [15:4]
+     - base version
+     - a new base tape-out
+   * - [3:0]
+     - metal revision
+     - a metal-only change of the base
+
+``ID`` per release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - what it is
+     - ``ID``
+     - ``SKIP_SEEN``
+   * - 1.3
+     - base
+     - 0x4350_0001
+     - no
+   * - 1.4
+     - metal-only change of 1.3
+     - 0x4350_0002
+     - yes
+   * - 1.5
+     - base, with the RTL of 1.3 and a new layout
+     - 0x4350_0001
+     - no
+   * - 1.6
+     - metal-only change of 1.5, the same change as 1.4
+     - 0x4350_0002
+     - yes
+   * - 2.0
+     - base, with the change of 1.4 in its RTL
+     - 0x4350_0020
+     - yes
+
+The metal revision of release 2.0 comes from tie cells, so a metal-only change
+of it will read 0x4350_0021. Of these releases, only those that read
+0x4350_0001 lack ``SKIP_SEEN``.
 
 Window targets (``WIN_ADDR[18:16]``):
 

@@ -85,6 +85,8 @@ synchronizers sit behind wrappers.
      - pick FIFO, expansion into grants, output handshake
    * - ``cp_regs``
      - core-side register block and indirect window
+   * - ``cp_revision``
+     - metal revision bits of ``ID``, one kit tie cell each
    * - ``cp_apb_slave``
      - APB3 slave and the APB half of the crossing
    * - ``cp_sync``
@@ -444,6 +446,18 @@ held flops and raises ``ack``. The APB side synchronizes ``ack``, completes the
 transfer with ``apb_ready`` and lowers ``req``, and the core lowers ``ack``
 when it sees ``req`` low. This is a qualified crossing: the held flops change
 only while the synchronized handshake says they are stable.
+
+``ID`` reads the 28-bit block code and base version, a constant of
+``cp_regs`` (0x4350_002 at release 2.0), followed by the four metal revision
+bits from ``cp_revision`` (0 at release 2.0). The revision is kept out of the
+constant so that a metal-only change can set it.
+
+The share engine raises ``skip_event`` for one cycle at each epoch start that
+it skips, in the cycle in which ``SKIPPED`` counts it. The register block
+keeps it in the ``SKIP_SEEN`` flop, which a write to ``STATUS`` with bit 3 set
+clears. A skip in the same cycle as the clearing write wins. Of the two
+resets, only the core reset clears the flop. Releases 1.4 and 1.6 added this
+logic as a metal-only change on spares, and release 2.0 has it in its RTL.
 
 Resets
 ------
@@ -896,20 +910,27 @@ enable (run r23). The change now enters the value side of the read mux,
 which has over 350 ps of slack, and takes the mux's own address selects,
 so it needs no XOR2.
 
-The low four bits of the version in ``ID`` count metal revisions. They were
-meant to come from four kit tie cells, one per bit, which a metal change
-moves to a tie cell of the other kind. With the tie cells in the RTL, ABC
-mapped the whole netlist differently (276 fewer cells). Global placement
+The low four bits of the version in ``ID`` count metal revisions. From
+release 2.0 they come from four kit tie cells in ``cp_revision``, one per bit
+(``TIEHIx1_ASAP7_75t_L`` for a 1, ``TIELOx1_ASAP7_75t_L`` for a 0). A metal
+change flips a bit by moving its net to a tie cell of the other kind, so the
+first metal revision of 2.0 will read 0x4350_0021. Release 2.0 also carries
+release 1.4's change (``STATUS.SKIP_SEEN``) in its RTL, so it needs no spare
+gates for it, and its spares stay free for later changes.
+
+Release 1.3 was meant to carry the tie cells already. With them in the RTL,
+ABC mapped the whole netlist differently (276 fewer cells). Global placement
 then put 577 grant-bank flops into the south band and the share engine
 west of it, and the global route read -305 ps and -115.6 ns of TNS at SS
 against -90 ps and -2.0 ns, and stopped on congestion after repair (trials
 r21b and r21c). Release 1.3 therefore keeps release 1.2's RTL, whose
 netlist and global placement are those of run r20, and the version is a
 constant of the RTL. A metal revision changes the version in the read data
-instead, with spare gates on the value side of the read mux, as release
-1.4 does (two bits, 3 gates). The tie cells wait for the next
-change of the base layers, together with a placement that holds the units
-to their regions whatever the netlist, which trial r32 did not yet give.
+instead, with spare gates on the value side of the read mux, as releases
+1.4 and 1.6 do (two bits, 3 gates). The tie cells waited for the next
+change of the base layers, release 2.0, together with a placement that holds
+the units to their regions whatever the netlist, which trial r32 did not yet
+give.
 
 Sizes and margins
 -----------------

@@ -240,25 +240,21 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        ``DEFAULT_INTERVAL`` is used at insertion, and a sender left with no
        allocation leaves the wheel and comes back with the default interval
      - Descriptors, Grants, Insertion
-   * - ``+test=regs``
+   * - ``+test=regs +skipseen``
      - access during the sweep, reset values, read-write fields, refused
        writes to read-only and unlisted addresses, every window target and the
        refused targets, the epoch timer at 16 and 1,000 cycles (256 and 1,000
        in effect), skipped starts, the slot timer at both slot lengths and
-       stopped, ``INCAST`` and the counters. Last, a core reset and a window
+       stopped, ``INCAST`` and the counters, then a core reset and a window
        write of sender 1,023's arrival word issued during the sweep, which
-       must complete after the sweep and read back as written
-     - Registers, Window targets, Rate controller, Initialization sweep
-   * - ``+test=regs +skipseen`` (release 1.4, in ``eco/skip_seen.patch``)
-     - after the regs run, ``SKIP_SEEN`` is 0 after reset, rises with the
+       must complete after the sweep and read back as written. After that
+       the skip-seen checks: ``SKIP_SEEN`` is 0 after reset, rises with the
        ``SKIPPED`` count when an epoch starts during a recompute, survives a
        write of 0 and writes of bit 3 to other registers, clears on a write
-       of 1 to ``STATUS`` with no ``apb_slverr``, is not cleared by a reset of
-       the APB side alone, and ``ID`` reads 0x4350_0002. On release 1.3's RTL
-       it fails with 24 errors (``SKIPPED moved from 5 to 6 without
-       SKIP_SEEN``, ``ID ... reads 0x43500001, expected 0x43500002``), and the
-       resets and onebank runs fail on the ID value too
-     - Registers (release 1.4)
+       of 1 to ``STATUS`` with no ``apb_slverr``, is not cleared by a reset
+       of the APB side alone, is cleared by a core reset, and ``ID`` reads
+       0x4350_0020
+     - Registers, Window targets, Rate controller, Initialization sweep
    * - ``+test=incast``
      - 100 senders arrive while a recompute runs, three times, with
        ``INCAST_GAIN`` = 16. Per-epoch grants against the ``CAPACITY`` of that
@@ -274,6 +270,12 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        8,192 cycles, which the port could take 4,096 times. Spacing and both
        count bounds, then upper bounds under 25% stalls and a wheel walk
      - Rates and bounds
+
+The skip-seen and ``ID`` checks were seen to fail on two copies of the RTL.
+With ``skip_event`` tied to 0 the regs run failed with 12 errors (``first
+skip: SKIPPED moved from 0 to 1 without SKIP_SEEN``). With the metal revision
+set to 1 the regs run, both resets runs and the onebank run failed on ``ID``
+(``reads 0x43500021, expected 0x43500020``).
 
 Every sender
 ------------
@@ -436,6 +438,13 @@ the worst ``clk`` pairs at SS and FF agreed with report_checks
 Project checks outside the bench
 --------------------------------
 
+The pick checks, the lanes builds and the four-state run read
+``tb/tie_cells.v``, our models of the two kit tie cells that ``cp_revision``
+instantiates. Sign-off's bench takes the kit's own models, so the file is not
+in ``design.json``. A missing ``tb/tie_cells.v`` stops the four-state run,
+and with a TIELO model that drives 1 the pick checks failed the regs, both
+resets and the onebank runs on ``ID``.
+
 - ``tests/lanes/run.sh`` elaborates the top at ``LANES`` = 2, 3 and 4 and runs
   the workload and share runs at each. It was seen to fail when the design
   copy kept ``LANES`` = 4 while the bench expected 2 and 3.
@@ -447,6 +456,8 @@ Project checks outside the bench
   hand-worked cases, and ``model/make_vectors.py --check`` fails when the
   committed vectors differ from the model's. Both were seen to fail on a
   model with one rule changed and on a vector file with one word changed.
+  The register tests failed on a model with the metal revision of release
+  2.0 set to 1, and on one that gave ``SKIP_SEEN`` to release 1.4 alone.
 - ``scripts/check_floorplan.py`` was seen to fail on a placed database with
   one descriptor pin moved to the east edge. It also fails unless the spare
   cells are fixed and the spare flops are on ``clk`` and off the chains.
@@ -471,11 +482,12 @@ Open items
   timing, not here.
 - A skip in the same cycle as a write that clears ``SKIP_SEEN`` cannot be
   aimed at from the ports, since nothing there tells the core cycle of
-  either, so the set-over-clear rule of release 1.4 is tested in the model's
-  unit tests only. A mutant in which the clear wins survived the bench for
+  either, so the set-over-clear rule is tested in the model's unit tests
+  only. A mutant in which the clear wins survived the bench for
   that reason.
-- The spare flop that release 1.4 takes is off the scan chains, so the new
-  register is not scanned.
+- The spare flop that releases 1.4 and 1.6 take for ``SKIP_SEEN`` is off the
+  scan chains, so it is not scanned there. In release 2.0 the flag is a flop
+  of the RTL.
 - The pick latency checks are not part of sign-off's bench, mutant or
   gate-level runs. They run only in ``tb/pick_checks.sh`` on the RTL.
 - The RTL's own assertions are evaluated from time zero. A run started with
@@ -498,9 +510,10 @@ Open items
 Mutants
 -------
 
-``signoff run --only mutants`` on the RTL of commit 5733819 passed both bars.
+``signoff run --only mutants`` on the RTL of release 2.0 passed both bars.
 The bench caught all 30 mutants drawn over all modules (one more was proved
-equivalent and replaced) and 18 of the 20 drawn in control logic.
+equivalent and replaced) and 18 of the 20 drawn in control logic, as it did
+on the RTL of commit 5733819.
 
 The one-bank run drives sweeps into banks whose picks are saturated (see
 Runs). It catches these five mutants, which survived the previous run on the
@@ -511,9 +524,9 @@ same RTL:
 
    * - mutant
      - what the one-bank run sees
-   * - ``cp_share_engine.sv:567``, bit 17 of ``spill_interval`` stuck at 0
+   * - ``cp_share_engine.sv:569``, bit 17 of ``spill_interval`` stuck at 0
      - words of one quantum read an interval of 0 instead of ``0x20000``
-   * - ``cp_share_engine.sv:561``, ``from_exit[1]`` stuck at 1
+   * - ``cp_share_engine.sv:563``, ``from_exit[1]`` stuck at 1
      - burst words of bank 1 read ``per_slot`` 0
    * - ``cp_grant_bank.sv:109``, ``upd_pop`` stuck at 1 in the head load
        (bank 3)
@@ -537,7 +550,7 @@ Two survivors remain. Neither is visible at the ports.
        edge
      - during the sweep ``init_done`` is low, which already keeps every lower
        client off the bank
-   * - ``cp_regs.sv:337``, ``init_done`` stuck at 1 in the arrival window
+   * - ``cp_regs.sv:360``, ``init_done`` stuck at 1 in the arrival window
        start
      - the arrival path and its banks gate window accesses on ``init_done``
        again

@@ -1,25 +1,37 @@
-# METAL REVISION 1.4
-# Release 1.3's sources stay as committed. eco/skip_seen.patch holds the
-# RTL, bench and design.json changes of release 1.4 and is applied to a
-# copy, whose synthesis is the reference of sign-off's equivalence check.
-# The layout change is eco/skip_seen_gates.v, mapped onto the spare cells of
-# release 1.3's final database, which make builds first.
+# METAL-ONLY CHANGES
+# A metal-only change of the current base is a patch on the sources
+# (ECO_PATCH), its gates on the base's spare cells (ECO_GATES) and a sign-off
+# configuration with a [frozen] table of its own (ECO_CONFIG), all given on
+# make's command line or set here. The patch is applied to a copy, whose
+# synthesis is the reference of sign-off's equivalence check, and the gates
+# are mapped onto the spares of the base's final database, which make builds
+# first. Release 2.0 carries release 1.6's change in its sources and has no
+# metal-only change yet. Release 1.6 is built at its own commit (README,
+# Releases).
 ECO_DIR    := $(BUILD)/eco
 ECO_SRC    := $(ECO_DIR)/src
 ECO_FLOW   := $(ECO_DIR)/flow
 ECO_SYNTH  := $(ECO_DIR)/synth
-ECO_PATCH  := eco/skip_seen.patch
-ECO_GATES  := eco/skip_seen_gates.v
+ECO_PATCH  ?=
+ECO_GATES  ?=
 ECO_COPY   := rtl tb model tests constraints flow scripts doc signoff design.json
-ECO_CONFIG := signoff/credit_pacer_eco.toml
+ECO_CONFIG ?=
 ECO_JOBS   ?= $(JOBS)
+
+.PHONY: eco-given
+eco-given:
+	@if [ -z "$(ECO_PATCH)" ] || [ -z "$(ECO_GATES)" ] || [ -z "$(ECO_CONFIG)" ]; then \
+	    echo "no metal-only change is given (ECO_PATCH, ECO_GATES, ECO_CONFIG)."; \
+	    echo "Release 2.0 has none; releases 1.5 and 1.6 are built by make signoff and make eco-signoff at commit ee75883."; \
+	    exit 1; \
+	fi
 
 .PHONY: eco-src eco-function eco-synth metal-eco eco-views eco-signoff
 
 # PATCHED SOURCES
 # Sign-off runs from the project's root, so the copy's design.json is
 # written again with paths into the copy.
-eco-src:
+eco-src: eco-given
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -a $(ECO_COPY) $(ECO_SRC)/
@@ -41,7 +53,7 @@ eco-synth: eco-src
 # METAL-ONLY CHANGE
 # The stage maps the patch onto the nearest free spares, reconnects them,
 # routes incrementally and extracts, then reports the new paths in each mode.
-$(ECO_FLOW)/final.odb: $(FLOW_DIR)/final.odb $(ECO_GATES) flow/metal_eco.py flow/metal_eco.tcl | $(FLOW_LOGS)
+$(ECO_FLOW)/final.odb: $(FLOW_DIR)/final.odb $(ECO_GATES) flow/metal_eco.py flow/metal_eco.tcl | eco-given $(FLOW_LOGS)
 	mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(PNR_THREADS) $(FLOW_PYTHON) flow/metal_eco.py $(FLOW_DIR)/final.odb $@ $(ECO_GATES) \
 	    > $(ECO_FLOW)/logs/8_1_metal_eco.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_1_metal_eco.log; exit 1)
@@ -55,15 +67,15 @@ $(ECO_FLOW)/final.gds: $(STAMPS)/gds $(ECO_FLOW)/final.odb
 
 metal-eco: $(ECO_FLOW)/final.gds
 
-# The views are made by the same rules as release 1.3's, on the ECO's
+# The views are made by the same rules as the base's, on the ECO's
 # database, which make must not rebuild from a flow of its own.
 eco-views: metal-eco
 	$(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.gds views
 
-# SIGN-OFF OF RELEASE 1.4
-# The command with the frozen check against release 1.3's database, and the
+# SIGN-OFF OF THE METAL-ONLY CHANGE
+# The command with the frozen check against the base's database, and the
 # project's own checks on the ECO's database and views.
-eco-signoff: eco-synth eco-views
+eco-signoff: eco-given eco-synth eco-views
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(RECORD) -D eco=$(ECO_DIR) -D base=$(FLOW_DIR) --out $(BUILD)/signoff/eco \
 	    -j $(JOBS) | tee $(BUILD)/signoff_eco.log; \

@@ -10,8 +10,10 @@ design.readDb(source)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-# One line a spare cell, with the net on its output, or "free"
-spares = sorted((inst for inst in block.getInsts() if inst.getName().startswith("spare_")),
+# One line a spare cell, with the net on its output, or "free". The
+# revision tie cells are listed too, since a metal change moves their nets.
+spares = sorted((inst for inst in block.getInsts()
+                 if inst.getName().startswith("spare_") or ".u_revision." in inst.getName()),
                 key=lambda inst: (inst.getLocation()[1], inst.getLocation()[0]))
 if not spares:
     sys.exit("spare map: no spare cells")

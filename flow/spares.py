@@ -194,6 +194,38 @@ for x, y in points:
     blocked.append((x0, pair[0].getBBox().yMin(), x1, pair[0].getBBox().yMin() + 2 * row_height))
     placed += 1
 
+# METAL REVISION
+# Each revision tie cell moves to one row beside its loads, with a tie cell
+# of the other kind next to it, so that a metal change can swap the bit.
+revision = sorted((inst for inst in block.getInsts() if ".u_revision." in inst.getName()),
+                  key=lambda inst: inst.getName())
+if len(revision) != 4:
+    sys.exit(f"spares: {len(revision)} revision tie cells, expected 4")
+loads = []
+for inst in revision:
+    output_net = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()][0]
+    loads += [iterm.getInst() for iterm in output_net.getITerms() if iterm.isInputSignal()]
+if not loads:
+    sys.exit("spares: the revision bits have no loads")
+centre_x = sum(inst.getLocation()[0] for inst in loads) / len(loads) / dbu
+centre_y = sum(inst.getLocation()[1] for inst in loads) / len(loads) / dbu
+group_width = 8 * master("TIEHIx1_ASAP7_75t_L").getWidth()
+found = find_site(centre_x, centre_y)
+if found is None:
+    sys.exit("spares: no site for the revision cells")
+x0, pair = found
+cursor = x0
+for bit, inst in enumerate(revision):
+    kind = "TIELOx1" if inst.getMaster().getName().startswith("TIEHI") else "TIEHIx1"
+    partner = odb.dbInst_create(block, master(f"{kind}_ASAP7_75t_L"), f"spare_revision_{bit}_{kind}")
+    for cell in (inst, partner):
+        place(cell, pair[0], cursor)
+        cursor += cell.getMaster().getWidth()
+        cell.setDoNotTouch(True)
+    net = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()][0]
+    net.setDoNotTouch(True)
+    counts[kind] = counts.get(kind, 0) + 1
+
 # REPORT
 area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
            for inst in block.getInsts() if inst.getName().startswith("spare_"))
@@ -201,4 +233,5 @@ print(f"spare groups {placed}, grid points dropped {dropped}")
 for kind in sorted(counts):
     print(f"spare {kind} {counts[kind]}")
 print(f"spare area {area:.3f} um2")
+print(f"revision cells at ({um(x0):.3f}, {um(pair[0].getBBox().yMin()):.3f})")
 design.writeDb(output)

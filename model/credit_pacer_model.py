@@ -207,15 +207,16 @@ def ideal_share(senders, capacity):
 
 
 # REGISTERS
-# Release 1.4 is a metal revision of 1.3 that adds STATUS.SKIP_SEEN.
+# Release 1.4 is a metal revision of 1.3 that adds STATUS.SKIP_SEEN. Release
+# 2.0 is a new base version whose sources carry SKIP_SEEN.
 BLOCK_CODE = 0x4350
-BASE_VERSION = 0x000               # version bits [15:4]
-REVISIONS = {"1.3": 0x1, "1.4": 0x2}
+VERSIONS = {"1.3": (0x000, 0x1), "1.4": (0x000, 0x2), "2.0": (0x002, 0x0)}   # base [15:4], revision [3:0]
 SKIP_SEEN = 1 << 3
 
 
 def register_id(release="1.3"):
-    return BLOCK_CODE << 16 | BASE_VERSION << 4 | REVISIONS[release]
+    base, revision = VERSIONS[release]
+    return BLOCK_CODE << 16 | base << 4 | revision
 
 
 class StatusRegister:
@@ -223,7 +224,7 @@ class StatusRegister:
     is given to the cycle in which the core performs it."""
 
     def __init__(self, release="1.3"):
-        if release not in REVISIONS:
+        if release not in VERSIONS:
             raise ValueError(f"unknown release {release}")
         self.release = release
         self.reset()

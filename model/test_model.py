@@ -278,11 +278,21 @@ class SchedulerTest(unittest.TestCase):
 
 
 class RegisterTest(unittest.TestCase):
+    SKIP_SEEN_RELEASES = ("1.4", "2.0")
 
     def test_id_per_release(self):
         self.assertEqual(model.register_id(), 0x4350_0001)
         self.assertEqual(model.register_id("1.3"), 0x4350_0001)
         self.assertEqual(model.register_id("1.4"), 0x4350_0002)
+        self.assertEqual(model.register_id("2.0"), 0x4350_0020)
+
+    def test_id_fields(self):
+        for release, (base, revision) in model.VERSIONS.items():
+            with self.subTest(release=release):
+                value = model.register_id(release)
+                self.assertEqual(value >> 16, 0x4350)
+                self.assertEqual((value >> 4) & 0xFFF, base)
+                self.assertEqual(value & 0xF, revision)
 
     def test_unknown_release_refused(self):
         with self.assertRaises(ValueError):
@@ -300,44 +310,54 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(status.read(True, True, True), 0x7)
 
     def test_skip_seen_after_reset(self):
-        status = model.StatusRegister("1.4")
-        self.assertEqual(status.read(), 0x1)
-        status.cycle(skip=True)
-        status.reset()
-        self.assertEqual((status.read(), status.skipped), (0x1, 0))
+        for release in self.SKIP_SEEN_RELEASES:
+            with self.subTest(release=release):
+                status = model.StatusRegister(release)
+                self.assertEqual(status.read(), 0x1)
+                status.cycle(skip=True)
+                status.reset()
+                self.assertEqual((status.read(), status.skipped), (0x1, 0))
 
     def test_skip_seen_rises_with_count(self):
-        status = model.StatusRegister("1.4")
-        for _ in range(3):
-            status.cycle()
-            self.assertEqual((status.read() & model.SKIP_SEEN, status.skipped), (0, 0))
-        status.cycle(skip=True)
-        self.assertEqual((status.read(), status.skipped), (0x9, 1))
+        for release in self.SKIP_SEEN_RELEASES:
+            with self.subTest(release=release):
+                status = model.StatusRegister(release)
+                for _ in range(3):
+                    status.cycle()
+                    self.assertEqual((status.read() & model.SKIP_SEEN, status.skipped), (0, 0))
+                status.cycle(skip=True)
+                self.assertEqual((status.read(), status.skipped), (0x9, 1))
 
     def test_write_one_clears_write_zero_leaves(self):
-        status = model.StatusRegister("1.4")
-        status.cycle(skip=True)
-        self.assertFalse(status.cycle(write=0x0))
-        self.assertFalse(status.cycle(write=0xFFFF_FFF7))
-        self.assertEqual(status.read(), 0x9)
-        self.assertFalse(status.cycle(write=model.SKIP_SEEN))
-        self.assertEqual(status.read(), 0x1)
-        self.assertFalse(status.cycle(write=0xFFFF_FFFF))
-        self.assertEqual((status.read(False, True, False), status.skipped), (0x2, 1))
+        for release in self.SKIP_SEEN_RELEASES:
+            with self.subTest(release=release):
+                status = model.StatusRegister(release)
+                status.cycle(skip=True)
+                self.assertFalse(status.cycle(write=0x0))
+                self.assertFalse(status.cycle(write=0xFFFF_FFF7))
+                self.assertEqual(status.read(), 0x9)
+                self.assertFalse(status.cycle(write=model.SKIP_SEEN))
+                self.assertEqual(status.read(), 0x1)
+                self.assertFalse(status.cycle(write=0xFFFF_FFFF))
+                self.assertEqual((status.read(False, True, False), status.skipped), (0x2, 1))
 
     def test_skip_wins_over_clear(self):
-        status = model.StatusRegister("1.4")
-        status.cycle(skip=True)
-        self.assertFalse(status.cycle(skip=True, write=model.SKIP_SEEN))
-        self.assertEqual((status.read(), status.skipped), (0x9, 2))
-        status.cycle(write=model.SKIP_SEEN)
-        self.assertEqual(status.read(), 0x1)
+        for release in self.SKIP_SEEN_RELEASES:
+            with self.subTest(release=release):
+                status = model.StatusRegister(release)
+                status.cycle(skip=True)
+                self.assertFalse(status.cycle(skip=True, write=model.SKIP_SEEN))
+                self.assertEqual((status.read(), status.skipped), (0x9, 2))
+                status.cycle(write=model.SKIP_SEEN)
+                self.assertEqual(status.read(), 0x1)
 
     def test_skipped_wraps(self):
-        status = model.StatusRegister("1.4")
-        status.skipped = 0xFFFF
-        status.cycle(skip=True)
-        self.assertEqual((status.skipped, status.read()), (0, 0x9))
+        for release in self.SKIP_SEEN_RELEASES:
+            with self.subTest(release=release):
+                status = model.StatusRegister(release)
+                status.skipped = 0xFFFF
+                status.cycle(skip=True)
+                self.assertEqual((status.skipped, status.read()), (0, 0x9))
 
 
 class VectorTest(unittest.TestCase):

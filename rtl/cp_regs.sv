@@ -32,6 +32,7 @@ module cp_regs
   input  logic [15:0] recompute_cycles,
   input  logic [2:0]  passes,
   input  logic [15:0] skipped,
+  input  logic        skip_event,
   input  logic [15:0] epoch_count,
   input  logic [17:0] budget,
   input  logic [31:0] grant_count,
@@ -64,7 +65,17 @@ module cp_regs
   output logic        resp_error
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4350_0001;
+  localparam logic [27:0] BLOCK_ID = 28'h4350_002;   // block code and base version
+  localparam logic [3:0]  REVISION = 4'h0;           // metal revision, from tie cells
+
+  logic [3:0] revision;
+
+  // METAL REVISION
+  cp_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // WORD INDICES
   localparam logic [5:0] REG_ID               = 6'h00;
@@ -103,6 +114,7 @@ module cp_regs
   logic [17:0] epoch;
   logic [31:0] win_data0;
   logic [31:0] win_data1;
+  logic        skip_seen;
 
   logic        req_sync;
   logic        req_low_seen;   // req seen low since the reset ended
@@ -206,7 +218,7 @@ module cp_regs
     case (index)
       REG_ID: begin
         read_only  = 1'b1;
-        read_value = BLOCK_ID;
+        read_value = {BLOCK_ID, revision};
       end
       REG_CTRL:             read_value[2:0]  = ctrl;
       REG_EPOCH:            read_value[17:0] = epoch;
@@ -218,7 +230,7 @@ module cp_regs
       REG_DEFAULT_WEIGHT:   read_value[3:0]  = default_weight;
       REG_DEFAULT_INTERVAL: read_value[19:0] = default_interval;
       REG_STATUS: begin
-        read_only  = 1'b1;
+        read_value[3]   = skip_seen;
         read_value[2:0] = {pick_busy, recompute_busy, init_done};
       end
       REG_INCAST: begin
@@ -326,6 +338,17 @@ module cp_regs
         default: ;
       endcase
     end
+  end
+
+  // SKIP SEEN
+  // A skip wins over a clear in the same cycle, to avoid losing the skip.
+  always_ff @(posedge clk) begin
+    if (rst)
+      skip_seen <= 1'b0;
+    else if (skip_event)
+      skip_seen <= 1'b1;
+    else if (register_write && index == REG_STATUS && command_wdata[3])
+      skip_seen <= 1'b0;
   end
 
   // WINDOW

@@ -25,7 +25,8 @@ module cp_share_engine
   output logic [17:0]       level,
   output logic [15:0]       recompute_cycles,
   output logic [2:0]        passes,
-  output logic [15:0]       skipped
+  output logic [15:0]       skipped,
+  output logic              skip_event
 );
 
   localparam logic [10:0] RECIP_CUT = 11'b101_0101_0000;
@@ -62,6 +63,7 @@ module cp_share_engine
   logic        finish;
 
   assign start          = epoch_start && enable && !busy;
+  assign skip_event     = epoch_start && enable && busy;
   assign epoch_slots_in = slot64 ? 13'(epoch_len[17:6]) : epoch_len[17:5];
 
   always_ff @(posedge clk) begin

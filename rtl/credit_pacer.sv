@@ -82,6 +82,7 @@ module credit_pacer #(
   logic [15:0]       recompute_cycles;
   logic [2:0]        passes;
   logic [15:0]       skipped;
+  logic              skip_event;
 
   // GRANT
   logic [7:0]  slot;
@@ -214,7 +215,8 @@ module credit_pacer #(
     .level            (level),
     .recompute_cycles (recompute_cycles),
     .passes           (passes),
-    .skipped          (skipped)
+    .skipped          (skipped),
+    .skip_event       (skip_event)
   );
 
   cp_grant_path u_grant (
@@ -281,6 +283,7 @@ module credit_pacer #(
     .recompute_cycles  (recompute_cycles),
     .passes            (passes),
     .skipped           (skipped),
+    .skip_event        (skip_event),
     .epoch_count       (epoch_count),
     .budget            (budget),
     .grant_count       (grant_count),

@@ -41,7 +41,7 @@ module credit_pacer_tb;
   localparam int TARGET_INTERVAL = 3;
   localparam int TARGET_WHEEL    = 4;
 
-  localparam int unsigned ID_VALUE = 32'h4350_0001;
+  localparam int unsigned ID_VALUE = 32'h4350_0020;
   localparam int unsigned DEFAULT_INTERVAL_RESET = 32'h40;
 
   // PORTS
@@ -1952,7 +1952,7 @@ module credit_pacer_tb;
     int unsigned epochs0, epochs1, skipped0, skipped1, slot0, slot1;
     longint start;
     rw_reg_t rw [11];
-    logic [11:0] ro [16];
+    logic [11:0] ro [15];
     logic [11:0] unlisted [8];
     longint sweep_command;
 
@@ -1967,7 +1967,7 @@ module credit_pacer_tb;
     rw[8]  = rw_reg(REG_DEFAULT_INTERVAL, 32'h40, 32'hFFFFF);
     rw[9]  = rw_reg(REG_WIN_ADDR, 0, 32'h703FF);
     rw[10] = rw_reg(REG_WIN_DATA0, 0, 32'hFFFF_FFFF);
-    ro = '{REG_ID, REG_STATUS, REG_INCAST, REG_CAPACITY, REG_LEVEL, REG_RECOMPUTE, REG_SKIPPED,
+    ro = '{REG_ID, REG_INCAST, REG_CAPACITY, REG_LEVEL, REG_RECOMPUTE, REG_SKIPPED,
            REG_EPOCH_COUNT, REG_BUDGET, REG_GRANTS, REG_DESCRIPTORS, REG_SLOT, REG_HEAD,
            REG_IN_WHEEL, REG_ID, REG_ID};
     unlisted = '{12'h028, 12'h03C, 12'h074, 12'h07C, 12'h090, 12'h100, 12'h7FC, 12'hFFC};
@@ -1999,7 +1999,7 @@ module credit_pacer_tb;
       reg_expect(rw[i].addr, rw[i].reset, "reset value");
     reg_expect(REG_WIN_DATA1, 0, "reset value");
     foreach (ro[i])
-      if (ro[i] != REG_ID && ro[i] != REG_STATUS && ro[i] != REG_SLOT)
+      if (ro[i] != REG_ID && ro[i] != REG_SLOT)
         reg_expect(ro[i], 0, "reset value");
 
     // READ-WRITE FIELDS
@@ -2158,6 +2158,133 @@ module credit_pacer_tb;
     win_read(TARGET_ARRIVAL, 1023, word);
     if (word[31:0] != 32'h7AB5_C000)
       fail($sformatf("arrival word written during the sweep reads 0x%08h", word[31:0]));
+  endtask
+
+  // SKIP SEEN
+  // SKIPPED and STATUS are read in separate transfers, so a check brackets the count between two
+  // reads of STATUS. The first STATUS read cannot see the flag before the count has moved, and the
+  // second one must see it once the count has moved.
+  task automatic skip_poll(input int unsigned pre_clear, input int unsigned post_clear, input string what,
+                           output int unsigned count);
+    logic [31:0] first, last;
+    reg_read(REG_STATUS, first);
+    read_field(REG_SKIPPED, count);
+    reg_read(REG_STATUS, last);
+    if (first[3] && count == pre_clear)
+      fail($sformatf("%s: SKIP_SEEN set while SKIPPED stayed at %0d", what, pre_clear));
+    if (count != post_clear && !last[3])
+      fail($sformatf("%s: SKIPPED moved from %0d to %0d without SKIP_SEEN", what, post_clear, count));
+  endtask
+
+  task automatic skip_wait(input int unsigned pre_clear, input int unsigned post_clear, input string what,
+                           output int unsigned count);
+    longint start;
+    start = cycle;
+    do
+      skip_poll(pre_clear, post_clear, what, count);
+    while (count == post_clear && cycle - start < 20000);
+    if (count == post_clear)
+      fail($sformatf("%s: no start skipped in %0d cycles", what, cycle - start));
+  endtask
+
+  task automatic status_expect(input logic [3:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value !== {28'h0, expected})
+      fail($sformatf("%s: STATUS reads 0x%08h, expected 0x%08h", what, value, {28'h0, expected}));
+  endtask
+
+  task automatic test_skipseen();
+    logic [31:0] value;
+    bit          slverr;
+    apb_status_t status;
+    int unsigned count_before, count_after, count_held;
+
+    boot();
+
+    // AFTER RESET
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_SKIPPED, 0, "SKIPPED after reset");
+    reg_read(REG_STATUS, value);
+    if (value[3])
+      fail("SKIP_SEEN set after reset");
+    if (!value[0])
+      fail("INIT_DONE clear after the sweep");
+
+    // Every recompute ends inside an 8192-cycle epoch, so no start is skipped.
+    wait_epochs(2);
+    reg_read(REG_STATUS, value);
+    if (value[3])
+      fail("SKIP_SEEN set by epochs that skipped nothing");
+    reg_expect(REG_SKIPPED, 0, "SKIPPED at 8192-cycle epochs");
+
+    // RISE WITH THE COUNT
+    // A recompute of about 2,100 cycles spans two starts of a 1000-cycle epoch.
+    reg_write(REG_EPOCH, 1000);
+    skip_wait(0, 0, "first skip", count_after);
+
+    // CLEAR AND RISE AGAIN
+    for (int round = 0; round < 4; round++) begin
+      read_field(REG_SKIPPED, count_before);
+      reg_write(REG_STATUS, 32'h8);
+      read_field(REG_SKIPPED, count_held);
+      skip_wait(count_before, count_held, $sformatf("round %0d", round), count_after);
+    end
+
+    // HOLD
+    // The share engine is stopped before the writes, so a new skip cannot hide a lost flag.
+    reg_write(REG_CTRL, 32'h0);
+    do begin
+      wait_cycles(16);
+      reg_read(REG_STATUS, value);
+    end while (value[2:1] != 2'b00);
+    read_field(REG_SKIPPED, count_held);
+    status_expect(4'h9, "stopped with a skip seen");
+    reg_write(REG_STATUS, 32'h0);
+    status_expect(4'h9, "after a write of 0");
+    reg_write(REG_STATUS, 32'hFFFF_FFF7);
+    status_expect(4'h9, "after a write of all ones but bit 3");
+    reg_write(REG_EPOCH, 1000);
+    reg_write(REG_WIN_DATA0, 32'h8);
+    reg_expect_error(1'b1, REG_SKIPPED);
+    status_expect(4'h9, "after writes of bit 3 to other registers");
+    apb_transfer(1'b0, REG_STATUS, 32'hFFFF_FFFF, value, slverr, status);
+    if (status != APB_DONE || slverr)
+      fail("read of STATUS with write data did not complete cleanly");
+    status_expect(4'h9, "after a read with bit 3 in the write data");
+    reg_expect(REG_CTRL, 32'h0, "CTRL after STATUS writes");
+    reg_expect(REG_EPOCH, 1000, "EPOCH after STATUS writes");
+
+    // CLEAR
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    status_expect(4'h1, "after a write of all ones");
+    reg_write(REG_STATUS, 32'h8);
+    status_expect(4'h1, "after a second write of 1");
+    reg_expect(REG_SKIPPED, count_held, "SKIPPED after the writes to STATUS");
+    wait_epochs(2);
+    status_expect(4'h1, "stopped share engine, epochs running");
+
+    // RESETS
+    reg_write(REG_CTRL, 32'h3);
+    read_field(REG_SKIPPED, count_held);
+    skip_wait(count_held, count_held, "after the clear", count_after);
+    reg_write(REG_CTRL, 32'h0);
+    apb_rst_n = 1'b0;
+    repeat (4) @(posedge apb_clk);
+    apb_rst_n = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    reg_read(REG_STATUS, value);
+    if (!value[3])
+      fail("SKIP_SEEN cleared by a reset of the APB side alone");
+    rst_n = 1'b0;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    wait_run();
+    reg_read(REG_STATUS, value);
+    if (value[3])
+      fail("SKIP_SEEN set after a core reset");
+    reg_expect(REG_SKIPPED, 0, "SKIPPED after a core reset");
+    reg_expect(REG_ID, ID_VALUE, "ID after the test");
   endtask
 
   // INCAST AND RATE CONTROLLER
@@ -2471,6 +2598,16 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "regs") begin
       test_regs();
+      if ($test$plusargs("skipseen"))
+        test_skipseen();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "skipseen") begin
+      test_skipseen();
       finish_run();
     end
   end
@@ -2647,7 +2784,7 @@ module credit_pacer_tb;
     $display("credit_pacer_tb: test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
 
     if (!(test_name inside {"workload", "resets", "wheel", "share", "onebank", "ports", "regs",
-                            "incast", "weights", "rates", "vectors"})) begin
+                            "incast", "weights", "rates", "vectors", "skipseen"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

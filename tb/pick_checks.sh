@@ -1,7 +1,7 @@
 #!/bin/bash
 set -euo pipefail
 out=${1:-build/pick_checks}
-jobs=${2:-4}
+jobs=${2:-${JOBS:-4}}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
@@ -12,7 +12,7 @@ mkdir -p "$out"
 
 # BUILD
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-     --top-module credit_pacer_tb -Mdir "$out/obj" $files $bench tb/cp_pick_checks.sv -j "$jobs" \
+     --top-module credit_pacer_tb -Mdir "$out/obj" $files tb/tie_cells.v $bench tb/cp_pick_checks.sv -j "$jobs" \
      > "$out/build.log" 2>&1; then
   echo "build failed, see $out/build.log"
   exit 1

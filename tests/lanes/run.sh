@@ -2,6 +2,7 @@
 # Elaborates the top at LANES = 2, 3 and 4 and runs the workload and share runs of the bench at each.
 set -euo pipefail
 out=${1:-build/lanes}
+jobs=${JOBS:-8}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
@@ -30,7 +31,7 @@ for lanes in 2 3 4; do
 
   # BUILD
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module credit_pacer_tb \
-       -Mdir "$work/obj" $sources -j 8 > "$work/build.log" 2>&1; then
+       -Mdir "$work/obj" $sources tb/tie_cells.v -j "$jobs" > "$work/build.log" 2>&1; then
     echo "LANES=$lanes: build failed, see $work/build.log"
     status=1
     continue

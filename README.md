@@ -182,9 +182,11 @@ figure beside its own for comparison.
                        # and the own checks (RECORD=--record renews runs/signoff.csv,
                        # TRUNK_PLUGS=0 leaves out the trunk repair's track
                        # plugs, as releases 1.3 and 1.4 were built)
-    make eco-function  # release 1.6: the patched sources' bench, coverage and mutants
-    make eco-signoff   # release 1.6: release 1.5 if needed, the metal-only ECO, its
-                       # views, sign-off with signoff/credit_pacer_eco.toml, own checks
+    make eco-function  # a metal-only change (ECO_PATCH, ECO_GATES, ECO_CONFIG):
+                       # the patched sources' bench, coverage and mutants
+    make eco-signoff   # the same: the base if needed, the change on its spares, its
+                       # views, sign-off with ECO_CONFIG, own checks; release 2.0
+                       # has no metal-only change yet
 
 The test command is `make test`. Results go to `build/`, which should be a
 link to a folder outside the checkout.
