@@ -303,11 +303,13 @@ the flow run that covers the case.
        revision could not change it, and software could not tell one metal
        revision from another.
      - medium
-     - A metal revision changes the version in the read data, with spare
-       gates on the D inputs of the read data registers (release 1.4, two
-       bits, 10 gates). Tie cells for the bits in the RTL were tried and
-       withdrawn (C17).
-     - ``regs +skipseen`` on the release 1.4 RTL, run r23
+     - Release 2.0 takes the low four bits of the version from kit tie
+       cells in ``cp_revision``, each placed beside a tie cell of the other
+       kind, so that a metal-only change moves its net to flip the bit.
+       Releases 1.4 and 1.6 changed the version in the read data with spare
+       gates instead (two bits).
+     - ``regs +skipseen`` (``ID`` 0x4350_0020), runs r28 and r31 for the
+       metal-only releases
    * - C16
      - Flat timing at the top reads hold inside a block 4 to 6 ps worse than
        the block alone. Run r20 closed internal hold at +5.4 ps at FF, which
@@ -323,24 +325,27 @@ the flow run that covers the case.
        -115.6 ns of TNS at SS against r20's -90 ps and -2.0 ns, and it
        stopped on congestion after repair.
      - high
-     - None yet. Releases 1.3 and 1.5 keep release 1.2's RTL. Regions that
-       held the grant units and the share engine in global placement kept
-       every flop inside, but the placer then had to run without keeping
-       its buffers and at uniform density, and the first global route
-       overflowed in both cases (trial r32). The next change of the base
-       layers is checked with ``make check-unit-regions`` after placement.
-     - trials r21b, r21c and r32
+     - Global placement starts from a seed of release 1.5's flops by
+       register name and holds them until its overflow target of 0.2. On
+       release 1.3's netlist, the tie-cell netlist and release 2.0's, 438,
+       439 and 439 flops lie outside their units' regions (r27: 439) and
+       the global route has no overflow (trial r33). Setup after the global
+       route's repair still misses on the first two (-22.4 and -41.0 ps)
+       on share engine paths that ABC maps differently in each netlist, and
+       meets on release 2.0's (+5.5 ps, hold +5.0 ps at FF, with hold repaired in the stage's last round as well). Hard regions
+       overflowed the global route (trial r32), and mapping each module on
+       its own grows the cells by 9.3%, past the starting utilization
+       target (trial r33).
+     - trials r21b, r21c, r32 and r33
    * - C18
      - Release 1.4 changes ``STATUS`` and ``ID`` after release 1.3's base
        layers are final, and a new base would cost the top its masks.
      - medium
-     - A metal-only change on the spares: 42 gates and one flop from 11
-       groups, rerouted incrementally, held by sign-off's ``frozen`` to
-       release 1.3's cells, base layers, pins, outline and clock tree, and
-       proved by ``equiv``. Two new paths miss setup by up to 47.0 ps, and
-       117 pins miss slew, so the change is not signed off yet (run record
-       r23).
-     - ``regs +skipseen`` on the release 1.4 RTL, run r23
+     - Releases 1.4 and 1.6 make the change metal-only on the spares of
+       releases 1.3 and 1.5, held by sign-off's ``frozen`` and proved by
+       ``equiv``. Release 2.0, a new base, carries it in its RTL, and its
+       spares stay free for the next metal-only change.
+     - ``regs +skipseen``, runs r28 and r31
    * - C19
      - The last ECO round repairs slew on Steiner estimates of the nets it
        changes, and its own route left two data pins over 70 ps in run r22

@@ -15,6 +15,15 @@ are also committed under ``views/``, and sign-off's rebuilt check holds every
 new build to them (Liberty figures within 1%). Each says in a comment that
 ``make views`` wrote it.
 
+Release 2.0 is a new base. Its RTL changes (``STATUS.SKIP_SEEN``, ``ID``
+0x4350_0020 with the metal revision in tie cells) and so does every layer,
+so the top takes new masks, new timing models and a new spare map from
+release 2.0's release run. The outline, the pins and the pin order stay
+frozen. Until that run the committed views are release 1.5's, and release
+1.6's models and spare map are in ``views/release_1.6/``. Releases 1.5 and
+1.6 are built at commit ee75883 (``make signoff`` and ``make
+eco-signoff``).
+
 .. list-table::
    :header-rows: 1
 
@@ -109,11 +118,13 @@ an abstract with one pin moved half a pitch and on a missing abstract.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers of releases 1.3 and 1.5 carry 92 spare groups, 1,380 cells in all,
+The base layers of releases 1.3, 1.5 and 2.0 carry 92 spare groups, 1,380 cells in all,
 fixed on a grid that is twice as dense east of x = 79.1 um (the
 specification gives the rule). ``credit_pacer.spares`` lists every spare
 cell with its place and, for one that a change has taken, the net on its
-output. At releases 1.3 and 1.5 all are free.
+output. At releases 1.3, 1.5 and 2.0 all are free. At release 2.0 the map
+also lists the four tie cells of the ``ID`` metal revision and the tie cell
+of the other kind fixed beside each (``spare_revision_*``).
 
 .. list-table::
    :header-rows: 1
@@ -166,18 +177,21 @@ r31). The block's owners make a change as follows.
    make applies to a copy (``make eco-src``). The base sources stay as they
    are, so that make rebuilds the base.
 #. Run the function checks on the copy (``make eco-function``).
-#. Write the change in spare cell types as a gate-level patch
-   (``eco/skip_seen_gates.v``), whose ports are register outputs and the D
+#. Write the change in spare cell types as a gate-level patch (release
+   1.6's is ``eco/skip_seen_gates.v`` at commit ee75883), whose ports are
+   register outputs and the D
    inputs that it replaces, since register names survive synthesis and
    gate names do not.
 #. Before any routing, map the patch onto a placed copy of the base
    (``flow/metal_eco.py --no-route``) and run sign-off's ``equiv`` against
    the synthesized patched RTL (``make eco-synth``). This proves the patch.
-#. Run ``make eco-signoff``. It builds the base if needed, maps every gate
+#. Run ``make eco-signoff ECO_PATCH=... ECO_GATES=... ECO_CONFIG=...``.
+   It builds the base if needed, maps every gate
    onto the nearest free spare of its type, reconnects inside an
    incremental global route, routes in detail, extracts, reports the new
    paths in both modes, writes the GDS and the views, and runs sign-off
-   with ``signoff/credit_pacer_eco.toml``, whose ``frozen`` check holds the
+   with the change's own configuration (release 1.6's is
+   ``signoff/credit_pacer_eco.toml`` at ee75883), whose ``frozen`` check holds the
    result to the base's cells, places, base layers, pins, pin order,
    outline and clock tree. Timing is mended only by rewiring or a spare
    buffer.
@@ -185,11 +199,13 @@ r31). The block's owners make a change as follows.
    names the type and the place), correct the spare plan in the
    specification for the next base, never by adding cells in the change.
 #. Count the metal revision up in the version of ``ID`` as part of the
-   change. Release 1.3 keeps the version as a constant of the RTL, so the
-   change sets the read data bits. Release 1.4 sets bit 1 and clears bit 0
-   with 3 gates on the value side of the read mux, taking the mux's own
-   select of address 0x000, since the read enable side of the same mux is
-   the register's critical path.
+   change. From release 2.0 each revision bit is a tie cell with a tie cell
+   of the other kind beside it, and the change moves the bit's net to the
+   other one (0x4350_0021 for the first). Releases 1.3 and 1.5 keep the
+   version as a constant of the RTL, so releases 1.4 and 1.6 set bit 1 and
+   clear bit 0 with 3 gates on the value side of the read mux, taking the
+   mux's own select of address 0x000, since the read enable side of the
+   same mux is the register's critical path.
 
 Power and routing over the block
 --------------------------------

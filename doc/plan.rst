@@ -636,18 +636,27 @@ through the south band (up to six times its span in run r08). The flow
 therefore repairs on the global routes, where those detours are seen (runs
 r10 and r11 of the run records).
 
-Nothing holds a unit to its place, so a netlist change can move a whole
-unit (review row C17). ``make check-unit-regions`` counts each unit's flops
-outside its region: the grant cluster, from its macros' west edge to the
-east edge, for the grant-bank controllers, the wheel controller, the
-scheduler's pipeline, the grant generator and the grant path, and the south
-band east of the arrival cluster for the share engine, the rate controller,
-the register block and the APB slave. Release 1.3's placement has 439 of
-3,868 such flops outside (run r27), and the netlist with revision tie cells
-1,643 (trial r21c). Regions that held the units in global placement kept
-every flop inside, but doubled the global route's demand and overflowed it
-(trial r32), so the flow has none. A netlist change is checked with this
-count after placement before it goes further.
+Global placement starts from a seed, so that a netlist change leaves the
+units where they were (review row C17). The seed holds the centre of every
+named flop of release 1.5's global placement, by register name without the
+cell-type suffix that synthesis appends (``flow/placement_seed.txt``,
+written by ``flow/placement_seed.py``). The stage puts each seeded flop at
+its point and runs the placer's incremental mode, which places the other
+cells around the seeded ones and holds those until its overflow target of
+0.2, where the stage ends. New registers and the flops that synthesis
+numbers have no seat and are placed freely. The stage stops when fewer
+than 90% of the seed's registers are in the netlist.
+
+``make check-unit-regions`` counts each unit's flops outside its region:
+the grant cluster, from its macros' west edge to the east edge, for the
+grant-bank controllers, the wheel controller, the scheduler's pipeline, the
+grant generator and the grant path, and the south band east of the arrival
+cluster for the share engine, the rate controller, the register block and
+the APB slave. Release 1.3's placement has 439 of 3,868 such flops outside
+(run r27). Without the seed, the netlist with revision tie cells had 1,643
+(trial r21c). With the seed, release 1.3's netlist, that netlist and
+release 2.0's have 438, 439 and 439, and none overflows the global route
+(trial r33).
 
 Clock tree
 ----------
@@ -928,9 +937,9 @@ netlist and global placement are those of run r20, and the version is a
 constant of the RTL. A metal revision changes the version in the read data
 instead, with spare gates on the value side of the read mux, as releases
 1.4 and 1.6 do (two bits, 3 gates). The tie cells waited for the next
-change of the base layers, release 2.0, together with a placement that holds
-the units to their regions whatever the netlist, which trial r32 did not yet
-give.
+change of the base layers, release 2.0, and for a placement that keeps the
+units in place when the netlist changes, which the placement seed gives
+(trial r33).
 
 Sizes and margins
 -----------------

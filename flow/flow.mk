@@ -69,6 +69,8 @@ export SETUP_MARGIN := 20
 export HOLD_MARGIN := 5
 export MAX_FANOUT := 24
 export PLACE_DENSITY := 0.64
+# Release 1.5's flops, by register name, are where global placement starts.
+export PLACEMENT_SEED := flow/placement_seed.txt
 
 FLOW_PYTHON = $(OPENROAD) -python -exit
 FLOW_TCL = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
@@ -98,7 +100,7 @@ $(STAMPS)/pdn: FORCE
 	$(STAMP) flow/pdn.tcl
 
 $(STAMPS)/global_place: FORCE
-	$(STAMP) flow/global_place.tcl env:PLACE_DENSITY $(LIBRARY_SETTINGS)
+	$(STAMP) flow/global_place.tcl env:PLACE_DENSITY env:PLACEMENT_SEED $(PLACEMENT_SEED) $(LIBRARY_SETTINGS)
 
 $(STAMPS)/spares: FORCE
 	$(STAMP) flow/spares.py
@@ -139,7 +141,7 @@ $(FLOW_DIR)/3_place.odb: $(STAMPS)/detail_place $(FLOW_DIR)/3_3_scan.odb | $(FLO
 	IN=$(FLOW_DIR)/3_3_scan.odb OUT=$@ $(FLOW_TCL) flow/detail_place.tcl > $(FLOW_LOGS)/3_4_detail_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_4_detail_place.log; exit 1)
 
 # TARGETS
-.PHONY: synth synth-units floorplan pdn place check-floorplan check-unit-regions flow-tcl clean-flow FORCE
+.PHONY: synth synth-units floorplan pdn place check-floorplan check-unit-regions placement-seed flow-tcl clean-flow FORCE
 synth: $(FLOW_DIR)/1_synth.v
 synth-units: $(FLOW_DIR)/reports/synth_units.txt
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
@@ -153,6 +155,12 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 # placed design). A netlist change is checked here before it goes further.
 check-unit-regions:
 	$(FLOW_PYTHON) scripts/check_unit_regions.py $(or $(DB),$(FLOW_DIR)/3_place.odb)
+
+# A later base can start from another release's placement, with a seed made
+# from that release's global placement, for example SEED_DB=.../3_1_global_place.odb
+# SEED_ORIGIN="release 2.0's global placement (run r34)".
+placement-seed:
+	$(FLOW_PYTHON) flow/placement_seed.py $(SEED_DB) $(PLACEMENT_SEED) "$(SEED_ORIGIN)"
 
 # SCRIPT on a stage database DB, with the stage's libraries and SDC
 flow-tcl:

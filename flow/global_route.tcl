@@ -78,15 +78,17 @@ proc legalize_and_reroute {} {
 
 # The repaired nets are routed again after each round, and some take new
 # detours: in run r11 a round that ended at -19 ps read -118 ps once its
-# cells were legalized and routed. Rounds repeat on the new routes, hold
-# only in the first.
+# cells were legalized and routed. Rounds repeat on the new routes. Hold is
+# repaired in the first round and again in the last, because the setup
+# repair of the later rounds resizes cells on hold paths too (trial r33,
+# -1.4 ps at FF after the second round).
 foreach round {1 2 3} {
     global_route -start_incremental
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     set_case_analysis 0 [get_ports test_mode]
     repair_setup $::env(SETUP_MARGIN)
-    if {$round == 1} {
+    if {$round != 2} {
         repair_hold $::env(HOLD_MARGIN)
     }
     legalize_and_reroute

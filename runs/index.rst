@@ -512,3 +512,13 @@ count.
      - not routed
      - 9,494 (A), 9,543 (B); r27 7,996 at the same stage
      - ``r32_unit_regions.rst``
+   * - r33
+     - 5733819 (a), b38ac76 (b) and 5440d4b (c, release 2.0), flow with the placement seed
+     - global placement from release 1.5's flops, to the global route and its repair; no overflow on any netlist, 438, 439 and 439 flops outside their regions
+     - -22.4 (a), -41.0 (b), +5.5 (c), after the global route's repair
+     - -0.06 (a), -2.63 (b), 0 (c)
+     - +5.0 at FF, each case, with hold repaired in the last round
+     - 0
+     - not routed
+     - 7,980 (a), 7,942 (b), 8,034 (c); r27 7,996
+     - ``r33_placement_seed.rst``
