@@ -158,7 +158,7 @@ check-unit-regions:
 
 # A later base can start from another release's placement, with a seed made
 # from that release's global placement, for example SEED_DB=.../3_1_global_place.odb
-# SEED_ORIGIN="release 2.0's global placement (run r34)".
+# SEED_ORIGIN="release 2.0's global placement".
 placement-seed:
 	$(FLOW_PYTHON) flow/placement_seed.py $(SEED_DB) $(PLACEMENT_SEED) "$(SEED_ORIGIN)"
 

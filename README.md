@@ -31,17 +31,20 @@ The RTL is frozen at commit 5733819. The outline is frozen with it: a die of
 a report, a review or a failing test, given in its commit. A register stage
 in the share engine was tried after release 1.0 and taken out again (runs
 r13a and r14, review row C6), and so were revision tie cells in release 1.3
-(trials r21b to r21d, review row C17).
+(trials r21b to r21d, review row C17). Release 2.0 takes an exception to the
+freeze at commit 5440d4b, for review rows C17 and C18: release 1.6's change
+(`STATUS.SKIP_SEEN`) and the revision tie cells of `ID` are in its RTL.
 
 ## Releases
 
 | release | what it is | built by | runs |
 |---|---|---|---|
 | 1.2 | the block without spares | `make signoff` at commit fe9d8bd | r20 |
-| 1.3 | release 1.2's RTL with 92 spare groups, hold margin for the top, slew round on routed wires, trunk repair | `make signoff` at commit 4c9d095 (RTL of 5733819), and at later commits by `make signoff TRUNK_PLUGS=0`; its models are those of 4c9d095 | r27 (release run); r24 (stopped) and r25 before it |
-| 1.4 | a metal-only change of 1.3: `STATUS.SKIP_SEEN`, `ID` 0x4350_0002 | `make eco-signoff`, which builds 1.3 first, at commit 4c9d095, and at later commits by `make eco-signoff TRUNK_PLUGS=0`; its models are in `views/release_1.4/` at 4c9d095 | r28 (release run, on r27's build); r26 before it |
-| 1.5 | the base: release 1.3 with the trunk repair's track plugs | `make signoff` at commit 9875295 (RTL of 5733819); its models are committed at 0895fcf | r30 (release run); trial r29 before it |
-| 1.6 | release 1.4's metal-only change on 1.5 | `make eco-signoff` at commit 0895fcf, on 1.5's build; its models are committed at dd7363f | r31 (release run, on r30's build) |
+| 1.3 | release 1.2's RTL with 92 spare groups, hold margin for the top, slew round on routed wires, trunk repair | `make signoff` at commit 4c9d095 (RTL of 5733819), and at later commits up to ee75883 by `make signoff TRUNK_PLUGS=0`; its models are those of 4c9d095 | r27 (release run); r24 (stopped) and r25 before it |
+| 1.4 | a metal-only change of 1.3: `STATUS.SKIP_SEEN`, `ID` 0x4350_0002 | `make eco-signoff`, which builds 1.3 first, at commit 4c9d095, and at later commits up to dd7363f by `make eco-signoff TRUNK_PLUGS=0`; its models are in `views/release_1.4/` at 4c9d095 | r28 (release run, on r27's build); r26 before it |
+| 1.5 | the base: release 1.3 with the trunk repair's track plugs | `make signoff` at commit 9875295 (RTL of 5733819); its models are committed at 0895fcf. At ee75883, the last commit of the 1.x base, `make signoff` builds it from the same flow inputs and prints the verdict correctly | r30 (release run); trial r29 before it |
+| 1.6 | release 1.4's metal-only change on 1.5 | `make eco-signoff` at commit 0895fcf, on 1.5's build; its models are committed at dd7363f. At ee75883 `make eco-signoff` builds 1.5 and then 1.6 | r31 (release run, on r30's build) |
+| 2.0 | a new base: release 1.6's change and the metal revision tie cells in the RTL (`ID` 0x4350_0020), global placement seeded from release 1.5's flops. Every layer changes, so the top takes new masks and new models; outline, pins and pin order stay | `make signoff` at 6cafae5 or later; its release run is still to come | trial r33 (to the global route) |
 
 Figures of the release runs (sign-off, extracted; SS 0.63 V 100 C with
 the long-life derates and 5% OCV, TT, and FF for hold; IR drop and power
@@ -100,18 +103,32 @@ well, which hid this. Both recipes now take a line that begins with
 `SIGNOFF PASS` (commit e3ebb43). The releases were not run again with
 the corrected recipes (run records r30 and r31).
 
-Trial r32 held the grant units and the share engine to their floorplan
-regions in global placement. Every flop stayed inside, but the placer then
-had to run at uniform density and without keeping its buffers, and the
-first global route overflowed in both cases, the netlist with revision
-tie cells (26,940) and release 1.3's (20,913, against 0 in r27). The
-regions are withdrawn, and `make check-unit-regions` counts each unit's
-flops outside its region after placement (439 in r27, 1,643 in trial
-r21c), so that a netlist change is checked there before it goes further.
+Release 2.0 is not built yet and not signed off. Its RTL is at commit
+5440d4b: release 1.6's change and the revision tie cells of `ID` are in the
+sources, and the bench, coverage (99.37% of lines, 98.67% of branches) and
+mutants (30 of 30, 18 of 20 in control) pass on it. Its flow is at commit
+6cafae5: global placement starts from a seed of release 1.5's flops by
+register name (`flow/placement_seed.txt`). Trial r33 took release 2.0's
+netlist through the global route at 6 threads: no overflow, 439 flops
+outside their units' regions (r27: 439), and after the repair setup +5.5
+ps with TNS 0 at SS and hold +5.0 ps at FF (r27: +7.4 ps, 0, +4.4 ps). Its
+release run, `make signoff RECORD=--record` in a clean clone from an empty
+build folder, is the next step. Until it passes, the committed views are
+release 1.5's and the top keeps release 1.6, whose models are in
+`views/release_1.6/`.
 
-Open items: none in `signoff/pending`. The base layers keep release 1.2's
-RTL until a placement holds the units whatever the netlist (review row
-C17, record r32).
+The seed does not hold every netlist yet. On release 1.3's netlist and on
+b38ac76's tie-cell netlist it keeps the units in place (438 and 439 flops
+outside) and the global route without overflow, where the tie-cell netlist
+stopped on congestion without it (trial r21c), but setup after the global
+route's repair misses by 22.4 and 41.0 ps on share engine paths (review
+row C17, record r33). Hard regions overflowed the global route (trial r32),
+and mapping each module on its own would raise the starting utilization to
+about 58.7%.
+
+Open items: none in `signoff/pending`. Release 2.0's release run, and the
+seeded placement's setup misses on netlists other than release 2.0's
+(review row C17).
 
 Timing figures are at SS 0.63 V 100 C with the long-life derates and 5% OCV
 unless a row says otherwise, and come from release run r30 of release 1.5.
@@ -176,6 +193,8 @@ figure beside its own for comparison.
     make views         # hand-off views in build/flow/views
     make layout-checks # the targets sign-off does not measure, on the final database
     make check-unit-regions  # each unit's flops outside its floorplan region, after placement
+    make placement-seed SEED_DB=... SEED_ORIGIN=...  # a new seed for global placement
+                       # from a release's global placement
     make check-model   # every arc of the timing models against the block
     make check-top     # two copies of the abstract on the top's tracks
     make signoff       # everything from an empty flow folder, the sign-off command
