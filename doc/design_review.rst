@@ -332,7 +332,11 @@ the flow run that covers the case.
        the global route has no overflow (trial r33). Setup after the global
        route's repair still misses on the first two (-22.4 and -41.0 ps)
        on share engine paths that ABC maps differently in each netlist, and
-       meets on release 2.0's (+5.5 ps, hold +5.0 ps at FF, with hold repaired in the stage's last round as well). Hard regions
+       meets on release 2.0's (+5.5 ps, hold +5.0 ps at FF, with hold
+       repaired in the stage's last round as well). Freeing the seeded
+       flops for the placer's final spreading meets setup on release 1.3's
+       netlist (+20.2 ps) and misses by 19.3 ps on the tie-cell one, but
+       470 and 478 flops then drift out of their regions. Hard regions
        overflowed the global route (trial r32), and mapping each module on
        its own grows the cells by 9.3%, past the starting utilization
        target (trial r33).

@@ -49,9 +49,14 @@ Three forms were tried on (b) before the three netlists ran:
      - what the reports showed
    * - flops placed, the placer's defaults: it holds them to an overflow of
        0.2 and frees them for the spreading to 0.1
-     - setup +6.1 ps after detail placement, but the freed flops drifted
-       over the regions' edges: 478 outside after detail placement (470 in
-       (a)), against 439 in r27
+     - the freed flops drifted over the regions' edges: 478 outside after
+       detail placement in (b) and 470 in (a), against 439 in r27. Run on
+       to the global route later (3 threads, hold repaired in rounds 1 and
+       3), it met setup in (a), +20.2 ps with TNS 0 and hold +5.0 ps, and
+       missed in (b), -19.3 ps with TNS -127.8 ps and hold +5.0 ps, on
+       ``u_share.u_multiplier.low_part[13]`` to
+       ``u_grant.u_grant_bank[1].u_ctrl.upd_per_slot[6]``. No overflow in
+       either (demand 754,007 and 750,056)
    * - flops fixed for the whole placement
      - the placer could not spread the other cells below an overflow of
        0.24 around the fixed flops and stopped with GPL-0305 (divergence)

@@ -41,7 +41,7 @@ freeze at commit 5440d4b, for review rows C17 and C18: release 1.6's change
 |---|---|---|---|
 | 1.2 | the block without spares | `make signoff` at commit fe9d8bd | r20 |
 | 1.3 | release 1.2's RTL with 92 spare groups, hold margin for the top, slew round on routed wires, trunk repair | `make signoff` at commit 4c9d095 (RTL of 5733819), and at later commits up to ee75883 by `make signoff TRUNK_PLUGS=0`; its models are those of 4c9d095 | r27 (release run); r24 (stopped) and r25 before it |
-| 1.4 | a metal-only change of 1.3: `STATUS.SKIP_SEEN`, `ID` 0x4350_0002 | `make eco-signoff`, which builds 1.3 first, at commit 4c9d095, and at later commits up to dd7363f by `make eco-signoff TRUNK_PLUGS=0`; its models are in `views/release_1.4/` at 4c9d095 | r28 (release run, on r27's build); r26 before it |
+| 1.4 | a metal-only change of 1.3: `STATUS.SKIP_SEEN`, `ID` 0x4350_0002 | `make eco-signoff`, which builds 1.3 first, at commit 4c9d095, and at later commits up to 0895fcf by `make eco-signoff TRUNK_PLUGS=0`; its models are in `views/release_1.4/` at 4c9d095 | r28 (release run, on r27's build); r26 before it |
 | 1.5 | the base: release 1.3 with the trunk repair's track plugs | `make signoff` at commit 9875295 (RTL of 5733819); its models are committed at 0895fcf. At ee75883, the last commit of the 1.x base, `make signoff` builds it from the same flow inputs and prints the verdict correctly | r30 (release run); trial r29 before it |
 | 1.6 | release 1.4's metal-only change on 1.5 | `make eco-signoff` at commit 0895fcf, on 1.5's build; its models are committed at dd7363f. At ee75883 `make eco-signoff` builds 1.5 and then 1.6 | r31 (release run, on r30's build) |
 | 2.0 | a new base: release 1.6's change and the metal revision tie cells in the RTL (`ID` 0x4350_0020), global placement seeded from release 1.5's flops. Every layer changes, so the top takes new masks and new models; outline, pins and pin order stay | `make signoff` at 6cafae5 or later; its release run is still to come | trial r33 (to the global route) |
@@ -122,7 +122,9 @@ b38ac76's tie-cell netlist it keeps the units in place (438 and 439 flops
 outside) and the global route without overflow, where the tie-cell netlist
 stopped on congestion without it (trial r21c), but setup after the global
 route's repair misses by 22.4 and 41.0 ps on share engine paths (review
-row C17, record r33). Hard regions overflowed the global route (trial r32),
+row C17, record r33). Freeing the flops for the placer's final spreading
+meets setup on release 1.3's netlist (+20.2 ps) but lets 470 flops drift
+out of their regions, and still misses by 19.3 ps on the tie-cell one. Hard regions overflowed the global route (trial r32),
 and mapping each module on its own would raise the starting utilization to
 about 58.7%.
 
