@@ -13,54 +13,65 @@ set reports $::env(FLOW_DIR)/reports
 # ECO round's report on when it changes nothing.
 set block [ord::get_db_block]
 set trunks [clock_nets {clk apb_clk} trunk]
+
+# A retry of the route after DRT-1231 runs this script again in a new
+# session, which goes straight to the route.
+set retry [info exists ::env(ROUTE_ATTEMPT)]
 set marked {}
 set unmended 0
-foreach report [list $reports/5_6_slew_drc.rpt $reports/5_7_trunk_repair_added_drc.rpt] {
-    if {![file exists $report]} {
-        error "final.tcl: no router report $report"
-    }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
-        set names {}
-        foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial] && $name ni $trunks} {
-                lappend names $name
+if {!$retry} {
+    foreach report [list $reports/5_6_slew_drc.rpt $reports/5_7_trunk_repair_added_drc.rpt] {
+        if {![file exists $report]} {
+            error "final.tcl: no router report $report"
+        }
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+            set names {}
+            foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && $name ni $trunks} {
+                    lappend names $name
+                }
             }
-        }
-        if {![llength $names]} {
-            incr unmended
-            puts "marker with no signal net to route again: [string map {\n { } \t {}} [string trim $marker]]"
-        }
-        foreach name $names {
-            if {$name ni $marked} {
-                lappend marked $name
+            if {![llength $names]} {
+                incr unmended
+                puts "marker on a trunk or supply alone: [string map {\n { } \t {}} [string trim $marker]]"
+            }
+            foreach name $names {
+                if {$name ni $marked} {
+                    lappend marked $name
+                }
             }
         }
     }
 }
-if {$unmended} {
-    error "final.tcl: $unmended router markers name no signal net"
-}
-puts "signal nets in the last route's markers: [llength $marked] $marked"
-if {[llength $marked]} {
+
+# A marker on a trunk alone (a cut spacing between two of its own vias
+# beside a short with a signal net in trial r34) cannot be mended by moving
+# signal nets, so the router repairs it in the same call. The marker count
+# after the call, and the trunk check on the final database, hold the
+# result.
+if {$retry || [llength $marked] || $unmended} {
     set_routing_layers -signal M2-M7 -clock M2-M5
     set_global_routing_layer_adjustment M2 0.5
     set_global_routing_layer_adjustment M3 0.3
     set_global_routing_layer_adjustment M4-M7 0.15
-    set trunk_guides [save_guides $trunks]
-    global_route -start_incremental
-    foreach name $marked {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    if {!$retry} {
+        puts "signal nets in the last route's markers: [llength $marked] $marked; markers on trunks or supplies alone: $unmended"
+        set trunk_guides [save_guides $trunks]
+        global_route -start_incremental
+        foreach name $marked {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
+        global_route -end_incremental
+        restore_guides $trunk_guides
     }
-    global_route -end_incremental
-    restore_guides $trunk_guides
-    detailed_route -output_drc $reports/6_final_drc.rpt -verbose 1
+    route_change $reports/6_final_drc.rpt $trunks
     set channel [open $reports/6_final_drc.rpt]
     set markers [regexp -all {violation type} [read $channel]]
     close $channel

@@ -522,3 +522,13 @@ count.
      - not routed
      - 7,980 (a), 7,942 (b), 8,034 (c); r27 7,996
      - ``r33_placement_seed.rst``
+   * - r34
+     - 5440d4b (release 2.0), flow of 6cafae5 with the final stage's two changes
+     - r33's case (c) from its global route to the final database, GDS and views; sign-off passed every check but rebuilt
+     - +18.8 at SS (sign-off)
+     - 0
+     - +8.8 at FF (sign-off)
+     - 0
+     - 0 (router), 0 beyond the stock rules (sign-off DRC)
+     - 8,857 (final)
+     - ``r34_release_2_0_trial.rst``

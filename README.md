@@ -117,6 +117,18 @@ build folder, is the next step. Until it passes, the committed views are
 release 1.5's and the top keeps release 1.6, whose models are in
 `views/release_1.6/`.
 
+Trial r34 carried r33's release 2.0 netlist on through routing, the ECO
+rounds, the trunk repair, the final stage, the GDS and the views at 8
+threads. Its final stage stopped twice, on a router marker on a trunk
+alone and then on DRT-1231 in its reroute. The stage now lets the router
+repair such a marker and retries its route in a new session after
+DRT-1231, as the ECO stages do, and ended with 0 markers. On r34's final
+database the sign-off command passed every check but `rebuilt` (29
+passed), which fails because the committed views are release 1.5's, and
+every own check passed: setup +18.8 ps at SS and hold +8.8 ps at FF,
+clock slew 40.6 ps, 0 of 188 trunk nets off M6 and M7, starting
+utilization 56.17%. r34 is a trial, not the release run (record r34).
+
 The seed does not hold every netlist yet. On release 1.3's netlist and on
 b38ac76's tie-cell netlist it keeps the units in place (438 and 439 flops
 outside) and the global route without overflow, where the tie-cell netlist
