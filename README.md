@@ -44,7 +44,7 @@ freeze at commit 5440d4b, for review rows C17 and C18: release 1.6's change
 | 1.4 | a metal-only change of 1.3: `STATUS.SKIP_SEEN`, `ID` 0x4350_0002 | `make eco-signoff`, which builds 1.3 first, at commit 4c9d095, and at later commits up to 0895fcf by `make eco-signoff TRUNK_PLUGS=0`; its models are in `views/release_1.4/` at 4c9d095 | r28 (release run, on r27's build); r26 before it |
 | 1.5 | the base: release 1.3 with the trunk repair's track plugs | `make signoff` at commit 9875295 (RTL of 5733819); its models are committed at 0895fcf. At ee75883, the last commit of the 1.x base, `make signoff` builds it from the same flow inputs and prints the verdict correctly | r30 (release run); trial r29 before it |
 | 1.6 | release 1.4's metal-only change on 1.5 | `make eco-signoff` at commit 0895fcf, on 1.5's build; its models are committed at dd7363f. At ee75883 `make eco-signoff` builds 1.5 and then 1.6 | r31 (release run, on r30's build) |
-| 2.0 | a new base: release 1.6's change and the metal revision tie cells in the RTL (`ID` 0x4350_0020), global placement seeded from release 1.5's flops. Every layer changes, so the top takes new masks and new models; outline, pins and pin order stay | `make signoff` at 6cafae5 or later; its release run is still to come | trial r33 (to the global route) |
+| 2.0 | a new base: release 1.6's change and the metal revision tie cells in the RTL (`ID` 0x4350_0020), global placement seeded from release 1.5's flops. Every layer changes, so the top takes new masks and new models; outline, pins and pin order stay | `make signoff` at 20b70fa or later; its release run is still to come | trials r33 (to the global route) and r34 (to sign-off) |
 
 Figures of the release runs (sign-off, extracted; SS 0.63 V 100 C with
 the long-life derates and 5% OCV, TT, and FF for hold; IR drop and power
@@ -107,7 +107,7 @@ Release 2.0 is not built yet and not signed off. Its RTL is at commit
 5440d4b: release 1.6's change and the revision tie cells of `ID` are in the
 sources, and the bench, coverage (99.37% of lines, 98.67% of branches) and
 mutants (30 of 30, 18 of 20 in control) pass on it. Its flow is at commit
-6cafae5: global placement starts from a seed of release 1.5's flops by
+6cafae5, with the final stage mended at 20b70fa: global placement starts from a seed of release 1.5's flops by
 register name (`flow/placement_seed.txt`). Trial r33 took release 2.0's
 netlist through the global route at 6 threads: no overflow, 439 flops
 outside their units' regions (r27: 439), and after the repair setup +5.5
