@@ -339,17 +339,23 @@ the flow run that covers the case.
        470 and 478 flops then drift out of their regions. Hard regions
        overflowed the global route (trial r32), and mapping each module on
        its own grows the cells by 9.3%, past the starting utilization
-       target (trial r33).
-     - trials r21b, r21c, r32 and r33
+       target (trial r33). Release 2.0 closes on the seed from an empty
+       build (release run r35: setup +18.8 ps at SS, hold +8.8 ps at FF,
+       SIGNOFF PASS with ``--release``). The misses on the other two
+       netlists stay open, so a later RTL change may need its placement
+       closed anew.
+     - trials r21b, r21c, r32 and r33, release run r35
    * - C18
      - Release 1.4 changes ``STATUS`` and ``ID`` after release 1.3's base
        layers are final, and a new base would cost the top its masks.
      - medium
      - Releases 1.4 and 1.6 make the change metal-only on the spares of
        releases 1.3 and 1.5, held by sign-off's ``frozen`` and proved by
-       ``equiv``. Release 2.0, a new base, carries it in its RTL, and its
-       spares stay free for the next metal-only change.
-     - ``regs +skipseen``, runs r28 and r31
+       ``equiv``. Release 2.0, a new base, carries it in its RTL with the
+       metal revision in tie cells, and its spares stay free for the next
+       metal-only change. The top takes release 2.0's masks and models
+       with the outline, pins and pin order of release 1.5.
+     - ``regs +skipseen``, runs r28 and r31, release run r35
    * - C19
      - The last ECO round repairs slew on Steiner estimates of the nets it
        changes, and its own route left two data pins over 70 ps in run r22

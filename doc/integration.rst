@@ -17,12 +17,20 @@ new build to them (Liberty figures within 1%). Each says in a comment that
 
 Release 2.0 is a new base. Its RTL changes (``STATUS.SKIP_SEEN``, ``ID``
 0x4350_0020 with the metal revision in tie cells) and so does every layer,
-so the top takes new masks, new timing models and a new spare map from
-release 2.0's release run. The outline, the pins and the pin order stay
-frozen. Until that run the committed views are release 1.5's, and release
-1.6's models and spare map are in ``views/release_1.6/``. Releases 1.5 and
-1.6 are built at commit ee75883 (``make signoff`` and ``make
-eco-signoff``).
+so the top takes new masks, new timing models and a new spare map. These
+are the committed views from commit 8214555 on, written by release 2.0's
+release run r35. The outline, the pins, the pin order and the abstract are
+those of release 1.5, file for file. Release 1.5's models are committed at
+0895fcf and release 1.6's models and spare map in ``views/release_1.6/``.
+Releases 1.5 and 1.6 are built at commit ee75883 (``make signoff`` and
+``make eco-signoff``).
+
+Release 2.0's models differ from release 1.5's in 885 to 932 values
+each (927 in the late SS model, for example an ``apb_clk`` arc of 53.84
+against 53.03 ps and the ``apb_enable`` pin capacitance of 0.801 against
+0.728 fF, run r35). In ``make check-top`` of run r35 the boundary of both
+copies reads hold at FF of +58.6 ps on ``clk`` inputs and +20.4 ps on
+``apb_clk`` inputs.
 
 .. list-table::
    :header-rows: 1
@@ -423,10 +431,12 @@ Hold at the ports
 
 The block repairs its internal hold with a 9 ps margin in its ECO rounds,
 because flat timing at a top reads hold inside a block 4 to 6 ps worse than
-the block alone. Every register-to-register hold path reads at least +9.3 ps
-at FF in both modes (release run r27, as in run r25; +9.0 ps in run r22).
-The port paths end at the block's pins, so their margin is the top's to
-keep. At FF in the shift
+the block alone. Every register-to-register hold path reads at least +9.1 ps
+at FF in both modes in release run r35 (``active[662]`` to ``active[758]``,
+sign-off's hold reports; +9.3 ps in release runs r27 and r30). The port
+paths end at the block's pins, so their margin is the top's to keep. The
+``apb_wdata`` inputs read down to +8.8 ps at FF against their own input
+delay in run r35. At FF in the shift
 mode, with the data at the pin at the clock edge at the clock pin (input
 delay 0), they read (run r22, not read again on r25 or r27):
 

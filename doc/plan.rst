@@ -656,7 +656,8 @@ the APB slave. Release 1.3's placement has 439 of 3,868 such flops outside
 (run r27). Without the seed, the netlist with revision tie cells had 1,643
 (trial r21c). With the seed, release 1.3's netlist, that netlist and
 release 2.0's have 438, 439 and 439, and none overflows the global route
-(trial r33).
+(trial r33). The release run of release 2.0, r35, placed it byte for byte
+as trial r33 did.
 
 Clock tree
 ----------

@@ -532,3 +532,13 @@ count.
      - 0 (router), 0 beyond the stock rules (sign-off DRC)
      - 8,857 (final)
      - ``r34_release_2_0_trial.rst``
+   * - r35
+     - 5440d4b (release 2.0), flow at a52d2e6; views committed at 8214555
+     - ``make signoff`` from an empty build folder in a clean clone: release run of 2.0, every stage as in r34; rebuilt failed on release 1.5's views alone, then ``--release`` at 8214555 SIGNOFF PASS (30 passed), every own check passed
+     - +18.8 at SS (sign-off)
+     - 0
+     - +8.8 at FF, both modes (sign-off)
+     - 0
+     - 304 added by the trunk repair, 0 after the final reroute
+     - 8,857 (final)
+     - ``r35_release.rst``
