@@ -186,6 +186,24 @@ def loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
 
+# SRAM CLOCK GATES
+# An SRAM clock pin loads its gate with 25 fF. That leaves the LVT ICGx8DC
+# about 1 fF of wire under the 45 ps slew limit at SS, so the gate is SLVT.
+# It stands just outside the macro edge that holds the pin.
+sram_gate_cell = "ICGx8DC_ASAP7_75t_SL"
+
+
+def place_sram_gate(gate, sram_pins):
+    if len(loads(gate.findITerm("GCLK").getNet())) != 1:
+        sys.exit(f"clock tree: {gate.getName()} drives more than its SRAM clock pin")
+    iterm = sram_pins[0]
+    box = iterm.getBBox()
+    macro = iterm.getInst().getBBox()
+    x = macro.xMin() - margin if box.xMin() - macro.xMin() < macro.xMax() - box.xMax() else macro.xMax() + margin
+    gate.swapMaster(master(sram_gate_cell))
+    place(gate, (x, (box.yMin() + box.yMax()) // 2))
+
+
 # CLOCK GATES
 # Synthesis splits wide enables by name, so a gate's flops can lie across
 # 90 um. Each gate is cloned until every copy drives flops that lie close
@@ -195,6 +213,10 @@ def clone_gates(port_net):
     for gate_pin in [iterm for iterm in loads(port_net) if iterm.getInst().getMaster().getName().startswith("ICG")]:
         gate = gate_pin.getInst()
         output_net = gate.findITerm("GCLK").getNet()
+        sram_pins = [iterm for iterm in loads(output_net) if iterm.getInst().getMaster().isBlock()]
+        if sram_pins:
+            place_sram_gate(gate, sram_pins)
+            continue
         groups = split_by_load(loads(output_net))
         for index, group in enumerate(groups):
             target = gate
@@ -216,11 +238,11 @@ def clone_gates(port_net):
 
 
 # LEAF DRIVERS
-# Every sink of a clock port hangs on a leaf driver: its clock gate, a leaf
-# buffer shared with ungated flops close by, or a buffer of its own beside
-# an SRAM clock pin. All three sit at the same depth.
+# Every sink of a clock port hangs on a leaf driver: its clock gate, which
+# for an SRAM stands beside the macro, or a leaf buffer shared with ungated
+# flops close by. Both sit at the same depth.
 def leaf_drivers(clock, port_net):
-    gates, flops, macros = [], [], []
+    gates, flops = [], []
     for iterm in list(port_net.getITerms()):
         if not iterm.isInputSignal():
             continue
@@ -231,7 +253,7 @@ def leaf_drivers(clock, port_net):
         elif name.startswith(("SDFH", "DFFH")):
             flops.append(iterm)
         elif inst.getMaster().isBlock():
-            macros.append(iterm)
+            sys.exit(f"clock tree: {clock} reaches {inst.getName()} without its clock gate")
         else:
             sys.exit(f"clock tree: {clock} reaches {inst.getName()} ({name})")
 
@@ -253,13 +275,6 @@ def leaf_drivers(clock, port_net):
     groups = split_by_load(flops) if flops else []
     for index, group in enumerate(groups):
         leaf_buffer(f"{clock}_leaf_{index}", centroid([center(iterm.getInst()) for iterm in group]), group)
-
-    # An SRAM's buffer stands just outside the macro edge that holds the pin.
-    for index, iterm in enumerate(macros):
-        box = iterm.getBBox()
-        macro = iterm.getInst().getBBox()
-        x = macro.xMin() - margin if box.xMin() - macro.xMin() < macro.xMax() - box.xMax() else macro.xMax() + margin
-        leaf_buffer(f"{clock}_sram_{index}", (x, (box.yMin() + box.yMax()) // 2), [iterm])
 
     for driver in drivers:
         driver["input"].disconnect()

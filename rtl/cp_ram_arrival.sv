@@ -8,8 +8,18 @@ module cp_ram_arrival (
   output logic [31:0] read_data
 );
 
+  logic gated_clk;
+
+  // Clocked only in access cycles, as the grant-state macros are
+  cp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .scan_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

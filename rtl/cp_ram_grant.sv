@@ -8,8 +8,19 @@ module cp_ram_grant (
   output logic [63:0] read_data
 );
 
+  logic gated_clk;
+
+  // The macro draws its clock-pin energy on every edge it sees, so it is clocked only in access
+  // cycles. The netlist step moves the gate's test pin from this tie to scan_enable.
+  cp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .scan_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -10,9 +10,28 @@ module cp_ram_wheel (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Each port is clocked only in its own access cycles. The netlist step moves the gates' test
+  // pins from these ties to scan_enable.
+  cp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .scan_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  cp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .scan_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .waddr_in  (write_address),

@@ -31,7 +31,7 @@ for lanes in 2 3 4; do
 
   # BUILD
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module credit_pacer_tb \
-       -Mdir "$work/obj" $sources tb/tie_cells.v -j "$jobs" > "$work/build.log" 2>&1; then
+       -Mdir "$work/obj" $sources tb/tie_cells.v tests/scan/icg.v -j "$jobs" > "$work/build.log" 2>&1; then
     echo "LANES=$lanes: build failed, see $work/build.log"
     status=1
     continue

@@ -1,4 +1,4 @@
-// Models of the kit's integrated clock gates for the scan simulation.
+// Models of the kit's integrated clock gates for the project's own simulations.
 
 // Liberty gives these cells as a statetable, which the cell reader skips, so
 // they are written here. The latch is open while CLK is low.

@@ -14,7 +14,7 @@ print(" ".join(swaps.get(os.path.basename(path), path) for path in design["files
 PY
 )
 
-iverilog -g2012 -gsupported-assertions -o "$out/xcheck.vvp" -s xcheck_tb $files tb/tie_cells.v tests/xcheck/xcheck_tb.sv > "$out/compile.log" 2>&1 || {
+iverilog -g2012 -gsupported-assertions -o "$out/xcheck.vvp" -s xcheck_tb $files tb/tie_cells.v tests/scan/icg.v tests/xcheck/xcheck_tb.sv > "$out/compile.log" 2>&1 || {
     cat "$out/compile.log"
     exit 1
 }
