@@ -6,7 +6,7 @@ JOBS    ?= 8
 include flow/flow.mk
 include eco/eco.mk
 
-.PHONY: test bench mutants coverage pick-checks model-test xcheck early lanes clean
+.PHONY: test bench mutants coverage pick-checks model-test xcheck early lanes residual clean
 
 # CONTINUOUS INTEGRATION
 # The flow to placement runs beside the simulations, which keeps CI near
@@ -17,7 +17,7 @@ test:
 
 .PHONY: test-function test-layout
 test-function:
-	$(MAKE) bench coverage mutants pick-checks model-test xcheck lanes
+	$(MAKE) bench coverage mutants pick-checks model-test xcheck lanes residual
 
 test-layout:
 	$(MAKE) place early check-floorplan
@@ -33,8 +33,12 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage -j $(JOBS)
 
 # The pick checks are bound into the grant path, which sign-off's bench
-# may not reach, so they run in a build of their own.
+# may not reach, so they run in a build of their own. Verilator finds the
+# model of the SRAM wrappers' clock gate cell in the build's object folder,
+# since the bench's build script names no cell models but the tie cells.
 pick-checks:
+	mkdir -p $(BUILD)/pick_checks/obj
+	cp tests/scan/icg.v $(BUILD)/pick_checks/obj/ICGx1_ASAP7_75t_R.v
 	bash tb/pick_checks.sh $(BUILD)/pick_checks
 
 model-test:
@@ -46,6 +50,9 @@ xcheck:
 
 lanes:
 	bash tests/lanes/run.sh $(BUILD)/lanes
+
+residual:
+	bash tests/residual/run.sh $(BUILD)/residual
 
 # LAYOUT BEFORE ROUTING
 early: $(FLOW_DIR)/3_place.odb
@@ -73,6 +80,13 @@ scan-test:
 	bash tests/scan/run.sh $(CHECK_DB)
 
 layout-checks: check-clock-slew check-trunks check-targets scan-test
+
+# Power of a sign-off run by SRAM, clock network, registers and the logic of
+# each unit, on the activity of its workload
+POWER_DIR ?= $(BUILD)/signoff/full/power
+.PHONY: power-breakdown
+power-breakdown:
+	$(FLOW_PYTHON) scripts/power_breakdown.py $(POWER_DIR) $(CHECK_DB)
 
 # HAND-OFF VIEWS AT THE TOP
 # Two copies of the abstract, one mirrored, on the top's tracks, and the

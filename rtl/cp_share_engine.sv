@@ -249,7 +249,7 @@ module cp_share_engine
   end
 
   // TOTALS
-  logic [21:0] demand_total;
+  logic [23:0] residual;
   logic [13:0] weight_total;
   logic [10:0] satisfied_sum;
   logic [17:0] headroom;
@@ -257,17 +257,19 @@ module cp_share_engine
   job_tag_t    level_tag;
 
   always_comb begin
-    demand_total  = '0;
+    residual      = 24'(capacity_held);
     weight_total  = '0;
     satisfied_sum = '0;
     for (int k = 0; k < LANES; k++) begin
-      demand_total  = demand_total + lane_demand_sum[k];
+      residual      = residual - 24'(lane_demand_sum[k]);
       weight_total  = weight_total + lane_weight_sum[k];
       satisfied_sum = satisfied_sum + lane_satisfied[k];
     end
   end
 
-  assign headroom = (demand_total < 22'(capacity_held)) ? capacity_held - demand_total[17:0] : '0;
+  // One subtraction from the lane sums, without the compare in series. The sums stay
+  // below 2^22 (1,024 senders of at most 4,095 quanta), so 24 bits hold the residual.
+  assign headroom = residual[23] ? '0 : residual[17:0];
 
   always_ff @(posedge clk) begin
     if (total_step) begin
