@@ -20,10 +20,8 @@ Release 2.0 is a new base. Its RTL changes (``STATUS.SKIP_SEEN``, ``ID``
 so the top takes new masks, new timing models and a new spare map. These
 are the committed views from commit 8214555 on, written by release 2.0's
 release run r35. The outline, the pins, the pin order and the abstract are
-those of release 1.5, file for file. Release 1.5's models are committed at
-0895fcf and release 1.6's models and spare map in ``views/release_1.6/``.
-Releases 1.5 and 1.6 are built at commit ee75883 (``make signoff`` and
-``make eco-signoff``).
+those of release 1.5, file for file. The views of the earlier releases are
+listed under Release history.
 
 Release 2.0's models differ from release 1.5's in 885 to 932 values
 each (927 in the late SS model, for example an ``apb_clk`` arc of 53.84
@@ -65,6 +63,195 @@ copies reads hold at FF of +58.6 ps on ``clk`` inputs and +20.4 ps on
    * - ``credit_pacer.sdc``
      - functional constraints as the tool resolves them at SS
      - no
+
+Release history
+---------------
+
+Every release is built by ``make signoff`` or, for a metal-only change,
+``make eco-signoff``. Releases 1.3 and 1.4 are
+built without the trunk repair's track plugs, so at a later commit their
+recipes need ``TRUNK_PLUGS=0`` on the command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - what it is
+     - built by
+     - views
+     - runs
+   * - 1.2
+     - the block without spares
+     - ``make signoff`` at fe9d8bd
+     - those that ``--release`` read at 760655f (run record r20)
+     - r20
+   * - 1.3
+     - release 1.2's RTL with 92 spare groups, hold margin for the top, a
+       slew round on routed wires and the trunk repair
+     - ``make signoff`` at 4c9d095 (RTL of 5733819), and at later commits
+       up to ee75883 by ``make signoff TRUNK_PLUGS=0``
+     - models of 4c9d095
+     - r27 (release run), r24 (stopped) and r25 before it
+   * - 1.4
+     - a metal-only change of 1.3: ``STATUS.SKIP_SEEN``, ``ID`` 0x4350_0002
+     - ``make eco-signoff``, which builds 1.3 first, at 4c9d095, and at
+       later commits up to 0895fcf by ``make eco-signoff TRUNK_PLUGS=0``
+     - models in ``views/release_1.4/`` at 4c9d095
+     - r28 (release run, on r27's build), r26 before it
+   * - 1.5
+     - the base: release 1.3 with the trunk repair's track plugs
+     - ``make signoff`` at 9875295 (RTL of 5733819), and at ee75883, the
+       last commit of the 1.x base, from the same flow inputs
+     - models committed at 0895fcf
+     - r30 (release run), trial r29 before it
+   * - 1.6
+     - release 1.4's metal-only change on 1.5
+     - ``make eco-signoff`` at 0895fcf on 1.5's build, and at ee75883,
+       where it builds 1.5 and then 1.6
+     - models and spare map in ``views/release_1.6/``, committed at dd7363f
+     - r31 (release run, on r30's build)
+   * - 2.0
+     - a new base: release 1.6's change and the metal revision tie cells in
+       the RTL (``ID`` 0x4350_0020), global placement seeded from release
+       1.5's flops
+     - ``make signoff`` at a52d2e6
+     - models and spare map committed at 8214555
+     - r35 (release run), trials r33 (to the global route) and r34 (to
+       sign-off) before it
+
+Release run figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures below are from sign-off on the extracted layout, at SS 0.63 V
+100 C with the long-life derates and 5% OCV, at TT, and at FF for hold. IR
+drop and power are estimates on the typical-only SRAM views. Releases 1.3
+and 1.4 (runs r27 and r28) read as release 1.5 except for two trunks off M6
+and M7, and their figures are in their run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.5, run r30
+     - 1.6, run r31
+     - 2.0, run r35
+   * - setup, func, SS / TT / FF
+     - +9.6 / +297.3 / +364.5 ps
+     - +9.6 / +297.3 / +364.5 ps
+     - +18.8 / +250.9 / +329.2 ps
+   * - setup, shift, SS / TT / FF
+     - +844.5 / +942.6 / +987.1 ps
+     - +844.4 / +942.5 / +987.0 ps
+     - +867.2 / +956.6 / +998.1 ps
+   * - hold, func and shift, SS / TT / FF
+     - +27.8 / +17.2 / +9.3 ps
+     - +27.8 / +17.2 / +9.3 ps
+     - +27.4 / +16.9 / +8.8 ps
+   * - data slew, worst at SS (limit 70 ps)
+     - 62.2 ps, 0 pins over
+     - 67.4 ps (``_56892_/A``, a rerouted net), 0 pins over
+     - 62.4 ps, 0 pins over
+   * - clock slew, worst tree pin at SS (limit 45 ps)
+     - 39.6 ps
+     - 39.6 ps
+     - 40.6 ps (a clock gate's pin)
+   * - clock skew, ``clk`` setup / hold at SS (limit 80 ps)
+     - 72.1 / 58.8 ps
+     - 72.1 / 58.8 ps
+     - 70.3 / 61.8 ps
+   * - hold buffers (limit under 8% of cell area)
+     - 3.04%
+     - 3.04%
+     - 3.16%
+   * - SLVT (limit 25% of cells)
+     - 4.65%
+     - 4.65%
+     - 5.71%
+   * - static IR drop, VDD (limit 2%)
+     - 1.52%, 9.6 mV
+     - 1.52%, 9.6 mV
+     - 1.52%, 9.6 mV
+   * - power at SS
+     - 58.7 mW
+     - 58.7 mW
+     - 58.7 mW
+   * - starting utilization (target 56%)
+     - 55.99%
+     - 55.99% (no cell added or moved)
+     - 56.17%
+   * - trunks off M6 and M7
+     - 0 of 189
+     - 0 of 189
+     - 0 of 188
+   * - cell area, wire length
+     - 8,832.8 um2, 444,707 um
+     - 8,832.8 um2
+     - 8,857.5 um2, 441,684 um
+   * - sign-off
+     - SIGNOFF PASS, ``--release`` PASS
+     - SIGNOFF PASS, ``--release`` PASS
+     - ``--release`` PASS at 8214555 (30 passed), r35's own run failed
+       ``rebuilt`` alone, on release 1.5's committed views
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release run r35 is ``make signoff RECORD=--record`` in a clean clone at
+commit a52d2e6, from an empty build folder and at the pinned thread counts.
+Every stage database that was compared came out byte for byte as in trial
+r34, the final database included. The final stage ended with 0 router
+markers after one DRT-1231 retry. The sign-off command passed every check
+but ``rebuilt`` (28 passed). That check failed on the timing models and the
+spare map alone, because the committed views were still those of release
+1.5, and the abstract and the pin order were equal.
+
+Release 2.0's views are committed at 8214555, with r35's figures in
+``runs/signoff.csv``. That commit changes no flow input, and ``make gds
+views`` at 8214555 on r35's build ran no stage and rewrote no stamp.
+``signoff run signoff/credit_pacer.toml --release`` on r35's build at
+8214555 then ended with SIGNOFF PASS (30 passed, the record check included).
+Every own check of ``make signoff`` passed: the trunks, clock slew, skew,
+starting utilization, hold buffers, SLVT, capacitance, the scan shift, the
+four-state run, the timing models and the top's check. Static IR drop is the
+sign-off command's ``ir`` check. The recipe printed ``make signoff:
+FAILED``, which was the correct verdict on a command that had failed
+``rebuilt``, and its verdict test accepts the last line of the
+``--release`` run.
+
+Releases 1.5 and 1.6 stay signed off (release runs r30 and r31, each with
+``--release`` PASS). Their recipes printed ``FAILED`` on these passing runs,
+because they wanted a last line of exactly ``SIGNOFF PASS``. From commit
+e3ebb43 the recipes take a line that begins with ``SIGNOFF PASS`` (run
+records r30 and r31), so at ee75883 the recipe of release 1.5 prints the
+verdict correctly.
+
+Placement seed
+~~~~~~~~~~~~~~
+
+The seed of release 1.5's flops holds release 2.0's netlist, but not yet
+every netlist. On release 1.3's netlist and on the tie-cell netlist of
+b38ac76 it keeps the units in place (438 and 439 flops outside their
+regions, against 439 in r27) and the global route without overflow. Setup
+after the global route's repair then misses by 22.4 and 41.0 ps on share
+engine paths (design review, row C17, and run record r33). A later change to
+the RTL may therefore need its placement closed anew.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5733819, and the outline with it: a die of
+173.556 x 115.830 um (20,103.0 um2, 3:2) and a core of 171.396 x 113.670 um
+(19,482.6 um2). The floorplan step takes the outline from ``CORE_OUTLINE``
+(55.99% starting utilization). A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, given in its commit.
+
+- A register stage in the share engine was tried after release 1.0 and
+  taken out again (runs r13a and r14, design review, row C6).
+- Revision tie cells were tried in release 1.3 and taken out again (trials
+  r21b to r21d, design review, row C17).
+- Release 2.0 takes an exception to the freeze at commit 5440d4b, for design
+  review rows C17 and C18. Release 1.6's change (``STATUS.SKIP_SEEN``) and
+  the revision tie cells of ``ID`` are in its RTL.
 
 Pins and placement at the top
 -----------------------------

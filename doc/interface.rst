@@ -403,9 +403,14 @@ low) until the core has answered.
      - base, with the change of 1.4 in its RTL
      - 0x4350_0020
      - yes
+   * - 2.1
+     - release 2.0 for the same base tape-out, with each SRAM clock gated on its enable
+     - 0x4350_0020
+     - yes
 
 The metal revision of release 2.0 comes from tie cells, so a metal-only change
-of it will read 0x4350_0021. Of these releases, only those that read
+of it will read 0x4350_0021. Release 2.1 changes no function, port or
+register, so software reads it exactly as release 2.0. Of these releases, only those that read
 0x4350_0001 lack ``SKIP_SEEN``.
 
 Window targets (``WIN_ADDR[18:16]``):

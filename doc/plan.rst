@@ -110,6 +110,16 @@ read-modify-write. Reads are synchronous: the address is taken at an edge and
 the word is valid after that edge, so it is registered at the next one. One
 access controller drives each macro's pins.
 
+Each wrapper clocks its macro through ``cp_clock_gate``, enabled by the
+macro's own enable (``ce_in``, and ``ren_in`` and ``wen_in`` on the wheel's
+two clock pins), so a macro sees a clock edge only in a cycle with an
+access. A macro does nothing at an edge with its enable low, so every port
+and register behaves exactly as with the clock ungated. The gate's latch
+must hold the enable before the rising edge at the gate, which comes ahead
+of the macro pin, so the enable is timed to the gate's clock pin. The
+netlist step puts the gate's test pin on ``scan_enable``, so shift clocks
+every macro.
+
 Arrival word (``fakeram7_256x32``, four banks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -529,7 +539,8 @@ Eight chains: seven balanced core chains on ``clk`` and one chain of the APB
 flops on ``apb_clk`` (``scan_in[7]``, ``scan_out[7]``). Chains never mix
 clocks. The kit's scan flop has only an inverted output, so a chain inverts at
 every odd stage. The first stages of the synchronizers are kept off the chains.
-Clock gates are ICG cells with their test pin on ``scan_enable``.
+Clock gates are ICG cells with their test pin on ``scan_enable``, the SRAM
+clock gates included.
 
 Floorplan
 ---------
@@ -674,9 +685,12 @@ builder, so that the clock gates sit at the last buffer level.
 - A tap buffer at the centre of each of the 64 regions drives the leaf
   drivers of its region. A region whose load would pass 36 fF gets more tap
   buffers, each with a share of the leaf drivers.
-- The leaf drivers form one level: the clock gates, a BUFx12f for each group
-  of ungated flops, and one BUFx12f beside each SRAM clock pin. The SRAMs
-  therefore hang on the register tree, clocked with the flops around them.
+- The leaf drivers form one level: the clock gates and a BUFx12f for each
+  group of ungated flops. Each SRAM clock pin has a gate of its own, placed
+  2 um outside the macro edge that holds the pin. The pin's 25 fF leaves
+  the LVT ICGx8DC about 1 fF of wire under the 45 ps limit at SS, so these
+  ten gates are SLVT ICGx8DC. The SRAMs therefore hang on the register
+  tree, clocked with the flops around them.
 - A leaf net carries at most 22 fF and reaches at most 12 um from the centre
   of its flops, because leaf wires route on M2 to M5, where M2 and M3 have
   36 to 46 ohm/um. At 24 fF one routed leaf of 34 flops read 45.6 ps at SS.

@@ -9,6 +9,13 @@ synth = "$flow/1_synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+# POWER
+# Release 2.1's own goal: 10% below release 2.0's 58.7 mW (run r35) on the
+# sign-off workload at SS, an estimate on the typical-only SRAM views.
+[[goal]]
+figure = "power_mw"
+max = 52.8
+
 # HAND-OFF
 # The pin order, the abstract and the timing models go to the NIC top.
 # The pin order and the abstract are frozen with the outline. The spare map
