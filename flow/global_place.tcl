@@ -19,10 +19,20 @@ while {[gets $seed_stream line] >= 0} {
 }
 close $seed_stream
 
+# The share engine's update and spill registers are left to the placer.
+# The update registers take the names of the grant-bank ports that they
+# drive, and the seed put them in the grant cluster, 170 to 200 um from
+# the multiplier, while their outputs have 0.7 ns of slack (trial r37).
+set unseeded {^u_grant\.u_grant_bank\[\d\]\.u_ctrl\.upd_(interval|per_slot)\[|^u_share\.spill_(interval|per_slot)\[}
 set seeded {}
+set left_free 0
 foreach inst [$block getInsts] {
     set name [regsub {\$_.*$} [$inst getName] {}]
     if {[[$inst getMaster] isBlock] || ![dict exists $seeds $name]} {
+        continue
+    }
+    if {[regexp $unseeded [string map {\\ {}} $name]]} {
+        incr left_free
         continue
     }
     lassign [dict get $seeds $name] x y
@@ -32,7 +42,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     lappend seeded $inst
 }
-puts "placement seed: [llength $seeded] of [dict size $seeds] registers placed"
+puts "placement seed: [llength $seeded] of [dict size $seeds] registers placed, $left_free left to the placer"
 if {[llength $seeded] < 0.9 * [dict size $seeds]} {
     error "placement seed: fewer than 90% of the seed's registers are in the netlist"
 }
