@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
 second pass over the plan and the requirements added S1 to S5, and the work
-towards sign-off found C1 to C25 in the flow, the layout, the views and the
+towards sign-off found C1 to C28 in the flow, the layout, the views and the
 RTL. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
@@ -427,3 +427,47 @@ the flow run that covers the case.
      - Release 1.4 has its own six models, and its sign-off compares with
        them. The integration notes tell the top to take them.
      - run r26
+   * - C26
+     - Release 2.0 clocks all ten SRAM clock pins on every cycle, and the
+       views charge 1.345 pJ at each edge, so the pins draw 24.2 mW of its
+       58.7 mW while the workload enables the macros on 18.8 to 40.7% of
+       cycles (power record of r35). A gate beside each pin also has to
+       drive the pin's 25 fF, which leaves the LVT ICGx8DC about 1 fF of
+       wire under the 45 ps clock slew limit at SS, and its latch needs the
+       enable before the rising edge at the gate, ahead of the macro pin.
+     - medium
+     - Each wrapper clocks its macro through ``cp_clock_gate`` on the
+       macro's own enable, the wheel's read and write ports on their own.
+       The tree script places each gate, an SLVT ICGx8DC, beside its pin at
+       the leaf level. The enables had at least 97.9 ps of slack at the
+       macro pins in r35, the gates' test pins are on ``scan_enable``, and
+       the bench runs unchanged with the same figures.
+     - the bench, trials r36 to r39
+   * - C27
+     - ABC maps the flat netlist in one run, and its area recovery lets
+       every path grow to the longest one. The SRAM clock gates changed the
+       order of the same 52,760 gates, ABC's longest path came out at
+       807 ps against 759 ps in release 2.0, and 211 endpoints missed setup
+       after the global route's repair (-66.0 ps at SS, trial r36). The
+       flow's delay target does not reach ABC, since the platform's script
+       has no place for it.
+     - high
+     - The share engine forms the level's residual in one subtraction from
+       the lane sums, without the compare in series, which cuts ABC's
+       longest path to 706 ps. ``tests/residual`` proves the result equal
+       to release 2.0's for every reachable lane sum.
+     - trial r37 (-21.2 ps, 49 endpoints), ``tests/residual``
+   * - C28
+     - The share engine's update and spill registers take the names of the
+       grant-bank ports that they drive, so the seed held them in the grant
+       cluster, 170 to 200 um from the multiplier. With r37's mapping the
+       multiplier's last add and the saturation no longer fit with that
+       wire, and 49 paths missed by up to 21.2 ps, while the paths out of
+       the same registers had at least 0.7 ns of slack. Left free, the
+       placer pulled them further east (trial r38, -61.2 ps at global
+       placement).
+     - high
+     - Global placement moves each bank's group of update registers, and
+       the spill register, as a whole onto the centroid of the share
+       engine's own flops in the south band.
+     - trial r39

@@ -1055,6 +1055,28 @@ After repair, the tree and the ECO the placed cells take 8,626.0 um2, 68.0%
 with the macros (run r16). A change to the RTL after the freeze needs a reason from a report, a
 review or a failing test.
 
+Power
+~~~~~
+
+Sign-off counts each SRAM at its Liberty view's power on the workload plus
+the stated 3 mW for a 256x64 and 2 mW for a 256x32 and for the wheel. The
+views charge 1.345 pJ at each rising and each falling edge of a clock pin
+whatever the enable does, which is 2.42 mW a pin at 900 MHz. With the
+clocks ungated the ten pins drew 24.2 mW of release 2.0's 58.7 mW (run
+r35, power record).
+
+Each gated pin draws 2.42 mW times the fraction of cycles in which its
+macro is enabled. The sign-off workload enables the arrival banks on
+35.7% of cycles, the grant banks on 18.8 to 23.6% and the wheel's read
+and write ports on 40.7% and 40.3%. The idle fractions add up to 2.572
+pin-cycles for the arrival banks, 3.159 for the grant banks and 1.190 for
+the wheel, so the gates save 2.42 mW x 6.921 = 16.8 mW, and the ten gates,
+clocked on every cycle, cost about 0.05 mW. The expected
+figure is therefore about 41.9 mW, against the goal of 52.8 mW, 10% below
+release 2.0. These figures are estimates on the typical-only SRAM views. A
+compiled memory that draws less at an edge with its enable low will save
+less than the views show.
+
 Recompute and epoch
 ~~~~~~~~~~~~~~~~~~~
 

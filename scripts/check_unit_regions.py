@@ -5,8 +5,10 @@ import odb
 
 # UNITS
 # Each unit is found by the names of its flops and has the region that the
-# floorplan gives it.
+# floorplan gives it. The share engine's update registers are named after
+# the grant-bank ports that they drive, so they are matched first.
 UNITS = [
+    ("share update port", "south", r"u_grant\.u_grant_bank\[\d\]\.u_ctrl\.upd_(interval|per_slot)\["),
     ("grant bank 0", "grant", r"u_grant\.u_grant_bank\[0\]\."),
     ("grant bank 1", "grant", r"u_grant\.u_grant_bank\[1\]\."),
     ("grant bank 2", "grant", r"u_grant\.u_grant_bank\[2\]\."),

@@ -161,6 +161,10 @@ Read latency is fixed, so nothing in it waits.
    * - t+12
      - stage B of the first read of the next pass uses the new ``lambda``
 
+``max(0, C - D)`` is one 24-bit subtraction of the four lane sums from the
+capacity, clamped at zero on its sign. A pass reads each sender once, so
+``D`` stays below 2^22 and the 24 bits never wrap.
+
 The launch step is tied to the reciprocal's latency, so that the first read of
 the next pass meets the new level in stage B and not a cycle later. The stop
 test reads the registered totals: ``W = 0`` gives the all-ones level and ends
