@@ -19,43 +19,71 @@ while {[gets $seed_stream line] >= 0} {
 }
 close $seed_stream
 
-# SHARE ENGINE OUTPUT PORT
-# The share engine's update and spill registers take the names of the
-# grant-bank ports that they drive, so the seed put them in the grant
-# cluster, 170 to 200 um from the multiplier that feeds them, while every
-# path out of them has at least 0.7 ns of slack (trial r37). Left free, the
-# placer pulled them further east (trial r38). Each bank's group, and the
-# spill register, is moved as a whole onto the centroid of the share
-# engine's own flops in the south band.
-set port_pattern {^u_grant\.u_grant_bank\[(\d)\]\.u_ctrl\.upd_(interval|per_slot)\[|^u_share\.spill_(interval|per_slot)\[}
-set groups [dict create]
-set share_points {}
-dict for {name point} $seeds {
-    set plain [string map {\\ {}} $name]
-    if {[regexp $port_pattern $plain -> bank]} {
-        dict lappend groups [expr {$bank eq "" ? "spill" : "bank$bank"}] $name
-    } elseif {[regexp {^u_share\.[^.]+$} $plain]} {
-        lappend share_points $point
-    }
+# SHARED PORT REGISTERS
+# A register that feeds several units takes the name of one port that it
+# drives, so the seed left some of them far from their logic. Each group
+# below is moved as a whole onto the centroid of the seeded flops of a
+# target pattern:
+# - The share engine's update registers, one group a bank, and its spill
+#   register sat in the grant cluster, 170 to 200 um from the multiplier
+#   that feeds them, with at least 0.7 ns of slack on their outputs (trial
+#   r37). Left free, the placer pulled them further east (trial r38). They
+#   go onto the share engine's own flops in the south band.
+# - The arrival window's word is compared in all four arrival controllers
+#   but sat 40 um east of bank 0's write-back entry, whose path from it
+#   missed by 1.8 ps after the ECO rounds (trial r39). It goes onto the
+#   four controllers' entries.
+set moves {
+    {^u_grant\.u_grant_bank\[0\]\.u_ctrl\.upd_(interval|per_slot)\[} {^u_share\.[^.]+$}
+    {^u_grant\.u_grant_bank\[1\]\.u_ctrl\.upd_(interval|per_slot)\[} {^u_share\.[^.]+$}
+    {^u_grant\.u_grant_bank\[2\]\.u_ctrl\.upd_(interval|per_slot)\[} {^u_share\.[^.]+$}
+    {^u_grant\.u_grant_bank\[3\]\.u_ctrl\.upd_(interval|per_slot)\[} {^u_share\.[^.]+$}
+    {^u_share\.spill_(interval|per_slot)\[} {^u_share\.[^.]+$}
+    {^u_arrival\.u_arrival_bank\[0\]\.u_ctrl\.win_word\[} {^u_arrival\.u_arrival_bank\[\d\]\.u_ctrl\.entry\[}
 }
-proc centroid {points} {
+proc seeds_matching {seeds pattern moves} {
+    set names {}
+    dict for {name point} $seeds {
+        set plain [string map {\\ {}} $name]
+        if {![regexp $pattern $plain]} {
+            continue
+        }
+        set moved 0
+        foreach {group target} $moves {
+            if {$group ne $pattern && [regexp $group $plain]} {
+                set moved 1
+            }
+        }
+        if {!$moved} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+proc centroid {seeds names} {
     set x 0.0
     set y 0.0
-    foreach point $points {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
+    foreach name $names {
+        lassign [dict get $seeds $name] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
     }
-    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    return [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
 }
-lassign [centroid $share_points] target_x target_y
-dict for {group names} $groups {
-    lassign [centroid [lmap name $names {dict get $seeds $name}]] group_x group_y
+set shifts {}
+foreach {group target} $moves {
+    set names [seeds_matching $seeds $group $moves]
+    lassign [centroid $seeds [seeds_matching $seeds $target $moves]] target_x target_y
+    lassign [centroid $seeds $names] group_x group_y
+    lappend shifts $names [expr {$target_x - $group_x}] [expr {$target_y - $group_y}]
+    puts [format "placement seed: %d registers of %s moved by (%.1f, %.1f) um" [llength $names] $group \
+        [expr {$target_x - $group_x}] [expr {$target_y - $group_y}]]
+}
+foreach {names dx dy} $shifts {
     foreach name $names {
         lassign [dict get $seeds $name] x y
-        dict set seeds $name [list [expr {$x + $target_x - $group_x}] [expr {$y + $target_y - $group_y}]]
+        dict set seeds $name [list [expr {$x + $dx}] [expr {$y + $dy}]]
     }
-    puts [format "placement seed: %s, %d registers moved by (%.1f, %.1f) um" $group [llength $names] \
-        [expr {$target_x - $group_x}] [expr {$target_y - $group_y}]]
 }
 
 set seeded {}
