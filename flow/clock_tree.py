@@ -193,10 +193,20 @@ def loads(net):
 sram_gate_cell = "ICGx8DC_ASAP7_75t_SL"
 
 
-def place_sram_gate(gate, sram_pins):
-    if len(loads(gate.findITerm("GCLK").getNet())) != 1:
+# The gate's net gets a plain name, as every net of the tree does. The
+# wrapper's own name holds escaped brackets, which the router's net list
+# did not find (STA-0361), so in trial r39 eight SRAM clock nets were
+# left without guides and unrouted.
+def place_sram_gate(gate, sram_pins, name):
+    old_net = gate.findITerm("GCLK").getNet()
+    if len(loads(old_net)) != 1:
         sys.exit(f"clock tree: {gate.getName()} drives more than its SRAM clock pin")
     iterm = sram_pins[0]
+    net = new_net(name)
+    for pin in (gate.findITerm("GCLK"), iterm):
+        pin.disconnect()
+        pin.connect(net)
+    odb.dbNet_destroy(old_net)
     box = iterm.getBBox()
     macro = iterm.getInst().getBBox()
     x = macro.xMin() - margin if box.xMin() - macro.xMin() < macro.xMax() - box.xMax() else macro.xMax() + margin
@@ -208,14 +218,16 @@ def place_sram_gate(gate, sram_pins):
 # Synthesis splits wide enables by name, so a gate's flops can lie across
 # 90 um. Each gate is cloned until every copy drives flops that lie close
 # together, and each copy is placed among its flops and sized to its load.
-def clone_gates(port_net):
+def clone_gates(clock, port_net):
     added = 0
+    sram_gates = 0
     for gate_pin in [iterm for iterm in loads(port_net) if iterm.getInst().getMaster().getName().startswith("ICG")]:
         gate = gate_pin.getInst()
         output_net = gate.findITerm("GCLK").getNet()
         sram_pins = [iterm for iterm in loads(output_net) if iterm.getInst().getMaster().isBlock()]
         if sram_pins:
-            place_sram_gate(gate, sram_pins)
+            place_sram_gate(gate, sram_pins, f"{clock}_sram_{sram_gates}")
+            sram_gates += 1
             continue
         groups = split_by_load(loads(output_net))
         for index, group in enumerate(groups):
@@ -341,7 +353,7 @@ summary = []
 for clock, depth in levels.items():
     bterm = block.findBTerm(clock)
     port_net = bterm.getNet()
-    clones = clone_gates(port_net)
+    clones = clone_gates(clock, port_net)
     drivers = leaf_drivers(clock, port_net)
     pin_box = bterm.getBPins()[0].getBoxes()[0]
     pin_point = ((pin_box.xMin() + pin_box.xMax()) // 2, (pin_box.yMin() + pin_box.yMax()) // 2)
