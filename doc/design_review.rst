@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
 second pass over the plan and the requirements added S1 to S5, and the work
-towards sign-off found C1 to C28 in the flow, the layout, the views and the
+towards sign-off found C1 to C29 in the flow, the layout, the views and the
 RTL. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
@@ -342,9 +342,16 @@ the flow run that covers the case.
        target (trial r33). Release 2.0 closes on the seed from an empty
        build (release run r35: setup +18.8 ps at SS, hold +8.8 ps at FF,
        SIGNOFF PASS with ``--release``). The misses on the other two
-       netlists stay open, so a later RTL change may need its placement
-       closed anew.
-     - trials r21b, r21c, r32 and r33, release run r35
+       netlists stay open. On release 2.1's netlist the seed kept the
+       units in place and the global route without overflow, but did not
+       hold setup by itself: the flat mapping and registers named after
+       one of the ports they drive left paths short (C27, C28), and after
+       those fixes trial r39 still read -8.6 ps after the global route's
+       repair and -1.8 ps after the ECO rounds, on the arrival window's
+       word. With that register moved as well, the global route read
+       +19.1 ps at SS with TNS 0 and hold +5.0 ps at FF after its repair
+       (trial r40), so the seed held on this netlist.
+     - trials r21b, r21c, r32, r33 and r36 to r40, release run r35
    * - C18
      - Release 1.4 changes ``STATUS`` and ``ID`` after release 1.3's base
        layers are final, and a new base would cost the top its masks.
@@ -442,7 +449,9 @@ the flow run that covers the case.
        the leaf level. The enables had at least 97.9 ps of slack at the
        macro pins in r35, the gates' test pins are on ``scan_enable``, and
        the bench runs unchanged with the same figures.
-     - the bench, trials r36 to r39
+     - the bench; trial r39: 42.0 mW at SS, 7.46 mW of it the ten clock
+       pins, 29.9 ps of slew at the wheel's clock pins (the other eight nets
+       were unrouted, C29)
    * - C27
      - ABC maps the flat netlist in one run, and its area recovery lets
        every path grow to the longest one. The SRAM clock gates changed the
@@ -469,5 +478,19 @@ the flow run that covers the case.
      - high
      - Global placement moves each bank's group of update registers, and
        the spill register, as a whole onto the centroid of the share
-       engine's own flops in the south band.
-     - trial r39
+       engine's own flops in the south band, and the arrival window's word
+       onto the four arrival controllers' entries.
+     - trials r39 and r40
+   * - C29
+     - The tree script left the eight single-port SRAM clock nets with the
+       wrappers' names, which hold escaped brackets. The trunk stage's net
+       list did not find them (STA-0361, a warning only), so they got no
+       guides and were never routed, and sign-off failed ``routing``,
+       ``lvs`` and ``parasitics`` on eight opens (trial r39). The own clock
+       slew check read those nets with no wire and passed.
+     - high
+     - Every SRAM gate's net gets a plain name, as all other nets of the
+       tree have. The clock slew check still does not fail on a clock net
+       without parasitics; sign-off's ``parasitics`` check covers that,
+       and the weakness stays listed.
+     - trial r41 (903 leaf nets routed at the trunk stage, no STA-0361)

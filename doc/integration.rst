@@ -437,6 +437,29 @@ designed for 1.8%, which leaves the top 0.2%.
      - 1.51% (run r20)
      - 0.2% at least
 
+The top budgets each copy's supply current from the block's power at SS
+on the sign-off workload. Release 2.1 gates each SRAM clock on its enable,
+which sign-off's views credit in full, so a compiled memory that draws
+less at an edge with its enable low will save less than these figures.
+
+.. list-table:: Supply current of one copy at SS, 0.63 V (estimates)
+   :header-rows: 1
+
+   * - release
+     - power
+     - current
+     - static drop, ``VDD``
+   * - 2.0 (release run r35)
+     - 58.7 mW
+     - 93.2 mA
+     - 1.52%
+   * - 2.1 (trial r39, ahead of its release run)
+     - 42.0 mW
+     - 66.7 mA
+     - 1.00%
+
+Until release 2.1 is signed off, the top keeps 2.0's 93.2 mA a copy.
+
 The worst point is the wheel macro, whose whole current the analysis draws
 from the middle of its M4 bars. The figures are estimates, since the SRAM
 power rests on their typical-only views. The specification's section on the

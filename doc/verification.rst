@@ -304,6 +304,20 @@ cycles, so the share run failed. Since the banks pipeline their lower
 accesses (commit 5733819), it takes 2,091 cycles in four passes, as the quiet
 case does.
 
+Residual of the level step
+--------------------------
+
+Release 2.1 forms the share engine's residual ``max(0, C - D)`` in one
+24-bit subtraction of the lane sums, where release 2.0 compared and
+subtracted. ``tests/residual/run.sh`` (``make residual``, in ``make test``)
+proves with yosys ``sat`` that both forms give the same headroom for every
+18-bit capacity and every four 22-bit lane sums whose total is at most
+1,024 x 4,095 quanta, the most a pass can read. It also runs the proof
+without that bound and passes only if that run finds a counterexample. The
+proof was seen to fail on a copy whose residual drops the clamp. It checks
+the two expressions as written in the test, not the share engine module
+itself; the bench runs the module.
+
 Layout checks
 -------------
 

@@ -542,3 +542,73 @@ count.
      - 304 added by the trunk repair, 0 after the final reroute
      - 8,857 (final)
      - ``r35_release.rst``
+   * - r35 power
+     - 5440d4b (release 2.0), on r35's sign-off power run
+     - power by group on the sign-off workload (``make power-breakdown``): 24.2 of 58.7 mW in the ten SRAM clock pins
+     - as r35
+     - as r35
+     - as r35
+     - as r35
+     - as r35
+     - as r35
+     - ``r35_power.rst``
+   * - r36
+     - da5acee (SRAM clock gates)
+     - global route, clean clone; stopped there: ABC mapped the netlist anew and 211 endpoints missed
+     - -66.0 after the global route's repair
+     - -6.84
+     - +5.0 at FF
+     - 0
+     - not routed
+     - not read
+     - ``r36_gated_global_route.rst``
+   * - r37
+     - 0edfab1 (gates and the residual in one subtraction)
+     - global route, clean clone; 49 endpoints from the multiplier into the share engine's update registers missed
+     - -21.2 after the global route's repair
+     - -0.34
+     - +5.0 at FF
+     - 0
+     - not routed
+     - not read
+     - ``r37_residual_global_route.rst``
+   * - r38
+     - e27d241 (update and spill registers left out of the seed)
+     - global placement on r37's synthesis; stopped there, since the placer pulled the registers further east
+     - -61.2 at global placement, before repair
+     - -3.39
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - ``r39_release_2_1_trial.rst``
+   * - r40
+     - ea0ec0f (the arrival window's word moved in the seed as well)
+     - global route on r37's synthesis: every bar of the stage met; then to the first ECO round, with the SRAM clock nets unrouted
+     - +19.1 after the global route's repair, +7.8 after the first ECO round (extracted)
+     - 0
+     - +5.0 at FF
+     - 0
+     - not read
+     - not read
+     - ``r40_window_word_global_route.rst``
+   * - r39
+     - 2e378da (gates, residual, output-port registers seeded in the south band)
+     - sign-off, from global placement on r37's synthesis: SIGNOFF FAIL on setup (one path), eight unrouted SRAM clock nets, and 2.0's views and record; power 42.04 mW, goal met
+     - -1.9 at SS (sign-off)
+     - -0.002
+     - +8.8 at FF (sign-off)
+     - 0
+     - 208 added by the trunk repair, 0 after the final reroute
+     - 8,867 (final)
+     - ``r39_release_2_1_trial.rst``
+   * - r41
+     - 60e910b (SRAM gate nets with plain names)
+     - global route, on r40's placement: all ten SRAM clock nets got guides at the trunk stage
+     - +19.1 after the global route's repair
+     - 0
+     - +5.0 at FF
+     - 0
+     - not routed
+     - not read
+     - ``r40_window_word_global_route.rst``

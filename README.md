@@ -44,7 +44,7 @@ long-life derates and 5% OCV unless a row says otherwise.
 | spare cells | 1 to 2% of cell area (design target) | 1.74%, 1,384 cells | `check_targets.tcl` |
 | SLVT | at most 25% of cells | 5.71% | `check_targets.tcl` |
 | static IR drop | 2% per rail, 1.8% design target | 1.52% at the wheel macro (estimate) | sign-off |
-| power | none set | 58.7 mW on the sign-off workload, 47.5 mW of it the nine SRAMs (estimate) | sign-off |
+| power | none set for 2.0 (release 2.1's goal: at most 52.8 mW) | 58.7 mW on the sign-off workload, 47.5 mW of it the nine SRAMs (estimate) | sign-off |
 | trunks on M6 and M7 only | all trunk wire | 188 of 188 nets | `check_clock_trunks.py` |
 | routing, DRC, LVS | clean | 0 route markers, 0 DRC markers beyond the stock rules, LVS pass | sign-off |
 | timing models | every arc within 1 ps or 1% | worst 0.000 ps | `check_model.tcl` |
@@ -76,10 +76,23 @@ by release run are in the integration notes, section Release history.
 Release 2.0 is signed off. Its release run r35 is `make signoff
 RECORD=--record` at a52d2e6, and its views are committed at 8214555, where
 `--release` ended with SIGNOFF PASS (30 passed). `signoff/pending` is empty.
-One item is open: the placement seed misses setup after the global route's
-repair on netlists other than release 2.0's (design review, row C17).
-Release 2.1, a power recovery that gates each SRAM clock pin in its wrapper,
-is in progress and not yet signed off.
+
+Release 2.1, the power recovery, is not yet signed off or released. Each
+SRAM clock pin is gated on its enable in the SRAM wrapper, with no change
+of function, port or register (`ID` stays 0x4350_0020). Its trial r39 read
+42.0 mW at SS on the sign-off workload against 2.0's 58.7 mW, under the
+project's goal of 52.8 mW, and passed every sign-off check but six. Setup
+missed by 1.9 ps on one path, eight SRAM clock nets were left unrouted
+(which failed `routing`, `lvs` and `parasitics`), and `rebuilt` and
+`record` still held 2.0's views and figures. The flow at 60e910b fixes the
+first two: the seed moves the register at the start of that path, and the
+SRAM gates' nets get names that the router's net list finds. Trial r40,
+with the same placement as 60e910b, read setup +19.1 ps and hold +5.0 ps
+after the global route's repair and setup +7.8 ps and hold +7.7 ps after
+the first ECO round (with the eight SRAM nets still unrouted), and trial
+r41 gave all ten SRAM clock nets their guides at the trunk stage. Neither was taken to sign-off, so 2.1's
+release run, `make signoff RECORD=--record` from an empty build, is the
+next step. Release 2.0 stays built by `make signoff` at a52d2e6.
 
 ## Tools
 
