@@ -490,7 +490,8 @@ the flow run that covers the case.
        slew check read those nets with no wire and passed.
      - high
      - Every SRAM gate's net gets a plain name, as all other nets of the
-       tree have. The clock slew check still does not fail on a clock net
-       without parasitics; sign-off's ``parasitics`` check covers that,
-       and the weakness stays listed.
-     - trial r41 (903 leaf nets routed at the trunk stage, no STA-0361)
+       tree have. The clock slew check now fails on a clock net of a
+       routed database that has no wire (seen to fail on r39's database).
+       The trunk check still only counts leaf nets without wires.
+     - trial r41 (903 leaf nets routed at the trunk stage, no STA-0361),
+       clock slew check on r39's and r35's databases

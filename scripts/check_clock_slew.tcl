@@ -86,6 +86,24 @@ check_guarded check_clock_slew {
         puts [format "    %-40s %5d %8.1f  %s" [get_full_name $net] [llength $pins] $net_worst $net_at]
     }
 
+    # WIRES
+    # A clock net left unrouted has no parasitics in the SPEF, so its slew
+    # would read low. On a routed database every net of the tree must carry wire.
+    if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+        set bare {}
+        foreach db_net $db_nets {
+            set terms [expr {[llength [$db_net getITerms]] + [llength [$db_net getBTerms]]}]
+            if {$terms > 1 && [$db_net getWire] eq "NULL"} {
+                lappend bare [$db_net getName]
+            }
+        }
+        set text "$corner $mode: [llength $bare] of [llength $db_nets] clock nets without wires"
+        if {[llength $bare]} {
+            append text ": [lrange $bare 0 4]"
+        }
+        check_line [expr {![llength $bare]}] $text
+    }
+
     # COVERAGE
     # Every register and macro clock pin and both pins of every clock gate
     # must be on a net of the tree, or a clock pin would go unchecked.
