@@ -6,7 +6,7 @@ JOBS    ?= 8
 include flow/flow.mk
 include eco/eco.mk
 
-.PHONY: test bench mutants coverage pick-checks model-test xcheck early lanes residual clean
+.PHONY: test bench mutants coverage pick-checks model-test xcheck early lanes residual regs-skip clean
 
 # CONTINUOUS INTEGRATION
 # The flow to placement runs beside the simulations, which keeps CI near
@@ -17,7 +17,7 @@ test:
 
 .PHONY: test-function test-layout
 test-function:
-	$(MAKE) bench coverage mutants pick-checks model-test xcheck lanes residual
+	$(MAKE) bench coverage mutants pick-checks model-test xcheck lanes residual regs-skip
 
 test-layout:
 	$(MAKE) place early check-floorplan
@@ -53,6 +53,9 @@ lanes:
 
 residual:
 	bash tests/residual/run.sh $(BUILD)/residual
+
+regs-skip:
+	bash tests/regs_skip/run.sh $(BUILD)/regs_skip
 
 # LAYOUT BEFORE ROUTING
 early: $(FLOW_DIR)/3_place.odb

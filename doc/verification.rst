@@ -318,6 +318,19 @@ proof was seen to fail on a copy whose residual drops the clamp. It checks
 the two expressions as written in the test, not the share engine module
 itself; the bench runs the module.
 
+Set over clear
+--------------
+
+``tests/regs_skip/run.sh`` (``make regs-skip``, in ``make test``) simulates
+``cp_regs`` alone in Icarus. It drives the core side of the crossing as the
+APB side would, after reset and the initialization sweep, and reads
+``STATUS`` back after a skip alone, a clear alone, a write with bit 3 low,
+a skip in the cycle of the clearing write and a skip in the cycle after it.
+The bench checks that ``register_write`` is high in the cycle where it
+raises the same-cycle skip, so the case cannot be missed, and ``SKIP_SEEN``
+must read back set. Each run also builds a copy of ``cp_regs.sv`` in which
+the clear wins and passes only if that copy fails the same-cycle case.
+
 Layout checks
 -------------
 
@@ -499,9 +512,9 @@ Open items
   timing, not here.
 - A skip in the same cycle as a write that clears ``SKIP_SEEN`` cannot be
   aimed at from the ports, since nothing there tells the core cycle of
-  either, so the set-over-clear rule is tested in the model's unit tests
-  only. A mutant in which the clear wins survived the bench for
-  that reason.
+  either. A mutant in which the clear wins survived the bench for that
+  reason. The rule is tested on ``cp_regs`` alone (Set over clear, above)
+  and in the model's unit tests, not from the block's ports.
 - The spare flop that releases 1.4 and 1.6 take for ``SKIP_SEEN`` is off the
   scan chains, so it is not scanned there. In release 2.0 the flag is a flop
   of the RTL.
