@@ -312,11 +312,14 @@ Release 2.1 forms the share engine's residual ``max(0, C - D)`` in one
 subtracted. ``tests/residual/run.sh`` (``make residual``, in ``make test``)
 proves with yosys ``sat`` that both forms give the same headroom for every
 18-bit capacity and every four 22-bit lane sums whose total is at most
-1,024 x 4,095 quanta, the most a pass can read. It also runs the proof
-without that bound and passes only if that run finds a counterexample. The
-proof was seen to fail on a copy whose residual drops the clamp. It checks
-the two expressions as written in the test, not the share engine module
-itself; the bench runs the module.
+1,024 x 4,095 quanta, the most a pass can read. It reads the share engine
+from the RTL file list as synthesis does, cuts it at ``capacity_held`` and
+``lane_demand_sum``, and proves the cone of ``headroom``. The chain of
+subtractions is proven equal to the capacity less the total demand in a
+run of its own first, because minisat takes minutes on the whole, and the
+headroom proof assumes that result. The script also runs the headroom proof
+without the bound and on a copy of the engine without the clamp, and passes
+only if both find a counterexample. It covers ``LANES`` = 4 only.
 
 Set over clear
 --------------

@@ -1,4 +1,4 @@
-// Release 2.1's level residual against release 2.0's compare-and-subtract.
+// The share engine's level residual against release 2.0's compare-and-subtract.
 module residual_equiv (
   input logic [17:0]      capacity,
   input logic [3:0][21:0] lane_sum
@@ -16,17 +16,18 @@ module residual_equiv (
 
   assign headroom_compare = (demand_total < 22'(capacity)) ? capacity - demand_total[17:0] : '0;
 
-  // RELEASE 2.1
-  logic [23:0] residual;
-  logic [17:0] headroom_residual;
+  // SHARE ENGINE
+  // run.sh turns capacity_held and lane_demand_sum into inputs and residual and
+  // headroom into outputs with yosys expose, so these ports exist only here.
+  logic [23:0] residual_engine;
+  logic [17:0] headroom_engine;
 
-  always_comb begin
-    residual = 24'(capacity);
-    for (int k = 0; k < 4; k++)
-      residual = residual - 24'(lane_sum[k]);
-  end
-
-  assign headroom_residual = residual[23] ? '0 : residual[17:0];
+  cp_share_engine u_engine (
+    .capacity_held   (capacity),
+    .lane_demand_sum (lane_sum),
+    .residual        (residual_engine),
+    .headroom        (headroom_engine)
+  );
 
   // One pass reads each of the 1,024 senders once, at most 4,095 quanta each
   logic [23:0] demand_exact;
@@ -38,10 +39,16 @@ module residual_equiv (
   end
 
   always_comb begin
+`ifdef SUBTRACTION
+    assert (residual_engine == 24'(capacity) - demand_exact);
+`else
 `ifndef UNBOUNDED
     assume (demand_exact <= 24'd4193280);
 `endif
-    assert (headroom_residual == headroom_compare);
+    // proven on its own by the SUBTRACTION run
+    assume (residual_engine == 24'(capacity) - demand_exact);
+    assert (headroom_engine == headroom_compare);
+`endif
   end
 
 endmodule
