@@ -350,8 +350,10 @@ the flow run that covers the case.
        repair and -1.8 ps after the ECO rounds, on the arrival window's
        word. With that register moved as well, the global route read
        +19.1 ps at SS with TNS 0 and hold +5.0 ps at FF after its repair
-       (trial r40), so the seed held on this netlist.
-     - trials r21b, r21c, r32, r33 and r36 to r40, release run r35
+       (trial r40), so the seed held on this netlist. Release 2.1 closes
+       on it from an empty build (release run r42: setup +6.6 ps at SS,
+       hold +8.5 ps at FF, SIGNOFF PASS with ``--release``).
+     - trials r21b, r21c, r32, r33 and r36 to r40, release runs r35 and r42
    * - C18
      - Release 1.4 changes ``STATUS`` and ``ID`` after release 1.3's base
        layers are final, and a new base would cost the top its masks.
@@ -449,9 +451,9 @@ the flow run that covers the case.
        the leaf level. The enables had at least 97.9 ps of slack at the
        macro pins in r35, the gates' test pins are on ``scan_enable``, and
        the bench runs unchanged with the same figures.
-     - the bench; trial r39: 42.0 mW at SS, 7.46 mW of it the ten clock
-       pins, 29.9 ps of slew at the wheel's clock pins (the other eight nets
-       were unrouted, C29)
+     - the bench; release run r42: 42.04 mW at SS, 7.46 mW of it the ten
+       clock pins, 31.8 ps of slew at the SRAM clock pins, SIGNOFF PASS
+       with ``--release``
    * - C27
      - ABC maps the flat netlist in one run, and its area recovery lets
        every path grow to the longest one. The SRAM clock gates changed the
@@ -463,9 +465,10 @@ the flow run that covers the case.
      - high
      - The share engine forms the level's residual in one subtraction from
        the lane sums, without the compare in series, which cuts ABC's
-       longest path to 706 ps. ``tests/residual`` proves the result equal
-       to release 2.0's for every reachable lane sum.
-     - trial r37 (-21.2 ps, 49 endpoints), ``tests/residual``
+       longest path to 706 ps. ``tests/residual`` proves the engine's RTL
+       equal to release 2.0's form for every reachable lane sum.
+     - trial r37 (-21.2 ps, 49 endpoints), ``tests/residual``, release run
+       r42 (+6.6 ps at sign-off)
    * - C28
      - The share engine's update and spill registers take the names of the
        grant-bank ports that they drive, so the seed held them in the grant
@@ -480,7 +483,7 @@ the flow run that covers the case.
        the spill register, as a whole onto the centroid of the share
        engine's own flops in the south band, and the arrival window's word
        onto the four arrival controllers' entries.
-     - trials r39 and r40
+     - trials r39 and r40, release run r42
    * - C29
      - The tree script left the eight single-port SRAM clock nets with the
        wrappers' names, which hold escaped brackets. The trunk stage's net
@@ -494,4 +497,5 @@ the flow run that covers the case.
        routed database that has no wire (seen to fail on r39's database).
        The trunk check still only counts leaf nets without wires.
      - trial r41 (903 leaf nets routed at the trunk stage, no STA-0361),
-       clock slew check on r39's and r35's databases
+       release run r42 (0 opens, all ten SRAM clock nets routed), clock
+       slew check on r39's, r35's and r42's databases

@@ -17,18 +17,26 @@ new build to them (Liberty figures within 1%). Each says in a comment that
 
 Release 2.0 is a new base. Its RTL changes (``STATUS.SKIP_SEEN``, ``ID``
 0x4350_0020 with the metal revision in tie cells) and so does every layer,
-so the top takes new masks, new timing models and a new spare map. These
-are the committed views from commit 8214555 on, written by release 2.0's
-release run r35. The outline, the pins, the pin order and the abstract are
-those of release 1.5, file for file. The views of the earlier releases are
-listed under Release history.
+so the top takes new masks, new timing models and a new spare map.
 
-Release 2.0's models differ from release 1.5's in 885 to 932 values
-each (927 in the late SS model, for example an ``apb_clk`` arc of 53.84
-against 53.03 ps and the ``apb_enable`` pin capacitance of 0.801 against
-0.728 fF, run r35). In ``make check-top`` of run r35 the boundary of both
-copies reads hold at FF of +58.6 ps on ``clk`` inputs and +20.4 ps on
+Release 2.1 replaces release 2.0 for the same base tape-out. It gates each
+SRAM clock on its enable and changes no function, port or register, so
+``ID`` stays 0x4350_0020, but every layer changes again. The top takes
+2.1's masks, timing models and spare map. These are the committed views
+from commit 9bcfc7a on, written by release 2.1's release run r42. The
+outline, the pins, the pin order and the abstract are those of releases
+2.0 and 1.5, file for file. The views of the earlier releases are listed
+under Release history.
+
+Release 2.1's models differ from release 2.0's in 819 to 854 values each
+(841 in the late SS model, for example an ``apb_clk`` arc of 83.99 against
+82.71 ps, run r42). In ``make check-top`` of run r42 the boundary of both
+copies reads hold at FF of +64.7 ps on ``clk`` inputs and +21.3 ps on
 ``apb_clk`` inputs.
+
+Release 2.0's models differed from release 1.5's in 885 to 932 values
+each (run r35), and its boundary read hold at FF of +58.6 ps on ``clk``
+inputs and +20.4 ps on ``apb_clk`` inputs in ``make check-top``.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +126,13 @@ recipes need ``TRUNK_PLUGS=0`` on the command line.
      - models and spare map committed at 8214555
      - r35 (release run), trials r33 (to the global route) and r34 (to
        sign-off) before it
+   * - 2.1
+     - release 2.0 with each SRAM clock gated on its enable, the share
+       engine's residual in one subtraction and three seed moves, for the
+       same base tape-out (``ID`` 0x4350_0020)
+     - ``make signoff`` at dceeb0c
+     - models and spare map committed at 9bcfc7a
+     - r42 (release run), trials r36 to r41 before it, r39 to sign-off
 
 Release run figures
 ~~~~~~~~~~~~~~~~~~~
@@ -135,63 +150,79 @@ and M7, and their figures are in their run records.
      - 1.5, run r30
      - 1.6, run r31
      - 2.0, run r35
+     - 2.1, run r42
    * - setup, func, SS / TT / FF
      - +9.6 / +297.3 / +364.5 ps
      - +9.6 / +297.3 / +364.5 ps
      - +18.8 / +250.9 / +329.2 ps
+     - +6.6 / +252.5 / +324.3 ps
    * - setup, shift, SS / TT / FF
      - +844.5 / +942.6 / +987.1 ps
      - +844.4 / +942.5 / +987.0 ps
      - +867.2 / +956.6 / +998.1 ps
+     - +864.5 / +954.3 / +995.3 ps
    * - hold, func and shift, SS / TT / FF
      - +27.8 / +17.2 / +9.3 ps
      - +27.8 / +17.2 / +9.3 ps
      - +27.4 / +16.9 / +8.8 ps
+     - +28.5 / +16.7 / +8.5 ps
    * - data slew, worst at SS (limit 70 ps)
      - 62.2 ps, 0 pins over
      - 67.4 ps (``_56892_/A``, a rerouted net), 0 pins over
      - 62.4 ps, 0 pins over
+     - 62.6 ps, 0 pins over
    * - clock slew, worst tree pin at SS (limit 45 ps)
      - 39.6 ps
      - 39.6 ps
      - 40.6 ps (a clock gate's pin)
+     - 40.2 ps (a clock gate's pin)
    * - clock skew, ``clk`` setup / hold at SS (limit 80 ps)
      - 72.1 / 58.8 ps
      - 72.1 / 58.8 ps
      - 70.3 / 61.8 ps
+     - 75.6 / 64.1 ps
    * - hold buffers (limit under 8% of cell area)
      - 3.04%
      - 3.04%
      - 3.16%
+     - 3.20%
    * - SLVT (limit 25% of cells)
      - 4.65%
      - 4.65%
      - 5.71%
+     - 5.84%
    * - static IR drop, VDD (limit 2%)
      - 1.52%, 9.6 mV
      - 1.52%, 9.6 mV
      - 1.52%, 9.6 mV
+     - 0.89%, 5.6 mV (VSS 1.01%)
    * - power at SS
      - 58.7 mW
      - 58.7 mW
      - 58.7 mW
+     - 42.0 mW
    * - starting utilization (target 56%)
      - 55.99%
      - 55.99% (no cell added or moved)
      - 56.17%
+     - 56.06%
    * - trunks off M6 and M7
      - 0 of 189
      - 0 of 189
      - 0 of 188
+     - 0 of 191
    * - cell area, wire length
      - 8,832.8 um2, 444,707 um
      - 8,832.8 um2
      - 8,857.5 um2, 441,684 um
+     - 8,847.4 um2, 456,923 um
    * - sign-off
      - SIGNOFF PASS, ``--release`` PASS
      - SIGNOFF PASS, ``--release`` PASS
      - ``--release`` PASS at 8214555 (30 passed), r35's own run failed
        ``rebuilt`` alone, on release 1.5's committed views
+     - ``--release`` PASS at 9bcfc7a (30 passed), r42's own run failed
+       ``rebuilt`` alone, on release 2.0's committed views
 
 Sign-off of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,6 +249,21 @@ FAILED``, which was the correct verdict on a command that had failed
 ``rebuilt``, and its verdict test accepts the last line of the
 ``--release`` run.
 
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release run r42 is ``make signoff RECORD=--record`` in a clean clone at
+commit dceeb0c, from an empty build folder and at the pinned thread counts.
+Every database up to the global route came out byte for byte as in trials
+r40 and r41. The sign-off command passed every check but ``rebuilt`` (28
+passed), which failed on the timing models and the spare map alone, still
+release 2.0's. The views are committed at 9bcfc7a with r42's figures in
+``runs/signoff.csv``. No flow input changed between dceeb0c and 9bcfc7a,
+and ``make gds views`` at 9bcfc7a on r42's build ran no stage and rewrote
+no stamp. ``--release`` on r42's build at 9bcfc7a then ended with SIGNOFF
+PASS (30 passed), and every own check of ``make signoff`` passed (run
+record r42).
+
 Releases 1.5 and 1.6 stay signed off (release runs r30 and r31, each with
 ``--release`` PASS). Their recipes printed ``FAILED`` on these passing runs,
 because they wanted a last line of exactly ``SIGNOFF PASS``. From commit
@@ -233,7 +279,10 @@ every netlist. On release 1.3's netlist and on the tie-cell netlist of
 b38ac76 it keeps the units in place (438 and 439 flops outside their
 regions, against 439 in r27) and the global route without overflow. Setup
 after the global route's repair then misses by 22.4 and 41.0 ps on share
-engine paths (design review, row C17, and run record r33). A later change to
+engine paths (design review, row C17, and run record r33). On release 2.1's
+netlist it held only after the share engine's port registers and the
+arrival window's word, each named after a port it drives, were moved onto
+their own logic (records r39 and r40). A later change to
 the RTL may therefore need its placement closed anew.
 
 RTL freeze
@@ -252,6 +301,9 @@ from a report, a review or a failing test, given in its commit.
 - Release 2.0 takes an exception to the freeze at commit 5440d4b, for design
   review rows C17 and C18. Release 1.6's change (``STATUS.SKIP_SEEN``) and
   the revision tie cells of ``ID`` are in its RTL.
+- Release 2.1 takes exceptions at commits da5acee (the SRAM clock gates,
+  for the power record of run r35) and 2908517 (the residual in one
+  subtraction, design review row C27).
 
 Pins and placement at the top
 -----------------------------
@@ -414,10 +466,10 @@ so the top routes nothing over it.
 Sign-off computes the block's static drop at SS with every M9 pin strap as
 an ideal source and the cells at the workload's activity. Each SRAM counts
 at its Liberty view's power at the workload plus its stated power (3 mW for
-a 256x64, 2 mW for a 256x32 or the wheel), so the nine macros draw 47.5 mW
-in run r20 rather than the 22 mW stated, and the top should budget the
-block's supply current from the block's figure, not from the stated one. The
-drop of the block and the drop of the top's grid up to the M9 straps add,
+a 256x64, 2 mW for a 256x32 or the wheel), so the nine macros draw
+30.7 mW in release 2.1's run r42 (47.5 mW in release 2.0) rather than the
+22 mW stated, and the top should budget the block's supply current from
+the block's figure, not from the stated one. The drop of the block and the drop of the top's grid up to the M9 straps add,
 and the sum must stay within 2% of the supply on each rail. The block is
 designed for 1.8%, which leaves the top 0.2%.
 
@@ -430,11 +482,11 @@ designed for 1.8%, which leaves the top 0.2%.
      - left for the top's grid
    * - ``VDD``
      - 1.8%
-     - 1.52% (run r20)
+     - 0.89% (release 2.1, run r42)
      - 0.2% at least
    * - ``VSS``
      - 1.8%
-     - 1.51% (run r20)
+     - 1.01% (release 2.1, run r42)
      - 0.2% at least
 
 The top budgets each copy's supply current from the block's power at SS
@@ -453,15 +505,16 @@ less at an edge with its enable low will save less than these figures.
      - 58.7 mW
      - 93.2 mA
      - 1.52%
-   * - 2.1 (trial r39, ahead of its release run)
+   * - 2.1 (release run r42)
      - 42.0 mW
      - 66.7 mA
-     - 1.00%
+     - 0.89%
 
-Until release 2.1 is signed off, the top keeps 2.0's 93.2 mA a copy.
+The top budgets 66.7 mA a copy from release 2.1 on.
 
-The worst point is the wheel macro, whose whole current the analysis draws
-from the middle of its M4 bars. The figures are estimates, since the SRAM
+The worst point on ``VDD`` is the wheel macro, whose whole current the
+analysis draws from the middle of its M4 bars. On ``VSS`` in run r42 it is
+a clock tap buffer beside the wheel (``clkbuf_clk_tap_88``, 6.4 mV). The figures are estimates, since the SRAM
 power rests on their typical-only views. The specification's section on the
 power grid gives the split of the drop by layer.
 

@@ -668,7 +668,11 @@ the APB slave. Release 1.3's placement has 439 of 3,868 such flops outside
 (trial r21c). With the seed, release 1.3's netlist, that netlist and
 release 2.0's have 438, 439 and 439, and none overflows the global route
 (trial r33). The release run of release 2.0, r35, placed it byte for byte
-as trial r33 did.
+as trial r33 did. Release 2.1's netlist, with the seed moves of the share
+engine's port registers and the arrival window's word, has 406 such flops
+outside under a rule that counts the share engine's update registers with
+the share engine (567 for release 2.0 under the same rule), and its
+release run r42 placed it byte for byte as trial r40 did.
 
 Clock tree
 ----------
@@ -827,8 +831,8 @@ wheel or more M5 straps over it would also cut the stack share, but each
 adds stack pads on M6 and M7, which the trunks and the signals over the
 macros need, so none is used.
 
-Release 2.1 gates the SRAM clocks, and its trial r39 read 6.3 mV, 1.00%
-on VDD.
+Release 2.1 gates the SRAM clocks, and its release run r42 read 5.6 mV,
+0.89% on VDD, and 6.4 mV, 1.01% on VSS.
 
 We design for 1.8% on each rail, so that the top's grid up to the M9 pins
 keeps 0.2% of the 2% (see the integration notes). Sign-off's bar stays 2%.
@@ -1076,8 +1080,8 @@ pin-cycles for the arrival banks, 3.159 for the grant banks and 1.190 for
 the wheel, so the gates save 2.42 mW x 6.921 = 16.8 mW, and the ten gates,
 clocked on every cycle, cost about 0.05 mW. The expected
 figure is therefore about 41.9 mW, against the goal of 52.8 mW, 10% below
-release 2.0. Release 2.1's trial r39 read 42.0 mW, with 7.46 mW in the ten
-clock pins. These figures are estimates on the typical-only SRAM views. A
+release 2.0. Release 2.1's release run r42 read 42.04 mW, with 7.46 mW in
+the ten clock pins, as its trial r39 did. These figures are estimates on the typical-only SRAM views. A
 compiled memory that draws less at an edge with its enable low will save
 less than the views show.
 

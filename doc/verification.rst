@@ -376,7 +376,7 @@ We use these rules.
   or clock gate pin missing from it fails the check. On a routed database
   with its SPEF, a clock net with two or more pins and no wire also fails,
   because its slew would be read without parasitics. This was seen to fail
-  on trial r39's database (eight SRAM clock nets) and to pass on r35's.
+  on trial r39's database (eight SRAM clock nets) and to pass on r35's and r42's.
 - A trunk net is a clock net whose loads include a buffer, inverter, clock
   gate or other cell that passes the clock on. A trunk segment off M6 and M7
   is allowed at a pin only, at most 1 um long and within 1 um of the pin.

@@ -612,3 +612,13 @@ count.
      - not routed
      - not read
      - ``r40_window_word_global_route.rst``
+   * - r42
+     - dceeb0c (release 2.1), views committed at 9bcfc7a
+     - ``make signoff`` from an empty build folder in a clean clone: release run of 2.1; rebuilt failed on release 2.0's views alone, then ``--release`` at 9bcfc7a SIGNOFF PASS (30 passed), every own check passed; power 42.04 mW (estimate), goal 52.8 mW met
+     - +6.6 at SS (sign-off)
+     - 0
+     - +8.5 at FF, both modes (sign-off)
+     - 0
+     - 251 added by the trunk repair, 0 after the final reroute
+     - 8,847 (final)
+     - ``r42_release.rst``
