@@ -191,8 +191,14 @@ Rates and bounds
 - An active sender with an allocation is granted within 2 slots of becoming
   active (insertion at ``c+2``) and, from then on, within its interval plus one
   slot, as long as the grant port keeps up and the budget is not spent.
+- A sender that becomes active again while it is still listed keeps its wheel
+  entry and its debt, and is granted at its listed slot. The bound for a newly
+  active sender applies to a sender that is not listed.
 - Every active sender is on the wheel exactly once: it is never granted at
   twice its rate, and never left without grants while it has an allocation.
+- No pick that starts after the transfer of a descriptor that takes a sender's
+  demand to 0 grants that sender. Grants of its earlier picks still go out:
+  those in the pick pipeline, the four-entry grant FIFO and the port register.
 
 Registers
 ---------
@@ -224,6 +230,9 @@ low) until the core has answered.
      - RW
      - 0x3
      - [0] ``SCHED_EN``, [1] ``SHARE_EN``, [2] ``SLOT64`` (0: ``S`` = 32, 1: 64)
+
+       While ``SCHED_EN`` is 0 no sender is picked or inserted. Senders that
+       became active meanwhile are inserted after it is set again.
    * - 0x008
      - ``EPOCH``
      - RW
@@ -437,6 +446,12 @@ Window targets (``WIN_ADDR[18:16]``):
      - wheel word ``WIN_ADDR[6:0]``
      - whole word
 
+The share engine counts every sender whose arrival word holds demand above
+zero, whatever the bitmap says. A window write of an arrival word changes
+neither the bitmap, ``INCAST`` nor the wheel. A word given demand this way
+therefore takes part in the recompute and takes its share of the capacity, but
+is never granted.
+
 The transfer that writes ``WIN_CMD`` completes when the memory access is done.
 Other targets end with ``apb_slverr``. Whole-word writes of grant and wheel
 words are meant for a stopped scheduler (``SCHED_EN`` = 0 and ``PICK_BUSY`` =
@@ -460,6 +475,10 @@ Requests that meet
    * - interval update and pick of one sender
      - neither is lost; the pick uses the old or the new interval, the new
        interval stays
+   * - interval update of the share engine and window write (target 2 or 3) of
+       one grant word
+     - the order is free, and the word holds the ``interval`` and ``per_slot``
+       of one of the two whole
    * - reinsertion or insertion into a slot that becomes current first
      - the sender is picked in that slot; it is never lost or listed twice
    * - splice and pop of the old tail
@@ -473,6 +492,12 @@ Requests that meet
      - the transfer is ended by the reset; an access already performed by the
        core is not repeated, and the first transfer after the reset is served
        normally
+   * - APB transfer in the first cycles after ``rst_n`` rises
+     - a transfer whose setup phase is sampled before the first rising edge of
+       ``clk`` after the pin rises ends with ``apb_slverr`` and is not
+       performed. One sampled after the third edge is served. Between them
+       either can happen, because the reset and the request each pass a
+       synchronizer
    * - APB transfer in the first cycles after ``apb_rst_n`` rises
      - the APB side leaves reset at the second rising edge of ``apb_clk``
        after the pin rises; a transfer whose setup phase is sampled at or
