@@ -25,6 +25,9 @@ module cp_grant_bank
   input  logic [7:0]  splice_word,
   input  logic [9:0]  splice_link,
   output logic        splice_taken,
+  output logic        unpark_request,
+  output logic [7:0]  unpark_word,
+  input  logic        unpark_taken,
   input  logic        upd_valid,
   output logic        upd_ready,
   input  logic [7:0]  upd_word,
@@ -159,8 +162,9 @@ module cp_grant_bank
 
   assign lower_recent = stage_valid[1] && stage_lower[1];
   assign splice_ready = splice_valid && splice_word == splice_word_seen && !splice_busy && !lower_recent;
-  assign update_ready = upd_head_valid && !upd_head_busy && !lower_recent;
-  assign window_ready = win_valid && win_seen && !win_busy && !lower_recent;
+  assign update_ready = upd_head_valid && !upd_head_busy && !lower_recent && !unpark_request;
+  assign window_ready = win_valid && win_seen && !win_busy && !lower_recent
+                     && !(unpark_request && win_write && win_fields);
   assign insert_ready = insert_request && !word_busy(insert_word);
   assign sched_here   = pick_request || insert_request;
 
@@ -328,6 +332,7 @@ module cp_grant_bank
   // cycle 0 is there in cycle 1 without an enable from the start decision.
   logic [9:0]       context_link;
   logic [31:0]      context_fields;
+  logic             context_refill;   // the update gives an allocation
   logic [63:0]      merged_word;
   logic [1:0][63:0] context_data;
   logic [63:0]      window_data;
@@ -342,6 +347,36 @@ module cp_grant_bank
   always_ff @(posedge clk) begin
     context_link   <= splice_link;
     context_fields <= upd_head_fields;
+    context_refill <= upd_head_fields[19:0] != '0 || upd_head_fields[31:26] != '0;
+  end
+
+  // UNPARK
+  // A parked word carries link_valid = 0 and link = 10'h3FF. The scheduler writes link = 0 with every other
+  // clear link_valid, so only a whole-word window write can forge the mark. An update or a field write that gives
+  // a parked word an allocation clears the mark and asks the scheduler to clear the in-wheel bit. Further updates
+  // and field writes wait while the request is pending, so the bank never holds two.
+  logic window_refill;
+  logic parked;
+  logic unpark_found;
+
+  assign window_refill = win_wdata[19:0] != '0 || win_wdata[31:26] != '0;
+  assign parked        = read_data[63:53] == PARKED_LINK;
+  assign unpark_found  = stage_valid[1] && stage_lower[1] && parked
+                      && ((stage_op[1] == LOWER_UPDATE && context_refill)
+                       || (stage_op[1] == LOWER_WINDOW && win_write && win_fields && window_refill));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      unpark_request <= 1'b0;
+    else if (unpark_found)
+      unpark_request <= 1'b1;
+    else if (unpark_taken)
+      unpark_request <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (unpark_found)
+      unpark_word <= stage_word[1];
   end
 
   always_comb begin
@@ -354,7 +389,23 @@ module cp_grant_bank
       merged_word[31:0] = win_wdata[31:0];
     else if (win_write)
       merged_word = win_wdata;
+    if (unpark_found)
+      merged_word[62:53] = '0;
   end
+
+  // DEBT CLAMP
+  // An update or a field write cuts a carried wait to the new interval. It is applied to the held word in
+  // cycle 2, which keeps the compare off the macro's read path. Lower accesses start two cycles apart, so the
+  // cycle 1 merge never meets it.
+  logic        clamp_here;
+  logic [63:0] clamp_source;
+  logic [20:0] clamp_debt;
+
+  assign clamp_here   = stage_valid[2] && stage_lower[2]
+                     && (stage_op[2] == LOWER_UPDATE || (stage_op[2] == LOWER_WINDOW && win_write && win_fields));
+  assign clamp_source = (stage_op[2] == LOWER_WINDOW) ? window_data : context_data[stage_slot[2]];
+  assign clamp_debt   = (clamp_source[52:32] > {1'b0, clamp_source[19:0]}) ? {1'b0, clamp_source[19:0]}
+                                                                          : clamp_source[52:32];
 
   always_ff @(posedge clk) begin
     if (stage_valid[1] && stage_lower[1]) begin
@@ -362,6 +413,12 @@ module cp_grant_bank
         window_data <= merged_word;
       else
         context_data[stage_slot[1]] <= merged_word;
+    end
+    if (clamp_here) begin
+      if (stage_op[2] == LOWER_WINDOW)
+        window_data[52:32] <= clamp_debt;
+      else
+        context_data[stage_slot[2]][52:32] <= clamp_debt;
     end
   end
 
@@ -419,6 +476,10 @@ module cp_grant_bank
       assert (!(pick_start && insert_start));
       assert (!((pick_start || insert_start) && lower_go));
       assert (!(sched_write && !(stage_valid[5] && stage_write[5] && !stage_lower[5])));
+      assert (!(unpark_found && unpark_request));
+      assert (!(unpark_taken && !unpark_request));
+      assert (!(upd_pop && unpark_request));
+      assert (!(win_taken && win_write && win_fields && unpark_request));
     end
   end
 

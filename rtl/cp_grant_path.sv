@@ -113,8 +113,9 @@ module cp_grant_path (
 
   // SCHEDULER
   logic [1023:0]    candidates;
-  logic             candidate_found;
-  logic [9:0]       candidate;
+  logic [5:0]       group_pointer;
+  logic             group_found;
+  logic [5:0]       group;
   logic [3:0]       pick_request;
   logic [7:0]       pick_word;
   logic [3:0]       insert_request;
@@ -131,6 +132,9 @@ module cp_grant_path (
   logic [7:0]       splice_word;
   logic [9:0]       splice_link;
   logic [3:0]       splice_taken;
+  logic [3:0]       unpark_request;
+  logic [3:0][7:0]  unpark_word;
+  logic [3:0]       unpark_taken;
   logic             period_start;
   logic             first_period;
   logic             wheel_read;
@@ -160,8 +164,9 @@ module cp_grant_path (
     .epoch_count       (epoch_count),
     .default_interval  (default_interval),
     .candidates        (candidates),
-    .candidate_found   (candidate_found),
-    .candidate         (candidate),
+    .group_pointer     (group_pointer),
+    .group_found       (group_found),
+    .group             (group),
     .pick_request      (pick_request),
     .pick_word         (pick_word),
     .insert_request    (insert_request),
@@ -178,6 +183,9 @@ module cp_grant_path (
     .splice_word       (splice_word),
     .splice_link       (splice_link),
     .splice_taken      (splice_taken),
+    .unpark_request    (unpark_request),
+    .unpark_word       (unpark_word),
+    .unpark_taken      (unpark_taken),
     .period_start      (period_start),
     .first_period      (first_period),
     .wheel_read        (wheel_read),
@@ -206,8 +214,9 @@ module cp_grant_path (
     .clk        (clk),
     .rst        (find_rst),
     .candidates (candidates),
-    .found      (candidate_found),
-    .index      (candidate)
+    .pointer    (group_pointer),
+    .found      (group_found),
+    .group      (group)
   );
 
   // GRANT BANKS
@@ -238,6 +247,9 @@ module cp_grant_path (
       .splice_word      (splice_word),
       .splice_link      (splice_link),
       .splice_taken     (splice_taken[b]),
+      .unpark_request   (unpark_request[b]),
+      .unpark_word      (unpark_word[b]),
+      .unpark_taken     (unpark_taken[b]),
       .upd_valid        (upd_valid[b]),
       .upd_ready        (upd_ready[b]),
       .upd_word         (upd_word[b]),

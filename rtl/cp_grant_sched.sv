@@ -12,8 +12,9 @@ module cp_grant_sched
   input  logic [15:0]         epoch_count,
   input  logic [19:0]         default_interval,
   output logic [1023:0]       candidates,
-  input  logic                candidate_found,
-  input  logic [9:0]          candidate,
+  output logic [5:0]          group_pointer,
+  input  logic                group_found,
+  input  logic [5:0]          group,
   output logic [3:0]          pick_request,
   output logic [7:0]          pick_word,
   output logic [3:0]          insert_request,
@@ -30,6 +31,9 @@ module cp_grant_sched
   output logic [7:0]          splice_word,
   output logic [9:0]          splice_link,
   input  logic [3:0]          splice_taken,
+  input  logic [3:0]          unpark_request,
+  input  logic [3:0][7:0]     unpark_word,
+  output logic [3:0]          unpark_taken,
   output logic                period_start,
   output logic                first_period,
   output logic                wheel_read,
@@ -123,6 +127,7 @@ module cp_grant_sched
   logic             stage3_valid;
   logic             stage3_pick;
   logic             stage3_reinsert;
+  logic             stage3_park;
   logic [9:0]       stage3_sender;
   logic [5:0]       stage3_count;
   logic             stage3_charge;
@@ -137,28 +142,36 @@ module cp_grant_sched
   logic [7:0]       stage4_slot;
   logic [20:0]      stage4_debt;
   logic [31:0]      stage4_fields;
+  logic             stage4_park;
   logic             stage5_pick;
   logic             stage5_write;
   logic [1:0]       stage5_bank;
   logic [63:0]      stage5_data;
 
-  // INSERTION CANDIDATE
-  // The find-first works on a vector three cycles old. Its answer had a clear in-wheel bit then, and only the
-  // insertions of the last three cycles can have set it since, so the answer is compared with stages 1 to 4 and
-  // with the insertion that starts in this cycle instead of reading the bitmap.
-  logic       candidate_valid;
-  logic [9:0] candidate_sender;
-  logic       any_insert_start;
-  logic       candidate_take;
-  logic       candidate_inserting;
+  // INSERTION BATCH
+  // The batch holds the candidates of one group, sampled from the live vector when it is loaded. The candidate
+  // register takes the lowest of them at each insertion start, so insertions in a batch need no find-first answer.
+  logic        candidate_valid;
+  logic [9:0]  candidate_sender;
+  logic        any_insert_start;
+  logic        candidate_take;
+  logic [5:0]  batch_group;
+  logic [15:0] batch_mask;
+  logic [3:0]  batch_low;
+  logic        batch_load;
+  logic [15:0] batch_sample;
+  logic [15:0] batch_flight;
+  logic [1:0]  pointer_moved;
 
-  assign candidate_inserting = (any_insert_start && candidate == candidate_sender)
-                            || (stage1_valid && !stage1_pick && candidate == stage1_sender)
-                            || (stage2_valid && !stage2_pick && candidate == stage2_sender)
-                            || (stage3_valid && !stage3_pick && candidate == stage3_sender)
-                            || (stage4_valid && !stage4_pick && candidate == stage4_sender);
+  always_comb begin
+    batch_low = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (batch_mask[i])
+        batch_low = 4'(i);
+    end
+  end
 
-  assign candidate_take = candidate_found && !candidate_inserting && (!candidate_valid || any_insert_start);
+  assign candidate_take = batch_mask != '0 && (!candidate_valid || any_insert_start);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -171,12 +184,91 @@ module cp_grant_sched
 
   always_ff @(posedge clk) begin
     if (candidate_take)
-      candidate_sender <= candidate;
+      candidate_sender <= {batch_group, batch_low};
+  end
+
+  // An answer is used only when it was formed with the current pointer, which takes two cycles after a move.
+  // A stale answer could name a group behind the pointer and so break the round robin.
+  assign batch_load = batch_mask == '0 && group_found && pointer_moved == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pointer_moved <= '0;
+    else
+      pointer_moved <= {pointer_moved[0], batch_load};
+  end
+
+  // Only the held candidate and an insertion in stage 1 can still have a clear in-wheel bit. Later stages have
+  // set theirs, so the live vector already leaves them out.
+  always_comb begin
+    batch_flight = '0;
+    if (candidate_valid && candidate_sender[9:4] == group)
+      batch_flight[candidate_sender[3:0]] = 1'b1;
+    if (stage1_valid && !stage1_pick && stage1_sender[9:4] == group)
+      batch_flight[stage1_sender[3:0]] = 1'b1;
+  end
+
+  assign batch_sample = candidates[group*16 +: 16] & ~batch_flight;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      batch_mask    <= '0;
+      batch_group   <= '0;
+      group_pointer <= '0;
+    end else if (batch_load) begin
+      batch_mask    <= batch_sample;
+      batch_group   <= group;
+      group_pointer <= group + 6'd1;
+    end else if (candidate_take) begin
+      batch_mask    <= batch_mask & (batch_mask - 16'd1);
+    end
+  end
+
+  // UNPARK
+  // An unpark uses the clear port in a cycle that no pick can claim at stage 2, which stage 1 shows a cycle
+  // ahead. The banks are served in turn, one request per cycle.
+  logic [1:0] unpark_turn;
+  logic [1:0] unpark_bank;
+  logic       unpark_take;
+  logic [9:0] unpark_sender;
+  logic       unpark_clear;
+  logic [9:0] unparked_sender;
+
+  always_comb begin
+    unpark_bank = unpark_turn;
+    for (int i = 3; i >= 0; i--) begin
+      if (unpark_request[2'(unpark_turn + 2'(i))])
+        unpark_bank = 2'(unpark_turn + 2'(i));
+    end
+  end
+
+  assign unpark_take   = unpark_request != '0 && !(stage1_valid && stage1_pick);
+  assign unpark_sender = {unpark_word[unpark_bank], unpark_bank};
+
+  always_comb begin
+    unpark_taken              = '0;
+    unpark_taken[unpark_bank] = unpark_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unpark_turn  <= '0;
+      unpark_clear <= 1'b0;
+    end else begin
+      unpark_clear <= unpark_take;
+      if (unpark_take)
+        unpark_turn <= unpark_bank + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unparked_sender <= unpark_sender;
   end
 
   // IN-WHEEL BITMAP
   // The set and clear addresses are decoded into row and column selects one cycle ahead, from the insertion
-  // candidate and from the stage 1 sender, so the 1,024 flops see only an AND of two registered selects.
+  // candidate and from the stage 1 sender or an unpark, so the 1,024 flops see only an AND of two registered
+  // selects.
   logic [1023:0] in_wheel;
   logic          wheel_set;
   logic [9:0]    wheel_set_sender;
@@ -187,12 +279,15 @@ module cp_grant_sched
   logic [31:0]   clear_row;
   logic [31:0]   clear_column;
   logic [31:0]   row_write;
+  logic [9:0]    clear_next;
+
+  assign clear_next = unpark_take ? unpark_sender : stage1_sender;
 
   always_ff @(posedge clk) begin
     set_row      <= 32'd1 << candidate_sender[9:5];
     set_column   <= 32'd1 << candidate_sender[4:0];
-    clear_row    <= 32'd1 << stage1_sender[9:5];
-    clear_column <= 32'd1 << stage1_sender[4:0];
+    clear_row    <= 32'd1 << clear_next[9:5];
+    clear_column <= 32'd1 << clear_next[4:0];
   end
 
   assign row_write = ({32{wheel_set}} & set_row) | ({32{wheel_clear}} & clear_row);
@@ -321,8 +416,8 @@ module cp_grant_sched
   logic        whole_per_slot;
   logic        no_allocation;
   logic        due;
-  logic [21:0] burst_sum;
-  logic [15:0] burst_whole;
+  logic [12:0] burst_sum;
+  logic [6:0]  burst_whole;
   logic [5:0]  burst_count;
   logic [20:0] interval_sum;
   logic [14:0] interval_whole;
@@ -340,12 +435,13 @@ module cp_grant_sched
   assign no_allocation  = stage2_interval == '0 && !whole_per_slot;
   assign due            = stage2_debt[20:6] == '0;
 
-  assign burst_sum   = {1'b0, stage2_debt} + {10'd0, stage2_per_slot};
-  assign burst_whole = burst_sum[21:6];
+  // A wait carried from interval mode must not turn into credit, so burst mode adds only the fraction of the debt.
+  assign burst_sum   = {7'd0, stage2_debt[5:0]} + {1'b0, stage2_per_slot};
+  assign burst_whole = burst_sum[12:6];
 
   always_comb begin
     burst_count = half_slot;
-    if (burst_whole < 16'(half_slot))
+    if (burst_whole < 7'(half_slot))
       burst_count = burst_whole[5:0];
     if (budget < 18'(burst_count))
       burst_count = budget[5:0];
@@ -381,7 +477,7 @@ module cp_grant_sched
       if (no_allocation)
         next_interval = default_interval;
     end else if (no_allocation) begin
-      next_advance = 8'd255;
+      // parked, no wheel access
     end else if (budget == '0) begin
       next_advance = 8'd1;
     end else if (whole_per_slot) begin
@@ -397,8 +493,8 @@ module cp_grant_sched
     end
   end
 
-  assign wheel_clear        = stage2_valid && stage2_pick && !stage2_active;
-  assign wheel_clear_sender = stage2_sender;
+  assign wheel_clear        = (stage2_valid && stage2_pick && !stage2_active) || unpark_clear;
+  assign wheel_clear_sender = unpark_clear ? unparked_sender : stage2_sender;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -410,7 +506,8 @@ module cp_grant_sched
 
   always_ff @(posedge clk) begin
     stage3_pick     <= stage2_pick;
-    stage3_reinsert <= !stage2_pick || stage2_active;
+    stage3_reinsert <= !stage2_pick || (stage2_active && !no_allocation);
+    stage3_park     <= stage2_pick && stage2_active && no_allocation;
     stage3_sender   <= stage2_sender;
     stage3_count    <= stage2_pick && stage2_active ? next_count : 6'd0;
     stage3_charge   <= stage2_pick && stage2_active && next_count != '0 && !epoch_load;
@@ -459,8 +556,10 @@ module cp_grant_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       stage4_valid <= 1'b0;
+      stage4_park  <= 1'b0;
     end else begin
       stage4_valid <= stage3_read;
+      stage4_park  <= stage3_valid && stage3_park;
     end
   end
 
@@ -654,18 +753,20 @@ module cp_grant_sched
       stage5_write <= 1'b0;
       stage5_pick  <= 1'b0;
     end else begin
-      stage5_write <= stage4_valid;
-      stage5_pick  <= stage4_valid && stage4_pick;
+      stage5_write <= stage4_valid || stage4_park;
+      stage5_pick  <= (stage4_valid && stage4_pick) || stage4_park;
     end
   end
 
   always_ff @(posedge clk) begin
     stage5_bank  <= stage4_sender[1:0];
     stage5_data[52:0] <= {stage4_debt, stage4_fields};
-    if (stage4_race)
-      stage5_data[63:53] <= {advanced_valid, advanced};
+    if (stage4_park)
+      stage5_data[63:53] <= PARKED_LINK;
+    else if (stage4_race)
+      stage5_data[63:53] <= {advanced_valid, advanced_valid ? advanced : 10'd0};
     else
-      stage5_data[63:53] <= {wheel_entry.listed, wheel_entry.head};
+      stage5_data[63:53] <= {wheel_entry.listed, wheel_entry.listed ? wheel_entry.head : 10'd0};
   end
 
   // STAGE 5: WRITES
@@ -682,7 +783,7 @@ module cp_grant_sched
 
   assign stage4_pick_valid = stage4_valid && stage4_pick;
   assign picking = (stage1_valid && stage1_pick) || (stage2_valid && stage2_pick) || (stage3_valid && stage3_pick)
-                || stage4_pick_valid || stage5_pick;
+                || stage4_pick_valid || stage4_park || stage5_pick;
 
   // INVARIANTS
   always_ff @(posedge clk) begin
@@ -694,7 +795,11 @@ module cp_grant_sched
       assert (!(slot_end && advance_pending));
       assert (!(wheel_set && in_wheel[wheel_set_sender]));
       assert (!(wheel_clear && !in_wheel[wheel_clear_sender]));
-      assert (!(candidate_take && in_wheel[candidate]));
+      assert (!(candidate_take && in_wheel[{batch_group, batch_low}]));
+      assert (!(any_insert_start && in_wheel[candidate_sender]));
+      assert (!(unpark_clear && !in_wheel[unparked_sender]));
+      assert (!(unpark_clear && stage2_valid && stage2_pick && !stage2_active));
+      assert (!(stage4_park && (stage4_fields[19:0] != '0 || stage4_fields[31:26] != '0)));
       assert (!(pick_go && gen_used + 3'(stage2_valid && stage2_pick) + 3'(stage3_valid && stage3_pick) >= 3'd4));
     end
   end

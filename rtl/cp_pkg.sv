@@ -28,6 +28,7 @@ package cp_pkg;
   localparam int PER_SLOT_W = 12;   // 6.6 quanta
   localparam int DEBT_W     = 21;   // 15.6
   localparam int FRACTION_W = 6;
+  localparam logic [10:0] PARKED_LINK = {1'b0, 10'h3FF};   // {link_valid, link} of a parked sender
 
   typedef struct packed {
     logic        link_valid;  // [63]
@@ -48,7 +49,7 @@ package cp_pkg;
   // RATE AND SHARE
   localparam int CAPACITY_W = 18;
   localparam int EPOCH_W    = 18;
-  localparam int LEVEL_W    = 18;   // 12.6 quanta per unit weight
+  localparam int LEVEL_W    = 26;   // 12.14 quanta per unit weight
   localparam int DEPTH_W    = 20;
   localparam int INCAST_W   = 11;
   localparam int RECIP_W    = 21;   // floor(2^20 / x) needs 21 bits at x = 1

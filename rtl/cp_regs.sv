@@ -28,7 +28,7 @@ module cp_regs
   input  logic        pick_busy,
   input  logic [10:0] incast,
   input  logic [17:0] capacity,
-  input  logic [17:0] level,
+  input  logic [25:0] level,
   input  logic [15:0] recompute_cycles,
   input  logic [2:0]  passes,
   input  logic [15:0] skipped,
@@ -65,7 +65,7 @@ module cp_regs
   output logic        resp_error
 );
 
-  localparam logic [27:0] BLOCK_ID = 28'h4350_002;   // block code and base version
+  localparam logic [27:0] BLOCK_ID = 28'h4350_003;   // block code and base version
   localparam logic [3:0]  REVISION = 4'h0;           // metal revision, from tie cells
 
   logic [3:0] revision;
@@ -243,7 +243,7 @@ module cp_regs
       end
       REG_LEVEL: begin
         read_only  = 1'b1;
-        read_value[17:0] = level;
+        read_value[25:0] = level;
       end
       REG_RECOMPUTE: begin
         read_only  = 1'b1;

@@ -22,7 +22,7 @@ module cp_share_engine
   output logic [3:0][19:0]  upd_interval,
   output logic [3:0][11:0]  upd_per_slot,
   output logic              busy,
-  output logic [17:0]       level,
+  output logic [25:0]       level,
   output logic [15:0]       recompute_cycles,
   output logic [2:0]        passes,
   output logic [15:0]       skipped,
@@ -50,6 +50,7 @@ module cp_share_engine
     logic        unlimited;   // level update with W = 0
     logic        active;      // sweep sender with demand
     logic        burst;       // sweep allocation of at least Es
+    logic [3:0]  shift;       // normalization of an interval sender
     logic [17:0] factor;      // C - D, the allocation, or Es
   } job_tag_t;
 
@@ -157,7 +158,11 @@ module cp_share_engine
   end
 
   // LANES
-  logic [17:0]               lambda;
+  // The sweep borrows lane 0's capture and test stages, which are idle once the
+  // passes have ended.
+  logic                      advance;
+  arrival_word_t             taken;
+  logic [25:0]               lambda;
   logic [LANES-1:0]          lane_request;
   logic [LANES-1:0][1:0]     lane_bank;
   logic [LANES-1:0][7:0]     lane_word;
@@ -167,6 +172,9 @@ module cp_share_engine
   logic [LANES-1:0][21:0]    lane_demand_sum;
   logic [LANES-1:0][13:0]    lane_weight_sum;
   logic [LANES-1:0][10:0]    lane_satisfied;
+  logic [LANES-1:0][29:0]    lane_limit;
+  logic [LANES-1:0]          lane_fits;
+  logic [LANES-1:0][11:0]    lane_demand;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     cp_share_lane #(
@@ -176,6 +184,7 @@ module cp_share_engine
       .clk        (clk),
       .rst        (rst),
       .start      (lanes_start),
+      .advance    ((k == 0) ? advance : 1'b1),
       .level      (lambda),
       .request    (lane_request[k]),
       .bank       (lane_bank[k]),
@@ -183,10 +192,13 @@ module cp_share_engine
       .grant      (lane_grant[k]),
       .done       (lane_done[k]),
       .read_valid (lane_read_valid[k]),
-      .read_data  (lane_read_data[k]),
+      .read_data  ((k == 0 && sweeping) ? taken : lane_read_data[k]),
       .demand_sum (lane_demand_sum[k]),
       .weight_sum (lane_weight_sum[k]),
-      .satisfied  (lane_satisfied[k])
+      .satisfied  (lane_satisfied[k]),
+      .limit      (lane_limit[k]),
+      .fits       (lane_fits[k]),
+      .demand     (lane_demand[k])
     );
   end
 
@@ -289,7 +301,6 @@ module cp_share_engine
   // The sweep pipeline can freeze on a full update port, but reads in flight
   // cannot. At most three reads are owed to the capture stage, and a returned
   // read that finds the pipeline frozen waits in a three-entry queue.
-  logic          advance;
   logic [10:0]   sweep_next;
   logic [1:0]    owed;
   logic          sweep_request;
@@ -302,7 +313,6 @@ module cp_share_engine
   logic          pop;
   logic          push;
   logic [1:0]    push_slot;
-  arrival_word_t taken;
 
   assign sweep_request = sweeping && !sweep_next[10] && owed != 2'd3;
   assign sweep_granted = sweep_request && share_grant[sweep_next[1:0]];
@@ -358,63 +368,77 @@ module cp_share_engine
   end
 
   // SWEEP ALLOCATION
+  // Amounts and left count 2^-14 quantum, so a share below one whole quantum
+  // is still allocated.
   logic        valid_a;
-  logic [11:0] demand_a;
-  logic [3:0]  weight_a;
-  logic [21:0] limit_a;
   logic        valid_b;
-  logic        active_b;
-  logic        fits_b;
-  logic [11:0] demand_b;
-  logic [11:0] limit_b;
-  logic [11:0] amount_b;
-  logic [17:0] left;
-  logic [17:0] left_after;
+  logic [25:0] limit_b;
+  logic [25:0] amount_b;
+  logic [31:0] left;
+  logic [31:0] left_after;
   logic        left_short;
-  logic [11:0] amount_c;
+  logic        valid_c;
+  logic        active_c;
   logic        burst_c;
+  logic [25:0] amount_c;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_a <= 1'b0;
       valid_b <= 1'b0;
+      valid_c <= 1'b0;
     end else if (advance) begin
       valid_a <= take;
       valid_b <= valid_a;
+      valid_c <= valid_b;
     end
   end
 
-  assign limit_a = lambda * weight_a;
-
+  // A limit below the demand is below 4,095 quanta, so its low 26 bits hold it.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      demand_a <= taken.demand;
-      weight_a <= effective_weight(taken.weight);
-      active_b <= (demand_a != '0);
-      fits_b   <= ({4'd0, demand_a, 6'd0} <= limit_a);
-      demand_b <= demand_a;
-      limit_b  <= limit_a[17:6];
-    end
+    if (advance)
+      limit_b <= lane_limit[0][25:0];
   end
 
   // The allocation is min(amount, left), so the burst test splits into two compares
   // that run beside the subtraction.
-  assign amount_b   = fits_b ? demand_b : limit_b;
-  assign left_after = left - 18'(amount_b);
-  assign left_short = (18'(amount_b) > left);
-  assign amount_c   = left_short ? left[11:0] : amount_b;
-  assign burst_c    = (13'(amount_b) >= epoch_slots) && (left >= 18'(epoch_slots));
+  assign amount_b   = lane_fits[0] ? {lane_demand[0], 14'd0} : limit_b;
+  assign left_after = left - 32'(amount_b);
+  assign left_short = (32'(amount_b) > left);
 
   always_ff @(posedge clk) begin
     if (sweep_launch)
-      left <= capacity_held;
+      left <= {capacity_held, 14'd0};
     else if (advance && valid_b)
       left <= left_short ? '0 : left_after;
   end
 
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      active_c <= (lane_demand[0] != '0);
+      amount_c <= left_short ? left[25:0] : amount_b;
+      burst_c  <= (13'(amount_b[25:14]) >= epoch_slots) && (left[31:14] >= 18'(epoch_slots));
+    end
+  end
+
+  // NORMALIZATION
+  // An interval sender divides by A >> k, below 2^12, which keeps recip in range.
+  // The exit stage shifts the product back by the same k.
+  logic [3:0]  shift_c;
+  logic [11:0] mantissa_c;
+
+  always_comb begin
+    shift_c = '0;
+    for (int i = 12; i < 26; i++)
+      if (amount_c[i])
+        shift_c = 4'(i - 11);
+  end
+
+  assign mantissa_c = 12'(amount_c >> shift_c);
+
   // RECIPROCAL
-  // A burst sender needs recip(Es) rather than recip(a), so Es goes in and a rides
-  // along as the factor.
+  // A burst sender needs recip(Es) rather than recip(A), so Es goes in and A >> 8
+  // rides along as the factor.
   logic        recip_valid;
   logic [15:0] recip_divisor;
   job_tag_t    recip_tag;
@@ -426,7 +450,7 @@ module cp_share_engine
     if (rst)
       recip_valid <= 1'b0;
     else if (advance)
-      recip_valid <= total_step || valid_b;
+      recip_valid <= total_step || valid_c;
   end
 
   always_ff @(posedge clk) begin
@@ -435,12 +459,13 @@ module cp_share_engine
         recip_divisor <= level_divisor;
         recip_tag     <= level_tag;
       end else begin
-        recip_divisor    <= burst_c ? 16'(epoch_slots) : 16'(amount_c);
+        recip_divisor    <= burst_c ? 16'(epoch_slots) : 16'(mantissa_c);
         recip_tag        <= '0;
         recip_tag.sweep  <= 1'b1;
-        recip_tag.active <= active_b;
+        recip_tag.active <= active_c;
         recip_tag.burst  <= burst_c;
-        recip_tag.factor <= burst_c ? 18'(amount_c) : 18'(epoch_slots);
+        recip_tag.shift  <= shift_c;
+        recip_tag.factor <= burst_c ? amount_c[25:8] : 18'(epoch_slots);
       end
     end
   end
@@ -490,7 +515,33 @@ module cp_share_engine
     if (start)
       lambda <= '0;
     else if (mult_valid && !mult_tag.sweep)
-      lambda <= (mult_tag.unlimited || product[38:32] != '0) ? '1 : product[31:14];
+      lambda <= (mult_tag.unlimited || product[38:32] != '0) ? '1 : product[31:6];
+  end
+
+  // EXIT STAGE
+  // The sweep registers the product before the shift by k, which would otherwise
+  // follow the multiplier's final addition in one cycle.
+  logic        exit_valid;
+  logic        exit_active;
+  logic        exit_burst;
+  logic [3:0]  exit_shift;
+  logic [38:0] exit_product;
+  logic [38:0] exit_scaled;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      exit_valid <= 1'b0;
+    else if (advance)
+      exit_valid <= mult_valid && mult_tag.sweep;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      exit_active  <= mult_tag.active;
+      exit_burst   <= mult_tag.burst;
+      exit_shift   <= mult_tag.shift;
+      exit_product <= product;
+    end
   end
 
   // UPDATE OUTPUT
@@ -513,22 +564,23 @@ module cp_share_engine
   logic [11:0] spill_per_slot;
 
   assign advance     = !spill_valid;
-  assign exit_update = advance && mult_valid && mult_tag.sweep && mult_tag.active;
+  assign exit_update = advance && exit_valid && exit_active;
+  assign exit_scaled = exit_product >> exit_shift;
   assign exit_bank   = exit_count[1:0];
 
   always_comb begin
     exit_interval = '0;
     exit_per_slot = '0;
-    // The truncated reciprocal can leave a = Es at 63/64 per slot, which
+    // The truncated reciprocal can leave A = Es at 63/64 per slot, which
     // would read as no allocation, so burst mode never goes below one quantum.
-    if (mult_tag.burst && product[38:26] != '0)
+    if (exit_burst && exit_product[38:32] != '0)
       exit_per_slot = '1;
-    else if (mult_tag.burst && product[25:20] == '0)
+    else if (exit_burst && exit_product[31:26] == '0)
       exit_per_slot = 12'd64;
-    else if (mult_tag.burst)
-      exit_per_slot = product[25:14];
+    else if (exit_burst)
+      exit_per_slot = exit_product[31:20];
     else
-      exit_interval = (product[38:34] != '0) ? '1 : product[33:14];
+      exit_interval = (exit_scaled[38:20] != '0) ? '1 : exit_scaled[19:0];
   end
 
   assign bank_free = ~upd_valid | upd_ready;
@@ -551,7 +603,7 @@ module cp_share_engine
       spill_valid <= to_spill || (spill_valid && !bank_free[spill_bank]);
       if (sweep_launch)
         exit_count <= '0;
-      else if (advance && mult_valid && mult_tag.sweep)
+      else if (advance && exit_valid)
         exit_count <= exit_count + 11'd1;
     end
   end

@@ -8,7 +8,8 @@ module cp_share_lane
   input  logic          clk,
   input  logic          rst,
   input  logic          start,
-  input  logic [17:0]   level,
+  input  logic          advance,    // low holds the capture and test stages
+  input  logic [25:0]   level,
   output logic          request,
   output logic [1:0]    bank,
   output logic [7:0]    word,
@@ -18,7 +19,10 @@ module cp_share_lane
   input  arrival_word_t read_data,
   output logic [21:0]   demand_sum,
   output logic [13:0]   weight_sum,
-  output logic [10:0]   satisfied
+  output logic [10:0]   satisfied,
+  output logic [29:0]   limit,
+  output logic          fits,
+  output logic [11:0]   demand
 );
 
   // WORD ORDER
@@ -83,12 +87,13 @@ module cp_share_lane
   end
 
   always_ff @(posedge clk) begin
-    demand_a <= read_data.demand;
-    weight_a <= effective_weight(read_data.weight);
+    if (advance) begin
+      demand_a <= read_data.demand;
+      weight_a <= effective_weight(read_data.weight);
+    end
   end
 
   // SATISFIED TEST
-  logic [21:0] limit;
   logic        valid_b;
   logic        fits_b;
   logic [11:0] demand_b;
@@ -103,11 +108,17 @@ module cp_share_lane
       valid_b <= valid_a;
   end
 
+  // The demand is in whole quanta, so only the integer bits of the limit are compared.
   always_ff @(posedge clk) begin
-    fits_b   <= ({4'd0, demand_a, 6'd0} <= limit);
-    demand_b <= demand_a;
-    weight_b <= weight_a;
+    if (advance) begin
+      fits_b   <= (16'(demand_a) <= limit[29:14]);
+      demand_b <= demand_a;
+      weight_b <= weight_a;
+    end
   end
+
+  assign fits   = fits_b;
+  assign demand = demand_b;
 
   // SUMS
   always_ff @(posedge clk) begin

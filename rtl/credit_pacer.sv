@@ -78,7 +78,7 @@ module credit_pacer #(
   logic [3:0][19:0]  upd_interval;
   logic [3:0][11:0]  upd_per_slot;
   logic              recompute_busy;
-  logic [17:0]       level;
+  logic [25:0]       level;
   logic [15:0]       recompute_cycles;
   logic [2:0]        passes;
   logic [15:0]       skipped;
