@@ -50,6 +50,11 @@ repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
+# SUPPLIES
+# The tree script's buffers and gate clones, and the repair buffers, are
+# made with open supply pins.
+global_connect
+
 # REPORTS
 estimate_parasitics -placement
 clock_slew_report $clock_roots

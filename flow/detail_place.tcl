@@ -37,6 +37,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLIES
+# The port and repair buffers are made with open supply pins.
+global_connect
+
 # REPORTS
 estimate_parasitics -placement
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.txt

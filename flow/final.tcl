@@ -81,23 +81,6 @@ if {$retry || [llength $marked] || $unmended} {
     }
 }
 
-# SPARE SUPPLIES
-# global_connect skips dont_touch cells, so the supply pins of the spare
-# gates and tie cells were left open by every stage since they were placed.
-# They are joined here, with dont_touch lifted for the connection.
-set spares {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
-        lappend spares $inst
-        $inst setDoNotTouch 0
-    }
-}
-global_connect
-foreach inst $spares {
-    $inst setDoNotTouch 1
-}
-puts "spare cells joined to the supplies: [llength $spares]"
-
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db $::env(OUT)

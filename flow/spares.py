@@ -140,6 +140,28 @@ def new_net(name):
     return net
 
 
+# SUPPLIES
+# A new cell is joined to VDD and VSS as it is made. It is marked dont_touch
+# soon after, and global_connect in later stages passes such cells by.
+supply_nets = {}
+for kind, name in (("POWER", "VDD"), ("GROUND", "VSS")):
+    net = block.findNet(name)
+    if net is None or net.getSigType() != kind:
+        sys.exit(f"spares: no {kind} net {name}")
+    supply_nets[kind] = net
+
+
+def new_inst(name, cell):
+    inst = odb.dbInst_create(block, master(cell), name)
+    if inst is None:
+        sys.exit(f"spares: instance {name} exists")
+    for iterm in inst.getITerms():
+        net = supply_nets.get(iterm.getMTerm().getSigType())
+        if net is not None:
+            iterm.connect(net)
+    return inst
+
+
 # CLOCK
 # Spare flops hang on the core clock from the start, so the tree is built
 # and balanced with them and an ECO changes no clock sink.
@@ -166,7 +188,7 @@ for x, y in points:
         for name in names:
             kind = name.split("_")[0]
             index = sum(1 for cell in cells if cell.getMaster().getName() == name)
-            inst = odb.dbInst_create(block, master(name), f"{prefix}_{kind}_{index}")
+            inst = new_inst(f"{prefix}_{kind}_{index}", name)
             place(inst, row, cursor)
             cursor += inst.getMaster().getWidth()
             cells.append(inst)
@@ -217,7 +239,7 @@ x0, pair = found
 cursor = x0
 for bit, inst in enumerate(revision):
     kind = "TIELOx1" if inst.getMaster().getName().startswith("TIEHI") else "TIEHIx1"
-    partner = odb.dbInst_create(block, master(f"{kind}_ASAP7_75t_L"), f"spare_revision_{bit}_{kind}")
+    partner = new_inst(f"spare_revision_{bit}_{kind}", f"{kind}_ASAP7_75t_L")
     for cell in (inst, partner):
         place(cell, pair[0], cursor)
         cursor += cell.getMaster().getWidth()

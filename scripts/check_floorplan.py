@@ -228,6 +228,46 @@ supply_pins = {box.getTechLayer().getName() for bterm in block.getBTerms()
                if bterm.getSigType() in ("POWER", "GROUND") for pin in bterm.getBPins() for box in pin.getBoxes()}
 check(supply_pins == {"M9"}, f"supply pins on {' '.join(sorted(supply_pins)) or 'nothing'}")
 
+# CELL SUPPLIES
+# A cell made after the supply stage has open supply pins until a later
+# global_connect joins them, and global_connect passes dont_touch cells by.
+supply_nets = {}
+for kind, name in (("POWER", "VDD"), ("GROUND", "VSS")):
+    net = block.findNet(name)
+    if net is None or net.getSigType() != kind:
+        sys.exit(f"check_floorplan: no {kind} net {name} in {args.placed}")
+    supply_nets[kind] = net
+
+
+def supply_kind(mterm):
+    if mterm.getSigType() in supply_nets:
+        return mterm.getSigType()
+    return {"VDD": "POWER", "VSS": "GROUND"}.get(mterm.getName())
+
+
+supply_terms = {}
+powered = 0
+offenders = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.getName() not in supply_terms:
+        supply_terms[master.getName()] = [(mterm.getName(), supply_kind(mterm)) for mterm in master.getMTerms()
+                                          if supply_kind(mterm)]
+    terms = supply_terms[master.getName()]
+    if not terms:
+        continue
+    powered += 1
+    for pin, kind in terms:
+        net = inst.findITerm(pin).getNet()
+        if net is None:
+            offenders.append(f"{inst.getName()}/{pin} ({master.getName()}) open")
+        elif net.getName() != supply_nets[kind].getName():
+            offenders.append(f"{inst.getName()}/{pin} ({master.getName()}) on {net.getName()}")
+check(powered and not offenders,
+      f"supply pins of {powered} cells on VDD and VSS ({len(offenders)} open or on the wrong net)")
+for line in offenders[:8]:
+    print(f"      {line}")
+
 # SCAN
 buffer_cell = re.compile(r"(BUF|INV|HB)\w*_ASAP7_75t_\w+")
 
