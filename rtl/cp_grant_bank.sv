@@ -393,32 +393,12 @@ module cp_grant_bank
       merged_word[62:53] = '0;
   end
 
-  // DEBT CLAMP
-  // An update or a field write cuts a carried wait to the new interval. It is applied to the held word in
-  // cycle 2, which keeps the compare off the macro's read path. Lower accesses start two cycles apart, so the
-  // cycle 1 merge never meets it.
-  logic        clamp_here;
-  logic [63:0] clamp_source;
-  logic [20:0] clamp_debt;
-
-  assign clamp_here   = stage_valid[2] && stage_lower[2]
-                     && (stage_op[2] == LOWER_UPDATE || (stage_op[2] == LOWER_WINDOW && win_write && win_fields));
-  assign clamp_source = (stage_op[2] == LOWER_WINDOW) ? window_data : context_data[stage_slot[2]];
-  assign clamp_debt   = (clamp_source[52:32] > {1'b0, clamp_source[19:0]}) ? {1'b0, clamp_source[19:0]}
-                                                                          : clamp_source[52:32];
-
   always_ff @(posedge clk) begin
     if (stage_valid[1] && stage_lower[1]) begin
       if (stage_op[1] == LOWER_WINDOW)
         window_data <= merged_word;
       else
         context_data[stage_slot[1]] <= merged_word;
-    end
-    if (clamp_here) begin
-      if (stage_op[2] == LOWER_WINDOW)
-        window_data[52:32] <= clamp_debt;
-      else
-        context_data[stage_slot[2]][52:32] <= clamp_debt;
     end
   end
 
@@ -429,6 +409,22 @@ module cp_grant_bank
       win_done <= 1'b0;
     else
       win_done <= stage_valid[5] && stage_lower[5] && stage_op[5] == LOWER_WINDOW;
+  end
+
+  // DEBT CLAMP
+  // An update or a field write cuts a carried wait to the new interval. The cut is made on the way to the
+  // macro's write pins, so the word is held without it.
+  logic [63:0] written_word;
+  logic        clamp_here;
+  logic [63:0] clamped_word;
+
+  assign written_word = (stage_op[5] == LOWER_WINDOW) ? window_data : context_data[stage_slot[5]];
+  assign clamp_here   = stage_op[5] == LOWER_UPDATE || (stage_op[5] == LOWER_WINDOW && win_write && win_fields);
+
+  always_comb begin
+    clamped_word = written_word;
+    if (clamp_here && written_word[52:32] > {1'b0, written_word[19:0]})
+      clamped_word[52:32] = {1'b0, written_word[19:0]};
   end
 
   // MACRO PINS
@@ -453,10 +449,8 @@ module cp_grant_bank
       ram_enable  = stage_lower[5] || sched_write;
       ram_write   = 1'b1;
       ram_address = stage_word[5];
-      if (stage_lower[5] && stage_op[5] == LOWER_WINDOW)
-        ram_write_data = window_data;
-      else if (stage_lower[5])
-        ram_write_data = context_data[stage_slot[5]];
+      if (stage_lower[5])
+        ram_write_data = clamped_word;
     end
   end
 
