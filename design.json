@@ -74,11 +74,11 @@
       "+test=share",
       "+test=vectors",
       "+test=onebank",
-      "+test=ports +seed=3",
+      "+test=ports +seed=3 +park",
       "+test=regs +skipseen",
-      "+test=incast",
-      "+test=weights",
-      "+test=rates +seed=4"
+      "+test=incast +floor",
+      "+test=weights +carry",
+      "+test=rates +seed=4 +insertion"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,10 +9,13 @@ QUANTUM_BYTES = 256
 DEMAND_MAX = 4095
 COUNT_MASK = 0xFFFF                 # {received, remainder} in bytes
 CAPACITY_MAX = (1 << 18) - 1
-LEVEL_ONES = (1 << 18) - 1          # 12.6, stands for no limit
+LEVEL_ONES = (1 << 26) - 1          # 12.14, stands for no limit
+LEVEL_FRACTION = 14                 # level, allocations and left in 2^-14 quantum
 INTERVAL_MAX = (1 << 20) - 1        # 14.6 slots
 PER_SLOT_MAX = (1 << 12) - 1        # 6.6 quanta
 ONE = 64                            # 1.0 in every 6-bit fraction
+PARKED_LINK = 0x3FF                 # link field of a parked sender, link_valid 0
+GROUP_SIZE = 16                     # senders per insertion group
 MAX_PASSES = 4
 EPOCH_MIN = 256
 DEFAULT_INTERVAL = 0x40
@@ -123,18 +126,22 @@ class ShareResult:
     pass_levels: list = field(default_factory=list)     # level after each pass
     pass_satisfied: list = field(default_factory=list)  # n of each pass
     updates: dict = field(default_factory=dict)         # sender -> (interval, per_slot)
-    allocations: dict = field(default_factory=dict)     # sender -> quanta per epoch
-    left: int = 0
+    allocations: dict = field(default_factory=dict)     # sender -> 2^-14 quanta per epoch
+    left: int = 0                                       # 2^-14 quanta
     left_bound: bool = False                            # left ever cut an allocation
 
 
 def grant_fields(allocation, slots):
+    """allocation in 2^-14 quantum per epoch, slots = Es."""
     if allocation == 0:
         return 0, 0
-    if allocation >= slots:
+    if allocation >= slots << LEVEL_FRACTION:
         # Clamped to one quantum, since the truncated reciprocal can give 63/64.
-        return 0, min(max((allocation * recip(slots)) >> 14, ONE), PER_SLOT_MAX)
-    return min((slots * recip(allocation)) >> 14, INTERVAL_MAX), 0
+        return 0, min(max(((allocation >> 8) * recip(slots)) >> 20, ONE), PER_SLOT_MAX)
+    # The divisor is cut to 12 bits to keep recip in range. Its truncation
+    # shortens the interval by up to 0.4%, which the epoch budget bounds.
+    shift = max(0, allocation.bit_length() - 12)
+    return min((slots * recip(allocation >> shift)) >> shift, INTERVAL_MAX), 0
 
 
 def share(senders, capacity, epoch_cycles=8192, slot64=False, max_passes=MAX_PASSES):
@@ -150,7 +157,7 @@ def share(senders, capacity, epoch_cycles=8192, slot64=False, max_passes=MAX_PAS
         open_weight = 0
         satisfied = 0
         for _, d, w in table:
-            if d * ONE <= level * w:
+            if d << LEVEL_FRACTION <= level * w:
                 satisfied_demand += d
                 satisfied += 1
             else:
@@ -162,7 +169,7 @@ def share(senders, capacity, epoch_cycles=8192, slot64=False, max_passes=MAX_PAS
             level = LEVEL_ONES
             result.pass_levels.append(level)
             break
-        level = min((max(0, capacity - satisfied_demand) * recip(open_weight)) >> 14, LEVEL_ONES)
+        level = min((max(0, capacity - satisfied_demand) * recip(open_weight)) >> 6, LEVEL_ONES)
         result.pass_levels.append(level)
         if number >= 2 and satisfied <= satisfied_before:
             break
@@ -173,9 +180,9 @@ def share(senders, capacity, epoch_cycles=8192, slot64=False, max_passes=MAX_PAS
     # The level comes from the sums of the last pass, so left cannot cut an
     # allocation. left_bound records it anyway, to catch a change of the rules.
     slots = epoch_slots(epoch_cycles, slot64)
-    left = capacity
+    left = capacity << LEVEL_FRACTION
     for s, d, w in table:
-        offer = min(d, (level * w) >> 6)
+        offer = min(d << LEVEL_FRACTION, level * w)
         allocation = min(offer, left)
         if allocation < offer:
             result.left_bound = True
@@ -207,10 +214,11 @@ def ideal_share(senders, capacity):
 
 
 # REGISTERS
-# Release 1.4 is a metal revision of 1.3 that adds STATUS.SKIP_SEEN. Release
-# 2.0 is a new base version whose sources carry SKIP_SEEN.
+# Release 1.4 is a metal revision of 1.3 that adds STATUS.SKIP_SEEN. Releases
+# 2.0 and 3.0 are new base versions whose sources carry SKIP_SEEN.
 BLOCK_CODE = 0x4350
-VERSIONS = {"1.3": (0x000, 0x1), "1.4": (0x000, 0x2), "2.0": (0x002, 0x0)}   # base [15:4], revision [3:0]
+VERSIONS = {"1.3": (0x000, 0x1), "1.4": (0x000, 0x2), "2.0": (0x002, 0x0),
+            "3.0": (0x003, 0x0)}                                        # base [15:4], revision [3:0]
 SKIP_SEEN = 1 << 3
 
 
@@ -255,17 +263,24 @@ class GrantScheduler:
     cycle and the grant port takes every grant at once, so the pick rate, the
     grant FIFO, the pick pipeline and the slot boundary races are not modelled.
     picks_per_slot, when given, bounds the picks of a slot and keeps the rest of
-    its list in the head register, with the next slot spliced behind it."""
+    its list in the head register, with the next slot spliced behind it.
+    inserts_per_slot, when given, bounds the insertions of a slot."""
 
-    def __init__(self, slot64=False, default_interval=DEFAULT_INTERVAL, picks_per_slot=None):
+    def __init__(self, slot64=False, default_interval=DEFAULT_INTERVAL, picks_per_slot=None,
+                 inserts_per_slot=None):
         self.slot_size = slot_cycles(slot64)
         self.default_interval = default_interval
         self.picks_per_slot = picks_per_slot
+        self.inserts_per_slot = inserts_per_slot
         self.words = {}                     # sender -> [interval, per_slot, debt]
         self.wheel = [[] for _ in range(SLOTS)]
         self.head = []
         self.in_wheel = set()
+        self.parked = set()
         self.active = set()
+        self.group = 0                      # insertion group pointer
+        self.batch = []                     # senders of the group being inserted
+        self.inserted = []                  # (slot, sender) of every insertion
         self.slot = 0                       # slots since start, current slot is slot % 256
         self.budget = 0
 
@@ -276,6 +291,11 @@ class GrantScheduler:
         entry = self.word(sender)
         entry[0] = interval
         entry[1] = per_slot
+
+        # An allocation releases a parked sender to the insertion queue.
+        if sender in self.parked and (interval != 0 or per_slot >= ONE):
+            self.parked.discard(sender)
+            self.in_wheel.discard(sender)
 
     def set_active(self, sender, active=True):
         if active:
@@ -294,12 +314,14 @@ class GrantScheduler:
             return 0, None
 
         if interval == 0 and per_slot < ONE:
-            return 0, current + 255
+            self.parked.add(sender)
+            return 0, None
         if self.budget == 0:
             return 0, current + 1
 
+        # Whole slots of carried wait are dropped in burst mode.
         if per_slot >= ONE:
-            total = debt + per_slot
+            total = (debt & (ONE - 1)) + per_slot
             grants = min(total >> 6, self.slot_size // 2, self.budget)
             entry[2] = total & (ONE - 1)
             return grants, current + 1
@@ -314,15 +336,41 @@ class GrantScheduler:
         entry[2] = debt - advance * ONE
         return 0, current + advance
 
+    def next_batch(self):
+        """Waiting senders of the first non-empty group at or after the pointer."""
+        waiting = self.active - self.in_wheel
+        groups = SENDERS // GROUP_SIZE
+        for step in range(groups):
+            group = (self.group + step) % groups
+            members = sorted(s for s in waiting if s // GROUP_SIZE == group)
+            if members:
+                self.group = group
+                return members
+        return []
+
     def insert(self, current):
-        # lowest sender first, each one at the head of c+2
-        for sender in sorted(self.active - self.in_wheel):
+        # The batch is taken when its group is found, and the pointer moves on
+        # once the batch is done, so a waiting sender sees at most 63 other
+        # groups of 16 and 15 of its own before it.
+        count = 0
+        while self.inserts_per_slot is None or count < self.inserts_per_slot:
+            if not self.batch:
+                self.batch = self.next_batch()
+                if not self.batch:
+                    return
+            sender = self.batch.pop(0)
+            if not self.batch:
+                self.group = (self.group + 1) % (SENDERS // GROUP_SIZE)
+            if sender in self.in_wheel:
+                continue
             entry = self.word(sender)
             entry[2] = 0
             if entry[0] == 0 and entry[1] < ONE:
                 entry[0] = self.default_interval
             self.wheel[(current + 2) % SLOTS].insert(0, sender)
             self.in_wheel.add(sender)
+            self.inserted.append((self.slot, sender))
+            count += 1
 
     def run_slot(self):
         current = self.slot % SLOTS

@@ -99,8 +99,20 @@ def random_cases():
     ]
 
 
+# FRACTIONAL SHARES
+
+def fraction_cases():
+    return [
+        Case("48 senders share 20 quanta",
+             [(s, quanta(4095), 1 + s % 3) for s in range(100, 1024, 19)][:48], 20),
+        Case("long intervals and burst at E = 65536",
+             [(1, quanta(1), 1), (2, quanta(5), 1), (3, 300, 2), (515, quanta(3000), 1),
+              (777, quanta(2048), 4)], 262143, epoch_cycles=65536),
+    ]
+
+
 def all_cases():
-    return hand_cases() + random_cases()
+    return hand_cases() + random_cases() + fraction_cases()
 
 
 # WORDS
@@ -122,7 +134,7 @@ def result_word(sender, update):
 
 
 def trailer_word(result):
-    return TRAILER_TAG << 56 | result.passes << 18 | result.level
+    return TRAILER_TAG << 56 | result.passes << 26 | result.level
 
 
 def case_words(number, case):
@@ -172,7 +184,7 @@ def parse_memh(text):
         cases.append(dict(number=field(header, 0, 8), slot64=bool(field(header, 44, 1)),
                           epoch_cycles=field(header, 26, 18), capacity=field(header, 8, 18),
                           senders=senders, results=results,
-                          passes=field(trailer, 18, 3), level=field(trailer, 0, 18)))
+                          passes=field(trailer, 26, 3), level=field(trailer, 0, 26)))
         position += 2 + 2 * count
     return cases
 

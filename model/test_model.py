@@ -7,6 +7,7 @@ import credit_pacer_model as model
 import make_vectors
 
 ALL_ONES = model.LEVEL_ONES
+Q = 1 << model.LEVEL_FRACTION       # one quantum in level and allocation units
 
 
 def quanta(count):
@@ -92,44 +93,48 @@ class ShareTest(unittest.TestCase):
 
     def test_three_senders_fit(self):
         result = model.share([(0, 10, 1), (1, 40, 1), (2, 50, 1)], 100)
-        self.assertEqual(result.pass_levels, [2133, 2880, 3200, ALL_ONES])
+        # 100/3 = 33.33, then 90/2 and 50/1, in 12.14
+        self.assertEqual(result.pass_levels, [546132, 45 * Q, 50 * Q, ALL_ONES])
         self.assertEqual(result.pass_satisfied, [0, 1, 2, 3])
         self.assertEqual(result.passes, 4)
         self.assertEqual(result.level, ALL_ONES)
-        self.assertEqual(result.allocations, {0: 10, 1: 40, 2: 50})
-        # 256 slots per epoch: 25.6, 6.4 and 5.12 slots per quantum, truncated
-        self.assertEqual(result.updates, {0: (1638, 0), 1: (409, 0), 2: (327, 0)})
+        self.assertEqual(result.allocations, {0: 10 * Q, 1: 40 * Q, 2: 50 * Q})
+        # 256 slots per epoch: 25.6, 6.4 and 5.12 slots per quantum. The divisor
+        # is cut to 12 bits, so recip(2560) = 409 gives 25.56 for the first.
+        self.assertEqual(result.updates, {0: (1636, 0), 1: (409, 0), 2: (327, 0)})
         self.assertEqual(result.left, 0)
 
     def test_four_passes_end_at_limit(self):
         senders = [(3, 100, 1), (100, 220, 1), (517, 226, 1), (770, 227, 1), (1022, 500, 1)]
         result = model.share(senders, 1000)
-        self.assertEqual(result.pass_levels, [12799, 14400, 14506, 14528])
+        self.assertEqual(result.pass_levels, [3276796, 225 * Q, 3713703, 3719168])
         self.assertEqual(result.pass_satisfied, [0, 1, 2, 3])
         self.assertEqual(result.passes, 4)
-        self.assertEqual(result.allocations, {3: 100, 100: 220, 517: 226, 770: 227, 1022: 227})
+        self.assertEqual(result.allocations, {3: 100 * Q, 100: 220 * Q, 517: 226 * Q, 770: 227 * Q,
+                                              1022: 3719168})
         self.assertEqual(model.share(senders, 1000, max_passes=5).passes, 5)
 
     def test_stop_when_pass_2_satisfies_none(self):
         senders = [(s, 200, 3) for s in range(0, 64, 4)]
         result = model.share(senders, 1600)
         self.assertEqual(result.passes, 2)
-        self.assertEqual(result.pass_levels, [2133, 2133])
-        self.assertEqual(set(result.allocations.values()), {99})
-        self.assertEqual(result.left, 16)
+        self.assertEqual(result.pass_levels, [546125, 546125])
+        self.assertEqual(set(result.allocations.values()), {3 * 546125})
+        self.assertEqual(result.left, 1600 * Q - 16 * 3 * 546125)
 
     def test_stop_when_pass_3_adds_none(self):
         demands = [0, 1, 1, 1, 2, 2, 2, 3]
         senders = [(40 + i, d, 1) for i, d in enumerate(demands)]
         result = model.share(senders, 10)
         self.assertEqual(result.pass_satisfied, [0, 3, 3])
-        self.assertEqual(result.pass_levels, [91, 112, 112])
+        self.assertEqual(result.pass_levels, [23405, 28672, 28672])
         self.assertNotIn(40, result.updates)
-        self.assertEqual(set(result.allocations.values()), {1})
-        self.assertEqual(set(result.updates.values()), {(16384, 0)})
+        # 1.75 quanta each for the open senders, no longer cut to a whole quantum
+        self.assertEqual(set(result.allocations.values()), {Q, 28672})
+        self.assertEqual(set(result.updates.values()), {(16384, 0), (9344, 0)})
 
     def test_zero_weight_reads_as_one(self):
-        self.assertEqual(model.share([(0, 500, 0), (1, 500, 1)], 100).allocations, {0: 50, 1: 50})
+        self.assertEqual(model.share([(0, 500, 0), (1, 500, 1)], 100).allocations, {0: 50 * Q, 1: 50 * Q})
 
     def test_zero_capacity(self):
         result = model.share([(0, 5, 1), (1, 900, 4), (2, 1, 15)], 0)
@@ -143,26 +148,44 @@ class ShareTest(unittest.TestCase):
     def test_weights_15_and_1(self):
         senders = [(s, 4095, 15 if s % 2 else 1) for s in range(8)]
         result = model.share(senders, 4096)
-        self.assertEqual(result.level, 4096)
+        self.assertEqual(result.level, 64 * Q)
         self.assertEqual(result.updates[1], (0, 240))
         self.assertEqual(result.updates[0], (256, 0))
 
     def test_mode_threshold(self):
-        self.assertEqual(model.grant_fields(255, 256), (64, 0))
-        self.assertEqual(model.grant_fields(256, 256), (0, 64))
-        self.assertEqual(model.grant_fields(4095, 8), (0, model.PER_SLOT_MAX))
-        self.assertEqual(model.grant_fields(1, 8191), (8191 * 64, 0))
+        self.assertEqual(model.grant_fields(255 * Q, 256), (64, 0))
+        self.assertEqual(model.grant_fields(256 * Q - 1, 256), (64, 0))
+        self.assertEqual(model.grant_fields(256 * Q, 256), (0, 64))
+        self.assertEqual(model.grant_fields(4095 * Q, 8), (0, model.PER_SLOT_MAX))
+        self.assertEqual(model.grant_fields(Q, 8191), (8191 * 64, 0))
+        self.assertEqual(model.grant_fields(1, 256), (model.INTERVAL_MAX, 0))
 
     def test_burst_threshold_off_power_of_two(self):
         # Es = 300 (E = 9600): the truncated product is 63/64 per slot, which
         # would read as no allocation, so burst mode clamps it to one quantum.
         self.assertEqual(model.epoch_slots(9600, False), 300)
         self.assertEqual((300 * model.recip(300)) >> 14, 63)
-        self.assertEqual(model.grant_fields(300, 300), (0, 64))
+        self.assertEqual(model.grant_fields(300 * Q, 300), (0, 64))
 
     def test_epoch_below_minimum(self):
         self.assertEqual(model.epoch_slots(100, False), 8)
         self.assertEqual(model.epoch_slots(8192, True), 128)
+
+    def test_floor_below_one_quantum(self):
+        # 74 senders share 26 quanta: 26/74 of a quantum each, 728 slots apart
+        senders = [(s, 4095, 1) for s in range(74)]
+        result = model.share(senders, 4096 - 74 * 55)
+        self.assertEqual(result.passes, 2)
+        self.assertEqual(result.level, 5756)
+        self.assertEqual(set(result.allocations.values()), {5756})
+        self.assertEqual(set(result.updates.values()), {(728 * 64, 0)})
+        self.assertLessEqual(74 * 5756, 26 * Q)
+
+    def test_interval_shift_keeps_twelve_bits(self):
+        # A of 13 bits is halved before the reciprocal, A of 12 bits is not
+        self.assertEqual(model.grant_fields(4096, 256), ((256 * model.recip(2048)) >> 1, 0))
+        self.assertEqual(model.grant_fields(4095, 256), (256 * model.recip(4095), 0))
+        self.assertEqual(model.grant_fields(4097, 256), ((256 * model.recip(2048)) >> 1, 0))
 
 
 class IdealTest(unittest.TestCase):
@@ -185,24 +208,25 @@ class IdealTest(unittest.TestCase):
                 capacity = rng.randint(0, 4096)
                 result = model.share(senders, capacity, max_passes=passes)
                 ideal = model.ideal_share(senders, capacity)
-                self.assertLessEqual(sum(result.allocations.values()), capacity)
+                self.assertLessEqual(sum(result.allocations.values()), capacity * Q)
                 self.assertFalse(result.left_bound)
                 for s, allocation in result.allocations.items():
+                    allocation = Fraction(allocation, Q)
                     self.assertLessEqual(allocation, ideal[s])
                     worst_quanta = max(worst_quanta, ideal[s] - allocation)
                     if ideal[s] >= 10:
                         worst_relative = max(worst_relative, (ideal[s] - allocation) / ideal[s])
                 target = min(capacity, sum(d for _, d, _ in senders))
-                worst_lost = max(worst_lost, target - sum(result.allocations.values()))
+                worst_lost = max(worst_lost, target - Fraction(sum(result.allocations.values()), Q))
             figures[passes] = (float(worst_quanta), float(worst_relative), worst_lost)
 
-        # Rounding alone loses below 1 + 15 * 1.25 / 64 quanta per sender at C <= 4096
-        self.assertLess(figures[64][0], 1 + 15 * 1.25 / 64)
+        # Rounding alone loses below a tenth of a quantum per sender at C <= 4096
+        self.assertLess(figures[64][0], 0.1)
         print(file=sys.stderr)
         for passes, (quanta_error, relative, lost) in figures.items():
             print(f"  {passes:2d} passes: worst shortfall {quanta_error:.2f} quanta, "
                   f"{relative:.1%} of ideal shares of 10 quanta or more, "
-                  f"up to {lost} quanta of capacity unallocated", file=sys.stderr)
+                  f"up to {float(lost):.2f} quanta of capacity unallocated", file=sys.stderr)
 
 
 class SchedulerTest(unittest.TestCase):
@@ -221,6 +245,25 @@ class SchedulerTest(unittest.TestCase):
     def test_burst_carries_fraction(self):
         self.assertEqual(self.trace(0, 75, 5), [(0, 0), (0, 0), (1, 11), (1, 22), (1, 33)])
 
+    def test_burst_drops_carried_wait(self):
+        # 409.6 slots leaves 154.6 slots of debt after the first due pick. In
+        # burst mode only the fraction 0.6 (38/64) of it is used.
+        scheduler = model.GrantScheduler()
+        scheduler.set_active(9)
+        scheduler.set_allocation(9, 26214, 0)
+        scheduler.load_budget(1000)
+        picks = [scheduler.run_slot() for _ in range(3)]
+        self.assertEqual(picks[2], [(9, 1)])
+        self.assertEqual(scheduler.words[9][2], 26214 - 255 * 64)
+        scheduler.set_allocation(9, 0, 80)
+        for _ in range(255):
+            picks = scheduler.run_slot()
+            if picks:
+                break
+        self.assertEqual(picks, [(9, 1)])
+        self.assertEqual(scheduler.words[9][2], (38 + 80) & 63)
+        self.assertEqual([k for _ in range(4) for _, k in scheduler.run_slot()], [2, 1, 1, 1])
+
     def test_burst_cut_at_half_slot(self):
         self.assertEqual(self.trace(0, 40 * 64 + 5, 4)[2:], [(16, 5), (16, 10)])
 
@@ -228,14 +271,48 @@ class SchedulerTest(unittest.TestCase):
         grants = [slot for slot, (k, _) in enumerate(self.trace(16384, 0, 800)) if k]
         self.assertEqual(grants, [2, 258, 514, 770])
 
-    def test_no_allocation_waits_255_slots(self):
+    def test_no_allocation_parks(self):
         picks = []
         scheduler = model.GrantScheduler(default_interval=0)
         scheduler.set_active(6)
         scheduler.load_budget(1000)
         for slot in range(600):
             picks += [(slot, k) for _, k in scheduler.run_slot()]
-        self.assertEqual(picks, [(2, 0), (257, 0), (512, 0)])
+        self.assertEqual(picks, [(2, 0)])
+        self.assertEqual((scheduler.parked, scheduler.in_wheel), ({6}, {6}))
+
+    def test_allocation_releases_parked_sender(self):
+        scheduler = model.GrantScheduler()
+        scheduler.set_active(6)
+        scheduler.set_allocation(6, 256, 0)
+        scheduler.load_budget(1000)
+        for _ in range(4):
+            scheduler.run_slot()
+        scheduler.set_allocation(6, 0, 0)
+        picks = [(slot, k) for slot in range(4, 300) for _, k in scheduler.run_slot()]
+        self.assertEqual(picks, [(6, 0)])
+        self.assertIn(6, scheduler.parked)
+
+        # Released at slot 300, inserted there at c+2 and granted every 4 slots
+        scheduler.set_allocation(6, 256, 0)
+        self.assertNotIn(6, scheduler.parked)
+        picks = [(slot, k) for slot in range(300, 312) for _, k in scheduler.run_slot()]
+        self.assertEqual(picks, [(302, 1), (306, 1), (310, 1)])
+
+    def test_idle_parked_sender_stays(self):
+        scheduler = model.GrantScheduler(default_interval=0)
+        scheduler.set_active(6)
+        for _ in range(3):
+            scheduler.run_slot()
+        scheduler.set_active(6, False)
+        for _ in range(300):
+            scheduler.run_slot()
+        self.assertEqual((scheduler.parked, scheduler.in_wheel), ({6}, {6}))
+        scheduler.set_active(6)
+        scheduler.set_allocation(6, 0, 32)
+        self.assertIn(6, scheduler.parked)
+        scheduler.set_allocation(6, 0, 64)
+        self.assertEqual(scheduler.in_wheel, set())
 
     def test_empty_budget_relists_next_slot(self):
         scheduler = model.GrantScheduler()
@@ -247,6 +324,36 @@ class SchedulerTest(unittest.TestCase):
         scheduler.load_budget(1)
         self.assertEqual(scheduler.run_slot(), [(6, 1)])
         self.assertEqual(scheduler.words[6][2], 64)
+
+    def test_insertion_serves_groups_in_turn(self):
+        # Low senders churn in and out, eight a slot, while sender 776 waits.
+        # The group pointer reaches it within one round of the groups.
+        scheduler = model.GrantScheduler(inserts_per_slot=8)
+        scheduler.load_budget(10 ** 6)
+        for s in range(96):
+            scheduler.set_active(s)
+            scheduler.set_allocation(s, 1024, 0)
+        for slot in range(250):
+            for pair in range(8):
+                i = slot * 8 + pair
+                scheduler.set_active(i % 256, False)
+                scheduler.set_active((i + 96) % 256)
+            if slot == 100:
+                scheduler.set_active(776)
+            scheduler.run_slot()
+        inserted = [s for _, s in scheduler.inserted]
+        first = [i for i, (slot, s) in enumerate(scheduler.inserted) if slot >= 100]
+        self.assertIn(776, inserted)
+        self.assertLessEqual(inserted.index(776) - first[0], 1023)
+
+    def test_insertion_batch_is_one_group(self):
+        scheduler = model.GrantScheduler(inserts_per_slot=1)
+        for s in (3, 20, 40, 41, 900):
+            scheduler.set_active(s)
+        scheduler.group = 2
+        for _ in range(5):
+            scheduler.run_slot()
+        self.assertEqual([s for _, s in scheduler.inserted], [40, 41, 900, 3, 20])
 
     def test_inactive_sender_dropped(self):
         scheduler = model.GrantScheduler()
@@ -278,13 +385,14 @@ class SchedulerTest(unittest.TestCase):
 
 
 class RegisterTest(unittest.TestCase):
-    SKIP_SEEN_RELEASES = ("1.4", "2.0")
+    SKIP_SEEN_RELEASES = ("1.4", "2.0", "3.0")
 
     def test_id_per_release(self):
         self.assertEqual(model.register_id(), 0x4350_0001)
         self.assertEqual(model.register_id("1.3"), 0x4350_0001)
         self.assertEqual(model.register_id("1.4"), 0x4350_0002)
         self.assertEqual(model.register_id("2.0"), 0x4350_0020)
+        self.assertEqual(model.register_id("3.0"), 0x4350_0030)
 
     def test_id_fields(self):
         for release, (base, revision) in model.VERSIONS.items():
@@ -386,7 +494,7 @@ class VectorTest(unittest.TestCase):
 
     def test_required_cases_present(self):
         results = [case.result() for case in make_vectors.all_cases()]
-        self.assertEqual(make_vectors.all_cases()[0].result().allocations, {1: 10, 258: 40, 515: 50})
+        self.assertEqual(make_vectors.all_cases()[0].result().allocations, {1: 10 * Q, 258: 40 * Q, 515: 50 * Q})
         self.assertIn(4, [r.passes for r in results])
         self.assertTrue(any(r.passes == 2 and r.pass_satisfied[1] == 0 for r in results))
         self.assertTrue(any(per_slot >= model.ONE for r in results for _, per_slot in r.updates.values()))

@@ -41,7 +41,7 @@ module credit_pacer_tb;
   localparam int TARGET_INTERVAL = 3;
   localparam int TARGET_WHEEL    = 4;
 
-  localparam int unsigned ID_VALUE = 32'h4350_0020;
+  localparam int unsigned ID_VALUE = 32'h4350_0030;
   localparam int unsigned DEFAULT_INTERVAL_RESET = 32'h40;
 
   // PORTS
@@ -161,6 +161,7 @@ module credit_pacer_tb;
   sender_array_t wt_m;
   bit [15:0]     bytes_m   [SENDERS];
   bit            act_m     [SENDERS];
+  bit            ever_act  [SENDERS];   // active at some time since reset
   longint        act_at    [SENDERS];
   longint        inact_at  [SENDERS];
   longint        stall_at_inact [SENDERS];
@@ -169,6 +170,7 @@ module credit_pacer_tb;
   // Per-sender grant statistics.
   int unsigned   gcnt      [SENDERS];
   longint        last_pick [SENDERS];
+  longint        first_pick [SENDERS];   // first pick since the sender became active, -1 before it
   longint        stall_at_pick [SENDERS];
 
   // Liveness and spacing tracking.
@@ -188,6 +190,7 @@ module credit_pacer_tb;
   int unsigned   epoch_grants;
   bit            epoch_flagged;
   int unsigned   cap_known [int];
+  int unsigned   epoch_hist [int];     // grants by epoch field
   int unsigned   follow_left;
   int unsigned   pick_sender;
   bit [15:0]     pick_epoch;
@@ -198,6 +201,10 @@ module credit_pacer_tb;
   longint        last_grant_cycle;
 
   int            trace_from = 0, trace_to = 0;
+
+  // Pick sizes of one sender.
+  int            pick_log_sender = -1;
+  int unsigned   pick_log [$];
 
   // Throughput windows.
   bit            gm_on, dm_on;
@@ -256,11 +263,13 @@ module credit_pacer_tb;
       wt_m[s] = 1;
       bytes_m[s] = 0;
       act_m[s] = 0;
+      ever_act[s] = 0;
       act_at[s] = now;
       inact_at[s] = now;
       stall_at_inact[s] = stall_total;
       gcnt[s] = 0;
       last_pick[s] = -1;
+      first_pick[s] = -1;
       stall_at_pick[s] = stall_total;
       live_track[s] = 0;
     end
@@ -272,6 +281,7 @@ module credit_pacer_tb;
     epoch_grants = 0;
     epoch_flagged = 0;
     cap_known.delete();
+    epoch_hist.delete();
     follow_left = 0;
     grant_total = 0;
     desc_total = 0;
@@ -309,6 +319,8 @@ module credit_pacer_tb;
       act_m[s] = now_active;
       if (now_active) begin
         act_count++;
+        ever_act[s] = 1;
+        first_pick[s] = -1;
         act_at[s] = cycle;
         live_from[s] = cycle + slot_cycles();
         live_stall[s] = stall_total;
@@ -337,6 +349,8 @@ module credit_pacer_tb;
                        s, gap, live_min_gap[s]));
     end
     last_pick[s] = cycle;
+    if (first_pick[s] < 0)
+      first_pick[s] = cycle;
     stall_at_pick[s] = stall_total;
   endfunction
 
@@ -376,6 +390,10 @@ module credit_pacer_tb;
       epoch_flagged = 0;
     end
     epoch_grants++;
+    if (epoch_hist.exists(int'(epoch)))
+      epoch_hist[int'(epoch)]++;
+    else
+      epoch_hist[int'(epoch)] = 1;
     if (!epoch_flagged && epoch_grants > epoch_cap_bound(epoch)) begin
       epoch_flagged = 1;
       fail($sformatf("epoch %0d exceeds its capacity %0d", epoch, epoch_cap_bound(epoch)));
@@ -394,6 +412,8 @@ module credit_pacer_tb;
       pick_epoch = epoch;
       follow_left = follow;
       note_pick(s);
+      if (s == pick_log_sender)
+        pick_log.push_back(follow + 1);
     end
 
     // GRANT TO AN IDLE SENDER
@@ -862,7 +882,7 @@ module credit_pacer_tb;
     int unsigned level, recompute_value;
     read_field(REG_LEVEL, level);
     if (level != expected.level)
-      fail($sformatf("%s: LEVEL 0x%05h, expected 0x%05h", what, level, expected.level));
+      fail($sformatf("%s: LEVEL 0x%07h, expected 0x%07h", what, level, expected.level));
     read_field(REG_RECOMPUTE, recompute_value);
     if (check_passes && recompute_value[18:16] != expected.passes)
       fail($sformatf("%s: %0d passes, expected %0d", what, recompute_value[18:16], expected.passes));
@@ -960,12 +980,19 @@ module credit_pacer_tb;
   endtask
 
   // WHEEL WALK
-  // With the scheduler stopped, every active sender is listed exactly once.
+  // With the scheduler stopped, every active sender is listed exactly once or parked.
+  function automatic void check_tail_link(logic [63:0] word, int sender, string what);
+    if (!word[63] && word[62:53] != 0 && word[62:53] != 10'h3FF)
+      fail($sformatf("%s: sender %0d ends a list with link 0x%03h and link_valid 0", what, sender, word[62:53]));
+    else if (!word[63] && word[62:53] == 10'h3FF)
+      fail($sformatf("%s: listed sender %0d carries the parked mark", what, sender));
+  endfunction
+
   task automatic walk_wheel(input string what);
     int unsigned  head_reg, in_wheel, status;
     int unsigned  seen [SENDERS];
     logic [63:0]  word;
-    int           listed_total;
+    int           listed_total, parked_total;
     reg_write(REG_CTRL, sh_ctrl & ~32'h1);
     do begin
       wait_cycles(16);
@@ -986,8 +1013,10 @@ module credit_pacer_tb;
         listed_total++;
         win_read(TARGET_GRANT, s, word);
         steps++;
-        if (!word[63] || steps > SENDERS)
+        if (!word[63] || steps > SENDERS) begin
+          check_tail_link(word, s, what);
           break;
+        end
         s = int'(word[62:53]);
       end
     end
@@ -1010,8 +1039,10 @@ module credit_pacer_tb;
             steps++;
             last = s;
             win_read(TARGET_GRANT, s, gword);
-            if (!gword[63] || steps > SENDERS)
+            if (!gword[63] || steps > SENDERS) begin
+              check_tail_link(gword, s, what);
               break;
+            end
             s = int'(gword[62:53]);
           end
           if (steps != count)
@@ -1022,15 +1053,31 @@ module credit_pacer_tb;
       end
     end
 
+    // PARKED SENDERS
+    // A parked sender keeps its in-wheel bit, sits in no list and carries the parked mark.
+    parked_total = 0;
     foreach (seen[s]) begin
+      bit parked;
+      parked = 0;
+      if (seen[s] == 0 && ever_act[s]) begin
+        win_read(TARGET_GRANT, s, word);
+        parked = (word[63:53] == {1'b0, 10'h3FF});
+        if (parked) begin
+          parked_total++;
+          if (word[19:0] != 0 || word[31:26] != 0)
+            fail($sformatf("%s: parked sender %0d has interval 0x%05h per_slot 0x%03h", what, s,
+                           word[19:0], word[31:20]));
+        end
+      end
       if (seen[s] > 1)
         fail($sformatf("%s: sender %0d listed %0d times", what, s, seen[s]));
-      if (act_m[s] && seen[s] == 0)
-        fail($sformatf("%s: active sender %0d is not on the wheel", what, s));
+      if (act_m[s] && seen[s] == 0 && !parked)
+        fail($sformatf("%s: active sender %0d is neither on the wheel nor parked", what, s));
     end
     read_field(REG_IN_WHEEL, in_wheel);
-    if (in_wheel != listed_total)
-      fail($sformatf("%s: IN_WHEEL %0d, %0d senders listed", what, in_wheel, listed_total));
+    if (in_wheel != listed_total + parked_total)
+      fail($sformatf("%s: IN_WHEEL %0d, %0d senders listed and %0d parked", what, in_wheel, listed_total,
+                     parked_total));
     reg_write(REG_CTRL, sh_ctrl | 32'h1);
   endtask
 
@@ -1547,7 +1594,8 @@ module credit_pacer_tb;
     // All satisfied: 10, 40 and 50 quanta of 100
     spread_ids(ids, 3, 600, 1);
     share_case(ids, '{10, 40, 50}, '{}, 100, "all satisfied", expected);
-    if (expected.allocation[600] != 10 || expected.allocation[601] != 40 || expected.allocation[602] != 50)
+    if (expected.allocation[600] != 10 * QUANTUM || expected.allocation[601] != 40 * QUANTUM ||
+        expected.allocation[602] != 50 * QUANTUM)
       fail("reference does not satisfy 10, 40, 50 of 100");
     clear_senders(ids);
 
@@ -1560,7 +1608,7 @@ module credit_pacer_tb;
     wait_recompute();
     expected = expected_share(100);
     check_share(pair, expected, "partial quantum");
-    if (expected.allocation[700] != 1)
+    if (expected.allocation[700] != QUANTUM)
       fail("partial quantum got no allocation in the reference");
     counts = '{gcnt[700]};
     wait_epochs(2);
@@ -1614,7 +1662,7 @@ module credit_pacer_tb;
       clear_senders(ids);
     end
 
-    // Zero capacity, last because it parks its senders 255 slots ahead
+    // Zero capacity parks the senders, and the next allocation brings them back at their rates
     spread_ids(ids, 8, 800, 9);
     quanta.delete();
     foreach (ids[i])
@@ -1638,6 +1686,16 @@ module credit_pacer_tb;
     if (value != 0)
       fail($sformatf("BUDGET %0d with zero capacity", value));
     reg_write(REG_CAP_BASE, 4096);
+    wait_recompute();
+    expected = expected_share(4096);
+    check_share(ids, expected, "after zero capacity");
+    track_senders(ids, expected, 24);
+    counts.delete();
+    snapshot_counts(ids, counts);
+    start = cycle;
+    wait_cycles(40 * slot_cycles());
+    check_rates(ids, expected, counts, cycle - start, 1, "after zero capacity");
+    untrack();
     clear_senders(ids);
 
     // Cycles of a four-pass recompute without traffic
@@ -1903,7 +1961,8 @@ module credit_pacer_tb;
     if (gcnt[778] == 0)
       fail("sender inserted at interval 2.0 not granted within 4 slots");
 
-    // A sender left with no allocation is reinserted with the default interval
+    // A sender left with no allocation is parked, stays parked while idle, and comes back with its next
+    // allocation
     reg_write(REG_CAP_BASE, 0);
     send(779, 40);
     drain_descriptors();
@@ -1911,26 +1970,32 @@ module credit_pacer_tb;
     win_read(TARGET_GRANT, 779, word);
     if (word[31:0] != 0)
       fail($sformatf("sender with no allocation has word 0x%08h", word[31:0]));
+    wait_cycles(4 * slot_cycles());
+    win_read(TARGET_GRANT, 779, word);
+    if (word[63:53] != {1'b0, 10'h3FF})
+      fail($sformatf("sender with no allocation not parked, link field 0x%03h valid %0b", word[62:53], word[63]));
     read_field(REG_IN_WHEEL, in_wheel0);
     send(779, 0);
     drain_descriptors();
-    start = cycle;
-    do begin
-      wait_cycles(512);
-      read_field(REG_IN_WHEEL, in_wheel1);
-    end while (in_wheel1 >= in_wheel0 && cycle - start < 300 * slot_cycles());
-    if (in_wheel1 >= in_wheel0)
-      fail("idle sender with no allocation never left the wheel");
+    wait_cycles(300 * slot_cycles());
+    read_field(REG_IN_WHEEL, in_wheel1);
+    if (in_wheel1 != in_wheel0)
+      fail($sformatf("IN_WHEEL moved from %0d to %0d while a parked sender was idle", in_wheel0, in_wheel1));
     reg_write(REG_CAP_BASE, 4096);
     wait_epochs(1);
+    wait_recompute();
+    win_read(TARGET_GRANT, 779, word);
+    if (word[63:53] != {1'b0, 10'h3FF})
+      fail("idle parked sender released by a recompute that gave it no update");
     counts = '{gcnt[779]};
     send(779, 40);
     drain_descriptors();
+    wait_recompute();
     start = cycle;
-    while (gcnt[779] == counts[0] && cycle - start < 8 * slot_cycles())
+    while (gcnt[779] == counts[0] && cycle - start < 3 * slot_cycles() + 24)
       @(posedge clk);
     if (gcnt[779] == counts[0])
-      fail("reactivated sender with no allocation not granted promptly");
+      fail("reactivated parked sender not granted within 3 slots of the recompute that gave it an allocation");
     win_read(TARGET_GRANT, 779, word);
     if (word[19:0] == 0 && word[31:26] == 0)
       fail("reactivated sender kept a zero allocation");
@@ -2534,6 +2599,416 @@ module credit_pacer_tb;
     check_counters();
   endtask
 
+  // PARKING
+  // Returns the cycle in which a read of STATUS first showed the recompute that started after the call as
+  // ended.
+  task automatic wait_recompute_end(output longint ended);
+    int unsigned epoch0, epoch1, status;
+    read_field(REG_EPOCH_COUNT, epoch0);
+    do begin
+      wait_cycles(32);
+      read_field(REG_EPOCH_COUNT, epoch1);
+    end while (epoch1 == epoch0);
+    do begin
+      wait_cycles(8);
+      read_field(REG_STATUS, status);
+    end while (status[1]);
+    ended = apb_done_cycle;
+  endtask
+
+  task automatic test_park();
+    int ids[$];
+    int unsigned counts[$], value;
+    share_result_t expected;
+    logic [63:0] word;
+    longint ended, deadline, late, worst;
+    longint first [SENDERS];
+    bit pending;
+
+    boot();
+
+    // GRANTED EVERY FOUR SLOTS
+    spread_ids(ids, 8, 130, 37);
+    wait_quiet();
+    foreach (ids[i])
+      send(ids[i], 64);
+    drain_descriptors();
+    wait_recompute();
+    expected = expected_share(4096);
+    check_share(ids, expected, "park, before");
+    foreach (ids[i])
+      if (expected.interval[ids[i]] != 32'h100)
+        fail($sformatf("park: reference gives sender %0d interval 0x%05h", ids[i], expected.interval[ids[i]]));
+    track_senders(ids, expected, 24);
+    snapshot_counts(ids, counts);
+    wait_cycles(64 * slot_cycles());
+    check_rates(ids, expected, counts, 64 * slot_cycles(), 1, "park, before");
+    untrack();
+
+    // NO ALLOCATION
+    reg_write(REG_CAP_BASE, 0);
+    wait_recompute();
+    expected = expected_share(0);
+    check_share(ids, expected, "park, zero capacity");
+    wait_cycles(8 * slot_cycles());
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word[63:53] != {1'b0, 10'h3FF})
+        fail($sformatf("park: sender %0d has link 0x%03h valid %0b, expected the parked mark", ids[i],
+                       word[62:53], word[63]));
+    end
+    read_field(REG_IN_WHEEL, value);
+    if (value != ids.size())
+      fail($sformatf("park: IN_WHEEL %0d with %0d parked senders", value, ids.size()));
+    snapshot_counts(ids, counts);
+    wait_cycles(280 * slot_cycles());
+    foreach (ids[i])
+      if (gcnt[ids[i]] != counts[i])
+        fail($sformatf("park: parked sender %0d granted %0d times", ids[i], gcnt[ids[i]] - counts[i]));
+
+    // RELEASE
+    // The bound runs from the read that saw the recompute end, which is at most one poll after it.
+    reg_write(REG_CAP_BASE, 4096);
+    snapshot_counts(ids, counts);
+    foreach (ids[i])
+      first[ids[i]] = -1;
+    wait_recompute_end(ended);
+    deadline = ended + 260 * slot_cycles();
+    do begin
+      @(posedge clk);
+      pending = 0;
+      foreach (ids[i]) begin
+        if (first[ids[i]] < 0 && gcnt[ids[i]] != counts[i])
+          first[ids[i]] = cycle;
+        pending |= (first[ids[i]] < 0);
+      end
+    end while (pending && cycle < deadline);
+    worst = 0;
+    foreach (ids[i]) begin
+      late = (first[ids[i]] < 0) ? cycle - ended : first[ids[i]] - ended;
+      if (late > worst)
+        worst = late;
+      if (first[ids[i]] < 0 || late > 5 * slot_cycles() + 24)
+        fail($sformatf("park: sender %0d first granted %0d cycles after the recompute end, bound %0d",
+                       ids[i], late, 5 * slot_cycles() + 24));
+    end
+    $display("FIGURE park_release_cycles %0d", worst);
+    expected = expected_share(4096);
+    check_share(ids, expected, "park, after");
+
+    // SPACING AFTER THE ZERO EPOCH
+    track_senders(ids, expected, 24);
+    snapshot_counts(ids, counts);
+    wait_cycles(64 * slot_cycles());
+    check_rates(ids, expected, counts, 64 * slot_cycles(), 1, "park, after");
+    untrack();
+    walk_wheel("park");
+    check_counters();
+  endtask
+
+  // FLOOR
+  // 74 senders share 26 quanta per epoch, 26/74 of a quantum each.
+  localparam int FLOOR_SENDERS = 74;
+  localparam int FLOOR_EPOCHS  = 12;
+
+  task automatic test_floor();
+    int ids[$];
+    int unsigned counts[$], value, epoch0, epoch1, total, full, got, low;
+    share_result_t expected;
+    longint start;
+    real mean;
+
+    boot();
+    reg_write(REG_INCAST_FREE, 0);
+    reg_write(REG_INCAST_GAIN, 55);
+    spread_ids(ids, FLOOR_SENDERS, 3, 13);
+    wait_quiet();
+    foreach (ids[i])
+      send(ids[i], 4095);
+    drain_descriptors();
+    cap_poll_on = 1;
+    fork
+      cap_poller();
+    join_none
+    wait_recompute();
+    read_field(REG_CAPACITY, value);
+    if (value != 4096 - FLOOR_SENDERS * 55)
+      fail($sformatf("floor: CAPACITY %0d, expected %0d", value, 4096 - FLOOR_SENDERS * 55));
+    expected = expected_share(4096 - FLOOR_SENDERS * 55);
+    check_share(ids, expected, "floor");
+    foreach (ids[i])
+      if (expected.interval[ids[i]] != 728 * 64)
+        fail($sformatf("floor: reference gives sender %0d interval 0x%05h", ids[i], expected.interval[ids[i]]));
+
+    // WINDOW OF WHOLE EPOCHS
+    wait_epochs(2);
+    snapshot_counts(ids, counts);
+    start = cycle;
+    read_field(REG_EPOCH_COUNT, epoch0);
+    wait_epochs(FLOOR_EPOCHS);
+    read_field(REG_EPOCH_COUNT, epoch1);
+    cap_poll_on = 0;
+
+    // Every epoch wholly inside the window, by the grants' epoch field
+    total = 0;
+    full = 0;
+    for (int e = int'(epoch0) + 1; e < int'(epoch1); e++) begin
+      got = epoch_hist.exists(e & 16'hFFFF) ? epoch_hist[e & 16'hFFFF] : 0;
+      $display("floor: epoch %0d carried %0d grants", e, got);
+      if (got > 4096 - FLOOR_SENDERS * 55)
+        fail($sformatf("floor: epoch %0d carried %0d grants, capacity %0d", e, got, 4096 - FLOOR_SENDERS * 55));
+      total += got;
+      full++;
+    end
+    // A sender that finds the budget spent waits for the next epoch start, and its interval then runs
+    // from that later grant, so some epochs end with budget left. RTL 3.0 loses 5.6% this way.
+    $display("FIGURE floor_grants_per_epoch %0.2f", real'(total) / real'(full));
+    if (real'(total) < 0.9 * real'(full * (4096 - FLOOR_SENDERS * 55)))
+      fail($sformatf("floor: %0d grants in %0d epochs of %0d quanta", total, full, 4096 - FLOOR_SENDERS * 55));
+
+    // Each sender about 26/74 per epoch. A sender that falls due on a spent budget waits for an epoch
+    // start, and with 74 due against 26 quanta it can lose two of them, so the lower bound is two below
+    // the mean. The upper bound is the rate bound of its interval.
+    mean = real'(4096 - FLOOR_SENDERS * 55) * real'(cycle - start) / 8192.0 / real'(FLOOR_SENDERS);
+    low = int'($floor(mean)) - 2;
+    foreach (ids[i]) begin
+      got = gcnt[ids[i]] - counts[i];
+      if (got < low)
+        fail($sformatf("floor: sender %0d got %0d grants in %0d cycles, mean %0.2f, bound %0d", ids[i], got,
+                       cycle - start, mean, low));
+    end
+    check_rates(ids, expected, counts, cycle - start, 0, "floor");
+    $display("floor: %0d senders, mean %0.2f grants each over %0d cycles", FLOOR_SENDERS, mean, cycle - start);
+    clear_senders(ids);
+    check_counters();
+  endtask
+
+  // CARRIED WAIT IN BURST MODE
+  // Five quanta at 2,048 slots per epoch are 409 slots apart, so every due pick leaves 154 slots of debt.
+  task automatic test_carry();
+    int ids[$];
+    int unsigned count;
+    share_result_t expected;
+    int unsigned sizes [3];
+
+    boot();
+    reg_write(REG_EPOCH, 65536);
+    reg_write(REG_CAP_BASE, 262143);
+    ids = '{321};
+    wait_quiet();
+    send(321, 5);
+    drain_descriptors();
+    wait_recompute();
+    expected = expected_share(262143);
+    check_share(ids, expected, "carry");
+
+    // Burst mode written just after a due pick
+    count = gcnt[321];
+    while (gcnt[321] == count)
+      @(posedge clk);
+    pick_log.delete();
+    pick_log_sender = 321;
+    reg_write(REG_CTRL, 32'h1);
+    win_write(TARGET_INTERVAL, 321, {32'h0, 12'h050, 20'h0});
+    wait_cycles(320 * slot_cycles());
+    pick_log_sender = -1;
+
+    sizes = '{0, 0, 0};
+    foreach (pick_log[i]) begin
+      if (pick_log[i] > 2)
+        fail($sformatf("carry: pick %0d of sender 321 issued %0d grants at 1.25 per slot", i, pick_log[i]));
+      else
+        sizes[pick_log[i]]++;
+    end
+    $display("carry: %0d picks of one grant and %0d of two", sizes[1], sizes[2]);
+    if (sizes[1] + sizes[2] < 40)
+      fail($sformatf("carry: only %0d picks of sender 321 in burst mode", sizes[1] + sizes[2]));
+    check_counters();
+  endtask
+
+  // INSERTION
+  // One activation at a time, then a back-to-back burst of activations, then activations that churn
+  // through groups 0 to 15 while one sender of group 48 waits.
+  localparam int SINGLE_BOUND_SLOTS = 3;    // first grant of a single activation, in slots
+  localparam int SINGLE_BOUND_EXTRA = 16;   // cycles on top of the slots
+  localparam int INSERT_CYCLES      = 13;   // 8.6 to 10.0 measured under the back-to-back burst, plus 30%
+  localparam int CHURN_AHEAD        = 256;  // groups 0 to 15, 16 senders each
+
+  bit          churn_on = 0;
+  bit          waiter_sent;
+  int          churn_index;
+  longint      churn_start;
+  int unsigned in_wheel_samples [$];
+  longint      in_wheel_cycles [$];
+  bit          in_wheel_poll = 0;
+
+  task automatic in_wheel_poller();
+    int unsigned value;
+    while (in_wheel_poll) begin
+      read_field(REG_IN_WHEEL, value);
+      in_wheel_samples.push_back(value);
+      in_wheel_cycles.push_back(apb_done_cycle);
+    end
+  endtask
+
+  function automatic bit granted_since_active(int s);
+    return act_m[s] && first_pick[s] >= 0;
+  endfunction
+
+  function automatic longint first_grant_latency(int s);
+    return granted_since_active(s) ? first_pick[s] - act_at[s] : cycle - act_at[s];
+  endfunction
+
+  task automatic test_insertion();
+    int ids[$];
+    longint start, worst, single_worst [2], latency, first_cycle, last_cycle, bound;
+    int next_id;
+    real rate_grants, rate_poll;
+    longint rise_first, rise_last;
+
+    boot();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CAP_BASE, 262143);
+    reg_write(REG_DEFAULT_INTERVAL, 32'h400);
+    wait_epochs(1);
+
+    // SINGLE ACTIVATION
+    // Trial k starts k * (6S + 1) cycles after the first, which walks the transfer over every cycle of a slot.
+    next_id = 400;
+    for (int mode = 0; mode < 2; mode++) begin
+      int unsigned slot;
+      reg_write(REG_CTRL, mode ? 32'h5 : 32'h1);
+      slot = slot_cycles();
+      wait_cycles(4 * slot);
+      single_worst[mode] = 0;
+      start = cycle;
+      for (int k = 0; k < slot; k++) begin
+        int s;
+        s = next_id++;
+        while (cycle < start + k * (6 * slot + 1))
+          @(posedge clk);
+        send(s, 100);
+        while (!act_m[s] || (!granted_since_active(s) && cycle - act_at[s] < 8 * slot))
+          @(posedge clk);
+        latency = first_grant_latency(s);
+        if (latency > single_worst[mode])
+          single_worst[mode] = latency;
+        if (!granted_since_active(s) || latency > SINGLE_BOUND_SLOTS * slot + SINGLE_BOUND_EXTRA)
+          fail($sformatf("insertion: single sender %0d first granted %0d cycles after its descriptor at S = %0d, bound %0d",
+                         s, latency, slot, SINGLE_BOUND_SLOTS * slot + SINGLE_BOUND_EXTRA));
+        send(s, 0);
+      end
+      $display("FIGURE single_activation_cycles_s%0d %0d", slot, single_worst[mode]);
+    end
+    drain_descriptors();
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(40 * slot_cycles());
+
+    // BACK TO BACK
+    // 256 senders, four in each group, taken at one descriptor every two cycles.
+    ids.delete();
+    for (int k = 0; k < 256; k++)
+      ids.push_back(k * 4);
+    in_wheel_samples.delete();
+    in_wheel_cycles.delete();
+    in_wheel_poll = 1;
+    fork
+      in_wheel_poller();
+    join_none
+    foreach (ids[i])
+      send(ids[i], 100);
+    start = cycle;
+    while (cycle - start < 40000) begin
+      bit all;
+      all = 1;
+      foreach (ids[i])
+        all &= granted_since_active(ids[i]);
+      if (all)
+        break;
+      wait_cycles(8);
+    end
+    in_wheel_poll = 0;
+    worst = 0;
+    first_cycle = -1;
+    last_cycle = 0;
+    foreach (ids[i]) begin
+      int s;
+      s = ids[i];
+      latency = first_grant_latency(s);
+      if (latency > worst)
+        worst = latency;
+      if (granted_since_active(s)) begin
+        if (first_cycle < 0 || first_pick[s] < first_cycle)
+          first_cycle = first_pick[s];
+        if (first_pick[s] > last_cycle)
+          last_cycle = first_pick[s];
+      end
+    end
+    bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA + ids.size() * INSERT_CYCLES;
+    foreach (ids[i])
+      if (!granted_since_active(ids[i]) || first_grant_latency(ids[i]) > bound)
+        fail($sformatf("insertion: sender %0d of the back-to-back burst first granted %0d cycles after its descriptor, bound %0d",
+                       ids[i], first_grant_latency(ids[i]), bound));
+    rise_first = -1;
+    rise_last = -1;
+    foreach (in_wheel_samples[i]) begin
+      if (rise_first < 0 && in_wheel_samples[i] > 0)
+        rise_first = in_wheel_cycles[i];
+      if (rise_last < 0 && in_wheel_samples[i] >= ids.size())
+        rise_last = in_wheel_cycles[i];
+    end
+    rate_grants = real'(last_cycle - first_cycle) / real'(ids.size() - 1);
+    rate_poll = (rise_first < 0 || rise_last < 0) ? 0.0 : real'(rise_last - rise_first) / real'(ids.size() - 1);
+    $display("FIGURE burst_first_grant_worst_cycles %0d", worst);
+    $display("FIGURE burst_insertion_cycles %0.2f", rate_poll);
+    $display("insertion: %0.2f cycles per insertion by first grants, %0.2f by IN_WHEEL", rate_grants, rate_poll);
+    foreach (ids[i])
+      send(ids[i], 0);
+    drain_descriptors();
+    wait_cycles(40 * slot_cycles());
+
+    // CHURN
+    // Pair i makes sender i mod 256 idle and sender (i + 96) mod 256 active, one activation every four
+    // cycles, so each sender comes back 20 slots after it went idle.
+    churn_on = 1;
+    waiter_sent = 0;
+    churn_index = 0;
+    churn_start = cycle;
+    fork
+      while (churn_on) begin
+        if (desc_q.size() < 2) begin
+          if (!waiter_sent && cycle - churn_start >= 6000) begin
+            send(776, 100);
+            waiter_sent = 1;
+          end else begin
+            send(churn_index % 256, 0);
+            send((churn_index + 96) % 256, 100);
+            churn_index++;
+          end
+        end
+        @(posedge clk);
+      end
+    join_none
+    while (!waiter_sent || !act_m[776])
+      @(posedge clk);
+    while (!granted_since_active(776) && cycle - act_at[776] < 20000)
+      @(posedge clk);
+    latency = first_grant_latency(776);
+    churn_on = 0;
+    bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA + (CHURN_AHEAD + 1) * INSERT_CYCLES;
+    $display("FIGURE churn_waiter_first_grant_cycles %0d%s", latency, granted_since_active(776) ? "" : " (not granted)");
+    if (!granted_since_active(776) || latency > bound)
+      fail($sformatf("insertion: sender 776 %s %0d cycles after its descriptor under churn, bound %0d",
+                     granted_since_active(776) ? "first granted" : "not granted in", latency, bound));
+    drain_descriptors();
+    for (int s = 0; s < 256; s++)
+      if (act_m[s])
+        send(s, 0);
+    send(776, 0);
+    drain_descriptors();
+    check_counters();
+  endtask
+
   task automatic finish_run();
     close_epoch();
     wait_cycles(20);
@@ -2590,6 +3065,8 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "ports") begin
       test_ports();
+      if ($test$plusargs("park"))
+        test_park();
       finish_run();
     end
   end
@@ -2616,6 +3093,8 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "incast") begin
       test_incast();
+      if ($test$plusargs("floor"))
+        test_floor();
       finish_run();
     end
   end
@@ -2624,6 +3103,8 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "weights") begin
       test_weights();
+      if ($test$plusargs("carry"))
+        test_carry();
       finish_run();
     end
   end
@@ -2632,6 +3113,40 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "rates") begin
       test_rates();
+      if ($test$plusargs("insertion"))
+        test_insertion();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "park") begin
+      test_park();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "floor") begin
+      test_floor();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "carry") begin
+      test_carry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "insertion") begin
+      test_insertion();
       finish_run();
     end
   end
@@ -2699,12 +3214,12 @@ module credit_pacer_tb;
       // RESULTS
       read_field(REG_LEVEL, level);
       read_field(REG_RECOMPUTE, recompute_value);
-      if (level != trailer[17:0] || recompute_value[18:16] != trailer[20:18])
-        fail($sformatf("vector case %0d: level 0x%05h in %0d passes, expected 0x%05h in %0d",
-                       header[7:0], level, recompute_value[18:16], trailer[17:0], trailer[20:18]));
+      if (level != trailer[25:0] || recompute_value[18:16] != trailer[28:26])
+        fail($sformatf("vector case %0d: level 0x%07h in %0d passes, expected 0x%07h in %0d",
+                       header[7:0], level, recompute_value[18:16], trailer[25:0], trailer[28:26]));
       expected = expected_share(capacity);
-      if (expected.level != trailer[17:0] || expected.passes != trailer[20:18])
-        fail($sformatf("vector case %0d: bench reference gives level 0x%05h in %0d passes",
+      if (expected.level != trailer[25:0] || expected.passes != trailer[28:26])
+        fail($sformatf("vector case %0d: bench reference gives level 0x%07h in %0d passes",
                        header[7:0], expected.level, expected.passes));
       foreach (ids[i]) begin
         if (results[i][42]) begin
@@ -2784,7 +3299,8 @@ module credit_pacer_tb;
     $display("credit_pacer_tb: test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
 
     if (!(test_name inside {"workload", "resets", "wheel", "share", "onebank", "ports", "regs",
-                            "incast", "weights", "rates", "vectors", "skipseen"})) begin
+                            "incast", "weights", "rates", "vectors", "skipseen", "park", "floor",
+                            "carry", "insertion"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

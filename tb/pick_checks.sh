@@ -26,7 +26,8 @@ run_one() {
   log=$3/$name.log
   if timeout 300 "$3/obj/Vcredit_pacer_tb" +verilator+seed+1 $1 +period_ns=$2 > "$log" 2>&1 \
      && grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log" \
-     && grep -q '^CHECK pick_latency: .* 0 failures$' "$log" && grep -q '^CHECK pick_debt: .* 0 failures$' "$log"; then
+     && grep -q '^CHECK pick_latency: .* 0 failures$' "$log" && grep -q '^CHECK pick_debt: .* 0 failures$' "$log" \
+     && grep -q '^CHECK pick_grants: .* 0 failures$' "$log" && grep -q '^CHECK pick_park: .* 0 failures$' "$log"; then
     echo "$1: pass, $(grep -h '^CHECK' "$log" | tr '\n' ' ')"
   else
     echo "$1: FAIL, see $log"
