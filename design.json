@@ -74,10 +74,10 @@
       "+test=share",
       "+test=vectors",
       "+test=onebank",
-      "+test=ports +seed=3 +park",
+      "+test=ports +seed=3 +park +unique_mark",
       "+test=regs +skipseen",
       "+test=incast +floor",
-      "+test=weights +carry",
+      "+test=weights +carry +debt_cut",
       "+test=rates +seed=4 +insertion"
     ]
   },

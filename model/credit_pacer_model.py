@@ -291,6 +291,7 @@ class GrantScheduler:
         entry = self.word(sender)
         entry[0] = interval
         entry[1] = per_slot
+        entry[2] = min(entry[2], interval)
 
         # An allocation releases a parked sender to the insertion queue.
         if sender in self.parked and (interval != 0 or per_slot >= ONE):

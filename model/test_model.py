@@ -246,8 +246,9 @@ class SchedulerTest(unittest.TestCase):
         self.assertEqual(self.trace(0, 75, 5), [(0, 0), (0, 0), (1, 11), (1, 22), (1, 33)])
 
     def test_burst_drops_carried_wait(self):
-        # 409.6 slots leaves 154.6 slots of debt after the first due pick. In
-        # burst mode only the fraction 0.6 (38/64) of it is used.
+        # 409.6 slots leaves 154.6 slots of debt after the first due pick. A
+        # whole-word write keeps that debt into burst mode, where only the
+        # fraction 0.6 (38/64) of it is used.
         scheduler = model.GrantScheduler()
         scheduler.set_active(9)
         scheduler.set_allocation(9, 26214, 0)
@@ -255,7 +256,7 @@ class SchedulerTest(unittest.TestCase):
         picks = [scheduler.run_slot() for _ in range(3)]
         self.assertEqual(picks[2], [(9, 1)])
         self.assertEqual(scheduler.words[9][2], 26214 - 255 * 64)
-        scheduler.set_allocation(9, 0, 80)
+        scheduler.words[9][:2] = [0, 80]
         for _ in range(255):
             picks = scheduler.run_slot()
             if picks:
@@ -263,6 +264,26 @@ class SchedulerTest(unittest.TestCase):
         self.assertEqual(picks, [(9, 1)])
         self.assertEqual(scheduler.words[9][2], (38 + 80) & 63)
         self.assertEqual([k for _ in range(4) for _, k in scheduler.run_slot()], [2, 1, 1, 1])
+
+    def test_update_cuts_carried_wait(self):
+        # 4,000 slots leave 3,745 after the due pick. The update to 4 slots cuts
+        # that to 4, so the sender is granted within 255 + 4 slots.
+        scheduler = model.GrantScheduler()
+        scheduler.set_active(9)
+        scheduler.set_allocation(9, 4000 * 64, 0)
+        scheduler.load_budget(1000)
+        picks = [scheduler.run_slot() for _ in range(3)]
+        self.assertEqual(picks[2], [(9, 1)])
+        self.assertEqual(scheduler.words[9][2], 3745 * 64)
+        scheduler.set_allocation(9, 256, 0)
+        self.assertEqual(scheduler.words[9][2], 256)
+        grants = [slot for slot in range(3, 280) for _, k in scheduler.run_slot() if k]
+        self.assertEqual(grants, [261, 265, 269, 273, 277])
+
+        # A burst update cuts the wait to nothing
+        scheduler.set_allocation(9, 4000 * 64, 0)
+        scheduler.set_allocation(9, 0, 80)
+        self.assertEqual(scheduler.words[9][2], 0)
 
     def test_burst_cut_at_half_slot(self):
         self.assertEqual(self.trace(0, 40 * 64 + 5, 4)[2:], [(16, 5), (16, 10)])

@@ -3009,6 +3009,216 @@ module credit_pacer_tb;
     check_counters();
   endtask
 
+  // DEBT CUT
+  // The long interval leaves 4,000 - 255 slots of wait after its due pick, far beyond the wheel.
+  localparam int CUT_SENDER     = 613;
+  localparam int LONG_INTERVAL  = 4000 * 64;
+  localparam int SHORT_INTERVAL = 4 * 64;
+  localparam int CUT_SLACK      = 48;
+
+  task automatic stop_scheduler();
+    int unsigned status;
+    reg_write(REG_CTRL, sh_ctrl & ~32'h1);
+    do begin
+      wait_cycles(16);
+      read_field(REG_STATUS, status);
+    end while (status[2]);
+  endtask
+
+  // Writes the long interval and waits for the due pick that carries it into the debt.
+  task automatic carry_long_wait(input int s, input string what);
+    logic [63:0] word;
+    int unsigned count;
+    longint      start, quiet_from;
+    win_write(TARGET_INTERVAL, s, {32'h0, 12'h0, 20'(LONG_INTERVAL)});
+    count = gcnt[s];
+    start = cycle;
+    quiet_from = cycle;
+    while (cycle - quiet_from < 8 * slot_cycles() && cycle - start < 64 * slot_cycles()) begin
+      @(posedge clk);
+      if (gcnt[s] != count) begin
+        count = gcnt[s];
+        quiet_from = cycle;
+      end
+    end
+    win_read(TARGET_GRANT, s, word);
+    $display("debt cut, %s: sender %0d carries 0x%06h of wait at interval 0x%05h", what, s, word[52:32], word[19:0]);
+    if (word[19:0] != LONG_INTERVAL || word[52:32] < 1000 * 64)
+      fail($sformatf("debt cut, %s: sender %0d holds interval 0x%05h and debt 0x%06h, no long wait to cut",
+                     what, s, word[19:0], word[52:32]));
+  endtask
+
+  // The first grant after the cut comes within the wheel's 255 slots, the new interval and one slot, and the
+  // grants after it keep the new spacing.
+  task automatic cut_follow(input int s, input longint from, input string what);
+    share_result_t expected;
+    int          ids[$];
+    int unsigned counts[$], count;
+    longint      deadline;
+
+    count = gcnt[s];
+    deadline = from + (255 + SHORT_INTERVAL / 64 + 1) * slot_cycles() + CUT_SLACK;
+    while (gcnt[s] == count && cycle < deadline)
+      @(posedge clk);
+    $display("FIGURE debt_cut_first_grant_cycles_%s %0d", what, cycle - from);
+    if (gcnt[s] == count) begin
+      fail($sformatf("debt cut, %s: sender %0d not granted within %0d cycles of the cut", what, s, deadline - from));
+      return;
+    end
+
+    ids = '{s};
+    expected.allocation[s] = QUANTUM;
+    expected.interval[s] = SHORT_INTERVAL;
+    expected.per_slot[s] = 0;
+    track_senders(ids, expected, 24);
+    snapshot_counts(ids, counts);
+    wait_cycles(64 * slot_cycles());
+    check_rates(ids, expected, counts, 64 * slot_cycles(), 1, {"debt cut, ", what});
+    untrack();
+  endtask
+
+  task automatic test_debt_cut();
+    share_result_t expected;
+    logic [63:0]   word;
+    longint        written, ended;
+    int            ids[$];
+
+    boot();
+    reg_write(REG_CTRL, 32'h1);
+    wait_epochs(1);
+    ids = '{CUT_SENDER};
+    send(CUT_SENDER, 64);
+    drain_descriptors();
+    wait_cycles(16 * slot_cycles());
+    if (gcnt[CUT_SENDER] < 8)
+      fail($sformatf("debt cut: sender %0d granted %0d times at the default interval", CUT_SENDER, gcnt[CUT_SENDER]));
+
+    // WINDOW WRITE OF TARGET 3
+    carry_long_wait(CUT_SENDER, "window");
+    win_write(TARGET_INTERVAL, CUT_SENDER, {32'h0, 12'h0, 20'(SHORT_INTERVAL)});
+    written = apb_done_cycle;
+    win_read(TARGET_GRANT, CUT_SENDER, word);
+    if (word[19:0] != SHORT_INTERVAL || word[52:32] > SHORT_INTERVAL)
+      fail($sformatf("debt cut, window: sender %0d reads interval 0x%05h debt 0x%06h after the write of 0x%05h",
+                     CUT_SENDER, word[19:0], word[52:32], SHORT_INTERVAL));
+    cut_follow(CUT_SENDER, written, "window");
+
+    // INTERVAL UPDATE OF THE SHARE ENGINE
+    // One sender asking for 64 of 4,096 quanta gets 4 slots at E = 8,192.
+    carry_long_wait(CUT_SENDER, "update");
+    reg_write(REG_CTRL, 32'h3);
+    wait_recompute_end(ended);
+    expected = expected_share(4096);
+    if (expected.interval[CUT_SENDER] != SHORT_INTERVAL)
+      fail($sformatf("debt cut: reference gives sender %0d interval 0x%05h", CUT_SENDER, expected.interval[CUT_SENDER]));
+    win_read(TARGET_GRANT, CUT_SENDER, word);
+    if (word[19:0] != SHORT_INTERVAL || word[52:32] > SHORT_INTERVAL)
+      fail($sformatf("debt cut, update: sender %0d reads interval 0x%05h debt 0x%06h after the recompute",
+                     CUT_SENDER, word[19:0], word[52:32]));
+    cut_follow(CUT_SENDER, ended, "update");
+    clear_senders(ids);
+    check_counters();
+  endtask
+
+  // UNIQUE PARKED MARK
+  // Every empty slot of the stopped wheel is given head 0x3FF. An insertion or reinsertion that copied the head
+  // of an empty slot into its link would leave a listed sender with the parked mark.
+  task automatic test_unique_mark();
+    int          listed_ids[$], new_ids[$], brief_ids[$], ids[$];
+    logic [63:0] word, planted_word;
+    bit          planted [256];
+    int unsigned planted_total, reached, tails, dropped;
+    int unsigned brief_grants [$];
+
+    boot();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_DEFAULT_INTERVAL, 32'h800);
+    wait_epochs(1);
+    spread_ids(listed_ids, 8, 40, 29);
+    foreach (listed_ids[i])
+      send(listed_ids[i], 100);
+    drain_descriptors();
+    wait_cycles(40 * slot_cycles());
+
+    // STALE HEADS
+    stop_scheduler();
+    planted_total = 0;
+    for (int w = 0; w < 128; w++) begin
+      win_read(TARGET_WHEEL, w, word);
+      planted_word = word;
+      for (int half = 0; half < 2; half++) begin
+        planted[2 * w + half] = !word[half * 32 + 20];
+        if (planted[2 * w + half]) begin
+          planted_word[half * 32 +: 10] = 10'h3FF;
+          planted_total++;
+        end
+      end
+      if (planted_word != word)
+        win_write(TARGET_WHEEL, w, planted_word);
+    end
+
+    // INSERT AND RUN
+    reg_write(REG_CTRL, 32'h1);
+    spread_ids(new_ids, 8, 500, 31);
+    foreach (new_ids[i]) begin
+      send(new_ids[i], 100);
+      wait_cycles(slot_cycles());
+    end
+
+    // A sender that goes idle between its insertion and its pick keeps the link that the insertion wrote,
+    // because the pick of an idle sender writes nothing. The delay is swept to land in that window.
+    spread_ids(brief_ids, 16, 800, 7);
+    foreach (brief_ids[i]) begin
+      int s;
+      s = brief_ids[i];
+      brief_grants.push_back(gcnt[s]);
+      send(s, 100);
+      while (!act_m[s])
+        @(posedge clk);
+      wait_cycles(4 + 4 * i);
+      send(s, 0);
+      while (act_m[s])
+        @(posedge clk);
+      wait_cycles(3 * slot_cycles());
+    end
+    stop_scheduler();
+
+    // GRANT WORDS
+    ids = {listed_ids, new_ids, brief_ids};
+    tails = 0;
+    dropped = 0;
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (!word[63]) begin
+        tails++;
+        if (word[62:53] == 10'h3FF)
+          fail($sformatf("unique mark: sender %0d reads the parked mark", ids[i]));
+        else if (word[62:53] != 0)
+          fail($sformatf("unique mark: sender %0d reads link 0x%03h with link_valid 0", ids[i], word[62:53]));
+      end
+      if (i >= listed_ids.size() + new_ids.size() && word[19:0] == 32'h800 &&
+          gcnt[ids[i]] == brief_grants[i - listed_ids.size() - new_ids.size()])
+        dropped++;
+    end
+
+    // Slots that took a sender since the heads were planted
+    reached = 0;
+    for (int w = 0; w < 128; w++) begin
+      win_read(TARGET_WHEEL, w, word);
+      for (int half = 0; half < 2; half++)
+        if (planted[2 * w + half] && word[half * 32 + 20])
+          reached++;
+    end
+    $display("unique mark: %0d slots planted, %0d listed after the run, %0d tail links read", planted_total, reached,
+             tails);
+    $display("unique mark: %0d brief senders inserted and idle before their pick", dropped);
+    if (reached == 0 || dropped == 0)
+      fail("unique mark: no planted slot was listed, or no insertion link was left to read");
+    walk_wheel("unique mark");
+    clear_senders(ids);
+    check_counters();
+  endtask
+
   task automatic finish_run();
     close_epoch();
     wait_cycles(20);
@@ -3067,6 +3277,8 @@ module credit_pacer_tb;
       test_ports();
       if ($test$plusargs("park"))
         test_park();
+      if ($test$plusargs("unique_mark"))
+        test_unique_mark();
       finish_run();
     end
   end
@@ -3105,6 +3317,8 @@ module credit_pacer_tb;
       test_weights();
       if ($test$plusargs("carry"))
         test_carry();
+      if ($test$plusargs("debt_cut"))
+        test_debt_cut();
       finish_run();
     end
   end
@@ -3147,6 +3361,22 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "insertion") begin
       test_insertion();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "debt_cut") begin
+      test_debt_cut();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "unique_mark") begin
+      test_unique_mark();
       finish_run();
     end
   end
@@ -3300,7 +3530,7 @@ module credit_pacer_tb;
 
     if (!(test_name inside {"workload", "resets", "wheel", "share", "onebank", "ports", "regs",
                             "incast", "weights", "rates", "vectors", "skipseen", "park", "floor",
-                            "carry", "insertion"})) begin
+                            "carry", "insertion", "debt_cut", "unique_mark"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
