@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +apb_phase_ps=7777",
-      "+test=wheel",
+      "+test=wheel +update_pairs",
       "+test=share",
       "+test=vectors",
       "+test=onebank",

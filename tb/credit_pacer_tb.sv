@@ -1870,9 +1870,17 @@ module credit_pacer_tb;
     end
 
     // Core reset in the middle of such a sweep
-    // Bank 0 still holds the last senders. About 1,500 cycles after the start the sweep is in their second
-    // run of words and the bank's update queue is full. A queued update that survives the reset would land
-    // after the initialization sweep and leave a nonzero grant word.
+    // The four runs of words leave the bank's update queue empty for a few cycles between runs, where a reset
+    // tests nothing. Bank 0 therefore gets 64 consecutive words for this step. They keep the queue full from
+    // about 550 to 1,950 cycles after the start, and the reset is aimed at the middle. A queued update that
+    // survives the reset would land after the initialization sweep and leave a nonzero grant word.
+    clear_senders(ids);
+    ids.delete();
+    for (int w = 0; w < 64; w++)
+      ids.push_back(4 * w);
+    foreach (ids[i])
+      send(ids[i], saturating_demand(i));
+    drain_descriptors();
     start = cycle;
     do begin
       wait_cycles(16);
@@ -1880,7 +1888,7 @@ module credit_pacer_tb;
     end while (!status[1] && cycle - start < 80000);
     if (!status[1])
       fail("no recompute started for the reset in the sweep");
-    wait_cycles(1500);
+    wait_cycles(1150);
     rst_n = 1'b0;
     wait_cycles(20);
     rst_n = 1'b1;
@@ -3219,6 +3227,46 @@ module credit_pacer_tb;
     check_counters();
   endtask
 
+  // UPDATES BETWEEN PICKS
+  // Bank 0 holds 192 listed senders that are seldom picked, so the sweep's updates for them start in free
+  // cycles of the bank. Burst senders of the other banks and random grant stalls keep the pick stream
+  // irregular, which moves some of those starts by a cycle, and two updates then start three cycles apart. The
+  // words ask for 1, 2 and 3 quanta in turn, so an update that wrote its neighbour's word shows as a wrong
+  // interval or as a broken wheel list.
+  task automatic test_update_pairs();
+    int quiet_ids[$], busy_ids[$], all_ids[$];
+    share_result_t expected;
+
+    boot();
+    reg_write(REG_EPOCH, 65536);
+    reg_write(REG_CAP_BASE, 262143);
+    for (int w = 0; w < 192; w++)
+      quiet_ids.push_back(4 * w);
+    for (int i = 0; i < 24; i++)
+      busy_ids.push_back(4 * (200 + i) + 1 + i % 3);
+    foreach (quiet_ids[i])
+      send(quiet_ids[i], 1 + i % 3);
+    foreach (busy_ids[i])
+      send(busy_ids[i], 4096);
+    drain_descriptors();
+    ready_mode = 1;
+    stall_pct = 30;
+
+    // Two sweeps while the picks run
+    for (int round = 0; round < 2; round++) begin
+      wait_recompute();
+      expected = expected_share(262143);
+      stop_scheduler();
+      check_share(quiet_ids, expected, $sformatf("update pairs, sweep %0d", round + 1));
+      reg_write(REG_CTRL, sh_ctrl | 32'h1);
+    end
+    ready_mode = 0;
+    walk_wheel("update pairs");
+    all_ids = {quiet_ids, busy_ids};
+    clear_senders(all_ids);
+    check_counters();
+  endtask
+
   task automatic finish_run();
     close_epoch();
     wait_cycles(20);
@@ -3251,6 +3299,8 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "wheel") begin
       test_wheel();
+      if ($test$plusargs("update_pairs"))
+        test_update_pairs();
       finish_run();
     end
   end
@@ -3369,6 +3419,14 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "debt_cut") begin
       test_debt_cut();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "update_pairs") begin
+      test_update_pairs();
       finish_run();
     end
   end
@@ -3530,7 +3588,7 @@ module credit_pacer_tb;
 
     if (!(test_name inside {"workload", "resets", "wheel", "share", "onebank", "ports", "regs",
                             "incast", "weights", "rates", "vectors", "skipseen", "park", "floor",
-                            "carry", "insertion", "debt_cut", "unique_mark"})) begin
+                            "carry", "insertion", "debt_cut", "unique_mark", "update_pairs"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
