@@ -98,6 +98,23 @@ CHECK_VIEWS ?= $(VIEWS)
 check-top:
 	bash tests/top/run.sh $(CHECK_VIEWS) $(BUILD)/checks/top
 
+# The margins of the models for a tool with one Liberty for each corner, and
+# hold at the ports at FF. These read figures for the integration notes and
+# fail only when they cannot read them. HANDOFF_PARASITICS=placement with an
+# empty CHECK_SPEF tries a placed database on the placement estimate.
+HANDOFF_WORK ?= $(BUILD)/checks/handoff
+HANDOFF_PARASITICS ?= spef
+.PHONY: handoff-figures
+handoff-figures:
+	mkdir -p $(HANDOFF_WORK)
+	status=0; \
+	$(PYTHON_EXE) scripts/liberty_margins.py $(CHECK_VIEWS) > $(HANDOFF_WORK)/liberty_margins.txt 2>&1 || status=1; \
+	cat $(HANDOFF_WORK)/liberty_margins.txt; \
+	IN=$(CHECK_DB) SPEF=$(CHECK_SPEF) PARASITICS=$(HANDOFF_PARASITICS) CHECK_WORK=$(HANDOFF_WORK) \
+	    $(FLOW_TCL) scripts/port_hold.tcl > $(HANDOFF_WORK)/port_hold.txt 2>&1 || status=1; \
+	cat $(HANDOFF_WORK)/port_hold.txt; \
+	exit $$status
+
 # SIGN-OFF
 # Every stage is rebuilt from an empty flow folder to GDS and the hand-off
 # views. The sign-off command and the project's own checks all run, even

@@ -5,8 +5,10 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
 second pass over the plan and the requirements added S1 to S5, and the work
-towards sign-off found C1 to C29 in the flow, the layout, the views and the
-RTL. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
+towards sign-off found C1 to C35 in the flow, the layout, the views and the
+RTL. The change of release 3.0 (C30 to C33) was reviewed in the same way by a
+reviewer with no part in it, who had the requirements and the changed plan,
+and V1 to V8 are that review's findings. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
 .. list-table::
@@ -499,3 +501,120 @@ the flow run that covers the case.
      - trial r41 (903 leaf nets routed at the trunk stage, no STA-0361),
        release run r42 (0 opens, all ten SRAM clock nets routed), clock
        slew check on r39's, r35's and r42's databases
+   * - C30
+     - Eight senders at interval 4 slots get ``CAP_BASE`` = 0 for one
+       recompute, so their next picks find no allocation and reinsert them
+       255 slots on. The recompute that gives them an allocation again cannot
+       move them, and they wait up to 8,079 cycles (252 slots) with the port
+       idle. Any recompute that leaves an active sender at 0 does the same.
+     - high
+     - A pick with no allocation parks the sender. The update or target-3
+       write that gives it an allocation releases it, and it is inserted at
+       ``c+2``.
+     - ``ports`` with ``+park``, ``pick_park``
+   * - C31
+     - 74 backlogged senders of weight 1 at a capacity of 26 quanta an epoch.
+       The level is 22/64, the sweep floors every allocation to 0 quanta, and
+       nothing is granted in any later epoch.
+     - high
+     - The level is 12.14 and the sweep keeps 14 fraction bits of each
+       allocation, with the reciprocal's argument normalized to 12 bits.
+     - ``incast`` with ``+floor``, ``vectors`` (cases 13 and 14)
+   * - C32
+     - A sender at an interval of 409.6 slots carries a wait of 154 slots in
+       its debt. Moved to burst mode at 1.25 quanta a slot, its next pick adds
+       the whole debt and issues 16 grants in one slot.
+     - high
+     - Burst picks add only the fraction of the debt.
+     - ``weights`` with ``+carry``, ``pick_grants``
+   * - C33
+     - Senders 0 to 255 go idle and come back every 20 slots, one activation
+       every four cycles. Sender 776 is never inserted, because the find-first
+       always answers the lowest candidate, and insertions run at one per 6 to
+       7 cycles.
+     - high
+     - Round-robin batches of 16 senders, inserted without a find-first round
+       trip each. The interface states the bound from the descriptor's edge.
+     - ``rates`` with ``+insertion``
+   * - C34
+     - The spare cells and the repair buffers were made after the supply
+       stage, and the placed database that CI checks had 34,716 open supply
+       pins. No CI step looked at them.
+     - medium
+     - Every cell is joined to its supplies where it is made, and
+       ``check_floorplan.py`` fails on an open supply pin or one on the other
+       net.
+     - ``check_floorplan.py`` on the placed databases of the flow before and
+       after the change, and on copies with one pin opened or moved
+   * - C35
+     - The integration notes gave the top margins and port hold slacks of run
+       r22. Release 2.1's models need 137.9 ps at SS where the notes said
+       128.5 ps, so a top that followed them could miss hold by 9.4 ps.
+     - medium
+     - ``scripts/liberty_margins.py`` and ``scripts/port_hold.tcl``
+       (``make handoff-figures``) read the figures from each release's models
+       and database, and the notes give the current release's.
+     - ``make handoff-figures`` on release 3.0's views and database, and on
+       the models of releases 1.3 and 2.1
+   * - V1
+     - With shares below one quantum an epoch an interval reaches thousands of
+       slots. A sender takes a due grant at 2,620 slots, and the next epoch's
+       update gives it 64 slots, but its debt still holds 2,365 slots, so it
+       is next granted ten epochs later.
+     - high
+     - An update or target-3 write cuts the debt to at most the new interval.
+     - ``weights`` with ``+debt_cut``
+   * - V2
+     - A batch of one sender empties at its insertion start, and a find-first
+       answer formed with the old pointer names the same group while its
+       in-wheel bit is not yet set, so it is inserted twice.
+     - high
+     - The batch leaves out the senders in flight, and only an answer formed
+       with the current pointer is loaded.
+     - scheduler assertions (no batch sender with its in-wheel bit set),
+       ``rates`` with ``+insertion``
+   * - V3
+     - After a zero-capacity epoch every sender is parked, and the next sweep
+       releases two in one cycle from two banks. One release can be lost,
+       leaving a sender parked without a mark and never granted.
+     - medium
+     - One pending release per bank, which holds further updates, taken in
+       turn whatever ``SCHED_EN`` is.
+     - bank assertions, ``incast`` (1,224 parks and releases)
+   * - V4
+     - A parked sender goes idle and comes back. It is not inserted at
+       ``DEFAULT_INTERVAL`` as a new sender is, but waits for the next
+       recompute.
+     - medium
+     - None in the RTL, because a parked sender has no allocation until a
+       recompute gives it one. The interface states it.
+     - ``ports`` (sender 779)
+   * - V5
+     - Picks fill grant bank 0, and a batch's bank-0 senders each wait for a
+       window of that bank, holding the rest of the batch behind them, so a
+       new sender is granted 4 to 6 slots after its descriptor.
+     - medium
+     - None in the RTL. The interface states the bound with the insertions
+       ahead and the bank's windows.
+     - not covered by a test
+   * - V6
+     - The unit sections of the specification still gave the 12.6 level, the
+       whole-quanta sweep, the old burst sum and the single-candidate
+       find-first.
+     - medium
+     - The unit sections follow the RTL of release 3.0.
+     - reading
+   * - V7
+     - The interface said every active sender is on the wheel, ``IN_WHEEL``
+       left out parked senders, and park against update had no row.
+     - low
+     - Rates and bounds, ``IN_WHEEL`` and Requests that meet cover parked
+       senders.
+     - reading
+   * - V8
+     - A wheel word written through target 4 with head 0x3FF and listed 0
+       gives the next inserted sender ``link`` 0x3FF with ``link_valid`` 0,
+       the parked mark, so an update could release a listed sender.
+     - low
+     - Every grant word write with ``link_valid`` 0 carries ``link`` 0.
+     - ``pick_park``, ``ports`` with ``+unique_mark``

@@ -188,14 +188,35 @@ Rates and bounds
   quanta per slot in burst mode.
 - The grants of one epoch (by their epoch field) never exceed the capacity of
   that epoch.
-- An active sender with an allocation is granted within 2 slots of becoming
-  active (insertion at ``c+2``) and, from then on, within its interval plus one
-  slot, as long as the grant port keeps up and the budget is not spent.
+- A sender with an allocation that becomes active while it is not listed, with
+  no other sender waiting for insertion, is granted within 3 slots and 16
+  cycles of the transfer edge of the descriptor that makes it active
+  (insertion at ``c+2``). From then on it is granted within its interval plus
+  one slot. Both hold as long as the grant port keeps up and the budget is not
+  spent.
+- Senders that wait for insertion are served in round-robin batches of 16
+  senders, so a waiting sender is inserted after at most 1,023 insertions of
+  other senders. An insertion takes a cycle that no pick takes, outside the
+  last three cycles of a slot, and in a grant bank that picks fill it waits
+  for one of the bank's windows for lower clients. The bound above then grows
+  by the time of the insertions ahead. With 256 senders made active back to
+  back, one descriptor every two cycles at ``S`` = 32, insertions took 8.5 to
+  10 cycles each and the last first grant came 2,214 cycles after its
+  descriptor (testbench run ``rates`` with ``+insertion``).
 - A sender that becomes active again while it is still listed keeps its wheel
   entry and its debt, and is granted at its listed slot. The bound for a newly
   active sender applies to a sender that is not listed.
-- Every active sender is on the wheel exactly once: it is never granted at
-  twice its rate, and never left without grants while it has an allocation.
+- Every active sender is on the wheel exactly once, or parked when its last
+  pick found no allocation. It is never granted at twice its rate, and never
+  left without grants while it has an allocation.
+- A parked sender is granted nothing. The interval update, or the window write
+  of target 3, that gives it an allocation releases it, and it is then
+  inserted and granted like a newly active sender. A parked sender that goes
+  idle and becomes active again waits for such an update, which the next
+  recompute gives it. With ``SHARE_EN`` = 0 only a window write releases it.
+- An interval update, or a window write of target 3, also cuts a carried wait
+  to at most the new interval. The sender's next pick is therefore at most 255
+  slots after the update, and it is granted at the new interval from then on.
 - No pick that starts after the transfer of a descriptor that takes a sender's
   demand to 0 grants that sender. Grants of its earlier picks still go out:
   those in the pick pipeline, the four-entry grant FIFO and the port register.
@@ -222,7 +243,7 @@ low) until the core has answered.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4350_0020
+     - 0x4350_0030
      - [31:16] block code, [15:4] base version, [3:0] metal revision (see
        ID below)
    * - 0x004
@@ -298,7 +319,8 @@ low) until the core has answered.
      - ``LEVEL``
      - RO
      - 0
-     - [17:0] level of the last recompute, 12.6
+     - [25:0] level of the last recompute, 12.14 (release 2.1 and earlier:
+       [17:0], 12.6)
    * - 0x050
      - ``RECOMPUTE``
      - RO
@@ -343,7 +365,7 @@ low) until the core has answered.
      - ``IN_WHEEL``
      - RO
      - 0
-     - [10:0] senders on the wheel
+     - [10:0] senders on the wheel or parked
    * - 0x080
      - ``WIN_ADDR``
      - RW
@@ -416,9 +438,15 @@ low) until the core has answered.
      - release 2.0 for the same base tape-out, with each SRAM clock gated on its enable
      - 0x4350_0020
      - yes
+   * - 3.0
+     - base, with parked senders released by their update, fractional
+       allocations, burst picks that ignore a carried wait and round-robin
+       insertion
+     - 0x4350_0030
+     - yes
 
-The metal revision of release 2.0 comes from tie cells, so a metal-only change
-of it will read 0x4350_0021. Release 2.1 changes no function, port or
+The metal revision comes from tie cells, so a metal-only change of release 3.0
+will read 0x4350_0031. Release 2.1 changes no function, port or
 register, so software reads it exactly as release 2.0. Of these releases, only those that read
 0x4350_0001 lack ``SKIP_SEEN``.
 
@@ -455,8 +483,10 @@ is never granted.
 The transfer that writes ``WIN_CMD`` completes when the memory access is done.
 Other targets end with ``apb_slverr``. Whole-word writes of grant and wheel
 words are meant for a stopped scheduler (``SCHED_EN`` = 0 and ``PICK_BUSY`` =
-0); while it runs they can break its lists. The word formats are those of the
-specification's Memories section.
+0); while it runs they can break its lists. A grant word written whole with
+``link_valid`` 0 and ``link`` 0x3FF reads as parked, and the next update with
+an allocation releases that sender even if it is listed. The word formats are
+those of the specification's Memories section.
 
 Requests that meet
 ------------------
@@ -475,6 +505,11 @@ Requests that meet
    * - interval update and pick of one sender
      - neither is lost; the pick uses the old or the new interval, the new
        interval stays
+   * - interval update with an allocation and a pick that parks the sender
+     - the sender is released, whichever reaches the bank first
+   * - release of a parked sender while ``SCHED_EN`` is 0
+     - the release is kept, and the sender is inserted once ``SCHED_EN`` is
+       set
    * - interval update of the share engine and window write (target 2 or 3) of
        one grant word
      - the order is free, and the word holds the ``interval`` and ``per_slot``

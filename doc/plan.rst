@@ -166,7 +166,8 @@ Grant word (``fakeram_256x64``, four banks)
      - carried wait or fraction, 15.6
    * - [62:53]
      - ``link``
-     - next sender in the same wheel list
+     - next sender in the same wheel list, 0 when ``link_valid`` is 0, or
+       0x3FF with ``link_valid`` 0 for a parked sender
    * - [63]
      - ``link_valid``
      - the link is valid
@@ -267,19 +268,24 @@ At ``epoch_start`` the share engine starts a recompute with the new capacity
 Water-filling
 ~~~~~~~~~~~~~
 
-The level ``lambda`` is in quanta per unit of weight, 12.6, saturating at its
+The level ``lambda`` is in quanta per unit of weight, 12.14, saturating at its
 all-ones value, which stands for no limit. Pass 1 starts at level 0, in which no
 sender is satisfied, so it only sums the weights of the active senders. Pass
 ``p`` reads every active sender's demand ``d`` and weight ``w``. A sender is
-satisfied when ``d <= floor(lambda * w)``. The lanes add up ``D``, the demand
+satisfied when ``d * 2^14 <= lambda * w``, with ``lambda`` taken as its raw
+26-bit value. The lanes add up ``D``, the demand
 of the satisfied senders, ``W``, the weight of the others, and the number of
 satisfied senders. After the pass:
 
 - ``W = 0``: every sender is satisfied. The level becomes all-ones and the
   passes stop.
-- otherwise ``lambda = min(((max(0, C - D) * recip(W)) >> 14), all-ones)``.
+- otherwise ``lambda = min(((max(0, C - D) * recip(W)) >> 6), all-ones)``.
 - the passes stop after pass 4, or after a pass from pass 2 on that satisfied no
   more senders than the pass before it.
+
+``W`` is at most 1,024 x 15 = 15,360, so ``recip(W)`` is at least 68 and the
+level is above 0 whenever ``C - D`` is. Capacity is never left unshared
+because the level rounds to 0.
 
 ``recip(x) = floor(2^20 / x)`` for ``1 <= x < 2^16``. One reciprocal unit and
 one multiplier are shared by the level updates and the final sweep.
@@ -288,22 +294,35 @@ Final sweep
 ~~~~~~~~~~~
 
 The sweep reads the senders in order, one per cycle at every ``LANES``, and
-keeps ``left``, the capacity not yet allocated (starting at ``C``).
+keeps ``left``, the capacity not yet allocated. Allocations and ``left`` keep
+the 14 fraction bits of ``lambda``, so a sender whose share is below one
+quantum per epoch is still granted, at a longer interval. Below, ``A`` and
+``left`` are counted in units of ``2^-14`` quantum, and ``lambda`` is its raw
+26-bit value. ``left`` starts at ``C * 2^14``.
 
 - ``d = 0``: no update; the stored interval stays.
-- otherwise ``a = min(d, floor(lambda * w), left)`` and ``left -= a``.
-- ``a = 0``: the update writes ``interval = 0, per_slot = 0`` (no allocation).
-- ``a >= Es``, with ``Es = E >> log2(S)``: burst mode,
-  ``per_slot = min(max((a * recip(Es)) >> 14, 1.0), 63.98)``, ``interval = 0``.
-  The lower clamp is needed because ``recip`` truncates: at ``Es = 300`` an
-  allocation of 300 would otherwise give ``per_slot = 63/64`` and read as no
-  allocation.
-- otherwise interval mode,
-  ``interval = min((Es * recip(a)) >> 14, 2^14 - 2^-6)``, ``per_slot = 0``.
+- otherwise ``A = min(d * 2^14, lambda * w, left)`` and ``left -= A``.
+- ``A = 0``: the update writes ``interval = 0, per_slot = 0`` (no allocation).
+- ``A >= Es * 2^14``, with ``Es = E >> log2(S)``: burst mode,
+  ``per_slot = min(max(((A >> 8) * recip(Es)) >> 20, 1.0), 63.98)``,
+  ``interval = 0``. The lower clamp is needed because ``recip`` truncates: at
+  ``Es = 300`` an allocation of 300 would otherwise give ``per_slot = 63/64``
+  and read as no allocation.
+- otherwise interval mode, with ``k = max(0, bitlength(A) - 12)``,
+  ``interval = min((Es * recip(A >> k)) >> k, 2^14 - 2^-6)``, ``per_slot = 0``.
+  The shift keeps the reciprocal's argument within 12 bits, where it is exact
+  to about 2^-8, whatever the size of ``A``.
+
+Both results are written as the raw fields of the grant word, 14.6 and 6.6.
+The smallest allocation that the interval field can pace is
+``Es / 16,384`` quanta per epoch. A smaller one gets the longest interval,
+and the epoch budget keeps the grants within capacity.
 
 ``recip(Es)`` is computed once before the sweep. Each update goes to the grant
 bank of its sender, where it is a read-modify-write of ``interval`` and
-``per_slot`` only.
+``per_slot``. It also cuts ``debt`` to at most the new ``interval``, so a wait
+carried from a long interval never outlasts an interval cut. A window write of
+target 3 does the same.
 
 Lanes and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -381,10 +400,13 @@ Debt arithmetic in cycle 2, with ``c`` the current slot:
 
 - the active bit of ``p`` is clear: no grant, no reinsertion, the in-wheel bit
   is cleared.
-- no allocation: ``k = 0``, ``n = c + 255``, debt unchanged.
+- no allocation: ``k = 0``, the sender is parked. It is not reinserted, its
+  in-wheel bit stays set, and its grant word is written in cycle 5 with the
+  parked mark (``link_valid`` 0, ``link`` 0x3FF) and the debt unchanged.
 - budget empty: ``k = 0``, ``n = c + 1``, debt unchanged.
-- burst mode: ``t = debt + per_slot``, ``k = min(floor(t), S/2, budget)``,
-  ``debt = frac(t)``, ``n = c + 1``.
+- burst mode: ``t = frac(debt) + per_slot``, ``k = min(floor(t), S/2, budget)``,
+  ``debt = frac(t)``, ``n = c + 1``. A wait carried from interval mode is
+  dropped, because it is not credit.
 - interval mode, ``debt < 1.0`` (due): ``k = 1``, ``t = debt + interval``,
   ``adv = min(max(floor(t), 1), 255)``, ``debt = max(t - adv, 0)``,
   ``n = c + adv``.
@@ -413,12 +435,31 @@ Slot boundary races
 Insertion
 ~~~~~~~~~
 
-The in-wheel bitmap (1,024 flops) is set and cleared by the scheduler alone. A
-pipelined find-first over ``active & ~in_wheel`` gives one candidate at a time.
-The candidate is inserted at slot ``c+2``: a read-modify-write of its grant word
-sets ``debt = 0`` and ``link`` to the old head of ``c+2``. A word with no
+The in-wheel bitmap (1,024 flops) is set and cleared by the scheduler alone.
+The candidates are ``active & ~in_wheel``, in 64 groups of 16 senders. A
+pipelined find-first names the first non-empty group at or after a group
+pointer, wrapping round. The scheduler loads that group's candidates as a
+batch and moves the pointer past the group. The batch leaves out the senders
+whose insertion is in flight, and only an answer formed with the current
+pointer is loaded, so no sender is inserted twice. It inserts the batch's senders one
+after another, lowest first, and loads the next batch when this one is empty,
+so a waiting sender is inserted after at most 1,023 others.
+
+Each candidate is inserted at slot ``c+2``: a read-modify-write of its grant
+word sets ``debt = 0`` and ``link`` to the old head of ``c+2``. A word with no
 allocation gets ``interval = DEFAULT_INTERVAL`` as well, so that a sender that
-was idle during the last sweep is paced at once.
+was idle during the last sweep is paced at once. Insertions give way to picks
+and start in no cycle of the last three of a slot.
+
+A parked sender keeps its in-wheel bit, so it is no candidate. An interval
+update, or a window write of ``interval`` and ``per_slot`` (target 3), that
+finds the parked mark and gives the sender an allocation clears the mark and
+releases the sender. Each bank controller holds one release
+and starts no further update or target-3 write until the scheduler has taken
+it. The scheduler takes one release per cycle, the banks in turn, whatever
+``SCHED_EN`` is, and clears the in-wheel bit. The sender is then
+inserted like a newly active one. A parked sender that goes idle stays parked
+until an update gives it an allocation.
 
 Grant bank controller
 ~~~~~~~~~~~~~~~~~~~~~
@@ -976,9 +1017,11 @@ sender in one grant bank, picks keep 7 of every 8 starts and reach 806 Gb/s.
 Field widths
 ~~~~~~~~~~~~
 
-- The longest interval is one quantum per epoch at the longest epoch,
-  ``(2^18 - 1) / 32`` = 8,191 slots, within the 14 integer bits of
-  ``interval``. A longer wait is carried in ``debt`` 255 slots at a time.
+- ``interval`` saturates at 16,383.98 slots, the largest value of its 14
+  integer bits. One quantum per epoch at the longest epoch,
+  ``(2^18 - 1) / 32`` = 8,191 slots, fits. Smaller shares saturate, as the
+  Final sweep states. A wait longer than 255 slots is carried in ``debt``
+  255 slots at a time.
 - ``per_slot`` reaches ``S/2`` = 32 quanta, within its 6 integer bits.
 - Six fraction bits give a rate error of at most 1/64 of a slot per quantum,
   below 1.6% at the shortest interval of interval mode (one slot), and always

@@ -96,6 +96,13 @@ gives sender ``p``. A write is counted in the cycle that ends with its edge.
        specification applied to the word read in cycle 1 and to ``budget`` in
        cycle 2. A write of the same word that lands at the end of cycle 1 is
        forwarded in place of the read
+   * - ``pick_grants``
+     - the grants of a pick equal ``k`` of the debt arithmetic on the same
+       word and budget
+   * - ``pick_park``
+     - a pick with no allocation writes the parked mark and is not
+       reinserted, and no other grant word write has ``link_valid`` 0 with a
+       non-zero ``link``
 
 A failure goes to the bench's error list, so the run ends with
 ``BENCH FAIL``. At the end of the run each check prints a ``CHECK`` line with
@@ -130,11 +137,10 @@ The lower bounds hold only when the grant port keeps up and the budget is not
 spent, so the tests that use them keep the allocated load well below the port
 rate of 16 grants per 32-cycle slot.
 
-A sender whose last pick found no allocation is parked 255 slots ahead, and a
-later recompute does not move it. A sender that becomes active while a
-recompute runs can be given no allocation by that recompute. The tests
-therefore activate new senders just after a recompute ends and never follow a
-zero-capacity epoch with spacing checks on the same senders.
+A sender whose pick found no allocation is parked, and the recompute that
+gives it an allocation again releases it. The share run follows its
+zero-capacity epoch with spacing and count checks on the same senders, and
+the park test bounds the first grant after the release (see below).
 
 Figures
 -------
@@ -198,14 +204,18 @@ Each entry is one run. The bench adds ``+period_ns`` last.
    * - ``+test=resets +seed=2 +apb_phase_ps=7777``
      - the same trials at other offsets and another clock phase
      - Resets
-   * - ``+test=wheel``
+   * - ``+test=wheel +update_pairs``
      - 1 to 12 senders due every slot with and without stalls, at ``S`` = 32
        and 64. Single-entry and two-entry slots under long stalls across the
        slot boundary. Sixteen listed senders whose demand toggles. Spacing
        and count bounds, then a walk of the stopped wheel through ``HEAD``,
-       the wheel words and the links
+       the wheel words and the links. Then the update-pairs test: 192
+       rarely picked senders of bank 0 whose shares change every sweep,
+       beside burst senders of the other banks and 30% grant stalls, so that
+       lower accesses of bank 0 start three cycles apart. Every bank-0 word
+       is read back after two sweeps
      - Slot boundary races, Insertion, Requests that meet (reinsertion,
-       splice, two pending writes)
+       splice, two pending writes), Grant bank controller
    * - ``+test=share``
      - the first recompute after reset, demands 10, 40 and 50 of 100 quanta
        (exactly 10, 40 and 50), pending below 256 bytes (one quantum and a
@@ -229,17 +239,28 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        updates, so the update queue fills and the share engine spills. The
        senders sit in four runs of 16 words and alternate between intervals
        of 2 and 2,048 slots and burst mode. Their grant words are read back
-       with the scheduler stopped. Last, a core reset about 1,500 cycles into
-       the next sweep of bank 0, after which those grant words must read 0
+       with the scheduler stopped. Last, 64 consecutive words of bank 0 get
+       new shares, and a core reset about 1,150 cycles into their sweep, with
+       updates queued, after which those grant words must read 0
      - Grant bank controller, Requests that meet (sustained descriptors of one
        bank, interval update and pick), Final sweep, Initialization sweep
-   * - ``+test=ports +seed=3``
+   * - ``+test=ports +seed=3 +park +unique_mark``
      - descriptors offered on every cycle against 35% and 70% grant stalls,
        random ``queue_depth``, random gaps in the offer. A never-active sender
        is granted within three slots at ``DEFAULT_INTERVAL``, a changed
        ``DEFAULT_INTERVAL`` is used at insertion, and a sender left with no
-       allocation leaves the wheel and comes back with the default interval
-     - Descriptors, Grants, Insertion
+       allocation is parked, stays parked while idle and is granted within
+       three slots of the recompute that gives it an allocation. Then the
+       park test: eight senders at interval 4 slots, ``CAP_BASE`` = 0 for
+       one recompute, which parks all eight (the parked mark read back), and
+       ``CAP_BASE`` = 4,096 about 300 slots later. Each must be granted
+       within 5 slots and 24 cycles of that recompute's end. Last, the
+       unique-mark test: with the scheduler stopped, every empty wheel slot
+       is written through target 4 with head 0x3FF and listed 0, then 24
+       senders are inserted and 16 of them made idle. No grant word with
+       ``link_valid`` 0 may read a non-zero link
+     - Descriptors, Grants, Insertion, Rates and bounds (parked senders),
+       Grant word
    * - ``+test=regs +skipseen``
      - access during the sweep, reset values, read-write fields, refused
        writes to read-only and unlisted addresses, every window target and the
@@ -253,29 +274,75 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        write of 0 and writes of bit 3 to other registers, clears on a write
        of 1 to ``STATUS`` with no ``apb_slverr``, is not cleared by a reset
        of the APB side alone, is cleared by a core reset, and ``ID`` reads
-       0x4350_0020
+       0x4350_0030
      - Registers, Window targets, Rate controller, Initialization sweep
-   * - ``+test=incast``
+   * - ``+test=incast +floor``
      - 100 senders arrive while a recompute runs, three times, with
        ``INCAST_GAIN`` = 16. Per-epoch grants against the ``CAPACITY`` of that
-       epoch, the incast cut, a cut to 0, and the depth cut in 4.4
-     - Rate controller, Rates and bounds
-   * - ``+test=weights``
+       epoch, the incast cut, a cut to 0, and the depth cut in 4.4. Then the
+       floor test: 74 backlogged senders of weight 1 at ``INCAST_GAIN`` = 55,
+       so the capacity is 26 quanta an epoch. Each grant word against the
+       reference, no epoch above 26 grants, at least 90% of 26 an epoch on
+       average, and each sender's count within its rate bounds
+     - Rate controller, Rates and bounds, Final sweep
+   * - ``+test=weights +carry +debt_cut``
      - weight writes to one streaming sender and to two senders of one bank,
        whole-word writes racing a descriptor stream (the word must fit one
-       order of the two), and the written weight used by the next recompute
-     - Arrival bank controller, Requests that meet (descriptor and APB write)
-   * - ``+test=rates +seed=4``
+       order of the two), and the written weight used by the next recompute.
+       Then the carry test: a sender at an interval of 409.6 slots, moved to
+       burst mode at 1.25 quanta per slot by a target-3 write right after
+       a grant. Every pick must issue 1 or 2 grants. Then the debt-cut test:
+       a sender at 4,000 slots carries 3,745 slots of debt, and a target-3
+       write, and later a share engine update, cut its interval to 4 slots.
+       The debt must read back at most 4 slots and the first grant come
+       within 260 slots and 48 cycles, then at the new spacing
+     - Arrival bank controller, Requests that meet (descriptor and APB
+       write), Debt arithmetic, Final sweep (debt cut)
+   * - ``+test=rates +seed=4 +insertion``
      - 40 senders with random weights sharing 2,400 quanta per epoch of
        8,192 cycles, which the port could take 4,096 times. Spacing and both
-       count bounds, then upper bounds under 25% stalls and a wheel walk
-     - Rates and bounds
+       count bounds, then upper bounds under 25% stalls and a wheel walk.
+       Then the insertion test: a single activation at every position in a
+       slot at ``S`` = 32 and 64 (first grant within 3 slots and 16 cycles),
+       256 activations back to back, and a sender activated behind 256
+       senders that go idle and come back every 20 slots. The last two are
+       bounded by the insertions ahead at 13 cycles each
+     - Rates and bounds, Insertion
 
 The skip-seen and ``ID`` checks were seen to fail on two copies of the RTL.
 With ``skip_event`` tied to 0 the regs run failed with 12 errors (``first
 skip: SKIPPED moved from 0 to 1 without SKIP_SEEN``). With the metal revision
 set to 1 the regs run, both resets runs and the onebank run failed on ``ID``
 (``reads 0x43500021, expected 0x43500020``).
+
+The park, floor, carry and insertion tests were run on the RTL of release
+2.1, and each failed:
+
+- park: ``sender 130 first granted 7129 cycles after the recompute end,
+  bound 184``, and no parked mark in any of the eight words.
+- floor: ``sender 3 (d 4095 w 1 a 5756) has interval 0x00000 per_slot 0x000,
+  expected 0x0b600 0x000``, and 0 grants an epoch.
+- carry: ``pick 0 of sender 321 issued 16 grants at 1.25 per slot``, and
+  ``pick_grants`` failed on the same pick.
+- insertion: ``sender 776 not granted in 20000 cycles after its descriptor
+  under churn, bound 3453``.
+
+On release 3.0 the same runs measured a first grant 0 cycles after the park
+test's release was seen, 24.55 grants an epoch in the floor test (26, 26 and
+22 in turn), picks of 1 or 2 grants in the carry test, and in the insertion
+test 81 and 145 cycles for a single activation at ``S`` = 32 and 64, 2,147 to
+2,214 cycles for the last of 256 back-to-back activations, and 247 to 268
+cycles for the sender behind the churn. The carry test also passes on a copy
+without the burst rule, because the target-3 write cuts the debt as well, so
+the burst rule alone is checked by ``pick_grants``, not at the ports.
+
+The debt-cut test failed on a copy without the cut (``reads interval 0x00100
+debt 0x03a840 after the write`` and ``not granted within 8368 cycles of the
+cut``) and on release 2.1. On release 3.0 the first grant came 7,552 cycles
+after the target-3 write and 1,759 cycles after the update's recompute was
+seen to end. The unique-mark test failed with 41 errors on a copy whose
+stage 5 write keeps the head of an empty slot as the link, and on release
+2.1, which does the same.
 
 Every sender
 ------------
@@ -493,7 +560,12 @@ resets and the onebank runs on ``ID``.
   2.0 set to 1, and on one that gave ``SKIP_SEEN`` to release 1.4 alone.
 - ``scripts/check_floorplan.py`` was seen to fail on a placed database with
   one descriptor pin moved to the east edge. It also fails unless the spare
-  cells are fixed and the spare flops are on ``clk`` and off the chains.
+  cells are fixed and the spare flops are on ``clk`` and off the chains, and
+  on any cell whose VDD or VSS pin is open or on the other net. That part
+  failed on the placed database of the flow of release 2.1 (34,716 open
+  pins, 1,384 spare cells and the placer's and repair's buffers), on copies
+  of release 3.0's with one spare's VDD pin opened and one tie cell's VSS
+  pin moved onto VDD, and on a copy without the VSS net.
 - ``flow/metal_eco.py`` stops, and writes nothing, on a missing anchor or
   pin, a spare type with no free cell, a line of the patch it cannot parse,
   a gate that has no free spare within reach, and wrong arguments. Each was
@@ -523,6 +595,22 @@ Open items
   of the RTL.
 - The pick latency checks are not part of sign-off's bench, mutant or
   gate-level runs. They run only in ``tb/pick_checks.sh`` on the RTL.
+- The insertion test's 13 cycles per insertion is the measured mean of 8.5
+  to 10 cycles plus about 30%, not a worst case derived from the rules. No
+  test makes picks fill one grant bank while a batch of that bank's senders
+  waits (design review, row V5).
+- The park test's first-grant figure reads 0, because the grants come before
+  the register poll that sees the recompute end, so only its upper bound
+  acts. The debt-cut test's update half is bounded from that poll too, up
+  to about 2,100 cycles after the update itself.
+- Since the debt cut, the carry test's target-3 write clears the carried
+  wait by itself, so the burst rule is checked by ``pick_grants`` and not at
+  the ports.
+- The update-pairs test relies on the pick timing to give lower accesses
+  three cycles apart (37 on release 3.0), and nothing at the ports counts
+  them. The onebank run's reset is aimed by a cycle count after a register
+  poll. A change of sweep speed can move either out of its window, which
+  only a mutant run would show.
 - The RTL's own assertions are evaluated from time zero. A run started with
   every flop at a random value (``+verilator+rand+reset+2``) can stop on one
   of them before the reset synchronizers have acted. Sign-off's bench and
@@ -572,7 +660,26 @@ same RTL:
      - grant words of bank 0 that were queued at the reset read nonzero
        after the initialization sweep
 
-Two survivors remain. Neither is visible at the ports.
+On the RTL of release 3.0 the bench first caught 27 of the 30 mutants drawn
+over all modules and 18 of the 20 in control logic. Two of the survivors now
+fail a run, and one is not visible at the ports:
+
+- ``cp_grant_path.sv:50``, ``bank_rst[0]`` stuck at 0. The onebank run's
+  reset fell between two runs of bank-0 updates, with none queued. It now
+  lands with two queued, and the mutant reads ``grant word of sender 112
+  reads 0x0000000000000080 after a core reset``.
+- ``cp_grant_bank.sv:340``, ``lower_slot`` inverted in bank 0. Two lower
+  accesses three cycles apart then share one context slot. The bench had at
+  most one such pair in bank 0 in any run. The update-pairs test makes 37,
+  and the mutant fails it with 117 errors.
+- ``cp_find_first.sv:54``, ``group_any[50]`` stuck at 1 in the block's
+  lowest group. It differs only on a wrap with groups 48 to 50 empty and
+  every candidate above group 50, where it loads an empty batch of group
+  50 and the right group 3 cycles later, at most once a pass of the
+  pointer. No sender is skipped, and the insertion run gave the same
+  figures on a copy with the mutant.
+
+Two survivors of release 2.0's draw remain. Neither is visible at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +689,8 @@ Two survivors remain. Neither is visible at the ports.
    * - ``cp_arrival_bank.sv:82``, ``init_active`` stuck at 0 in the monitor
        edge
      - during the sweep ``init_done`` is low, which already keeps every lower
-       client off the bank
+       client off the bank. The only reader of the monitor edge is
+       ``init_done && !monitor_edge``, so the mutant is equivalent
    * - ``cp_regs.sv:360``, ``init_done`` stuck at 1 in the arrival window
        start
      - the arrival path and its banks gate window accesses on ``init_done``

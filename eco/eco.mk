@@ -5,9 +5,8 @@
 # make's command line or set here. The patch is applied to a copy, whose
 # synthesis is the reference of sign-off's equivalence check, and the gates
 # are mapped onto the spares of the base's final database, which make builds
-# first. Release 2.0 carries release 1.6's change in its sources and has no
-# metal-only change yet. Release 1.6 is built at its own commit (README,
-# Releases).
+# first. Release 3.0 has no metal-only change yet. Releases 1.4 and 1.6
+# are built at their own commits (README, Releases).
 ECO_DIR    := $(BUILD)/eco
 ECO_SRC    := $(ECO_DIR)/src
 ECO_FLOW   := $(ECO_DIR)/flow
@@ -22,7 +21,7 @@ ECO_JOBS   ?= $(JOBS)
 eco-given:
 	@if [ -z "$(ECO_PATCH)" ] || [ -z "$(ECO_GATES)" ] || [ -z "$(ECO_CONFIG)" ]; then \
 	    echo "no metal-only change is given (ECO_PATCH, ECO_GATES, ECO_CONFIG)."; \
-	    echo "Release 2.0 has none; releases 1.5 and 1.6 are built by make signoff and make eco-signoff at commit ee75883."; \
+	    echo "Release 3.0 has none; releases 1.4 and 1.6 are built by make eco-signoff at the commits of the README's release table."; \
 	    exit 1; \
 	fi
 

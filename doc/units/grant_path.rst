@@ -7,10 +7,11 @@ controllers (``u_grant_bank[0..3].u_ctrl``, each driving one 256x64 macro
 through ``cp_ram_grant`` as ``u_ram``), the wheel controller (``u_wheel``,
 with ``cp_ram_wheel`` as ``u_ram``) and the grant generator
 (``u_grant_gen``). The scheduler owns the head register, the slot timer, the
-in-wheel bitmap, the budget and the splice queue. It runs one access pipeline
-that carries picks and insertions, and every grant word and wheel access of
-that pipeline has a fixed cycle. The bank controllers add the lower clients
-(splices, interval updates and window accesses) around it.
+in-wheel bitmap, the insertion batch, the budget and the splice queue. It runs
+one access pipeline that carries picks and insertions, and every grant word
+and wheel access of that pipeline has a fixed cycle. The bank controllers add
+the lower clients (splices, interval updates and window accesses) around it,
+and they find the parked senders that an update releases.
 
 Sender ``s`` is word ``s[9:2]`` of bank ``s[1:0]``. Slot ``n`` is half
 ``n[0]`` of wheel word ``n[7:1]``. Cycle numbers below count from the cycle in
@@ -66,9 +67,19 @@ Internal interfaces
      - cluster, scheduler
      - a wheel window access waits. Insertions hold off so that it finds a
        free read cycle
-   * - ``candidates``, ``found``, ``index``
+   * - ``candidates``, ``group_pointer``
      - scheduler, find-first
-     - ``active & ~in_wheel``, and its lowest set bit three edges later
+     - ``active & ~in_wheel``, and the first group of 16 to look at
+   * - ``group_found``, ``group``
+     - find-first, scheduler
+     - a group with a candidate, and its number, three edges after the
+       candidates
+   * - ``unpark_request``, ``unpark_word``
+     - banks, scheduler
+     - a parked word was given an allocation, and that word. From flops
+   * - ``unpark_taken``
+     - scheduler, banks
+     - the release is taken in this cycle
    * - ``gen_push``, ``gen_sender``, ``gen_count``, ``gen_epoch``
      - scheduler, generator
      - one FIFO entry ``(sender, k, epoch)`` for a pick with ``k > 0``
@@ -103,7 +114,8 @@ earliest.
      -
    * - 2
      - ``active[p]`` taken from the row. Debt, ``k`` and target
-       ``n = c + adv``. In-wheel bit of an inactive ``p`` cleared
+       ``n = c + adv``. In-wheel bit of an inactive ``p``, or of a released
+       sender, cleared
      -
      -
    * - 3
@@ -123,12 +135,13 @@ earliest.
 The arithmetic of cycle 2 follows the specification's list in its order. The
 cases are tested in this priority: inactive sender, no allocation, empty
 budget, burst mode (``per_slot >= 1.0``), interval mode due, interval mode not
-due. The burst count is ``min(floor(debt + per_slot), S/2, budget)``, and
-``S/2`` is 16 or 32. A sender with ``per_slot >= 1.0`` is taken as burst mode
-whatever its interval holds.
+due. The burst count is ``min(floor(frac(debt) + per_slot), S/2, budget)``,
+and ``S/2`` is 16 or 32. A sender with ``per_slot >= 1.0`` is taken as burst
+mode whatever its interval holds.
 
 An inactive pick does not write its grant word and does not touch the wheel.
-Its write edge in the bank stays reserved and idle.
+Its write edge in the bank stays reserved and idle. A pick that finds no
+allocation parks its sender, as described under Park and release.
 
 The new slot entry of cycle 4 is ``head = p``, ``listed = 1``, the old tail
 (or ``p`` when the slot was empty) and the count plus one. The link of ``p``
@@ -154,19 +167,51 @@ reserved at a time, so four entries keep the port busy without a stall.
 Insertion
 ~~~~~~~~~
 
-The find-first reduces ``active & ~in_wheel`` in three register stages. The
-first stage finds the lowest set bit of each 16-bit group, the second that of
-each 256-bit block and the third that of the whole vector. Each stage is a
-16-input or 4-input priority pick.
+The candidates ``active & ~in_wheel`` form 64 groups of 16 senders, and the
+find-first names a group, not a sender. It takes the group pointer from the
+scheduler and works in three register stages:
 
-The answer is three edges old, so the scheduler checks it before it takes it
-into the candidate register. The answer's in-wheel bit was clear in the vector
-it came from, and only the insertions started since then can have set it. The
-scheduler therefore takes the answer only when it is neither the candidate
-that starts in this cycle nor an insertion in cycles 1 to 4, and it never
-reads the bitmap for it. A bit set by an insertion is not cleared before that
-sender's first pick, which comes after cycle 4. The candidate register holds
-one sender until its insertion starts.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - one OR over the 16 candidates of each group (``group_any``)
+   * - 2
+     - two answers for each block of 16 groups: its lowest non-empty group,
+       and its lowest non-empty group at or after the pointer. A block after
+       the pointer's block counts whole, and a block before it counts nothing
+   * - 3
+     - the first block with an answer at or after the pointer, else the lowest
+       non-empty group, which wraps round. ``group_found`` is high when any
+       group is non-empty
+
+Each stage is a 16-input or 4-input priority pick. An answer reflects the
+candidates of three cycles before and the pointer of two cycles before.
+
+The scheduler inserts one group at a time from the batch register, which
+holds the group (``batch_group``) and a 16-bit mask of its senders still to be
+inserted (``batch_mask``). When the mask is empty and a group is found, the
+batch loads that group's 16 bits of the live candidate vector, and the
+pointer moves to the next group. The candidate register takes the lowest set
+bit of the mask whenever it is empty or its insertion starts, and that bit
+leaves the mask. Within a batch the candidate register is thus refilled in the
+cycle in which its insertion starts, without waiting for the find-first.
+
+Two rules keep a sender from being inserted twice or out of turn:
+
+- The batch leaves out the held candidate and an insertion in stage 1, whose
+  in-wheel bits are still clear. Every later insertion has set its bit, so the
+  live vector no longer shows it.
+- A batch loads only when the pointer has not moved at either of the last two
+  edges (``pointer_moved``), so the answer was formed with the current
+  pointer. A stale answer could name a group behind the pointer and break the
+  round robin.
+
+A batch therefore loads at most once in three cycles, which sets the rate for
+groups of one sender. An answer that names a group emptied in the meantime
+loads an empty mask, moves the pointer and costs the same three cycles.
 
 An insertion uses the pick pipeline with the same cycles. It starts only in a
 cycle in which no pick starts, because both read the wheel in cycle 3. It
@@ -176,7 +221,8 @@ differs from a pick in these points:
   which keeps the 1,024 bits off the start decision. The candidate is decoded
   in cycle 0 into a registered row select and column select of 32 bits each,
   and each bit of the bitmap sees only their AND. The clear of an inactive
-  pick's bit in cycle 2 is decoded in cycle 1 in the same way.
+  pick's bit in cycle 2, or of a released sender's bit, is decoded one cycle
+  ahead in the same way.
 - there is no pop and no FIFO entry.
 - cycle 2 sets ``debt = 0`` and ``n = c + 2``, and gives ``interval =
   DEFAULT_INTERVAL`` to a word with no allocation.
@@ -185,6 +231,35 @@ differs from a pick in these points:
 
 Insertions hold off in the last three cycles of a slot and while an advance
 waits, so that the advance finds a free wheel read cycle.
+
+Park and release
+~~~~~~~~~~~~~~~~
+
+A pick of an active sender whose word has no allocation parks the sender. The
+park runs through stages 3 to 5 like a pick, with no FIFO entry, no budget
+charge and no wheel access, so an advance can take its cycle 3 wheel read. In
+cycle 5 it writes the grant word with the debt and fields it read and with
+``link_valid`` 0 and ``link`` 0x3FF (``PARKED_LINK``). The in-wheel bit stays
+set, so the find-first never offers a parked sender and ``in_wheel_count``
+includes it. Every other clear ``link_valid`` is written with ``link = 0``,
+so only a whole-word window write (target 2) can forge the mark.
+
+The bank finds the mark. In cycle 1 of an update, or of a window write of
+target 3, it compares bits [63:53] of the macro data with the mark. When they
+match and the new fields give an allocation (``interval`` not 0 or
+``per_slot >= 1.0``), the bank clears the link field of the word it will
+write, raises ``unpark_request`` and keeps the word in ``unpark_word``. While
+the release is pending the bank starts no update and no target-3 write, so it
+never holds two. Splices, reads and whole-word writes go on.
+
+The scheduler takes one release per cycle, in turn from the bank after the
+last one served, in any cycle in which stage 1 holds no pick. It does so
+whatever ``SCHED_EN`` is. The release is decoded into the clear selects in
+place of the stage 1 sender and clears the in-wheel bit in the next cycle,
+where no inactive pick can claim the clear port. Stage 1 never holds a pick in
+two cycles running, and the turn reaches each bank after at most three
+others, so a release is taken within eight cycles. The released sender, if
+active, is then inserted like a newly active one.
 
 Slot advance and splice
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,10 +391,17 @@ stage record takes its word from the same address.
 
 The update queue holds two updates per bank in a head register and one
 behind it, and ``upd_ready`` is high while the second is empty. An update
-writes ``interval`` and ``per_slot`` and keeps the rest of the word. Updates
-leave the queue in order, so two updates of one word land in the order they
-came. The order between a queued update and a window write of the same word
-is free.
+writes ``interval`` and ``per_slot``, cuts the debt to
+``min(debt, interval)`` with the new interval, and keeps the rest of the word.
+A target-3 write does the same, so an update with ``interval = 0`` clears the
+debt. Updates leave the
+queue in order, so two updates of one word land in the order they came. The
+order between a queued update and a window write of the same word is free.
+
+The debt cut is applied in cycle 2 to the held word, in the context slot or
+the window register, so its 21-bit compare stays off the macro's read path.
+The cycle 1 merge of the next lower access never meets it, because lower
+accesses start at least two cycles apart.
 
 The word rule of the lower clients is registered. In each cycle the bank
 compares the words the clients will offer in the next cycle with stages 1 to
@@ -378,7 +460,8 @@ and the fields until the next ``win_start``. It waits until one cycle after
      - word as read, or as written
    * - 3
      - grant bank, read or write of ``interval`` and ``per_slot`` from
-       ``win_wdata[31:0]``
+       ``win_wdata[31:0]``. A write also cuts the debt and can release a
+       parked sender
      - word as read, or as written
    * - 4
      - wheel, read or whole-word write
@@ -464,7 +547,7 @@ Status
    * - ``head``, ``head_valid``
      - head register
    * - ``in_wheel_count``
-     - set bits of the in-wheel bitmap
+     - set bits of the in-wheel bitmap, parked senders included
    * - ``budget``
      - grants left in the current epoch
    * - ``grant_count``
@@ -485,7 +568,8 @@ flops.
 The 1,024-bit vectors are reached only through registered selects. The active
 bit of a pick is read as a registered row of 32 and then as one bit of it, the
 in-wheel bitmap is written through registered row and column selects, and the
-find-first answer is checked by compares instead of a read of the bitmap.
+insertion batch takes its 16 bits of the candidate vector through a select by
+the registered group.
 
 The deepest paths end at the grant macro pins in cycle 0. They run from the
 head or candidate register through the word compare against stages 1 to 4,
@@ -498,11 +582,16 @@ those paths end at flops.
 The macro read data passes only the bank multiplexer and three levels of
 selection (pop, advance, push) before the head register, and is registered
 before the debt arithmetic. The wheel read data passes the two forwarding merges, the half
-select and an 11-bit increment.
+select and an 11-bit increment. In a bank, the macro data of cycle 1 passes an
+11-bit compare with the parked mark before the context register, and the
+debt cut waits for cycle 2.
 
-``active`` reaches the first find-first stage and the row multiplexer of
-cycle 1. Both take it straight from the port, so the arrival cluster's flops
-must reach the grant cluster within one cycle.
+``active`` reaches the first find-first stage, the batch select and the row
+multiplexer of cycle 1. All three take it straight from the port, so the
+arrival cluster's flops must reach the grant cluster within one cycle. The
+batch select adds the AND with ``~in_wheel``, a 64-to-1 choice of 16 bits and
+the masks of the held candidate and the stage 1 insertion before the batch
+register.
 
 Decisions
 ~~~~~~~~~
@@ -526,7 +615,12 @@ These points were open in the specification.
 - The word rule of a lower client is formed a cycle ahead, with the
   scheduler's requests in place of its starts.
 - An insertion does not check the active bit.
-- An inactive pick leaves its grant word unwritten.
+- An inactive pick leaves its grant word unwritten. A park writes the word
+  with the debt and fields it read.
+- A release takes the clear port in the cycle after one in which stage 1 holds
+  no pick, and the banks are served in turn.
+- Only updates and target-3 writes release a parked sender, and only they
+  wait while a release is pending.
 - ``per_slot >= 1.0`` selects burst mode whatever the interval holds.
 - The empty-budget case comes before the modes, so an interval-mode sender
   that is not due also goes to ``c+1`` with its debt unchanged.

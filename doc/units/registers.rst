@@ -46,6 +46,8 @@ An access is decoded from the word index ``addr[7:2]``. Bits ``[11:8]`` and
 counts as unlisted and ends with ``apb_slverr``. A refused access changes no
 register and reads 0.
 
+- ``ID`` reads the 28-bit constant ``BLOCK_ID`` of ``cp_regs`` (0x4350_003)
+  followed by the four bits of ``cp_revision`` (0), so 0x4350_0030.
 - ``EPOCH`` reads back as written. The units get ``max(EPOCH, 256)``.
 - ``DEFAULT_WEIGHT`` reads back as written and goes to the arrival path as it
   is. The arrival path writes 1 in place of 0.
@@ -56,6 +58,8 @@ register and reads 0.
   Commands 0 and 3 end with ``apb_slverr``.
 - Status registers are read from the unit outputs in the cycle after the
   capture, so a counter is seen at most a few cycles late.
+- ``LEVEL`` reads the share engine's 26-bit level in [25:0], 12.14 quanta per
+  unit of weight.
 
 Indirect window
 ~~~~~~~~~~~~~~~

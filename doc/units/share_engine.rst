@@ -12,14 +12,17 @@ The engine is built from these modules:
 
 - ``cp_share_engine``: sequencing, bank routing, totals, the sweep and the
   update ports.
-- ``cp_share_lane``: one lane of a pass, ``LANES`` of them.
+- ``cp_share_lane``: one lane of a pass, ``LANES`` of them. Lane 0 also
+  serves the sweep.
 - ``cp_recip``: the shared reciprocal, four stages.
 - ``cp_multiplier``: the shared 18 x 21 multiplier, two stages.
 
-All arithmetic is unsigned and every division is a floor. The only rounding is
-the one the rules give: ``floor(lambda * w / 64)``, the ``>> 14`` after each
-product, and the floor in ``recip``. We test a sender as satisfied with
-``d * 64 <= lambda * w`` in 12.6 fixed point, which is the same test.
+All arithmetic is unsigned and every division is a floor. The level
+``lambda`` is 12.14 (26 bits), and the formulas in this note use its raw
+value. The only rounding is in the right shifts and the floor of ``recip``
+that the rules give. The lane tests ``d <= (lambda * w) >> 14``, which is the
+same test as ``d * 2^14 <= lambda * w`` because ``d`` is a whole number of
+quanta.
 
 Rate controller
 ~~~~~~~~~~~~~~~
@@ -123,7 +126,7 @@ The lane pipeline, with the grant in cycle ``g``:
      - read data registered with ``w`` made effective, inactive senders dropped
    * - g+3
      - B
-     - ``lambda * w`` by shift-add and the satisfied test
+     - ``lambda * w`` (26 x 4 bits) and the satisfied test
    * - g+4
      - C
      - ``D``, ``W`` and the satisfied count accumulated in the lane
@@ -206,8 +209,10 @@ valid bit and a job tag.
 
 ``cp_multiplier`` registers the two partial products of the multiplicand with
 the low 11 and the high 10 bits of the multiplier, and adds them in the second
-stage. The engine shifts and saturates the sum in the same cycle and loads the
-destination register.
+stage. For a level update the engine shifts and saturates the sum in the same
+cycle and loads ``lambda``. The sweep registers the sum in an exit stage first
+and shifts it by ``k`` in the next cycle, to keep the shifter off the end of
+the multiplier's final addition.
 
 Every job carries its second factor in its tag, so the multiplier takes both
 operands straight from the reciprocal's output flops:
@@ -222,27 +227,34 @@ operands straight from the reciprocal's output flops:
    * - level update
      - ``W``
      - ``max(0, C - D)``
-     - ``lambda``, saturating at ``2^18 - 1``
+     - ``lambda = product >> 6``, saturating at ``2^26 - 1``
    * - sweep, interval mode
-     - ``a``
+     - ``A >> k``
      - ``Es``
-     - ``interval``, saturating at ``2^20 - 1``
+     - ``interval = product >> k``, saturating at ``2^20 - 1``
    * - sweep, burst mode
      - ``Es``
-     - ``a``
-     - ``per_slot``, saturating at 4,095
+     - ``A >> 8``
+     - ``per_slot = product >> 20``, held between 64 and 4,095
 
 In burst mode the reciprocal is fed ``Es`` again for each sender instead of
 keeping ``recip(Es)`` in a register. The result is the same ``recip(Es)``,
 which is what the rules ask for, and the multiplier needs no operand mux. A
-sender with ``a = 0`` takes the interval path, and ``recip(0) = 0`` gives
-``interval = 0, per_slot = 0``.
+sender with ``A = 0`` takes the interval path with ``k = 0``, and
+``recip(0) = 0`` gives ``interval = 0, per_slot = 0``.
 
 Sweep pipeline
 ~~~~~~~~~~~~~~
 
 The sweep reads sender 0 to 1,023 in order, one request per cycle to bank
-``s[1:0]``, word ``s[9:2]``. With the grant in cycle ``g``:
+``s[1:0]``, word ``s[9:2]``. The passes have ended by then, so the sweep
+borrows lane 0's capture registers, its ``lambda * w`` multiply and its
+satisfied test instead of keeping its own. Lane 0 takes the sweep's data in
+place of its bank data, and its sums stay unchanged because no read is valid
+to the lanes while the sweep runs.
+
+``A`` and ``left`` count units of ``2^-14`` quantum. ``left`` is 32 bits and
+starts at ``C * 2^14``. With the grant in cycle ``g``:
 
 .. list-table::
    :header-rows: 1
@@ -252,38 +264,82 @@ The sweep reads sender 0 to 1,023 in order, one request per cycle to bank
      - work
    * - g+2
      - A
-     - read data, from the read queue or directly, registered
+     - read data, from the read queue or directly, into lane 0's capture
+       registers
    * - g+3
      - B
-     - ``lambda * w`` and the test ``d * 64 <= lambda * w``
+     - lane 0's ``lambda * w`` and satisfied test. The limit's low 26 bits
+       registered in the engine
    * - g+4
-     - C
-     - ``a = min(d, limit, left)``, ``left -= a``, burst test ``a >= Es``,
-       reciprocal input
-   * - g+5 to g+8
+     - C (clip)
+     - ``A = min(d * 2^14 or limit, left)``, ``left -= A``, burst test
+       ``A >= Es * 2^14``
+   * - g+5
+     - D (normalize)
+     - ``k = max(0, bitlength(A) - 12)``, ``A >> k``, reciprocal input
+   * - g+6 to g+9
      - recip
      - reciprocal stages 1 to 4
-   * - g+9
+   * - g+10
      - mult
      - multiplier stage 1
-   * - g+10
-     - out
-     - product, saturation, into the update register of bank ``s[1:0]``
    * - g+11
+     - exit
+     - product registered with ``k``, mode and active flag
+   * - g+12
+     - out
+     - shift by ``k``, saturation, into the update register of bank ``s[1:0]``
+   * - g+13
      - port
      - ``upd_valid`` high
 
-``left`` is the only state carried from one sender to the next. Stage C
-computes ``left - d'`` and ``d' > left`` side by side, with ``d'`` the smaller
-of the demand and the level limit. The burst test is split the same way into
-``d' >= Es`` and ``left >= Es``. Senders with ``d = 0`` flow through the
-pipeline without an update, so a counter at the output gives the sender of
-each result and no sender number travels with the data.
+The datapath widths of the sweep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - range
+   * - ``lambda * w``
+     - 30
+     - 26 x 4
+   * - limit, clipped ``A``
+     - 26
+     - at most ``4,095 * 2^14`` where it is used
+   * - ``left``
+     - 32
+     - ``C * 2^14`` at most
+   * - ``k``
+     - 4
+     - 0 to 14, in the job tag
+   * - ``A >> k``
+     - 12
+     - reciprocal input of an interval sender
+   * - ``A >> 8``
+     - 18
+     - multiplier factor of a burst sender
+   * - product
+     - 39
+     - 18 x 21
+
+The limit is used only when the sender is not satisfied, and then it is below
+the demand, so its low 26 bits hold it. ``left`` is the only state carried
+from one sender to the next. Stage C computes ``left - A'`` and ``A' > left``
+side by side, with ``A'`` the demand times ``2^14`` for a satisfied sender and
+the limit otherwise, and registers the smaller of ``A'`` and ``left``. The
+burst test is split the same way into ``A'[25:14] >= Es`` and
+``left[31:14] >= Es``. Stage D finds ``k`` from the highest set bit of ``A``
+among bits 12 to 25, so ``A >> k`` fits the reciprocal's 12-bit range, and
+``k`` rides in the job tag to the exit stage. Senders with ``d = 0`` flow
+through the pipeline without an update, so a counter at the output gives the
+sender of each result and no sender number travels with the data.
 
 Each bank has one update register. An update that finds its register full and
-not taken goes into a single spill register, and the whole sweep pipeline,
-reciprocal and multiplier included, holds while the spill is full. The hold is
-the spill's own flop, so it never depends on ``upd_ready`` in the same cycle.
+not taken goes into a single spill register, and the whole sweep pipeline
+holds while the spill is full, from lane 0's capture registers to the exit
+stage. The hold is the spill's own flop, so it never depends on ``upd_ready``
+in the same cycle.
 One spill is enough because the pipeline stops in the cycle after the first
 spill, before a second update can arrive.
 
@@ -295,8 +351,8 @@ the sweep when nothing holds, because three reads are in flight at full rate.
 Completion and status
 ~~~~~~~~~~~~~~~~~~~~~
 
-The recompute ends in the cycle in which every sender has left the
-multiplier, the spill is empty and every update register is empty or being
+The recompute ends in the cycle in which every sender has left the exit
+stage, the spill is empty and every update register is empty or being
 taken. ``busy`` falls at that edge. ``level``, ``passes`` and
 ``recompute_cycles`` are loaded at the same edge, so they always show the last
 finished recompute.
@@ -315,12 +371,12 @@ With ``N`` the longest lane's steps (256, 342 and 512 at L = 4, 3 and 2) and
 
 .. code-block:: text
 
-   cycles = P * (N + 8) + 1024 + 11
+   cycles = P * (N + 8) + 1024 + 13
 
 The first grant is one cycle after ``epoch_start``. Each level update leaves
 eight idle cycles between the last grant of a pass and the first grant of the
-next one. The last update is taken 11 cycles after the last sweep grant. In
-simulation with no contention and four passes we measured:
+next one. The last update is taken 13 cycles after the last sweep grant. The
+lanes runs, with four passes, give the counts of the formula:
 
 .. list-table::
    :header-rows: 1
@@ -330,19 +386,20 @@ simulation with no contention and four passes we measured:
      - bound ``8 x 1024 / L + 64``
      - margin
    * - 4
-     - 2,091
+     - 2,093
      - 2,112
-     - 21
+     - 19
    * - 3
-     - 2,435
+     - 2,437
      - 2,794
-     - 359
+     - 357
    * - 2
-     - 3,115
+     - 3,117
      - 4,160
-     - 1,045
+     - 1,043
 
-Every stall of a lane's bank or of an update port adds to these counts.
+The bench workload run at L = 4 also reports 2,093 cycles. Every stall of a
+lane's bank or of an update port adds to these counts.
 
 Decisions
 ~~~~~~~~~
@@ -358,7 +415,7 @@ The specification leaves these points open. We settled them as follows:
 - Lanes that meet on one bank are served lowest index first.
 - The lanes' sums and the sweep's datapath registers have no reset. The
   control flops, valid bits, counters and status outputs are reset.
-- ``Es`` is at least 4 because ``EPOCH`` acts as at least 256, so ``a = 0``
+- ``Es`` is at least 4 because ``EPOCH`` acts as at least 256, so ``A = 0``
   never counts as burst mode.
 - ``recompute_cycles`` counts to the end of the recompute, as described under
   Completion and status.
