@@ -128,12 +128,27 @@ module cp_arrival_monitor
   assign active_rise = incast_step && active_new && !active_old;
   assign active_fall = incast_step && !active_new && active_old;
 
+  // The change is registered before the count moves, so the read of the old bit, whose column select reaches
+  // every row of the bitmap, and the 11-bit add sit in cycles of their own.
+  logic count_up;
+  logic count_down;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_up   <= 1'b0;
+      count_down <= 1'b0;
+    end else begin
+      count_up   <= active_rise;
+      count_down <= active_fall;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       incast <= '0;
-    else if (active_rise)
+    else if (count_up)
       incast <= incast + INCAST_W'(1);
-    else if (active_fall)
+    else if (count_down)
       incast <= incast - INCAST_W'(1);
   end
 

@@ -72,8 +72,11 @@ same as ``demand != 0`` because the demand rounds up. The old bit is read in
 two steps, so that no path crosses all 1,024 flops in one cycle. The port
 register keeps the sender's row and its bit in the row as two one-hot selects
 of 32, and the edge that writes the bit also registers the row of 32 old bits.
-In the next cycle the old bit is taken from that row, and the incast count
-moves by one at the edge that ends the cycle, only when the bit changed. A
+In the next cycle the old bit is taken from that row, and a change of the
+bit is registered as a count step. The incast count moves by one at the edge
+after that, only when the bit changed. The column select reaches every row
+of the bitmap, so the read of the old bit and the 11-bit add are kept in
+cycles of their own. A
 window write never touches the bitmap. The bitmap is reset through the same
 row enables as the writes, so each row of 32 flops needs a single clock gate.
 
@@ -100,11 +103,11 @@ the bank's tag names its word, and a *miss* otherwise.
      -
      -
    * - 2
-     - ``incast`` updated
+     - count step registered
      - decision. Read of the word, tag set to the word
      - decision. No memory access
    * - 3
-     -
+     - ``incast`` updated
      - write-back of the old entry. Macro output registered
      -
    * - 4
@@ -270,8 +273,8 @@ The specification leaves these points open. We chose as follows.
 
 - Bits [31:26] of the byte field do not affect the 16-bit count and are not
   stored.
-- The active bit is written from ``pending != 0``, and ``incast`` follows one
-  edge after the bitmap.
+- The active bit is written from ``pending != 0``, and ``incast`` follows two
+  edges after the bitmap.
 - ``desc_count`` counts at the edge after acceptance.
 - A valid entry is always treated as dirty, and the write-back edge is kept
   even when the entry is empty.
