@@ -86,8 +86,10 @@ LIBRARY_SETTINGS := env:LIBS_SS env:MACRO_LIBS env:MIN_ROUTING_LAYER env:MAX_ROU
 $(FLOW_LOGS):
 	mkdir -p $@ $(FLOW_DIR)/reports
 
+# The RTL files stand for design.json, whose other sections synthesis never
+# reads, so a change of the testbench's runs does not rebuild the layout.
 $(STAMPS)/synth: FORCE
-	$(STAMP) flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON) env:SYNTH_LIBS env:DFF_LIB env:DONT_USE_CELLS \
+	$(STAMP) flow/synth.tcl $(RTL_FILES) env:SYNTH_LIBS env:DFF_LIB env:DONT_USE_CELLS \
 	    env:ICG_CELL env:ICG_MIN_GROUP env:ABC_DELAY_PS env:TIEHI_CELL env:TIELO_CELL env:MACRO_LIBS
 
 $(STAMPS)/netlist: FORCE
