@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
 second pass over the plan and the requirements added S1 to S5, and the work
-towards sign-off found C1 to C35 in the flow, the layout, the views and the
+towards sign-off found C1 to C36 in the flow, the layout, the views and the
 RTL. The change of release 3.0 (C30 to C33) was reviewed in the same way by a
 reviewer with no part in it, who had the requirements and the changed plan,
 and V1 to V8 are that review's findings. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
@@ -618,3 +618,14 @@ the flow run that covers the case.
      - low
      - Every grant word write with ``link_valid`` 0 carries ``link`` 0.
      - ``pick_park``, ``ports`` with ``+unique_mark``
+   * - C36
+     - Release run r43 of release 3.0 missed setup on the incast count: the
+       descriptor's column select, which also drives every row of the active
+       bitmap, the read of the old bit and the 11-bit add were one cycle,
+       which read -34.8 ps after the global route's repair and -48.7 ps on
+       the detailed route.
+     - high
+     - The rise or fall of the bit is registered, and the count moves one
+       edge later.
+     - trial r44 (+9.1 ps after the global route's repair); the release
+       run of commit bfe5e94 is not made yet

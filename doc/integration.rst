@@ -28,6 +28,12 @@ outline, the pins, the pin order and the abstract are those of releases
 2.0 and 1.5, file for file. The views of the earlier releases are listed
 under Release history.
 
+Release 3.0 is a new base (``ID`` 0x4350_0030) with a changed scheduler
+and share engine (interface notes, Rates and bounds). It has no signed-off
+layout yet. Its release run r43 missed setup and stopped before the views,
+so the committed views are still release 2.1's, and release 3.0 has none
+for the top to take (Release history).
+
 Release 2.1's models differ from release 2.0's in 819 to 854 values each
 (841 in the late SS model, for example an ``apb_clk`` arc of 83.99 against
 82.71 ps, run r42). In ``make check-top`` of run r42 the boundary of both
@@ -133,6 +139,16 @@ recipes need ``TRUNK_PLUGS=0`` on the command line.
      - ``make signoff`` at dceeb0c
      - models and spare map committed at 9bcfc7a
      - r42 (release run), trials r36 to r41 before it, r39 to sign-off
+   * - 3.0
+     - a new base: parked senders released by their update, allocations
+       with 14 fraction bits, burst picks without a carried wait, the debt
+       cut of updates and round-robin insertion (``ID`` 0x4350_0030);
+       not signed off
+     - ``make signoff`` at 3c3747c missed setup on the incast count;
+       commit bfe5e94 mends it and has no release run yet
+     - none
+     - r43 (release run, stopped in the ECO rounds), trial r44 of bfe5e94
+       to the global route
 
 Release run figures
 ~~~~~~~~~~~~~~~~~~~
@@ -282,8 +298,10 @@ after the global route's repair then misses by 22.4 and 41.0 ps on share
 engine paths (design review, row C17, and run record r33). On release 2.1's
 netlist it held only after the share engine's port registers and the
 arrival window's word, each named after a port it drives, were moved onto
-their own logic (records r39 and r40). A later change to
-the RTL may therefore need its placement closed anew.
+their own logic (records r39 and r40). On release 3.0's netlist it
+placed 7,334 of 7,699 seeded registers, and global placement read -20.3 ps
+(r43) and -73.9 ps (r44, with the incast count in two cycles). A later
+change to the RTL may therefore need its placement closed anew.
 
 RTL freeze
 ~~~~~~~~~~
@@ -694,14 +712,17 @@ Hold at the ports
 
 The block repairs its internal hold with a 9 ps margin in its ECO rounds,
 because flat timing at a top reads hold inside a block 4 to 6 ps worse than
-the block alone. Every register-to-register hold path reads at least +9.1 ps
-at FF in both modes in release run r35 (``active[662]`` to ``active[758]``,
-sign-off's hold reports; +9.3 ps in release runs r27 and r30). The port
-paths end at the block's pins, so their margin is the top's to keep. The
-``apb_wdata`` inputs read down to +8.8 ps at FF against their own input
-delay in run r35. At FF in the shift
-mode, with the data at the pin at the clock edge at the clock pin (input
-delay 0), they read (run r22, not read again on r25 or r27):
+the block alone. In release run r42 of release 2.1 every register-to-register
+hold path reads at least +8.5 ps at FF in both modes (``context_data[84]``
+to ``context_data[20]`` in grant bank 3, sign-off's hold reports), below
+the 9 ps that the ECO rounds aim at, so the top keeps 2.5 to 4.5 ps. The
+port paths end at the block's pins, so their margin is the top's to keep.
+``scripts/port_hold.tcl`` (``make handoff-figures``) reads these figures
+from a final database and its SPEF, one corner in a session. It has not yet
+run on a release database, so the table below is still run r22's
+(``signoff/pending``, row ``handoff``). At FF in the shift mode, with the
+data at the pin at the clock edge at the clock pin (input delay 0), the
+port paths read:
 
 .. list-table::
    :header-rows: 1
@@ -748,22 +769,28 @@ margins on paths from the block's outputs:
      - shortest early clock-to-output
    * - SS
      - late
-     - 128.5 ps on hold
-     - 204.4 ps
+     - 137.9 ps on hold
+     - 202.8 ps
    * - TT
      - late
-     - 62.5 ps on hold
-     - 144.0 ps
+     - 67.7 ps on hold
+     - 142.7 ps
    * - FF
      - early
-     - 54.1 ps on setup
-     - 109.2 ps
+     - 58.1 ps on setup
+     - 108.4 ps
 
 Each margin is the largest difference between the late and the early
 clock-to-output at the reference load of 5 fF, over the 216 output arcs of
-each corner, at ``scan_out[6]`` falling at every corner. The shortest early
-clock-to-output is at ``apb_rdata[15]``. Both were read from the models of
-run r22 (release 1.3).
+each corner, at ``scan_out[1]`` falling at every corner. The shortest early
+clock-to-output is at ``apb_rdata[16]`` rising. ``scripts/liberty_margins.py``
+(``make handoff-figures``) reads both from a folder of models, and these are
+from the committed models of release 2.1 (run r42). The tables of the
+models interpolate in the load alone. A tool that adds the output pin's own
+capacitance to the 5 fF reads about 0.2 to 0.7 ps more
+(``--with-pin``: 138.4, 67.9 and 58.3 ps). Releases 1.3 to 2.0 needed 128.5,
+62.5 and 54.1 ps at ``scan_out[6]``, so a top that kept those figures with
+release 2.1 is up to 9.4 ps short at SS.
 
 Clocks
 ------

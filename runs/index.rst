@@ -622,3 +622,23 @@ count.
      - 251 added by the trunk repair, 0 after the final reroute
      - 8,847 (final)
      - ``r42_release.rst``
+   * - r43
+     - 3c3747c (release 3.0), started first at 1cd6de7
+     - ``make signoff`` from an empty build folder in a clean clone: stopped by the end of the session in the first ECO round, no sign-off; the start at 1cd6de7 was stopped at 57.59% starting utilization
+     - -48.7 at SS (first detailed route, extracted); -34.8 after the global route's repair
+     - -0.346
+     - +2.2 at FF (detailed route)
+     - 0
+     - 0 after the first detailed route
+     - not read
+     - ``r43_release_3_0.rst``
+   * - r44
+     - bfe5e94 (incast count in two cycles)
+     - global route, in a clean clone of 0dcca71 with the change; stopped in the detailed route
+     - +9.1 after the global route's repair
+     - 0
+     - +5.0 at FF
+     - 0
+     - not routed
+     - not read
+     - ``r44_incast_global_route.rst``

@@ -17,7 +17,8 @@ registers yellow), spares are cyan and the clock trunks black.
 
 ## Targets and results
 
-Figures are from release run r42 of release 2.1, at SS 0.63 V 100 C with
+Release 3.0, the RTL at the head, is not signed off (Status). Figures are
+from release run r42 of release 2.1, at SS 0.63 V 100 C with
 long-life derates and 5% OCV unless a row says otherwise.
 
 | target | required | measured | source |
@@ -68,6 +69,7 @@ smaller saving from the gates than the 16.7 mW of these figures.
 | 1.6 | 1.4's change on 1.5 | `make eco-signoff` at 0895fcf | r31 |
 | 2.0 | new base with 1.6's change and revision tie cells in the RTL | `make signoff` at a52d2e6, views at 8214555 | r35 |
 | 2.1 | 2.0 with each SRAM clock gated on its enable, for the same tape-out | `make signoff` at dceeb0c, views at 9bcfc7a | r42 |
+| 3.0 | new base: parked senders released by their update, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at 3c3747c missed setup; the fix at bfe5e94 has no release run yet | r43 (stopped), trial r44 |
 
 To rebuild an older release, check out the commit of its row and run its
 command there. Builds at later commits, the committed views of each
@@ -76,14 +78,27 @@ section Release history.
 
 ## Status
 
-Release 2.1 is signed off and replaces 2.0 for the same base tape-out. Its
-release run r42 is `make signoff RECORD=--record` at dceeb0c from an empty
-build, and its views are committed at 9bcfc7a, where `--release` ended
-with SIGNOFF PASS (30 passed). Every own check of `make signoff` passed.
-It reads 42.0 mW at SS on the sign-off workload against 2.0's 58.7 mW and
-the goal of 52.8 mW, with setup +6.6 ps (2.0: +18.8 ps) and hold +8.5 ps
-at FF. `signoff/pending` is empty. Release 2.0 stays built by `make
-signoff` at a52d2e6.
+**Release 3.0 is not signed off.** The RTL at the head of this repository
+is release 3.0 (`ID` 0x4350_0030), and no layout of it has passed sign-off.
+Its release run r43 (`make signoff` at 3c3747c, from an empty build) missed
+setup at SS on the incast count, -34.8 ps after the global route's repair
+and -48.7 ps on the first extracted detailed route, and was stopped in the
+first ECO round, before sign-off and the views. Commit bfe5e94 splits that
+count over two cycles, and trial r44 of it met setup at the global route
+with +9.1 ps. Release 3.0's starting utilization is 56.84% (r43) against
+2.1's 56.06%, from the new logic. Its release run is the next work. `signoff/pending` carries
+the setup miss, and the hold figures at the ports that the integration
+notes still take from run r22.
+
+The bench, coverage (99.42% of lines, 98.32% of branches), mutants (29 of
+30, 18 of 20 in control), pick checks, model tests, four-state run, lanes
+runs and the residual proof pass on the head's RTL. The bench measures 883
+Gb/s, 450 descriptors per us and a recompute of 2,093 cycles.
+
+Release 2.1 stays the signed-off release, and the committed views, the
+picture and the targets table above are its own (release run r42). Its
+RTL has the four faults that release 3.0 mends (design review, rows C30
+to C33). Release 2.0 stays built by `make signoff` at a52d2e6.
 
 ## Tools
 
@@ -109,9 +124,10 @@ and capture pairs of the timing paths instead (test plan, layout checks).
     make placement-seed SEED_DB=... SEED_ORIGIN=...  # global placement seed
     make check-model   # timing models against the block
     make check-top     # two copies of the abstract on the top's tracks
+    make handoff-figures  # model margins for one-Liberty tools, hold at the ports
     make signoff       # full build, sign-off and own checks (RECORD=--record)
     make eco-function  # bench, coverage, mutants of a metal-only change (ECO_PATCH, ECO_GATES, ECO_CONFIG)
-    make eco-signoff   # the change on the base's spares, to sign-off (none yet on 2.1)
+    make eco-signoff   # the change on the base's spares, to sign-off (none yet on 3.0)
 
 The test command is `make test`. Results go to `build/`, which should be a
 link to a folder outside the checkout. The specification is `doc/plan.rst`,
