@@ -90,7 +90,7 @@ with +9.1 ps. Release 3.0's starting utilization is 56.84% (r43) against
 the setup miss, and the hold figures at the ports that the integration
 notes still take from run r22.
 
-The bench, coverage (99.42% of lines, 98.32% of branches), mutants (29 of
+The bench, coverage (99.49% of lines, 98.78% of branches), mutants (29 of
 30, 18 of 20 in control), pick checks, model tests, four-state run, lanes
 runs and the residual proof pass on the head's RTL. The bench measures 883
 Gb/s, 450 descriptors per us and a recompute of 2,093 cycles.
