@@ -177,6 +177,17 @@ module cp_share_engine
   logic [LANES-1:0][11:0]    lane_demand;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic          lane_advance;
+    arrival_word_t lane_input;
+
+    if (k == 0) begin : g_sweep_lane
+      assign lane_advance = advance;
+      assign lane_input   = sweeping ? taken : lane_read_data[k];
+    end else begin : g_pass_lane
+      assign lane_advance = 1'b1;
+      assign lane_input   = lane_read_data[k];
+    end
+
     cp_share_lane #(
       .LANES (LANES),
       .INDEX (k)
@@ -184,7 +195,7 @@ module cp_share_engine
       .clk        (clk),
       .rst        (rst),
       .start      (lanes_start),
-      .advance    ((k == 0) ? advance : 1'b1),
+      .advance    (lane_advance),
       .level      (lambda),
       .request    (lane_request[k]),
       .bank       (lane_bank[k]),
@@ -192,7 +203,7 @@ module cp_share_engine
       .grant      (lane_grant[k]),
       .done       (lane_done[k]),
       .read_valid (lane_read_valid[k]),
-      .read_data  ((k == 0 && sweeping) ? taken : lane_read_data[k]),
+      .read_data  (lane_input),
       .demand_sum (lane_demand_sum[k]),
       .weight_sum (lane_weight_sum[k]),
       .satisfied  (lane_satisfied[k]),
