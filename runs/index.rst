@@ -624,7 +624,7 @@ count.
      - ``r42_release.rst``
    * - r43
      - 3c3747c (release 3.0), started first at 1cd6de7
-     - ``make signoff`` from an empty build folder in a clean clone: stopped by the end of the session in the first ECO round, no sign-off; the start at 1cd6de7 was stopped at 57.59% starting utilization
+     - ``make signoff`` from an empty build folder in a clean clone: stopped in the first ECO round to free the cores for trial r44, no sign-off; the start at 1cd6de7 was stopped at 57.59% starting utilization
      - -48.7 at SS (first detailed route, extracted); -34.8 after the global route's repair
      - -0.346
      - +2.2 at FF (detailed route)

@@ -8,8 +8,9 @@ that ignore a carried wait, the debt cut of updates, and round-robin batch
 insertion. It also joins every cell's supplies where it is made (row C34).
 r43 is ``make signoff RECORD=--record`` in a clean clone, from an empty
 build folder at the pinned thread counts. It did not reach sign-off: setup
-missed on one path group from the global route on, and the session ended
-in the first ECO round. No view of release 3.0 is committed, and
+missed on one path group from the global route on, and the run was stopped
+in the first ECO round, once the cause was found, to give the cores to
+trial r44 of the fix. No view of release 3.0 is committed, and
 ``signoff/pending`` carries the miss.
 
 First start: utilization
@@ -112,7 +113,14 @@ add. Trial r44 of it met setup after the global route's repair with
 What was not run
 ----------------
 
-The first ECO round was rerouting at the end of the session, so r43 has
+The first ECO round was rerouting when the run was stopped, so r43 has
 no final database, no views, no extraction of the final layout, no
 sign-off and none of the own layout checks. The make's log and databases
 stay in its build folder.
+
+The four-state run of the own checks would also have failed: Icarus does
+not compile the lane instances of 3c3747c's share engine, and CI failed on
+it at ``make xcheck``. Commit 88754c2 writes lane 0's two sweep inputs in
+the generate block. A Yosys equivalence of the share engine proves it equal
+to bfe5e94's, so trial r44's figures stand for it.
+
