@@ -74,11 +74,11 @@
       "+test=share",
       "+test=vectors",
       "+test=onebank",
-      "+test=ports +seed=3 +park +unique_mark",
-      "+test=regs +skipseen",
-      "+test=incast +floor",
+      "+test=ports +seed=3 +park +unique_mark +idle_return",
+      "+test=regs +skipseen +offwheel_release",
+      "+test=incast +floor +budget_wait",
       "+test=weights +carry +debt_cut",
-      "+test=rates +seed=4 +insertion"
+      "+test=rates +seed=4 +insertion +idle_default"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,6 +15,8 @@ module cp_arrival_monitor
   output logic [DEMAND_W-1:0] update_demand,
   output logic [15:0]         update_bytes,
   output logic [SENDERS-1:0]  active,
+  output logic                idle_valid,     // a sender's active bit fell
+  output logic [SENDER_W-1:0] idle_sender,
   output logic [INCAST_W-1:0] incast,
   output logic [31:0]         desc_count
 );
@@ -141,6 +143,13 @@ module cp_arrival_monitor
       count_up   <= active_rise;
       count_down <= active_fall;
     end
+  end
+
+  assign idle_valid = count_down;
+
+  always_ff @(posedge clk) begin
+    if (active_fall)
+      idle_sender <= desc_sender;
   end
 
   always_ff @(posedge clk) begin

@@ -25,6 +25,8 @@ module cp_arrival_path
   output logic              win_done,
   output logic [31:0]       win_rdata,
   output logic [1023:0]     active,
+  output logic              idle_valid,
+  output logic [9:0]        idle_sender,
   output logic [10:0]       incast,
   output logic [31:0]       desc_count
 );
@@ -69,6 +71,8 @@ module cp_arrival_path
     .update_demand (update_demand),
     .update_bytes  (update_bytes),
     .active        (active),
+    .idle_valid    (idle_valid),
+    .idle_sender   (idle_sender),
     .incast        (incast),
     .desc_count    (desc_count)
   );

@@ -7,6 +7,8 @@ module cp_grant_sched
   input  logic                sched_run,
   input  logic                slot_long,
   input  logic [1023:0]       active,
+  input  logic                idle_valid,
+  input  logic [9:0]          idle_sender,
   input  logic                epoch_start,
   input  logic [17:0]         capacity,
   input  logic [15:0]         epoch_count,
@@ -115,9 +117,14 @@ module cp_grant_sched
   // PIPELINE STAGE REGISTERS
   logic             stage1_valid;
   logic             stage1_pick;
+  logic             stage1_check;
+  logic             stage1_fall;
   logic [9:0]       stage1_sender;
   logic             stage2_valid;
   logic             stage2_pick;
+  logic             stage2_check;
+  logic             stage2_fall;
+  logic             stage2_marked;
   logic [9:0]       stage2_sender;
   logic             stage2_active;
   logic [31:0]      stage2_active_row;
@@ -128,6 +135,7 @@ module cp_grant_sched
   logic             stage3_pick;
   logic             stage3_reinsert;
   logic             stage3_park;
+  logic             stage3_drop;
   logic [9:0]       stage3_sender;
   logic [5:0]       stage3_count;
   logic             stage3_charge;
@@ -143,6 +151,7 @@ module cp_grant_sched
   logic [20:0]      stage4_debt;
   logic [31:0]      stage4_fields;
   logic             stage4_park;
+  logic             stage4_drop;
   logic             stage5_pick;
   logic             stage5_write;
   logic [1:0]       stage5_bank;
@@ -204,7 +213,7 @@ module cp_grant_sched
     batch_flight = '0;
     if (candidate_valid && candidate_sender[9:4] == group)
       batch_flight[candidate_sender[3:0]] = 1'b1;
-    if (stage1_valid && !stage1_pick && stage1_sender[9:4] == group)
+    if (stage1_valid && !stage1_pick && !stage1_check && stage1_sender[9:4] == group)
       batch_flight[stage1_sender[3:0]] = 1'b1;
   end
 
@@ -242,7 +251,7 @@ module cp_grant_sched
     end
   end
 
-  assign unpark_take   = unpark_request != '0 && !(stage1_valid && stage1_pick);
+  assign unpark_take   = unpark_request != '0 && !(stage1_valid && (stage1_pick || stage1_check));
   assign unpark_sender = {unpark_word[unpark_bank], unpark_bank};
 
   always_comb begin
@@ -263,6 +272,48 @@ module cp_grant_sched
 
   always_ff @(posedge clk) begin
     unparked_sender <= unpark_sender;
+  end
+
+  // IDLE CHECK
+  // A parked sender keeps its in-wheel bit, so nothing else would notice that it went idle. A check reads the
+  // grant word of a sender whose active bit fell, or of the next sender of a slow scan, and takes a parked
+  // sender off the wheel. A mark found by a fall's check means the fall came after the park, so that sender is
+  // dropped even if it is active again. A pick of the held sender cancels its request, because the fall came
+  // before the pick. The scan catches a fall that came while another was held, and drops only idle senders.
+  logic       idle_pending;
+  logic [9:0] idle_held;
+  logic       idle_cancel;
+  logic       scan_due;
+  logic [9:0] scan_sender;
+  logic       check_valid;
+  logic [9:0] check_sender;
+  logic       check_start;
+
+  assign check_valid  = idle_pending || scan_due;
+  assign check_sender = idle_pending ? idle_held : scan_sender;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_pending <= 1'b0;
+      scan_due     <= 1'b0;
+      scan_sender  <= '0;
+    end else begin
+      if (idle_valid)
+        idle_pending <= 1'b1;
+      else if ((check_start && idle_pending) || idle_cancel)
+        idle_pending <= 1'b0;
+      if (period_start)
+        scan_due <= 1'b1;
+      else if (check_start && !idle_pending)
+        scan_due <= 1'b0;
+      if (check_start && !idle_pending)
+        scan_sender <= scan_sender + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (idle_valid)
+      idle_held <= idle_sender;
   end
 
   // IN-WHEEL BITMAP
@@ -305,15 +356,18 @@ module cp_grant_sched
     end
   end
 
-  // The clear comes late in cycle 2, so both counts are formed ahead of it and the clear only selects.
+  // The count is of listed senders. It drops when a pick leaves a sender off the lists, idle or parked, and a
+  // release or an idle check leaves it alone, so a window write that forges the parked mark cannot move it.
+  // The leave comes late in cycle 2, so both counts are formed ahead of it and the leave only selects.
   logic [10:0] count_after_set;
+  logic        list_leave;
 
   assign count_after_set = in_wheel_count + 11'(wheel_set);
 
   always_ff @(posedge clk) begin
     if (rst)
       in_wheel_count <= '0;
-    else if (wheel_clear)
+    else if (list_leave)
       in_wheel_count <= count_after_set - 11'd1;
     else
       in_wheel_count <= count_after_set;
@@ -327,6 +381,8 @@ module cp_grant_sched
   logic       push_now;
   logic       pick_go;
   logic       insert_go;
+  logic       check_go;
+  logic [9:0] insert_sender;
   logic       any_pick_start;
 
   // The credit is formed a cycle ahead from the FIFO count of the next cycle. It leaves out a pick in cycle 1,
@@ -345,29 +401,38 @@ module cp_grant_sched
   assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now;
   assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait;
 
+  // An idle check goes to the banks as an insertion, in a cycle that no insertion wants. It keeps off the bank
+  // of the head register, so that it never takes a window from a pick, and it waits while a release is pending,
+  // which needs a cycle with no pick or check in stage 1.
+  assign check_go     = run && !candidate_valid && check_valid && unpark_request == '0
+                     && !(head_valid && head[1:0] == check_sender[1:0])
+                     && !advance_pending && !near_end && !wheel_window_wait;
+  assign insert_sender = candidate_valid ? candidate_sender : check_sender;
+
   assign pick_word   = head[9:2];
-  assign insert_word = candidate_sender[9:2];
+  assign insert_word = insert_sender[9:2];
 
   always_comb begin
     pick_request   = '0;
     insert_request = '0;
-    pick_request[head[1:0]]               = pick_go;
-    insert_request[candidate_sender[1:0]] = insert_go;
+    pick_request[head[1:0]]           = pick_go;
+    insert_request[insert_sender[1:0]] = insert_go || check_go;
   end
 
   assign any_pick_start   = pick_go && pick_ok[head[1:0]];
-  assign any_insert_start = insert_go && !any_pick_start && insert_ok[candidate_sender[1:0]];
+  assign any_insert_start = (insert_go || check_go) && !any_pick_start && insert_ok[insert_sender[1:0]];
+  assign check_start      = any_insert_start && !candidate_valid;
 
   always_comb begin
     pick_start   = '0;
     insert_start = '0;
-    pick_start[head[1:0]]               = any_pick_start;
-    insert_start[candidate_sender[1:0]] = any_insert_start;
+    pick_start[head[1:0]]           = any_pick_start;
+    insert_start[insert_sender[1:0]] = any_insert_start;
   end
 
   // The in-wheel bit of an insertion is set one cycle after its start, which keeps the 1,024 flops off the start
   // decision. The candidate check covers that cycle by comparing with stage 1.
-  assign wheel_set        = stage1_valid && !stage1_pick;
+  assign wheel_set        = stage1_valid && !stage1_pick && !stage1_check;
   assign wheel_set_sender = stage1_sender;
   assign pick_phase       = stage1_valid && stage1_pick;
 
@@ -382,7 +447,9 @@ module cp_grant_sched
 
   always_ff @(posedge clk) begin
     stage1_pick   <= any_pick_start;
-    stage1_sender <= any_pick_start ? head : candidate_sender;
+    stage1_check  <= check_start;
+    stage1_fall   <= idle_pending;
+    stage1_sender <= any_pick_start ? head : insert_sender;
   end
 
   grant_word_t read_word;
@@ -399,6 +466,9 @@ module cp_grant_sched
 
   always_ff @(posedge clk) begin
     stage2_pick   <= stage1_pick;
+    stage2_check  <= stage1_check;
+    stage2_fall   <= stage1_fall;
+    stage2_marked <= {read_word.link_valid, read_word.link} == PARKED_LINK;
     stage2_sender <= stage1_sender;
     stage2_debt     <= read_word.debt;
     stage2_per_slot <= read_word.per_slot;
@@ -474,11 +544,13 @@ module cp_grant_sched
     if (!stage2_pick) begin
       next_advance = 8'd2;
       next_debt    = '0;
-      if (no_allocation)
+      if (no_allocation && !stage2_check)
         next_interval = default_interval;
     end else if (no_allocation) begin
       // parked, no wheel access
-    end else if (budget == '0) begin
+    end else if (budget == '0 && (whole_per_slot || due)) begin
+      // A pick that would grant waits for the next budget. One that is not due grants nothing, so its wait
+      // counts down whatever the budget.
       next_advance = 8'd1;
     end else if (whole_per_slot) begin
       next_count = burst_count;
@@ -493,8 +565,14 @@ module cp_grant_sched
     end
   end
 
-  assign wheel_clear        = (stage2_valid && stage2_pick && !stage2_active) || unpark_clear;
+  // An idle check that finds the parked mark takes the sender off the wheel and clears the mark.
+  logic drop;
+
+  assign drop               = stage2_valid && stage2_check && stage2_marked && (stage2_fall || !stage2_active);
+  assign idle_cancel        = stage2_valid && stage2_pick && stage2_sender == idle_held;
+  assign wheel_clear        = (stage2_valid && stage2_pick && !stage2_active) || drop || unpark_clear;
   assign wheel_clear_sender = unpark_clear ? unparked_sender : stage2_sender;
+  assign list_leave         = stage2_valid && stage2_pick && (!stage2_active || no_allocation);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -506,8 +584,9 @@ module cp_grant_sched
 
   always_ff @(posedge clk) begin
     stage3_pick     <= stage2_pick;
-    stage3_reinsert <= !stage2_pick || (stage2_active && !no_allocation);
+    stage3_reinsert <= stage2_pick ? stage2_active && !no_allocation : !stage2_check;
     stage3_park     <= stage2_pick && stage2_active && no_allocation;
+    stage3_drop     <= drop;
     stage3_sender   <= stage2_sender;
     stage3_count    <= stage2_pick && stage2_active ? next_count : 6'd0;
     stage3_charge   <= stage2_pick && stage2_active && next_count != '0 && !epoch_load;
@@ -557,9 +636,11 @@ module cp_grant_sched
     if (rst) begin
       stage4_valid <= 1'b0;
       stage4_park  <= 1'b0;
+      stage4_drop  <= 1'b0;
     end else begin
       stage4_valid <= stage3_read;
       stage4_park  <= stage3_valid && stage3_park;
+      stage4_drop  <= stage3_valid && stage3_drop;
     end
   end
 
@@ -753,7 +834,7 @@ module cp_grant_sched
       stage5_write <= 1'b0;
       stage5_pick  <= 1'b0;
     end else begin
-      stage5_write <= stage4_valid || stage4_park;
+      stage5_write <= stage4_valid || stage4_park || stage4_drop;
       stage5_pick  <= (stage4_valid && stage4_pick) || stage4_park;
     end
   end
@@ -763,6 +844,8 @@ module cp_grant_sched
     stage5_data[52:0] <= {stage4_debt, stage4_fields};
     if (stage4_park)
       stage5_data[63:53] <= PARKED_LINK;
+    else if (stage4_drop)
+      stage5_data[63:53] <= '0;
     else if (stage4_race)
       stage5_data[63:53] <= {advanced_valid, advanced_valid ? advanced : 10'd0};
     else
@@ -794,10 +877,11 @@ module cp_grant_sched
       assert (!(stage4_wheel && advance_load));
       assert (!(slot_end && advance_pending));
       assert (!(wheel_set && in_wheel[wheel_set_sender]));
-      assert (!(wheel_clear && !in_wheel[wheel_clear_sender]));
+      assert (!(stage2_valid && stage2_pick && !stage2_active && !in_wheel[stage2_sender]));
       assert (!(candidate_take && in_wheel[{batch_group, batch_low}]));
-      assert (!(any_insert_start && in_wheel[candidate_sender]));
-      assert (!(unpark_clear && !in_wheel[unparked_sender]));
+      assert (!(any_insert_start && candidate_valid && in_wheel[candidate_sender]));
+      assert (!(drop && unpark_clear));
+      assert (!(check_start && candidate_valid));
       assert (!(unpark_clear && stage2_valid && stage2_pick && !stage2_active));
       assert (!(stage4_park && (stage4_fields[19:0] != '0 || stage4_fields[31:26] != '0)));
       assert (!(pick_go && gen_used + 3'(stage2_valid && stage2_pick) + 3'(stage3_valid && stage3_pick) >= 3'd4));

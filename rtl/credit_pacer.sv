@@ -63,6 +63,8 @@ module credit_pacer #(
   logic [3:0]        share_rvalid;
   logic [3:0][31:0]  share_rdata;
   logic [1023:0]     active;
+  logic              idle_valid;
+  logic [9:0]        idle_sender;
   logic [10:0]       incast;
   logic [31:0]       desc_count;
 
@@ -170,6 +172,8 @@ module credit_pacer #(
     .win_done        (arrival_win_done),
     .win_rdata       (arrival_win_rdata),
     .active          (active),
+    .idle_valid      (idle_valid),
+    .idle_sender     (idle_sender),
     .incast          (incast),
     .desc_count      (desc_count)
   );
@@ -229,6 +233,8 @@ module credit_pacer #(
     .run              (sched_run),
     .slot64           (slot64),
     .active           (active),
+    .idle_valid       (idle_valid),
+    .idle_sender      (idle_sender),
     .epoch_start      (epoch_start),
     .capacity         (capacity),
     .epoch_count      (epoch_count),

@@ -59,7 +59,8 @@ module cp_pick_checks (
   localparam logic [10:0] PARKED = {1'b0, 10'h3FF};
 
   // DEBT ARITHMETIC
-  // Cycle 2 of the pick, in the order of the specification. The inactive case writes nothing.
+  // Cycle 2 of the pick, in the order of the specification. The inactive case writes nothing. An empty budget
+  // holds only a pick that would grant, so a wait that is not due counts down whatever the budget.
   function automatic logic [20:0] debt_after(logic [63:0] word, bit budget_empty);
     longint interval, per_slot, debt, sum, advance;
     interval = word[19:0];
@@ -68,7 +69,7 @@ module cp_pick_checks (
 
     if (interval == 0 && per_slot < 64)
       return 21'(debt);
-    if (budget_empty)
+    if (budget_empty && (per_slot >= 64 || debt < 64))
       return 21'(debt);
     if (per_slot >= 64)
       return 21'((debt + per_slot) % 64);

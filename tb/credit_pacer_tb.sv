@@ -234,6 +234,11 @@ module credit_pacer_tb;
   int unsigned depth_mode;         // 0 fixed, 1 random
   logic [19:0] depth_value;
 
+  // NEW SENDER BOUND
+  // First grant of a sender that becomes active while it is not listed, from its descriptor's transfer edge
+  localparam int SINGLE_BOUND_SLOTS = 3;
+  localparam int SINGLE_BOUND_EXTRA = 16;   // cycles on top of the slots
+
   // FIELD HELPERS
   function automatic int unsigned demand_of(int unsigned pending);
     longint unsigned quanta;
@@ -1074,8 +1079,9 @@ module credit_pacer_tb;
       if (act_m[s] && seen[s] == 0 && !parked)
         fail($sformatf("%s: active sender %0d is neither on the wheel nor parked", what, s));
     end
+    // Parked senders keep their in-wheel bit but are not counted
     read_field(REG_IN_WHEEL, in_wheel);
-    if (in_wheel != listed_total + parked_total)
+    if (in_wheel != listed_total)
       fail($sformatf("%s: IN_WHEEL %0d, %0d senders listed and %0d parked", what, in_wheel, listed_total,
                      parked_total));
     reg_write(REG_CTRL, sh_ctrl | 32'h1);
@@ -1904,11 +1910,11 @@ module credit_pacer_tb;
   // PORTS
   task automatic test_ports();
     int ids[$], fresh[$];
-    int unsigned quanta[$], counts[$];
+    int unsigned quanta[$];
     share_result_t expected;
     logic [63:0] word;
     int unsigned in_wheel0, in_wheel1;
-    longint start;
+    longint start, latency, bound;
 
     boot();
     reg_write(REG_EPOCH, 4096);
@@ -1969,8 +1975,8 @@ module credit_pacer_tb;
     if (gcnt[778] == 0)
       fail("sender inserted at interval 2.0 not granted within 4 slots");
 
-    // A sender left with no allocation is parked, stays parked while idle, and comes back with its next
-    // allocation
+    // A sender left with no allocation is parked, leaves the wheel soon after it goes idle, and comes back as
+    // a new sender at the default interval
     reg_write(REG_CAP_BASE, 0);
     send(779, 40);
     drain_descriptors();
@@ -1978,35 +1984,38 @@ module credit_pacer_tb;
     win_read(TARGET_GRANT, 779, word);
     if (word[31:0] != 0)
       fail($sformatf("sender with no allocation has word 0x%08h", word[31:0]));
-    wait_cycles(4 * slot_cycles());
+    // The other senders lost their allocation too, and IN_WHEEL settles once their next picks park them
+    wait_cycles(40 * slot_cycles());
     win_read(TARGET_GRANT, 779, word);
     if (word[63:53] != {1'b0, 10'h3FF})
       fail($sformatf("sender with no allocation not parked, link field 0x%03h valid %0b", word[62:53], word[63]));
     read_field(REG_IN_WHEEL, in_wheel0);
     send(779, 0);
     drain_descriptors();
-    wait_cycles(300 * slot_cycles());
+    wait_cycles(2 * slot_cycles());
+    win_read(TARGET_GRANT, 779, word);
+    if (word != 0)
+      fail($sformatf("idle parked sender not taken off the wheel %0d cycles after its idle descriptor, word 0x%016h",
+                     apb_done_cycle - inact_at[779], word));
     read_field(REG_IN_WHEEL, in_wheel1);
     if (in_wheel1 != in_wheel0)
-      fail($sformatf("IN_WHEEL moved from %0d to %0d while a parked sender was idle", in_wheel0, in_wheel1));
+      fail($sformatf("IN_WHEEL moved from %0d to %0d when an idle parked sender left the wheel", in_wheel0, in_wheel1));
     reg_write(REG_CAP_BASE, 4096);
     wait_epochs(1);
     wait_recompute();
     win_read(TARGET_GRANT, 779, word);
-    if (word[63:53] != {1'b0, 10'h3FF})
-      fail("idle parked sender released by a recompute that gave it no update");
-    counts = '{gcnt[779]};
+    if (word != 0)
+      fail($sformatf("idle sender off the wheel reads 0x%016h after a recompute that gave it no update", word));
     send(779, 40);
-    drain_descriptors();
-    wait_recompute();
-    start = cycle;
-    while (gcnt[779] == counts[0] && cycle - start < 3 * slot_cycles() + 24)
-      @(posedge clk);
-    if (gcnt[779] == counts[0])
-      fail("reactivated parked sender not granted within 3 slots of the recompute that gave it an allocation");
+    bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA;
+    wait_first_grant(779, 8 * slot_cycles(), latency);
+    if (!granted_since_active(779) || latency > bound)
+      fail($sformatf("sender back from idle %s %0d cycles after its descriptor, bound %0d", first_grant_state(779),
+                     latency, bound));
     win_read(TARGET_GRANT, 779, word);
-    if (word[19:0] == 0 && word[31:26] == 0)
-      fail("reactivated sender kept a zero allocation");
+    if (word[19:0] != sh_default_interval || word[31:20] != 0)
+      fail($sformatf("sender back from idle has interval 0x%05h per_slot 0x%03h, expected DEFAULT_INTERVAL 0x%05h",
+                     word[19:0], word[31:20], sh_default_interval));
     check_counters();
   endtask
 
@@ -2666,8 +2675,8 @@ module credit_pacer_tb;
                        word[62:53], word[63]));
     end
     read_field(REG_IN_WHEEL, value);
-    if (value != ids.size())
-      fail($sformatf("park: IN_WHEEL %0d with %0d parked senders", value, ids.size()));
+    if (value != 0)
+      fail($sformatf("park: IN_WHEEL %0d with %0d senders parked and none listed", value, ids.size()));
     snapshot_counts(ids, counts);
     wait_cycles(280 * slot_cycles());
     foreach (ids[i])
@@ -2837,8 +2846,6 @@ module credit_pacer_tb;
   // INSERTION
   // One activation at a time, then a back-to-back burst of activations, then activations that churn
   // through groups 0 to 15 while one sender of group 48 waits.
-  localparam int SINGLE_BOUND_SLOTS = 3;    // first grant of a single activation, in slots
-  localparam int SINGLE_BOUND_EXTRA = 16;   // cycles on top of the slots
   localparam int INSERT_CYCLES      = 13;   // 8.6 to 10.0 measured under the back-to-back burst, plus 30%
   localparam int CHURN_AHEAD        = 256;  // groups 0 to 15, 16 senders each
 
@@ -2866,6 +2873,20 @@ module credit_pacer_tb;
   function automatic longint first_grant_latency(int s);
     return granted_since_active(s) ? first_pick[s] - act_at[s] : cycle - act_at[s];
   endfunction
+
+  // Message text, as a string so that the shorter one is not padded
+  function automatic string first_grant_state(int s);
+    return granted_since_active(s) ? "first granted" : "not granted in";
+  endfunction
+
+  // Returns once the sender has been granted since it became active, or limit cycles after its descriptor.
+  task automatic wait_first_grant(input int s, input longint limit, output longint latency);
+    while (!act_m[s])
+      @(posedge clk);
+    while (!granted_since_active(s) && cycle - act_at[s] < limit)
+      @(posedge clk);
+    latency = first_grant_latency(s);
+  endtask
 
   task automatic test_insertion();
     int ids[$];
@@ -3007,7 +3028,7 @@ module credit_pacer_tb;
     $display("FIGURE churn_waiter_first_grant_cycles %0d%s", latency, granted_since_active(776) ? "" : " (not granted)");
     if (!granted_since_active(776) || latency > bound)
       fail($sformatf("insertion: sender 776 %s %0d cycles after its descriptor under churn, bound %0d",
-                     granted_since_active(776) ? "first granted" : "not granted in", latency, bound));
+                     first_grant_state(776), latency, bound));
     drain_descriptors();
     for (int s = 0; s < 256; s++)
       if (act_m[s])
@@ -3267,6 +3288,311 @@ module credit_pacer_tb;
     check_counters();
   endtask
 
+  // IDLE RETURN
+  // Four senders parked by an epoch of zero capacity go idle, and send again 300 slots after the next
+  // recompute, long before the one after it. Off the wheel, each is a new sender and waits for no update.
+  localparam int RETURN_IDLE_SLOTS = 300;
+
+  task automatic test_idle_return();
+    int          ids[$];
+    int unsigned counts[$], value, epoch_back, epoch_now;
+    share_result_t expected;
+    logic [63:0] word;
+    longint      ended, latency, worst, bound;
+
+    boot();
+    reg_write(REG_EPOCH, 65536);
+    spread_ids(ids, 4, 210, 101);
+    foreach (ids[i])
+      send(ids[i], 64);
+    drain_descriptors();
+
+    // GRANTED EVERY 32 SLOTS
+    wait_recompute();
+    expected = expected_share(4096);
+    check_share(ids, expected, "idle return");
+    foreach (ids[i])
+      if (expected.interval[ids[i]] != 32 * 64)
+        fail($sformatf("idle return: reference gives sender %0d interval 0x%05h", ids[i], expected.interval[ids[i]]));
+    snapshot_counts(ids, counts);
+    wait_cycles(34 * slot_cycles());
+    foreach (ids[i])
+      if (gcnt[ids[i]] == counts[i])
+        fail($sformatf("idle return: sender %0d not granted in 34 slots at interval 32", ids[i]));
+
+    // PARKED
+    reg_write(REG_CAP_BASE, 0);
+    wait_recompute();
+    wait_cycles(40 * slot_cycles());
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word[63:53] != {1'b0, 10'h3FF})
+        fail($sformatf("idle return: sender %0d not parked, link 0x%03h valid %0b", ids[i], word[62:53], word[63]));
+    end
+
+    // IDLE THROUGH A RECOMPUTE
+    clear_senders(ids);
+    reg_write(REG_CAP_BASE, 4096);
+    wait_recompute_end(ended);
+    read_field(REG_EPOCH_COUNT, epoch_back);
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word != 0)
+        fail($sformatf("idle return: idle sender %0d reads 0x%016h, expected off the wheel with no allocation",
+                       ids[i], word));
+    end
+    read_field(REG_IN_WHEEL, value);
+    if (value != 0)
+      fail($sformatf("idle return: IN_WHEEL %0d with no sender listed", value));
+
+    // BACK IN THE SAME EPOCH
+    // The descriptors are taken two cycles apart, so the last of the four can wait for three insertions.
+    while (cycle < ended + RETURN_IDLE_SLOTS * slot_cycles())
+      @(posedge clk);
+    foreach (ids[i])
+      send(ids[i], 64);
+    read_field(REG_EPOCH_COUNT, epoch_now);
+    if (epoch_now != epoch_back)
+      fail($sformatf("idle return: epoch %0d ended before the senders came back", epoch_back));
+    bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA + (ids.size() - 1) * INSERT_CYCLES;
+    worst = 0;
+    foreach (ids[i]) begin
+      wait_first_grant(ids[i], sh_epoch, latency);
+      if (latency > worst)
+        worst = latency;
+      if (!granted_since_active(ids[i]) || latency > bound)
+        fail($sformatf("idle return: sender %0d %s %0d cycles after its descriptor, bound %0d", ids[i],
+                       first_grant_state(ids[i]), latency, bound));
+    end
+    $display("FIGURE idle_return_first_grant_cycles %0d", worst);
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word[19:0] != sh_default_interval || word[31:20] != 0)
+        fail($sformatf("idle return: sender %0d back with interval 0x%05h per_slot 0x%03h, expected 0x%05h",
+                       ids[i], word[19:0], word[31:20], sh_default_interval));
+    end
+    walk_wheel("idle return");
+    clear_senders(ids);
+    check_counters();
+  endtask
+
+  // IDLE RETURN WITHOUT THE SHARE ENGINE
+  // With SHARE_EN = 0 only a window write releases a parked sender, so one that goes idle has to leave the
+  // wheel by itself. The word is read two slots after each idle descriptor, and the short idle of 20 slots
+  // ends long before a round of the slow scan (512 slots), so the check that follows the fall is the one seen.
+  localparam int DEFAULT_SENDER = 617;
+
+  // Sends demand, then checks the first grant against the new-sender bound and the grants after it against
+  // DEFAULT_INTERVAL (4 slots).
+  task automatic default_return(input string what, output bit granted);
+    share_result_t expected;
+    int          ids[$];
+    int unsigned counts[$];
+    logic [63:0] word;
+    longint      latency, bound;
+
+    bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA;
+    send(DEFAULT_SENDER, 100);
+    wait_first_grant(DEFAULT_SENDER, 20000, latency);
+    granted = granted_since_active(DEFAULT_SENDER) && latency <= bound;
+    $display("idle default, %s: first grant %0d cycles after the descriptor", what, latency);
+    if (!granted) begin
+      fail($sformatf("idle default, %s: sender %0d %s %0d cycles after its descriptor, bound %0d", what,
+                     DEFAULT_SENDER, first_grant_state(DEFAULT_SENDER), latency, bound));
+      return;
+    end
+    win_read(TARGET_GRANT, DEFAULT_SENDER, word);
+    if (word[31:0] != 32'h100)
+      fail($sformatf("idle default, %s: sender %0d has interval 0x%05h per_slot 0x%03h, expected 0x00100", what,
+                     DEFAULT_SENDER, word[19:0], word[31:20]));
+
+    ids = '{DEFAULT_SENDER};
+    expected.allocation[DEFAULT_SENDER] = QUANTUM;
+    expected.interval[DEFAULT_SENDER] = 32'h100;
+    expected.per_slot[DEFAULT_SENDER] = 0;
+    track_senders(ids, expected, 24);
+    snapshot_counts(ids, counts);
+    wait_cycles(40 * slot_cycles());
+    check_rates(ids, expected, counts, 40 * slot_cycles(), 1, {"idle default, ", what});
+    untrack();
+  endtask
+
+  task automatic test_idle_default();
+    int          ids[$];
+    int unsigned idle_slots[$], value;
+    logic [63:0] word;
+    bit          granted;
+
+    boot();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CAP_BASE, 262143);
+    reg_write(REG_DEFAULT_INTERVAL, 32'h100);
+    wait_epochs(1);
+    default_return("first activation", granted);
+
+    idle_slots = '{300, 20};
+    foreach (idle_slots[i]) begin
+      if (!granted)
+        break;
+
+      // PARKED BY A WINDOW WRITE
+      win_write(TARGET_INTERVAL, DEFAULT_SENDER, 64'h0);
+      wait_cycles(12 * slot_cycles());
+      win_read(TARGET_GRANT, DEFAULT_SENDER, word);
+      if (word[63:53] != {1'b0, 10'h3FF})
+        fail($sformatf("idle default: sender %0d not parked 12 slots after a write of no allocation, link 0x%03h valid %0b",
+                       DEFAULT_SENDER, word[62:53], word[63]));
+      read_field(REG_IN_WHEEL, value);
+      if (value != 0)
+        fail($sformatf("idle default: IN_WHEEL %0d with the only sender parked", value));
+
+      // IDLE
+      send(DEFAULT_SENDER, 0);
+      drain_descriptors();
+      wait_cycles(2 * slot_cycles());
+      win_read(TARGET_GRANT, DEFAULT_SENDER, word);
+      if (word != 0)
+        fail($sformatf("idle default: sender %0d reads 0x%016h %0d cycles after its idle descriptor, expected off the wheel",
+                       DEFAULT_SENDER, word, apb_done_cycle - inact_at[DEFAULT_SENDER]));
+      read_field(REG_IN_WHEEL, value);
+      if (value != 0)
+        fail($sformatf("idle default: IN_WHEEL %0d after the parked sender went idle", value));
+      while (cycle < inact_at[DEFAULT_SENDER] + idle_slots[i] * slot_cycles())
+        @(posedge clk);
+      default_return($sformatf("after %0d idle slots", idle_slots[i]), granted);
+    end
+    walk_wheel("idle default");
+    ids = '{DEFAULT_SENDER};
+    clear_senders(ids);
+    check_counters();
+  endtask
+
+  // WAIT ON A SPENT BUDGET
+  // 80 senders share 16 quanta an epoch, a fifth of a quantum each, so each is due once in five epochs. The
+  // budget is spent early in most epochs. A wait that stopped counting down on a spent budget would bunch the
+  // senders and leave whole epochs without a grant.
+  localparam int WAIT_SENDERS  = 80;
+  localparam int WAIT_GAIN     = 51;
+  localparam int WAIT_CAPACITY = 4096 - WAIT_SENDERS * WAIT_GAIN;
+  localparam int WAIT_EPOCHS   = 32;
+  localparam int WAIT_PERCENT  = 90;
+
+  task automatic test_budget_wait();
+    int          ids[$];
+    int unsigned value, epoch0, got, total, empty;
+    share_result_t expected;
+    string       line;
+
+    boot();
+    reg_write(REG_INCAST_FREE, 0);
+    reg_write(REG_INCAST_GAIN, WAIT_GAIN);
+    spread_ids(ids, WAIT_SENDERS, 6, 37);
+    wait_quiet();
+    foreach (ids[i])
+      send(ids[i], 4095);
+    drain_descriptors();
+    cap_poll_on = 1;
+    fork
+      cap_poller();
+    join_none
+    wait_recompute();
+    read_field(REG_EPOCH_COUNT, epoch0);
+    check_incast();
+    read_field(REG_CAPACITY, value);
+    if (value != WAIT_CAPACITY)
+      fail($sformatf("budget wait: CAPACITY %0d, expected %0d", value, WAIT_CAPACITY));
+    expected = expected_share(WAIT_CAPACITY);
+    check_share(ids, expected, "budget wait");
+    if (expected.level != 3276)
+      fail($sformatf("budget wait: reference gives level 0x%07h", expected.level));
+    foreach (ids[i])
+      if (expected.interval[ids[i]] != 1280 * 64 || expected.per_slot[ids[i]] != 0)
+        fail($sformatf("budget wait: reference gives sender %0d interval 0x%05h per_slot 0x%03h", ids[i],
+                       expected.interval[ids[i]], expected.per_slot[ids[i]]));
+
+    // WINDOW FROM THE SECOND EPOCH AFTER THE RECOMPUTE
+    do begin
+      wait_cycles(128);
+      read_field(REG_EPOCH_COUNT, value);
+    end while (((value - epoch0) & 16'hFFFF) < WAIT_EPOCHS + 2);
+    cap_poll_on = 0;
+
+    // A wait that counts down gives all 512 grants here, over APB phases and seeds. One held on a spent budget
+    // gives 376 to 387 and leaves three to six epochs empty, so the bound of 90% has margin on both sides.
+    total = 0;
+    empty = 0;
+    line = "";
+    for (int e = int'(epoch0) + 2; e < int'(epoch0) + 2 + WAIT_EPOCHS; e++) begin
+      got = epoch_hist.exists(e & 16'hFFFF) ? epoch_hist[e & 16'hFFFF] : 0;
+      line = {line, $sformatf(" %0d", got)};
+      if (got == 0)
+        empty++;
+      if (got > WAIT_CAPACITY)
+        fail($sformatf("budget wait: epoch %0d carried %0d grants, capacity %0d", e, got, WAIT_CAPACITY));
+      total += got;
+    end
+    $display("budget wait: grants in epochs %0d to %0d:%s", epoch0 + 2, epoch0 + 1 + WAIT_EPOCHS, line);
+    $display("FIGURE budget_wait_grants %0d of %0d", total, WAIT_EPOCHS * WAIT_CAPACITY);
+    if (empty != 0)
+      fail($sformatf("budget wait: %0d of %0d epochs without a grant, %0d senders backlogged", empty, WAIT_EPOCHS,
+                     WAIT_SENDERS));
+    if (total * 100 < WAIT_PERCENT * WAIT_EPOCHS * WAIT_CAPACITY)
+      fail($sformatf("budget wait: %0d grants in %0d epochs of %0d quanta, bound %0d%%", total, WAIT_EPOCHS,
+                     WAIT_CAPACITY, WAIT_PERCENT));
+    clear_senders(ids);
+    check_counters();
+  endtask
+
+  // RELEASE OF A SENDER OFF THE WHEEL
+  // A window write can put the parked mark in the word of a sender that is neither listed nor parked. The
+  // interval write that clears it again is a release that the scheduler must ignore.
+  localparam int OFFWHEEL_SENDER = 345;
+
+  task automatic test_offwheel_release();
+    int          ids[$];
+    int unsigned in_wheel0, in_wheel1;
+    logic [63:0] word;
+    longint      latency, bound;
+
+    boot();
+    reg_write(REG_CTRL, 32'h1);
+    wait_epochs(1);
+    stop_scheduler();
+    read_field(REG_IN_WHEEL, in_wheel0);
+
+    // FORGED MARK AND RELEASE
+    win_write(TARGET_GRANT, OFFWHEEL_SENDER, 64'h7FE0_0000_0000_0000);
+    win_read(TARGET_GRANT, OFFWHEEL_SENDER, word);
+    if (word != 64'h7FE0_0000_0000_0000)
+      fail($sformatf("offwheel release: sender %0d reads 0x%016h after a write of the parked mark", OFFWHEEL_SENDER,
+                     word));
+    win_write(TARGET_INTERVAL, OFFWHEEL_SENDER, 64'h80);
+    win_read(TARGET_GRANT, OFFWHEEL_SENDER, word);
+    if (word != 64'h80)
+      fail($sformatf("offwheel release: sender %0d reads 0x%016h after the interval write, expected 0x%016h",
+                     OFFWHEEL_SENDER, word, 64'h80));
+    read_field(REG_IN_WHEEL, in_wheel1);
+    if (in_wheel1 != in_wheel0)
+      fail($sformatf("offwheel release: IN_WHEEL moved from %0d to %0d", in_wheel0, in_wheel1));
+
+    // FIRST GRANT AS A NEW SENDER
+    reg_write(REG_CTRL, 32'h1);
+    send(OFFWHEEL_SENDER, 50);
+    bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA;
+    wait_first_grant(OFFWHEEL_SENDER, 8 * slot_cycles(), latency);
+    if (!granted_since_active(OFFWHEEL_SENDER) || latency > bound)
+      fail($sformatf("offwheel release: sender %0d %s %0d cycles after its descriptor, bound %0d", OFFWHEEL_SENDER,
+                     first_grant_state(OFFWHEEL_SENDER), latency, bound));
+    win_read(TARGET_GRANT, OFFWHEEL_SENDER, word);
+    if (word[31:0] != 32'h80)
+      fail($sformatf("offwheel release: sender %0d inserted with interval 0x%05h per_slot 0x%03h, expected 0x00080",
+                     OFFWHEEL_SENDER, word[19:0], word[31:20]));
+    walk_wheel("offwheel release");
+    ids = '{OFFWHEEL_SENDER};
+    clear_senders(ids);
+    check_counters();
+  endtask
+
   task automatic finish_run();
     close_epoch();
     wait_cycles(20);
@@ -3329,6 +3655,8 @@ module credit_pacer_tb;
         test_park();
       if ($test$plusargs("unique_mark"))
         test_unique_mark();
+      if ($test$plusargs("idle_return"))
+        test_idle_return();
       finish_run();
     end
   end
@@ -3339,6 +3667,8 @@ module credit_pacer_tb;
       test_regs();
       if ($test$plusargs("skipseen"))
         test_skipseen();
+      if ($test$plusargs("offwheel_release"))
+        test_offwheel_release();
       finish_run();
     end
   end
@@ -3357,6 +3687,8 @@ module credit_pacer_tb;
       test_incast();
       if ($test$plusargs("floor"))
         test_floor();
+      if ($test$plusargs("budget_wait"))
+        test_budget_wait();
       finish_run();
     end
   end
@@ -3379,6 +3711,8 @@ module credit_pacer_tb;
       test_rates();
       if ($test$plusargs("insertion"))
         test_insertion();
+      if ($test$plusargs("idle_default"))
+        test_idle_default();
       finish_run();
     end
   end
@@ -3435,6 +3769,38 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "unique_mark") begin
       test_unique_mark();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "idle_return") begin
+      test_idle_return();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "idle_default") begin
+      test_idle_default();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "budget_wait") begin
+      test_budget_wait();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "offwheel_release") begin
+      test_offwheel_release();
       finish_run();
     end
   end
@@ -3588,7 +3954,8 @@ module credit_pacer_tb;
 
     if (!(test_name inside {"workload", "resets", "wheel", "share", "onebank", "ports", "regs",
                             "incast", "weights", "rates", "vectors", "skipseen", "park", "floor",
-                            "carry", "insertion", "debt_cut", "unique_mark", "update_pairs"})) begin
+                            "carry", "insertion", "debt_cut", "unique_mark", "update_pairs", "idle_return",
+                            "idle_default", "budget_wait", "offwheel_release"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
