@@ -5,10 +5,11 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
 second pass over the plan and the requirements added S1 to S5, and the work
-towards sign-off found C1 to C36 in the flow, the layout, the views and the
+towards sign-off found C1 to C39 in the flow, the layout, the views and the
 RTL. The change of release 3.0 (C30 to C33) was reviewed in the same way by a
 reviewer with no part in it, who had the requirements and the changed plan,
-and V1 to V8 are that review's findings. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
+and V1 to V8 are that review's findings. The idle check and the budget rule
+(C37 to C39) had the same review, and V9 to V13 are its findings. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
 .. list-table::
@@ -586,9 +587,8 @@ the flow run that covers the case.
        ``DEFAULT_INTERVAL`` as a new sender is, but waits for the next
        recompute.
      - medium
-     - None in the RTL, because a parked sender has no allocation until a
-       recompute gives it one. The interface states it.
-     - ``ports`` (sender 779)
+     - Replaced by C37: an idle check takes the sender off the wheel.
+     - ``ports`` (sender 779), ``ports`` with ``+idle_return``
    * - V5
      - Picks fill grant bank 0, and a batch's bank-0 senders each wait for a
        window of that bank, holding the rest of the batch behind them, so a
@@ -629,3 +629,71 @@ the flow run that covers the case.
        edge later.
      - trial r44 (+9.1 ps after the global route's repair); the release
        run of commit bfe5e94 is not made yet
+   * - C37
+     - Four senders are parked by ``CAP_BASE`` = 0, go idle across a
+       recompute and send again 300 slots later. They are first granted
+       55,351 cycles later, after the next epoch's recompute. With
+       ``SHARE_EN`` = 0 a parked sender that goes idle is never granted
+       again, and ``IN_WHEEL`` still counts it.
+     - high
+     - An idle check, asked for by each fall of an active bit and by a scan
+       of one sender every 16 cycles, takes a parked sender off the wheel,
+       and it comes back as a newly active sender. A parked bitmap (1,024
+       flops) or a read of one in-wheel bit (a 1,024-to-1 multiplexer of
+       about 119 um2) would each have put the starting utilization over 57%.
+       A sender that comes back before the scan reaches it, after a newer
+       fall replaced its request, stays parked until an update.
+     - ``ports`` with ``+idle_return``, ``rates`` with ``+idle_default``
+   * - C38
+     - 80 senders of weight 1 share 16 quanta an epoch, 0.2 each, at an
+       interval of 1,280 slots. While the budget is spent their carried
+       waits stop counting down, so they come due late and together: 384 of
+       512 grants in 32 epochs, six epochs without a grant.
+     - high
+     - The empty-budget case applies only to a pick that would grant. A
+       pick that is not due counts its wait down whatever the budget.
+     - ``incast`` with ``+budget_wait``, ``pick_debt``
+   * - C39
+     - With the scheduler stopped, a whole-word write puts the parked mark on
+       a sender that is off the wheel, and a target-3 write releases it. The
+       release clears a clear in-wheel bit, an assertion stops the
+       simulation, and ``IN_WHEEL`` reads 2,047.
+     - medium
+     - ``IN_WHEEL`` counts listed senders only, so releases and checks never
+       move it, and a clear of a clear bit changes nothing.
+     - ``regs`` with ``+offwheel_release``
+   * - V9
+     - The unit notes still put the empty-budget case before the modes for
+       every pick, against the new rule.
+     - medium
+     - The notes follow the new order.
+     - reading
+   * - V10
+     - A parked sender falls and comes back while the check waits behind a
+       long run of insertions, or while ``SCHED_EN`` is 0, so the check finds
+       it active and leaves it parked.
+     - medium
+     - A mark found by a fall's check drops the sender even if it is active
+       again, and a pick of the held sender cancels the request. The scan
+       still drops only idle senders, which the interface states.
+     - ``rates`` with ``+idle_default`` (20-slot return)
+   * - V11
+     - Fall checks every other cycle fill stage 1 beside picks, so a pending
+       release waits, its bank holds the sweep's updates, and the recompute
+       runs about 3,300 cycles.
+     - low
+     - No check starts while a bank holds a release, nor in the bank of the
+       head register, so checks never take a window from a pick.
+     - reading
+   * - V12
+     - The interface did not say what an update does after a check, or what
+       a dropped word reads.
+     - low
+     - Requests that meet and Rates and bounds state both.
+     - reading
+   * - V13
+     - The list of picks that can race left out picks that are not due with
+       a debt from 1.0 up to 2.0.
+     - low
+     - The list names them. The race check itself is general.
+     - reading

@@ -198,8 +198,11 @@ Rates and bounds
   senders, so a waiting sender is inserted after at most 1,023 insertions of
   other senders. An insertion takes a cycle that no pick takes, outside the
   last three cycles of a slot, and in a grant bank that picks fill it waits
-  for one of the bank's windows for lower clients. The bound above then grows
-  by the time of the insertions ahead. With 256 senders made active back to
+  for one of the bank's windows for lower clients. Each insertion ahead adds
+  at most 32 cycles to the bound above, at ``S`` = 32 and at ``S`` = 64, as
+  long as the grant port keeps up and no interval update or window access
+  waits in the grant bank of the insertion. While they wait, each insertion
+  ahead adds at most 96 cycles at ``S`` = 32 and 64 cycles at ``S`` = 64. With 256 senders made active back to
   back, one descriptor every two cycles at ``S`` = 32, insertions took 8.5 to
   10 cycles each and the last first grant came 2,214 cycles after its
   descriptor (testbench run ``rates`` with ``+insertion``).
@@ -211,9 +214,18 @@ Rates and bounds
   left without grants while it has an allocation.
 - A parked sender is granted nothing. The interval update, or the window write
   of target 3, that gives it an allocation releases it, and it is then
-  inserted and granted like a newly active sender. A parked sender that goes
-  idle and becomes active again waits for such an update, which the next
-  recompute gives it. With ``SHARE_EN`` = 0 only a window write releases it.
+  inserted and granted like a newly active sender.
+- A parked sender that goes idle is taken off the wheel by a check of its
+  grant word, which writes the word with ``link_valid`` 0, ``link`` 0 and
+  debt 0. The scheduler makes the check once no insertion is waiting, while
+  ``SCHED_EN`` is 1. When the sender becomes active again, before or after
+  the check, it is a newly active sender, inserted with ``DEFAULT_INTERVAL``
+  if its word has no allocation and granted within the bound above once the
+  check is made. The scheduler holds one such request, and a newer fall
+  replaces it. A scan that checks one sender every 16 cycles, in ID order,
+  then reaches a sender that is still idle within 16,384 cycles while
+  insertions leave room, but one that is active again stays parked until an
+  update gives it an allocation.
 - An interval update, or a window write of target 3, also cuts a carried wait
   to at most the new interval. The sender's next pick is therefore at most 255
   slots after the update, and it is granted at the new interval from then on.
@@ -365,7 +377,7 @@ low) until the core has answered.
      - ``IN_WHEEL``
      - RO
      - 0
-     - [10:0] senders on the wheel or parked
+     - [10:0] senders listed on the wheel, parked senders not counted
    * - 0x080
      - ``WIN_ADDR``
      - RW
@@ -439,9 +451,10 @@ low) until the core has answered.
      - 0x4350_0020
      - yes
    * - 3.0
-     - base, with parked senders released by their update, fractional
-       allocations, burst picks that ignore a carried wait and round-robin
-       insertion
+     - base, with parked senders released by their update or taken off the
+       wheel when idle, fractional allocations, burst picks that ignore a
+       carried wait, waits that count down while the budget is spent and
+       round-robin insertion
      - 0x4350_0030
      - yes
 
@@ -485,7 +498,9 @@ Other targets end with ``apb_slverr``. Whole-word writes of grant and wheel
 words are meant for a stopped scheduler (``SCHED_EN`` = 0 and ``PICK_BUSY`` =
 0); while it runs they can break its lists. A grant word written whole with
 ``link_valid`` 0 and ``link`` 0x3FF reads as parked, and the next update with
-an allocation releases that sender even if it is listed. The word formats are
+an allocation releases that sender even if it is listed. The release of a
+sender that is not on the wheel clears the mark and changes nothing else. The
+word formats are
 those of the specification's Memories section.
 
 Requests that meet
@@ -510,6 +525,12 @@ Requests that meet
    * - release of a parked sender while ``SCHED_EN`` is 0
      - the release is kept, and the sender is inserted once ``SCHED_EN`` is
        set
+   * - interval update with an allocation and idle check of one parked
+       sender
+     - the first to reach the bank takes the sender off the wheel. A later
+       check finds no mark and changes nothing. A later update finds no mark
+       and writes ``interval`` and ``per_slot`` and cuts the debt as any
+       update does
    * - interval update of the share engine and window write (target 2 or 3) of
        one grant word
      - the order is free, and the word holds the ``interval`` and ``per_slot``

@@ -403,7 +403,8 @@ Debt arithmetic in cycle 2, with ``c`` the current slot:
 - no allocation: ``k = 0``, the sender is parked. It is not reinserted, its
   in-wheel bit stays set, and its grant word is written in cycle 5 with the
   parked mark (``link_valid`` 0, ``link`` 0x3FF) and the debt unchanged.
-- budget empty: ``k = 0``, ``n = c + 1``, debt unchanged.
+- budget empty, in burst mode or in interval mode with ``debt < 1.0``:
+  ``k = 0``, ``n = c + 1``, debt unchanged.
 - burst mode: ``t = frac(debt) + per_slot``, ``k = min(floor(t), S/2, budget)``,
   ``debt = frac(t)``, ``n = c + 1``. A wait carried from interval mode is
   dropped, because it is not credit.
@@ -411,7 +412,11 @@ Debt arithmetic in cycle 2, with ``c`` the current slot:
   ``adv = min(max(floor(t), 1), 255)``, ``debt = max(t - adv, 0)``,
   ``n = c + adv``.
 - interval mode, ``debt >= 1.0``: ``k = 0``, ``adv = min(floor(debt), 255)``,
-  ``debt = debt - adv``, ``n = c + adv``.
+  ``debt = debt - adv``, ``n = c + adv``, whatever the budget.
+
+A pick that is not due grants nothing, so it needs no budget. Its wait counts
+down in an epoch whose budget is spent, and a sender whose interval ends in a
+later epoch with budget left is granted in it.
 
 The budget is loaded with the capacity at every ``epoch_start`` and charged
 ``k`` at each pick. Quanta cut by the budget or by ``S/2`` are dropped, not
@@ -458,8 +463,36 @@ releases the sender. Each bank controller holds one release
 and starts no further update or target-3 write until the scheduler has taken
 it. The scheduler takes one release per cycle, the banks in turn, whatever
 ``SCHED_EN`` is, and clears the in-wheel bit. The sender is then
-inserted like a newly active one. A parked sender that goes idle stays parked
-until an update gives it an allocation.
+inserted like a newly active one. A release of a sender whose in-wheel bit is
+already clear changes nothing in the scheduler.
+
+A parked sender that goes idle is taken off the wheel by an idle check, and
+when it becomes active again it is inserted like any newly active sender,
+with ``DEFAULT_INTERVAL`` if its word has no allocation. A check is a read of
+one grant word through the insertion's access. It starts in a cycle that no
+pick and no insertion wants, in a bank other than the head register's, while
+``SCHED_EN`` is 1 and no bank holds a release. So a check never takes a window
+from a pick, and never delays an insertion by more than the one cycle of its
+reserved write edge. A check that finds the parked mark drops the sender: it clears the
+in-wheel bit in cycle 2 and writes the word in cycle 5 with ``link_valid`` 0,
+``link`` 0, debt 0 and its ``interval`` and ``per_slot`` unchanged. Otherwise
+it writes nothing.
+
+- Every fall of an active bit asks for a check of that sender. One request is
+  held, and a newer fall replaces it. A mark found by this check shows that
+  the fall came after the park, so the sender is dropped even if it is active
+  again. A pick of the held sender cancels the request, because the fall came
+  before the pick.
+- A scan asks for a check of the next sender, in ID order, once every 16
+  cycles, and a request not served by the next period is not doubled. The
+  scan drops a marked sender only when its active bit is clear in cycle 1.
+  While insertions leave it room, every sender is checked within 16,384
+  cycles, which covers the falls that were replaced.
+
+``IN_WHEEL`` counts the listed senders. A pick that finds its sender idle or
+parks it takes one off the count, and an insertion adds one. Releases and
+checks leave it alone, so a parked mark that a window write puts in the word of
+a sender off the wheel cannot move it.
 
 Grant bank controller
 ~~~~~~~~~~~~~~~~~~~~~
@@ -478,6 +511,19 @@ window of each slot to a pending splice (else round robin), the second in round
 robin among insertions, interval updates and APB. With ``S >= 32`` every slot
 has two windows per bank. Picks keep 7/8 of the bank's starts, which is
 7/8 x 450 M/s x 2,048 bits = 806 Gb/s.
+
+The time that one insertion adds to the wait of the senders behind it follows
+from these rules. In a bank that picks do not fill, an insertion takes the
+next cycle with no pick start and a free edge, within three cycles, since a
+batch loads at most once in three cycles. The last three cycles of a slot and
+the advance add four cycles once per slot. In a bank that picks fill, it waits
+for a window, one per 16-cycle period. A splice can take the first window of
+every slot, which leaves the insertion one window per slot at ``S`` = 32, and
+three per slot with a largest gap of 32 cycles at ``S`` = 64. Each insertion
+therefore adds at most 32 cycles at both. While interval updates and window
+accesses wait in the same bank, the round robin gives the insertion every
+third of the windows that splices leave, which is one in three slots (96
+cycles) at ``S`` = 32 and one per slot (64 cycles) at ``S`` = 64.
 
 Grant generator
 ~~~~~~~~~~~~~~~

@@ -244,13 +244,15 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        updates queued, after which those grant words must read 0
      - Grant bank controller, Requests that meet (sustained descriptors of one
        bank, interval update and pick), Final sweep, Initialization sweep
-   * - ``+test=ports +seed=3 +park +unique_mark``
+   * - ``+test=ports +seed=3 +park +unique_mark +idle_return``
      - descriptors offered on every cycle against 35% and 70% grant stalls,
        random ``queue_depth``, random gaps in the offer. A never-active sender
        is granted within three slots at ``DEFAULT_INTERVAL``, a changed
        ``DEFAULT_INTERVAL`` is used at insertion, and a sender left with no
-       allocation is parked, stays parked while idle and is granted within
-       three slots of the recompute that gives it an allocation. Then the
+       allocation is parked, is off the wheel with its word clear two slots
+       after it goes idle, with ``IN_WHEEL`` unchanged, and is granted at
+       ``DEFAULT_INTERVAL`` within three slots and 16 cycles when it sends
+       again. Then the
        park test: eight senders at interval 4 slots, ``CAP_BASE`` = 0 for
        one recompute, which parks all eight (the parked mark read back), and
        ``CAP_BASE`` = 4,096 about 300 slots later. Each must be granted
@@ -258,10 +260,15 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        unique-mark test: with the scheduler stopped, every empty wheel slot
        is written through target 4 with head 0x3FF and listed 0, then 24
        senders are inserted and 16 of them made idle. No grant word with
-       ``link_valid`` 0 may read a non-zero link
+       ``link_valid`` 0 may read a non-zero link. Last, the idle-return test:
+       four senders at ``S`` = 32 and ``EPOCH`` = 65,536 are parked by
+       ``CAP_BASE`` = 0, go idle across the next recompute and send again
+       300 slots after it, in the same epoch. Each must be granted within
+       3 slots, 16 cycles and three insertions (151 cycles) of its
+       descriptor
      - Descriptors, Grants, Insertion, Rates and bounds (parked senders),
        Grant word
-   * - ``+test=regs +skipseen``
+   * - ``+test=regs +skipseen +offwheel_release``
      - access during the sweep, reset values, read-write fields, refused
        writes to read-only and unlisted addresses, every window target and the
        refused targets, the epoch timer at 16 and 1,000 cycles (256 and 1,000
@@ -274,16 +281,24 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        write of 0 and writes of bit 3 to other registers, clears on a write
        of 1 to ``STATUS`` with no ``apb_slverr``, is not cleared by a reset
        of the APB side alone, is cleared by a core reset, and ``ID`` reads
-       0x4350_0030
+       0x4350_0030. Last, the off-wheel release: with the scheduler stopped, a
+       sender that is neither active nor listed gets the parked mark by a
+       whole-word write and then a target-3 write of 0x80. The word must read
+       0x80, ``IN_WHEEL`` must not move, and the sender, once active, must be
+       granted within the new-sender bound
      - Registers, Window targets, Rate controller, Initialization sweep
-   * - ``+test=incast +floor``
+   * - ``+test=incast +floor +budget_wait``
      - 100 senders arrive while a recompute runs, three times, with
        ``INCAST_GAIN`` = 16. Per-epoch grants against the ``CAPACITY`` of that
        epoch, the incast cut, a cut to 0, and the depth cut in 4.4. Then the
        floor test: 74 backlogged senders of weight 1 at ``INCAST_GAIN`` = 55,
        so the capacity is 26 quanta an epoch. Each grant word against the
        reference, no epoch above 26 grants, at least 90% of 26 an epoch on
-       average, and each sender's count within its rate bounds
+       average, and each sender's count within its rate bounds. Then the
+       budget-wait test: 80 senders of weight 1 share 16 quanta an epoch
+       (0.2 each, interval 1,280 slots) at ``EPOCH`` = 8,192. Over 32 epochs
+       no epoch may pass without a grant, none may exceed 16, and the total
+       must reach 90% of 512
      - Rate controller, Rates and bounds, Final sweep
    * - ``+test=weights +carry +debt_cut``
      - weight writes to one streaming sender and to two senders of one bank,
@@ -298,7 +313,7 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        within 260 slots and 48 cycles, then at the new spacing
      - Arrival bank controller, Requests that meet (descriptor and APB
        write), Debt arithmetic, Final sweep (debt cut)
-   * - ``+test=rates +seed=4 +insertion``
+   * - ``+test=rates +seed=4 +insertion +idle_default``
      - 40 senders with random weights sharing 2,400 quanta per epoch of
        8,192 cycles, which the port could take 4,096 times. Spacing and both
        count bounds, then upper bounds under 25% stalls and a wheel walk.
@@ -306,7 +321,12 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        slot at ``S`` = 32 and 64 (first grant within 3 slots and 16 cycles),
        256 activations back to back, and a sender activated behind 256
        senders that go idle and come back every 20 slots. The last two are
-       bounded by the insertions ahead at 13 cycles each
+       bounded by the insertions ahead at 13 cycles each. Last, the
+       idle-default test with ``SHARE_EN`` = 0: a sender at
+       ``DEFAULT_INTERVAL`` = 4 slots is parked by a target-3 write of 0
+       (``IN_WHEEL`` 0), goes idle, and comes back after 300 and after 20
+       slots. Each return must be granted within 3 slots and 16 cycles and
+       keep the 4-slot spacing
      - Rates and bounds, Insertion
 
 The skip-seen and ``ID`` checks were seen to fail on two copies of the RTL.
@@ -314,6 +334,24 @@ With ``skip_event`` tied to 0 the regs run failed with 12 errors (``first
 skip: SKIPPED moved from 0 to 1 without SKIP_SEEN``). With the metal revision
 set to 1 the regs run, both resets runs and the onebank run failed on ``ID``
 (``reads 0x43500021, expected 0x43500020``).
+
+The idle-return, idle-default, budget-wait and off-wheel release tests were
+run on the RTL of commit 88754c2, and each failed:
+
+- idle-return: ``idle sender 210 reads 0x7fe0000000000000, expected off the
+  wheel with no allocation`` and ``sender 210 first granted 55351 cycles
+  after its descriptor, bound 151``.
+- idle-default: ``IN_WHEEL 1 with the only sender parked`` and ``sender 617
+  not granted in 20000 cycles after its descriptor, bound 112``.
+- budget-wait: ``6 of 32 epochs without a grant, 80 senders backlogged`` and
+  ``384 grants in 32 epochs of 16 quanta, bound 90%`` (read in a build
+  without the pick checks, whose 30,690 ``pick_debt`` errors come first).
+- off-wheel release: the scheduler's assertion on the clear port stops the
+  run. With assertions off, ``IN_WHEEL moved from 0 to 2047``.
+
+On the current RTL budget-wait gives 16 grants in each of the 32 epochs
+(512 in 9 runs with other seeds and APB phases), and the worst first grant
+of idle-return is 73 to 89 cycles.
 
 The park, floor, carry and insertion tests were run on the RTL of release
 2.1, and each failed:
@@ -599,6 +637,11 @@ Open items
   to 10 cycles plus about 30%, not a worst case derived from the rules. No
   test makes picks fill one grant bank while a batch of that bank's senders
   waits (design review, row V5).
+- The pick checks do not check the grant word that an idle check writes.
+  Only the ports tests read it back.
+- The 20-slot return of the idle-default test reaches the fall-triggered
+  check, but a design with the scan alone would still pass it in about one
+  run in a hundred, so that test does not pin the fall path down.
 - The park test's first-grant figure reads 0, because the grants come before
   the register poll that sees the recompute end, so only its upper bound
   acts. The debt-cut test's update half is bounded from that poll too, up

@@ -114,8 +114,8 @@ earliest.
      -
    * - 2
      - ``active[p]`` taken from the row. Debt, ``k`` and target
-       ``n = c + adv``. In-wheel bit of an inactive ``p``, or of a released
-       sender, cleared
+       ``n = c + adv``. In-wheel bit of an inactive ``p``, of a released
+       sender or of a sender dropped by an idle check cleared
      -
      -
    * - 3
@@ -134,8 +134,10 @@ earliest.
 
 The arithmetic of cycle 2 follows the specification's list in its order. The
 cases are tested in this priority: inactive sender, no allocation, empty
-budget, burst mode (``per_slot >= 1.0``), interval mode due, interval mode not
-due. The burst count is ``min(floor(frac(debt) + per_slot), S/2, budget)``,
+budget in burst mode or interval mode due, burst mode (``per_slot >= 1.0``),
+interval mode due, interval mode not due. The empty-budget case tests
+``due`` and the mode as well, so an interval pick that is not due counts its
+wait down whatever the budget. The burst count is ``min(floor(frac(debt) + per_slot), S/2, budget)``,
 and ``S/2`` is 16 or 32. A sender with ``per_slot >= 1.0`` is taken as burst
 mode whatever its interval holds.
 
@@ -240,8 +242,9 @@ park runs through stages 3 to 5 like a pick, with no FIFO entry, no budget
 charge and no wheel access, so an advance can take its cycle 3 wheel read. In
 cycle 5 it writes the grant word with the debt and fields it read and with
 ``link_valid`` 0 and ``link`` 0x3FF (``PARKED_LINK``). The in-wheel bit stays
-set, so the find-first never offers a parked sender and ``in_wheel_count``
-includes it. Every other clear ``link_valid`` is written with ``link = 0``,
+set, so the find-first never offers a parked sender. ``in_wheel_count``
+counts listed senders, so a park takes one off it as an inactive pick does,
+and releases and idle checks leave it alone. Every other clear ``link_valid`` is written with ``link = 0``,
 so only a whole-word window write (target 2) can forge the mark.
 
 The bank finds the mark. In cycle 1 of an update, or of a window write of
@@ -253,13 +256,47 @@ the release is pending the bank starts no update and no target-3 write, so it
 never holds two. Splices, reads and whole-word writes go on.
 
 The scheduler takes one release per cycle, in turn from the bank after the
-last one served, in any cycle in which stage 1 holds no pick. It does so
-whatever ``SCHED_EN`` is. The release is decoded into the clear selects in
+last one served, in any cycle in which stage 1 holds no pick and no check. It
+does so whatever ``SCHED_EN`` is. The release is decoded into the clear selects in
 place of the stage 1 sender and clears the in-wheel bit in the next cycle,
 where no inactive pick can claim the clear port. Stage 1 never holds a pick in
 two cycles running, and the turn reaches each bank after at most three
 others, so a release is taken within eight cycles. The released sender, if
-active, is then inserted like a newly active one.
+active, is then inserted like a newly active one. A release whose in-wheel
+bit is already clear, which a window write of the mark on a sender off the
+wheel makes, clears a clear bit and changes nothing.
+
+Idle check
+~~~~~~~~~~
+
+A parked sender's in-wheel bit stays set, so a sender that goes idle while
+parked needs a check to leave the wheel. A check names one sender, from two
+sources taken in this order.
+
+- ``idle_valid`` and ``idle_sender`` from the arrival monitor, one cycle after
+  the incast step of a fall. One request is held, and a newer fall replaces
+  it. A pick of the held sender in cycle 2 cancels it.
+- The scan, which asks for the next sender in ID order at each
+  ``period_start`` (every 16 cycles of a running slot timer).
+
+The check starts as an insertion does, through ``insert_request`` and
+``insert_start`` of its bank, but only when no candidate is held, no bank
+holds a release and the head register is in another bank. An insertion
+therefore always goes first, and a check never displaces a pick, so it never
+spends a window. Stage 1 marks it as a check, and it sets no
+in-wheel bit and leaves the batch alone. In cycle 1 the bits [63:53] of the
+word are compared with the mark and the active row is sampled as for a pick.
+In cycle 2 a marked word drops the sender when the check came from a fall, or
+from the scan with the active bit clear: the
+in-wheel bit is cleared through the clear port, and cycle 5 writes the word
+with ``link_valid`` 0, ``link`` 0, debt 0 and the fields it read. A check that
+does not drop writes nothing, and its reserved write edge stays idle. A
+release takes the clear port only when stage 1 holds neither a pick nor a
+check.
+
+A check and a release of one sender cannot both act. Both need the mark, and
+the bank's word rule orders them, so the later one reads the word that the
+earlier one wrote without it.
 
 Slot advance and splice
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,8 +360,8 @@ forwarded from the writes of its own cycle and the next, so the advance
 always sees the sender.
 
 Only advances with ``adv = 1`` can race, which are burst picks, picks with an
-empty budget and interval picks with an interval below 2.0. Insertions go to
-``c+2`` and never race.
+empty budget, interval picks with an interval below 2.0 and picks that are not
+due with a debt from 1.0 up to 2.0. Insertions go to ``c+2`` and never race.
 
 Head register
 ~~~~~~~~~~~~~
@@ -547,7 +584,7 @@ Status
    * - ``head``, ``head_valid``
      - head register
    * - ``in_wheel_count``
-     - set bits of the in-wheel bitmap, parked senders included
+     - listed senders, parked senders left out
    * - ``budget``
      - grants left in the current epoch
    * - ``grant_count``
@@ -618,9 +655,12 @@ These points were open in the specification.
 - An inactive pick leaves its grant word unwritten. A park writes the word
   with the debt and fields it read.
 - A release takes the clear port in the cycle after one in which stage 1 holds
-  no pick, and the banks are served in turn.
-- Only updates and target-3 writes release a parked sender, and only they
-  wait while a release is pending.
+  no pick and no check, and the banks are served in turn.
+- Updates and target-3 writes release a parked sender, and only they wait
+  while a release is pending. An idle check drops one. Checks do not start
+  while a release is pending, so that stage 1 leaves the release its cycle.
 - ``per_slot >= 1.0`` selects burst mode whatever the interval holds.
-- The empty-budget case comes before the modes, so an interval-mode sender
-  that is not due also goes to ``c+1`` with its debt unchanged.
+- The empty-budget case covers burst picks and due interval picks only. An
+  interval-mode pick that is not due grants nothing, so it counts its wait
+  down whatever the budget, and a long interval does not stretch while the
+  budget is spent.
