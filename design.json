@@ -75,7 +75,7 @@
       "+test=vectors",
       "+test=onebank",
       "+test=ports +seed=3 +park +unique_mark +idle_return",
-      "+test=regs +skipseen +offwheel_release",
+      "+test=regs +skipseen +offwheel_release +scan_rate",
       "+test=incast +floor +budget_wait",
       "+test=weights +carry +debt_cut",
       "+test=rates +seed=4 +insertion +idle_default"

@@ -634,11 +634,21 @@ count.
      - ``r43_release_3_0.rst``
    * - r44
      - bfe5e94 (incast count in two cycles)
-     - global route, in a clean clone of 0dcca71 with the change; stopped in the detailed route
+     - detailed route, in a clean clone of 0dcca71 with the change; 0 DRC, not extracted
      - +9.1 after the global route's repair
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 (detailed route)
+     - not read
+     - ``r44_incast_global_route.rst``
+   * - r45
+     - e5b7d7b (idle check, budget rule, ``IN_WHEEL`` of listed senders)
+     - global route, in a copy of the working tree with e5b7d7b's RTL and flow scripts
+     - +19.9 after the global route's repair
      - 0
      - +5.0 at FF
      - 0
      - not routed
      - not read
-     - ``r44_incast_global_route.rst``
+     - ``r45_idle_check_global_route.rst``

@@ -48,9 +48,11 @@ The bench passed on it (16 of 16 items).
    repair round 3: setup 9.1 ps at SS, TNS 0.0 ps, hold 5.0 ps at FF, 0 slew and 0 cap violators
 
 The global route meets setup with 9.1 ps after its repair, against r43's
--34.8 ps, and it needed 15 extra iterations against 48. r44 was stopped in
-its detailed route, to leave the cores to r43's ECO rounds, so it reached no
-extraction, ECO round, trunk repair or sign-off. r43 lost 13.9 ps from its
+-34.8 ps, and it needed 15 extra iterations against 48. Its detailed route,
+started again after r43 was stopped, finished with an empty DRC report and
+0 antenna violations (``5_3_route.log``), but the session ended before any
+extraction, so it reached no routed timing, ECO round, trunk repair or
+sign-off. r43 lost 13.9 ps from its
 global route to its detailed route, and r42 lost 13.0 ps, so r44's margin
 of 9.1 ps may not hold after routing without the ECO rounds. Its release run, ``make signoff`` at bfe5e94, is the
 next work.

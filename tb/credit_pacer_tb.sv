@@ -3532,7 +3532,8 @@ module credit_pacer_tb;
       total += got;
     end
     $display("budget wait: grants in epochs %0d to %0d:%s", epoch0 + 2, epoch0 + 1 + WAIT_EPOCHS, line);
-    $display("FIGURE budget_wait_grants %0d of %0d", total, WAIT_EPOCHS * WAIT_CAPACITY);
+    $display("budget wait: %0d grants of %0d that the budget allows", total, WAIT_EPOCHS * WAIT_CAPACITY);
+    $display("FIGURE budget_wait_grants %0d", total);
     if (empty != 0)
       fail($sformatf("budget wait: %0d of %0d epochs without a grant, %0d senders backlogged", empty, WAIT_EPOCHS,
                      WAIT_SENDERS));
@@ -3590,6 +3591,116 @@ module credit_pacer_tb;
     walk_wheel("offwheel release");
     ids = '{OFFWHEEL_SENDER};
     clear_senders(ids);
+    check_counters();
+  endtask
+
+  // SCAN RATE
+  // Two parked senders half the ID space apart go idle while the scheduler is stopped, and a third sender's fall
+  // replaces both held requests, so only the scan can take them off the wheel. At one sender every 16 cycles
+  // the two drops come 512 x 16 = 8,192 cycles apart in either order, and the later one cannot come before
+  // the scan has moved 512 senders from wherever it was. A scan that checked in every free cycle would finish
+  // its lap in a few thousand cycles and bring the drops far closer than the bound.
+  localparam int SCAN_LOW     = 300;
+  localparam int SCAN_HIGH    = SCAN_LOW + 512;
+  localparam int SCAN_OTHER   = 100;
+  localparam int SCAN_LAP     = 1024 * 16;
+  localparam int SCAN_SPACING = 512 * 16;
+  localparam int SCAN_SLACK   = 512;   // the blur below, plus slot ends and the restart
+  localparam int SCAN_BLUR    = 384;   // largest mean width of the two poll brackets
+
+  task automatic test_scan_rate();
+    int          ids[$];
+    int unsigned in_wheel;
+    logic [31:0] high;
+    logic [63:0] word;
+    longint      start, sampled, marked_at [2], dropped [2], width [2], spacing, later, blur;
+
+    boot();
+    reg_write(REG_CTRL, 32'h1);
+    wait_epochs(1);
+    ids = '{SCAN_LOW, SCAN_HIGH};
+
+    // PARKED BY A WINDOW WRITE
+    foreach (ids[i])
+      send(ids[i], 100);
+    drain_descriptors();
+    wait_cycles(4 * slot_cycles());
+    foreach (ids[i])
+      win_write(TARGET_INTERVAL, ids[i], 64'h0);
+    wait_cycles(12 * slot_cycles());
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word[63:53] != {1'b0, 10'h3FF})
+        fail($sformatf("scan rate: sender %0d not parked 12 slots after a write of no allocation, link 0x%03h valid %0b",
+                       ids[i], word[62:53], word[63]));
+    end
+
+    // FALLS WHILE STOPPED
+    stop_scheduler();
+    send(SCAN_OTHER, 10);
+    drain_descriptors();
+    send(SCAN_LOW, 0);
+    send(SCAN_HIGH, 0);
+    send(SCAN_OTHER, 0);
+    drain_descriptors();
+    wait_cycles(4 * slot_cycles());
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word[63:53] != {1'b0, 10'h3FF})
+        fail($sformatf("scan rate: idle parked sender %0d left the wheel with SCHED_EN = 0, word 0x%016h", ids[i],
+                       word));
+    end
+
+    // DROPS BY THE SCAN
+    // Only WIN_DATA1, which holds the mark, is polled. A drop is dated to the middle of the two reads around it.
+    reg_write(REG_CTRL, 32'h1);
+    start = apb_done_cycle;
+    marked_at = '{start, start};
+    dropped = '{-1, -1};
+    width = '{0, 0};
+    while ((dropped[0] < 0 || dropped[1] < 0) && apb_done_cycle - start < SCAN_LAP + SCAN_SLACK) begin
+      foreach (ids[i]) begin
+        if (dropped[i] >= 0)
+          continue;
+        reg_write(REG_WIN_ADDR, (TARGET_GRANT << 16) | ids[i]);
+        reg_write(REG_WIN_CMD, 1);
+        sampled = apb_done_cycle;
+        reg_read(REG_WIN_DATA1, high);
+        if (high[31:21] == {1'b0, 10'h3FF}) begin
+          marked_at[i] = sampled;
+          continue;
+        end
+        width[i] = sampled - marked_at[i];
+        dropped[i] = (marked_at[i] + sampled) / 2 - start;
+        win_read(TARGET_GRANT, ids[i], word);
+        if (word != 0)
+          fail($sformatf("scan rate: sender %0d reads 0x%016h after the drop, expected 0", ids[i], word));
+      end
+    end
+    $display("scan rate: senders %0d and %0d dropped %0d +- %0d and %0d +- %0d cycles after the restart", SCAN_LOW,
+             SCAN_HIGH, dropped[0], width[0] / 2, dropped[1], width[1] / 2);
+    if (dropped[0] < 0 || dropped[1] < 0) begin
+      fail($sformatf("scan rate: idle parked senders %0d and %0d still marked %0d cycles after the restart, dropped at %0d and %0d",
+                     SCAN_LOW, SCAN_HIGH, SCAN_LAP + SCAN_SLACK, dropped[0], dropped[1]));
+    end else begin
+      spacing = dropped[1] > dropped[0] ? dropped[1] - dropped[0] : dropped[0] - dropped[1];
+      later = dropped[1] > dropped[0] ? dropped[1] : dropped[0];
+      blur = (width[0] + width[1]) / 2;
+      $display("FIGURE scan_rate_drop_spacing_cycles %0d", spacing);
+      if (blur > SCAN_BLUR)
+        fail($sformatf("scan rate: polls %0d and %0d cycles apart around the drops, too coarse for a bound of %0d",
+                       width[0], width[1], SCAN_SLACK));
+      if (spacing < SCAN_SPACING - SCAN_SLACK || spacing > SCAN_SPACING + SCAN_SLACK)
+        fail($sformatf("scan rate: drops of senders %0d and %0d %0d cycles apart, expected %0d +- %0d", SCAN_LOW,
+                       SCAN_HIGH, spacing, SCAN_SPACING, SCAN_SLACK));
+      if (later < SCAN_SPACING - SCAN_SLACK)
+        fail($sformatf("scan rate: second drop %0d cycles after the restart, before the scan could pass 512 senders",
+                       later));
+    end
+    read_field(REG_IN_WHEEL, in_wheel);
+    if (in_wheel != 0)
+      fail($sformatf("scan rate: IN_WHEEL %0d with no sender listed", in_wheel));
+    walk_wheel("scan rate");
     check_counters();
   endtask
 
@@ -3669,6 +3780,8 @@ module credit_pacer_tb;
         test_skipseen();
       if ($test$plusargs("offwheel_release"))
         test_offwheel_release();
+      if ($test$plusargs("scan_rate"))
+        test_scan_rate();
       finish_run();
     end
   end
@@ -3801,6 +3914,14 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "offwheel_release") begin
       test_offwheel_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "scan_rate") begin
+      test_scan_rate();
       finish_run();
     end
   end
@@ -3955,7 +4076,8 @@ module credit_pacer_tb;
     if (!(test_name inside {"workload", "resets", "wheel", "share", "onebank", "ports", "regs",
                             "incast", "weights", "rates", "vectors", "skipseen", "park", "floor",
                             "carry", "insertion", "debt_cut", "unique_mark", "update_pairs", "idle_return",
-                            "idle_default", "budget_wait", "offwheel_release"})) begin
+                            "idle_default", "budget_wait", "offwheel_release",
+                            "scan_rate"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
