@@ -169,6 +169,13 @@ The workload run prints the figures.
        no descriptors
      - ``4 * ceil(1024 / L) + 1024`` to ``8 * 1024 / L + 64``
 
+On the RTL of commit 245e135 the workload measures 872 Gb/s, against 883
+Gb/s before the idle check of parked senders. A copy of that RTL with
+``check_valid`` tied to 0 measures 883 Gb/s again (and fails the three
+idle tests), so the 11 Gb/s are taken by the idle checks, which go to the
+grant banks as insertions in cycles that no insertion wants and so delay
+some picks.
+
 The bench cannot read ``LANES``. The recompute cycle count is checked against
 the range of ``LANES_EXPECTED``, which at 4 is 2,048 to 2,112 cycles and
 overlaps no other lane count.
@@ -268,7 +275,7 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        descriptor
      - Descriptors, Grants, Insertion, Rates and bounds (parked senders),
        Grant word
-   * - ``+test=regs +skipseen +offwheel_release``
+   * - ``+test=regs +skipseen +offwheel_release +scan_rate``
      - access during the sweep, reset values, read-write fields, refused
        writes to read-only and unlisted addresses, every window target and the
        refused targets, the epoch timer at 16 and 1,000 cycles (256 and 1,000
@@ -285,7 +292,12 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        sender that is neither active nor listed gets the parked mark by a
        whole-word write and then a target-3 write of 0x80. The word must read
        0x80, ``IN_WHEEL`` must not move, and the sender, once active, must be
-       granted within the new-sender bound
+       granted within the new-sender bound. Then the scan rate: senders 300
+       and 812, parked by a window write of no allocation, go idle while the
+       scheduler is stopped, and a third sender's fall replaces both held
+       requests. After the restart only the idle scan can take them off the
+       wheel, one sender every 16 cycles, so their drops must come 8,192
+       cycles apart within 512, both words must read 0 and ``IN_WHEEL`` 0
      - Registers, Window targets, Rate controller, Initialization sweep
    * - ``+test=incast +floor +budget_wait``
      - 100 senders arrive while a recompute runs, three times, with
@@ -722,9 +734,18 @@ fail a run, and one is not visible at the ports:
   pointer. No sender is skipped, and the insertion run gave the same
   figures on a copy with the mutant.
 
-With these tests, ``make mutants`` on release 3.0's RTL caught 29 of 30 over
-all modules (one more proved equivalent) and 18 of 20 in control logic. The
-survivors are the find-first mutant above and the two below.
+The idle check of commit e5b7d7b changed the draw. Its first mutant run
+left ``cp_grant_sched.sv:292``, ``idle_pending`` inverted in
+``check_valid``, alive: the scan then checks in every free cycle, and the
+bench had no test of how fast the scan moves. The scan-rate test of the
+regs run kills it. On the mutant, senders 300 and 812 are dropped 653
+cycles apart, the second 1,112 cycles after the restart, against 8,176 and
+11,373 on the RTL.
+
+With these tests, ``make mutants`` on the RTL of commit 245e135 caught 29
+of 30 over all modules (one more proved equivalent) and 18 of 20 in control
+logic, in CI on a clean checkout. The survivors are the find-first mutant
+above and the two below.
 
 The two survivors in control logic are those of release 2.0's draw. Neither
 is visible at the ports.

@@ -81,19 +81,23 @@ section Release history.
 **Release 3.0 is not signed off.** The RTL at the head of this repository
 is release 3.0 (`ID` 0x4350_0030), and no layout of it has passed sign-off.
 Its release run r43 (`make signoff` at 3c3747c, from an empty build) missed
-setup at SS on the incast count, -34.8 ps after the global route's repair
-and -48.7 ps on the first extracted detailed route, and was stopped in the
-first ECO round, before sign-off and the views. Commit bfe5e94 splits that
-count over two cycles, and trial r44 of it met setup at the global route
-with +9.1 ps. Release 3.0's starting utilization is 56.84% (r43) against
-2.1's 56.06%, from the new logic. Its release run is the next work. `signoff/pending` carries
-the setup miss, and the hold figures at the ports that the integration
-notes still take from run r22.
+setup at SS on the incast count and was stopped in the first ECO round.
+Commit bfe5e94 splits that count over two cycles (trial r44, +9.1 ps at the
+global route). Commit e5b7d7b then adds the idle check of parked senders
+and the budget rule for picks that grant (design review, rows C37 to C39),
+and trial r45 of it met setup at the global route with +19.9 ps at a
+starting utilization of 56.81%. The release run of that RTL, `make signoff`
+at 245e135 from an empty build, is the next result. `signoff/pending`
+carries the missing sign-off, and the hold figures at the ports that the
+integration notes still take from run r22.
 
-The bench, coverage (99.49% of lines, 98.78% of branches), mutants (29 of
+The bench, coverage (99.51% of lines, 98.82% of branches), mutants (29 of
 30, 18 of 20 in control), pick checks, model tests, four-state run, lanes
-runs and the residual proof pass on the head's RTL. The bench measures 883
-Gb/s, 450 descriptors per us and a recompute of 2,093 cycles.
+runs and the residual proof pass on the RTL of 245e135 (CI on a clean
+checkout). The bench measures 872 Gb/s, 450 descriptors per us and a
+recompute of 2,093 cycles. The grant rate was 883 Gb/s before the idle
+check, and a copy with the check switched off measures 883 again, so the
+checks' grant-bank accesses take the difference (test plan, Figures).
 
 Release 2.1 stays the signed-off release, and the committed views, the
 picture and the targets table above are its own (release run r42). Its
