@@ -5,8 +5,11 @@
 # make's command line or set here. The patch is applied to a copy, whose
 # synthesis is the reference of sign-off's equivalence check, and the gates
 # are mapped onto the spares of the base's final database, which make builds
-# first. Release 3.0 has no metal-only change yet. Releases 1.4 and 1.6
-# are built at their own commits (README, Releases).
+# first. Release 3.0 has no metal-only change yet. The change of releases
+# 1.4 and 1.6 stays in eco/skip_seen/ (patch, gates and configuration), out
+# of the build and CI. It applies only to the bases of releases 1.3 and 1.5,
+# so it is run by make eco-signoff at the commits of the README's release
+# table, where it stands at the paths that those commits' make expects.
 ECO_DIR    := $(BUILD)/eco
 ECO_SRC    := $(ECO_DIR)/src
 ECO_FLOW   := $(ECO_DIR)/flow

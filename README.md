@@ -72,7 +72,10 @@ smaller saving from the gates than the 16.7 mW of these figures.
 | 3.0 | new base: parked senders released by their update, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at 3c3747c missed setup; the fix at bfe5e94 has no release run yet | r43 (stopped), trial r44 |
 
 To rebuild an older release, check out the commit of its row and run its
-command there. Builds at later commits, the committed views of each
+command there. The metal-only change of releases 1.4 and 1.6 (its patch,
+gates and sign-off configuration) is kept in `eco/skip_seen/`, outside the
+build and CI. It runs only at 4c9d095 and 0895fcf, whose `make eco-signoff`
+takes it from `eco/` and `signoff/`. Builds at later commits, the committed views of each
 release and the figures by release run are in the integration notes,
 section Release history.
 
