@@ -30,9 +30,9 @@ under Release history.
 
 Release 3.0 is a new base (``ID`` 0x4350_0030) with a changed scheduler
 and share engine (interface notes, Rates and bounds). It has no signed-off
-layout yet. Its release run r43 missed setup and stopped before the views,
-so the committed views are still release 2.1's, and release 3.0 has none
-for the top to take (Release history).
+layout yet. Its release runs r43 and r46 stopped before the views, so the
+committed views are still release 2.1's, and release 3.0 has none for the
+top to take (Release history).
 
 Release 2.1's models differ from release 2.0's in 819 to 854 values each
 (841 in the late SS model, for example an ``apb_clk`` arc of 83.99 against
@@ -142,13 +142,15 @@ recipes need ``TRUNK_PLUGS=0`` on the command line.
    * - 3.0
      - a new base: parked senders released by their update, allocations
        with 14 fraction bits, burst picks without a carried wait, the debt
-       cut of updates and round-robin insertion (``ID`` 0x4350_0030);
-       not signed off
-     - ``make signoff`` at 3c3747c missed setup on the incast count;
-       commit bfe5e94 mends it and has no release run yet
+       cut of updates, round-robin insertion and the idle check of parked
+       senders (``ID`` 0x4350_0030); not signed off
+     - ``make signoff`` at 245e135, stopped in its first ECO round, -18.6
+       ps at SS on the first extracted route; at 3c3747c it missed setup on
+       the incast count, which bfe5e94 mends
      - none
-     - r43 (release run, stopped in the ECO rounds), trial r44 of bfe5e94
-       to the global route
+     - r46 (release run, stopped in the first ECO round), r43 (release
+       run, stopped in the ECO rounds), trials r44 and r45 to the global
+       route
 
 Release run figures
 ~~~~~~~~~~~~~~~~~~~
@@ -750,6 +752,16 @@ read in an OpenROAD session on run r22's final database and SPEF with the
 shift constraints and the long-life set-up at FF, one corner in the
 session. The timing models are written in the function mode and do not
 carry them. In run r20 ``rst_n`` read +3.3 ps here.
+
+The table does not hold for release 3.0. On the first detailed route of
+its release run r46, before the ECO rounds, the script read -150.2 ps on
+``rst_n``, -27.2 ps on ``apb_rst_n`` and -157.9 ps on ``scan_in[0]`` with
+input delay 0. The shift constraints place these inputs at the mean clock
+insertion (+169.6 ps on ``clk`` and +39.2 ps on ``apb_clk`` at FF), and the
+block meets hold against that, so a top that launches these pins from a
+clock balanced to the block's insertion keeps its margin. It found no
+hold check from ``scan_in[1]`` to ``scan_in[5]`` (run record r46). The
+figures of release 3.0's final database will replace the table.
 
 Tools with one Liberty for each corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

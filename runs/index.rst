@@ -652,3 +652,13 @@ count.
      - not routed
      - not read
      - ``r45_idle_check_global_route.rst``
+   * - r46
+     - 245e135 (release 3.0, the RTL of e5b7d7b)
+     - ``make signoff`` from an empty build folder in a clean clone: first detailed route with 0 markers, extracted; stopped at the session's end in the first ECO round's reroute, no sign-off
+     - -18.6 at SS (first detailed route, extracted), at ``u_sched.batch_mask[10]``; +19.9 after the global route's repair
+     - -0.075
+     - -0.7 at FF (before the ECO rounds)
+     - 0
+     - 0 (first detailed route)
+     - not read
+     - ``r46_release_3_0.rst``

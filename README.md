@@ -69,7 +69,7 @@ smaller saving from the gates than the 16.7 mW of these figures.
 | 1.6 | 1.4's change on 1.5 | `make eco-signoff` at 0895fcf | r31 |
 | 2.0 | new base with 1.6's change and revision tie cells in the RTL | `make signoff` at a52d2e6, views at 8214555 | r35 |
 | 2.1 | 2.0 with each SRAM clock gated on its enable, for the same tape-out | `make signoff` at dceeb0c, views at 9bcfc7a | r42 |
-| 3.0 | new base: parked senders released by their update, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at 3c3747c missed setup; the fix at bfe5e94 has no release run yet | r43 (stopped), trial r44 |
+| 3.0 | new base: parked senders released by their update or dropped when idle, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at 245e135, stopped in its first ECO round (-18.6 ps routed before it); 3c3747c missed setup | r46 (stopped), r43 (stopped), trials r44 and r45 |
 
 To rebuild an older release, check out the commit of its row and run its
 command there. The metal-only change of releases 1.4 and 1.6 (its patch,
@@ -83,16 +83,20 @@ section Release history.
 
 **Release 3.0 is not signed off.** The RTL at the head of this repository
 is release 3.0 (`ID` 0x4350_0030), and no layout of it has passed sign-off.
-Its release run r43 (`make signoff` at 3c3747c, from an empty build) missed
-setup at SS on the incast count and was stopped in the first ECO round.
-Commit bfe5e94 splits that count over two cycles (trial r44, +9.1 ps at the
-global route). Commit e5b7d7b then adds the idle check of parked senders
-and the budget rule for picks that grant (design review, rows C37 to C39),
-and trial r45 of it met setup at the global route with +19.9 ps at a
-starting utilization of 56.81%. The release run of that RTL, `make signoff`
-at 245e135 from an empty build, is the next result. `signoff/pending`
-carries the missing sign-off, and the hold figures at the ports that the
-integration notes still take from run r22.
+Its first release run r43 (`make signoff` at 3c3747c) missed setup at SS on
+the incast count, which commit bfe5e94 mends. Commit e5b7d7b then adds the
+idle check of parked senders and the budget rule for picks that grant
+(design review, rows C37 to C39). Release run r46 (`make signoff` at
+245e135, from an empty build) met setup at the global route with +19.9 ps
+at a starting utilization of 56.81%, and its first detailed route has 0
+router markers. Extracted, it reads -18.6 ps at SS (TNS -75.0 ps) on the
+find-first's batch mask in the scheduler, where the capture clock arrives
+37.6 ps earlier than on the global route. Its first ECO round estimated
++30.0 ps and was still routing when the run was stopped, so r46 has no
+sign-off, views or picture yet. Finishing its ECO rounds and sign-off from
+its build is the next work. `signoff/pending` carries the missing sign-off,
+and the hold figures at the ports that the integration notes still take
+from run r22.
 
 The bench, coverage (99.51% of lines, 98.82% of branches), mutants (29 of
 30, 18 of 20 in control), pick checks, model tests, four-state run, lanes
