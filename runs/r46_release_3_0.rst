@@ -100,12 +100,18 @@ buffers and are renewed on the final database.
 Chains 1 to 5 start at flops behind clock gates. In the script's shift
 session the gate's ``CLK`` pin is clocked by ``clk`` and its enable check
 is timed, but no clock reaches its ``GCLK`` output, so neither hold nor
-setup is reported at those flops. The same session finds no path to
-``context_data[20]`` of any grant bank, which sign-off's shift hold report
-of release 2.1 timed (+8.5 ps, run r42), so the session set-up of
-``scripts/port_hold.tcl`` differs from sign-off's in a way that is not yet
-found. In the function mode the same flops are clocked (scan_in[1] to
-``recip_quotient[6]/SI`` +16.9 ps).
+setup is reported at those flops, nor at any other flop behind a gate
+(``context_data[20]`` of every grant bank reads no path). With the shift
+constraints' case analysis on ``scan_enable`` removed in the same session,
+the gate passes the clock and ``scan_in[1]`` to ``recip_quotient[6]/SI``
+reads +10.9 ps, so it is ``scan_enable`` = 1 on the gates' ``SE`` pins
+that stops the clock in OpenROAD's timer. In the function mode the same
+flops are clocked, and the scan paths into their ``SI`` pins are timed
+there on the same clock tree (+16.9 ps from ``scan_in[1]``). The shift
+mode's own timing of gated flops therefore rests on the function mode's
+hold, which is the same check on the same tree; the setup of the shift
+mode at 100 MHz is not read for them. Whether sign-off's shift session
+clocks these flops was not read from its reports.
 
 Not run
 -------
