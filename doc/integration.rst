@@ -144,11 +144,11 @@ recipes need ``TRUNK_PLUGS=0`` on the command line.
        with 14 fraction bits, burst picks without a carried wait, the debt
        cut of updates, round-robin insertion and the idle check of parked
        senders (``ID`` 0x4350_0030); not signed off
-     - ``make signoff`` at 245e135, stopped in its first ECO round, -18.6
-       ps at SS on the first extracted route; at 3c3747c it missed setup on
+     - ``make signoff`` at 245e135, stopped in its second ECO round, -1.6
+       ps at SS after the first; at 3c3747c it missed setup on
        the incast count, which bfe5e94 mends
      - none
-     - r46 (release run, stopped in the first ECO round), r43 (release
+     - r46 (release run, stopped in the second ECO round), r43 (release
        run, stopped in the ECO rounds), trials r44 and r45 to the global
        route
 

@@ -1,5 +1,5 @@
-r46: release run of 3.0 at 245e135, stopped in the first ECO round
-=================================================================
+r46: release run of 3.0 at 245e135, stopped in the second ECO round
+==================================================================
 
 r46 is ``make signoff RECORD=--record`` in a clean clone at commit
 245e135, started at 14:31 from an empty build folder at the pinned thread
@@ -7,9 +7,9 @@ counts (4 for synthesis to placement, 8 for the tree, routing and ECO
 stages). Its RTL is that of e5b7d7b: the incast count in two cycles, the
 idle check of parked senders, the budget rule for picks that grant and
 ``IN_WHEEL`` of listed senders (design review, rows C36 to C39). It did
-not reach sign-off. The session ended while its first ECO round was
-routing again after two DRT-1231 retries, so no view of release 3.0 exists
-yet, and ``signoff/pending`` carries the missing sign-off.
+not reach sign-off. It was stopped at the session's end while its second
+ECO round routed again, so no view of release 3.0 exists yet, and
+``signoff/pending`` carries the missing sign-off.
 
 Stages
 ------
@@ -42,6 +42,13 @@ compared by checksum), so r45's figures to the global route are r46's.
    * - first ECO round, repair estimate before its reroute
      - +30.0 ps, TNS 0, hold +9.0 ps, 0 slew violators
      - -34.2 ps, TNS -128.0 ps, hold +9.0 ps
+   * - first ECO round, routed and extracted
+     - -1.6 ps, TNS -1.8 ps, hold +7.7 ps, 28 slew violators, 0 router
+       markers
+     - not reached
+   * - second ECO round, repair estimate before its reroute
+     - +30.0 ps, TNS 0, hold +9.0 ps, 0 slew violators
+     - not reached
 
 .. code-block:: text
 
@@ -51,6 +58,8 @@ compared by checksum), so r45's figures to the global route are r46's.
    repaired, estimated: setup slack 30.0, TNS 0.0 ps at SS, hold slack 9.0, TNS 0.0 ps at FF
    [ERROR DRT-1231] Pin active\[16\]$_SDFFCE_PP0P_/D does not have access point
    [ERROR DRT-1231] Pin u_share.g_lane\[1\].u_lane.demand_sum\[20\]$_SDFFE_PP0P_/SE does not have access point
+   after ECO: setup slack -1.6, TNS -1.8 ps at SS, hold slack 7.7, TNS 0.0 ps at FF
+   after ECO: 28 max slew and 0 max cap violators, 3730 hold buffers, 2.9% of cell area
 
 The incast count of r43 is no longer near the worst path. After the
 detailed route the worst setup path runs from the active bitmap
@@ -62,14 +71,18 @@ loss is on the capture side: the required time falls from 1,378.9 to
 1,337.7 ps, because the clock at ``batch_mask[10]`` arrives 37.6 ps earlier
 after the detailed route (261.7 against 299.3 ps of network delay) and the
 reconvergence credit drops by 3.5 ps. Why the route shortens that leaf's
-clock, and not its launch, was not analysed further. The ECO round's
-repair estimates +30.0 ps before it routes again. In release 2.1 (r42) a
-repair estimate of +30.1 ps came out at +6.7 ps after the reroute, so this
-round's routed figure is not known until it ends.
+clock, and not its launch, was not analysed further. The first ECO round's
+repair estimated +30.0 ps and came out at -1.6 ps (TNS -1.8 ps) once routed
+and extracted, with 28 slew violators left for the later rounds. Its worst
+path is in the share engine's reciprocal, from
+``u_recip.g_step[6].rest_out[5]`` to ``g_step[8].rest_out[4]``, the path
+that closed release 2.1 at +6.6 ps. In r42 the same estimate of +30.1 ps
+came out at +6.7 ps. The second round again estimated +30.0 ps and was
+routing when the run was stopped.
 
 Each DRT-1231 retry runs the ECO script again in a new session and routes
 the whole block once more, about 20 minutes to the second iteration each
-time, which is why the round had not ended when the session did.
+time. The first ECO round had two, and took 1 h 39 min.
 
 Hand-off figures on the first detailed route
 --------------------------------------------
@@ -116,8 +129,8 @@ clocks these flops was not read from its reports.
 Not run
 -------
 
-The second ECO round, the slew round, the trunk repair, the final route,
+The end of the second ECO round, the slew round, the trunk repair, the final route,
 the views, ``make signoff``'s sign-off command and own checks, and
-``--release``. The first ECO round's database, once written, and every
-database before it stay in the build folder, so a later ``make gds views``
+``--release``. The first ECO round's database and every database before it
+stay in the build folder, so a later ``make gds views``
 at 245e135 on that folder continues from the last finished stage.
