@@ -77,8 +77,9 @@ and extracted, with 28 slew violators left for the later rounds. Its worst
 path is in the share engine's reciprocal, from
 ``u_recip.g_step[6].rest_out[5]`` to ``g_step[8].rest_out[4]``, the path
 that closed release 2.1 at +6.6 ps. In r42 the same estimate of +30.1 ps
-came out at +6.7 ps. The second round again estimated +30.0 ps and was
-routing when the run was stopped.
+came out at +6.7 ps. The second round again estimated +30.0 ps, stopped its route on
+DRT-1231 at ``u_multiplier.low_part[11]/D`` and was routing the block again
+when the run was stopped.
 
 Each DRT-1231 retry runs the ECO script again in a new session and routes
 the whole block once more, about 20 minutes to the second iteration each
