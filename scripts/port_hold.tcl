@@ -156,8 +156,12 @@ check_guarded port_hold {
         }
 
         # SCAN INPUTS
-        # A chain whose first flop has no clocked check is named and fails,
-        # and the others are still read.
+        # OpenSTA passes no clock edge through a clock gate whose SE is held
+        # at 1, so chains that begin behind a gate would have no check. The
+        # scan inputs drive SI pins alone, so they are read with scan_enable
+        # free. A chain whose first flop still has no clocked check is named
+        # and fails, and the others are still read.
+        unset_case_analysis [input_port scan_enable]
         set chain_slacks {}
         foreach index {0 1 2 3 4 5 6 7} {
             set port [input_port "scan_in\[$index\]"]
