@@ -286,8 +286,20 @@ $(STAMPS)/final: FORCE
 $(STAMPS)/gds: FORCE
 	$(STAMP) flow/gds.py env:TECH_LEF env:CELL_LEFS env:MACRO_LEFS env:CELL_GDS
 
-$(FLOW_DIR)/final.odb: $(STAMPS)/final $(FLOW_DIR)/5_7_trunk_repair.odb | $(FLOW_LOGS)
+$(FLOW_DIR)/6_1_final.odb: $(STAMPS)/final $(FLOW_DIR)/5_7_trunk_repair.odb | $(FLOW_LOGS)
 	IN=$(FLOW_DIR)/5_7_trunk_repair.odb OUT=$@ $(PNR_TCL) flow/final.tcl > $(FLOW_LOGS)/6_1_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_1_final.log; exit 1)
+
+# The last setup misses are mended by moving logic cells of the failing
+# paths to SLVT on the final route. An SLVT cell has the outline and pins of
+# its twin, so the wires and the final extraction stand.
+export SWAP_SETUP_MARGIN := 5
+
+$(STAMPS)/vt_swap: FORCE
+	$(STAMP) flow/vt_swap.tcl flow/clock_nets.tcl flow/repair.tcl env:SWAP_SETUP_MARGIN env:ECO_HOLD_MARGIN $(CORNER_SETTINGS)
+
+$(FLOW_DIR)/final.odb: $(STAMPS)/vt_swap $(FLOW_DIR)/6_1_final.odb | $(FLOW_LOGS)
+	IN=$(FLOW_DIR)/6_1_final.odb SPEF=$(FLOW_DIR)/6_1_final.spef OUT=$@ $(FLOW_TCL) flow/vt_swap.tcl > $(FLOW_LOGS)/6_2_vt_swap.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_2_vt_swap.log; exit 1)
+	cp $(FLOW_DIR)/6_1_final.spef $(FLOW_DIR)/final.spef
 
 $(FLOW_DIR)/final.gds: $(STAMPS)/gds $(FLOW_DIR)/final.odb | $(FLOW_LOGS)
 	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) -rd platform=$(PLATFORM_DIR) \
