@@ -144,11 +144,12 @@ recipes need ``TRUNK_PLUGS=0`` on the command line.
        with 14 fraction bits, burst picks without a carried wait, the debt
        cut of updates, round-robin insertion and the idle check of parked
        senders (``ID`` 0x4350_0030); not signed off
-     - ``make signoff`` at 245e135, stopped in its second ECO round, -1.6
-       ps at SS after the first; at 3c3747c it missed setup on
+     - ``make signoff`` at 245e135, continued by ``make gds views`` at the
+       same commit and stopped in the trunk repair, -4.1 ps at SS after
+       both ECO rounds and the slew round; at 3c3747c it missed setup on
        the incast count, which bfe5e94 mends
      - none
-     - r46 (release run, stopped in the second ECO round), r43 (release
+     - r46 (release run, stopped in the trunk repair), r43 (release
        run, stopped in the ECO rounds), trials r44 and r45 to the global
        route
 
@@ -753,15 +754,15 @@ shift constraints and the long-life set-up at FF, one corner in the
 session. The timing models are written in the function mode and do not
 carry them. In run r20 ``rst_n`` read +3.3 ps here.
 
-The table does not hold for release 3.0. On the first detailed route of
-its release run r46, before the ECO rounds, the script read -150.2 ps on
-``rst_n``, -27.2 ps on ``apb_rst_n`` and -157.9 ps on ``scan_in[0]`` with
-input delay 0. The shift constraints place these inputs at the mean clock
-insertion (+169.6 ps on ``clk`` and +39.2 ps on ``apb_clk`` at FF), and the
+The table does not hold for release 3.0. On the shift round's database of
+its release run r46, which is not its final database, the script read
+-153.7 ps on ``rst_n``, -26.1 ps on ``apb_rst_n``, -158.3 ps on the worst of
+``scan_in[0]`` to ``scan_in[6]`` and -17.1 ps on ``scan_in[7]`` with input
+delay 0. The shift constraints place these inputs at the mean clock
+insertion (+170.7 ps on ``clk`` and +39.1 ps on ``apb_clk`` at FF), and the
 block meets hold against that, so a top that launches these pins from a
-clock balanced to the block's insertion keeps its margin. It found no
-hold check from ``scan_in[1]`` to ``scan_in[5]`` (run record r46). The
-figures of release 3.0's final database will replace the table.
+clock balanced to the block's insertion keeps its margin. The figures of
+release 3.0's final database will replace the table.
 
 Tools with one Liberty for each corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -951,6 +951,20 @@ the first route's state and reported 713 markers that a check in a new
 session did not find (run r20). The ECO rounds, the slew round and the
 metal-only change share this procedure.
 
+The estimate that an ECO round repairs against is not what its route gives.
+In run r46 each function round estimated +30.0 ps and read -1.6 and -4.1 ps
+once routed and extracted, on the share engine's reciprocal. The last stage
+after the final route (``flow/vt_swap.tcl``) therefore works on the final
+extraction itself. It takes the worst path below 5 ps at SS and moves every
+logic cell on it that has an SLVT twin to that twin, then the next worst,
+until no path is below the margin or the worst one has no cell left to
+swap. An SLVT cell has the outline, pins and
+obstructions of its LVT and RVT twins and differs only in its threshold
+layers, so no wire changes and the extraction stands. Clock tree cells,
+clock gates and flops are left alone, so no clock arrival moves, and a swap
+that takes the hold slack through its cell below the lower of 9 ps and its
+slack before is undone. The cells swapped are listed in the stage's report.
+
 Spare cells and metal revision
 ------------------------------
 

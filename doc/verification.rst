@@ -651,11 +651,13 @@ Open items
   waits (design review, row V5).
 - In the shift mode the constraints' case analysis of ``scan_enable`` = 1
   stops the clock at every clock gate's output in OpenROAD's timer, so a
-  session in that mode times no flop behind a gate. The hold of those
-  flops, their scan paths included, is read in the function mode on the
-  same clock tree. ``scripts/port_hold.tcl`` therefore finds no hold check
-  from ``scan_in[1]`` to ``scan_in[5]``, whose first flops are gated (run
-  record r46).
+  session of the flow or of the project's scripts in that mode times no
+  flop behind a gate. The hold of those flops, their scan paths included,
+  is read in the function mode on the same clock tree, and the shift mode's
+  setup at 100 MHz is not read for them. ``scripts/port_hold.tcl`` reads
+  the scan inputs with ``scan_enable`` free for this reason. Whether
+  sign-off's shift session clocks these flops was not read from its
+  reports.
 - The pick checks do not check the grant word that an idle check writes.
   Only the ports tests read it back.
 - The 20-slot return of the idle-default test reaches the fall-triggered

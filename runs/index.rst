@@ -654,11 +654,11 @@ count.
      - ``r45_idle_check_global_route.rst``
    * - r46
      - 245e135 (release 3.0, the RTL of e5b7d7b)
-     - ``make signoff`` from an empty build folder in a clean clone: first ECO round, routed with 0 markers and extracted; stopped at the session's end in the second ECO round's reroute, no sign-off
-     - -1.6 at SS after the first ECO round; -18.6 on the first detailed route, at ``u_sched.batch_mask[10]``; +19.9 after the global route's repair
-     - -0.002
-     - +7.7 at FF after the first ECO round
+     - ``make signoff`` from an empty build folder in a clean clone, continued by ``make gds views`` at the same commit: both ECO rounds and the slew round routed with 0 markers; stopped in the trunk repair, no sign-off. The SLVT swap stage of e41761a, tried on the second ECO round's database, read +5.9
+     - -4.1 at SS after the second ECO round and the slew round; -1.6 after the first; -18.6 on the first detailed route, at ``u_sched.batch_mask[10]``; +19.9 after the global route's repair
+     - -0.009
+     - +6.6 at FF after the slew round
      - 0
-     - 0 (first detailed route and first ECO round)
+     - 0 (first detailed route, both ECO rounds and the slew round)
      - not read
      - ``r46_release_3_0.rst``

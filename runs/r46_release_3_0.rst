@@ -1,5 +1,5 @@
-r46: release run of 3.0 at 245e135, stopped in the second ECO round
-==================================================================
+r46: release run of 3.0 at 245e135, stopped in the trunk repair
+===============================================================
 
 r46 is ``make signoff RECORD=--record`` in a clean clone at commit
 245e135, started at 14:31 from an empty build folder at the pinned thread
@@ -7,9 +7,13 @@ counts (4 for synthesis to placement, 8 for the tree, routing and ECO
 stages). Its RTL is that of e5b7d7b: the incast count in two cycles, the
 idle check of parked senders, the budget rule for picks that grant and
 ``IN_WHEEL`` of listed senders (design review, rows C36 to C39). It did
-not reach sign-off. It was stopped at the session's end while its second
-ECO round routed again, so no view of release 3.0 exists yet, and
-``signoff/pending`` carries the missing sign-off.
+not reach sign-off. The first session stopped it in the second ECO round's
+reroute. A second session continued it with ``make gds views`` in the same
+clone and build folder, at the same commit, which began again at the second
+ECO round (every earlier stamp and database unchanged). Both ECO rounds and
+the slew round ended below 0 on the share engine's reciprocal, and the run
+was stopped again in the trunk repair, so no view of release 3.0 exists yet
+and ``signoff/pending`` carries the missing sign-off.
 
 Stages
 ------
@@ -49,6 +53,14 @@ compared by checksum), so r45's figures to the global route are r46's.
    * - second ECO round, repair estimate before its reroute
      - +30.0 ps, TNS 0, hold +9.0 ps, 0 slew violators
      - not reached
+   * - second ECO round, routed and extracted
+     - -4.1 ps, TNS -8.7 ps, hold +6.6 ps, 5 slew violators, 0 router
+       markers
+     - not reached
+   * - slew round, routed and extracted
+     - -4.1 ps, TNS -8.9 ps, hold +6.6 ps, 0 slew violators, 0 router
+       markers
+     - not reached
 
 .. code-block:: text
 
@@ -60,6 +72,11 @@ compared by checksum), so r45's figures to the global route are r46's.
    [ERROR DRT-1231] Pin u_share.g_lane\[1\].u_lane.demand_sum\[20\]$_SDFFE_PP0P_/SE does not have access point
    after ECO: setup slack -1.6, TNS -1.8 ps at SS, hold slack 7.7, TNS 0.0 ps at FF
    after ECO: 28 max slew and 0 max cap violators, 3730 hold buffers, 2.9% of cell area
+   (second round) [ERROR DRT-1231] Pin u_share.u_multiplier.low_part\[11\]$_DFFE_PN_/D does not have access point
+   (second round) after ECO: setup slack -4.1, TNS -8.7 ps at SS, hold slack 6.6, TNS 0.0 ps at FF
+   (slew round) drivers changed for slew on routed wires: 10
+   (slew round) after ECO: setup slack -4.1, TNS -8.9 ps at SS, hold slack 6.6, TNS 0.0 ps at FF
+   (trunk repair) failing trunk nets: 13 clknet_clk_tap_100 clknet_clk_tap_113 ... clknet_clk_tree_L2_14
 
 The incast count of r43 is no longer near the worst path. After the
 detailed route the worst setup path runs from the active bitmap
@@ -77,13 +94,52 @@ and extracted, with 28 slew violators left for the later rounds. Its worst
 path is in the share engine's reciprocal, from
 ``u_recip.g_step[6].rest_out[5]`` to ``g_step[8].rest_out[4]``, the path
 that closed release 2.1 at +6.6 ps. In r42 the same estimate of +30.1 ps
-came out at +6.7 ps. The second round again estimated +30.0 ps, stopped its route on
-DRT-1231 at ``u_multiplier.low_part[11]/D`` and was routing the block again
-when the run was stopped.
+came out at +6.7 ps. The second round again estimated +30.0 ps, stopped its route on DRT-1231 at
+``u_multiplier.low_part[11]/D``, routed again in a new session with 0
+markers and read -4.1 ps (TNS -8.7 ps, hold +6.6 ps) on the same
+reciprocal path, from ``g_step[6].divisor_out[2]`` to
+``g_step[8].rest_out[4]``, 44 cells deep with 1,047 ps of data path. The
+slew round mended the five slew violators with ten drivers, rerouted
+after one DRT-1231 retry (``u_sched.in_wheel[854]/SE``) and left setup at
+-4.1 ps (TNS -8.9 ps). The repair's estimate was 32 and 34 ps above the
+routed result in both rounds, so a third ECO round of the same kind was not
+expected to close the path. The trunk repair then found 13 trunk nets with
+1.1 to 2.9 um of wire off M6 and M7 and routes them one session each, about
+15 minutes a net. It was stopped after five of them.
 
 Each DRT-1231 retry runs the ECO script again in a new session and routes
 the whole block once more, about 20 minutes to the second iteration each
-time. The first ECO round had two, and took 1 h 39 min.
+time. The first ECO round had two and took 1 h 39 min, the second one and
+1 h 20 min, the slew round one and 50 min.
+
+SLVT swap on the routed database
+--------------------------------
+
+The last misses are therefore mended on the routed database itself, in a
+stage after the final route (``flow/vt_swap.tcl``, commit e41761a, plan,
+Repair on routed wires). It was tried on the second ECO round's database
+and extraction (``5_5_eco.odb``, ``5_5_eco.spef``), in a session of its own
+at four threads:
+
+.. code-block:: text
+
+   final route: setup slack -4.1 ps at SS, hold slack 6.6 ps at FF
+   round 1: u_share.u_recip.g_step[8].rest_out[4]$_DFFE_PN_/D at -4.1 ps, 9 cells tried, setup slack -2.8 ps at SS, hold slack 6.6 ps at FF
+   round 2: u_grant.u_grant_bank[3].u_ctrl.u_ram.u_macro/wd_in[36] at -2.8 ps, 21 cells tried, setup slack 1.7 ps at SS, hold slack 6.6 ps at FF
+   (rounds 3 and 4 on batch_mask[14] and the reciprocal again)
+   round 5: u_grant.u_sched.batch_mask[10]$_SDFFE_PP0P_/D at 3.1 ps, 22 cells tried, setup slack 5.9 ps at SS, hold slack 6.6 ps at FF
+   cells swapped to SLVT: 78, swaps undone for hold: 0
+
+A new session on the written database and the same extraction read +5.93 ps
+at SS (``report_worst_slack -max``), the same as the stage. The reciprocal
+path had only nine cells left to swap, because most of its logic is
+already SLVT from synthesis, so it gained 1.3 ps and the other four rounds
+took the next paths above it. Within the swapping session,
+``sta::worst_slack_scene`` read -391.6 ps after the second round, where the
+paths and a new session read +1.7 ps. sta's stored worst slack is not
+brought up to date by ``replace_cell``, so the stage reads its figures from
+the worst paths. The trial is no sign-off figure: sign-off, the clock slew
+and the hold at FF of the whole database were not read on it.
 
 Hand-off figures on the first detailed route
 --------------------------------------------
@@ -127,11 +183,26 @@ hold, which is the same check on the same tree; the setup of the shift
 mode at 100 MHz is not read for them. Whether sign-off's shift session
 clocks these flops was not read from its reports.
 
+With the scan inputs read with ``scan_enable`` free (commit 3a75594),
+``scripts/port_hold.tcl`` on the shift round's database (``5_4_shift_hold.odb``
+with ``5_5_eco_start.spef``) reads every chain. These are still no hand-off
+figures:
+
+.. code-block:: text
+
+   FF func   register to register        +8.3 ps  active[827]/QN to active[860]/SI
+   FF shift  rst_n, input delay 0      -153.7 ps  (SDC input delay +170.7 ps)
+   FF shift  apb_rst_n, input delay 0   -26.1 ps  (SDC input delay +39.1 ps)
+   FF shift  scan_in[0] to [6] worst   -158.3 ps  scan_in[0], 7 of 7 chains read
+   FF shift  scan_in[7], input delay 0  -17.1 ps  scan_in[7] to u_apb_reset.stage2/SI
+
 Not run
 -------
 
-The end of the second ECO round, the slew round, the trunk repair, the final route,
-the views, ``make signoff``'s sign-off command and own checks, and
-``--release``. The first ECO round's database and every database before it
-stay in the build folder, so a later ``make gds views``
-at 245e135 on that folder continues from the last finished stage.
+The rest of the trunk repair (eight of 13 nets), the final route, the SLVT
+swap on the final database, the views, ``make signoff``'s sign-off command
+and own checks, and ``--release``. Every database up to the slew round's,
+and the trunk repair's per-net databases, stay in the build folder. The
+next step is ``make gds views`` at the head on that folder, which keeps
+every stage whose stamp is unchanged (all up to the trunk repair) and adds
+the SLVT swap after the final route.
