@@ -144,12 +144,12 @@ recipes need ``TRUNK_PLUGS=0`` on the command line.
        with 14 fraction bits, burst picks without a carried wait, the debt
        cut of updates, round-robin insertion and the idle check of parked
        senders (``ID`` 0x4350_0030); not signed off
-     - ``make signoff`` at 245e135, continued by ``make gds views`` at the
-       same commit and stopped in the trunk repair, -4.1 ps at SS after
+     - ``make signoff`` at 245e135, continued by ``make gds views`` there
+       and from the final stage at 3b7b599, stopped in the final stage, -4.1 ps at SS after
        both ECO rounds and the slew round; at 3c3747c it missed setup on
        the incast count, which bfe5e94 mends
      - none
-     - r46 (release run, stopped in the trunk repair), r43 (release
+     - r46 (release run, stopped in the final stage), r43 (release
        run, stopped in the ECO rounds), trials r44 and r45 to the global
        route
 

@@ -654,7 +654,7 @@ count.
      - ``r45_idle_check_global_route.rst``
    * - r46
      - 245e135 (release 3.0, the RTL of e5b7d7b)
-     - ``make signoff`` from an empty build folder in a clean clone, continued by ``make gds views`` at the same commit: both ECO rounds and the slew round routed with 0 markers; stopped in the trunk repair, no sign-off. The SLVT swap stage of e41761a, tried on the second ECO round's database, read +5.9
+     - ``make signoff`` from an empty build folder in a clean clone, continued by ``make gds views`` at the same commit: both ECO rounds and the slew round routed with 0 markers, trunk repair with 0 trunks left off M6 and M7; continued at 3b7b599 and stopped in the final stage, no sign-off. The SLVT swap stage of e41761a, tried on the second ECO round's database, read +5.9
      - -4.1 at SS after the second ECO round and the slew round; -1.6 after the first; -18.6 on the first detailed route, at ``u_sched.batch_mask[10]``; +19.9 after the global route's repair
      - -0.009
      - +6.6 at FF after the slew round

@@ -1,5 +1,5 @@
-r46: release run of 3.0 at 245e135, stopped in the trunk repair
-===============================================================
+r46: release run of 3.0 at 245e135, stopped in the final stage
+==============================================================
 
 r46 is ``make signoff RECORD=--record`` in a clean clone at commit
 245e135, started at 14:31 from an empty build folder at the pinned thread
@@ -11,9 +11,12 @@ not reach sign-off. The first session stopped it in the second ECO round's
 reroute. A second session continued it with ``make gds views`` in the same
 clone and build folder, at the same commit, which began again at the second
 ECO round (every earlier stamp and database unchanged). Both ECO rounds and
-the slew round ended below 0 on the share engine's reciprocal, and the run
-was stopped again in the trunk repair, so no view of release 3.0 exists yet
-and ``signoff/pending`` carries the missing sign-off.
+the slew round ended below 0 on the share engine's reciprocal. Once the
+trunk repair had ended, the run went on with ``make gds views`` at 3b7b599,
+which adds the SLVT swap after the final route and changes no earlier
+stage's stamp. It was stopped at the session's end in the final stage, so
+no view of release 3.0 exists yet and ``signoff/pending`` carries the
+missing sign-off.
 
 Stages
 ------
@@ -77,6 +80,8 @@ compared by checksum), so r45's figures to the global route are r46's.
    (slew round) drivers changed for slew on routed wires: 10
    (slew round) after ECO: setup slack -4.1, TNS -8.9 ps at SS, hold slack 6.6, TNS 0.0 ps at FF
    (trunk repair) failing trunk nets: 13 clknet_clk_tap_100 clknet_clk_tap_113 ... clknet_clk_tree_L2_14
+   (trunk repair) DRC markers after trunk repair: 1515, not on the input: 928
+   (trunk repair) failing trunk nets after repair: 0
 
 The incast count of r43 is no longer near the worst path. After the
 detailed route the worst setup path runs from the active bitmap
@@ -104,8 +109,10 @@ after one DRT-1231 retry (``u_sched.in_wheel[854]/SE``) and left setup at
 -4.1 ps (TNS -8.9 ps). The repair's estimate was 32 and 34 ps above the
 routed result in both rounds, so a third ECO round of the same kind was not
 expected to close the path. The trunk repair then found 13 trunk nets with
-1.1 to 2.9 um of wire off M6 and M7 and routes them one session each, about
-15 minutes a net. It was stopped after five of them.
+0.2 to 5.4 um of wire off M6 and M7 and routed them one session each, 13
+to 15 minutes a net (3 h 16 min in all, with CI beside it for the first
+hour), and left none off. It added 928 router markers, against 251 in
+r42, which the final stage routes again.
 
 Each DRT-1231 retry runs the ECO script again in a new session and routes
 the whole block once more, about 20 minutes to the second iteration each
@@ -199,10 +206,9 @@ figures:
 Not run
 -------
 
-The rest of the trunk repair (eight of 13 nets), the final route, the SLVT
-swap on the final database, the views, ``make signoff``'s sign-off command
-and own checks, and ``--release``. Every database up to the slew round's,
-and the trunk repair's per-net databases, stay in the build folder. The
-next step is ``make gds views`` at the head on that folder, which keeps
-every stage whose stamp is unchanged (all up to the trunk repair) and adds
-the SLVT swap after the final route.
+The final stage (begun at 3b7b599 and stopped), the SLVT swap on the final
+database, the views, ``make signoff``'s sign-off command and own checks,
+and ``--release``. Every database up to the trunk repair's stays in the
+build folder. The next step is ``make gds views`` at the head on that
+folder, which keeps every stage up to the trunk repair, since no stamp of
+them changes, and runs the final stage and the SLVT swap.

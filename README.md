@@ -69,7 +69,7 @@ smaller saving from the gates than the 16.7 mW of these figures.
 | 1.6 | 1.4's change on 1.5 | `make eco-signoff` at 0895fcf | r31 |
 | 2.0 | new base with 1.6's change and revision tie cells in the RTL | `make signoff` at a52d2e6, views at 8214555 | r35 |
 | 2.1 | 2.0 with each SRAM clock gated on its enable, for the same tape-out | `make signoff` at dceeb0c, views at 9bcfc7a | r42 |
-| 3.0 | new base: parked senders released by their update or dropped when idle, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at 245e135, continued by `make gds views` there and stopped in the trunk repair (-4.1 ps after both ECO rounds); 3c3747c missed setup | r46 (stopped), r43 (stopped), trials r44 and r45 |
+| 3.0 | new base: parked senders released by their update or dropped when idle, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at 245e135, continued by `make gds views` there and from the final stage at 3b7b599, stopped in the final stage (-4.1 ps after both ECO rounds); 3c3747c missed setup | r46 (stopped), r43 (stopped), trials r44 and r45 |
 
 To rebuild an older release, check out the commit of its row and run its
 command there. The metal-only change of releases 1.4 and 1.6 (its patch,
@@ -94,8 +94,9 @@ find-first's batch mask in the scheduler, where the capture clock arrives
 37.6 ps earlier than on the global route. Both ECO rounds and the slew
 round then routed with 0 markers and left -4.1 ps (TNS -8.9 ps) on the
 share engine's reciprocal, since each round's repair estimate of +30.0 ps
-came out 32 and 34 ps lower once routed. The run was stopped in the trunk
-repair, so r46 has no sign-off, views or picture yet. The flow now ends
+came out 32 and 34 ps lower once routed. The trunk repair left no trunk off
+M6 and M7, and the run was stopped in the final stage, so r46 has no
+sign-off, views or picture yet. The flow now ends
 with an SLVT swap on the final route's own extraction (`flow/vt_swap.tcl`,
 specification, Repair on routed wires), which took the second ECO round's
 database to +5.9 ps with 78 cells in a trial. Finishing r46 with
