@@ -5,11 +5,12 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported the faults below, each with its failing case. A
 second pass over the plan and the requirements added S1 to S5, and the work
-towards sign-off found C1 to C39 in the flow, the layout, the views and the
+towards sign-off found C1 to C40 in the flow, the layout, the views and the
 RTL. The change of release 3.0 (C30 to C33) was reviewed in the same way by a
 reviewer with no part in it, who had the requirements and the changed plan,
 and V1 to V8 are that review's findings. The idle check and the budget rule
-(C37 to C39) had the same review, and V9 to V13 are its findings. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
+(C37 to C39) had the same review, and V9 to V13 are its findings. The queue
+of falls (C40) had it too, and V14 to V18 are its findings. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
 .. list-table::
@@ -673,17 +674,16 @@ the flow run that covers the case.
        long run of insertions, or while ``SCHED_EN`` is 0, so the check finds
        it active and leaves it parked.
      - medium
-     - A mark found by a fall's check drops the sender even if it is active
-       again, and a pick of the held sender cancels the request. The scan
-       still drops only idle senders, which the interface states.
+     - Replaced by C40: every fall is queued and checked, and a pick cancels
+       the queued falls of its sender.
      - ``rates`` with ``+idle_default`` (20-slot return)
    * - V11
      - Fall checks every other cycle fill stage 1 beside picks, so a pending
        release waits, its bank holds the sweep's updates, and the recompute
        runs about 3,300 cycles.
      - low
-     - No check starts while a bank holds a release, nor in the bank of the
-       head register, so checks never take a window from a pick.
+     - Replaced by C40: a lone fall waits one cycle for a pending release
+       when stage 1 holds a pick or a check.
      - reading
    * - V12
      - The interface did not say what an update does after a check, or what
@@ -696,4 +696,59 @@ the flow run that covers the case.
        a debt from 1.0 up to 2.0.
      - low
      - The list names them. The race check itself is general.
+     - reading
+   * - C40
+     - Four parked senders go idle back to back at ``S`` = 32, their falls
+       reaching the scheduler in cycles 24 to 30 of a slot. No check starts
+       in the last three cycles, so the fall of the fourth replaces the
+       request of the third, which comes back 20 slots later and is never
+       granted. Of 32 senders idle for 4 slots, 3 to 6 stay parked, and with
+       the share engine on 2 to 4 of 32 wait about 65,000 cycles for the next
+       recompute. Falls while ``SCHED_EN`` is 0 or behind a run of
+       insertions are lost in the same way.
+     - high
+     - Every fall is queued, in four places. Checks go ahead of picks and
+       insertions whatever ``SCHED_EN`` is, no other grant-bank access starts
+       while one is queued, a check writes nothing, and a pick cancels the
+       queued falls of its sender. The scan is gone.
+     - ``rates`` with ``+idle_burst``, scheduler assertion (no fall finds the
+       queue full)
+   * - V14
+     - Splices, updates and APB accesses still start while falls are queued,
+       and each can hold a waiting check's word for six cycles, so a worked
+       sequence of five falls fills the queue.
+     - medium
+     - No lower client starts in any grant bank while a fall is queued, so
+       every other write lands within five cycles.
+     - scheduler assertion in every bench run; the worked sequence itself is
+       not a directed test
+   * - V15
+     - With every listed sender in one grant bank, each fall costs one or two
+       pick starts, and 806 Gb/s falls below 800 Gb/s above about 1.5
+       million falls per second.
+     - low
+     - No change. The interface and the Grant rate section state the fall
+       rate up to which 800 Gb/s holds.
+     - reading
+   * - V16
+     - Falls one every two cycles, with picks in the other cycles, leave no
+       cycle for an insertion, so a run of 1,007 falls holds a newly active
+       sender for about 2,000 cycles against a bound of 112.
+     - medium
+     - No change. Rates and bounds states that such a run adds up to two
+       cycles a fall to the insertion bound.
+     - reading
+   * - V17
+     - A check that reads the mark of an earlier drop clears the in-wheel bit
+       in the cycle in which an insertion of the same sender, started right
+       after the check, sets it, so the sender is listed with a clear bit.
+     - medium
+     - The check's clear gives way to an insertion of its sender in stage
+       1, and the plan states in which cycle each side acts.
+     - scheduler assertion (no set and clear of one sender in one cycle)
+   * - V18
+     - The rule by which a lone fall waits for a pending release was not in
+       the plan.
+     - low
+     - The plan states it.
      - reading

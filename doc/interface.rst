@@ -196,8 +196,9 @@ Rates and bounds
   spent.
 - Senders that wait for insertion are served in round-robin batches of 16
   senders, so a waiting sender is inserted after at most 1,023 insertions of
-  other senders. An insertion takes a cycle that no pick takes, outside the
-  last three cycles of a slot, and in a grant bank that picks fill it waits
+  other senders. An insertion takes a cycle that no pick or idle check
+  takes, outside the last three cycles of a slot, and in a grant bank that
+  picks fill it waits
   for one of the bank's windows for lower clients. Each insertion ahead adds
   at most 32 cycles to the bound above, at ``S`` = 32 and at ``S`` = 64, as
   long as the grant port keeps up and no interval update or window access
@@ -216,16 +217,22 @@ Rates and bounds
   of target 3, that gives it an allocation releases it, and it is then
   inserted and granted like a newly active sender.
 - A parked sender that goes idle is taken off the wheel by a check of its
-  grant word, which writes the word with ``link_valid`` 0, ``link`` 0 and
-  debt 0. The scheduler makes the check once no insertion is waiting, while
-  ``SCHED_EN`` is 1. When the sender becomes active again, before or after
-  the check, it is a newly active sender, inserted with ``DEFAULT_INTERVAL``
-  if its word has no allocation and granted within the bound above once the
-  check is made. The scheduler holds one such request, and a newer fall
-  replaces it. A scan that checks one sender every 16 cycles, in ID order,
-  then reaches a sender that is still idle within 16,384 cycles while
-  insertions leave room, but one that is active again stays parked until an
-  update gives it an allocation.
+  grant word, made within a few cycles of the fall whatever ``SCHED_EN`` is,
+  and no fall is lost, however closely the descriptors follow each other. The
+  check writes nothing, so the word keeps the parked mark until the sender is
+  inserted again or an update or target-3 write gives it an allocation. When
+  the sender becomes active again, before or after the check, it is a newly
+  active sender, inserted with ``DEFAULT_INTERVAL`` if its word has no
+  allocation and granted within the bound above.
+- An idle check goes ahead of picks and insertions, and while one is queued
+  the grant banks start nothing else. A fall therefore costs up to two pick
+  starts. Where every listed sender shares one grant bank, picks reach 806
+  Gb/s less 4,096 bits for each fall, so the grant rate stays at 800 Gb/s or
+  more while falls stay below 1.5 million per second.
+- Falls that come one every two cycles, with picks in the other cycles,
+  leave no cycle for insertions. A run of ``n`` such falls adds up to ``2n``
+  cycles to the insertion bound above. Falls one every four cycles or
+  slower leave insertions a cycle in four.
 - An interval update, or a window write of target 3, also cuts a carried wait
   to at most the new interval. The sender's next pick is therefore at most 255
   slots after the update, and it is granted at the new interval from then on.
@@ -528,9 +535,10 @@ Requests that meet
    * - interval update with an allocation and idle check of one parked
        sender
      - the first to reach the bank takes the sender off the wheel. A later
-       check finds no mark and changes nothing. A later update finds no mark
-       and writes ``interval`` and ``per_slot`` and cuts the debt as any
-       update does
+       check finds no mark and changes nothing. A later update finds the mark
+       that the check left, clears it, writes ``interval`` and ``per_slot``
+       and cuts the debt as any update does, and its release changes nothing
+       in the scheduler, also when an insertion of the sender has started
    * - interval update of the share engine and window write (target 2 or 3) of
        one grant word
      - the order is free, and the word holds the ``interval`` and ``per_slot``

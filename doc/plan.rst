@@ -453,8 +453,8 @@ so a waiting sender is inserted after at most 1,023 others.
 Each candidate is inserted at slot ``c+2``: a read-modify-write of its grant
 word sets ``debt = 0`` and ``link`` to the old head of ``c+2``. A word with no
 allocation gets ``interval = DEFAULT_INTERVAL`` as well, so that a sender that
-was idle during the last sweep is paced at once. Insertions give way to picks
-and start in no cycle of the last three of a slot.
+was idle during the last sweep is paced at once. Insertions give way to idle
+checks and picks, and start in no cycle of the last three of a slot.
 
 A parked sender keeps its in-wheel bit, so it is no candidate. An interval
 update, or a window write of ``interval`` and ``per_slot`` (target 3), that
@@ -468,31 +468,48 @@ already clear changes nothing in the scheduler.
 
 A parked sender that goes idle is taken off the wheel by an idle check, and
 when it becomes active again it is inserted like any newly active sender,
-with ``DEFAULT_INTERVAL`` if its word has no allocation. A check is a read of
-one grant word through the insertion's access. It starts in a cycle that no
-pick and no insertion wants, in a bank other than the head register's, while
-``SCHED_EN`` is 1 and no bank holds a release. So a check never takes a window
-from a pick, and never delays an insertion by more than the one cycle of its
-reserved write edge. A check that finds the parked mark drops the sender: it clears the
-in-wheel bit in cycle 2 and writes the word in cycle 5 with ``link_valid`` 0,
-``link`` 0, debt 0 and its ``interval`` and ``per_slot`` unchanged. Otherwise
-it writes nothing.
+with ``DEFAULT_INTERVAL`` if its word has no allocation. Every fall of an
+active bit queues a check of that sender in a queue of four. A check is a read
+of one grant word through the insertion's access, and it writes nothing. It
+goes ahead of picks and insertions, in any cycle of the slot and whatever
+``SCHED_EN`` is. While a fall is queued no pick, insertion or lower client
+starts in any grant bank. The queue is served in turn, so a check that waits
+for its word does not hold back the others. A check that finds the parked
+mark clears the in-wheel bit in its cycle 2. The word keeps the mark until an
+insertion rewrites it or an update or target-3 write releases it.
 
-- Every fall of an active bit asks for a check of that sender. One request is
-  held, and a newer fall replaces it. A mark found by this check shows that
-  the fall came after the park, so the sender is dropped even if it is active
-  again. A pick of the held sender cancels the request, because the fall came
-  before the pick.
-- A scan asks for a check of the next sender, in ID order, once every 16
-  cycles, and a request not served by the next period is not doubled. The
-  scan drops a marked sender only when its active bit is clear in cycle 1.
-  While insertions leave it room, every sender is checked within 16,384
-  cycles, which covers the falls that were replaced.
+- A pick samples the active bit in cycle 1 and cancels every queued fall of
+  its sender, since it has seen them. A fall that comes after that sample is
+  queued, and its check cannot read the word before the pick's write of cycle
+  5 has landed (the bank's word rule). A mark found by a check therefore
+  shows either that the fall came after the park, so the sender is dropped
+  even if it is active again, or that the sender is already off the wheel
+  with the mark of an earlier drop, where the clear changes nothing.
+- The queue never fills. Falls come at least two cycles apart and a check
+  writes nothing. Once a fall is queued, the last write of any other access
+  lands within five cycles, and from then on no word is busy and a check
+  starts in every cycle. At most three falls arrive in those five cycles, so
+  a place is free at every arrival. An assertion stops the simulation if a
+  fall finds the queue full.
+- A lone queued fall waits one cycle while a release is pending and stage 1
+  holds a pick or a check, so that the release, which needs a cycle with no
+  pick or check in stage 1, is taken. With two or more falls queued the
+  checks go first.
+- An insertion sets the in-wheel bit in its cycle 1. A check that has read
+  the mark of an earlier drop clears the bit in its cycle 2, and an
+  insertion of the same sender can start no earlier than the cycle after the
+  check, so the two can meet in one cycle. The check then leaves the bit
+  alone. An insertion that starts before the check holds the word until its
+  write, so the check then finds no mark.
+- A release that the scheduler has not yet taken may be for a sender that a
+  check has already dropped and that an insertion now lists again. An
+  insertion therefore takes a pending release of its own sender without a
+  clear.
 
 ``IN_WHEEL`` counts the listed senders. A pick that finds its sender idle or
 parks it takes one off the count, and an insertion adds one. Releases and
-checks leave it alone, so a parked mark that a window write puts in the word of
-a sender off the wheel cannot move it.
+checks leave it alone, so a parked mark left in the word of a sender off the
+wheel, or put there by a window write, cannot move it.
 
 Grant bank controller
 ~~~~~~~~~~~~~~~~~~~~~
@@ -504,7 +521,8 @@ No access starts on a word while another access to that word is between its
 read and its write, so every read sees every earlier write. A pending splice is
 forwarded as stated above.
 
-Clients in priority order: picks, insertions, splices, interval updates, APB.
+Clients in priority order: idle checks, picks, insertions, splices, interval
+updates, APB. While an idle check is queued only checks start.
 Picks could take every edge when all listed senders share one bank. So in each
 16-cycle period one pick start goes to a waiting lower client: the first such
 window of each slot to a pending splice (else round robin), the second in round
@@ -1073,6 +1091,9 @@ Grant rate
 One grant every two cycles at 1.111 ns is 450 M grants/s, or 921.6 Gb/s of
 256-byte credit. The 800 Gb/s target needs 86.8% of that. With every listed
 sender in one grant bank, picks keep 7 of every 8 starts and reach 806 Gb/s.
+Each fall of an active bit then costs up to two pick starts (Insertion), so
+806 Gb/s holds while falls are rare and 800 Gb/s holds up to 1.5 million
+falls per second.
 
 Field widths
 ~~~~~~~~~~~~

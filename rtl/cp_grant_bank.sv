@@ -18,6 +18,8 @@ module cp_grant_bank
   output logic        insert_ok,
   input  logic        pick_start,
   input  logic        insert_start,
+  input  logic        insert_check,     // the insertion's access carries an idle check, which writes nothing
+  input  logic        lower_hold,       // idle checks are queued
   input  logic        sched_write,
   input  logic [63:0] sched_write_data,
   output logic [63:0] read_data,
@@ -206,7 +208,7 @@ module cp_grant_bank
   end
 
   assign window_lower = lower_ready && !window_insert;
-  assign window_take  = window_owed && edge_free
+  assign window_take  = window_owed && edge_free && !lower_hold
                      && ((window_lower && sched_here) || (window_insert && pick_request));
 
   // SCHEDULER ACCESSES
@@ -222,7 +224,9 @@ module cp_grant_bank
   logic   lower_slot;     // context slot of the next splice or update
   logic   free_start;
 
-  assign free_start = edge_free && init_done && !sched_here && !pick_phase;
+  // While idle checks are queued no lower client starts, so that five cycles later no write is left in flight
+  // and a check can start in every cycle.
+  assign free_start = edge_free && init_done && !sched_here && !pick_phase && !lower_hold;
 
   always_comb begin
     free_op = LOWER_WINDOW;
@@ -298,7 +302,7 @@ module cp_grant_bank
   logic [7:0] start_word;
 
   assign start       = pick_start || insert_start || lower_go;
-  assign start_write = !lower_go || lower_op != LOWER_WINDOW || win_write;
+  assign start_write = lower_go ? lower_op != LOWER_WINDOW || win_write : !(insert_start && insert_check);
 
   always_comb begin
     start_word = lower_word;

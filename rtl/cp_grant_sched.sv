@@ -25,6 +25,8 @@ module cp_grant_sched
   input  logic [3:0]          insert_ok,
   output logic [3:0]          pick_start,
   output logic [3:0]          insert_start,
+  output logic                insert_check,
+  output logic                lower_hold,
   output logic                pick_phase,
   output logic [3:0]          bank_write,
   output logic [63:0]         bank_write_data,
@@ -118,12 +120,10 @@ module cp_grant_sched
   logic             stage1_valid;
   logic             stage1_pick;
   logic             stage1_check;
-  logic             stage1_fall;
   logic [9:0]       stage1_sender;
   logic             stage2_valid;
   logic             stage2_pick;
   logic             stage2_check;
-  logic             stage2_fall;
   logic             stage2_marked;
   logic [9:0]       stage2_sender;
   logic             stage2_active;
@@ -135,7 +135,6 @@ module cp_grant_sched
   logic             stage3_pick;
   logic             stage3_reinsert;
   logic             stage3_park;
-  logic             stage3_drop;
   logic [9:0]       stage3_sender;
   logic [5:0]       stage3_count;
   logic             stage3_charge;
@@ -151,7 +150,6 @@ module cp_grant_sched
   logic [20:0]      stage4_debt;
   logic [31:0]      stage4_fields;
   logic             stage4_park;
-  logic             stage4_drop;
   logic             stage5_pick;
   logic             stage5_write;
   logic [1:0]       stage5_bank;
@@ -163,6 +161,7 @@ module cp_grant_sched
   logic        candidate_valid;
   logic [9:0]  candidate_sender;
   logic        any_insert_start;
+  logic        insertion_start;
   logic        candidate_take;
   logic [5:0]  batch_group;
   logic [15:0] batch_mask;
@@ -180,14 +179,14 @@ module cp_grant_sched
     end
   end
 
-  assign candidate_take = batch_mask != '0 && (!candidate_valid || any_insert_start);
+  assign candidate_take = batch_mask != '0 && (!candidate_valid || insertion_start);
 
   always_ff @(posedge clk) begin
     if (rst)
       candidate_valid <= 1'b0;
     else if (candidate_take)
       candidate_valid <= 1'b1;
-    else if (any_insert_start)
+    else if (insertion_start)
       candidate_valid <= 1'b0;
   end
 
@@ -242,6 +241,7 @@ module cp_grant_sched
   logic [9:0] unpark_sender;
   logic       unpark_clear;
   logic [9:0] unparked_sender;
+  logic [3:0] unpark_cancel;
 
   always_comb begin
     unpark_bank = unpark_turn;
@@ -254,9 +254,18 @@ module cp_grant_sched
   assign unpark_take   = unpark_request != '0 && !(stage1_valid && (stage1_pick || stage1_check));
   assign unpark_sender = {unpark_word[unpark_bank], unpark_bank};
 
+  // An insertion of a sender whose release is still pending takes the release without a clear. The release was
+  // found in a word that an idle check had already taken off the wheel, and a later clear would unlist the sender
+  // that this insertion lists.
   always_comb begin
-    unpark_taken              = '0;
-    unpark_taken[unpark_bank] = unpark_take;
+    unpark_cancel = '0;
+    unpark_cancel[insert_sender[1:0]] = insertion_start && unpark_request[insert_sender[1:0]]
+                                     && unpark_word[insert_sender[1:0]] == insert_sender[9:2];
+  end
+
+  always_comb begin
+    unpark_taken              = unpark_cancel;
+    unpark_taken[unpark_bank] = unpark_take || unpark_cancel[unpark_bank];
   end
 
   always_ff @(posedge clk) begin
@@ -264,7 +273,7 @@ module cp_grant_sched
       unpark_turn  <= '0;
       unpark_clear <= 1'b0;
     end else begin
-      unpark_clear <= unpark_take;
+      unpark_clear <= unpark_take && !unpark_cancel[unpark_bank];
       if (unpark_take)
         unpark_turn <= unpark_bank + 2'd1;
     end
@@ -275,45 +284,61 @@ module cp_grant_sched
   end
 
   // IDLE CHECK
-  // A parked sender keeps its in-wheel bit, so nothing else would notice that it went idle. A check reads the
-  // grant word of a sender whose active bit fell, or of the next sender of a slow scan, and takes a parked
-  // sender off the wheel. A mark found by a fall's check means the fall came after the park, so that sender is
-  // dropped even if it is active again. A pick of the held sender cancels its request, because the fall came
-  // before the pick. The scan catches a fall that came while another was held, and drops only idle senders.
-  logic       idle_pending;
-  logic [9:0] idle_held;
-  logic       idle_cancel;
-  logic       scan_due;
-  logic [9:0] scan_sender;
-  logic       check_valid;
-  logic [9:0] check_sender;
-  logic       check_start;
+  // A parked sender keeps its in-wheel bit, so nothing else would notice that it went idle. Every fall of an
+  // active bit queues a check of that sender's grant word, and a check that finds the parked mark takes the
+  // sender off the wheel. A pick samples the active bit in cycle 1, so it cancels the queued falls of its sender,
+  // which it has seen, and a fall after that sample is queued behind the pick's write of the mark.
+  localparam int FALLS = 4;
 
-  assign check_valid  = idle_pending || scan_due;
-  assign check_sender = idle_pending ? idle_held : scan_sender;
+  logic [FALLS-1:0]      fall_valid;
+  logic [FALLS-1:0][9:0] fall_sender;
+  logic [1:0]            fall_turn;
+  logic [1:0]            fall_offer;
+  logic [1:0]            fall_free;
+  logic                  fall_seen;
+  logic                  check_valid;
+  logic [9:0]            check_sender;
+  logic                  check_start;
+
+  always_comb begin
+    fall_offer = fall_turn;
+    for (int i = FALLS - 1; i >= 0; i--) begin
+      if (fall_valid[2'(fall_turn + 2'(i))])
+        fall_offer = 2'(fall_turn + 2'(i));
+    end
+  end
+
+  always_comb begin
+    fall_free = '0;
+    for (int i = FALLS - 1; i >= 0; i--) begin
+      if (!fall_valid[i])
+        fall_free = 2'(i);
+    end
+  end
+
+  assign check_valid  = fall_valid != '0;
+  assign check_sender = fall_sender[fall_offer];
+  assign fall_seen    = stage1_valid && stage1_pick && idle_sender == stage1_sender;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      idle_pending <= 1'b0;
-      scan_due     <= 1'b0;
-      scan_sender  <= '0;
+      fall_valid <= '0;
+      fall_turn  <= '0;
     end else begin
-      if (idle_valid)
-        idle_pending <= 1'b1;
-      else if ((check_start && idle_pending) || idle_cancel)
-        idle_pending <= 1'b0;
-      if (period_start)
-        scan_due <= 1'b1;
-      else if (check_start && !idle_pending)
-        scan_due <= 1'b0;
-      if (check_start && !idle_pending)
-        scan_sender <= scan_sender + 10'd1;
+      for (int i = 0; i < FALLS; i++) begin
+        if (idle_valid && !fall_seen && fall_free == 2'(i) && !fall_valid[i])
+          fall_valid[i] <= 1'b1;
+        else if ((check_start && fall_offer == 2'(i)) || (stage1_valid && stage1_pick && fall_sender[i] == stage1_sender))
+          fall_valid[i] <= 1'b0;
+      end
+      if (check_valid)
+        fall_turn <= fall_offer + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (idle_valid)
-      idle_held <= idle_sender;
+    if (idle_valid && !fall_valid[fall_free])
+      fall_sender[fall_free] <= idle_sender;
   end
 
   // IN-WHEEL BITMAP
@@ -397,17 +422,24 @@ module cp_grant_sched
   end
   assign push_now  = stage4_valid && stage4_race;
 
-  // A pick never starts in the cycle of a push, because the push changes the head it would read.
-  assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now;
-  assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait;
+  // An idle check goes to the banks through the insertion's access, ahead of picks and insertions and whatever
+  // SCHED_EN is, so that the queue of falls never fills. It reads the word and writes nothing, and it touches
+  // neither the wheel nor the slot, so no slot phase holds it back. A lone fall waits one cycle for a pending
+  // release, which needs a cycle with no pick or check in stage 1, so that a run of falls beside picks cannot
+  // hold the sweep's updates in their banks.
+  logic check_hold;
 
-  // An idle check goes to the banks as an insertion, in a cycle that no insertion wants. It keeps off the bank
-  // of the head register, so that it never takes a window from a pick, and it waits while a release is pending,
-  // which needs a cycle with no pick or check in stage 1.
-  assign check_go     = run && !candidate_valid && check_valid && unpark_request == '0
-                     && !(head_valid && head[1:0] == check_sender[1:0])
-                     && !advance_pending && !near_end && !wheel_window_wait;
-  assign insert_sender = candidate_valid ? candidate_sender : check_sender;
+  assign check_hold = unpark_request != '0 && stage1_valid && (stage1_pick || stage1_check)
+                   && (fall_valid & (fall_valid - 1'b1)) == '0;
+  assign check_go   = check_valid && !check_hold;
+
+  // A pick never starts in the cycle of a push, because the push changes the head it would read.
+  assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now && !check_valid;
+  assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait && !check_valid;
+
+  assign insert_sender = check_go ? check_sender : candidate_sender;
+  assign insert_check  = check_go;
+  assign lower_hold    = check_valid;
 
   assign pick_word   = head[9:2];
   assign insert_word = insert_sender[9:2];
@@ -421,7 +453,8 @@ module cp_grant_sched
 
   assign any_pick_start   = pick_go && pick_ok[head[1:0]];
   assign any_insert_start = (insert_go || check_go) && !any_pick_start && insert_ok[insert_sender[1:0]];
-  assign check_start      = any_insert_start && !candidate_valid;
+  assign check_start      = any_insert_start && check_go;
+  assign insertion_start  = any_insert_start && !check_go;
 
   always_comb begin
     pick_start   = '0;
@@ -448,7 +481,6 @@ module cp_grant_sched
   always_ff @(posedge clk) begin
     stage1_pick   <= any_pick_start;
     stage1_check  <= check_start;
-    stage1_fall   <= idle_pending;
     stage1_sender <= any_pick_start ? head : insert_sender;
   end
 
@@ -467,7 +499,6 @@ module cp_grant_sched
   always_ff @(posedge clk) begin
     stage2_pick   <= stage1_pick;
     stage2_check  <= stage1_check;
-    stage2_fall   <= stage1_fall;
     stage2_marked <= {read_word.link_valid, read_word.link} == PARKED_LINK;
     stage2_sender <= stage1_sender;
     stage2_debt     <= read_word.debt;
@@ -544,7 +575,7 @@ module cp_grant_sched
     if (!stage2_pick) begin
       next_advance = 8'd2;
       next_debt    = '0;
-      if (no_allocation && !stage2_check)
+      if (no_allocation)
         next_interval = default_interval;
     end else if (no_allocation) begin
       // parked, no wheel access
@@ -565,11 +596,13 @@ module cp_grant_sched
     end
   end
 
-  // An idle check that finds the parked mark takes the sender off the wheel and clears the mark.
+  // An idle check that finds the parked mark takes the sender off the wheel. The word keeps the mark until an
+  // insertion or an update writes it. A mark left by an earlier drop can meet an insertion of the same sender
+  // that started right after the check, and the insertion's set must then stand.
   logic drop;
 
-  assign drop               = stage2_valid && stage2_check && stage2_marked && (stage2_fall || !stage2_active);
-  assign idle_cancel        = stage2_valid && stage2_pick && stage2_sender == idle_held;
+  assign drop               = stage2_valid && stage2_check && stage2_marked
+                           && !(wheel_set && wheel_set_sender == stage2_sender);
   assign wheel_clear        = (stage2_valid && stage2_pick && !stage2_active) || drop || unpark_clear;
   assign wheel_clear_sender = unpark_clear ? unparked_sender : stage2_sender;
   assign list_leave         = stage2_valid && stage2_pick && (!stage2_active || no_allocation);
@@ -586,7 +619,6 @@ module cp_grant_sched
     stage3_pick     <= stage2_pick;
     stage3_reinsert <= stage2_pick ? stage2_active && !no_allocation : !stage2_check;
     stage3_park     <= stage2_pick && stage2_active && no_allocation;
-    stage3_drop     <= drop;
     stage3_sender   <= stage2_sender;
     stage3_count    <= stage2_pick && stage2_active ? next_count : 6'd0;
     stage3_charge   <= stage2_pick && stage2_active && next_count != '0 && !epoch_load;
@@ -636,11 +668,9 @@ module cp_grant_sched
     if (rst) begin
       stage4_valid <= 1'b0;
       stage4_park  <= 1'b0;
-      stage4_drop  <= 1'b0;
     end else begin
       stage4_valid <= stage3_read;
       stage4_park  <= stage3_valid && stage3_park;
-      stage4_drop  <= stage3_valid && stage3_drop;
     end
   end
 
@@ -834,7 +864,7 @@ module cp_grant_sched
       stage5_write <= 1'b0;
       stage5_pick  <= 1'b0;
     end else begin
-      stage5_write <= stage4_valid || stage4_park || stage4_drop;
+      stage5_write <= stage4_valid || stage4_park;
       stage5_pick  <= (stage4_valid && stage4_pick) || stage4_park;
     end
   end
@@ -844,8 +874,6 @@ module cp_grant_sched
     stage5_data[52:0] <= {stage4_debt, stage4_fields};
     if (stage4_park)
       stage5_data[63:53] <= PARKED_LINK;
-    else if (stage4_drop)
-      stage5_data[63:53] <= '0;
     else if (stage4_race)
       stage5_data[63:53] <= {advanced_valid, advanced_valid ? advanced : 10'd0};
     else
@@ -879,9 +907,11 @@ module cp_grant_sched
       assert (!(wheel_set && in_wheel[wheel_set_sender]));
       assert (!(stage2_valid && stage2_pick && !stage2_active && !in_wheel[stage2_sender]));
       assert (!(candidate_take && in_wheel[{batch_group, batch_low}]));
-      assert (!(any_insert_start && candidate_valid && in_wheel[candidate_sender]));
+      assert (!(insertion_start && in_wheel[candidate_sender]));
       assert (!(drop && unpark_clear));
-      assert (!(check_start && candidate_valid));
+      assert (!(idle_valid && fall_valid == '1));
+      assert (!(wheel_set && wheel_clear && wheel_set_sender == wheel_clear_sender));
+      assert (!(unpark_clear && stage2_valid && !stage2_pick && !stage2_check && stage2_sender == unparked_sender));
       assert (!(unpark_clear && stage2_valid && stage2_pick && !stage2_active));
       assert (!(stage4_park && (stage4_fields[19:0] != '0 || stage4_fields[31:26] != '0)));
       assert (!(pick_go && gen_used + 3'(stage2_valid && stage2_pick) + 3'(stage3_valid && stage3_pick) >= 3'd4));
