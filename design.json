@@ -75,10 +75,10 @@
       "+test=vectors",
       "+test=onebank",
       "+test=ports +seed=3 +park +unique_mark +idle_return",
-      "+test=regs +skipseen +offwheel_release +scan_rate",
+      "+test=regs +skipseen +offwheel_release +stopped_check",
       "+test=incast +floor +budget_wait",
       "+test=weights +carry +debt_cut",
-      "+test=rates +seed=4 +insertion +idle_default"
+      "+test=rates +seed=4 +insertion +idle_default +idle_burst"
     ]
   },
   "spec": "doc/plan.rst",

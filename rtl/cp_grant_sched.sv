@@ -292,19 +292,25 @@ module cp_grant_sched
 
   logic [FALLS-1:0]      fall_valid;
   logic [FALLS-1:0][9:0] fall_sender;
-  logic [1:0]            fall_turn;
-  logic [1:0]            fall_offer;
+  logic [1:0]            fall_next;
   logic [1:0]            fall_free;
   logic                  fall_seen;
   logic                  check_valid;
-  logic [9:0]            check_sender;
   logic                  check_start;
 
+  // A fall is offered to the banks in its own cycle, straight from the arrival monitor's register, and joins the
+  // queue only if its check does not start. The queue's offer is chosen a cycle ahead, so the insertion's access
+  // sees only registers. An offer whose fall started or was cancelled meanwhile is not taken.
+  logic                  direct_start;
+  logic                  offer_live;
+  logic [1:0]            offer_index;
+  logic [9:0]            offer_sender;
+
   always_comb begin
-    fall_offer = fall_turn;
-    for (int i = FALLS - 1; i >= 0; i--) begin
-      if (fall_valid[2'(fall_turn + 2'(i))])
-        fall_offer = 2'(fall_turn + 2'(i));
+    fall_next = offer_index;
+    for (int i = FALLS; i >= 1; i--) begin
+      if (fall_valid[2'(offer_index + 2'(i))])
+        fall_next = 2'(offer_index + 2'(i));
     end
   end
 
@@ -316,29 +322,30 @@ module cp_grant_sched
     end
   end
 
-  assign check_valid  = fall_valid != '0;
-  assign check_sender = fall_sender[fall_offer];
-  assign fall_seen    = stage1_valid && stage1_pick && idle_sender == stage1_sender;
+  assign check_valid = fall_valid != '0;
+  assign fall_seen   = stage1_valid && stage1_pick && idle_sender == stage1_sender;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fall_valid <= '0;
-      fall_turn  <= '0;
+      fall_valid  <= '0;
+      offer_live  <= 1'b0;
+      offer_index <= '0;
     end else begin
       for (int i = 0; i < FALLS; i++) begin
-        if (idle_valid && !fall_seen && fall_free == 2'(i) && !fall_valid[i])
+        if (idle_valid && !fall_seen && !direct_start && fall_free == 2'(i) && !fall_valid[i])
           fall_valid[i] <= 1'b1;
-        else if ((check_start && fall_offer == 2'(i)) || (stage1_valid && stage1_pick && fall_sender[i] == stage1_sender))
+        else if ((check_start && offer_live && offer_index == 2'(i)) || (stage1_valid && stage1_pick && fall_sender[i] == stage1_sender))
           fall_valid[i] <= 1'b0;
       end
-      if (check_valid)
-        fall_turn <= fall_offer + 2'd1;
+      offer_live  <= check_valid;
+      offer_index <= fall_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (idle_valid && !fall_valid[fall_free])
       fall_sender[fall_free] <= idle_sender;
+    offer_sender <= fall_sender[fall_next];
   end
 
   // IN-WHEEL BITMAP
@@ -431,15 +438,24 @@ module cp_grant_sched
 
   assign check_hold = unpark_request != '0 && stage1_valid && (stage1_pick || stage1_check)
                    && (fall_valid & (fall_valid - 1'b1)) == '0;
-  assign check_go   = check_valid && !check_hold;
+  assign check_go   = (offer_live ? fall_valid[offer_index] : idle_valid && !fall_seen) && !check_hold;
 
   // A pick never starts in the cycle of a push, because the push changes the head it would read.
-  assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now && !check_valid;
-  assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait && !check_valid;
+  assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now && !idle_valid
+                  && !check_valid;
+  assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait && !idle_valid
+                  && !check_valid && !offer_live;
 
-  assign insert_sender = check_go ? check_sender : candidate_sender;
+  always_comb begin
+    insert_sender = candidate_sender;
+    if (offer_live)
+      insert_sender = offer_sender;
+    else if (idle_valid)
+      insert_sender = idle_sender;
+  end
+
   assign insert_check  = check_go;
-  assign lower_hold    = check_valid;
+  assign lower_hold    = idle_valid || check_valid;
 
   assign pick_word   = head[9:2];
   assign insert_word = insert_sender[9:2];
@@ -453,8 +469,9 @@ module cp_grant_sched
 
   assign any_pick_start   = pick_go && pick_ok[head[1:0]];
   assign any_insert_start = (insert_go || check_go) && !any_pick_start && insert_ok[insert_sender[1:0]];
-  assign check_start      = any_insert_start && check_go;
-  assign insertion_start  = any_insert_start && !check_go;
+  assign check_start      = any_insert_start && (offer_live || idle_valid);
+  assign insertion_start  = any_insert_start && !offer_live && !idle_valid;
+  assign direct_start     = check_start && !offer_live;
 
   always_comb begin
     pick_start   = '0;
@@ -909,7 +926,7 @@ module cp_grant_sched
       assert (!(candidate_take && in_wheel[{batch_group, batch_low}]));
       assert (!(insertion_start && in_wheel[candidate_sender]));
       assert (!(drop && unpark_clear));
-      assert (!(idle_valid && fall_valid == '1));
+      assert (!(idle_valid && !fall_seen && !direct_start && fall_valid == '1));
       assert (!(wheel_set && wheel_clear && wheel_set_sender == wheel_clear_sender));
       assert (!(unpark_clear && stage2_valid && !stage2_pick && !stage2_check && stage2_sender == unparked_sender));
       assert (!(unpark_clear && stage2_valid && stage2_pick && !stage2_active));

@@ -41,6 +41,8 @@ module credit_pacer_tb;
   localparam int TARGET_INTERVAL = 3;
   localparam int TARGET_WHEEL    = 4;
 
+  localparam logic [63:0] PARKED_WORD = 64'h7FE0_0000_0000_0000;   // parked with no allocation and no debt
+
   localparam int unsigned ID_VALUE = 32'h4350_0030;
   localparam int unsigned DEFAULT_INTERVAL_RESET = 32'h40;
 
@@ -238,6 +240,7 @@ module credit_pacer_tb;
   // First grant of a sender that becomes active while it is not listed, from its descriptor's transfer edge
   localparam int SINGLE_BOUND_SLOTS = 3;
   localparam int SINGLE_BOUND_EXTRA = 16;   // cycles on top of the slots
+  localparam int SINGLE_BOUND_AHEAD = 32;   // cycles for each insertion ahead, at S = 32 and 64
 
   // FIELD HELPERS
   function automatic int unsigned demand_of(int unsigned pending);
@@ -1059,7 +1062,7 @@ module credit_pacer_tb;
     end
 
     // PARKED SENDERS
-    // A parked sender keeps its in-wheel bit, sits in no list and carries the parked mark.
+    // A parked sender sits in no list and carries the parked mark, and so does one that went idle while parked.
     parked_total = 0;
     foreach (seen[s]) begin
       bit parked;
@@ -1912,7 +1915,7 @@ module credit_pacer_tb;
     int ids[$], fresh[$];
     int unsigned quanta[$];
     share_result_t expected;
-    logic [63:0] word;
+    logic [63:0] word, parked;
     int unsigned in_wheel0, in_wheel1;
     longint start, latency, bound;
 
@@ -1989,14 +1992,15 @@ module credit_pacer_tb;
     win_read(TARGET_GRANT, 779, word);
     if (word[63:53] != {1'b0, 10'h3FF})
       fail($sformatf("sender with no allocation not parked, link field 0x%03h valid %0b", word[62:53], word[63]));
+    parked = word;
     read_field(REG_IN_WHEEL, in_wheel0);
     send(779, 0);
     drain_descriptors();
     wait_cycles(2 * slot_cycles());
     win_read(TARGET_GRANT, 779, word);
-    if (word != 0)
-      fail($sformatf("idle parked sender not taken off the wheel %0d cycles after its idle descriptor, word 0x%016h",
-                     apb_done_cycle - inact_at[779], word));
+    if (word != parked)
+      fail($sformatf("idle parked sender reads 0x%016h %0d cycles after its idle descriptor, expected its parked word 0x%016h",
+                     word, apb_done_cycle - inact_at[779], parked));
     read_field(REG_IN_WHEEL, in_wheel1);
     if (in_wheel1 != in_wheel0)
       fail($sformatf("IN_WHEEL moved from %0d to %0d when an idle parked sender left the wheel", in_wheel0, in_wheel1));
@@ -2004,8 +2008,9 @@ module credit_pacer_tb;
     wait_epochs(1);
     wait_recompute();
     win_read(TARGET_GRANT, 779, word);
-    if (word != 0)
-      fail($sformatf("idle sender off the wheel reads 0x%016h after a recompute that gave it no update", word));
+    if (word != parked)
+      fail($sformatf("idle sender off the wheel reads 0x%016h after a recompute that gave it no update, expected 0x%016h",
+                     word, parked));
     send(779, 40);
     bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA;
     wait_first_grant(779, 8 * slot_cycles(), latency);
@@ -3298,6 +3303,7 @@ module credit_pacer_tb;
     int unsigned counts[$], value, epoch_back, epoch_now;
     share_result_t expected;
     logic [63:0] word;
+    logic [63:0] parked [$];
     longint      ended, latency, worst, bound;
 
     boot();
@@ -3328,6 +3334,7 @@ module credit_pacer_tb;
       win_read(TARGET_GRANT, ids[i], word);
       if (word[63:53] != {1'b0, 10'h3FF})
         fail($sformatf("idle return: sender %0d not parked, link 0x%03h valid %0b", ids[i], word[62:53], word[63]));
+      parked.push_back(word);
     end
 
     // IDLE THROUGH A RECOMPUTE
@@ -3337,9 +3344,9 @@ module credit_pacer_tb;
     read_field(REG_EPOCH_COUNT, epoch_back);
     foreach (ids[i]) begin
       win_read(TARGET_GRANT, ids[i], word);
-      if (word != 0)
-        fail($sformatf("idle return: idle sender %0d reads 0x%016h, expected off the wheel with no allocation",
-                       ids[i], word));
+      if (word != parked[i])
+        fail($sformatf("idle return: idle sender %0d reads 0x%016h, expected its parked word 0x%016h", ids[i], word,
+                       parked[i]));
     end
     read_field(REG_IN_WHEEL, value);
     if (value != 0)
@@ -3378,8 +3385,8 @@ module credit_pacer_tb;
 
   // IDLE RETURN WITHOUT THE SHARE ENGINE
   // With SHARE_EN = 0 only a window write releases a parked sender, so one that goes idle has to leave the
-  // wheel by itself. The word is read two slots after each idle descriptor, and the short idle of 20 slots
-  // ends long before a round of the slow scan (512 slots), so the check that follows the fall is the one seen.
+  // wheel by itself. The check of its fall leaves the parked word as it was, so only the return shows that the
+  // sender left: it is granted as a new sender, at DEFAULT_INTERVAL.
   localparam int DEFAULT_SENDER = 617;
 
   // Sends demand, then checks the first grant against the new-sender bound and the grants after it against
@@ -3420,7 +3427,7 @@ module credit_pacer_tb;
   task automatic test_idle_default();
     int          ids[$];
     int unsigned idle_slots[$], value;
-    logic [63:0] word;
+    logic [63:0] word, parked;
     bit          granted;
 
     boot();
@@ -3447,13 +3454,14 @@ module credit_pacer_tb;
         fail($sformatf("idle default: IN_WHEEL %0d with the only sender parked", value));
 
       // IDLE
+      parked = word;
       send(DEFAULT_SENDER, 0);
       drain_descriptors();
       wait_cycles(2 * slot_cycles());
       win_read(TARGET_GRANT, DEFAULT_SENDER, word);
-      if (word != 0)
-        fail($sformatf("idle default: sender %0d reads 0x%016h %0d cycles after its idle descriptor, expected off the wheel",
-                       DEFAULT_SENDER, word, apb_done_cycle - inact_at[DEFAULT_SENDER]));
+      if (word != parked)
+        fail($sformatf("idle default: sender %0d reads 0x%016h %0d cycles after its idle descriptor, expected its parked word 0x%016h",
+                       DEFAULT_SENDER, word, apb_done_cycle - inact_at[DEFAULT_SENDER], parked));
       read_field(REG_IN_WHEEL, value);
       if (value != 0)
         fail($sformatf("idle default: IN_WHEEL %0d after the parked sender went idle", value));
@@ -3594,31 +3602,27 @@ module credit_pacer_tb;
     check_counters();
   endtask
 
-  // SCAN RATE
+  // CHECKS WHILE STOPPED
   // Two parked senders half the ID space apart go idle while the scheduler is stopped, and a third sender's fall
-  // replaces both held requests, so only the scan can take them off the wheel. At one sender every 16 cycles
-  // the two drops come 512 x 16 = 8,192 cycles apart in either order, and the later one cannot come before
-  // the scan has moved 512 senders from wherever it was. A scan that checked in every free cycle would finish
-  // its lap in a few thousand cycles and bring the drops far closer than the bound.
-  localparam int SCAN_LOW     = 300;
-  localparam int SCAN_HIGH    = SCAN_LOW + 512;
-  localparam int SCAN_OTHER   = 100;
-  localparam int SCAN_LAP     = 1024 * 16;
-  localparam int SCAN_SPACING = 512 * 16;
-  localparam int SCAN_SLACK   = 512;   // the blur below, plus slot ends and the restart
-  localparam int SCAN_BLUR    = 384;   // largest mean width of the two poll brackets
+  // follows theirs. Both come back while it is still stopped. Each fall is checked at once, whatever SCHED_EN is,
+  // so both are off the wheel when it is set again and are inserted as new senders. Had the third fall replaced
+  // the requests of the first two, both would stay parked, because they are active again.
+  localparam int STOPPED_LOW   = 300;
+  localparam int STOPPED_HIGH  = STOPPED_LOW + 512;
+  localparam int STOPPED_OTHER = 100;
 
-  task automatic test_scan_rate();
+  task automatic test_stopped_check();
     int          ids[$];
     int unsigned in_wheel;
-    logic [31:0] high;
     logic [63:0] word;
-    longint      start, sampled, marked_at [2], dropped [2], width [2], spacing, later, blur;
+    logic [63:0] parked [$];
+    longint      restart, latency, worst, bound;
+    bit          all;
 
     boot();
     reg_write(REG_CTRL, 32'h1);
     wait_epochs(1);
-    ids = '{SCAN_LOW, SCAN_HIGH};
+    ids = '{STOPPED_LOW, STOPPED_HIGH};
 
     // PARKED BY A WINDOW WRITE
     foreach (ids[i])
@@ -3631,76 +3635,424 @@ module credit_pacer_tb;
     foreach (ids[i]) begin
       win_read(TARGET_GRANT, ids[i], word);
       if (word[63:53] != {1'b0, 10'h3FF})
-        fail($sformatf("scan rate: sender %0d not parked 12 slots after a write of no allocation, link 0x%03h valid %0b",
+        fail($sformatf("stopped check: sender %0d not parked 12 slots after a write of no allocation, link 0x%03h valid %0b",
                        ids[i], word[62:53], word[63]));
+      parked.push_back(word);
     end
 
     // FALLS WHILE STOPPED
     stop_scheduler();
-    send(SCAN_OTHER, 10);
+    send(STOPPED_OTHER, 10);
     drain_descriptors();
-    send(SCAN_LOW, 0);
-    send(SCAN_HIGH, 0);
-    send(SCAN_OTHER, 0);
+    send(STOPPED_LOW, 0);
+    send(STOPPED_HIGH, 0);
+    send(STOPPED_OTHER, 0);
     drain_descriptors();
     wait_cycles(4 * slot_cycles());
     foreach (ids[i]) begin
       win_read(TARGET_GRANT, ids[i], word);
-      if (word[63:53] != {1'b0, 10'h3FF})
-        fail($sformatf("scan rate: idle parked sender %0d left the wheel with SCHED_EN = 0, word 0x%016h", ids[i],
-                       word));
+      if (word != parked[i])
+        fail($sformatf("stopped check: idle parked sender %0d reads 0x%016h with SCHED_EN = 0, expected its parked word 0x%016h",
+                       ids[i], word, parked[i]));
     end
 
-    // DROPS BY THE SCAN
-    // Only WIN_DATA1, which holds the mark, is polled. A drop is dated to the middle of the two reads around it.
-    reg_write(REG_CTRL, 32'h1);
-    start = apb_done_cycle;
-    marked_at = '{start, start};
-    dropped = '{-1, -1};
-    width = '{0, 0};
-    while ((dropped[0] < 0 || dropped[1] < 0) && apb_done_cycle - start < SCAN_LAP + SCAN_SLACK) begin
-      foreach (ids[i]) begin
-        if (dropped[i] >= 0)
-          continue;
-        reg_write(REG_WIN_ADDR, (TARGET_GRANT << 16) | ids[i]);
-        reg_write(REG_WIN_CMD, 1);
-        sampled = apb_done_cycle;
-        reg_read(REG_WIN_DATA1, high);
-        if (high[31:21] == {1'b0, 10'h3FF}) begin
-          marked_at[i] = sampled;
-          continue;
-        end
-        width[i] = sampled - marked_at[i];
-        dropped[i] = (marked_at[i] + sampled) / 2 - start;
-        win_read(TARGET_GRANT, ids[i], word);
-        if (word != 0)
-          fail($sformatf("scan rate: sender %0d reads 0x%016h after the drop, expected 0", ids[i], word));
-      end
-    end
-    $display("scan rate: senders %0d and %0d dropped %0d +- %0d and %0d +- %0d cycles after the restart", SCAN_LOW,
-             SCAN_HIGH, dropped[0], width[0] / 2, dropped[1], width[1] / 2);
-    if (dropped[0] < 0 || dropped[1] < 0) begin
-      fail($sformatf("scan rate: idle parked senders %0d and %0d still marked %0d cycles after the restart, dropped at %0d and %0d",
-                     SCAN_LOW, SCAN_HIGH, SCAN_LAP + SCAN_SLACK, dropped[0], dropped[1]));
-    end else begin
-      spacing = dropped[1] > dropped[0] ? dropped[1] - dropped[0] : dropped[0] - dropped[1];
-      later = dropped[1] > dropped[0] ? dropped[1] : dropped[0];
-      blur = (width[0] + width[1]) / 2;
-      $display("FIGURE scan_rate_drop_spacing_cycles %0d", spacing);
-      if (blur > SCAN_BLUR)
-        fail($sformatf("scan rate: polls %0d and %0d cycles apart around the drops, too coarse for a bound of %0d",
-                       width[0], width[1], SCAN_SLACK));
-      if (spacing < SCAN_SPACING - SCAN_SLACK || spacing > SCAN_SPACING + SCAN_SLACK)
-        fail($sformatf("scan rate: drops of senders %0d and %0d %0d cycles apart, expected %0d +- %0d", SCAN_LOW,
-                       SCAN_HIGH, spacing, SCAN_SPACING, SCAN_SLACK));
-      if (later < SCAN_SPACING - SCAN_SLACK)
-        fail($sformatf("scan rate: second drop %0d cycles after the restart, before the scan could pass 512 senders",
-                       later));
+    // BACK WHILE STOPPED
+    foreach (ids[i])
+      send(ids[i], 100);
+    drain_descriptors();
+    wait_cycles(4 * slot_cycles());
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word != parked[i])
+        fail($sformatf("stopped check: sender %0d reads 0x%016h, active again with SCHED_EN = 0, expected 0x%016h",
+                       ids[i], word, parked[i]));
+      if (granted_since_active(ids[i]))
+        fail($sformatf("stopped check: sender %0d granted with SCHED_EN = 0", ids[i]));
     end
     read_field(REG_IN_WHEEL, in_wheel);
     if (in_wheel != 0)
-      fail($sformatf("scan rate: IN_WHEEL %0d with no sender listed", in_wheel));
-    walk_wheel("scan rate");
+      fail($sformatf("stopped check: IN_WHEEL %0d with no sender listed", in_wheel));
+
+    // RESTART
+    // The bound runs from the end of the CTRL write, since neither sender can be inserted before it.
+    reg_write(REG_CTRL, 32'h1);
+    restart = apb_done_cycle;
+    bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA + (ids.size() - 1) * SINGLE_BOUND_AHEAD;
+    do begin
+      @(posedge clk);
+      all = 1;
+      foreach (ids[i])
+        all &= granted_since_active(ids[i]);
+    end while (!all && cycle < restart + bound + 8 * slot_cycles());
+    worst = 0;
+    foreach (ids[i]) begin
+      latency = granted_since_active(ids[i]) ? first_pick[ids[i]] - restart : cycle - restart;
+      if (latency > worst)
+        worst = latency;
+      if (!granted_since_active(ids[i]) || latency > bound)
+        fail($sformatf("stopped check: sender %0d %s %0d cycles after SCHED_EN was set, bound %0d", ids[i],
+                       first_grant_state(ids[i]), latency, bound));
+    end
+    $display("stopped check: first grants at most %0d cycles after SCHED_EN was set, bound %0d", worst, bound);
+    foreach (ids[i]) begin
+      if (!granted_since_active(ids[i]))
+        continue;
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word[19:0] != sh_default_interval || word[31:20] != 0)
+        fail($sformatf("stopped check: sender %0d back with interval 0x%05h per_slot 0x%03h, expected 0x%05h",
+                       ids[i], word[19:0], word[31:20], sh_default_interval));
+    end
+    read_field(REG_IN_WHEEL, in_wheel);
+    if (in_wheel != ids.size())
+      fail($sformatf("stopped check: IN_WHEEL %0d with %0d senders back", in_wheel, ids.size()));
+    walk_wheel("stopped check");
+    clear_senders(ids);
+    check_counters();
+  endtask
+
+  // FALLS OF PARKED SENDERS
+  // Parked senders go idle back to back, one descriptor every two cycles, and send again later. Every fall is
+  // checked, whatever its spacing, SCHED_EN or the insertions that wait, so each sender comes back as a new one:
+  // inserted at DEFAULT_INTERVAL, since its word has no allocation, and granted within the new-sender bound. The
+  // check leaves the parked word as it was and IN_WHEEL where it was.
+  localparam int FALL_LATENCY = 3;    // transfer edge to the fall at the scheduler
+  localparam int FALL_PHASE   = 24;   // slot cycle of the first fall at the four senders
+  localparam int FALL_DRAWS   = 4;
+  localparam int FALL_OTHERS  = 200;
+
+  // The slot timer starts in the cycle in which desc_ready first rises after a core reset and stops while
+  // SCHED_EN is 0, so this holds only until the scheduler is first stopped.
+  function automatic int fall_phase(longint transfer);
+    return int'((transfer + FALL_LATENCY - run_cycle) % slot_cycles());
+  endfunction
+
+  // Each part takes senders that no other part uses, so every word starts at DEFAULT_INTERVAL of that part.
+  bit fall_taken [SENDERS];
+
+  function automatic void take_ids(output int ids[$], input int count, input int first, input int step);
+    int s;
+    ids.delete();
+    s = first;
+    while (ids.size() < count) begin
+      if (!fall_taken[s]) begin
+        fall_taken[s] = 1;
+        ids.push_back(s);
+      end
+      s = (s + step) % SENDERS;
+    end
+  endfunction
+
+  // Random senders of those that no part takes, distinct within a draw.
+  function automatic void draw_ids(output int ids[$], input int count);
+    bit drawn [SENDERS];
+    ids.delete();
+    while (ids.size() < count) begin
+      int s;
+      s = $urandom_range(SENDERS - 1);
+      if (!fall_taken[s] && !drawn[s]) begin
+        drawn[s] = 1;
+        ids.push_back(s);
+      end
+    end
+  endfunction
+
+  // Checks the first grant of each sender since it became active against the new-sender bound, with up to
+  // ahead insertions of other senders and those of the rest of the list before it. Each fall that comes while
+  // they wait can take two cycles from the insertions.
+  task automatic first_grants(input int ids[$], input int ahead, input string what, input int falls = 0);
+    longint latest, bound, latency, worst;
+    int     late;
+    bit     all;
+
+    bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA + (ahead + ids.size() - 1) * SINGLE_BOUND_AHEAD
+          + 2 * falls;
+    latest = 0;
+    foreach (ids[i]) begin
+      while (!act_m[ids[i]])
+        @(posedge clk);
+      if (act_at[ids[i]] > latest)
+        latest = act_at[ids[i]];
+    end
+    do begin
+      @(posedge clk);
+      all = 1;
+      foreach (ids[i])
+        all &= granted_since_active(ids[i]);
+    end while (!all && cycle < latest + bound + 8 * slot_cycles());
+
+    worst = 0;
+    late = 0;
+    foreach (ids[i]) begin
+      latency = first_grant_latency(ids[i]);
+      if (latency > worst)
+        worst = latency;
+      if (!granted_since_active(ids[i]) || latency > bound) begin
+        late++;
+        fail($sformatf("%s: sender %0d %s %0d cycles after its descriptor, bound %0d", what, ids[i],
+                       first_grant_state(ids[i]), latency, bound));
+      end
+    end
+    $display("%s: %0d senders, worst first grant %0d cycles, bound %0d, %0d late", what, ids.size(), worst, bound,
+             late);
+  endtask
+
+  // Inserts the senders, waits for their first grants and parks them with a window write of no allocation.
+  task automatic park_senders(input int ids[$], input string what);
+    logic [63:0] word;
+    foreach (ids[i])
+      send(ids[i], 1000);
+    first_grants(ids, 0, {what, ", first activation"});
+    foreach (ids[i])
+      win_write(TARGET_INTERVAL, ids[i], 64'h0);
+    wait_cycles(12 * slot_cycles());
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word != PARKED_WORD)
+        fail($sformatf("%s: sender %0d reads 0x%016h 12 slots after a write of no allocation, expected 0x%016h", what,
+                       ids[i], word, PARKED_WORD));
+    end
+  endtask
+
+  // Sends pending 0 to every sender, back to back, and returns once all are idle. With phase >= 0 the first fall
+  // reaches the scheduler in that cycle of a slot. A descriptor queued at a falling edge is driven at the next
+  // rising edge and taken at the one after.
+  task automatic fall_burst(input int ids[$], input int phase, input string what);
+    if (phase >= 0)
+      do
+        @(negedge clk);
+      while (fall_phase(cycle + 1) != phase);
+    foreach (ids[i])
+      send(ids[i], 0);
+    foreach (ids[i])
+      while (act_m[ids[i]])
+        @(posedge clk);
+    for (int i = 1; i < ids.size(); i++)
+      if (inact_at[ids[i]] != inact_at[ids[i - 1]] + 2)
+        fail($sformatf("%s: idle descriptor of sender %0d taken %0d cycles after the one before", what, ids[i],
+                       inact_at[ids[i]] - inact_at[ids[i - 1]]));
+  endtask
+
+  task automatic expect_parked(input int ids[$], input string what);
+    logic [63:0] word;
+    foreach (ids[i]) begin
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word != PARKED_WORD)
+        fail($sformatf("%s: idle sender %0d reads 0x%016h %0d cycles after its idle descriptor, expected the parked word 0x%016h",
+                       what, ids[i], word, apb_done_cycle - inact_at[ids[i]], PARKED_WORD));
+    end
+  endtask
+
+  task automatic expect_in_wheel(input int unsigned expected, input string what);
+    int unsigned value;
+    read_field(REG_IN_WHEEL, value);
+    if (value != expected)
+      fail($sformatf("%s: IN_WHEEL %0d, expected %0d", what, value, expected));
+  endtask
+
+  task automatic return_senders(input int ids[$], input longint after, input string what);
+    if (cycle > after + 1)
+      fail($sformatf("%s: return due in cycle %0d comes %0d cycles late", what, after, cycle - after));
+    while (cycle < after)
+      @(posedge clk);
+    foreach (ids[i])
+      send(ids[i], 100);
+  endtask
+
+  // A sender that came back without an allocation is listed at DEFAULT_INTERVAL.
+  task automatic expect_default(input int ids[$], input string what);
+    logic [63:0] word;
+    foreach (ids[i]) begin
+      if (!granted_since_active(ids[i]))
+        continue;
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word[63:53] == {1'b0, 10'h3FF} || word[19:0] != sh_default_interval || word[31:20] != 0)
+        fail($sformatf("%s: sender %0d back with word 0x%016h, expected interval 0x%05h and no parked mark", what,
+                       ids[i], word, sh_default_interval));
+    end
+  endtask
+
+  // Sends pending 0 and waits for every sender to leave the wheel.
+  task automatic retire_senders(input int ids[$], input string what);
+    int unsigned value;
+    longint      start;
+    clear_senders(ids);
+    start = cycle;
+    do begin
+      wait_cycles(64);
+      read_field(REG_IN_WHEEL, value);
+    end while (value != 0 && cycle - start < 80 * slot_cycles());
+    if (value != 0)
+      fail($sformatf("%s: IN_WHEEL %0d 80 slots after the senders went idle", what, value));
+  endtask
+
+  task automatic test_idle_burst();
+    int          four[$], bank[$], busy[$], waiting[$], others[$], stopped[$], ids[$], all_ids[$];
+    int unsigned counts[$], value, epoch0, epoch1, status;
+    longint      boundary, ended;
+    string       what;
+
+    four = '{731, 146, 702, 229};
+    foreach (fall_taken[s])
+      fall_taken[s] = 0;
+    foreach (four[i])
+      fall_taken[four[i]] = 1;
+    take_ids(bank, 40, 6, 20);
+    take_ids(busy, 12, 810, 16);
+    take_ids(waiting, 32, 17, 32);
+    take_ids(others, FALL_OTHERS, 0, 1);
+    take_ids(stopped, 32, 500, 17);
+
+    boot();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CAP_BASE, 262143);
+    reg_write(REG_DEFAULT_INTERVAL, 32'h100);
+    wait_epochs(2);
+
+    // FOUR FALLS AT THE END OF A SLOT
+    // No check could start in the last three cycles of a slot, so a fall there was once replaced by the next.
+    // An earlier scheduler also scanned one sender every 16 cycles, from sender 0 after the sweep, and would have
+    // reached sender 702 within the 20 slots had the falls come about 11,000 cycles after the sweep. The second
+    // epoch keeps them clear of that. Only the last two idle words are read, as four take longer than 20 slots.
+    what = "idle burst, four senders";
+    park_senders(four, what);
+    expect_in_wheel(0, what);
+    fall_burst(four, FALL_PHASE, what);
+    foreach (four[i])
+      if (fall_phase(inact_at[four[i]]) != FALL_PHASE + 2 * i)
+        fail($sformatf("%s: fall of sender %0d in slot cycle %0d, expected %0d", what, four[i],
+                       fall_phase(inact_at[four[i]]), FALL_PHASE + 2 * i));
+    expect_parked(four[2:3], what);
+    expect_in_wheel(0, what);
+    return_senders(four, inact_at[four[0]] + 20 * slot_cycles(), what);
+    first_grants(four, 0, what);
+    expect_default(four, what);
+    expect_in_wheel(four.size(), what);
+    retire_senders(four, what);
+
+    // RANDOM DRAWS
+    for (int draw = 0; draw < FALL_DRAWS; draw++) begin
+      what = $sformatf("idle burst, draw %0d", draw);
+      draw_ids(ids, 32);
+      park_senders(ids, what);
+      fall_burst(ids, FALL_PHASE, what);
+      return_senders(ids, inact_at[ids[$]] + 4 * slot_cycles(), what);
+      first_grants(ids, 0, what);
+      expect_default(ids, what);
+      expect_in_wheel(ids.size(), what);
+      retire_senders(ids, what);
+    end
+
+    // ONE BANK FULL OF PICKS
+    // Twelve senders of bank 2 are picked every slot while 40 parked senders of that bank go idle.
+    what = "idle burst, one bank";
+    park_senders(bank, what);
+    reg_write(REG_DEFAULT_INTERVAL, 32'h40);
+    foreach (busy[i])
+      send(busy[i], 4095);
+    first_grants(busy, 0, {what, ", busy senders"});
+    wait_cycles(4 * slot_cycles());
+    snapshot_counts(busy, counts);
+    fall_burst(bank, -1, what);
+    expect_in_wheel(busy.size(), what);
+    reg_write(REG_DEFAULT_INTERVAL, 32'h800);
+    while (cycle < inact_at[bank[$]] + 4 * slot_cycles())
+      @(posedge clk);
+    foreach (busy[i])
+      if (gcnt[busy[i]] < counts[i] + 2)
+        fail($sformatf("%s: busy sender %0d granted %0d times from the falls to 4 slots after them", what, busy[i],
+                       gcnt[busy[i]] - counts[i]));
+    return_senders(bank, inact_at[bank[$]] + 8 * slot_cycles(), what);
+    first_grants(bank, 0, what);
+    expect_default(bank, what);
+    expect_in_wheel(bank.size() + busy.size(), what);
+    all_ids = {bank, busy};
+    retire_senders(all_ids, what);
+
+    // INSERTIONS WAITING
+    // 200 senders become active just ahead of the falls, so insertions wait through all of them.
+    what = "idle burst, insertions waiting";
+    reg_write(REG_DEFAULT_INTERVAL, 32'h100);
+    park_senders(waiting, what);
+    reg_write(REG_DEFAULT_INTERVAL, 32'h1000);
+    foreach (others[i])
+      send(others[i], 100);
+    fall_burst(waiting, -1, what);
+    if (inact_at[waiting[0]] != act_at[others[$]] + 2)
+      fail($sformatf("%s: first fall %0d cycles after the last activation", what,
+                     inact_at[waiting[0]] - act_at[others[$]]));
+    read_field(REG_IN_WHEEL, value);
+    if (value >= FALL_OTHERS)
+      fail($sformatf("%s: IN_WHEEL %0d after the falls, no insertion left waiting", what, value));
+    return_senders(waiting, inact_at[waiting[$]] + 20 * slot_cycles(), what);
+    first_grants(waiting, FALL_OTHERS, what);
+    first_grants(others, waiting.size(), {what, ", other senders"}, waiting.size());
+    expect_default(waiting, what);
+    expect_in_wheel(waiting.size() + others.size(), what);
+    all_ids = {waiting, others};
+    retire_senders(all_ids, what);
+
+    // FALLS WHILE STOPPED
+    what = "idle burst, SCHED_EN = 0";
+    reg_write(REG_DEFAULT_INTERVAL, 32'h100);
+    park_senders(stopped, what);
+    stop_scheduler();
+    fall_burst(stopped, -1, what);
+    wait_cycles(4 * slot_cycles());
+    expect_parked(stopped, what);
+    expect_in_wheel(0, what);
+    reg_write(REG_CTRL, 32'h1);
+    return_senders(stopped, cycle, what);
+    first_grants(stopped, 0, what);
+    expect_default(stopped, what);
+    expect_in_wheel(stopped.size(), what);
+    walk_wheel(what);
+    retire_senders(stopped, what);
+    check_counters();
+
+    // SHARE ENGINE
+    // Parked by an epoch of no capacity, the senders go idle 2,000 cycles before an epoch starts and send again
+    // once its recompute has ended. Its update finds them idle, and the next one is a whole epoch later.
+    boot();
+    what = "idle burst, share engine";
+    reg_write(REG_DEFAULT_INTERVAL, 32'h100);
+    wait_epochs(1);
+    reg_write(REG_EPOCH, 65536);
+    spread_ids(ids, 32, 40, 29);
+    foreach (ids[i])
+      send(ids[i], 64);
+    first_grants(ids, 0, {what, ", first activation"});
+    reg_write(REG_CAP_BASE, 0);
+    read_field(REG_EPOCH_COUNT, epoch0);
+    do begin
+      wait_cycles(32);
+      read_field(REG_EPOCH_COUNT, epoch1);
+    end while (epoch1 == epoch0);
+    boundary = apb_done_cycle;
+    do begin
+      wait_cycles(32);
+      read_field(REG_STATUS, status);
+    end while (status[1]);
+    wait_cycles(40 * slot_cycles());
+    foreach (ids[i]) begin
+      logic [63:0] word;
+      win_read(TARGET_GRANT, ids[i], word);
+      if (word != PARKED_WORD)
+        fail($sformatf("%s: sender %0d reads 0x%016h after an epoch of no capacity, expected 0x%016h", what, ids[i],
+                       word, PARKED_WORD));
+    end
+    expect_in_wheel(0, what);
+    reg_write(REG_CAP_BASE, 4096);
+    while (cycle < boundary + sh_epoch - 2000)
+      @(posedge clk);
+    fall_burst(ids, -1, what);
+    expect_parked(ids[0:3], what);
+    wait_recompute_end(ended);
+    expect_in_wheel(0, what);
+    return_senders(ids, cycle, what);
+    first_grants(ids, 0, what);
+    expect_default(ids, what);
+    expect_in_wheel(ids.size(), what);
+    clear_senders(ids);
     check_counters();
   endtask
 
@@ -3780,8 +4132,8 @@ module credit_pacer_tb;
         test_skipseen();
       if ($test$plusargs("offwheel_release"))
         test_offwheel_release();
-      if ($test$plusargs("scan_rate"))
-        test_scan_rate();
+      if ($test$plusargs("stopped_check"))
+        test_stopped_check();
       finish_run();
     end
   end
@@ -3826,6 +4178,8 @@ module credit_pacer_tb;
         test_insertion();
       if ($test$plusargs("idle_default"))
         test_idle_default();
+      if ($test$plusargs("idle_burst"))
+        test_idle_burst();
       finish_run();
     end
   end
@@ -3920,8 +4274,16 @@ module credit_pacer_tb;
 
   initial begin
     wait (tests_go);
-    if (test_name == "scan_rate") begin
-      test_scan_rate();
+    if (test_name == "stopped_check") begin
+      test_stopped_check();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "idle_burst") begin
+      test_idle_burst();
       finish_run();
     end
   end
@@ -4077,7 +4439,7 @@ module credit_pacer_tb;
                             "incast", "weights", "rates", "vectors", "skipseen", "park", "floor",
                             "carry", "insertion", "debt_cut", "unique_mark", "update_pairs", "idle_return",
                             "idle_default", "budget_wait", "offwheel_release",
-                            "scan_rate"})) begin
+                            "stopped_check", "idle_burst"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
