@@ -707,10 +707,11 @@ the flow run that covers the case.
        recompute. Falls while ``SCHED_EN`` is 0 or behind a run of
        insertions are lost in the same way.
      - high
-     - Every fall is queued, in four places. Checks go ahead of picks and
-       insertions whatever ``SCHED_EN`` is, no other grant-bank access starts
-       while one is queued, a check writes nothing, and a pick cancels the
-       queued falls of its sender. The scan is gone.
+     - Every fall is offered for a check in the cycle after it arrives and
+       queued, in four places, if the check does not start. Checks go ahead of picks and
+       insertions whatever ``SCHED_EN`` is, only splices start beside them,
+       a check writes nothing, and a pick cancels the queued falls of its
+       sender. The scan is gone.
      - ``rates`` with ``+idle_burst``, scheduler assertion (no fall finds the
        queue full)
    * - V14
@@ -718,8 +719,10 @@ the flow run that covers the case.
        and each can hold a waiting check's word for six cycles, so a worked
        sequence of five falls fills the queue.
      - medium
-     - No lower client starts in any grant bank while a fall is queued, so
-       every other write lands within five cycles.
+     - No update or APB access starts in any grant bank from the cycle of a
+       fall until the queue is empty. Splices go on, one a slot at most, and
+       the plan's bound counts them. Holding splices as well filled the
+       splice queue under the churn test's runs of falls.
      - scheduler assertion in every bench run; the worked sequence itself is
        not a directed test
    * - V15

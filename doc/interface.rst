@@ -224,9 +224,10 @@ Rates and bounds
   the sender becomes active again, before or after the check, it is a newly
   active sender, inserted with ``DEFAULT_INTERVAL`` if its word has no
   allocation and granted within the bound above.
-- An idle check goes ahead of picks and insertions, and while one is queued
-  the grant banks start nothing else. A fall therefore costs up to two pick
-  starts. Where every listed sender shares one grant bank, picks reach 806
+- An idle check goes ahead of picks and insertions, and from the cycle of a
+  fall until its check starts the grant banks start nothing else but
+  splices. A fall therefore costs one pick start, or two when its check
+  waits for its word. Where every listed sender shares one grant bank, picks reach 806
   Gb/s less 4,096 bits for each fall, so the grant rate stays at 800 Gb/s or
   more while falls stay below 1.5 million per second.
 - Falls that come one every two cycles, with picks in the other cycles,

@@ -467,16 +467,20 @@ inserted like a newly active one. A release of a sender whose in-wheel bit is
 already clear changes nothing in the scheduler.
 
 A parked sender that goes idle is taken off the wheel by an idle check, and
-when it becomes active again it is inserted like any newly active sender,
-with ``DEFAULT_INTERVAL`` if its word has no allocation. Every fall of an
-active bit queues a check of that sender in a queue of four. A check is a read
-of one grant word through the insertion's access, and it writes nothing. It
-goes ahead of picks and insertions, in any cycle of the slot and whatever
-``SCHED_EN`` is. While a fall is queued no pick, insertion or lower client
-starts in any grant bank. The queue is served in turn, so a check that waits
-for its word does not hold back the others. A check that finds the parked
-mark clears the in-wheel bit in its cycle 2. The word keeps the mark until an
-insertion rewrites it or an update or target-3 write releases it.
+when it becomes active again it is inserted like any newly active sender, with
+``DEFAULT_INTERVAL`` if its word has no allocation. A check is a read of one
+grant word through the insertion's access, and it writes nothing. Every fall
+of an active bit is offered for a check in the cycle after the arrival monitor
+reports it, from the scheduler's own register of the fall, and joins a queue
+of four if that check does not start. The queue offers its falls in turn, one
+chosen a cycle ahead, so a fall that waits for its word does not hold back the
+others. Checks go ahead of picks and insertions, in any cycle of the slot and
+whatever ``SCHED_EN`` is. From the cycle a fall is offered until the queue is
+empty, no pick, insertion, interval update or APB access starts in any grant
+bank. Splices go on, because the wheel's lists need one a slot. A check that
+finds the parked mark clears the in-wheel bit in its cycle 2. The word keeps
+the mark until an insertion rewrites it or an update or target-3 write
+releases it.
 
 - A pick samples the active bit in cycle 1 and cancels every queued fall of
   its sender, since it has seen them. A fall that comes after that sample is
@@ -485,16 +489,17 @@ insertion rewrites it or an update or target-3 write releases it.
   shows either that the fall came after the park, so the sender is dropped
   even if it is active again, or that the sender is already off the wheel
   with the mark of an earlier drop, where the clear changes nothing.
-- The queue never fills. Falls come at least two cycles apart and a check
-  writes nothing. Once a fall is queued, the last write of any other access
-  lands within five cycles, and from then on no word is busy and a check
-  starts in every cycle. At most three falls arrive in those five cycles, so
-  a place is free at every arrival. An assertion stops the simulation if a
-  fall finds the queue full.
-- A lone queued fall waits one cycle while a release is pending and stage 1
-  holds a pick or a check, so that the release, which needs a cycle with no
-  pick or check in stage 1, is taken. With two or more falls queued the
-  checks go first.
+- The queue never fills. Falls come at least two cycles apart. Five cycles
+  after the first fall that joins the queue, the only accesses left that
+  write are splices, at most one a slot, and one splice can hold back at
+  most two offers in a row, by its busy word and by its write edge. So a
+  check starts by the seventh cycle after that fall, before a fifth fall
+  comes, and from then on one starts in almost every cycle against one fall
+  in two. An assertion stops the simulation if a fall finds the queue full.
+- A lone fall waits one cycle while a release is pending and stage 1 holds
+  a pick or a check, so that the release, which needs a cycle with no pick
+  or check in stage 1, is taken. With two or more falls queued the checks go
+  first.
 - An insertion sets the in-wheel bit in its cycle 1. A check that has read
   the mark of an earlier drop clears the bit in its cycle 2, and an
   insertion of the same sender can start no earlier than the cycle after the
@@ -522,7 +527,8 @@ read and its write, so every read sees every earlier write. A pending splice is
 forwarded as stated above.
 
 Clients in priority order: idle checks, picks, insertions, splices, interval
-updates, APB. While an idle check is queued only checks start.
+updates, APB. From the cycle a fall is offered until its check starts, only
+checks and splices start.
 Picks could take every edge when all listed senders share one bank. So in each
 16-cycle period one pick start goes to a waiting lower client: the first such
 window of each slot to a pending splice (else round robin), the second in round

@@ -169,12 +169,10 @@ The workload run prints the figures.
        no descriptors
      - ``4 * ceil(1024 / L) + 1024`` to ``8 * 1024 / L + 64``
 
-On the RTL of commit 245e135 the workload measures 872 Gb/s, against 883
-Gb/s before the idle check of parked senders. A copy of that RTL with
-``check_valid`` tied to 0 measures 883 Gb/s again (and fails the three
-idle tests), so the 11 Gb/s are taken by the idle checks, which go to the
-grant banks as insertions in cycles that no insertion wants and so delay
-some picks.
+On the RTL of commit 86ca92d the workload measures 883 Gb/s (the bench's
+twelve runs in Verilator outside sign-off). Each fall of an active bit takes
+one or two pick starts for its idle check, which the workload's falls
+leave within the figure.
 
 The bench cannot read ``LANES``. The recompute cycle count is checked against
 the range of ``LANES_EXPECTED``, which at 4 is 2,048 to 2,112 cycles and
@@ -256,8 +254,8 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        random ``queue_depth``, random gaps in the offer. A never-active sender
        is granted within three slots at ``DEFAULT_INTERVAL``, a changed
        ``DEFAULT_INTERVAL`` is used at insertion, and a sender left with no
-       allocation is parked, is off the wheel with its word clear two slots
-       after it goes idle, with ``IN_WHEEL`` unchanged, and is granted at
+       allocation is parked, still reads its parked word two slots after it
+       goes idle, with ``IN_WHEEL`` unchanged, and is granted at
        ``DEFAULT_INTERVAL`` within three slots and 16 cycles when it sends
        again. Then the
        park test: eight senders at interval 4 slots, ``CAP_BASE`` = 0 for
@@ -275,7 +273,7 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        descriptor
      - Descriptors, Grants, Insertion, Rates and bounds (parked senders),
        Grant word
-   * - ``+test=regs +skipseen +offwheel_release +scan_rate``
+   * - ``+test=regs +skipseen +offwheel_release +stopped_check``
      - access during the sweep, reset values, read-write fields, refused
        writes to read-only and unlisted addresses, every window target and the
        refused targets, the epoch timer at 16 and 1,000 cycles (256 and 1,000
@@ -292,12 +290,13 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        sender that is neither active nor listed gets the parked mark by a
        whole-word write and then a target-3 write of 0x80. The word must read
        0x80, ``IN_WHEEL`` must not move, and the sender, once active, must be
-       granted within the new-sender bound. Then the scan rate: senders 300
-       and 812, parked by a window write of no allocation, go idle while the
-       scheduler is stopped, and a third sender's fall replaces both held
-       requests. After the restart only the idle scan can take them off the
-       wheel, one sender every 16 cycles, so their drops must come 8,192
-       cycles apart within 512, both words must read 0 and ``IN_WHEEL`` 0
+       granted within the new-sender bound. Then the stopped check: senders
+       300 and 812, parked by a window write of no allocation, go idle while
+       the scheduler is stopped, a third sender falls after them, and both
+       send again before the restart. Their words must keep the mark while
+       the scheduler is stopped, ``IN_WHEEL`` must read 0 before the restart
+       and 2 after it, and each must be granted within 144 cycles (3 slots,
+       16 cycles and one insertion ahead) of the write that restarts it
      - Registers, Window targets, Rate controller, Initialization sweep
    * - ``+test=incast +floor +budget_wait``
      - 100 senders arrive while a recompute runs, three times, with
@@ -325,7 +324,7 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        within 260 slots and 48 cycles, then at the new spacing
      - Arrival bank controller, Requests that meet (descriptor and APB
        write), Debt arithmetic, Final sweep (debt cut)
-   * - ``+test=rates +seed=4 +insertion +idle_default``
+   * - ``+test=rates +seed=4 +insertion +idle_default +idle_burst``
      - 40 senders with random weights sharing 2,400 quanta per epoch of
        8,192 cycles, which the port could take 4,096 times. Spacing and both
        count bounds, then upper bounds under 25% stalls and a wheel walk.
@@ -338,7 +337,20 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        ``DEFAULT_INTERVAL`` = 4 slots is parked by a target-3 write of 0
        (``IN_WHEEL`` 0), goes idle, and comes back after 300 and after 20
        slots. Each return must be granted within 3 slots and 16 cycles and
-       keep the 4-slot spacing
+       keep the 4-slot spacing. Last, the idle-burst test, in six parts, each
+       with parked senders that go idle back to back, one descriptor every
+       two cycles, and come back: four senders whose falls reach the
+       scheduler in cycles 24, 26, 28 and 30 of a slot at ``S`` = 32 (the
+       test asserts those phases), four random draws of 32 senders idle for
+       4 slots, 40 senders of one grant bank beside 12 senders picked in that
+       bank every slot, 32 falls behind 200 senders waiting for insertion,
+       32 falls with ``SCHED_EN`` = 0, and 32 senders parked by a
+       ``CAP_BASE`` = 0 epoch with the share engine on that go idle 2,000
+       cycles before the next epoch and come back right after its
+       recompute. Every sender must be granted within the new-sender bound
+       plus 32 cycles for each insertion and two for each fall ahead of it,
+       with ``DEFAULT_INTERVAL`` in its word, and ``IN_WHEEL`` and the parked
+       words must read as the interface states
      - Rates and bounds, Insertion
 
 The skip-seen and ``ID`` checks were seen to fail on two copies of the RTL.
@@ -658,11 +670,20 @@ Open items
   the scan inputs with ``scan_enable`` free for this reason. Whether
   sign-off's shift session clocks these flops was not read from its
   reports.
-- The pick checks do not check the grant word that an idle check writes.
-  Only the ports tests read it back.
-- The 20-slot return of the idle-default test reaches the fall-triggered
-  check, but a design with the scan alone would still pass it in about one
-  run in a hundred, so that test does not pin the fall path down.
+- An idle check writes nothing, so when it is made cannot be seen at the
+  ports. A scheduler that queued every fall and checked them only once
+  ``SCHED_EN`` rose would pass the stopped check and the idle-burst part
+  with ``SCHED_EN`` = 0. The stopped check's bound is counted from the end
+  of the ``CTRL`` write, which is later than the moment the scheduler
+  starts.
+- The idle-burst test asserts the fall phases from the bench's own model of
+  the slot timer and a fall latency of three cycles. A change of that
+  latency inside the RTL would move the real phases without the test
+  noticing. Its four-sender part reads back only two of the idle words,
+  because four window reads take longer than the 20 idle slots.
+- The queue of falls is held to its bound by an RTL assertion in every
+  bench run. The sequence of the design review's row V14 is not a directed
+  test.
 - The park test's first-grant figure reads 0, because the grants come before
   the register poll that sees the recompute end, so only its upper bound
   acts. The debt-cut test's update half is bounded from that poll too, up
@@ -742,14 +763,6 @@ fail a run, and one is not visible at the ports:
   50 and the right group 3 cycles later, at most once a pass of the
   pointer. No sender is skipped, and the insertion run gave the same
   figures on a copy with the mutant.
-
-The idle check of commit e5b7d7b changed the draw. Its first mutant run
-left ``cp_grant_sched.sv:292``, ``idle_pending`` inverted in
-``check_valid``, alive: the scan then checks in every free cycle, and the
-bench had no test of how fast the scan moves. The scan-rate test of the
-regs run kills it. On the mutant, senders 300 and 812 are dropped 653
-cycles apart, the second 1,112 cycles after the restart, against 8,176 and
-11,373 on the RTL.
 
 With these tests, ``make mutants`` on the RTL of commit 245e135 caught 29
 of 30 over all modules (one more proved equivalent) and 18 of 20 in control

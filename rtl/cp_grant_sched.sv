@@ -160,6 +160,7 @@ module cp_grant_sched
   // register takes the lowest of them at each insertion start, so insertions in a batch need no find-first answer.
   logic        candidate_valid;
   logic [9:0]  candidate_sender;
+  logic [9:0]  insert_sender;
   logic        any_insert_start;
   logic        insertion_start;
   logic        candidate_take;
@@ -290,6 +291,21 @@ module cp_grant_sched
   // which it has seen, and a fall after that sample is queued behind the pick's write of the mark.
   localparam int FALLS = 4;
 
+  // The arrival monitor sits across the die, so its fall is registered here before it steers the start logic.
+  logic       fall_now;
+  logic [9:0] fall_now_sender;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fall_now <= 1'b0;
+    else
+      fall_now <= idle_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    fall_now_sender <= idle_sender;
+  end
+
   logic [FALLS-1:0]      fall_valid;
   logic [FALLS-1:0][9:0] fall_sender;
   logic [1:0]            fall_next;
@@ -298,9 +314,9 @@ module cp_grant_sched
   logic                  check_valid;
   logic                  check_start;
 
-  // A fall is offered to the banks in its own cycle, straight from the arrival monitor's register, and joins the
-  // queue only if its check does not start. The queue's offer is chosen a cycle ahead, so the insertion's access
-  // sees only registers. An offer whose fall started or was cancelled meanwhile is not taken.
+  // A fall is offered to the banks in the cycle after it arrives, from its own register, and joins the queue only
+  // if its check does not start. The queue's offer is chosen a cycle ahead, so the insertion's access sees only
+  // registers. An offer whose fall started or was cancelled meanwhile is not taken.
   logic                  direct_start;
   logic                  offer_live;
   logic [1:0]            offer_index;
@@ -323,7 +339,7 @@ module cp_grant_sched
   end
 
   assign check_valid = fall_valid != '0;
-  assign fall_seen   = stage1_valid && stage1_pick && idle_sender == stage1_sender;
+  assign fall_seen   = stage1_valid && stage1_pick && fall_now_sender == stage1_sender;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -332,7 +348,7 @@ module cp_grant_sched
       offer_index <= '0;
     end else begin
       for (int i = 0; i < FALLS; i++) begin
-        if (idle_valid && !fall_seen && !direct_start && fall_free == 2'(i) && !fall_valid[i])
+        if (fall_now && !fall_seen && !direct_start && fall_free == 2'(i) && !fall_valid[i])
           fall_valid[i] <= 1'b1;
         else if ((check_start && offer_live && offer_index == 2'(i)) || (stage1_valid && stage1_pick && fall_sender[i] == stage1_sender))
           fall_valid[i] <= 1'b0;
@@ -343,8 +359,8 @@ module cp_grant_sched
   end
 
   always_ff @(posedge clk) begin
-    if (idle_valid && !fall_valid[fall_free])
-      fall_sender[fall_free] <= idle_sender;
+    if (fall_now && !fall_valid[fall_free])
+      fall_sender[fall_free] <= fall_now_sender;
     offer_sender <= fall_sender[fall_next];
   end
 
@@ -414,7 +430,6 @@ module cp_grant_sched
   logic       pick_go;
   logic       insert_go;
   logic       check_go;
-  logic [9:0] insert_sender;
   logic       any_pick_start;
 
   // The credit is formed a cycle ahead from the FIFO count of the next cycle. It leaves out a pick in cycle 1,
@@ -438,24 +453,24 @@ module cp_grant_sched
 
   assign check_hold = unpark_request != '0 && stage1_valid && (stage1_pick || stage1_check)
                    && (fall_valid & (fall_valid - 1'b1)) == '0;
-  assign check_go   = (offer_live ? fall_valid[offer_index] : idle_valid && !fall_seen) && !check_hold;
+  assign check_go   = (offer_live ? fall_valid[offer_index] : fall_now && !fall_seen) && !check_hold;
 
   // A pick never starts in the cycle of a push, because the push changes the head it would read.
-  assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now && !idle_valid
+  assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now && !fall_now
                   && !check_valid;
-  assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait && !idle_valid
+  assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait && !fall_now
                   && !check_valid && !offer_live;
 
   always_comb begin
     insert_sender = candidate_sender;
     if (offer_live)
       insert_sender = offer_sender;
-    else if (idle_valid)
-      insert_sender = idle_sender;
+    else if (fall_now)
+      insert_sender = fall_now_sender;
   end
 
   assign insert_check  = check_go;
-  assign lower_hold    = idle_valid || check_valid;
+  assign lower_hold    = fall_now || check_valid;
 
   assign pick_word   = head[9:2];
   assign insert_word = insert_sender[9:2];
@@ -469,8 +484,8 @@ module cp_grant_sched
 
   assign any_pick_start   = pick_go && pick_ok[head[1:0]];
   assign any_insert_start = (insert_go || check_go) && !any_pick_start && insert_ok[insert_sender[1:0]];
-  assign check_start      = any_insert_start && (offer_live || idle_valid);
-  assign insertion_start  = any_insert_start && !offer_live && !idle_valid;
+  assign check_start      = any_insert_start && (offer_live || fall_now);
+  assign insertion_start  = any_insert_start && !offer_live && !fall_now;
   assign direct_start     = check_start && !offer_live;
 
   always_comb begin
@@ -926,7 +941,7 @@ module cp_grant_sched
       assert (!(candidate_take && in_wheel[{batch_group, batch_low}]));
       assert (!(insertion_start && in_wheel[candidate_sender]));
       assert (!(drop && unpark_clear));
-      assert (!(idle_valid && !fall_seen && !direct_start && fall_valid == '1));
+      assert (!(fall_now && !fall_seen && !direct_start && fall_valid == '1));
       assert (!(wheel_set && wheel_clear && wheel_set_sender == wheel_clear_sender));
       assert (!(unpark_clear && stage2_valid && !stage2_pick && !stage2_check && stage2_sender == unparked_sender));
       assert (!(unpark_clear && stage2_valid && stage2_pick && !stage2_active));
