@@ -627,7 +627,12 @@ resets and the onebank runs on ``ID``.
   failed on the placed database of the flow of release 2.1 (34,716 open
   pins, 1,384 spare cells and the placer's and repair's buffers), on copies
   of release 3.0's with one spare's VDD pin opened and one tie cell's VSS
-  pin moved onto VDD, and on a copy without the VSS net.
+  pin moved onto VDD, and on a copy without the VSS net. A starting
+  utilization outside 56% within one point is printed as open, not failed,
+  when ``signoff/pending`` has a row ``utilization`` that gives the measured
+  figure. The check failed with that row on release run r46's database
+  (56.81%, within the target), with a row of another figure on the database
+  of commit 86ca92d (57.13%), and with no row there.
 - ``flow/metal_eco.py`` stops, and writes nothing, on a missing anchor or
   pin, a spare type with no free cell, a line of the patch it cannot parse,
   a gate that has no free spare within reach, and wrong arguments. Each was

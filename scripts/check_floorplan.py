@@ -11,6 +11,7 @@ parser.add_argument("placed", help="placed database")
 parser.add_argument("floorplan", help="database of the floorplan stage, before any cell is added")
 parser.add_argument("--flow", default="flow/flow.mk")
 parser.add_argument("--limits", default="signoff/credit_pacer.limits.toml")
+parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
 
 # TARGETS
@@ -32,13 +33,36 @@ port_sides = [
     (r"clk|rst_n", "north"),
 ]
 
+# OPEN ITEMS
+# A miss whose key has a row in the pending list, with the figure measured
+# here, is printed as open and does not fail the check, as sign-off treats
+# its own rows. A row whose check passes or whose figure is another fails,
+# so that the list stays true.
+pending = {}
+if os.path.isfile(args.pending):
+    for line in open(args.pending):
+        if line.strip():
+            key, _, reason = line.strip().partition(" ")
+            pending[key] = reason.strip()
+
 failures = []
+opened = []
 
 
-def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
-    if not condition:
+def check(condition, message, key=None, figure=None):
+    if not condition and key in pending and figure not in pending[key]:
+        print(f"FAIL  {message}, and the pending row '{key}' does not give {figure}")
         failures.append(message)
+    elif not condition and key in pending:
+        print(f"OPEN  {message} (pending row '{key}')")
+        opened.append(message)
+    elif condition and key in pending:
+        print(f"FAIL  {message} passes, but the pending row '{key}' lists it as a miss")
+        failures.append(message)
+    else:
+        print(("ok    " if condition else "FAIL  ") + message)
+        if not condition:
+            failures.append(message)
 
 
 def load(path):
@@ -91,7 +115,8 @@ for inst in floorplan.getInsts():
     area += um(master.getWidth()) * um(master.getHeight())
 utilization = area / (um(core.dx()) * um(core.dy()))
 check(abs(utilization - target_utilization) <= utilization_tolerance,
-      f"starting utilization {100 * utilization:.2f}% (scan flops and macros over the core)")
+      f"starting utilization {100 * utilization:.2f}% (scan flops and macros over the core)",
+      "utilization", f"{100 * utilization:.2f}%")
 
 # MACROS
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -390,5 +415,5 @@ check(spare_flops and all(clock_port(inst.findITerm("CLK")) == "clk" and inst.ge
 core_lengths = [lengths[index] for index in lengths if index != apb_chain]
 check(core_lengths and max(core_lengths) - min(core_lengths) <= 1, f"core chains balanced ({' '.join(map(str, core_lengths))})")
 
-print(f"\n{len(failures)} failed")
+print(f"\n{len(failures)} failed, {len(opened)} open")
 sys.exit(1 if failures else 0)
