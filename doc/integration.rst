@@ -30,9 +30,10 @@ under Release history.
 
 Release 3.0 is a new base (``ID`` 0x4350_0030) with a changed scheduler
 and share engine (interface notes, Rates and bounds). It has no signed-off
-layout yet. Its release runs r43 and r46 stopped before the views, so the
-committed views are still release 2.1's, and release 3.0 has none for the
-top to take (Release history).
+layout yet. Its release runs r43 and r46, on older RTL, stopped before the
+views, and release run r47 on the RTL at the head has not reached them, so
+the committed views are still release 2.1's, and release 3.0 has none for
+the top to take (Release history).
 
 Release 2.1's models differ from release 2.0's in 819 to 854 values each
 (841 in the late SS model, for example an ``apb_clk`` arc of 83.99 against
@@ -143,15 +144,14 @@ recipes need ``TRUNK_PLUGS=0`` on the command line.
      - a new base: parked senders released by their update, allocations
        with 14 fraction bits, burst picks without a carried wait, the debt
        cut of updates, round-robin insertion and the idle check of parked
-       senders (``ID`` 0x4350_0030); not signed off
-     - ``make signoff`` at 245e135, continued by ``make gds views`` there
-       and from the final stage at 3b7b599, stopped in the final stage, -4.1 ps at SS after
-       both ECO rounds and the slew round; at 3c3747c it missed setup on
-       the incast count, which bfe5e94 mends
+       senders with a queue of four falls (``ID`` 0x4350_0030); not signed
+       off
+     - ``make signoff`` at b66479c (release run r47, +17.4 ps at SS after its second ECO round, not finished); on older RTL, at 245e135
+       continued at 3b7b599 it stopped in the final stage at -4.1 ps, and
+       at 3c3747c it missed setup on the incast count
      - none
-     - r46 (release run, stopped in the final stage), r43 (release
-       run, stopped in the ECO rounds), trials r44 and r45 to the global
-       route
+     - r47 (release run, running), r46 and r43 (release runs of older RTL,
+       stopped), trials r44 and r45 to the global route
 
 Release run figures
 ~~~~~~~~~~~~~~~~~~~

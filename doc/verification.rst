@@ -169,8 +169,8 @@ The workload run prints the figures.
        no descriptors
      - ``4 * ceil(1024 / L) + 1024`` to ``8 * 1024 / L + 64``
 
-On the RTL of commit 86ca92d the workload measures 883 Gb/s (the bench's
-twelve runs in Verilator outside sign-off). Each fall of an active bit takes
+On the RTL of commit b66479c the workload measures 883 Gb/s (sign-off's
+bench in CI on a clean checkout of 17bef4a). Each fall of an active bit takes
 one or two pick starts for its idle check, which the workload's falls
 leave within the figure.
 
@@ -769,9 +769,9 @@ fail a run, and one is not visible at the ports:
   pointer. No sender is skipped, and the insertion run gave the same
   figures on a copy with the mutant.
 
-With these tests, ``make mutants`` on the RTL of commit 245e135 caught 29
-of 30 over all modules (one more proved equivalent) and 18 of 20 in control
-logic, in CI on a clean checkout. The survivors are the find-first mutant
+With these tests, ``make mutants`` on the RTL of commit b66479c caught 29
+of 30 over all modules and 18 of 20 in control logic, in CI on a clean
+checkout of 17bef4a. The survivors are the find-first mutant
 above and the two below.
 
 The two survivors in control logic are those of release 2.0's draw. Neither

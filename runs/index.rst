@@ -662,3 +662,13 @@ count.
      - 0 (first detailed route, both ECO rounds and the slew round)
      - not read
      - ``r46_release_3_0.rst``
+   * - r47
+     - b66479c (release 3.0)
+     - ``make signoff`` from an empty build folder in a clean clone; both ECO rounds routed with 1 router marker each, in the slew round at this record; no sign-off yet
+     - +17.4 at SS after the second ECO round; +11.9 after the first; -13.5 on the first detailed route, at ``u_sched.batch_mask[15]``; +20.3 after the global route's repair
+     - 0
+     - +8.4 at FF after the second ECO round
+     - 0
+     - 0 on the first detailed route, 1 after each ECO round
+     - 13,972 (first ECO round)
+     - ``r47_release_3_0.rst``

@@ -17,40 +17,46 @@ registers yellow), spares are cyan and the clock trunks black.
 
 ## Targets and results
 
-Release 3.0, the RTL at the head, is not signed off (Status). Figures are
-from release run r42 of release 2.1, at SS 0.63 V 100 C with
-long-life derates and 5% OCV unless a row says otherwise.
+Release 3.0, the RTL at the head, is not signed off (Status). The signed-off
+figures are those of release run r42 of release 2.1. Release 3.0's column
+holds what has been measured on its RTL and in its release run r47 so far.
+Figures are at SS 0.63 V 100 C with long-life derates and 5% OCV unless a
+row says otherwise.
 
-| target | required | measured | source |
-|---|---|---|---|
-| setup at 900 MHz, extracted | slack at least 0 | +6.6 ps (`u_share.recip_divisor[2]` to `u_share.u_recip.g_step[4].rest_out[5]`) | sign-off |
-| setup, scan shift | slack at least 0 | +864.5 ps | sign-off |
-| hold, function | at least 0, +6 ps at FF as design target | +8.5 ps at FF (`context_data[84]` to `context_data[20]` in grant bank 3) | sign-off |
-| hold, scan shift | at least 0, +6 ps at FF as design target | +8.5 ps at FF (the same path) | sign-off |
-| power | at most 52.8 mW (the project's goal, 10% below release 2.0's 58.7 mW) | 42.0 mW on the sign-off workload, 30.7 mW of it the nine SRAMs (estimate) | sign-off goal |
-| grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | sign-off bench |
-| descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | sign-off bench |
-| recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | sign-off bench |
-| coverage | 90% of lines and branches | 99.37% / 98.17% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off |
-| gate-level simulation, equivalence, RTL match, structure, crossings | pass | pass | sign-off |
-| size before scan | about 50,000 instances | 47,697 kept hierarchy (r03), 41,598 flat | synthesis |
-| outline | at most 20,103.0 um2 | 20,103.0 um2 | sign-off goal |
-| starting utilization | 56% | 56.06% | `check_targets.tcl` |
-| clock skew | 80 ps | 75.6 ps (`u_share.updating` to the clock gate `_72630_`) | `check_targets.tcl` |
-| port skew | 5% of the period | 14.0 ps (scan shift) | sign-off |
-| clock slew | 45 ps at every tree pin | 40.2 ps (`_72685__clone1/CLK`), SRAM clock pins 31.8 ps | `check_clock_slew.tcl` |
-| data slew | 70 ps | 62.6 ps, 0 pins over | sign-off |
-| capacitance | 80% of Liberty | 28.1% (arrival bank 0's SRAM clock gate) | `check_targets.tcl` |
-| hold buffers | under 8% of cell area | 3.20% | `check_targets.tcl` |
-| spare cells | 1 to 2% of cell area (design target) | 1.75%, 1,384 cells | `check_targets.tcl` |
-| SLVT | at most 25% of cells | 5.84% | `check_targets.tcl` |
-| static IR drop | 2% per rail, 1.8% design target | 1.01% on VSS, 0.89% on VDD (estimate) | sign-off |
-| trunks on M6 and M7 only | all trunk wire | 191 of 191 nets | `check_clock_trunks.py` |
-| routing, DRC, LVS | clean | 0 route markers, 0 DRC markers beyond the stock rules, LVS pass | sign-off |
-| timing models | every arc within 1 ps or 1% | worst 0.000 ps | `check_model.tcl` |
-| two copies at the top | every pin on a track, R0 and MY | pass | `tests/top/run.sh` |
-| scan shift, four-state run | every chain, no unknown control output | pass, 8 of 8 chains | `tests/scan`, `tests/xcheck` |
+| target | required | release 2.1 (r42) | release 3.0 (head) | source |
+|---|---|---|---|---|
+| setup at 900 MHz, extracted | slack at least 0 | +6.6 ps (`u_share.recip_divisor[2]` to `u_share.u_recip.g_step[4].rest_out[5]`) | not yet; r47: +17.4 ps after its second ECO round, routed and extracted, before the slew round and final stage | sign-off |
+| setup, scan shift | slack at least 0 | +864.5 ps | not yet | sign-off |
+| hold, function | at least 0, +6 ps at FF as design target | +8.5 ps at FF (`context_data[84]` to `context_data[20]` in grant bank 3) | not yet | sign-off |
+| hold, scan shift | at least 0, +6 ps at FF as design target | +8.5 ps at FF (the same path) | not yet | sign-off |
+| power | at most 52.8 mW (the project's goal, 10% below release 2.0's 58.7 mW) | 42.0 mW on the sign-off workload, 30.7 mW of it the nine SRAMs (estimate) | not yet | sign-off goal |
+| grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | 883 | sign-off bench |
+| descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | 450 | sign-off bench |
+| recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | 2,093 | sign-off bench |
+| coverage | 90% of lines and branches | 99.37% / 98.17% | 99.51% / 98.82% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off |
+| gate-level simulation, equivalence, RTL match, structure, crossings | pass | pass | not yet | sign-off |
+| size before scan | about 50,000 instances | 47,697 kept hierarchy (r03), 41,598 flat | 44,356 flat | synthesis |
+| outline | at most 20,103.0 um2 | 20,103.0 um2 | 20,103.0 um2 | sign-off goal |
+| starting utilization | 56% | 56.06% | **57.49%, a miss** (`signoff/pending`) | `check_targets.tcl`, `check_floorplan.py` |
+| clock skew | 80 ps | 75.6 ps (`u_share.updating` to the clock gate `_72630_`) | not yet | `check_targets.tcl` |
+| port skew | 5% of the period | 14.0 ps (scan shift) | not yet | sign-off |
+| clock slew | 45 ps at every tree pin | 40.2 ps (`_72685__clone1/CLK`), SRAM clock pins 31.8 ps | not yet | `check_clock_slew.tcl` |
+| data slew | 70 ps | 62.6 ps, 0 pins over | not yet | sign-off |
+| capacitance | 80% of Liberty | 28.1% (arrival bank 0's SRAM clock gate) | not yet | `check_targets.tcl` |
+| hold buffers | under 8% of cell area | 3.20% | not yet | `check_targets.tcl` |
+| spare cells | 1 to 2% of cell area (design target) | 1.75%, 1,384 cells | not yet | `check_targets.tcl` |
+| SLVT | at most 25% of cells | 5.84% | not yet | `check_targets.tcl` |
+| static IR drop | 2% per rail, 1.8% design target | 1.01% on VSS, 0.89% on VDD (estimate) | not yet | sign-off |
+| trunks on M6 and M7 only | all trunk wire | 191 of 191 nets | not yet | `check_clock_trunks.py` |
+| routing, DRC, LVS | clean | 0 route markers, 0 DRC markers beyond the stock rules, LVS pass | not yet | sign-off |
+| timing models | every arc within 1 ps or 1% | worst 0.000 ps | not yet | `check_model.tcl` |
+| two copies at the top | every pin on a track, R0 and MY | pass | not yet | `tests/top/run.sh` |
+| scan shift, four-state run | every chain, no unknown control output | pass, 8 of 8 chains | four-state run passes, scan shift not yet | `tests/scan`, `tests/xcheck` |
+
+Release 3.0's bench, coverage and mutant figures are from CI on a clean
+checkout of commit 17bef4a (RTL of b66479c), and its size and starting
+utilization from the synthesis and floorplan of release run r47.
 
 Power and IR drop are estimates, because they rest on the typical-only SRAM
 views. Those views charge the energy of the SRAM clock pin on every clock
@@ -69,7 +75,7 @@ smaller saving from the gates than the 16.7 mW of these figures.
 | 1.6 | 1.4's change on 1.5 | `make eco-signoff` at 0895fcf | r31 |
 | 2.0 | new base with 1.6's change and revision tie cells in the RTL | `make signoff` at a52d2e6, views at 8214555 | r35 |
 | 2.1 | 2.0 with each SRAM clock gated on its enable, for the same tape-out | `make signoff` at dceeb0c, views at 9bcfc7a | r42 |
-| 3.0 | new base: parked senders released by their update or dropped when idle, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at 245e135, continued by `make gds views` there and from the final stage at 3b7b599, stopped in the final stage (-4.1 ps after both ECO rounds); 3c3747c missed setup | r46 (stopped), r43 (stopped), trials r44 and r45 |
+| 3.0 | new base: parked senders released by their update or taken off the wheel when idle, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at b66479c (release run r47, in its slew round: +17.4 ps after the second ECO round); earlier runs at 245e135 and 3c3747c have an older RTL | r47 (running), r46 and r43 (stopped), trials r44 and r45 |
 
 To rebuild an older release, check out the commit of its row and run its
 command there. The metal-only change of releases 1.4 and 1.6 (its patch,
@@ -82,41 +88,43 @@ section Release history.
 ## Status
 
 **Release 3.0 is not signed off.** The RTL at the head of this repository
-is release 3.0 (`ID` 0x4350_0030), and no layout of it has passed sign-off.
-Its first release run r43 (`make signoff` at 3c3747c) missed setup at SS on
-the incast count, which commit bfe5e94 mends. Commit e5b7d7b then adds the
-idle check of parked senders and the budget rule for picks that grant
-(design review, rows C37 to C39). Release run r46 (`make signoff` at
-245e135, from an empty build) met setup at the global route with +19.9 ps
-at a starting utilization of 56.81%, and its first detailed route has 0
-router markers. Extracted, it reads -18.6 ps at SS (TNS -75.0 ps) on the
-find-first's batch mask in the scheduler, where the capture clock arrives
-37.6 ps earlier than on the global route. Both ECO rounds and the slew
-round then routed with 0 markers and left -4.1 ps (TNS -8.9 ps) on the
-share engine's reciprocal, since each round's repair estimate of +30.0 ps
-came out 32 and 34 ps lower once routed. The trunk repair left no trunk off
-M6 and M7, and the run was stopped in the final stage, so r46 has no
-sign-off, views or picture yet. The flow now ends
-with an SLVT swap on the final route's own extraction (`flow/vt_swap.tcl`,
-specification, Repair on routed wires), which took the second ECO round's
-database to +5.9 ps with 78 cells in a trial. Finishing r46 with
-`make gds views` at the head on its build, which keeps every stage up to
-the trunk repair, and then its sign-off is the next work.
-`signoff/pending` carries the missing sign-off, and the hold figures at
-the ports that the integration notes still take from run r22.
+is release 3.0 (`ID` 0x4350_0030, a new base that has not been taped out),
+and no layout of it has passed sign-off. Every fall of a parked sender's
+active bit gets its idle check, from a queue of four in the scheduler
+(specification, Insertion, and design review, rows C40 and V14).
 
 The bench, coverage (99.51% of lines, 98.82% of branches), mutants (29 of
 30, 18 of 20 in control), pick checks, model tests, four-state run, lanes
-runs and the residual proof pass on the RTL of 245e135 (CI on a clean
-checkout). The bench measures 872 Gb/s, 450 descriptors per us and a
-recompute of 2,093 cycles. The grant rate was 883 Gb/s before the idle
-check, and a copy with the check switched off measures 883 again, so the
-checks' grant-bank accesses take the difference (test plan, Figures).
+runs and the residual proof pass on the RTL of b66479c (CI on a clean
+checkout of 17bef4a). The bench measures 883 Gb/s, 450 descriptors per us
+and a recompute of 2,093 cycles, within the targets.
+
+The starting utilization is a miss: 57.49% on the frozen outline, against
+56% within one point. The idle check adds 45 flops net, and ABC's flat
+mapping came out 129.9 um2 larger than that of release run r46 (56.81%).
+It stands in `signoff/pending`, and the floorplan check in CI prints it as
+open while that row gives the measured figure.
+
+Release run r47 (`make signoff RECORD=--record` at b66479c, from an empty
+build) met setup with +20.3 ps after the global route's repair, read -13.5
+ps at SS (TNS -58.0 ps) on its first extracted detailed route, and +17.4 ps
+(TNS 0, hold +8.4 ps at FF) after its second ECO round, routed and
+extracted. It is not finished: the slew round, trunk repair, final stage,
+views and sign-off come next, with `make gds views` in the same build and
+then the sign-off steps of `make signoff`. The committed views, the
+integration notes' hand-off figures and the picture stay release 2.1's until
+then (run record r47, and integration notes, Release history).
+
+`signoff/pending` carries the missing sign-off, the starting utilization
+and the hold figures at the ports that the integration notes still take
+from run r22. The ECO scripts and patches of older releases stay as the
+Releases section says.
 
 Release 2.1 stays the signed-off release, and the committed views, the
-picture and the targets table above are its own (release run r42). Its
-RTL has the four faults that release 3.0 mends (design review, rows C30
-to C33). Release 2.0 stays built by `make signoff` at a52d2e6.
+picture and the release 2.1 column of the targets table are its own
+(release run r42). Its RTL has the four faults that release 3.0 mends
+(design review, rows C30 to C33). Release 2.0 stays built by
+`make signoff` at a52d2e6.
 
 ## Tools
 
