@@ -78,7 +78,7 @@
       "+test=regs +skipseen +offwheel_release +stopped_check",
       "+test=incast +floor +budget_wait",
       "+test=weights +carry +debt_cut",
-      "+test=rates +seed=4 +insertion +idle_default +idle_burst"
+      "+test=rates +seed=4 +insertion +idle_default +idle_burst +fall_churn"
     ]
   },
   "spec": "doc/plan.rst",

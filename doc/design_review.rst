@@ -10,7 +10,9 @@ RTL. The change of release 3.0 (C30 to C33) was reviewed in the same way by a
 reviewer with no part in it, who had the requirements and the changed plan,
 and V1 to V8 are that review's findings. The idle check and the budget rule
 (C37 to C39) had the same review, and V9 to V13 are its findings. The queue
-of falls (C40) had it too, and V14 to V18 are its findings. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
+of falls (C40) had it too, and V14 to V18 are its findings. The parked
+bitmap that replaced it (V15 and V16) had it as well, and V19 to V23 are
+that review's findings. Every fix is in the specification or the flow. The last column names the testbench run (``+test=NAME``) or
 the flow run that covers the case.
 
 .. list-table::
@@ -637,13 +639,8 @@ the flow run that covers the case.
        ``SHARE_EN`` = 0 a parked sender that goes idle is never granted
        again, and ``IN_WHEEL`` still counts it.
      - high
-     - An idle check, asked for by each fall of an active bit and by a scan
-       of one sender every 16 cycles, takes a parked sender off the wheel,
-       and it comes back as a newly active sender. A parked bitmap (1,024
-       flops) or a read of one in-wheel bit (a 1,024-to-1 multiplexer of
-       about 119 um2) would each have put the starting utilization over 57%.
-       A sender that comes back before the scan reaches it, after a newer
-       fall replaced its request, stays parked until an update.
+     - Replaced by V15: the fall of a parked sender takes it off the wheel,
+       and it comes back as a newly active sender.
      - ``ports`` with ``+idle_return``, ``rates`` with ``+idle_default``
    * - C38
      - 80 senders of weight 1 share 16 quanta an epoch, 0.2 each, at an
@@ -682,8 +679,7 @@ the flow run that covers the case.
        release waits, its bank holds the sweep's updates, and the recompute
        runs about 3,300 cycles.
      - low
-     - Replaced by C40: a lone fall waits one cycle for a pending release
-       when stage 1 holds a pick or a check.
+     - Replaced by V15: falls use no stage of the pipeline.
      - reading
    * - V12
      - The interface did not say what an update does after a check, or what
@@ -707,51 +703,95 @@ the flow run that covers the case.
        recompute. Falls while ``SCHED_EN`` is 0 or behind a run of
        insertions are lost in the same way.
      - high
-     - Every fall is offered for a check in the cycle after it arrives and
-       queued, in four places, if the check does not start. Checks go ahead of picks and
-       insertions whatever ``SCHED_EN`` is, only splices start beside them,
-       a check writes nothing, and a pick cancels the queued falls of its
-       sender. The scan is gone.
-     - ``rates`` with ``+idle_burst``, scheduler assertion (no fall finds the
-       queue full)
+     - Replaced by V15: every fall of a parked sender takes it off the wheel
+       in the cycle after it reaches the scheduler, whatever ``SCHED_EN`` is.
+     - ``rates`` with ``+idle_burst``, scheduler assertions (a park sets only
+       a listed sender's bit, no pick or insertion of a parked sender)
    * - V14
      - Splices, updates and APB accesses still start while falls are queued,
        and each can hold a waiting check's word for six cycles, so a worked
        sequence of five falls fills the queue.
      - medium
-     - No update or APB access starts in any grant bank from the cycle of a
-       fall until the queue is empty. Splices go on, one a slot at most, and
-       the plan's bound counts them. Holding splices as well filled the
-       splice queue under the churn test's runs of falls.
-     - scheduler assertion in every bench run; the worked sequence itself is
-       not a directed test
+     - Replaced by V15: there is no queue of falls.
+     - reading
    * - V15
      - With every listed sender in one grant bank, each fall costs one or two
        pick starts, and 806 Gb/s falls below 800 Gb/s above about 1.5
        million falls per second.
      - low
-     - No change. The interface and the Grant rate section state the fall
-       rate up to which 800 Gb/s holds.
-     - reading
+     - The scheduler keeps a parked bitmap. A fall clears the in-wheel bit of
+       a parked sender at once and does nothing for any other sender, so no
+       fall takes a bank access or holds a pick.
+     - ``fall_churn`` (one bank: at least 806 Gb/s with a fall every four
+       cycles; four banks: at least 800 Gb/s)
    * - V16
      - Falls one every two cycles, with picks in the other cycles, leave no
        cycle for an insertion, so a run of 1,007 falls holds a newly active
        sender for about 2,000 cycles against a bound of 112.
      - medium
-     - No change. Rates and bounds states that such a run adds up to two
-       cycles a fall to the insertion bound.
-     - reading
+     - As V15. Falls hold no insertion.
+     - ``fall_churn`` (first grant within 112 cycles behind about 200 falls,
+       8 tries)
    * - V17
      - A check that reads the mark of an earlier drop clears the in-wheel bit
        in the cycle in which an insertion of the same sender, started right
        after the check, sets it, so the sender is listed with a clear bit.
      - medium
-     - The check's clear gives way to an insertion of its sender in stage
-       1, and the plan states in which cycle each side acts.
-     - scheduler assertion (no set and clear of one sender in one cycle)
+     - Replaced by V15: a fall clears only a parked sender's bits, and no
+       insertion of a parked sender can be in flight.
+     - scheduler assertions (no set and clear of one sender in one cycle, no
+       insertion of a parked sender)
    * - V18
      - The rule by which a lone fall waits for a pending release was not in
        the plan.
      - low
-     - The plan states it.
+     - Replaced by V15: falls wait for nothing.
      - reading
+   * - V19
+     - With the fall clearing both bits and a release clearing the in-wheel
+       bit, a parked sender falls, comes back and is inserted, while the
+       release that its update raised waits behind three other banks. The
+       release then clears the in-wheel bit of a listed sender, which is
+       inserted a second time and granted at twice its rate.
+     - high
+     - The in-wheel bit marks listed senders only. A park clears it and
+       sets the parked bit, and a fall or a release clears only the parked
+       bit, so neither can unlist a listed sender.
+     - scheduler assertions (no sender with both bits, no pick or insertion
+       of a parked sender), ``rates`` with ``+idle_burst``
+   * - V20
+     - A listed sender with no allocation falls and sends again two cycles
+       later, and a pick samples it active and parks it. A fall that acted
+       one cycle later than the plan says would take the active sender off
+       the wheel, and it would be inserted with ``DEFAULT_INTERVAL``.
+     - medium
+     - The plan states the cycle of the monitor's write, of the fall's clear
+       and of the park, and the case. An assertion stops the simulation if a
+       fall and a park of one sender meet.
+     - scheduler assertion; the pick at each cycle after the write is not a
+       directed test
+   * - V21
+     - With the scheduler stopped, a whole-word write puts the mark on a
+       listed sender, and an update releases it, so it is inserted again
+       and two lists are joined.
+     - low
+     - As V19. The release clears only the parked bit, and the interface
+       states what such a write does.
+     - reading
+   * - V22
+     - A whole-word write that clears the mark of a parked sender and gives
+       it an allocation leaves it parked, and no update can release it.
+     - low
+     - No change. The sender is released by its next fall, and the
+       interface states it.
+     - reading
+   * - V23
+     - Outside the change: the 806 Gb/s of the Grant rate section does not
+       count the pick start lost after a push at the slot boundary. With
+       every listed sender in one bank at an interval of one slot and every
+       window used, the plan's rules give 777.6 Gb/s at ``S`` = 32.
+     - medium
+     - No change in this release. The one-bank runs measure above the
+       figure, but the case of the row is not a directed test.
+     - ``fall_churn`` (one bank, 128 senders); the row's case itself is not
+       run

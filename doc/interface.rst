@@ -196,8 +196,8 @@ Rates and bounds
   spent.
 - Senders that wait for insertion are served in round-robin batches of 16
   senders, so a waiting sender is inserted after at most 1,023 insertions of
-  other senders. An insertion takes a cycle that no pick or idle check
-  takes, outside the last three cycles of a slot, and in a grant bank that
+  other senders. An insertion takes a cycle that no pick takes, outside
+  the last three cycles of a slot, and in a grant bank that
   picks fill it waits
   for one of the bank's windows for lower clients. Each insertion ahead adds
   at most 32 cycles to the bound above, at ``S`` = 32 and at ``S`` = 64, as
@@ -216,24 +216,16 @@ Rates and bounds
 - A parked sender is granted nothing. The interval update, or the window write
   of target 3, that gives it an allocation releases it, and it is then
   inserted and granted like a newly active sender.
-- A parked sender that goes idle is taken off the wheel by a check of its
-  grant word, made within a few cycles of the fall whatever ``SCHED_EN`` is,
-  and no fall is lost, however closely the descriptors follow each other. The
-  check writes nothing, so the word keeps the parked mark until the sender is
-  inserted again or an update or target-3 write gives it an allocation. When
-  the sender becomes active again, before or after the check, it is a newly
-  active sender, inserted with ``DEFAULT_INTERVAL`` if its word has no
-  allocation and granted within the bound above.
-- An idle check goes ahead of picks and insertions, and from the cycle of a
-  fall until its check starts the grant banks start nothing else but
-  splices. A fall therefore costs one pick start, or two when its check
-  waits for its word. Where every listed sender shares one grant bank, picks reach 806
-  Gb/s less 4,096 bits for each fall, so the grant rate stays at 800 Gb/s or
-  more while falls stay below 1.5 million per second.
-- Falls that come one every two cycles, with picks in the other cycles,
-  leave no cycle for insertions. A run of ``n`` such falls adds up to ``2n``
-  cycles to the insertion bound above. Falls one every four cycles or
-  slower leave insertions a cycle in four.
+- A parked sender that goes idle is taken off the wheel a few cycles after
+  the descriptor that clears its active bit, whatever ``SCHED_EN`` is, and no
+  fall is lost, however closely the descriptors follow each other. The word
+  keeps the parked mark until the sender is inserted again or an update or
+  target-3 write gives it an allocation. When the sender becomes active
+  again, it is a newly active sender, inserted with ``DEFAULT_INTERVAL`` if
+  its word has no allocation and granted within the bound above.
+- The fall of an active bit takes no cycle of a grant bank and holds no pick
+  or insertion, so the grant rate and the bounds above hold at any
+  descriptor rate that the port accepts.
 - An interval update, or a window write of target 3, also cuts a carried wait
   to at most the new interval. The sender's next pick is therefore at most 255
   slots after the update, and it is granted at the new interval from then on.
@@ -505,9 +497,11 @@ The transfer that writes ``WIN_CMD`` completes when the memory access is done.
 Other targets end with ``apb_slverr``. Whole-word writes of grant and wheel
 words are meant for a stopped scheduler (``SCHED_EN`` = 0 and ``PICK_BUSY`` =
 0); while it runs they can break its lists. A grant word written whole with
-``link_valid`` 0 and ``link`` 0x3FF reads as parked, and the next update with
-an allocation releases that sender even if it is listed. The release of a
-sender that is not on the wheel clears the mark and changes nothing else. The
+``link_valid`` 0 and ``link`` 0x3FF reads as parked. The next update with an
+allocation clears that mark and writes its fields as for a parked sender, but
+a sender that the scheduler has not parked stays as it was, listed or not. A
+whole-word write that clears the mark of a parked sender leaves it parked,
+with no grant, until it goes idle. The
 word formats are
 those of the specification's Memories section.
 
@@ -533,13 +527,12 @@ Requests that meet
    * - release of a parked sender while ``SCHED_EN`` is 0
      - the release is kept, and the sender is inserted once ``SCHED_EN`` is
        set
-   * - interval update with an allocation and idle check of one parked
-       sender
-     - the first to reach the bank takes the sender off the wheel. A later
-       check finds no mark and changes nothing. A later update finds the mark
-       that the check left, clears it, writes ``interval`` and ``per_slot``
-       and cuts the debt as any update does, and its release changes nothing
-       in the scheduler, also when an insertion of the sender has started
+   * - interval update with an allocation and the fall of one parked sender
+     - whichever comes first takes the sender off the wheel. An update after
+       the fall finds the mark that the park left, clears it, writes
+       ``interval`` and ``per_slot`` and cuts the debt as any update does, and
+       its release changes nothing in the scheduler, also when an insertion
+       of the sender has started
    * - interval update of the share engine and window write (target 2 or 3) of
        one grant word
      - the order is free, and the word holds the ``interval`` and ``per_slot``

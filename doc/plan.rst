@@ -401,8 +401,9 @@ Debt arithmetic in cycle 2, with ``c`` the current slot:
 - the active bit of ``p`` is clear: no grant, no reinsertion, the in-wheel bit
   is cleared.
 - no allocation: ``k = 0``, the sender is parked. It is not reinserted, its
-  in-wheel bit stays set, and its grant word is written in cycle 5 with the
-  parked mark (``link_valid`` 0, ``link`` 0x3FF) and the debt unchanged.
+  in-wheel bit is cleared and its parked bit set, and its grant word is
+  written in cycle 5 with the parked mark (``link_valid`` 0, ``link`` 0x3FF)
+  and the debt unchanged.
 - budget empty, in burst mode or in interval mode with ``debt < 1.0``:
   ``k = 0``, ``n = c + 1``, debt unchanged.
 - burst mode: ``t = frac(debt) + per_slot``, ``k = min(floor(t), S/2, budget)``,
@@ -440,8 +441,10 @@ Slot boundary races
 Insertion
 ~~~~~~~~~
 
-The in-wheel bitmap (1,024 flops) is set and cleared by the scheduler alone.
-The candidates are ``active & ~in_wheel``, in 64 groups of 16 senders. A
+The in-wheel bitmap (1,024 flops) marks the listed senders and the parked
+bitmap (1,024 flops) the parked ones. The scheduler alone sets and clears
+both, and no sender has both bits set. The candidates are
+``active & ~in_wheel & ~parked``, in 64 groups of 16 senders. A
 pipelined find-first names the first non-empty group at or after a group
 pointer, wrapping round. The scheduler loads that group's candidates as a
 batch and moves the pointer past the group. The batch leaves out the senders
@@ -453,67 +456,47 @@ so a waiting sender is inserted after at most 1,023 others.
 Each candidate is inserted at slot ``c+2``: a read-modify-write of its grant
 word sets ``debt = 0`` and ``link`` to the old head of ``c+2``. A word with no
 allocation gets ``interval = DEFAULT_INTERVAL`` as well, so that a sender that
-was idle during the last sweep is paced at once. Insertions give way to idle
-checks and picks, and start in no cycle of the last three of a slot.
+was idle during the last sweep is paced at once. Insertions give way to
+picks, and start in no cycle of the last three of a slot.
 
-A parked sender keeps its in-wheel bit, so it is no candidate. An interval
+A parked sender's parked bit keeps it out of the candidates. An interval
 update, or a window write of ``interval`` and ``per_slot`` (target 3), that
 finds the parked mark and gives the sender an allocation clears the mark and
 releases the sender. Each bank controller holds one release
 and starts no further update or target-3 write until the scheduler has taken
 it. The scheduler takes one release per cycle, the banks in turn, whatever
-``SCHED_EN`` is, and clears the in-wheel bit. The sender is then
-inserted like a newly active one. A release of a sender whose in-wheel bit is
-already clear changes nothing in the scheduler.
+``SCHED_EN`` is, and clears the parked bit. The sender is then inserted like
+a newly active one. A release of a sender whose parked bit is already clear
+changes nothing, also when the sender has been listed again since its mark
+was found.
 
-A parked sender that goes idle is taken off the wheel by an idle check, and
-when it becomes active again it is inserted like any newly active sender, with
-``DEFAULT_INTERVAL`` if its word has no allocation. A check is a read of one
-grant word through the insertion's access, and it writes nothing. Every fall
-of an active bit is offered for a check in the cycle after the arrival monitor
-reports it, from the scheduler's own register of the fall, and joins a queue
-of four if that check does not start. The queue offers its falls in turn, one
-chosen a cycle ahead, so a fall that waits for its word does not hold back the
-others. Checks go ahead of picks and insertions, in any cycle of the slot and
-whatever ``SCHED_EN`` is. From the cycle a fall is offered until the queue is
-empty, no pick, insertion, interval update or APB access starts in any grant
-bank. Splices go on, because the wheel's lists need one a slot. A check that
-finds the parked mark clears the in-wheel bit in its cycle 2. The word keeps
-the mark until an insertion rewrites it or an update or target-3 write
-releases it.
+A parked sender that goes idle is taken off the wheel, and when it becomes
+active again it is inserted like any newly active sender, with
+``DEFAULT_INTERVAL`` if its word has no allocation. The arrival monitor
+reports every fall of an active bit. The scheduler registers it and in the
+same cycle clears the sender's parked bit, whatever it holds, so a fall of a
+listed or idle sender changes nothing. A fall takes no grant bank access and
+holds no pick, insertion or lower client, in any cycle of the slot and
+whatever ``SCHED_EN`` is. The word keeps the parked mark until an insertion
+rewrites it or an update or target-3 write releases it.
 
-- A pick samples the active bit in cycle 1 and cancels every queued fall of
-  its sender, since it has seen them. A fall that comes after that sample is
-  queued, and its check cannot read the word before the pick's write of cycle
-  5 has landed (the bank's word rule). A mark found by a check therefore
-  shows either that the fall came after the park, so the sender is dropped
-  even if it is active again, or that the sender is already off the wheel
-  with the mark of an earlier drop, where the clear changes nothing.
-- The queue never fills. Falls come at least two cycles apart. Five cycles
-  after the first fall that joins the queue, the only accesses left that
-  write are splices, at most one a slot, and one splice can hold back at
-  most two offers in a row, by its busy word and by its write edge. So a
-  check starts by the seventh cycle after that fall, before a fifth fall
-  comes, and from then on one starts in almost every cycle against one fall
-  in two. An assertion stops the simulation if a fall finds the queue full.
-- A lone fall waits one cycle while a release is pending and stage 1 holds
-  a pick or a check, so that the release, which needs a cycle with no pick
-  or check in stage 1, is taken. With two or more falls queued the checks go
-  first.
-- An insertion sets the in-wheel bit in its cycle 1. A check that has read
-  the mark of an earlier drop clears the bit in its cycle 2, and an
-  insertion of the same sender can start no earlier than the cycle after the
-  check, so the two can meet in one cycle. The check then leaves the bit
-  alone. An insertion that starts before the check holds the word until its
-  write, so the check then finds no mark.
-- A release that the scheduler has not yet taken may be for a sender that a
-  check has already dropped and that an insertion now lists again. An
-  insertion therefore takes a pending release of its own sender without a
-  clear.
+- The monitor writes a cleared active bit at the end of cycle ``w``, and the
+  fall clears the parked bit at the end of cycle ``w+3``. A pick samples the
+  active bit in its cycle 1 and parks at the end of its cycle 2. A pick whose
+  sample comes before cycle ``w+1`` parks by the end of ``w+1``, so the fall
+  clears its bit. One whose sample comes in ``w+1`` or ``w+2`` sees the bit
+  clear and drops the sender, because the next descriptor of the sender is
+  written at ``w+2`` at the earliest. One whose sample comes later sees the
+  sender active again, if it is, and parks it after the fall, which is
+  right. No fall of a parked sender is lost, and no fall meets the park of
+  its own sender.
+- A fall, a park and a release of one sender act on the parked bit alone,
+  and an insertion only on the in-wheel bit, so none of them can unlist a
+  listed sender.
 
 ``IN_WHEEL`` counts the listed senders. A pick that finds its sender idle or
 parks it takes one off the count, and an insertion adds one. Releases and
-checks leave it alone, so a parked mark left in the word of a sender off the
+falls leave it alone, so a parked mark left in the word of a sender off the
 wheel, or put there by a window write, cannot move it.
 
 Grant bank controller
@@ -526,9 +509,8 @@ No access starts on a word while another access to that word is between its
 read and its write, so every read sees every earlier write. A pending splice is
 forwarded as stated above.
 
-Clients in priority order: idle checks, picks, insertions, splices, interval
-updates, APB. From the cycle a fall is offered until its check starts, only
-checks and splices start.
+Clients in priority order: picks, insertions, splices, interval updates,
+APB.
 Picks could take every edge when all listed senders share one bank. So in each
 16-cycle period one pick start goes to a waiting lower client: the first such
 window of each slot to a pending splice (else round robin), the second in round
@@ -738,9 +720,9 @@ Data flow in the layout
 The placer, not a fence, puts the logic between the columns, and the layout
 follows the data flow as follows.
 
-- The active and in-wheel bitmaps (2,048 flops) and the find-first tree are
-  the meeting point of the arrival side, which sets active bits, and the
-  scheduler, which sets and clears in-wheel bits and takes the find-first
+- The active, in-wheel and parked bitmaps (3,072 flops) and the find-first
+  tree are the meeting point of the arrival side, which sets active bits, and
+  the scheduler, which keeps the in-wheel and parked bits and takes the find-first
   result. They fill the 28.4 um middle channel and spill into the arrival
   channel and the west band, where the west band's rows are not needed by
   the boundary registers. Of the 762 flops in the west band in run r08, 336 were
@@ -1097,9 +1079,8 @@ Grant rate
 One grant every two cycles at 1.111 ns is 450 M grants/s, or 921.6 Gb/s of
 256-byte credit. The 800 Gb/s target needs 86.8% of that. With every listed
 sender in one grant bank, picks keep 7 of every 8 starts and reach 806 Gb/s.
-Each fall of an active bit then costs up to two pick starts (Insertion), so
-806 Gb/s holds while falls are rare and 800 Gb/s holds up to 1.5 million
-falls per second.
+Falls of active bits take no bank access (Insertion), so this holds at any
+descriptor rate.
 
 Field widths
 ~~~~~~~~~~~~

@@ -169,10 +169,8 @@ The workload run prints the figures.
        no descriptors
      - ``4 * ceil(1024 / L) + 1024`` to ``8 * 1024 / L + 64``
 
-On the RTL of commit b66479c the workload measures 883 Gb/s (sign-off's
-bench in CI on a clean checkout of 17bef4a). Each fall of an active bit takes
-one or two pick starts for its idle check, which the workload's falls
-leave within the figure.
+The workload measures 883 Gb/s on the RTL of this release (sign-off's bench,
+``make bench``, on the parked bitmap's RTL).
 
 The bench cannot read ``LANES``. The recompute cycle count is checked against
 the range of ``LANES_EXPECTED``, which at 4 is 2,048 to 2,112 cycles and
@@ -350,8 +348,24 @@ Each entry is one run. The bench adds ``+period_ns`` last.
        recompute. Every sender must be granted within the new-sender bound
        plus 32 cycles for each insertion and two for each fall ahead of it,
        with ``DEFAULT_INTERVAL`` in its word, and ``IN_WHEEL`` and the parked
-       words must read as the interface states
+       words must read as the interface states. Last, the fall-churn test
+       (``+fall_churn``): 128 senders of one grant bank at ``S`` = 32, then
+       256 senders over the four banks, each with 100 quanta pending and
+       ``CAP_BASE`` = 2^18 - 1, are counted for 16,384 cycles without falls
+       and for 16,384 cycles in which a random one of them sends pending 0
+       every four cycles and its demand two cycles later. One bank must give
+       806 Gb/s or more and four banks 800 Gb/s or more, both with at least
+       4,094 falls. Then, with ``SHARE_EN`` = 0 and ``DEFAULT_INTERVAL`` =
+       255 slots, 400 senders are listed, and in 8 tries a new sender sends
+       right ahead of 200 falls, one every two cycles. Each must be first
+       granted within 112 cycles of its descriptor
      - Rates and bounds, Insertion
+
+The fall-churn test was seen to fail on the RTL of commit b66479c, whose
+scheduler checked every fall by a read of the grant word: one bank gave 378.2
+Gb/s with falls (bound 806), four banks 732.5 Gb/s (bound 800), and 4 of 8
+first grants came 412 to 446 cycles after their descriptor (bound 112). On
+the parked bitmap's RTL it reads 828.9 Gb/s, 895.8 Gb/s and 78 cycles.
 
 The skip-seen and ``ID`` checks were seen to fail on two copies of the RTL.
 With ``skip_event`` tied to 0 the regs run failed with 12 errors (``first
@@ -675,20 +689,17 @@ Open items
   the scan inputs with ``scan_enable`` free for this reason. Whether
   sign-off's shift session clocks these flops was not read from its
   reports.
-- An idle check writes nothing, so when it is made cannot be seen at the
-  ports. A scheduler that queued every fall and checked them only once
-  ``SCHED_EN`` rose would pass the stopped check and the idle-burst part
-  with ``SCHED_EN`` = 0. The stopped check's bound is counted from the end
-  of the ``CTRL`` write, which is later than the moment the scheduler
-  starts.
+- The drop of a parked sender by its fall writes nothing, so when it is
+  made cannot be seen at the ports. A scheduler that held every fall and
+  dropped the senders only once ``SCHED_EN`` rose would pass the stopped
+  check and the idle-burst part with ``SCHED_EN`` = 0. The stopped check's
+  bound is counted from the end of the ``CTRL`` write, which is later than
+  the moment the scheduler starts.
 - The idle-burst test asserts the fall phases from the bench's own model of
   the slot timer and a fall latency of three cycles. A change of that
   latency inside the RTL would move the real phases without the test
   noticing. Its four-sender part reads back only two of the idle words,
   because four window reads take longer than the 20 idle slots.
-- The queue of falls is held to its bound by an RTL assertion in every
-  bench run. The sequence of the design review's row V14 is not a directed
-  test.
 - The park test's first-grant figure reads 0, because the grants come before
   the register poll that sees the recompute end, so only its upper bound
   acts. The debt-cut test's update half is bounded from that poll too, up

@@ -18,8 +18,6 @@ module cp_grant_bank
   output logic        insert_ok,
   input  logic        pick_start,
   input  logic        insert_start,
-  input  logic        insert_check,     // the insertion's access carries an idle check, which writes nothing
-  input  logic        lower_hold,       // a fall is queued, so only splices may start beside the checks
   input  logic        sched_write,
   input  logic [63:0] sched_write_data,
   output logic [63:0] read_data,
@@ -208,7 +206,7 @@ module cp_grant_bank
   end
 
   assign window_lower = lower_ready && !window_insert;
-  assign window_take  = window_owed && edge_free && (!lower_hold || window_op == LOWER_SPLICE)
+  assign window_take  = window_owed && edge_free
                      && ((window_lower && sched_here) || (window_insert && pick_request));
 
   // SCHEDULER ACCESSES
@@ -224,9 +222,7 @@ module cp_grant_bank
   logic   lower_slot;     // context slot of the next splice or update
   logic   free_start;
 
-  // While a fall is queued only splices start, so that few writes are left in flight and a check can start in
-  // almost every cycle. Splices go on, because the wheel's lists need one a slot.
-  assign free_start = edge_free && init_done && !sched_here && !pick_phase && (!lower_hold || splice_ready);
+  assign free_start = edge_free && init_done && !sched_here && !pick_phase;
 
   always_comb begin
     free_op = LOWER_WINDOW;
@@ -302,7 +298,7 @@ module cp_grant_bank
   logic [7:0] start_word;
 
   assign start       = pick_start || insert_start || lower_go;
-  assign start_write = lower_go ? lower_op != LOWER_WINDOW || win_write : !(insert_start && insert_check);
+  assign start_write = !lower_go || lower_op != LOWER_WINDOW || win_write;
 
   always_comb begin
     start_word = lower_word;

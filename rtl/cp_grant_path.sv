@@ -126,8 +126,6 @@ module cp_grant_path (
   logic [3:0]       insert_ok;
   logic [3:0]       pick_start;
   logic [3:0]       insert_start;
-  logic             insert_check;
-  logic             lower_hold;
   logic             pick_phase;
   logic [3:0]       bank_write;
   logic [63:0]      bank_write_data;
@@ -181,8 +179,6 @@ module cp_grant_path (
     .insert_ok         (insert_ok),
     .pick_start        (pick_start),
     .insert_start      (insert_start),
-    .insert_check      (insert_check),
-    .lower_hold        (lower_hold),
     .pick_phase        (pick_phase),
     .bank_write        (bank_write),
     .bank_write_data   (bank_write_data),
@@ -248,8 +244,6 @@ module cp_grant_path (
       .insert_ok        (insert_ok[b]),
       .pick_start       (pick_start[b]),
       .insert_start     (insert_start[b]),
-      .insert_check     (insert_check),
-      .lower_hold       (lower_hold),
       .sched_write      (bank_write[b]),
       .sched_write_data (bank_write_data),
       .read_data        (bank_read_data[b]),

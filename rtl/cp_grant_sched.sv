@@ -25,8 +25,6 @@ module cp_grant_sched
   input  logic [3:0]          insert_ok,
   output logic [3:0]          pick_start,
   output logic [3:0]          insert_start,
-  output logic                insert_check,
-  output logic                lower_hold,
   output logic                pick_phase,
   output logic [3:0]          bank_write,
   output logic [63:0]         bank_write_data,
@@ -119,12 +117,9 @@ module cp_grant_sched
   // PIPELINE STAGE REGISTERS
   logic             stage1_valid;
   logic             stage1_pick;
-  logic             stage1_check;
   logic [9:0]       stage1_sender;
   logic             stage2_valid;
   logic             stage2_pick;
-  logic             stage2_check;
-  logic             stage2_marked;
   logic [9:0]       stage2_sender;
   logic             stage2_active;
   logic [31:0]      stage2_active_row;
@@ -213,7 +208,7 @@ module cp_grant_sched
     batch_flight = '0;
     if (candidate_valid && candidate_sender[9:4] == group)
       batch_flight[candidate_sender[3:0]] = 1'b1;
-    if (stage1_valid && !stage1_pick && !stage1_check && stage1_sender[9:4] == group)
+    if (stage1_valid && !stage1_pick && stage1_sender[9:4] == group)
       batch_flight[stage1_sender[3:0]] = 1'b1;
   end
 
@@ -241,8 +236,6 @@ module cp_grant_sched
   logic       unpark_take;
   logic [9:0] unpark_sender;
   logic       unpark_clear;
-  logic [9:0] unparked_sender;
-  logic [3:0] unpark_cancel;
 
   always_comb begin
     unpark_bank = unpark_turn;
@@ -252,21 +245,12 @@ module cp_grant_sched
     end
   end
 
-  assign unpark_take   = unpark_request != '0 && !(stage1_valid && (stage1_pick || stage1_check));
+  assign unpark_take   = unpark_request != '0 && !(stage1_valid && stage1_pick);
   assign unpark_sender = {unpark_word[unpark_bank], unpark_bank};
 
-  // An insertion of a sender whose release is still pending takes the release without a clear. The release was
-  // found in a word that an idle check had already taken off the wheel, and a later clear would unlist the sender
-  // that this insertion lists.
   always_comb begin
-    unpark_cancel = '0;
-    unpark_cancel[insert_sender[1:0]] = insertion_start && unpark_request[insert_sender[1:0]]
-                                     && unpark_word[insert_sender[1:0]] == insert_sender[9:2];
-  end
-
-  always_comb begin
-    unpark_taken              = unpark_cancel;
-    unpark_taken[unpark_bank] = unpark_take || unpark_cancel[unpark_bank];
+    unpark_taken              = '0;
+    unpark_taken[unpark_bank] = unpark_take;
   end
 
   always_ff @(posedge clk) begin
@@ -274,26 +258,18 @@ module cp_grant_sched
       unpark_turn  <= '0;
       unpark_clear <= 1'b0;
     end else begin
-      unpark_clear <= unpark_take && !unpark_cancel[unpark_bank];
+      unpark_clear <= unpark_take;
       if (unpark_take)
         unpark_turn <= unpark_bank + 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    unparked_sender <= unpark_sender;
-  end
-
-  // IDLE CHECK
-  // A parked sender keeps its in-wheel bit, so nothing else would notice that it went idle. Every fall of an
-  // active bit queues a check of that sender's grant word, and a check that finds the parked mark takes the
-  // sender off the wheel. A pick samples the active bit in cycle 1, so it cancels the queued falls of its sender,
-  // which it has seen, and a fall after that sample is queued behind the pick's write of the mark.
-  localparam int FALLS = 4;
-
-  // The arrival monitor sits across the die, so its fall is registered here before it steers the start logic.
-  logic       fall_now;
-  logic [9:0] fall_now_sender;
+  // FALLS
+  // The arrival monitor sits across the die, so its fall is registered here before it reaches the bitmaps.
+  logic        fall_now;
+  logic [9:0]  fall_now_sender;
+  logic [31:0] fall_row;
+  logic [31:0] fall_column;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -306,78 +282,32 @@ module cp_grant_sched
     fall_now_sender <= idle_sender;
   end
 
-  logic [FALLS-1:0]      fall_valid;
-  logic [FALLS-1:0][9:0] fall_sender;
-  logic [1:0]            fall_next;
-  logic [1:0]            fall_free;
-  logic                  fall_seen;
-  logic                  check_valid;
-  logic                  check_start;
+  assign fall_row    = fall_now ? 32'd1 << fall_now_sender[9:5] : 32'd0;
+  assign fall_column = 32'd1 << fall_now_sender[4:0];
 
-  // A fall is offered to the banks in the cycle after it arrives, from its own register, and joins the queue only
-  // if its check does not start. The queue's offer is chosen a cycle ahead, so the insertion's access sees only
-  // registers. An offer whose fall started or was cancelled meanwhile is not taken.
-  logic                  direct_start;
-  logic                  offer_live;
-  logic [1:0]            offer_index;
-  logic [9:0]            offer_sender;
-
-  always_comb begin
-    fall_next = offer_index;
-    for (int i = FALLS; i >= 1; i--) begin
-      if (fall_valid[2'(offer_index + 2'(i))])
-        fall_next = 2'(offer_index + 2'(i));
-    end
-  end
-
-  always_comb begin
-    fall_free = '0;
-    for (int i = FALLS - 1; i >= 0; i--) begin
-      if (!fall_valid[i])
-        fall_free = 2'(i);
-    end
-  end
-
-  assign check_valid = fall_valid != '0;
-  assign fall_seen   = stage1_valid && stage1_pick && fall_now_sender == stage1_sender;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fall_valid  <= '0;
-      offer_live  <= 1'b0;
-      offer_index <= '0;
-    end else begin
-      for (int i = 0; i < FALLS; i++) begin
-        if (fall_now && !fall_seen && !direct_start && fall_free == 2'(i) && !fall_valid[i])
-          fall_valid[i] <= 1'b1;
-        else if ((check_start && offer_live && offer_index == 2'(i)) || (stage1_valid && stage1_pick && fall_sender[i] == stage1_sender))
-          fall_valid[i] <= 1'b0;
-      end
-      offer_live  <= check_valid;
-      offer_index <= fall_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fall_now && !fall_valid[fall_free])
-      fall_sender[fall_free] <= fall_now_sender;
-    offer_sender <= fall_sender[fall_next];
-  end
-
-  // IN-WHEEL BITMAP
+  // IN-WHEEL AND PARKED BITMAPS
+  // The in-wheel bit marks a listed sender and the parked bit a parked one, and the candidates have neither.
   // The set and clear addresses are decoded into row and column selects one cycle ahead, from the insertion
-  // candidate and from the stage 1 sender or an unpark, so the 1,024 flops see only an AND of two registered
-  // selects.
+  // candidate and from the stage 1 sender or an unpark, so the 2,048 flops see only an AND of two registered
+  // selects. A park clears the in-wheel bit and sets the parked bit in the same cycle, and a release clears the
+  // parked bit.
+  //
+  // A fall clears the parked bit of its sender, whatever it holds. It reaches this register three cycles after
+  // the monitor's bitmap write. A pick samples the active bit in its cycle 1 and parks at the end of cycle 2, so
+  // a fall that its sample missed always finds the parked bit set, and no fall meets a park of its sender.
   logic [1023:0] in_wheel;
+  logic [1023:0] parked;
   logic          wheel_set;
   logic [9:0]    wheel_set_sender;
   logic          wheel_clear;
   logic [9:0]    wheel_clear_sender;
+  logic          park_set;
   logic [31:0]   set_row;
   logic [31:0]   set_column;
   logic [31:0]   clear_row;
   logic [31:0]   clear_column;
   logic [31:0]   row_write;
+  logic [31:0]   park_write;
   logic [9:0]    clear_next;
 
   assign clear_next = unpark_take ? unpark_sender : stage1_sender;
@@ -391,21 +321,35 @@ module cp_grant_sched
 
   assign row_write = ({32{wheel_set}} & set_row) | ({32{wheel_clear}} & clear_row);
 
+  // The park decision comes late in cycle 2, so the row enable takes every pick in stage 2.
+  assign park_write = ({32{(stage2_valid && stage2_pick) || unpark_clear}} & clear_row) | fall_row;
+
   for (genvar row = 0; row < 32; row++) begin : g_in_wheel_row
     logic [31:0] row_set;
     logic [31:0] row_clear;
+    logic [31:0] row_park;
+    logic [31:0] row_release;
+    logic [31:0] row_fall;
 
-    assign row_set   = (wheel_set && set_row[row]) ? set_column : 32'd0;
-    assign row_clear = (wheel_clear && clear_row[row]) ? clear_column : 32'd0;
+    assign row_set     = (wheel_set && set_row[row]) ? set_column : 32'd0;
+    assign row_clear   = (wheel_clear && clear_row[row]) ? clear_column : 32'd0;
+    assign row_park    = (park_set && clear_row[row]) ? clear_column : 32'd0;
+    assign row_release = (unpark_clear && clear_row[row]) ? clear_column : 32'd0;
+    assign row_fall    = fall_row[row] ? fall_column : 32'd0;
 
     always_ff @(posedge clk) begin
       if (rst || row_write[row])
         in_wheel[row*32 +: 32] <= rst ? 32'd0 : (in_wheel[row*32 +: 32] | row_set) & ~row_clear;
     end
+
+    always_ff @(posedge clk) begin
+      if (rst || park_write[row])
+        parked[row*32 +: 32] <= rst ? 32'd0 : (parked[row*32 +: 32] | row_park) & ~row_release & ~row_fall;
+    end
   end
 
   // The count is of listed senders. It drops when a pick leaves a sender off the lists, idle or parked, and a
-  // release or an idle check leaves it alone, so a window write that forges the parked mark cannot move it.
+  // release or a fall leaves it alone, so a window write that forges the parked mark cannot move it.
   // The leave comes late in cycle 2, so both counts are formed ahead of it and the leave only selects.
   logic [10:0] count_after_set;
   logic        list_leave;
@@ -421,7 +365,7 @@ module cp_grant_sched
       in_wheel_count <= count_after_set;
   end
 
-  assign candidates = active & ~in_wheel;
+  assign candidates = active & ~(in_wheel | parked);
 
   // OPERATION START
   logic [2:0] in_flight;
@@ -429,7 +373,6 @@ module cp_grant_sched
   logic       push_now;
   logic       pick_go;
   logic       insert_go;
-  logic       check_go;
   logic       any_pick_start;
 
   // The credit is formed a cycle ahead from the FIFO count of the next cycle. It leaves out a pick in cycle 1,
@@ -444,33 +387,11 @@ module cp_grant_sched
   end
   assign push_now  = stage4_valid && stage4_race;
 
-  // An idle check goes to the banks through the insertion's access, ahead of picks and insertions and whatever
-  // SCHED_EN is, so that the queue of falls never fills. It reads the word and writes nothing, and it touches
-  // neither the wheel nor the slot, so no slot phase holds it back. A lone fall waits one cycle for a pending
-  // release, which needs a cycle with no pick or check in stage 1, so that a run of falls beside picks cannot
-  // hold the sweep's updates in their banks.
-  logic check_hold;
-
-  assign check_hold = unpark_request != '0 && stage1_valid && (stage1_pick || stage1_check)
-                   && (fall_valid & (fall_valid - 1'b1)) == '0;
-  assign check_go   = (offer_live ? fall_valid[offer_index] : fall_now && !fall_seen) && !check_hold;
-
   // A pick never starts in the cycle of a push, because the push changes the head it would read.
-  assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now && !fall_now
-                  && !check_valid;
-  assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait && !fall_now
-                  && !check_valid && !offer_live;
+  assign pick_go   = run && head_valid && !(stage1_valid && stage1_pick) && credit && !push_now;
+  assign insert_go = run && candidate_valid && !advance_pending && !near_end && !wheel_window_wait;
 
-  always_comb begin
-    insert_sender = candidate_sender;
-    if (offer_live)
-      insert_sender = offer_sender;
-    else if (fall_now)
-      insert_sender = fall_now_sender;
-  end
-
-  assign insert_check  = check_go;
-  assign lower_hold    = fall_now || check_valid;
+  assign insert_sender = candidate_sender;
 
   assign pick_word   = head[9:2];
   assign insert_word = insert_sender[9:2];
@@ -479,14 +400,12 @@ module cp_grant_sched
     pick_request   = '0;
     insert_request = '0;
     pick_request[head[1:0]]           = pick_go;
-    insert_request[insert_sender[1:0]] = insert_go || check_go;
+    insert_request[insert_sender[1:0]] = insert_go;
   end
 
   assign any_pick_start   = pick_go && pick_ok[head[1:0]];
-  assign any_insert_start = (insert_go || check_go) && !any_pick_start && insert_ok[insert_sender[1:0]];
-  assign check_start      = any_insert_start && (offer_live || fall_now);
-  assign insertion_start  = any_insert_start && !offer_live && !fall_now;
-  assign direct_start     = check_start && !offer_live;
+  assign any_insert_start = insert_go && !any_pick_start && insert_ok[insert_sender[1:0]];
+  assign insertion_start  = any_insert_start;
 
   always_comb begin
     pick_start   = '0;
@@ -497,7 +416,7 @@ module cp_grant_sched
 
   // The in-wheel bit of an insertion is set one cycle after its start, which keeps the 1,024 flops off the start
   // decision. The candidate check covers that cycle by comparing with stage 1.
-  assign wheel_set        = stage1_valid && !stage1_pick && !stage1_check;
+  assign wheel_set        = stage1_valid && !stage1_pick;
   assign wheel_set_sender = stage1_sender;
   assign pick_phase       = stage1_valid && stage1_pick;
 
@@ -512,7 +431,6 @@ module cp_grant_sched
 
   always_ff @(posedge clk) begin
     stage1_pick   <= any_pick_start;
-    stage1_check  <= check_start;
     stage1_sender <= any_pick_start ? head : insert_sender;
   end
 
@@ -530,8 +448,6 @@ module cp_grant_sched
 
   always_ff @(posedge clk) begin
     stage2_pick   <= stage1_pick;
-    stage2_check  <= stage1_check;
-    stage2_marked <= {read_word.link_valid, read_word.link} == PARKED_LINK;
     stage2_sender <= stage1_sender;
     stage2_debt     <= read_word.debt;
     stage2_per_slot <= read_word.per_slot;
@@ -628,16 +544,10 @@ module cp_grant_sched
     end
   end
 
-  // An idle check that finds the parked mark takes the sender off the wheel. The word keeps the mark until an
-  // insertion or an update writes it. A mark left by an earlier drop can meet an insertion of the same sender
-  // that started right after the check, and the insertion's set must then stand.
-  logic drop;
-
-  assign drop               = stage2_valid && stage2_check && stage2_marked
-                           && !(wheel_set && wheel_set_sender == stage2_sender);
-  assign wheel_clear        = (stage2_valid && stage2_pick && !stage2_active) || drop || unpark_clear;
-  assign wheel_clear_sender = unpark_clear ? unparked_sender : stage2_sender;
   assign list_leave         = stage2_valid && stage2_pick && (!stage2_active || no_allocation);
+  assign wheel_clear        = list_leave;
+  assign wheel_clear_sender = stage2_sender;
+  assign park_set           = stage2_valid && stage2_pick && stage2_active && no_allocation;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -649,8 +559,8 @@ module cp_grant_sched
 
   always_ff @(posedge clk) begin
     stage3_pick     <= stage2_pick;
-    stage3_reinsert <= stage2_pick ? stage2_active && !no_allocation : !stage2_check;
-    stage3_park     <= stage2_pick && stage2_active && no_allocation;
+    stage3_reinsert <= !stage2_pick || (stage2_active && !no_allocation);
+    stage3_park     <= park_set;
     stage3_sender   <= stage2_sender;
     stage3_count    <= stage2_pick && stage2_active ? next_count : 6'd0;
     stage3_charge   <= stage2_pick && stage2_active && next_count != '0 && !epoch_load;
@@ -940,11 +850,13 @@ module cp_grant_sched
       assert (!(stage2_valid && stage2_pick && !stage2_active && !in_wheel[stage2_sender]));
       assert (!(candidate_take && in_wheel[{batch_group, batch_low}]));
       assert (!(insertion_start && in_wheel[candidate_sender]));
-      assert (!(drop && unpark_clear));
-      assert (!(fall_now && !fall_seen && !direct_start && fall_valid == '1));
+      assert (!(park_set && !in_wheel[stage2_sender]));
+      assert (!(stage2_valid && stage2_pick && parked[stage2_sender]));
+      assert (!(wheel_set && parked[wheel_set_sender]));
+      assert ((parked & in_wheel) == '0);
+      assert (!(park_set && fall_now && fall_now_sender == stage2_sender));
       assert (!(wheel_set && wheel_clear && wheel_set_sender == wheel_clear_sender));
-      assert (!(unpark_clear && stage2_valid && !stage2_pick && !stage2_check && stage2_sender == unparked_sender));
-      assert (!(unpark_clear && stage2_valid && stage2_pick && !stage2_active));
+      assert (!(unpark_clear && stage2_valid && stage2_pick));
       assert (!(stage4_park && (stage4_fields[19:0] != '0 || stage4_fields[31:26] != '0)));
       assert (!(pick_go && gen_used + 3'(stage2_valid && stage2_pick) + 3'(stage3_valid && stage3_pick) >= 3'd4));
     end

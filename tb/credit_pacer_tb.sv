@@ -3969,7 +3969,7 @@ module credit_pacer_tb;
     retire_senders(all_ids, what);
 
     // INSERTIONS WAITING
-    // 200 senders become active just ahead of the falls, so insertions wait through all of them.
+    // 200 senders become active just ahead of the falls, so the falls meet waiting insertions.
     what = "idle burst, insertions waiting";
     reg_write(REG_DEFAULT_INTERVAL, 32'h100);
     park_senders(waiting, what);
@@ -3980,12 +3980,17 @@ module credit_pacer_tb;
     if (inact_at[waiting[0]] != act_at[others[$]] + 2)
       fail($sformatf("%s: first fall %0d cycles after the last activation", what,
                      inact_at[waiting[0]] - act_at[others[$]]));
-    read_field(REG_IN_WHEEL, value);
-    if (value >= FALL_OTHERS)
-      fail($sformatf("%s: IN_WHEEL %0d after the falls, no insertion left waiting", what, value));
     return_senders(waiting, inact_at[waiting[$]] + 20 * slot_cycles(), what);
     first_grants(waiting, FALL_OTHERS, what);
     first_grants(others, waiting.size(), {what, ", other senders"}, waiting.size());
+    // The falls must meet waiting insertions, so the last of the others is first granted after the first fall.
+    ended = 0;
+    foreach (others[i])
+      if (first_pick[others[i]] > ended)
+        ended = first_pick[others[i]];
+    if (ended <= inact_at[waiting[0]])
+      fail($sformatf("%s: the last other sender was first granted at %0d, before the first fall at %0d", what,
+                     ended, inact_at[waiting[0]]));
     expect_default(waiting, what);
     expect_in_wheel(waiting.size() + others.size(), what);
     all_ids = {waiting, others};
@@ -4053,6 +4058,180 @@ module credit_pacer_tb;
     expect_default(ids, what);
     expect_in_wheel(ids.size(), what);
     clear_senders(ids);
+    check_counters();
+  endtask
+
+  // FALLS OF LISTED SENDERS
+  // Listed senders go idle and come back two cycles later, one fall every four cycles, while picks fill one grant
+  // bank or all four. Then a new sender's descriptor is followed by falls of listed senders at one every two
+  // cycles, and the new sender must still be granted within the new-sender bound.
+  localparam int  CHURN_SETTLE   = 4000;
+  localparam int  CHURN_WINDOW   = 16384;
+  localparam int  CHURN_DEMAND   = 100;
+  localparam int  CHURN_LISTED   = 400;
+  localparam int  CHURN_FALLS    = 200;
+  localparam int  CHURN_TRIES    = 8;
+  localparam real ONE_BANK_GBPS  = 806.0;   // picks keep 7 of every 8 starts of the bank
+  localparam real ALL_BANKS_GBPS = 800.0;
+
+  bit churn_pairs_on = 0;
+
+  // Distinct random senders of the banks set in the mask
+  function automatic void draw_senders(output int ids[$], input int count, input bit [3:0] banks);
+    bit drawn [SENDERS];
+    ids.delete();
+    while (ids.size() < count) begin
+      int s;
+      s = $urandom_range(SENDERS - 1);
+      if (banks[s % 4] && !drawn[s]) begin
+        drawn[s] = 1;
+        ids.push_back(s);
+      end
+    end
+  endfunction
+
+  task automatic churn_pairs(input int ids[$]);
+    while (churn_pairs_on) begin
+      if (desc_q.size() < 2) begin
+        int s;
+        s = ids[$urandom_range(ids.size() - 1)];
+        send(s, 0);
+        send(s, CHURN_DEMAND);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic churn_rate(input int ids[$], input real bound, input string what);
+    real    quiet_gbps, churn_gbps;
+    longint falls;
+
+    boot();
+    reg_write(REG_CTRL, 32'h3);
+    reg_write(REG_CAP_BASE, 262143);
+    foreach (ids[i])
+      send(ids[i], CHURN_DEMAND);
+    drain_descriptors();
+    wait_recompute();
+    wait_cycles(CHURN_SETTLE);
+    measure_grants(CHURN_WINDOW, quiet_gbps);
+
+    // CHURN
+    churn_pairs_on = 1;
+    fork
+      churn_pairs(ids);
+    join_none
+    dm_count = 0;
+    dm_on = 1;
+    measure_grants(CHURN_WINDOW, churn_gbps);
+    dm_on = 0;
+    churn_pairs_on = 0;
+    drain_descriptors();
+
+    falls = dm_count / 2;
+    $display("%s: %0d senders, %0.1f Gb/s without falls, %0.1f Gb/s with %0d falls in %0d cycles, bound %0.0f",
+             what, ids.size(), quiet_gbps, churn_gbps, falls, CHURN_WINDOW, bound);
+    if (quiet_gbps < bound)
+      fail($sformatf("%s: %0.1f Gb/s without falls, below %0.0f", what, quiet_gbps, bound));
+    if (falls < CHURN_WINDOW / 4 - 2)
+      fail($sformatf("%s: only %0d falls in %0d cycles", what, falls, CHURN_WINDOW));
+    if (churn_gbps < bound)
+      fail($sformatf("%s: %0.1f Gb/s with a fall every four cycles, below %0.0f", what, churn_gbps, bound));
+  endtask
+
+  // Each try picks a new sender and CHURN_FALLS listed ones, whose demand comes back before the next try. The
+  // try waits until every sender dropped while idle has been inserted again, so that none waits for insertion.
+  // Try k starts k * (96S + 4) cycles after the first, which walks the descriptor over the slot in steps of four.
+  task automatic churn_first_grants();
+    int          ids[$], listed[$], fresh[$], falls[$];
+    int unsigned value;
+    longint      latency, worst, bound, first, spacing, start;
+    int          late;
+    string       what;
+
+    what = "fall churn, first grant";
+    boot();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CAP_BASE, 262143);
+    reg_write(REG_DEFAULT_INTERVAL, 32'h3FC0);
+    wait_epochs(1);
+    draw_senders(ids, CHURN_LISTED + CHURN_TRIES, 4'hF);
+    listed = ids[0:CHURN_LISTED - 1];
+    fresh = ids[CHURN_LISTED:$];
+    foreach (listed[i])
+      send(listed[i], 4095);
+    first_grants(listed, 0, {what, ", listed senders"});
+
+    bound = SINGLE_BOUND_SLOTS * slot_cycles() + SINGLE_BOUND_EXTRA;
+    worst = 0;
+    late = 0;
+    spacing = 96 * slot_cycles() + 4;
+    first = cycle;
+    for (int k = 0; k < CHURN_TRIES; k++) begin
+      falls = listed;
+      for (int i = 0; i < CHURN_FALLS; i++) begin
+        int j, s;
+        j = $urandom_range(falls.size() - 1, i);
+        s = falls[i];
+        falls[i] = falls[j];
+        falls[j] = s;
+      end
+      falls = falls[0:CHURN_FALLS - 1];
+      if (cycle > first + k * spacing)
+        fail($sformatf("%s: try %0d due in cycle %0d starts %0d cycles late", what, k, first + k * spacing,
+                       cycle - first - k * spacing));
+      while (cycle < first + k * spacing)
+        @(posedge clk);
+
+      // NEW SENDER AND FALLS
+      send(fresh[k], CHURN_DEMAND);
+      foreach (falls[i])
+        send(falls[i], 0);
+      wait_first_grant(fresh[k], 20 * slot_cycles(), latency);
+      if (latency > worst)
+        worst = latency;
+      if (!granted_since_active(fresh[k]) || latency > bound) begin
+        late++;
+        fail($sformatf("%s: try %0d, sender %0d %s %0d cycles after its descriptor, bound %0d", what, k, fresh[k],
+                       first_grant_state(fresh[k]), latency, bound));
+      end
+
+      // DEMAND BACK
+      drain_descriptors();
+      foreach (falls[i])
+        send(falls[i], 4095);
+      drain_descriptors();
+      start = cycle;
+      do begin
+        wait_cycles(64);
+        read_field(REG_IN_WHEEL, value);
+      end while (value != act_count && cycle - start < 40 * slot_cycles());
+      if (value != act_count)
+        fail($sformatf("%s: IN_WHEEL %0d with %0d senders active, 40 slots after try %0d", what, value,
+                       act_count, k));
+    end
+    $display("%s: worst %0d cycles in %0d tries with %0d falls each, bound %0d, %0d late", what, worst,
+             CHURN_TRIES, CHURN_FALLS, bound, late);
+  endtask
+
+  task automatic test_fall_churn();
+    int ids[$], part[$];
+    int bank;
+
+    // ONE GRANT BANK
+    bank = $urandom_range(3);
+    draw_senders(ids, 128, 4'(1 << bank));
+    churn_rate(ids, ONE_BANK_GBPS, $sformatf("fall churn, bank %0d", bank));
+
+    // ALL GRANT BANKS
+    ids.delete();
+    for (int b = 0; b < 4; b++) begin
+      draw_senders(part, 64, 4'(1 << b));
+      ids = {ids, part};
+    end
+    churn_rate(ids, ALL_BANKS_GBPS, "fall churn, all banks");
+
+    churn_first_grants();
     check_counters();
   endtask
 
@@ -4180,6 +4359,8 @@ module credit_pacer_tb;
         test_idle_default();
       if ($test$plusargs("idle_burst"))
         test_idle_burst();
+      if ($test$plusargs("fall_churn"))
+        test_fall_churn();
       finish_run();
     end
   end
@@ -4284,6 +4465,14 @@ module credit_pacer_tb;
     wait (tests_go);
     if (test_name == "idle_burst") begin
       test_idle_burst();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "fall_churn") begin
+      test_fall_churn();
       finish_run();
     end
   end
@@ -4439,7 +4628,7 @@ module credit_pacer_tb;
                             "incast", "weights", "rates", "vectors", "skipseen", "park", "floor",
                             "carry", "insertion", "debt_cut", "unique_mark", "update_pairs", "idle_return",
                             "idle_default", "budget_wait", "offwheel_release",
-                            "stopped_check", "idle_burst"})) begin
+                            "stopped_check", "idle_burst", "fall_churn"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -114,8 +114,9 @@ earliest.
      -
    * - 2
      - ``active[p]`` taken from the row. Debt, ``k`` and target
-       ``n = c + adv``. In-wheel bit of an inactive ``p``, of a released
-       sender or of a sender dropped by an idle check cleared
+       ``n = c + adv``. In-wheel bit of an inactive or parking ``p``
+       cleared, parked bit of a parking ``p`` set, parked bit of a released
+       sender cleared
      -
      -
    * - 3
@@ -241,10 +242,11 @@ A pick of an active sender whose word has no allocation parks the sender. The
 park runs through stages 3 to 5 like a pick, with no FIFO entry, no budget
 charge and no wheel access, so an advance can take its cycle 3 wheel read. In
 cycle 5 it writes the grant word with the debt and fields it read and with
-``link_valid`` 0 and ``link`` 0x3FF (``PARKED_LINK``). The in-wheel bit stays
-set, so the find-first never offers a parked sender. ``in_wheel_count``
+``link_valid`` 0 and ``link`` 0x3FF (``PARKED_LINK``). In cycle 2 the in-wheel
+bit is cleared and the parked bit set, and the parked bit keeps the sender
+out of the candidates. ``in_wheel_count``
 counts listed senders, so a park takes one off it as an inactive pick does,
-and releases and idle checks leave it alone. Every other clear ``link_valid`` is written with ``link = 0``,
+and releases and falls leave it alone. Every other clear ``link_valid`` is written with ``link = 0``,
 so only a whole-word window write (target 2) can forge the mark.
 
 The bank finds the mark. In cycle 1 of an update, or of a window write of
@@ -256,47 +258,29 @@ the release is pending the bank starts no update and no target-3 write, so it
 never holds two. Splices, reads and whole-word writes go on.
 
 The scheduler takes one release per cycle, in turn from the bank after the
-last one served, in any cycle in which stage 1 holds no pick and no check. It
+last one served, in any cycle in which stage 1 holds no pick. It
 does so whatever ``SCHED_EN`` is. The release is decoded into the clear selects in
-place of the stage 1 sender and clears the in-wheel bit in the next cycle,
-where no inactive pick can claim the clear port. Stage 1 never holds a pick in
+place of the stage 1 sender and clears the parked bit in the next cycle,
+where no pick can claim the clear selects. Stage 1 never holds a pick in
 two cycles running, and the turn reaches each bank after at most three
 others, so a release is taken within eight cycles. The released sender, if
-active, is then inserted like a newly active one. A release whose in-wheel
-bit is already clear, which a window write of the mark on a sender off the
-wheel makes, clears a clear bit and changes nothing.
+active, is then inserted like a newly active one. A release whose parked
+bit is already clear, which a fall before it or a window write of the mark
+makes, clears a clear bit and changes nothing, also when the sender is
+listed again by then.
 
-Idle check
-~~~~~~~~~~
+Falls
+~~~~~
 
-A parked sender's in-wheel bit stays set, so a sender that goes idle while
-parked needs a check to leave the wheel. A check names one sender, from two
-sources taken in this order.
-
-- ``idle_valid`` and ``idle_sender`` from the arrival monitor, one cycle after
-  the incast step of a fall. One request is held, and a newer fall replaces
-  it. A pick of the held sender in cycle 2 cancels it.
-- The scan, which asks for the next sender in ID order at each
-  ``period_start`` (every 16 cycles of a running slot timer).
-
-The check starts as an insertion does, through ``insert_request`` and
-``insert_start`` of its bank, but only when no candidate is held, no bank
-holds a release and the head register is in another bank. An insertion
-therefore always goes first, and a check never displaces a pick, so it never
-spends a window. Stage 1 marks it as a check, and it sets no
-in-wheel bit and leaves the batch alone. In cycle 1 the bits [63:53] of the
-word are compared with the mark and the active row is sampled as for a pick.
-In cycle 2 a marked word drops the sender when the check came from a fall, or
-from the scan with the active bit clear: the
-in-wheel bit is cleared through the clear port, and cycle 5 writes the word
-with ``link_valid`` 0, ``link`` 0, debt 0 and the fields it read. A check that
-does not drop writes nothing, and its reserved write edge stays idle. A
-release takes the clear port only when stage 1 holds neither a pick nor a
-check.
-
-A check and a release of one sender cannot both act. Both need the mark, and
-the bank's word rule orders them, so the later one reads the word that the
-earlier one wrote without it.
+A parked sender that goes idle is taken off the wheel by its fall. The parked
+bitmap holds one flop a sender, in 32 rows of 32 beside the in-wheel bitmap.
+``idle_valid`` and ``idle_sender`` from the arrival monitor are registered
+(``fall_now``) and decoded into a row and a column select, and the
+sender's parked bit is cleared at the end of that cycle, whatever it holds.
+The fall uses no port of the banks, no stage of the pipeline and no clear
+select, and no start waits for it. The row enable of the parked bitmap takes
+every pick in stage 2 rather than the park alone, because the park decision
+comes late in cycle 2.
 
 Slot advance and splice
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -604,7 +588,8 @@ flops.
 
 The 1,024-bit vectors are reached only through registered selects. The active
 bit of a pick is read as a registered row of 32 and then as one bit of it, the
-in-wheel bitmap is written through registered row and column selects, and the
+in-wheel and parked bitmaps are written through registered row and column
+selects (the fall's after one level of decode), and the
 insertion batch takes its 16 bits of the candidate vector through a select by
 the registered group.
 
@@ -654,11 +639,11 @@ These points were open in the specification.
 - An insertion does not check the active bit.
 - An inactive pick leaves its grant word unwritten. A park writes the word
   with the debt and fields it read.
-- A release takes the clear port in the cycle after one in which stage 1 holds
-  no pick and no check, and the banks are served in turn.
+- A release takes the clear selects in the cycle after one in which stage 1
+  holds no pick, and the banks are served in turn. It clears only the parked
+  bit.
 - Updates and target-3 writes release a parked sender, and only they wait
-  while a release is pending. An idle check drops one. Checks do not start
-  while a release is pending, so that stage 1 leaves the release its cycle.
+  while a release is pending. A fall drops one.
 - ``per_slot >= 1.0`` selects burst mode whatever the interval holds.
 - The empty-budget case covers burst picks and due interval picks only. An
   interval-mode pick that is not due grants nothing, so it counts its wait
