@@ -42,7 +42,8 @@ export DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 export ICG_CELL := ICGx1_ASAP7_75t_R
 export ICG_MIN_GROUP := 8
-# ABC aims 10% under the period to leave room for the ageing derate.
+# Yosys puts -D only into the {D} of an inline script. The speed script is a
+# file without {D}, so this value does not reach ABC, which maps by logic levels.
 export ABC_DELAY_PS := 1000
 export TIEHI_CELL := TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL := TIELOx1_ASAP7_75t_L L
