@@ -30,8 +30,8 @@ under Release history.
 
 Release 3.0 is a new base (``ID`` 0x4350_0030) with a changed scheduler
 and share engine (interface notes, Rates and bounds). It has no signed-off
-layout yet. Its release runs r43 and r46, on older RTL, stopped before the
-views, and release run r47 on the RTL at the head has not reached them, so
+layout yet. Its release runs r43, r46 and r47, on older RTL, stopped before
+the views, and release run r49 on the RTL at the head has not reached them, so
 the committed views are still release 2.1's, and release 3.0 has none for
 the top to take (Release history).
 
@@ -143,15 +143,16 @@ recipes need ``TRUNK_PLUGS=0`` on the command line.
    * - 3.0
      - a new base: parked senders released by their update, allocations
        with 14 fraction bits, burst picks without a carried wait, the debt
-       cut of updates, round-robin insertion and the idle check of parked
-       senders with a queue of four falls (``ID`` 0x4350_0030); not signed
-       off
-     - ``make signoff`` at b66479c (release run r47, +17.4 ps at SS after its second ECO round, not finished); on older RTL, at 245e135
-       continued at 3b7b599 it stopped in the final stage at -4.1 ps, and
-       at 3c3747c it missed setup on the incast count
+       cut of updates, round-robin insertion and a parked bitmap that takes
+       a parked sender off the wheel at its fall (``ID`` 0x4350_0030); not
+       signed off
+     - ``make signoff`` at 1c886ab (release run r49, not finished); on
+       older RTL, at b66479c it stopped in its slew round at +17.4 ps, at
+       245e135 continued at 3b7b599 it stopped in the final stage at -4.1
+       ps, and at 3c3747c it missed setup on the incast count
      - none
-     - r47 (release run, running), r46 and r43 (release runs of older RTL,
-       stopped), trials r44 and r45 to the global route
+     - r49 (release run, running), r47, r46 and r43 (release runs of older
+       RTL, stopped), trials r44, r45 and r48
 
 Release run figures
 ~~~~~~~~~~~~~~~~~~~

@@ -664,7 +664,7 @@ count.
      - ``r46_release_3_0.rst``
    * - r47
      - b66479c (release 3.0)
-     - ``make signoff`` from an empty build folder in a clean clone; both ECO rounds routed with 1 router marker each, in the slew round at this record; no sign-off yet
+     - ``make signoff`` from an empty build folder in a clean clone; both ECO rounds routed with 1 router marker each, stopped in the slew round and not continued, since release 3.0's RTL changed at 3be3368; no sign-off
      - +17.4 at SS after the second ECO round; +11.9 after the first; -13.5 on the first detailed route, at ``u_sched.batch_mask[15]``; +20.3 after the global route's repair
      - 0
      - +8.4 at FF after the second ECO round
@@ -672,3 +672,23 @@ count.
      - 0 on the first detailed route, 1 after each ECO round
      - 13,972 (first ECO round)
      - ``r47_release_3_0.rst``
+   * - r48
+     - 3be3368 (parked bitmap); the three synthesis attempts also at b66479c
+     - placement of 3be3368 with the committed flow; floorplans of the three attempts, of which relaxed area recovery was placed and the freed xp cells crashed in global placement
+     - +14.4 at 3be3368 (``init_done`` to an arrival bank's write-back entry); +23.4 for relaxed area recovery at b66479c
+     - 0
+     - +15.9
+     - not routed
+     - not routed
+     - 14,215
+     - ``r48_utilization_attempts.rst``
+   * - r49
+     - 3be3368 (release 3.0, parked bitmap)
+     - ``make signoff`` at 1c886ab from an empty build folder in a clean clone; clock tree and trunk stage done, in the global route at this record; no sign-off yet
+     - -44.9 after the clock tree, at ``u_arrival.u_arrival_bank[2].u_ctrl.entry[19]`` from ``init_done``; +14.4 after placement
+     - -0.076
+     - +5.0 at FF after the clock tree
+     - not routed yet
+     - not routed yet
+     - 14,726 (clock tree)
+     - ``r49_release_3_0.rst``

@@ -126,4 +126,8 @@ What was not run
   stage up to the second ECO round.
 - The worst paths after the second round were not read, nor where the
   router markers of both rounds lie.
+- The run stopped in its slew round, and its build was not kept. It was
+  not run again, because the RTL of release 3.0 changed at 3be3368 (the
+  parked bitmap, design review rows V15 and V16), which release run r49
+  lays out.
 - The starting utilization misses its target (Synthesis and floorplan).

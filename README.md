@@ -19,13 +19,13 @@ registers yellow), spares are cyan and the clock trunks black.
 
 Release 3.0, the RTL at the head, is not signed off (Status). The signed-off
 figures are those of release run r42 of release 2.1. Release 3.0's column
-holds what has been measured on its RTL and in its release run r47 so far.
+holds what has been measured on its RTL and in its release run r49 so far.
 Figures are at SS 0.63 V 100 C with long-life derates and 5% OCV unless a
 row says otherwise.
 
 | target | required | release 2.1 (r42) | release 3.0 (head) | source |
 |---|---|---|---|---|
-| setup at 900 MHz, extracted | slack at least 0 | +6.6 ps (`u_share.recip_divisor[2]` to `u_share.u_recip.g_step[4].rest_out[5]`) | not yet; r47: +17.4 ps after its second ECO round, routed and extracted, before the slew round and final stage | sign-off |
+| setup at 900 MHz, extracted | slack at least 0 | +6.6 ps (`u_share.recip_divisor[2]` to `u_share.u_recip.g_step[4].rest_out[5]`) | not yet; release run r49: +14.4 ps after placement, -44.9 ps after the clock tree, in the global route | sign-off |
 | setup, scan shift | slack at least 0 | +864.5 ps | not yet | sign-off |
 | hold, function | at least 0, +6 ps at FF as design target | +8.5 ps at FF (`context_data[84]` to `context_data[20]` in grant bank 3) | not yet | sign-off |
 | hold, scan shift | at least 0, +6 ps at FF as design target | +8.5 ps at FF (the same path) | not yet | sign-off |
@@ -33,12 +33,12 @@ row says otherwise.
 | grant rate (`bench_grant_gbps`) | at least 800 Gb/s | 882 | 883 | sign-off bench |
 | descriptor rate (`bench_descriptor_mhz`) | at least 450 per us | 450 | 450 | sign-off bench |
 | recompute at `LANES` = 4 | at most 2,112 cycles | 2,091 | 2,093 | sign-off bench |
-| coverage | 90% of lines and branches | 99.37% / 98.17% | 99.51% / 98.82% | sign-off |
+| coverage | 90% of lines and branches | 99.37% / 98.17% | 99.50% / 98.81% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off |
 | gate-level simulation, equivalence, RTL match, structure, crossings | pass | pass | not yet | sign-off |
-| size before scan | about 50,000 instances | 47,697 kept hierarchy (r03), 41,598 flat | 44,356 flat | synthesis |
+| size before scan | about 50,000 instances | 47,697 kept hierarchy (r03), 41,598 flat | 48,355 flat | synthesis |
 | outline | at most 20,103.0 um2 | 20,103.0 um2 | 20,103.0 um2 | sign-off goal |
-| starting utilization | 56% | 56.06% | **57.49%, a miss** (`signoff/pending`) | `check_targets.tcl`, `check_floorplan.py` |
+| starting utilization | 56% | 56.06% | **61.18%, a miss** after three attempts (`signoff/pending`, run record r48) | `check_targets.tcl`, `check_floorplan.py` |
 | clock skew | 80 ps | 75.6 ps (`u_share.updating` to the clock gate `_72630_`) | not yet | `check_targets.tcl` |
 | port skew | 5% of the period | 14.0 ps (scan shift) | not yet | sign-off |
 | clock slew | 45 ps at every tree pin | 40.2 ps (`_72685__clone1/CLK`), SRAM clock pins 31.8 ps | not yet | `check_clock_slew.tcl` |
@@ -54,9 +54,9 @@ row says otherwise.
 | two copies at the top | every pin on a track, R0 and MY | pass | not yet | `tests/top/run.sh` |
 | scan shift, four-state run | every chain, no unknown control output | pass, 8 of 8 chains | four-state run passes, scan shift not yet | `tests/scan`, `tests/xcheck` |
 
-Release 3.0's bench, coverage and mutant figures are from CI on a clean
-checkout of commit 17bef4a (RTL of b66479c), and its size and starting
-utilization from the synthesis and floorplan of release run r47.
+Release 3.0's bench, coverage and mutant figures are from `make bench`,
+`make coverage` and `make mutants` at commit 3be3368, and its size and
+starting utilization from its synthesis and floorplan (run record r48).
 
 Power and IR drop are estimates, because they rest on the typical-only SRAM
 views. Those views charge the energy of the SRAM clock pin on every clock
@@ -75,7 +75,7 @@ smaller saving from the gates than the 16.7 mW of these figures.
 | 1.6 | 1.4's change on 1.5 | `make eco-signoff` at 0895fcf | r31 |
 | 2.0 | new base with 1.6's change and revision tie cells in the RTL | `make signoff` at a52d2e6, views at 8214555 | r35 |
 | 2.1 | 2.0 with each SRAM clock gated on its enable, for the same tape-out | `make signoff` at dceeb0c, views at 9bcfc7a | r42 |
-| 3.0 | new base: parked senders released by their update or taken off the wheel when idle, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at b66479c (release run r47, in its slew round: +17.4 ps after the second ECO round); earlier runs at 245e135 and 3c3747c have an older RTL | r47 (running), r46 and r43 (stopped), trials r44 and r45 |
+| 3.0 | new base: parked senders released by their update or taken off the wheel by their fall, fractional shares, burst picks without a carried wait, round-robin insertion; **not signed off** | `make signoff` at 1c886ab (release run r49, running); earlier runs at b66479c, 245e135 and 3c3747c have an older RTL | r49 (running), r47, r46 and r43 (older RTL, stopped), trials r44, r45 and r48 |
 
 To rebuild an older release, check out the commit of its row and run its
 command there. The metal-only change of releases 1.4 and 1.6 (its patch,
@@ -89,31 +89,35 @@ section Release history.
 
 **Release 3.0 is not signed off.** The RTL at the head of this repository
 is release 3.0 (`ID` 0x4350_0030, a new base that has not been taped out),
-and no layout of it has passed sign-off. Every fall of a parked sender's
-active bit gets its idle check, from a queue of four in the scheduler
-(specification, Insertion, and design review, rows C40 and V14).
+and no layout of it has passed sign-off. The scheduler keeps a parked
+bitmap, so the fall of a parked sender takes it off the wheel and the fall
+of any other sender costs no pick and no insertion (specification,
+Insertion, and design review, rows V15 and V16).
 
-The bench, coverage (99.51% of lines, 98.82% of branches), mutants (29 of
+The bench, coverage (99.50% of lines, 98.81% of branches), mutants (29 of
 30, 18 of 20 in control), pick checks, model tests, four-state run, lanes
-runs and the residual proof pass on the RTL of b66479c (CI on a clean
-checkout of 17bef4a). The bench measures 883 Gb/s, 450 descriptors per us
-and a recompute of 2,093 cycles, within the targets.
+runs, the residual proof and the early sign-off pass on the RTL of 3be3368. The bench measures 883 Gb/s, 450 descriptors per us and a
+recompute of 2,093 cycles, within the targets. Its fall-churn test, which
+fails on the RTL of b66479c, reads 828.9 Gb/s with all senders in one grant
+bank and a fall every four cycles, 895.8 Gb/s over four banks, and a first
+grant within 78 cycles behind 200 falls.
 
-The starting utilization is a miss: 57.49% on the frozen outline, against
-56% within one point. The idle check adds 45 flops net, and ABC's flat
-mapping came out 129.9 um2 larger than that of release run r46 (56.81%).
-It stands in `signoff/pending`, and the floorplan check in CI prints it as
-open while that row gives the measured figure.
+The starting utilization is a miss: 61.18% on the frozen outline, against
+56% within one point. The parked bitmap adds 1,024 scan flops and their
+logic, +3.69 points over the 57.49% of b66479c. Relaxed area recovery in
+ABC, the platform's area script and the xp cells with good pin access were
+tried and none reaches 57% (run record r48). It stands in `signoff/pending`,
+and the floorplan check in CI prints it as open while that row gives the
+measured figure.
 
-Release run r47 (`make signoff RECORD=--record` at b66479c, from an empty
-build) met setup with +20.3 ps after the global route's repair, read -13.5
-ps at SS (TNS -58.0 ps) on its first extracted detailed route, and +17.4 ps
-(TNS 0, hold +8.4 ps at FF) after its second ECO round, routed and
-extracted. It is not finished: the slew round, trunk repair, final stage,
-views and sign-off come next, with `make gds views` in the same build and
-then the sign-off steps of `make signoff`. The committed views, the
+Release run r49 (`make signoff RECORD=--record` at 1c886ab, from an empty
+build) lays out this RTL once. It read +14.4 ps after placement and -44.9
+ps (TNS -76.0 ps) after the clock tree, and is in its global route (run
+record r49). The committed views, the
 integration notes' hand-off figures and the picture stay release 2.1's until
-then (run record r47, and integration notes, Release history).
+it has passed sign-off (integration notes, Release history). Release run
+r47 of b66479c stopped in its slew round and no longer serves, since its
+RTL is not the one released (run record r47).
 
 `signoff/pending` carries the missing sign-off, the starting utilization
 and the hold figures at the ports that the integration notes still take
