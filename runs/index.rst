@@ -684,7 +684,7 @@ count.
      - ``r48_utilization_attempts.rst``
    * - r49
      - 3be3368 (release 3.0, parked bitmap)
-     - ``make signoff`` at 1c886ab from an empty build folder in a clean clone; clock tree and trunk stage done, in the global route at this record; no sign-off yet
+     - ``make signoff`` at 1c886ab from an empty build folder in a clean clone; clock tree and trunk stage done, in the global router's extra iterations to remove overflow (34 of 50) at this record; no sign-off yet
      - -44.9 after the clock tree, at ``u_arrival.u_arrival_bank[2].u_ctrl.entry[19]`` from ``init_done``; +14.4 after placement
      - -0.076
      - +5.0 at FF after the clock tree

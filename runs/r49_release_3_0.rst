@@ -7,7 +7,10 @@ for synthesis to placement, 8 for the tree, routing and ECO stages). Its
 RTL is that of 3be3368, with the parked bitmap in the scheduler (design
 review, rows V15 and V16), at 48,355 cells and a starting utilization of
 61.18% (run record r48). At this record it had passed the clock tree and
-the trunk stage and was in the global route, so it has no sign-off yet.
+the trunk stage and was in the global route, so it has no sign-off yet. The
+global router had not ended its first routing: at 06:12 it was in extra
+iteration 34 of 50 to remove overflow, at about 90 s each, and had printed
+no overflow figure.
 
 .. list-table:: Worst slack at SS (setup) and FF (hold)
    :header-rows: 1
@@ -50,3 +53,5 @@ What was not run
   They continue with ``make gds views`` and the sign-off steps of
   ``make signoff`` in the same clone and build folder, if it is kept.
 - The clock tree's effect on the ``init_done`` path was not analysed.
+- The congestion of the global route was not read. Release run r47, at
+  57.49%, ended its global route with 0 overflow.

@@ -25,7 +25,7 @@ row says otherwise.
 
 | target | required | release 2.1 (r42) | release 3.0 (head) | source |
 |---|---|---|---|---|
-| setup at 900 MHz, extracted | slack at least 0 | +6.6 ps (`u_share.recip_divisor[2]` to `u_share.u_recip.g_step[4].rest_out[5]`) | not yet; release run r49: +14.4 ps after placement, -44.9 ps after the clock tree, in the global route | sign-off |
+| setup at 900 MHz, extracted | slack at least 0 | +6.6 ps (`u_share.recip_divisor[2]` to `u_share.u_recip.g_step[4].rest_out[5]`) | not yet; release run r49: +14.4 ps after placement, -44.9 ps after the clock tree, in the global route's overflow iterations | sign-off |
 | setup, scan shift | slack at least 0 | +864.5 ps | not yet | sign-off |
 | hold, function | at least 0, +6 ps at FF as design target | +8.5 ps at FF (`context_data[84]` to `context_data[20]` in grant bank 3) | not yet | sign-off |
 | hold, scan shift | at least 0, +6 ps at FF as design target | +8.5 ps at FF (the same path) | not yet | sign-off |
@@ -112,8 +112,9 @@ measured figure.
 
 Release run r49 (`make signoff RECORD=--record` at 1c886ab, from an empty
 build) lays out this RTL once. It read +14.4 ps after placement and -44.9
-ps (TNS -76.0 ps) after the clock tree, and is in its global route (run
-record r49). The committed views, the
+ps (TNS -76.0 ps) after the clock tree, and its global router was still
+removing overflow at this commit, in extra iteration 34 of 50 (run record
+r49). The committed views, the
 integration notes' hand-off figures and the picture stay release 2.1's until
 it has passed sign-off (integration notes, Release history). Release run
 r47 of b66479c stopped in its slew round and no longer serves, since its
